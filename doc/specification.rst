@@ -1,0 +1,552 @@
+Touch tracking processor specification
+======================================
+
+Design
+------
+
+The touch tracking processor (``ttp``) turns raw frames from a 32 by 64 node
+capacitive panel into tracked contacts. Frames arrive from the analog front
+end (AFE) on their own clock, at up to 1,000 frames/s. Each node's drifting
+baseline is removed in the always-on domain, and the deltas are handed to the
+tracking domain. There the frame is filtered, labeled into connected
+components, split where two contacts have merged, reduced to per-label
+statistics and tracked. Every frame handed over ends in exactly one report
+packet, or in a drop event that is counted.
+
+The block is one flat level on IHP SG13G2 with 23 kit SRAMs of 256 x 32 bits,
+four of them two-port. It has two power domains. The always-on domain (VDD)
+holds the AFE FIFO, ingest, the command decoder, the configuration registers,
+the power controller, the report multiplexer and every isolation clamp. The
+tracking domain (VDDT) is the single instance ``u_trk`` of ``ttp_tracking``,
+and the chip's power manager removes its supply while the panel is idle.
+
+The ports, registers and packet formats are given in :doc:`interface`. This
+document gives the algorithms exactly, because the reference model in
+``model/`` and the RTL must agree bit for bit.
+
+Panel, nodes and frames
+-----------------------
+
+A node is addressed by row ``r`` (0 to 31) and column ``c`` (0 to 63). Its
+raster index is ``64r + c``, and raster order is increasing raster index.
+A frame is 512 AFE beats. Beat ``j`` carries nodes ``4j`` to ``4j + 3`` in
+raster index, node ``4j + i`` in ``afe_data[16i+15:16i]`` as an unsigned
+16-bit raw value. ``afe_sof`` is set on beat 0 and ``afe_eof`` on beat 511.
+
+Ingest
+------
+
+Ingest takes one beat from the AFE FIFO at most every second clk_core cycle.
+Its parameters (``TOUCH_THRESHOLD``, ``DELTA_GAIN``, ``BASELINE_SHIFT`` and
+``IDLE_FRAMES``) are latched when the beat carrying ``afe_sof`` is taken, so a
+register write during a frame takes effect at the next frame.
+
+Framing
+~~~~~~~
+
+A beat with ``afe_sof`` starts a frame at beat index 0, and aborts the frame
+in progress if there is one. A beat taken outside a frame is discarded. The
+beat with index 511 completes the frame if it carries ``afe_eof``. A frame is
+aborted when ``afe_eof`` arrives on any other index, when beat 511 lacks it,
+or when the FIFO is flushed by a reset (see `Resets`_). After an abort, ingest
+discards beats until the next ``afe_sof``. Baseline updates already made by an
+aborted frame are kept.
+
+Baseline and delta
+~~~~~~~~~~~~~~~~~~
+
+Each node has a 16-bit unsigned baseline ``b``. For each node of a beat, with
+raw value ``x``, gain ``g`` (``DELTA_GAIN``, unsigned Q4.4) and shift ``s``
+(``BASELINE_SHIFT``):
+
+.. code-block:: text
+
+   diff    = x - b                                   (17-bit signed)
+   delta   = sat16((diff * g) >>> 4)                 (16-bit signed)
+   touched = delta > TOUCH_THRESHOLD                 (signed compare)
+   b'      = touched ? b : b + (diff >>> s)
+
+``>>>`` is an arithmetic shift (rounding toward minus infinity) and ``sat16``
+saturates to -32,768 and 32,767. The baseline therefore never moves while its
+node is touched, and with ``s = 0`` it follows the raw value exactly.
+
+Baseline load after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baselines have no defined contents after power-up, and a wrong baseline
+that reads as a touch would freeze itself. Ingest therefore keeps a
+*baselines valid* flag, cleared by ``rst_core_n``. While it is clear, every
+node's baseline is loaded with the raw value (``b' = x``), touch, wake and
+idle detection are off, and the frame is not handed to the tracking domain.
+The flag is set when such a frame completes. A frame aborted before that
+leaves the flag clear, and the next complete frame loads all baselines again.
+
+Touch, wake and idle
+~~~~~~~~~~~~~~~~~~~~
+
+A completed frame with baselines valid is a *touch frame* if any node in it is
+touched. At the end of a touch frame the idle count is cleared and
+``pm_idle`` falls. At the end of any other completed frame the idle count
+increments (saturating at 65,535), and ``pm_idle`` rises when it reaches
+``IDLE_FRAMES``. A touch frame that completes while the power controller is
+asleep raises ``pm_wake``. Aborted frames change none of these.
+
+Handover
+~~~~~~~~
+
+When ingest takes the ``afe_sof`` beat of a frame with baselines valid and the
+power controller allows handover, the frame is *handed over*: the power
+controller counts it, and its deltas are streamed to the frame writer as
+64-bit beats (four 16-bit deltas in the same positions as the raw values) with
+``sof``, ``eof`` and the low 12 bits of the frame number. The frame number
+counts every ``afe_sof`` beat taken since ``rst_core_n``. If a handed frame is
+aborted, ingest signals the abort to the frame writer, which drops the frame.
+
+Tracking domain
+---------------
+
+The tracking domain works on one frame at a time, in the passes below, under
+the sequencer ``ttp_trk_seq``. All tracking parameters are latched by the
+sequencer when it starts a frame, so a register write during a frame takes
+effect at the next frame.
+
+.. list-table:: Frame schedule at P = 8 (clk_core cycles)
+   :header-rows: 1
+
+   * - pass
+     - cycles
+     - unit
+   * - filter
+     - 256 plus latency
+     - ``ttp_filter``
+   * - label pass (statistics records cleared alongside)
+     - 256 plus latency
+     - ``ttp_labeler``, ``ttp_stats``
+   * - seam merge
+     - up to 7 x 94
+     - ``ttp_labeler``
+   * - relabel
+     - 512
+     - ``ttp_labeler``
+   * - peak count
+     - up to 32
+     - ``ttp_labeler``, ``ttp_stats``
+   * - statistics pass
+     - 256, plus queue stalls and drain
+     - ``ttp_stats``
+   * - watershed
+     - sweeps until no label changes
+     - ``ttp_watershed``
+   * - statistics clear and pass again, only if the watershed split a component
+     - about 550
+     - ``ttp_stats``
+   * - tracker
+     - up to about 4,000
+     - ``ttp_tracker``
+   * - report
+     - up to 21 beats
+     - ``ttp_report_fmt``
+
+A frame at the peak workload takes under 7,000 cycles, against 155,000
+available at 1,000 frames/s. The last two steps of the plan's seam merge
+(table flattening) fall away because the equivalence table is kept flat, and
+the relabel pass writes the final labels back instead.
+
+Lanes and memory layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The image passes run ``P`` lanes (``LANES`` in ``ttp_pkg``, 8 here; 2, 4 and
+8 are supported). Lane ``l`` owns the column strip ``W*l`` to ``W*l + W - 1``
+with ``W = 64 / P``, and visits it in raster order, one node per step, so a
+pass takes ``2048 / P`` steps. At step ``t`` every lane is at row
+``t / W`` and strip offset ``t mod W``.
+
+A frame of 16-bit values (delta or filtered) occupies four banks of 256 x 32
+bits that are accessed together as one 128-bit word. Word address
+``8r + k`` holds the eight nodes of row ``r`` at columns ``8m + k``
+(``m`` = 0 to 7), node ``m`` in bank ``m / 2``, bits ``16(m mod 2) + 15`` to
+``16(m mod 2)`` of that bank. The label frame uses the same addressing in two
+banks with 8-bit labels, node ``m`` in bank ``m / 4``, byte ``m mod 4``. At
+P = 8 one word is exactly one step for all lanes. At smaller P each step reads
+the word that holds every lane's node, and each lane takes its own.
+
+Every SRAM read is registered in the cycle its data appears, with no logic in
+front of the register, so read data is usable two cycles after the request.
+
+Frame writer
+~~~~~~~~~~~~
+
+The frame writer collects a row of deltas and writes it into one of two delta
+frame buffers in the layout above. It owns a buffer while writing it. When the
+last row is written the buffer is handed to the sequencer, which returns it
+when the filter pass has read it. A frame whose ``sof`` arrives while both
+buffers are owned by the pipeline is dropped, and so is a handed frame that
+ingest aborts. Each dropped frame, partial ones included, produces one drop
+event, which the always-on side counts as a completed frame.
+
+Filter
+~~~~~~
+
+For each node, with delta ``d`` (zero outside the panel) and the weights
+``wc`` (``FILTER`` centre), ``we`` (edge: N, S, E, W) and ``wk`` (corner),
+each unsigned 4 bits, and the shift ``fs``:
+
+.. code-block:: text
+
+   sum = wc*d(r,c) + we*(d(r-1,c) + d(r+1,c) + d(r,c-1) + d(r,c+1))
+                   + wk*(d(r-1,c-1) + d(r-1,c+1) + d(r+1,c-1) + d(r+1,c+1))
+   f   = clamp(sum >>> fs, 0, 32767)
+
+``sum`` is a signed 24-bit value. The filtered value ``f`` is a 15-bit
+unsigned number stored in 16 bits.
+
+Foreground and peaks
+~~~~~~~~~~~~~~~~~~~~
+
+A node is foreground when ``f >= FG_THRESHOLD``. A node ``n`` is a peak when
+it is foreground, ``f(n) >= PEAK_THRESHOLD``, and for every neighbour ``q`` of
+its eight inside the panel, ``f(n) >= f(q)`` if ``q`` comes before ``n`` in
+raster order and ``f(n) > f(q)`` if it comes after. A plateau therefore gives
+one peak, its first node in raster order.
+
+The label pass keeps a peak list of 32 entries (row, column, filtered value,
+provisional label). Peaks enter in step order, and within one step in lane
+order. Peaks beyond the 32nd are not listed, and the frame's peak overflow
+flag is set.
+
+Provisional labels
+~~~~~~~~~~~~~~~~~~
+
+Code 0 is background and 255 marks a node left unlabeled. Lane ``l``
+allocates its codes in increasing order from its own range, which starts at
+``l * floor(254 / P) + 1`` and holds ``floor(254 / P)`` codes (31 at P = 8).
+
+The equivalence table ``eq`` holds one 8-bit entry for each code 1 to 254 and
+is kept flat: every entry holds the root of its set, and the root of a set is
+its smallest code. At each step, a foreground node looks at its in-lane
+neighbours W, NW, N and NE that have been visited (same strip only). Those
+with label 0 or 255 are ignored.
+
+- With no labeled neighbour, the node takes the lane's next code ``a``, and
+  ``eq[a] = a``. A lane whose codes are used up gives the node 255, counts it
+  in the frame's unlabeled count, and sets the label exhaustion flag.
+- Otherwise the roots ``eq[x]`` of the labeled neighbours are taken. The node
+  takes the smallest root. If two different roots are found, they merge: the
+  larger root is the loser, and in the same cycle every entry of ``eq`` equal
+  to the loser is set to the winner.
+
+The label written for the node is the root it took. A lane's merges touch only
+its own codes during the label pass. The merge takes one cycle, both lookups
+and the table write, and a write in one cycle is seen by the lookups of the
+next.
+
+Seam merge and relabel
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the label pass every seam between lane ``l`` and lane ``l + 1`` (column
+``b - 1`` against column ``b``, ``b = W(l + 1)``) is merged. For each row
+``r``, the node ``(r, b-1)`` is paired with ``(r', b)`` for each ``r'`` in
+``r - 1``, ``r``, ``r + 1`` inside the panel: 94 pairs a seam. A pair whose
+labels are both neither 0 nor 255 merges the roots of the two labels as
+above, one pair a cycle. Because the table stays flat, no earlier equivalence
+is lost by a later merge.
+
+The relabel pass then reads every label word and writes back ``eq[label]``
+for every label that is neither 0 nor 255. Afterwards the label frame holds
+*final labels*, and the final label of a component is the smallest code
+allocated in it. A reference can compute the final labels without the table:
+allocate codes per lane as above, treat 255 as background, form 8-connected
+components over all labeled nodes, and give each the smallest code in it.
+
+Peak count
+~~~~~~~~~~
+
+Each listed peak adds one to the peak count of the record of
+``eq[provisional label]`` (saturating at 3), and its final label is kept in
+the peak list for the watershed.
+
+Statistics
+~~~~~~~~~~
+
+The statistics SRAM holds one 126-bit record for each label code, over the
+four two-port banks at the code's address. The record's layout is given as
+``stats_record_t`` in ``ttp_pkg``, least significant field first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - wsum
+     - 19
+     - sum of weights, saturating
+   * - wx
+     - 25
+     - sum of weight times column, saturating
+   * - wy
+     - 24
+     - sum of weight times row, saturating
+   * - count
+     - 8
+     - node count, saturating at 255 (large object)
+   * - peak_value
+     - 15
+     - largest filtered value
+   * - peak_pos
+     - 11
+     - raster index of that node
+   * - col_min, col_max
+     - 6 + 6
+     - bounding box columns
+   * - row_min, row_max
+     - 5 + 5
+     - bounding box rows
+   * - peaks
+     - 2
+     - listed peaks in the label, saturating at 3
+
+The weight of a node is ``w = f >> 4`` (11 bits). Every foreground node with a
+final label ``L`` (neither 0 nor 255) adds to record ``L``. Because all sums
+saturate and every term is non-negative, the order of accumulation does not
+change the result. The peak is the node with the largest ``f``, and of equal
+values the one with the smaller raster index. A record with ``count = 0`` is
+empty, and the first node to reach it sets its bounding box and peak.
+
+All 256 records are cleared (written to zero) during the label pass, through
+the write port, when the banks are otherwise idle. No update therefore adds to
+an earlier frame's record or to unknown contents after power-up.
+
+The statistics pass reads labels and filtered values together. Each lane
+accumulates a run while consecutive nodes of its strip row carry one label,
+and at the end of the run (a new label, or the end of the strip row) pushes it
+into a 32-entry update queue. The queue drains at one record a cycle through a
+read-modify-write engine: read on port A, write on port B, at most 6 cycles
+from the engine's read of the label at the queue head to the write-back. A
+record still in flight is forwarded to the next update of the same label,
+which may follow in the next cycle. The scan stalls only when the queue is
+full. The pass length (first step to the last write-back) and the number of
+stall cycles of the first statistics pass are reported in the frame header.
+
+Watershed
+~~~~~~~~~
+
+Every final label ``L`` whose record has ``peaks >= 2`` is split, in
+increasing order of ``L``. The listed peaks with final label ``L`` are taken in
+peak-list order. The first keeps ``L``. Each further one takes a new code: the
+smallest code that is not a final label in use (a code ``c`` that was
+allocated with ``eq[c] = c``) and not already given out by the watershed in
+this frame. If no code is free, that peak takes none and the label exhaustion
+flag is set.
+
+Within the component, the successor of a node ``n`` is the neighbour ``q``
+among its eight with final label ``L`` and ``f(q) > f(n)`` whose ``f(q)`` is
+largest, and of equal values the first in the order NW, N, NE, W, E, SW, S,
+SE. A node without a successor is a root. A root that is a listed peak of
+``L`` with a code keeps that code, and every other root keeps ``L``. Every
+node takes the label of the root at the end of its chain of successors.
+
+The hardware reaches this by sweeps over the bounding box, alternating in
+direction, that set each node to its successor's current label, and it repeats
+them until a sweep changes no label. The result does not depend on the sweep
+order. If any component was split, every record is cleared and the statistics
+pass runs again over the new labels, which accumulates the statistics of the
+new components.
+
+Tracker
+~~~~~~~
+
+Candidates. The tracker reads records 1 to 254 in order. A record is a
+candidate when ``count >= 1`` and ``wsum >= max(1, CONTACT_MIN_WEIGHT)``. The
+ten candidates with the largest ``wsum`` are kept, and of equal ``wsum`` the
+smaller label. More than ten sets the contact limit flag. The kept contacts
+form the contact list in increasing label order, indexed ``j`` = 0 to 9.
+
+Centroid. With a shared sequential divider:
+``x = floor(64 * wx / wsum)`` and ``y = floor(64 * wy / wsum)``, in units of
+1/64 node pitch (Q6.6, at most 4,095).
+
+Tracks. Ten track slots, ``i`` = 0 to 9, each with a valid bit in flops and a
+record in the track SRAM: position ``px``, ``py`` and velocity ``vx``, ``vy``
+(16-bit signed, Q.6) and an age from 1 to 8. The prediction of a valid track is
+``qx = sat16(px + vx)`` and ``qy = sat16(py + vy)``.
+
+Cost. A 10 x 10 matrix ``C[i][j]`` with ``BIG = GATE + 1`` (17 bits):
+``C[i][j] = min(|qx - x_j| + |qy - y_j|, BIG)`` when track ``i`` is valid and
+contact ``j`` exists, where a distance above ``GATE`` gives ``BIG``, and
+``C[i][j] = BIG`` otherwise.
+
+Assignment. The minimum-cost assignment is found by this algorithm, with
+rows ``1..10`` for tracks ``0..9`` and columns ``1..10`` for contacts
+``0..9``, integer arithmetic, ``INF = 2^23 - 1`` and strict comparisons:
+
+.. code-block:: text
+
+   u[0..10] = 0; v[0..10] = 0; p[0..10] = 0; way[0..10] = 0
+   for i = 1 .. 10:
+       p[0] = i; j0 = 0; minv[0..10] = INF; used[0..10] = false
+       do:
+           used[j0] = true; i0 = p[j0]; delta = INF; j1 = 0
+           for j = 1 .. 10:
+               if not used[j]:
+                   cur = C[i0-1][j-1] - u[i0] - v[j]
+                   if cur < minv[j]: minv[j] = cur; way[j] = j0
+                   if minv[j] < delta: delta = minv[j]; j1 = j
+           for j = 0 .. 10:
+               if used[j]: u[p[j]] += delta; v[j] -= delta
+               else:       minv[j] -= delta
+           j0 = j1
+       while p[j0] != 0
+       do:
+           j1 = way[j0]; p[j0] = p[j1]; j0 = j1
+       while j0 != 0
+
+Track ``p[j] - 1`` is matched to contact ``j - 1`` when the track is valid,
+the contact exists and ``C`` of the pair is at most ``GATE``.
+
+Update. Each matched track is updated per axis with the gains
+``GAIN[a]`` of its age ``a`` (Q1.15 position and velocity gains):
+
+.. code-block:: text
+
+   e  = x - qx                                  (17-bit signed)
+   px = sat16(qx + ((gain_pos[a] * e) >>> 15))
+   vx = sat16(vx + ((gain_vel[a] * e) >>> 15))
+   age = min(age + 1, 8)
+
+and the same for ``y``. These are the gains of a constant-velocity Kalman
+filter in which both axes share one noise model, so the covariance, and with
+it the gain, depends only on the number of updates. The host computes the
+schedule from its process and measurement noise and writes it to
+``GAIN1`` to ``GAIN8``.
+
+Birth and lift-off. A valid track without a match lifts off and its slot is
+freed. Then each unmatched contact, in contact list order, takes the lowest
+free slot, with ``p = (x, y)``, ``v = 0`` and age 1. A contact finds a free
+slot in every case, because at most ten contacts exist.
+
+Report
+~~~~~~
+
+The report packet of a frame is the header beat, one lift-off beat for each
+track that lifted off in increasing slot order, and then one contact beat for
+each valid track (matched or born) in increasing slot order. ``rpt_last``
+marks its last beat. The formats are in :doc:`interface`.
+
+Frame completion and drops
+--------------------------
+
+The always-on side keeps two counters: frames handed over, and frames
+completed. A frame is completed when the last beat of its report packet is
+taken by the report multiplexer, or when the frame writer drops it. Equal
+counters, with no tracker packet open, mean that the tracking domain holds no
+frame, whatever happened to earlier frames.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - clk_core
+     - 6.45 ns (155 MHz)
+     - all logic but the AFE write side. The tracking domain runs on a gated
+       branch of it, stopped while the domain sleeps.
+   * - clk_afe
+     - 25 ns (40 MHz), asynchronous to clk_core
+     - AFE input registers and the write side of the AFE FIFO
+   * - scan shift
+     - 40 ns (25 MHz) on both clock ports
+     - scan shift
+
+The AFE FIFO holds 8 entries of 66 bits (data, ``sof``, ``eof``). Its Gray
+pointers cross through ``ttp_sync``. The write pointer passes three stages
+into clk_core, one more than the flush (below), so that reads stop before a
+reset write pointer can be seen.
+
+Resets
+------
+
+Both reset ports are asynchronous and active low, and each is released through
+``ttp_reset_sync`` in its own clock domain.
+
+.. list-table:: Each reset alone in mid-traffic
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - Resets ingest (baselines valid cleared, frame dropped), the command
+       decoder (a partial packet is dropped), the configuration registers (to
+       their defaults), the report multiplexer and output registers (an open
+       packet is cut), and puts the power controller in its asleep state, so
+       the tracking domain is isolated, its clock stopped and ``trk_rst_n``
+       asserted. It is carried into clk_afe and flushes the FIFO write side.
+       ``cmd_ready``, ``afe_ready`` and ``rpt_valid`` are low during the
+       reset.
+   * - ``rst_afe_n``
+     - Resets the AFE input registers and the FIFO write side, and
+       ``afe_ready`` is low. It reaches clk_core through a two-flop
+       synchronizer as a synchronous flush, never as an asynchronous clear:
+       the read pointer is cleared, reads stop, and the frame in progress in
+       ingest is aborted. Everything else keeps running, and baselines and
+       tracks are kept.
+
+``afe_ready`` rises only when both FIFO sides are out of reset and flush. The
+first cycle after each release may carry a transfer. While ``scan_mode`` is
+high, every reset made by logic (the synchronized resets and ``trk_rst_n``)
+is driven from the ``rst_core_n`` port, so that no shifted value clears a
+chain.
+
+Power domains and sleep
+-----------------------
+
+Two domains: PD_AON (the top level, VDD and VSS) and PD_TRK (``u_trk``, VDDT
+and VSS), described in ``upf/ttp.upf``. Every net from ``u_trk`` to the top
+passes an instantiated ``ttp_iso_clamp`` in the always-on region that drives
+0 while isolation is on: the report stream, the drop event, the busy status
+and the scan outputs of the tracking chains. Nets into ``u_trk`` need no
+clamp.
+
+Sleep
+~~~~~
+
+The power controller leaves the awake state when its registered copy of
+``pm_sleep_req`` is 1. It stops handing frames over at once (a frame whose
+``afe_sof`` was taken before is finished) and waits until the counts of frames
+handed over and completed are equal and no tracker report packet is open. The
+register that commits to sleep also blocks the report multiplexer's grant to
+the tracker. The controller then enables isolation, stops the tracking clock,
+asserts ``trk_rst_n`` and raises ``pm_sleep_ack``, one step a cycle. While it
+waits, a fall of ``pm_sleep_req`` returns it to the awake state. Asleep,
+ingest keeps tracking baselines, and commands and read responses still work.
+
+Wake
+~~~~
+
+The asleep state is also the controller's reset state, entered
+asynchronously with ``rst_core_n``. After a reset, the controller first waits
+until its input register has sampled the ``pm_sleep_req`` port, so that a
+request that stood through the reset keeps the domain asleep. It leaves the
+asleep state once the sampled request is 0. It starts the tracking clock with
+``trk_rst_n`` held for 16 cycles, releases it, disables isolation, and lowers
+``pm_sleep_ack`` and ``pm_wake``. The first frame after wake is the first frame
+whose ``afe_sof`` is taken after isolation is off. Every tracking SRAM is
+written or cleared before it is read within a frame, and track validity is
+held in flops, so unknown memory contents after power-up cannot reach a
+report.
+
+Test
+----
+
+Full scan with muxed scan flops (``sg13g2_sdfrbp_1``), inserted after the
+floorplan and stitched by location after global placement. Sixteen chains,
+none crossing a clock or power domain: chain 0 for the clk_afe flops, chains 1
+and 2 for the clk_core always-on flops, chains 3 to 15 for the tracking flops.
+Tracking scan outputs pass the clamps, and ``scan_mode`` holds isolation off
+and the reset synchronizers bypassed. Registers with an enable are clock gated
+(``sg13g2_slgcp_1``, test enable on ``scan_en``). The domain clock gate is the
+instantiated ``ttp_clock_gate``, the others are inferred by synthesis.
