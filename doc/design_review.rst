@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came from a later reading of the plan. Each finding below is
+given with its failing case, its severity, the fix that was taken into the
+specification, and the test or run that covers it. The bench runs are the
+``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
+listed in ``signoff/pending`` and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Both FIFO pointers at 5, ``rst_afe_n`` alone clears the write pointer.
+       The read side sees 11 entries in an 8-entry FIFO and pops stale beats
+       into ingest, which updates 48 baselines with other nodes' values.
+     - high
+     - Either reset flushes both FIFO sides. ``afe_ready`` stays low until
+       both sides are out of reset.
+     - bench run ``resets`` (each reset alone in mid-frame, a beat offered in
+       the first cycle after release, later reports compared with the model)
+   * - DR-2
+     - With a registered ``rpt_ready``, a one-cycle drop of ready makes the
+       sender skip or repeat a beat.
+     - high
+     - ``rpt_ready`` drives the load enables of the output register and a
+       two-entry skid buffer. The command and AFE inputs keep two entries of
+       skid room behind their registers.
+     - bench run ``backpressure`` (random ready and valid patterns with
+       single-cycle drops, beat-by-beat comparison)
+   * - DR-3
+     - ``trk_rst_n`` comes from a flop on an always-on chain, so a 0 shifted
+       through it clears every tracking flop during shift.
+     - high
+     - While ``scan_mode`` is high, every logic-made reset is driven from the
+       ``rst_core_n`` port.
+     - scan shift simulation of the routed netlist with a pattern that holds 0
+       in the power controller's flops (not built yet)
+   * - DR-4
+     - A frame handed over as ``pm_sleep_req`` arrives is lost because busy
+       lags, and a tracker packet granted as isolation starts never ends.
+     - medium
+     - Always-on counters of frames handed over and completed must be equal,
+       and the register that commits to sleep blocks the tracker's grant.
+     - bench run ``sleep``
+   * - DR-5
+     - ``rst_core_n`` alone leaves the tracking domain running with a headless
+       report or two merged frames.
+     - medium
+     - The power controller's reset state is asleep (isolated, clock stopped,
+       ``trk_rst_n`` low), left through the wake sequence.
+     - bench run ``resets`` (reset in mid-report and mid-frame), gate-level
+       runs of sign-off from random and all-ones starts
+   * - DR-6
+     - The watershed ran before any bounding box or peak count existed.
+     - high
+     - Peak list in the label pass, peak counts in the records, statistics
+       pass before the watershed, statistics of new components accumulated
+       by a second statistics pass.
+     - bench run ``workload`` (two merged pairs reported as four contacts at
+       the model's centroids)
+   * - DR-7
+     - Label 3 of frame 2 adds to label 3 of frame 1. After wake the records
+       are unknown.
+     - high
+     - All 256 records are cleared during the label pass.
+     - bench run ``labels`` (one label reused in consecutive frames), sleep
+       simulation's first frame after wake (not built yet)
+   * - DR-8
+     - Ten 4 x 4 contacts in rows 14 to 17 need about 12 updates in 8 cycles.
+     - medium
+     - Per-lane run accumulators, a 32-entry update queue draining one record
+       a cycle, stalls only on a full queue, stall count reported.
+     - bench run ``dense``, unit test of back-to-back updates to one label
+   * - DR-9
+     - The listed record fields needed 129 bits.
+     - medium
+     - 11-bit weights, saturating count with a large-object flag, fields
+       across bank boundaries: 126 bits.
+     - bench run ``large`` (over 255 nodes, largest weights)
+   * - DR-10
+     - 32 labels a lane at P = 8 used all 256 codes, so background aliased a
+       label, and the seam bound was short.
+     - low
+     - Code 0 background, 255 unlabeled, ``floor(254/P)`` codes a lane,
+       seam bound 7 x 94.
+     - bench run ``labels`` (exhaustion in one strip)
+   * - DR-11
+     - An outline sized from synthesized area reaches 68 to 74% once scan,
+       tree and repair are added.
+     - high
+     - The outline is sized from the placed area of each region, measured
+       after clock tree synthesis.
+     - the placement check's utilization per region at every run
+   * - DR-12
+     - DIN hold of 0.89 ns at the slow corner is not covered by the early
+       SRAM clock.
+     - low
+     - One delay cell budgeted on each SRAM input, hold margin 0.1 ns.
+     - sign-off hold at both corners in every mode (not run yet)
+   * - DR-13
+     - The 210,000-cell ceiling admits netlists that sign-off cannot fit on
+       this machine.
+     - medium
+     - A trial synthesis above 150,000 cells lowers P instead.
+     - first synthesis count and the choice of P in ``runs/``
+   * - R2-1
+     - A frame dropped during a long report stall was counted as handed over
+       and never completed, so the counters never matched and sleep was
+       never acknowledged.
+     - high
+     - Every dropped frame, partial ones included, gives a drop event through
+       a clamp, counted as completed.
+     - bench run ``sleep`` (drop, then sleep)
+   * - R2-2
+     - A seam merge overwrote an earlier equivalence (``eq[32] = 1``, then
+       ``eq[32] = 2``), splitting one contact in two.
+     - high
+     - The equivalence table is kept flat: a merge rewrites every entry that
+       holds the losing root in the same cycle.
+     - bench run ``labels`` (seam case), labeler unit test
+   * - R2-3
+     - ``rst_afe_n`` cleared clk_core registers asynchronously while ingest
+       ran, so ingest could sample a read pointer in transition.
+     - medium
+     - The AFE reset reaches clk_core only as a synchronous flush through two
+       flops, and the write pointer takes one more stage than the flush.
+     - bench run ``resets``, clock-domain crossing check of sign-off
+   * - R2-4
+     - Baselines had no starting value, and a wrong one that read as a touch
+       froze itself.
+     - medium
+     - The first complete frame after every ``rst_core_n`` loads the
+       baselines, with detection off and no handover.
+     - bench run ``resets``
+   * - R2-5
+     - ``rst_core_n`` during sleep cleared the registered request, so the
+       controller woke with VDDT off.
+     - high
+     - After reset the controller waits until the request register has
+       sampled the port before it tests it.
+     - bench run ``sleep`` (reset while asleep), power controller unit test
+   * - R2-6
+     - Four watershed sweeps could not carry labels up a ridge of more than
+       four rows.
+     - medium
+     - Sweeps alternate in direction and repeat until none changes a label.
+     - bench run ``watershed``, watershed unit test
