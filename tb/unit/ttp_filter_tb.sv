@@ -1,0 +1,137 @@
+`timescale 1ns/1ps
+
+module ttp_filter_tb;
+
+  localparam int CASES = 5;
+  localparam int CASE_WORDS = 513;
+  localparam string DIR = "tests/cases/unit_filter/";
+
+  logic              clk;
+  logic              rst_n;
+  logic              start;
+  logic              done;
+  ttp_pkg::trk_cfg_t cfg;
+  logic              dr_en;
+  logic [7:0]        dr_addr;
+  logic [127:0]      dr_data;
+  logic              fr_en;
+  logic [7:0]        fr_addr;
+  logic [127:0]      fr_data;
+
+  logic [127:0] cases [CASES*CASE_WORDS];
+  logic [127:0] delta [256];
+  logic [127:0] read_stage;
+
+  int errors;
+  int cycles;
+
+  ttp_filter dut (.*);
+
+  initial clk = 1'b0;
+  always #3.225 clk = ~clk;
+
+  // delta read port of the frame writer: data two cycles after the request
+  always @(posedge clk) begin
+    if (dr_en) begin
+      read_stage <= delta[dr_addr];
+    end else begin
+      read_stage <= 'x;
+    end
+    dr_data <= read_stage;
+  end
+
+  task automatic step(int n = 1);
+    repeat (n) @(posedge clk);
+    #1.5;
+  endtask
+
+  task automatic run_case(int c);
+    logic [15:0] setting;
+    int bad;
+    int base;
+    base = c * CASE_WORDS;
+    setting = cases[base][15:0];
+    cfg = '0;
+    cfg.filter_center = setting[3:0];
+    cfg.filter_edge = setting[7:4];
+    cfg.filter_corner = setting[11:8];
+    cfg.filter_shift = setting[15:12];
+    for (int a = 0; a < 256; a++) begin
+      delta[a] = cases[base + 1 + a];
+    end
+    start = 1'b1;
+    step();
+    start = 1'b0;
+    cycles = 1;
+    while (!done && cycles < 1000) begin
+      step();
+      cycles++;
+    end
+    if (!done) begin
+      $display("FAIL case %0d: no done", c);
+      errors++;
+    end
+    $display("case %0d: done after %0d cycles", c, cycles);
+    step();
+    if (dr_en) begin
+      $display("FAIL case %0d: delta port still requested after done", c);
+      errors++;
+    end
+    bad = 0;
+    fork
+      begin
+        for (int a = 0; a < 256; a++) begin
+          fr_en = 1'b1;
+          fr_addr = 8'(a);
+          step();
+        end
+        fr_en = 1'b0;
+      end
+      begin
+        step(2);
+        for (int a = 0; a < 256; a++) begin
+          if (fr_data !== cases[base + 257 + a]) begin
+            if (bad < 4) begin
+              $display("FAIL case %0d: word %0d read %h expected %h", c, a, fr_data, cases[base + 257 + a]);
+            end
+            bad++;
+          end
+          step();
+        end
+      end
+    join
+    if (bad != 0) begin
+      errors++;
+    end
+  endtask
+
+  initial begin
+    $readmemh({DIR, "cases.hex"}, cases);
+    errors = 0;
+    rst_n = 1'b0;
+    start = 1'b0;
+    fr_en = 1'b0;
+    fr_addr = '0;
+    cfg = '0;
+    step(3);
+    rst_n = 1'b1;
+    step(2);
+    for (int c = 0; c < CASES; c++) begin
+      run_case(c);
+      step(3);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
