@@ -1,0 +1,412 @@
+module ttp_ingest
+  import ttp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        fifo_valid,
+  output logic        fifo_take,
+  input  logic [63:0] fifo_data,
+  input  logic        fifo_sof,
+  input  logic        fifo_eof,
+  input  logic        fifo_flush,
+
+  input  ingest_cfg_t cfg_live,
+
+  input  logic        hand_enable,
+  input  logic        asleep,
+  input  logic        wake_clear,
+  output logic        frame_handed,
+  output logic        sof_taken,
+  output logic        baselines_valid,
+  output logic        pm_wake,
+  output logic        pm_idle,
+
+  output logic        dlt_valid,
+  output logic [63:0] dlt_data,
+  output logic        dlt_sof,
+  output logic        dlt_eof,
+  output logic [11:0] dlt_frame,
+  output logic        dlt_abort
+);
+
+  localparam int STAGES = 6;
+  localparam logic [8:0] LAST_BEAT = 9'd511;
+
+  typedef struct packed {
+    logic beat;
+    logic send;
+    logic sof;
+    logic last;
+    logic abort_frame;
+    logic load;
+  } tag_t;
+
+  // pipeline tags, stage 1 (read request) to stage 6 (write back)
+  tag_t tag_q [1:STAGES];
+  logic pipe_busy;
+
+  always_comb begin
+    pipe_busy = 1'b0;
+    for (int i = 1; i < STAGES; i++) begin
+      pipe_busy = pipe_busy | tag_q[i].beat | tag_q[i].abort_frame;
+    end
+  end
+
+  // frame state
+  logic        phase_q;
+  logic        in_frame_q;
+  logic        handed_q;
+  logic        load_q;
+  logic [8:0]  index_q;
+  logic [11:0] frame_number_q;
+  logic        baselines_valid_q;
+  ingest_cfg_t cfg_q;
+
+  // take decision
+  logic [8:0] index_next;
+  logic       take;
+  logic       start;
+  logic       abort_marker;
+  logic       hand_new;
+  tag_t       tag_new;
+
+  assign index_next = index_q + 9'd1;
+  assign hand_new = baselines_valid_q & hand_enable & ~fifo_eof;
+
+  always_comb begin
+    take = 1'b0;
+    start = 1'b0;
+    abort_marker = 1'b0;
+    tag_new = '0;
+    if (fifo_flush) begin
+      abort_marker = in_frame_q & handed_q;
+    end else if (!phase_q && fifo_valid) begin
+      if (fifo_sof) begin
+        // an open handed frame is aborted in a slot of its own, and a new frame waits for an empty pipeline
+        if (in_frame_q && handed_q) begin
+          abort_marker = 1'b1;
+        end else if (!pipe_busy) begin
+          take = 1'b1;
+          start = 1'b1;
+          tag_new.beat = 1'b1;
+          tag_new.sof = 1'b1;
+          tag_new.load = ~baselines_valid_q;
+          tag_new.send = hand_new;
+        end
+      end else if (!in_frame_q) begin
+        take = 1'b1;
+      end else begin
+        take = 1'b1;
+        tag_new.beat = 1'b1;
+        tag_new.load = load_q;
+        if (fifo_eof && index_next == LAST_BEAT) begin
+          tag_new.send = handed_q;
+          tag_new.last = 1'b1;
+        end else if (fifo_eof || index_next == LAST_BEAT) begin
+          tag_new.abort_frame = handed_q;
+        end else begin
+          tag_new.send = handed_q;
+        end
+      end
+    end
+    if (abort_marker) begin
+      tag_new.abort_frame = 1'b1;
+    end
+  end
+
+  assign fifo_take = take;
+  assign sof_taken = start;
+  assign frame_handed = start & hand_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q           <= 1'b0;
+      in_frame_q        <= 1'b0;
+      handed_q          <= 1'b0;
+      load_q            <= 1'b0;
+      index_q           <= '0;
+      frame_number_q    <= '0;
+      baselines_valid_q <= 1'b0;
+      cfg_q             <= '0;
+    end else begin
+      phase_q <= ~phase_q;
+      if (fifo_flush || abort_marker) begin
+        in_frame_q <= 1'b0;
+        handed_q   <= 1'b0;
+      end else if (start) begin
+        in_frame_q     <= ~fifo_eof;
+        handed_q       <= hand_new;
+        load_q         <= ~baselines_valid_q;
+        index_q        <= '0;
+        frame_number_q <= frame_number_q + 12'd1;
+        cfg_q          <= cfg_live;
+      end else if (tag_new.beat) begin
+        index_q <= index_next;
+        if (fifo_eof || index_next == LAST_BEAT) begin
+          in_frame_q <= 1'b0;
+          handed_q   <= 1'b0;
+        end
+        if (tag_new.last) begin
+          baselines_valid_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign baselines_valid = baselines_valid_q;
+
+  // tag pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= STAGES; i++) begin
+        tag_q[i] <= '0;
+      end
+    end else begin
+      tag_q[1] <= tag_new;
+      for (int i = 2; i <= STAGES; i++) begin
+        tag_q[i] <= tag_q[i-1];
+      end
+    end
+  end
+
+  // stage 1: read request
+  logic [63:0] raw1_q;
+  logic [8:0]  index1_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw1_q   <= '0;
+      index1_q <= '0;
+    end else if (take) begin
+      raw1_q   <= fifo_data;
+      index1_q <= start ? 9'd0 : index_next;
+    end
+  end
+
+  // stage 2: sram access
+  logic [63:0] raw2_q;
+  logic [8:0]  index2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw2_q   <= '0;
+      index2_q <= '0;
+    end else if (tag_q[1].beat) begin
+      raw2_q   <= raw1_q;
+      index2_q <= index1_q;
+    end
+  end
+
+  // baseline banks, two per beat, plain raster order
+  logic [7:0]  write_addr_q;
+  logic        write_pair_q;
+  logic [63:0] write_data_q;
+  logic [31:0] read_data [4];
+  logic [31:0] read_data_q [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    localparam logic PAIR = 1'(bank / 2);
+    localparam int HALF = bank % 2;
+
+    logic bank_write;
+    logic bank_read;
+
+    assign bank_write = tag_q[6].beat & (write_pair_q == PAIR);
+    assign bank_read = tag_q[1].beat & (index1_q[0] == PAIR);
+
+    ttp_sram_1p u_sram (
+      .clk   (clk),
+      .en    (bank_write | bank_read),
+      .we    (bank_write),
+      .addr  (bank_write ? write_addr_q : index1_q[8:1]),
+      .wdata (write_data_q[32*HALF +: 32]),
+      .wmask ('1),
+      .rdata (read_data[bank])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_data_q[bank] <= '0;
+      end
+    end else if (tag_q[2].beat) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_data_q[bank] <= read_data[bank];
+      end
+    end
+  end
+
+  // stage 3: difference
+  logic [63:0] raw3_q;
+  logic [8:0]  index3_q;
+  logic [63:0] base3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw3_q   <= '0;
+      index3_q <= '0;
+    end else if (tag_q[2].beat) begin
+      raw3_q   <= raw2_q;
+      index3_q <= index2_q;
+    end
+  end
+
+  assign base3 = index3_q[0] ? {read_data_q[3], read_data_q[2]} : {read_data_q[1], read_data_q[0]};
+
+  logic signed [16:0] diff4_q [4];
+  logic [15:0]        base4_q [4];
+  logic [15:0]        raw4_q [4];
+  logic [8:0]         index4_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index4_q <= '0;
+      for (int node = 0; node < 4; node++) begin
+        diff4_q[node] <= '0;
+        base4_q[node] <= '0;
+        raw4_q[node]  <= '0;
+      end
+    end else if (tag_q[3].beat) begin
+      index4_q <= index3_q;
+      for (int node = 0; node < 4; node++) begin
+        diff4_q[node] <= $signed({1'b0, raw3_q[16*node +: 16]}) - $signed({1'b0, base3[16*node +: 16]});
+        base4_q[node] <= base3[16*node +: 16];
+        raw4_q[node]  <= raw3_q[16*node +: 16];
+      end
+    end
+  end
+
+  // stage 4: gain and baseline step
+  logic signed [8:0]  gain;
+  logic signed [25:0] product5_q [4];
+  logic [15:0]        step_base5_q [4];
+  logic [15:0]        base5_q [4];
+  logic [15:0]        raw5_q [4];
+  logic [8:0]         index5_q;
+
+  assign gain = $signed({1'b0, cfg_q.delta_gain});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index5_q <= '0;
+      for (int node = 0; node < 4; node++) begin
+        product5_q[node]   <= '0;
+        step_base5_q[node] <= '0;
+        base5_q[node]      <= '0;
+        raw5_q[node]       <= '0;
+      end
+    end else if (tag_q[4].beat) begin
+      index5_q <= index4_q;
+      for (int node = 0; node < 4; node++) begin
+        product5_q[node]   <= diff4_q[node] * gain;
+        step_base5_q[node] <= base4_q[node] + 16'(diff4_q[node] >>> cfg_q.baseline_shift);
+        base5_q[node]      <= base4_q[node];
+        raw5_q[node]       <= raw4_q[node];
+      end
+    end
+  end
+
+  // stage 5: saturate, touch and new baseline
+  logic signed [21:0] scaled [4];
+  logic signed [15:0] delta [4];
+  logic [3:0]         touched;
+  logic [15:0]        base_new [4];
+
+  always_comb begin
+    for (int node = 0; node < 4; node++) begin
+      scaled[node] = 22'(product5_q[node] >>> 4);
+      if (scaled[node] > 22'sd32767) begin
+        delta[node] = 16'sh7fff;
+      end else if (scaled[node] < -22'sd32768) begin
+        delta[node] = 16'sh8000;
+      end else begin
+        delta[node] = scaled[node][15:0];
+      end
+      touched[node] = ~tag_q[5].load & (delta[node] > $signed({1'b0, cfg_q.touch_threshold}));
+      if (tag_q[5].load) begin
+        base_new[node] = raw5_q[node];
+      end else if (touched[node]) begin
+        base_new[node] = base5_q[node];
+      end else begin
+        base_new[node] = step_base5_q[node];
+      end
+    end
+  end
+
+  logic [63:0] delta6_q;
+  logic [3:0]  touched6_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta6_q     <= '0;
+      touched6_q   <= '0;
+      write_data_q <= '0;
+      write_addr_q <= '0;
+      write_pair_q <= 1'b0;
+    end else if (tag_q[5].beat) begin
+      for (int node = 0; node < 4; node++) begin
+        delta6_q[16*node +: 16]     <= delta[node];
+        write_data_q[16*node +: 16] <= base_new[node];
+      end
+      touched6_q   <= touched;
+      write_addr_q <= index5_q[8:1];
+      write_pair_q <= index5_q[0];
+    end
+  end
+
+  // stage 6: delta stream
+  assign dlt_valid = tag_q[6].send;
+  assign dlt_data = delta6_q;
+  assign dlt_sof = tag_q[6].sof;
+  assign dlt_eof = tag_q[6].last;
+  assign dlt_frame = frame_number_q;
+  assign dlt_abort = tag_q[6].abort_frame;
+
+  // touch, wake and idle at the end of a frame
+  logic        frame_touch_q;
+  logic        touch_so_far;
+  logic [15:0] idle_count_q;
+  logic [15:0] idle_count_next;
+  logic        pm_wake_q;
+  logic        pm_idle_q;
+  logic        frame_end;
+
+  assign touch_so_far = (frame_touch_q & ~tag_q[6].sof) | (|touched6_q);
+  assign frame_end = tag_q[6].beat & tag_q[6].last & ~tag_q[6].load;
+  assign idle_count_next = (idle_count_q == 16'hffff) ? idle_count_q : idle_count_q + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_touch_q <= 1'b0;
+      idle_count_q  <= '0;
+      pm_wake_q     <= 1'b0;
+      pm_idle_q     <= 1'b0;
+    end else begin
+      if (tag_q[6].beat) begin
+        frame_touch_q <= touch_so_far;
+      end
+      if (frame_end) begin
+        if (touch_so_far) begin
+          idle_count_q <= '0;
+          pm_idle_q    <= 1'b0;
+        end else begin
+          idle_count_q <= idle_count_next;
+          if (idle_count_next >= cfg_q.idle_frames) begin
+            pm_idle_q <= 1'b1;
+          end
+        end
+      end
+      if (wake_clear) begin
+        pm_wake_q <= 1'b0;
+      end else if (frame_end && touch_so_far && asleep) begin
+        pm_wake_q <= 1'b1;
+      end
+    end
+  end
+
+  assign pm_wake = pm_wake_q;
+  assign pm_idle = pm_idle_q;
+
+endmodule

@@ -1,0 +1,165 @@
+module ttp_power_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_rst_n,
+
+  input  logic        pm_sleep_req,
+  output logic        pm_sleep_ack,
+
+  input  logic        frame_handed,
+  input  logic        report_done,
+  input  logic        drop_event,
+  input  logic        tracker_packet_open,
+
+  output logic        hand_enable,
+  output logic        grant_block,
+  output logic        wake_clear,
+  output logic        trk_clk_en,
+  output logic        trk_rst_n,
+  output logic        iso_n,
+  output logic [31:0] frames_handed,
+  output logic [31:0] frames_done
+);
+
+  typedef enum logic [3:0] {
+    AWAKE,
+    DRAIN,
+    ISOLATE,
+    CLOCK_OFF,
+    RESET,
+    ACKNOWLEDGE,
+    ASLEEP,
+    WAKE_RESET,
+    DEISOLATE,
+    WAKE_ACKNOWLEDGE
+  } state_t;
+
+  state_t      state_q;
+  logic        req_q;
+  logic        iso_en_q;
+  logic        trk_clk_en_q;
+  logic        trk_rst_n_q;
+  logic        commit_q;
+  logic        ack_q;
+  logic        hand_enable_q;
+  logic [3:0]  hold_count_q;
+  logic [31:0] handed_count_q;
+  logic [31:0] done_count_q;
+  logic        drained;
+
+  // frame counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handed_count_q <= '0;
+      done_count_q   <= '0;
+    end else begin
+      if (frame_handed) begin
+        handed_count_q <= handed_count_q + 32'd1;
+      end
+      if (report_done || drop_event) begin
+        done_count_q <= done_count_q + 32'(report_done) + 32'(drop_event);
+      end
+    end
+  end
+
+  assign drained = (handed_count_q == done_count_q) & ~tracker_packet_open;
+
+  // the request register resets as a standing request, so the first test sees a sampled port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_q <= 1'b1;
+    end else begin
+      req_q <= pm_sleep_req;
+    end
+  end
+
+  // sleep and wake sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= ASLEEP;
+      iso_en_q      <= 1'b1;
+      trk_clk_en_q  <= 1'b0;
+      trk_rst_n_q   <= 1'b0;
+      commit_q      <= 1'b1;
+      ack_q         <= 1'b1;
+      hand_enable_q <= 1'b0;
+      hold_count_q  <= '0;
+    end else begin
+      case (state_q)
+        AWAKE: begin
+          if (req_q) begin
+            hand_enable_q <= 1'b0;
+            state_q       <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!req_q) begin
+            hand_enable_q <= 1'b1;
+            state_q       <= AWAKE;
+          end else if (drained) begin
+            commit_q <= 1'b1;
+            state_q  <= ISOLATE;
+          end
+        end
+        ISOLATE: begin
+          iso_en_q <= 1'b1;
+          state_q  <= CLOCK_OFF;
+        end
+        CLOCK_OFF: begin
+          trk_clk_en_q <= 1'b0;
+          state_q      <= RESET;
+        end
+        RESET: begin
+          trk_rst_n_q <= 1'b0;
+          state_q     <= ACKNOWLEDGE;
+        end
+        ACKNOWLEDGE: begin
+          ack_q   <= 1'b1;
+          state_q <= ASLEEP;
+        end
+        ASLEEP: begin
+          if (!req_q) begin
+            trk_clk_en_q <= 1'b1;
+            hold_count_q <= '0;
+            state_q      <= WAKE_RESET;
+          end
+        end
+        WAKE_RESET: begin
+          hold_count_q <= hold_count_q + 4'd1;
+          if (hold_count_q == 4'd15) begin
+            trk_rst_n_q <= 1'b1;
+            state_q     <= DEISOLATE;
+          end
+        end
+        DEISOLATE: begin
+          iso_en_q      <= 1'b0;
+          commit_q      <= 1'b0;
+          hand_enable_q <= 1'b1;
+          state_q       <= WAKE_ACKNOWLEDGE;
+        end
+        WAKE_ACKNOWLEDGE: begin
+          ack_q   <= 1'b0;
+          state_q <= AWAKE;
+        end
+        default: begin
+          state_q <= ASLEEP;
+        end
+      endcase
+    end
+  end
+
+  assign wake_clear = (state_q == WAKE_ACKNOWLEDGE);
+
+  assign pm_sleep_ack = ack_q;
+  assign hand_enable = hand_enable_q;
+  assign grant_block = commit_q;
+  assign trk_clk_en = trk_clk_en_q;
+  assign frames_handed = handed_count_q;
+  assign frames_done = done_count_q;
+
+  // scan mode holds isolation off and takes the tracking reset from the port
+  assign iso_n = scan_mode | ~iso_en_q;
+  assign trk_rst_n = scan_mode ? scan_rst_n : trk_rst_n_q;
+
+endmodule
