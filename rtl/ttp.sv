@@ -38,8 +38,8 @@ module ttp
   logic afe_rst_n;
   logic afe_reset_in_n;
 
-  // either port reset clears the write side, and scan mode takes it from rst_core_n alone
-  assign afe_reset_in_n = rst_core_n & (rst_afe_n | scan_mode);
+  // either port reset clears the write side
+  assign afe_reset_in_n = rst_core_n & rst_afe_n;
 
   ttp_reset_sync u_core_reset_sync (
     .clk       (clk_core),

@@ -103,24 +103,33 @@ module ttp_config
     end
   end
 
-  // counters
+  // counters, behind registered pulses
+  logic        sof_pulse_q;
+  logic        drop_pulse_q;
+  logic        error_pulse_q;
   logic [31:0] frames_in_q;
   logic [31:0] frames_dropped_q;
   logic [31:0] cmd_errors_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sof_pulse_q      <= 1'b0;
+      drop_pulse_q     <= 1'b0;
+      error_pulse_q    <= 1'b0;
       frames_in_q      <= '0;
       frames_dropped_q <= '0;
       cmd_errors_q     <= '0;
     end else begin
-      if (sof_taken) begin
+      sof_pulse_q   <= sof_taken;
+      drop_pulse_q  <= drop_event;
+      error_pulse_q <= packet_error;
+      if (sof_pulse_q) begin
         frames_in_q <= frames_in_q + 32'd1;
       end
-      if (drop_event) begin
+      if (drop_pulse_q) begin
         frames_dropped_q <= frames_dropped_q + 32'd1;
       end
-      if (packet_error) begin
+      if (error_pulse_q) begin
         cmd_errors_q <= cmd_errors_q + 32'd1;
       end
     end

@@ -30,7 +30,7 @@ module ttp_ingest
   output logic        dlt_abort
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 8;
   localparam logic [8:0] LAST_BEAT = 9'd511;
 
   typedef struct packed {
@@ -42,7 +42,7 @@ module ttp_ingest
     logic load;
   } tag_t;
 
-  // pipeline tags, stage 1 (read request) to stage 6 (write back)
+  // pipeline tags, stage 1 (read request) to stage 8 (write back)
   tag_t tag_q [1:STAGES];
   logic pipe_busy;
 
@@ -212,7 +212,7 @@ module ttp_ingest
     logic bank_write;
     logic bank_read;
 
-    assign bank_write = tag_q[6].beat & (write_pair_q == PAIR);
+    assign bank_write = tag_q[8].beat & (write_pair_q == PAIR);
     assign bank_read = tag_q[1].beat & (index1_q[0] == PAIR);
 
     ttp_sram_1p u_sram (
@@ -278,45 +278,102 @@ module ttp_ingest
     end
   end
 
-  // stage 4: gain and baseline step
-  logic signed [8:0]  gain;
-  logic signed [25:0] product5_q [4];
-  logic [15:0]        step_base5_q [4];
+  // stage 4: gain partial products reduced to carry-save form, baseline step shift
+  function automatic logic [51:0] full_add(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [25:0] sum;
+    logic [24:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]);
+    return {carry, 1'b0, sum};
+  endfunction
+
+  logic [25:0]        product_sum5_q [4];
+  logic [25:0]        product_carry5_q [4];
+  logic signed [16:0] step5_q [4];
   logic [15:0]        base5_q [4];
   logic [15:0]        raw5_q [4];
   logic [8:0]         index5_q;
+  logic [25:0]        rows [4][8];
+  logic [25:0]        level1 [4][6];
+  logic [25:0]        level2 [4][4];
+  logic [25:0]        level3 [4][3];
+  logic [25:0]        level4 [4][2];
 
-  assign gain = $signed({1'b0, cfg_q.delta_gain});
+  always_comb begin
+    for (int node = 0; node < 4; node++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        rows[node][bit_index] = cfg_q.delta_gain[bit_index] ? (26'(diff4_q[node]) << bit_index) : 26'd0;
+      end
+      {level1[node][1], level1[node][0]} = full_add(rows[node][0], rows[node][1], rows[node][2]);
+      {level1[node][3], level1[node][2]} = full_add(rows[node][3], rows[node][4], rows[node][5]);
+      level1[node][4] = rows[node][6];
+      level1[node][5] = rows[node][7];
+      {level2[node][1], level2[node][0]} = full_add(level1[node][0], level1[node][1], level1[node][2]);
+      {level2[node][3], level2[node][2]} = full_add(level1[node][3], level1[node][4], level1[node][5]);
+      {level3[node][1], level3[node][0]} = full_add(level2[node][0], level2[node][1], level2[node][2]);
+      level3[node][2] = level2[node][3];
+      {level4[node][1], level4[node][0]} = full_add(level3[node][0], level3[node][1], level3[node][2]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index5_q <= '0;
       for (int node = 0; node < 4; node++) begin
-        product5_q[node]   <= '0;
-        step_base5_q[node] <= '0;
-        base5_q[node]      <= '0;
-        raw5_q[node]       <= '0;
+        product_sum5_q[node]   <= '0;
+        product_carry5_q[node] <= '0;
+        step5_q[node]          <= '0;
+        base5_q[node]          <= '0;
+        raw5_q[node]           <= '0;
       end
     end else if (tag_q[4].beat) begin
       index5_q <= index4_q;
       for (int node = 0; node < 4; node++) begin
-        product5_q[node]   <= diff4_q[node] * gain;
-        step_base5_q[node] <= base4_q[node] + 16'(diff4_q[node] >>> cfg_q.baseline_shift);
-        base5_q[node]      <= base4_q[node];
-        raw5_q[node]       <= raw4_q[node];
+        product_sum5_q[node]   <= level4[node][0];
+        product_carry5_q[node] <= level4[node][1];
+        step5_q[node]          <= diff4_q[node] >>> cfg_q.baseline_shift;
+        base5_q[node]          <= base4_q[node];
+        raw5_q[node]           <= raw4_q[node];
       end
     end
   end
 
-  // stage 5: saturate, touch and new baseline
+  // stage 5: product and stepped baseline
+  logic signed [25:0] product6_q [4];
+  logic [15:0]        keep6_q [4];
+  logic [15:0]        move6_q [4];
+  logic [8:0]         index6_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index6_q <= '0;
+      for (int node = 0; node < 4; node++) begin
+        product6_q[node] <= '0;
+        keep6_q[node]    <= '0;
+        move6_q[node]    <= '0;
+      end
+    end else if (tag_q[5].beat) begin
+      index6_q <= index5_q;
+      for (int node = 0; node < 4; node++) begin
+        product6_q[node] <= product_sum5_q[node] + product_carry5_q[node];
+        keep6_q[node]    <= base5_q[node];
+        if (tag_q[5].load) begin
+          move6_q[node] <= raw5_q[node];
+        end else begin
+          move6_q[node] <= base5_q[node] + 16'(step5_q[node]);
+        end
+      end
+    end
+  end
+
+  // stage 6: saturate and touch
   logic signed [21:0] scaled [4];
   logic signed [15:0] delta [4];
   logic [3:0]         touched;
-  logic [15:0]        base_new [4];
 
   always_comb begin
     for (int node = 0; node < 4; node++) begin
-      scaled[node] = 22'(product5_q[node] >>> 4);
+      scaled[node] = 22'(product6_q[node] >>> 4);
       if (scaled[node] > 22'sd32767) begin
         delta[node] = 16'sh7fff;
       end else if (scaled[node] < -22'sd32768) begin
@@ -324,45 +381,63 @@ module ttp_ingest
       end else begin
         delta[node] = scaled[node][15:0];
       end
-      touched[node] = ~tag_q[5].load & (delta[node] > $signed({1'b0, cfg_q.touch_threshold}));
-      if (tag_q[5].load) begin
-        base_new[node] = raw5_q[node];
-      end else if (touched[node]) begin
-        base_new[node] = base5_q[node];
-      end else begin
-        base_new[node] = step_base5_q[node];
-      end
+      touched[node] = ~tag_q[6].load & (scaled[node] > $signed({7'd0, cfg_q.touch_threshold}));
     end
   end
 
-  logic [63:0] delta6_q;
-  logic [3:0]  touched6_q;
+  logic [63:0] delta7_q;
+  logic [3:0]  touched7_q;
+  logic [63:0] keep7_q;
+  logic [63:0] move7_q;
+  logic [8:0]  index7_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delta6_q     <= '0;
-      touched6_q   <= '0;
-      write_data_q <= '0;
-      write_addr_q <= '0;
-      write_pair_q <= 1'b0;
-    end else if (tag_q[5].beat) begin
+      delta7_q   <= '0;
+      touched7_q <= '0;
+      keep7_q    <= '0;
+      move7_q    <= '0;
+      index7_q   <= '0;
+    end else if (tag_q[6].beat) begin
       for (int node = 0; node < 4; node++) begin
-        delta6_q[16*node +: 16]     <= delta[node];
-        write_data_q[16*node +: 16] <= base_new[node];
+        delta7_q[16*node +: 16] <= delta[node];
+        keep7_q[16*node +: 16]  <= keep6_q[node];
+        move7_q[16*node +: 16]  <= move6_q[node];
       end
-      touched6_q   <= touched;
-      write_addr_q <= index5_q[8:1];
-      write_pair_q <= index5_q[0];
+      touched7_q <= touched;
+      index7_q   <= index6_q;
     end
   end
 
-  // stage 6: delta stream
-  assign dlt_valid = tag_q[6].send;
-  assign dlt_data = delta6_q;
-  assign dlt_sof = tag_q[6].sof;
-  assign dlt_eof = tag_q[6].last;
+  // stage 7: a touched node keeps its baseline
+  logic [63:0] delta8_q;
+  logic [3:0]  touched8_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta8_q     <= '0;
+      touched8_q   <= '0;
+      write_data_q <= '0;
+      write_addr_q <= '0;
+      write_pair_q <= 1'b0;
+    end else if (tag_q[7].beat) begin
+      for (int node = 0; node < 4; node++) begin
+        write_data_q[16*node +: 16] <= touched7_q[node] ? keep7_q[16*node +: 16] : move7_q[16*node +: 16];
+      end
+      delta8_q     <= delta7_q;
+      touched8_q   <= touched7_q;
+      write_addr_q <= index7_q[8:1];
+      write_pair_q <= index7_q[0];
+    end
+  end
+
+  // stage 8: write back and delta stream
+  assign dlt_valid = tag_q[8].send;
+  assign dlt_data = delta8_q;
+  assign dlt_sof = tag_q[8].sof;
+  assign dlt_eof = tag_q[8].last;
   assign dlt_frame = frame_number_q;
-  assign dlt_abort = tag_q[6].abort_frame;
+  assign dlt_abort = tag_q[8].abort_frame;
 
   // touch, wake and idle at the end of a frame
   logic        frame_touch_q;
@@ -373,8 +448,8 @@ module ttp_ingest
   logic        pm_idle_q;
   logic        frame_end;
 
-  assign touch_so_far = (frame_touch_q & ~tag_q[6].sof) | (|touched6_q);
-  assign frame_end = tag_q[6].beat & tag_q[6].last & ~tag_q[6].load;
+  assign touch_so_far = (frame_touch_q & ~tag_q[8].sof) | (|touched8_q);
+  assign frame_end = tag_q[8].beat & tag_q[8].last & ~tag_q[8].load;
   assign idle_count_next = (idle_count_q == 16'hffff) ? idle_count_q : idle_count_q + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -384,7 +459,7 @@ module ttp_ingest
       pm_wake_q     <= 1'b0;
       pm_idle_q     <= 1'b0;
     end else begin
-      if (tag_q[6].beat) begin
+      if (tag_q[8].beat) begin
         frame_touch_q <= touch_so_far;
       end
       if (frame_end) begin

@@ -49,21 +49,32 @@ module ttp_power_ctrl (
   logic        drained;
 
   // frame counters
+  // the pulses are registered first, and a handed frame still in that register blocks the drain test
+  logic handed_pulse_q;
+  logic report_pulse_q;
+  logic drop_pulse_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      handed_pulse_q <= 1'b0;
+      report_pulse_q <= 1'b0;
+      drop_pulse_q   <= 1'b0;
       handed_count_q <= '0;
       done_count_q   <= '0;
     end else begin
-      if (frame_handed) begin
+      handed_pulse_q <= frame_handed;
+      report_pulse_q <= report_done;
+      drop_pulse_q   <= drop_event;
+      if (handed_pulse_q) begin
         handed_count_q <= handed_count_q + 32'd1;
       end
-      if (report_done || drop_event) begin
-        done_count_q <= done_count_q + 32'(report_done) + 32'(drop_event);
+      if (report_pulse_q || drop_pulse_q) begin
+        done_count_q <= done_count_q + 32'(report_pulse_q) + 32'(drop_pulse_q);
       end
     end
   end
 
-  assign drained = (handed_count_q == done_count_q) & ~tracker_packet_open;
+  assign drained = (handed_count_q == done_count_q) & ~handed_pulse_q & ~tracker_packet_open;
 
   // the request register resets as a standing request, so the first test sees a sampled port
   always_ff @(posedge clk or negedge rst_n) begin

@@ -112,23 +112,24 @@ module ttp_report_mux (
       out_data_q   <= '0;
       out_last_q   <= 1'b0;
       skid_valid_q <= 1'b0;
-      skid_data_q  <= '0;
-      skid_last_q  <= 1'b0;
     end else if (out_load) begin
       skid_valid_q <= 1'b0;
-      if (skid_valid_q) begin
-        out_valid_q <= 1'b1;
-        out_data_q  <= skid_data_q;
-        out_last_q  <= skid_last_q;
-      end else begin
-        out_valid_q <= accept;
-        out_data_q  <= select_data;
-        out_last_q  <= select_last;
-      end
+      out_valid_q  <= skid_valid_q | accept;
+      out_data_q   <= skid_valid_q ? skid_data_q : select_data;
+      out_last_q   <= skid_valid_q ? skid_last_q : select_last;
     end else if (accept) begin
       skid_valid_q <= 1'b1;
-      skid_data_q  <= select_data;
-      skid_last_q  <= select_last;
+    end
+  end
+
+  // an empty skid entry follows the selected source, which keeps rpt_ready off its enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data_q <= '0;
+      skid_last_q <= 1'b0;
+    end else if (!skid_valid_q) begin
+      skid_data_q <= select_data;
+      skid_last_q <= select_last;
     end
   end
 
