@@ -147,6 +147,25 @@ module ttp_tracker
   wire [3:0] rdata_index = read_tag[1][3:0];
   wire reads_idle = !sram_en && (read_valid == 2'b00);
 
+  // array views
+  logic [15:0] track_valid_view;
+  logic [15:0] matched_view;
+  logic [15:0] born_view;
+  logic [15:0] contact_taken_view;
+  logic [15:0] used_view;
+  logic [15:0] row_used_view;
+  logic [7:0] list_label_view [16];
+  logic [3:0] source_view [16];
+  logic [12:0] contact_x_view [16];
+  logic [12:0] contact_y_view [16];
+  logic [7:0] contact_count_view [16];
+  logic [11:0] contact_peak_view [16];
+  logic signed [23:0] u_view [16];
+  logic signed [23:0] v_view [16];
+  logic signed [23:0] minv_view [16];
+  logic [3:0] way_view [16];
+  logic [3:0] p_view [16];
+
   // candidate filter
   logic cand_valid;
   logic [18:0] cand_wsum;
@@ -218,7 +237,7 @@ module ttp_tracker
     list_rank = '0;
     list_count = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      if (list_valid[k] && list_label[k] < list_label[index]) begin
+      if (list_valid[k] && list_label[k] < list_label_view[index]) begin
         list_rank = list_rank + 4'd1;
       end
       if (list_valid[k]) begin
@@ -253,9 +272,11 @@ module ttp_tracker
   assign sum_x = saturate(19'(pos_x) + 19'(vel_x));
   assign sum_y = saturate(19'(pos_y) + 19'(vel_y));
 
-  logic cost_valid [2];
-  logic [3:0] cost_column [2];
-  logic cost_open [2];
+  logic cost_valid [3];
+  logic [3:0] cost_column [3];
+  logic cost_open [3];
+  logic [12:0] cost_x;
+  logic [12:0] cost_y;
   logic signed [17:0] diff_x;
   logic signed [17:0] diff_y;
   logic signed [17:0] diff_x_neg;
@@ -266,12 +287,13 @@ module ttp_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cost_valid[0] <= 1'b0;
-      cost_valid[1] <= 1'b0;
-      cost_column[0] <= '0;
-      cost_column[1] <= '0;
-      cost_open[0] <= 1'b0;
-      cost_open[1] <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        cost_valid[k] <= 1'b0;
+        cost_column[k] <= '0;
+        cost_open[k] <= 1'b0;
+      end
+      cost_x <= '0;
+      cost_y <= '0;
       diff_x <= '0;
       diff_y <= '0;
       diff_x_neg <= '0;
@@ -280,20 +302,26 @@ module ttp_tracker
     end else begin
       cost_valid[0] <= (state == COST) && (column != 4'd10);
       cost_column[0] <= column;
-      cost_open[0] <= track_valid[index] && (column < contact_number);
-      diff_x <= 18'(pred_x) - 18'(contact_x[column]);
-      diff_y <= 18'(pred_y) - 18'(contact_y[column]);
-      diff_x_neg <= 18'(contact_x[column]) - 18'(pred_x);
-      diff_y_neg <= 18'(contact_y[column]) - 18'(pred_y);
+      cost_open[0] <= track_valid_view[index] && (column < contact_number);
+      cost_x <= contact_x_view[column];
+      cost_y <= contact_y_view[column];
 
       cost_valid[1] <= cost_valid[0];
       cost_column[1] <= cost_column[0];
       cost_open[1] <= cost_open[0];
+      diff_x <= 18'(pred_x) - 18'(cost_x);
+      diff_y <= 18'(pred_y) - 18'(cost_y);
+      diff_x_neg <= 18'(cost_x) - 18'(pred_x);
+      diff_y_neg <= 18'(cost_y) - 18'(pred_y);
+
+      cost_valid[2] <= cost_valid[1];
+      cost_column[2] <= cost_column[1];
+      cost_open[2] <= cost_open[1];
       distance <= (diff_x[17] ? diff_x_neg : diff_x) + (diff_y[17] ? diff_y_neg : diff_y);
     end
   end
 
-  assign cost_word = (cost_open[1] && distance <= {2'b00, cfg.gate}) ? distance[16:0] : big;
+  assign cost_word = (cost_open[2] && distance <= {2'b00, cfg.gate}) ? distance[16:0] : big;
 
   // assignment state, rows and columns numbered from 1
   logic signed [23:0] u [1:SLOTS];
@@ -313,7 +341,48 @@ module ttp_tracker
   logic scan_b_valid;
   logic [3:0] scan_b_column;
   logic signed [23:0] scan_b_min;
-  wire [3:0] way_next = way[j0];
+  // zero-filled views, so that every 4-bit index reads a defined value
+  assign track_valid_view = 16'(track_valid);
+  assign matched_view = 16'(matched);
+  assign born_view = 16'(born);
+  assign contact_taken_view = 16'(contact_taken);
+  assign used_view = {5'd0, used, 1'b0};
+  assign row_used_view = {5'd0, row_used, 1'b0};
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      list_label_view[k] = '0;
+      source_view[k] = '0;
+      contact_x_view[k] = '0;
+      contact_y_view[k] = '0;
+      contact_count_view[k] = '0;
+      contact_peak_view[k] = '0;
+      u_view[k] = '0;
+      v_view[k] = '0;
+      minv_view[k] = '0;
+      way_view[k] = '0;
+      p_view[k] = '0;
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      list_label_view[k] = list_label[k];
+      source_view[k] = source[k];
+      contact_x_view[k] = contact_x[k];
+      contact_y_view[k] = contact_y[k];
+      contact_count_view[k] = contact_count[k];
+      contact_peak_view[k] = contact_peak[k];
+    end
+    for (int k = 1; k <= SLOTS; k++) begin
+      u_view[k] = u[k];
+      v_view[k] = v[k];
+      minv_view[k] = minv[k];
+      way_view[k] = way[k];
+    end
+    for (int k = 0; k <= SLOTS; k++) begin
+      p_view[k] = p[k];
+    end
+  end
+
+  wire [3:0] way_next = way_view[j0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,11 +411,11 @@ module ttp_tracker
       scan_a_valid <= (state == HUNG_SCAN) && rdata_valid;
       if (rdata_valid) begin
         scan_a_column <= rdata_index;
-        scan_a_cur <= $signed(24'(rdata[16:0])) - u[i0] - v[rdata_index];
+        scan_a_cur <= $signed(24'(rdata[16:0])) - u_view[i0] - v_view[rdata_index];
       end
-      scan_b_valid <= scan_a_valid && !used[scan_a_column];
+      scan_b_valid <= scan_a_valid && !used_view[scan_a_column];
       scan_b_column <= scan_a_column;
-      scan_b_min <= (scan_a_cur < minv[scan_a_column]) ? scan_a_cur : minv[scan_a_column];
+      scan_b_min <= (scan_a_cur < minv_view[scan_a_column]) ? scan_a_cur : minv_view[scan_a_column];
 
       case (state)
         HUNG_INIT: begin
@@ -374,14 +443,14 @@ module ttp_tracker
           if (j0 != 4'd0) begin
             used[j0] <= 1'b1;
           end
-          row_used[p[j0]] <= 1'b1;
-          i0 <= p[j0];
+          row_used[p_view[j0]] <= 1'b1;
+          i0 <= p_view[j0];
           delta <= INF;
           j1 <= '0;
         end
 
         HUNG_SCAN: begin
-          if (scan_a_valid && !used[scan_a_column] && scan_a_cur < minv[scan_a_column]) begin
+          if (scan_a_valid && !used_view[scan_a_column] && scan_a_cur < minv_view[scan_a_column]) begin
             minv[scan_a_column] <= scan_a_cur;
             way[scan_a_column] <= j0;
           end
@@ -392,13 +461,13 @@ module ttp_tracker
         end
 
         HUNG_UPDATE: begin
-          if (row_used[column]) begin
-            u[column] <= u[column] + delta;
+          if (row_used_view[column]) begin
+            u[column] <= u_view[column] + delta;
           end
-          if (used[column]) begin
-            v[column] <= v[column] - delta;
+          if (used_view[column]) begin
+            v[column] <= v_view[column] - delta;
           end else begin
-            minv[column] <= minv[column] - delta;
+            minv[column] <= minv_view[column] - delta;
           end
           if (column == 4'd10) begin
             j0 <= j1;
@@ -406,7 +475,7 @@ module ttp_tracker
         end
 
         HUNG_AUGMENT: begin
-          p[j0] <= p[way_next];
+          p[j0] <= p_view[way_next];
           j0 <= way_next;
         end
 
@@ -504,8 +573,8 @@ module ttp_tracker
   logic beat_lift;
   logic [3:0] birth_slot;
   wire [3:0] pending_slot = (pending_first < 5'd10) ? pending_first[3:0] : 4'(pending_first - 5'd10);
-  wire [3:0] beat_source = source[beat_slot];
-  wire [3:0] match_row = p[rdata_index] - 4'd1;
+  wire [3:0] beat_source = source_view[beat_slot];
+  wire [3:0] match_row = p_view[rdata_index] - 4'd1;
 
   // frame sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -620,7 +689,7 @@ module ttp_tracker
             state <= PRED_READ;
           end else begin
             rec_en <= 1'b1;
-            rec_addr <= list_label[index];
+            rec_addr <= list_label_view[index];
             state <= CENT_WAIT;
           end
         end
@@ -667,7 +736,7 @@ module ttp_tracker
 
         // prediction of each valid track, then its row of the cost matrix
         PRED_READ: begin
-          if (!track_valid[index]) begin
+          if (!track_valid_view[index]) begin
             column <= '0;
             state <= COST;
           end else begin
@@ -708,13 +777,13 @@ module ttp_tracker
           if (column != 4'd10) begin
             column <= column + 4'd1;
           end
-          if (cost_valid[1]) begin
+          if (cost_valid[2]) begin
             sram_en <= 1'b1;
             sram_we <= 1'b1;
-            sram_addr <= cost_address(index, cost_column[1]);
+            sram_addr <= cost_address(index, cost_column[2]);
             sram_wdata <= {15'd0, cost_word};
           end
-          if (column == 4'd10 && !cost_valid[0] && !cost_valid[1]) begin
+          if (column == 4'd10 && !cost_valid[0] && !cost_valid[1] && !cost_valid[2]) begin
             step <= '0;
             index <= index + 4'd1;
             hung_row <= 4'd1;
@@ -751,7 +820,7 @@ module ttp_tracker
         HUNG_UPDATE: begin
           column <= column + 4'd1;
           if (column == 4'd10) begin
-            state <= (p[j1] != 4'd0) ? HUNG_STEP : HUNG_AUGMENT;
+            state <= (p_view[j1] != 4'd0) ? HUNG_STEP : HUNG_AUGMENT;
           end
         end
 
@@ -771,7 +840,7 @@ module ttp_tracker
         MATCH: begin
           if (column != 4'd11) begin
             sram_en <= 1'b1;
-            sram_addr <= cost_address(p[column] - 4'd1, column - 4'd1);
+            sram_addr <= cost_address(p_view[column] - 4'd1, column - 4'd1);
             sram_tag <= {3'd0, column};
             column <= column + 4'd1;
           end else if (reads_idle) begin
@@ -792,9 +861,9 @@ module ttp_tracker
             index <= '0;
             step <= '0;
             state <= BIRTH;
-          end else if (!track_valid[index]) begin
+          end else if (!track_valid_view[index]) begin
             index <= index + 4'd1;
-          end else if (!matched[index]) begin
+          end else if (!matched_view[index]) begin
             sram_en <= 1'b1;
             sram_addr <= {1'b0, index, WORD_POS};
             sram_tag <= {WORD_LIFT, index};
@@ -851,8 +920,8 @@ module ttp_tracker
         end
 
         UPD_ERROR: begin
-          error_x <= 17'(contact_x[source[index]]) - 17'(pos_x);
-          error_y <= 17'(contact_y[source[index]]) - 17'(pos_y);
+          error_x <= 17'(contact_x_view[source_view[index]]) - 17'(pos_x);
+          error_y <= 17'(contact_y_view[source_view[index]]) - 17'(pos_y);
           gain_pos <= cfg.gain_pos[3'(age - 4'd1)];
           gain_vel <= cfg.gain_vel[3'(age - 4'd1)];
           step <= '0;
@@ -916,7 +985,7 @@ module ttp_tracker
         BIRTH: begin
           if (index == contact_number) begin
             state <= FINISH;
-          end else if (contact_taken[index]) begin
+          end else if (contact_taken_view[index]) begin
             index <= index + 4'd1;
           end else begin
             sram_en <= 1'b1;
@@ -925,7 +994,7 @@ module ttp_tracker
               4'd0: begin
                 birth_slot <= free_slot;
                 sram_addr <= {1'b0, free_slot, WORD_POS};
-                sram_wdata <= {3'd0, contact_y[index], 3'd0, contact_x[index]};
+                sram_wdata <= {3'd0, contact_y_view[index], 3'd0, contact_x_view[index]};
               end
               4'd1: begin
                 sram_addr <= {1'b0, birth_slot, WORD_VEL};
@@ -973,8 +1042,8 @@ module ttp_tracker
             if (beat_lift) begin
               ev_data <= {BEAT_LIFTOFF, beat_slot, 4'd0, rdata[15:0], rdata[31:16], 20'd0};
             end else begin
-              ev_data <= {BEAT_CONTACT, beat_slot, born[beat_slot], contact_count[beat_source] == 8'd255, 2'd0,
-                          rdata[15:0], rdata[31:16], contact_count[beat_source], contact_peak[beat_source]};
+              ev_data <= {BEAT_CONTACT, beat_slot, born_view[beat_slot], contact_count_view[beat_source] == 8'd255, 2'd0,
+                          rdata[15:0], rdata[31:16], contact_count_view[beat_source], contact_peak_view[beat_source]};
             end
             state <= OUT_SEND;
           end
