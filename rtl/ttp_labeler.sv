@@ -142,10 +142,15 @@ module ttp_labeler
   logic        fga_q [P], pka_q [P];
   wire  [7:0]  sa_off = 8'(sa % W);
 
-  // stage B position
-  wire         b_arr  = b_run && (sb < SW'(STEPS));
+  // stage B position; the flags of the step are registered in stage A
+  // (sa = sb + 1) to keep the decode off the merge path
+  logic        b_arr_q, b_r0_q, b_o0_q, b_ol_q;
+  wire         b_arr  = b_run && b_arr_q;
   wire [5:0]   b_row  = 6'(sb / W);
   wire [7:0]   b_off  = 8'(sb % W);
+  wire         b_r0   = b_r0_q;                 // row 0
+  wire         b_o0   = b_o0_q;                 // offset 0
+  wire         b_ol   = b_ol_q;                 // offset W-1
 
   // ---------------------------------------------------------------------------
   // provisional labels: line of the last W+1 labels of each lane, as
@@ -169,10 +174,10 @@ module ttp_labeler
     for (int l = 0; l < P; l++) begin
       logic wv, nwv, nv, nev, v1, v2, fg;
       logic [7:0] r1, r2;
-      wv  = (b_off != 0) && lbv_q[l][0];
-      nwv = (b_off != 0) && (b_row != 0) && lbv_q[l][W];
-      nv  = (b_row != 0) && lbv_q[l][W-1];
-      nev = (b_off != 8'(W - 1)) && (b_row != 0) && lbv_q[l][W-2];
+      wv  = !b_o0 && lbv_q[l][0];
+      nwv = !b_o0 && !b_r0 && lbv_q[l][W];
+      nv  = !b_r0 && lbv_q[l][W-1];
+      nev = !b_ol && !b_r0 && lbv_q[l][W-2];
       // N labeled: W, NW and NE are already in its set. Otherwise W and NW
       // are in one set (NW is W's N), and NE may be another.
       x1_b[l] = nv ? lbi_q[l][W-1] : (wv ? lbi_q[l][0] : lbi_q[l][W]);
@@ -238,35 +243,35 @@ module ttp_labeler
       ok = pka_q[l];
       if (b_arr) begin
         // N
-        if (b_row != 0) begin
+        if (!b_r0) begin
           fa = fs_q[l][0];
           if (fa > fb) ok = 1'b0; else clr[l][W] = 1'b1;
         end
         // NW
-        if (b_row != 0 && b_off != 0) begin
+        if (!b_r0 && !b_o0) begin
           fa = fop_q[l];
           if (fa > fb) ok = 1'b0; else clr[l][W+1] = 1'b1;
         end
-        if (b_row != 0 && b_off == 0 && l > 0) begin
+        if (!b_r0 && b_o0 && l > 0) begin
           fa = fs_q[(l+P-1)%P][W-1];
           if (fa > fb) ok = 1'b0; else clr[(l+P-1)%P][1] = 1'b1;
         end
         // NE
-        if (b_row != 0 && b_off != 8'(W - 1)) begin
+        if (!b_r0 && !b_ol) begin
           fa = fs_q[l][1];
           if (fa > fb) ok = 1'b0; else clr[l][W-1] = 1'b1;
         end
-        if (b_row != 0 && b_off == 8'(W - 1) && l < P - 1) begin
+        if (!b_r0 && b_ol && l < P - 1) begin
           fa = f0s_q[(l+1)%P];
           if (fa > fb) ok = 1'b0; else clr[(l+1)%P][DL-1] = 1'b1;
         end
         // W
-        if (b_off != 0) begin
+        if (!b_o0) begin
           fa = fs_q[l][W-1];
           if (fa > fb) ok = 1'b0; else clr[l][1] = 1'b1;
         end
         // E: the neighbour comes after the node in raster order
-        if (b_off == 8'(W - 1) && l < P - 1) begin
+        if (b_ol && l < P - 1) begin
           fa = fs_q[(l+1)%P][1];
           if (fb > fa) clr[(l+1)%P][W-1] = 1'b1; else ok = 1'b0;
         end
@@ -438,6 +443,7 @@ module ttp_labeler
       state <= S_IDLE;
       done  <= 1'b0;
       rs <= '0; sa <= '0; sb <= '0; a_run <= 1'b0; b_run <= 1'b0; go_d <= '0;
+      b_arr_q <= 1'b0; b_r0_q <= 1'b0; b_o0_q <= 1'b0; b_ol_q <= 1'b0;
       for (int i = 1; i <= NCODE; i++) eq_q[i] <= 8'(i);
       eq_q[0] <= '0;
       for (int l = 0; l < P; l++) begin
@@ -484,9 +490,13 @@ module ttp_labeler
           // stage A
           if (a_run) begin
             sa <= sa + 1'b1;
+            b_arr_q <= (sa < SW'(STEPS));
+            b_r0_q  <= (sa < SW'(W));
+            b_o0_q  <= (sa_off == 8'd0);
+            b_ol_q  <= (sa_off == 8'(W - 1));
             for (int l = 0; l < P; l++) begin
               logic [14:0] f;
-              f = fr_data[16 * (WB * l + int'(sa_off) / 8) +: 15];
+              f = fr_data[16 * (WB * l + (int'(sa_off) / 8) % WB) +: 15];
               fa_q[l]  <= f;
               fga_q[l] <= (f >= cfg.fg_threshold);
               pka_q[l] <= (f >= cfg.fg_threshold) && (f >= cfg.peak_threshold);
@@ -504,7 +514,7 @@ module ttp_labeler
               wr_mask <= '0;
               for (int l = 0; l < P; l++) begin
                 int m;
-                m = WB * l + int'(b_off) / 8;
+                m = WB * l + (int'(b_off) / 8) % WB;
                 wr_data[8*m +: 8] <= lab_b[l];
                 wr_mask[8*m +: 8] <= 8'hFF;
                 if (new_b[l]) nxt_q[l] <= nxt_q[l] + 1'b1;

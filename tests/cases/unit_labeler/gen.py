@@ -23,6 +23,7 @@ Files of one case folder (hex, one word a line, word address order):
                  watershed does not use them)
   ws.hex         256 x 64-bit label words after the watershed
   ws_flags.hex   split, exhausted
+  code_free1.hex, ws1.hex, ws1_flags.hex: the same with one free code only
 A folder pN/ inside a case holds the same label-pass files for P = N lanes.
 """
 import os
@@ -310,6 +311,13 @@ def make_case(name, f, fg, pk, lanes=(8, 4, 2)):
     ws, split, exh = watershed(f, final, plist8, recs, cf8)
     write(os.path.join(folder, 'ws.hex'), words8(ws), 16)
     write(os.path.join(folder, 'ws_flags.hex'), [int(split), int(exh)], 1)
+    # the watershed with a single free code: later peaks find none
+    cf1 = [0] * 256
+    cf1[[c for c in range(256) if cf8[c]][0]] = 1
+    ws1, split1, exh1 = watershed(f, final, plist8, recs, cf1)
+    write(os.path.join(folder, 'code_free1.hex'), [sum(b << i for i, b in enumerate(cf1))], 64)
+    write(os.path.join(folder, 'ws1.hex'), words8(ws1), 16)
+    write(os.path.join(folder, 'ws1_flags.hex'), [int(split1), int(exh1)], 1)
     return recs, split
 
 
