@@ -8,7 +8,8 @@
 // changes nothing.
 //
 // A sweep works a word (eight nodes of one row, eight columns apart, never
-// neighbours) at a time, with a window of the 3 x 3 words around it (rows
+// neighbours) at a time, and passes over a row again (word columns the other
+// way) while the pass changed a label in it, with a window of the 3 x 3 words around it (rows
 // r-1..r+1, word columns k-1..k+1) that slides one word column a step. Every
 // labeled node of the word (label not 0, not 255) is processed, with the
 // neighbours whose label is not 0 or 255: the labeled neighbours of a node
@@ -71,6 +72,8 @@ module ttp_watershed
   // sweep
   logic         bwd_q;       // backward sweep
   logic         chg_q;       // this sweep changed a label
+  logic         rchg_q;      // this pass over the row changed a label
+  logic         rdir_q;      // word columns of the row in decreasing order
   logic [4:0]   row_q;       // current row
   logic [2:0]   kc_q;        // current word column
   logic [3:0]   kn_q;        // word columns left in this row, this one included
@@ -218,7 +221,7 @@ module ttp_watershed
       lab_q <= '0; cf_q <= '0; given_q <= '0; split_q <= 1'b0; exh_q <= 1'b0;
       rmin_q <= '0; rmax_q <= '0; cmin_q <= '0; cmax_q <= '0; rec_wait <= '0;
       pi_q <= '0; first_q <= 1'b0; anycode_q <= 1'b0;
-      bwd_q <= 1'b0; chg_q <= 1'b0; row_q <= '0; kc_q <= '0; kn_q <= '0; nk_q <= '0; kf_q <= '0;
+      bwd_q <= 1'b0; chg_q <= 1'b0; rchg_q <= 1'b0; rdir_q <= 1'b0; row_q <= '0; kc_q <= '0; kn_q <= '0; nk_q <= '0; kf_q <= '0;
       for (int s = 0; s < 3; s++)
         for (int r = 0; r < 3; r++) begin wl_q[s][r] <= '0; wf_q[s][r] <= '0; end
       ld_slot_lo <= '0; ld_slot_hi <= '0; ld_i <= '0; ld_n <= '0; ld_got <= '0;
@@ -289,6 +292,7 @@ module ttp_watershed
               state <= S_ROW;
               bwd_q <= 1'b0;
               chg_q <= 1'b0;
+              rdir_q <= 1'b0;
               row_q <= rmin_q;
               nk_q <= (w >= 7'd8) ? 4'd8 : 4'(w);
               kf_q <= (w >= 7'd8) ? 3'd0 : cmin_q[2:0];
@@ -301,7 +305,8 @@ module ttp_watershed
         // -------------------------------------------------------------------
         // start of a row: load all three word columns
         S_ROW: begin
-          kc_q <= bwd_q ? 3'(kf_q + 3'(nk_q) - 3'd1) : kf_q;
+          kc_q <= rdir_q ? 3'(kf_q + 3'(nk_q) - 3'd1) : kf_q;
+          rchg_q <= 1'b0;
           kn_q <= nk_q;
           state <= S_LOAD;
           ld_slot_lo <= 2'd0; ld_i <= '0; ld_n <= 4'd9; ld_got <= '0;
@@ -322,6 +327,7 @@ module ttp_watershed
           wl_q[1][1] <= nw_lab;
           if (|nw_chg) begin
             chg_q <= 1'b1;
+            rchg_q <= 1'b1;
             split_q <= 1'b1;
           end
           state <= S_NEXT;
@@ -330,7 +336,7 @@ module ttp_watershed
           if (kn_q != 4'd1) begin
             // slide one word column and load the new edge column
             kn_q <= kn_q - 1'b1;
-            if (!bwd_q) begin
+            if (!rdir_q) begin
               kc_q <= kc_q + 1'b1;
               for (int r = 0; r < 3; r++) begin
                 wl_q[0][r] <= wl_q[1][r]; wf_q[0][r] <= wf_q[1][r];
@@ -347,12 +353,20 @@ module ttp_watershed
             end
             ld_i <= '0; ld_n <= 4'd3; ld_got <= '0;
             state <= S_LOAD;
+          end else if (rchg_q) begin
+            // the row changed: pass over it again, word columns the other
+            // way, so that a chain along the row crosses its word groups
+            // without waiting for whole sweeps
+            rdir_q <= !rdir_q;
+            state <= S_ROW;
           end else if (bwd_q ? (row_q != rmin_q) : (row_q != rmax_q)) begin
             row_q <= bwd_q ? row_q - 1'b1 : row_q + 1'b1;
+            rdir_q <= bwd_q;
             state <= S_ROW;
           end else if (chg_q) begin
             // another sweep, the other way
             bwd_q <= !bwd_q;
+            rdir_q <= !bwd_q;
             chg_q <= 1'b0;
             row_q <= bwd_q ? rmin_q : rmax_q;
             state <= S_ROW;
