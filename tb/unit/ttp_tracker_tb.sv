@@ -3,7 +3,7 @@
 module ttp_tracker_tb;
   import ttp_pkg::*;
 
-  localparam int FRAMES = 64;
+  localparam int FRAMES = 80;
   localparam int BEATS = 20;
   localparam int CYCLE_BUDGET = 4000;
   localparam int WATCHDOG = 20000;
@@ -95,6 +95,8 @@ module ttp_tracker_tb;
   int errors = 0;
   int ready_percent = 100;
   int corrupt_frame = -1;
+  int reset_frame = -1;
+  int reset_cycle = 0;
   int seed = 1;
   int frame = 0;
   bit running = 1'b0;
@@ -153,19 +155,24 @@ module ttp_tracker_tb;
   logic [64:0] rpt_held;
   logic rpt_stalled = 1'b0;
 
-  always @(posedge clk) begin
-    if (ev_stalled && (!ev_valid || {ev_last, ev_data} != ev_held)) begin
-      $error("tracker beat changed while not taken");
-      errors++;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_stalled <= 1'b0;
+      rpt_stalled <= 1'b0;
+    end else begin
+      if (ev_stalled && (!ev_valid || {ev_last, ev_data} != ev_held)) begin
+        $error("tracker beat changed while not taken");
+        errors++;
+      end
+      if (rpt_stalled && (!rpt_valid || {rpt_last, rpt_data} != rpt_held)) begin
+        $error("report beat changed while not taken");
+        errors++;
+      end
+      ev_stalled <= ev_valid && !ev_ready;
+      ev_held <= {ev_last, ev_data};
+      rpt_stalled <= rpt_valid && !rpt_ready;
+      rpt_held <= {rpt_last, rpt_data};
     end
-    if (rpt_stalled && (!rpt_valid || {rpt_last, rpt_data} != rpt_held)) begin
-      $error("report beat changed while not taken");
-      errors++;
-    end
-    ev_stalled <= rst_n && ev_valid && !ev_ready;
-    ev_held <= {ev_last, ev_data};
-    rpt_stalled <= rst_n && rpt_valid && !rpt_ready;
-    rpt_held <= {rpt_last, rpt_data};
   end
 
   always @(negedge clk) begin
@@ -228,12 +235,20 @@ module ttp_tracker_tb;
     int cycles;
     int longest;
     int tracker_cycles;
+    bit interrupted;
+    bit restarted;
 
     $readmemh({CASES, "config.hex"}, config_words);
     $readmemh({CASES, "records.hex"}, record_words);
-    $readmemh({CASES, "expect.hex"}, expect_words);
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("corrupt=%d", corrupt_frame));
+    void'($value$plusargs("reset_frame=%d", reset_frame));
+    void'($value$plusargs("reset_cycle=%d", reset_cycle));
+    if (reset_frame >= 0) begin
+      $readmemh({CASES, "expect_reset.hex"}, expect_words);
+    end else begin
+      $readmemh({CASES, "expect.hex"}, expect_words);
+    end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -244,6 +259,7 @@ module ttp_tracker_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
+    restarted = 1'b0;
     for (frame = 0; frame < FRAMES; frame++) begin
       for (int k = 0; k < 256; k++) begin
         records[k] = stats_record_t'(record_words[frame * 256 + k][125:0]);
@@ -256,40 +272,77 @@ module ttp_tracker_tb;
       pass_cycles = 12'($urandom);
       unlabeled = 8'($urandom);
 
-      @(negedge clk);
+      // a start right after a reset comes in the first cycle out of it
+      if (!restarted) begin
+        @(negedge clk);
+      end
+      restarted = 1'b0;
       start = 1'b1;
       running = 1'b1;
       @(negedge clk);
       start = 1'b0;
       cycles = 1;
+      interrupted = 1'b0;
       while (!done && cycles < WATCHDOG) begin
         @(negedge clk);
         cycles++;
+        if (frame == reset_frame && cycles >= reset_cycle) begin
+          interrupted = 1'b1;
+          break;
+        end
       end
       running = 1'b0;
-      if (!done) begin
+      if (!interrupted && !done) begin
         $error("frame %0d: no done from the tracker", frame);
         $fatal(1, "BENCH FAIL");
       end
       tracker_cycles = cycles;
-      longest = (cycles > longest) ? cycles : longest;
+      longest = (cycles > longest && !interrupted) ? cycles : longest;
 
-      report_start = 1'b1;
-      @(negedge clk);
-      report_start = 1'b0;
-      cycles = 0;
-      while (!report_done && cycles < WATCHDOG) begin
+      if (!interrupted) begin
+        report_start = 1'b1;
         @(negedge clk);
+        report_start = 1'b0;
         cycles++;
+        while (!report_done && cycles < WATCHDOG) begin
+          @(negedge clk);
+          cycles++;
+          if (frame == reset_frame && cycles >= reset_cycle) begin
+            interrupted = 1'b1;
+            break;
+          end
+        end
+        if (!interrupted && !report_done) begin
+          $error("frame %0d: no done from the report formatter", frame);
+          $fatal(1, "BENCH FAIL");
+        end
       end
-      if (!report_done) begin
-        $error("frame %0d: no done from the report formatter", frame);
-        $fatal(1, "BENCH FAIL");
+
+      // reset in mid-frame, then run the frame again on cleared tracks
+      if (interrupted) begin
+        $display("reset in frame %0d at cycle %0d", frame, cycles);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        taken.delete();
+        taken_last.delete();
+        reset_frame = -1;
+        restarted = 1'b1;
+        frame--;
+        continue;
       end
+
       @(negedge clk);
+      if (frame == reset_frame) begin
+        $display("frame %0d: tracker %0d cycles, report done at cycle %0d", frame, tracker_cycles, cycles);
+      end
       check_frame(frame, tracker_cycles);
     end
 
+    if (reset_frame >= 0) begin
+      $error("the reset asked for in frame %0d at cycle %0d was never applied", reset_frame, reset_cycle);
+      errors++;
+    end
     $display("FIGURE tracker_cycles %0d", longest);
     if (errors == 0) begin
       $display("BENCH PASS");
