@@ -3,7 +3,7 @@
 module ttp_tracker_tb;
   import ttp_pkg::*;
 
-  localparam int FRAMES = 80;
+  localparam int FRAMES = 96;
   localparam int BEATS = 20;
   localparam int CYCLE_BUDGET = 4000;
   localparam int WATCHDOG = 20000;

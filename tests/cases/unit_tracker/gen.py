@@ -17,7 +17,7 @@ Run it from anywhere: python3 gen.py
 import os
 import random
 
-FRAMES_MAX = 80
+FRAMES_MAX = 96
 BEATS_MAX = 20
 RESET_FRAME = 20
 INF = (1 << 23) - 1
@@ -334,15 +334,22 @@ def scenario(rng):
     frames.append((lenient, frame))
     frames.append((default, empty_frame()))
 
-    # wide gate and large gains drive the velocities into saturation
+    # wide gate and large gains drive positions and velocities into saturation
     wild = Config(gate=65535, gain_pos=[0xFFFF] * 8, gain_vel=[0xFFFF] * 8)
-    for step in range(8):
+    for step in range(12):
         frame = empty_frame()
         x = 0 if step % 2 else 4032
-        y = 1984 if step % 2 else 0
+        y = 1984 if step % 3 else 0
         place(frame, 44, blob(x, y, wsum=1000))
-        place(frame, 45, blob(4032 - x, 1984 - y, wsum=1000))
         frames.append((wild, frame))
+    frames.append((default, empty_frame()))
+
+    # exactly ten candidates, then eleven
+    for number in (10, 11):
+        frame = empty_frame()
+        for index in range(number):
+            place(frame, 100 + 7 * index, blob(350 * index + 200, 1000, wsum=500 + index))
+        frames.append((default, frame))
     frames.append((default, empty_frame()))
 
     # equal running minimums in the assignment: the first column must win
