@@ -251,7 +251,8 @@ Report packets
      - zero
    * -
      - 51:36
-     - x, 16-bit signed, 1/64 node pitch
+     - x, 16-bit signed, 1/64 node pitch: the track's position after the
+       update, or the centroid for a track born in this frame
    * -
      - 35:20
      - y, 16-bit signed, 1/64 node pitch
@@ -272,7 +273,8 @@ Report packets
      - zero
    * -
      - 51:36
-     - last x
+     - last x: the track's position after its last update, not the
+       prediction
    * -
      - 35:20
      - last y

@@ -364,7 +364,8 @@ form the contact list in increasing label order, indexed ``j`` = 0 to 9.
 
 Centroid. With a shared sequential divider:
 ``x = floor(64 * wx / wsum)`` and ``y = floor(64 * wy / wsum)``, in units of
-1/64 node pitch (Q6.6, at most 4,095).
+1/64 node pitch (Q6.6). The result is at most 4,096, which is reached only
+when the sums saturate.
 
 Tracks. Ten track slots, ``i`` = 0 to 9, each with a valid bit in flops and a
 record in the track SRAM: position ``px``, ``py`` and velocity ``vx``, ``vy``

@@ -111,12 +111,15 @@ Units inside the tracking domain
    * - ``ttp_tracker``
      - ``start``, ``done``, ``cfg``. Uses the record port. Owns the track
        SRAM. At ``done``: ``contacts[3:0]``, ``liftoffs[3:0]``,
-       ``contact_limit``, ``large``. Then a beat stream ``ev_valid``,
+       ``contact_limit``, ``large_contact``. Then a beat stream ``ev_valid``,
        ``ev_data[63:0]``, ``ev_last`` out, ``ev_ready`` in: the lift-off
        beats and then the contact beats of the frame, in report order.
    * - ``ttp_report_fmt``
-     - ``start``, ``done``, frame number, flags and figures in, the
-       tracker's beat stream in, ``rpt_*`` out. Sends the header, then the
+     - ``start``, ``done``, ``frame_number[11:0]``, ``contacts[3:0]``,
+       ``liftoffs[3:0]``, ``label_exhausted`` (the labeler's or the
+       watershed's), ``peak_overflow``, ``contact_limit``, ``large_contact``,
+       ``stall_cycles[11:0]``, ``pass_cycles[11:0]``, ``unlabeled[7:0]`` and
+       the tracker's ``ev_*`` in, ``rpt_*`` out. Sends the header, then the
        tracker's beats.
    * - ``ttp_trk_seq``
      - Runs the passes in the order of the frame schedule, latches ``cfg``,
