@@ -303,7 +303,11 @@ module ttp_labeler
   logic        sm_last;        // last row's pairs issued, pipeline draining
   logic [1:0]  sm_drain;
 
-  // selected pair
+  // selected pair, registered with each lane's local indices of its labels
+  // (stage S0) before the lookups
+  logic        s0_v;
+  int          s0_s;
+  logic [IW-1:0] s0_ia [P], s0_ib [P];
   logic        p_v;
   logic [7:0]  p_a, p_b;
   int          p_s;
@@ -325,7 +329,7 @@ module ttp_labeler
       end
   end
 
-  // Seam merge pipeline. S1 looks a pair's two labels up, S2 compares the
+  // Seam merge pipeline. S0 registers the pair, S1 looks a pair's two labels up, S2 compares the
   // roots and picks winner and loser, S3 rewrites every entry equal to the
   // loser. Bypass: a lookup in S1 (cycle n) misses the merge S3 writes in
   // that cycle (pair n-2), so S1 maps a root equal to S3's loser to its
@@ -343,8 +347,8 @@ module ttp_labeler
     ra0 = lk_out[0][0];
     rb0 = lk_out[0][1];
     for (int l = 0; l < P; l++) begin
-      if (p_s == l) ra0 = lk_out[l][0];
-      if (p_s + 1 == l) rb0 = lk_out[l][1];
+      if (s0_s == l) ra0 = lk_out[l][0];
+      if (s0_s + 1 == l) rb0 = lk_out[l][1];
     end
     s1_ra_n = (m3_v && ra0 == m3_l) ? m3_w : ra0;
     s1_rb_n = (m3_v && rb0 == m3_l) ? m3_w : rb0;
@@ -386,8 +390,8 @@ module ttp_labeler
         end
       S_SEAM:
         for (int l = 0; l < P; l++) begin
-          lk_idx[l][0] = IW'(p_a - base_of(l));
-          lk_idx[l][1] = IW'(p_b - base_of(l));
+          lk_idx[l][0] = s0_ia[l];
+          lk_idx[l][1] = s0_ib[l];
         end
       S_RELABEL:
         for (int m = 0; m < 8; m++)
@@ -460,6 +464,8 @@ module ttp_labeler
       for (int i = 0; i < 32; i++) begin pl_r_q[i] <= '0; pl_c_q[i] <= '0; pl_l_q[i] <= '0; end
       wr_v <= 1'b0; wr_addr <= '0; wr_data <= '0; wr_mask <= '0;
       sm_row <= '0; sm_ph <= '0; sm_mask <= '0; sm_pairs <= 1'b0; sm_last <= 1'b0; sm_drain <= '0;
+      s0_v <= 1'b0; s0_s <= 0;
+      for (int l = 0; l < P; l++) begin s0_ia[l] <= '0; s0_ib[l] <= '0; end
       s1_v <= 1'b0; s1_ra <= '0; s1_rb <= '0; m3_v <= 1'b0; m3_l <= '0; m3_w <= '0;
       rl_rd <= '0; rl_wr <= '0; rl_ph <= 1'b0; rl_pend <= '0; rl_a1 <= '0; rl_a2 <= '0;
       wb_v <= 1'b0; wb_addr <= '0; wb_data <= '0;
@@ -562,7 +568,7 @@ module ttp_labeler
               state <= S_SEAM;
               b_run <= 1'b0; a_run <= 1'b0;
               sm_row <= '0; sm_ph <= '0; sm_pairs <= 1'b0; sm_last <= 1'b0; sm_drain <= '0;
-              s1_v <= 1'b0; m3_v <= 1'b0;
+              s0_v <= 1'b0; s1_v <= 1'b0; m3_v <= 1'b0;
               for (int l = 0; l < P; l++) begin
                 sa_cur[l] <= '0; sb_cur[l] <= '0; sa_prv[l] <= '0; sb_prv[l] <= '0;
               end
@@ -614,13 +620,20 @@ module ttp_labeler
             endcase
           end else begin
             sm_drain <= sm_drain + 1'b1;
-            if (sm_drain == 2'd2) begin
+            if (sm_drain == 2'd3) begin
               state <= S_RELABEL;
               rl_rd <= '0; rl_wr <= '0; rl_ph <= 1'b0; rl_pend <= '0; wb_v <= 1'b0;
             end
           end
+          // S0
+          s0_v <= p_v;
+          s0_s <= p_s;
+          for (int l = 0; l < P; l++) begin
+            s0_ia[l] <= IW'(p_a - base_of(l));
+            s0_ib[l] <= IW'(p_b - base_of(l));
+          end
           // S1
-          s1_v  <= p_v;
+          s1_v  <= s0_v;
           s1_ra <= s1_ra_n;
           s1_rb <= s1_rb_n;
           // S2

@@ -79,6 +79,7 @@ module ttp_watershed
   logic [3:0]   kn_q;        // word columns left in this row, this one included
   logic [3:0]   nk_q;        // word columns of a row
   logic [2:0]   kf_q;        // first word column of a forward row
+  logic         k0_q, k7_q;  // kc_q is 0, 7 (registered in S_LOAD for S_CALC)
 
   // window: [column slot 0..2 = k-1, k, k+1][row 0..2 = r-1, r, r+1]
   logic [63:0]  wl_q [3][3];
@@ -134,8 +135,8 @@ module ttp_watershed
         rr = (d < 3) ? 0 : (d < 5) ? 1 : 2;
         cs = (d == 0 || d == 3 || d == 5) ? 0 : (d == 1 || d == 6) ? 1 : 2;
         mm = m;
-        if (cs == 0 && kc_q == 3'd0) mm = m - 1;
-        if (cs == 2 && kc_q == 3'd7) mm = m + 1;
+        if (cs == 0 && k0_q) mm = m - 1;
+        if (cs == 2 && k7_q) mm = m + 1;
         if (mm < 0 || mm > 7) begin
           nl[d] = 8'd0;
           nf[d] = 15'd0;
@@ -221,7 +222,7 @@ module ttp_watershed
       lab_q <= '0; cf_q <= '0; given_q <= '0; split_q <= 1'b0; exh_q <= 1'b0;
       rmin_q <= '0; rmax_q <= '0; cmin_q <= '0; cmax_q <= '0; rec_wait <= '0;
       pi_q <= '0; first_q <= 1'b0; anycode_q <= 1'b0;
-      bwd_q <= 1'b0; chg_q <= 1'b0; rchg_q <= 1'b0; rdir_q <= 1'b0; row_q <= '0; kc_q <= '0; kn_q <= '0; nk_q <= '0; kf_q <= '0;
+      bwd_q <= 1'b0; chg_q <= 1'b0; rchg_q <= 1'b0; rdir_q <= 1'b0; row_q <= '0; kc_q <= '0; k0_q <= 1'b0; k7_q <= 1'b0; kn_q <= '0; nk_q <= '0; kf_q <= '0;
       for (int s = 0; s < 3; s++)
         for (int r = 0; r < 3; r++) begin wl_q[s][r] <= '0; wf_q[s][r] <= '0; end
       ld_slot_lo <= '0; ld_slot_hi <= '0; ld_i <= '0; ld_n <= '0; ld_got <= '0;
@@ -313,6 +314,8 @@ module ttp_watershed
         end
         S_LOAD: begin
           if (ld_iss) ld_i <= ld_i + 1'b1;
+          k0_q <= (kc_q == 3'd0);
+          k7_q <= (kc_q == 3'd7);
           if (p2_v) ld_got <= ld_got + 1'b1;
           if (p2_v && ld_got + 1'b1 == ld_n) state <= S_CALC;
         end
