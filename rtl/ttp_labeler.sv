@@ -341,6 +341,7 @@ module ttp_labeler
   logic       m3_v;
   logic [7:0] m3_l, m3_w;
   logic [7:0] s1_ra_n, s1_rb_n, s2_ra, s2_rb;
+  logic [7:0] ra0_dbg, rb0_dbg;  // table lookups before the bypass
 
   always_comb begin
     logic [7:0] ra0, rb0;
@@ -350,6 +351,8 @@ module ttp_labeler
       if (s0_s == l) ra0 = lk_out[l][0];
       if (s0_s + 1 == l) rb0 = lk_out[l][1];
     end
+    ra0_dbg = ra0;
+    rb0_dbg = rb0;
     s1_ra_n = (m3_v && ra0 == m3_l) ? m3_w : ra0;
     s1_rb_n = (m3_v && rb0 == m3_l) ? m3_w : rb0;
     s2_ra   = (m3_v && s1_ra == m3_l) ? m3_w : s1_ra;

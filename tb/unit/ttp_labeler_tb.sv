@@ -81,6 +81,17 @@ module ttp_labeler_tb;
     return v;
   endfunction
 
+  // coverage of the seam merge bypass: merges in consecutive cycles, and a
+  // lookup that needed the merge still in flight
+  int b2b = 0, byp1 = 0, byp2 = 0;
+  logic m3_d;
+  always @(posedge clk) begin
+    m3_d <= dut.m3_v;
+    if (dut.m3_v && m3_d) b2b++;
+    if (dut.m3_v && dut.s0_v && (dut.s1_ra_n != dut.ra0_dbg || dut.s1_rb_n != dut.rb0_dbg)) byp1++;
+    if (dut.m3_v && dut.s1_v && (dut.s2_ra != dut.s1_ra || dut.s2_rb != dut.s1_rb)) byp2++;
+  end
+
   // peak count updates as the stats unit takes them
   always @(posedge clk) if (pk_valid && pk_ready) got_pk.push_back(pk_label);
 
@@ -212,6 +223,8 @@ module ttp_labeler_tb;
     repeat (2) @(posedge clk);
     for (int c = 0; c < NCASE; c++) run_case(cases[c]);
     port_write_check();
+    $display("seam merge: %0d back-to-back merges, %0d S1 bypasses, %0d S2 bypasses", b2b, byp1, byp2);
+    check(b2b > 0 && byp1 > 0 && byp2 > 0, "seam bypass coverage");
     $display("ttp_labeler_tb P=%0d: %0d passed, %0d failed", P, checks - errors, errors);
     if (errors != 0) $fatal(1, "ttp_labeler_tb failed");
     $finish;
