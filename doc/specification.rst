@@ -207,7 +207,7 @@ A node is foreground when ``f >= FG_THRESHOLD``. A node ``n`` is a peak when
 it is foreground, ``f(n) >= PEAK_THRESHOLD``, and for every neighbour ``q`` of
 its eight inside the panel, ``f(n) >= f(q)`` if ``q`` comes before ``n`` in
 raster order and ``f(n) > f(q)`` if it comes after. A plateau therefore gives
-one peak, its first node in raster order.
+one peak, its last node in raster order.
 
 The label pass keeps a peak list of 32 entries (row, column, filtered value,
 provisional label). Peaks enter in step order, and within one step in lane
@@ -263,7 +263,8 @@ Peak count
 
 Each listed peak adds one to the peak count of the record of
 ``eq[provisional label]`` (saturating at 3), and its final label is kept in
-the peak list for the watershed.
+the peak list for the watershed. A listed peak whose provisional label is 255
+keeps 255 as its final label and adds no peak count.
 
 Statistics
 ~~~~~~~~~~
