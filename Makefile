@@ -1,0 +1,61 @@
+TOP := ttp
+THREADS ?= 8
+FLOW_DIR := build/flow
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan pdn place cts grt check check_def test_check picture FORCE
+synth: $(FLOW_DIR)/synth/$(TOP).v
+floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
+pdn: $(FLOW_DIR)/pdn/$(TOP).odb
+place: $(FLOW_DIR)/place/$(TOP).odb
+cts: $(FLOW_DIR)/cts/$(TOP).odb
+grt: $(FLOW_DIR)/grt/$(TOP).odb
+
+# Each stage depends on a stamp that holds the sums of its inputs. The stamp is rewritten only when a
+# sum changes, so a stage is redone when its inputs' content changes, whatever their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth/inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json FORCE
+	$(stamp)
+$(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs
+	printf '%s\n' $(RTL_FILES) > $(@D)/files.txt
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(FLOW_DIR)/$(1)/inputs: $(2) flow/setup.tcl flow/$(1).tcl $(SDC_FILES) FORCE
+	$$(stamp)
+$(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs
+	$$(LAYOUT) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(TOP).v))
+$(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(TOP).odb))
+$(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/pdn/$(TOP).odb))
+$(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap/$(TOP).odb))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place/$(TOP).odb))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/scan_stitch/$(TOP).odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/place/$(TOP).odb))
+$(eval $(call layout_stage,grt,$(FLOW_DIR)/cts/$(TOP).odb))
+
+# floorplan and scan targets, on the placed design
+check: $(FLOW_DIR)/place/$(TOP).odb
+	$(MAKE) --no-print-directory check_def CHECK_DEF=$(FLOW_DIR)/place/$(TOP).def
+check_def:
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl
+
+# the check seen to fail on a layout with one pin moved
+test_check: $(FLOW_DIR)/place/$(TOP).odb
+	tests/check_floorplan.sh $(FLOW_DIR)/place/$(TOP).def $(FLOW_DIR)/test_check
+
+picture: $(FLOW_DIR)/place/$(TOP).odb
+	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=doc/placement.png PICTURE_RESOLUTION=4 \
+	  $(PICTURE) flow/picture.tcl

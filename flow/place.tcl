@@ -1,0 +1,30 @@
+source flow/setup.tcl
+load_stage scan_stitch
+read_sdc constraints/func.sdc
+set_parasitics
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# electrical repair
+# This builds the buffer tree of scan_en and of every other net over the fan-out limit of 8.
+estimate_parasitics -placement
+repair_design
+assign_domains
+detailed_placement
+
+# setup repair before the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+assign_domains
+detailed_placement
+connect_supplies
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 -fields {fanout cap slew}
+report_design_area
+
+save_stage place
