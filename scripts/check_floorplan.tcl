@@ -1,0 +1,273 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+if {$def eq "" || ![file exists $def]} {
+  puts "check: FAIL, no layout to check ('$def')"
+  exit 1
+}
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+proc result {ok what} {
+  if {$ok} {
+    puts "check: pass  $what"
+  } else {
+    puts "check: FAIL  $what"
+    incr ::failures
+  }
+}
+proc um {value} { format %.1f [expr {$value / $::um}] }
+proc plain {object} { string map {\\ ""} [$object getName] }
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set region [$block findRegion TRK]
+result [expr {$region ne "NULL"}] "the tracking region TRK exists"
+if {$region eq "NULL"} { exit 1 }
+set fence [lindex [$region getBoundaries] 0]
+set strip_top [$fence yMin]
+
+# regions
+result [expr {[$fence xMin] == [$core xMin] && [$fence xMax] == [$core xMax] && [$fence yMax] == [$core yMax]}] \
+  "TRK spans the core north of the strip"
+set strip_height [expr {($strip_top - [$core yMin]) / $um}]
+result [expr {$strip_height >= 200.0 && $strip_height <= 280.0}] "the always-on strip is [format %.1f $strip_height] um tall (200 to 280)"
+set misplaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set trk [string match u_trk/* [plain $inst]]
+  set group [$inst getGroup]
+  if {$trk && ($group eq "NULL" || [$group getName] ne "TRK")} { incr misplaced }
+  set y [[$inst getBBox] yMin]
+  if {[$inst isPlaced] && !$trk && $group eq "NULL" && $y >= $strip_top} { incr misplaced }
+}
+result [expr {$misplaced == 0}] "every u_trk/ cell is in TRK and every other netlist cell in the strip ($misplaced off)"
+
+# utilization by region
+proc overlap {box x0 y0 x1 y1} {
+  set w [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set h [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}
+}
+foreach {name y0 y1} [list strip [$core yMin] $strip_top tracking $strip_top [$core yMax]] {
+  set x0 [$core xMin]
+  set x1 [$core xMax]
+  set cells 0.0
+  set blocked 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    set area [overlap [$inst getBBox] $x0 $y0 $x1 $y1]
+    if {[$master isBlock]} { set blocked [expr {$blocked + $area}] } else { set cells [expr {$cells + $area}] }
+  }
+  set free [expr {double($x1 - $x0) * ($y1 - $y0) - $blocked}]
+  set share [expr {100.0 * $cells / $free}]
+  result [expr {$share <= 62.0}] "utilization of the $name [format %.1f $share]% of the area outside memories (at most 62%)"
+}
+
+# memories: keep-outs, east flush and pins towards logic
+set memory_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} continue
+  set box [$inst getBBox]
+  set pin_edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+  dict lappend memory_rows ${pin_edge}_[$inst getOrient] $inst
+}
+set halo [expr {round(6.0 * $um)}]
+set count 0
+foreach {key row} $memory_rows {
+  incr count [llength $row]
+}
+result [expr {$count == 23}] "23 memories placed ($count)"
+foreach {key row} $memory_rows {
+  set orient [lindex [split $key _] 1]
+  set east [tcl::mathfunc::max {*}[lmap inst $row { [$inst getBBox] xMax }]]
+  result [expr {$east == [$core xMax]}] "memory row with pins at y [um [lindex [split $key _] 0]] is flush with the east core edge"
+  result [expr {$orient in {R0 MX}}] "memory row with pins at y [um [lindex [split $key _] 0]] has orientation $orient (R0 or MX)"
+  foreach inst $row {
+    set box [$inst getBBox]
+    if {$orient eq "R0"} {
+      set pin_edge [$box yMin]
+      set face [list [$box xMin] [expr {$pin_edge - 4 * $halo}] [$box xMax] $pin_edge]
+    } else {
+      set pin_edge [$box yMax]
+      set face [list [$box xMin] $pin_edge [$box xMax] [expr {$pin_edge + 4 * $halo}]]
+    }
+    set faces_logic [expr {$pin_edge != [$core yMin] && $pin_edge != [$core yMax]}]
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+      if {[overlap [$other getBBox] {*}$face] > 0} { set faces_logic 0 }
+    }
+    result $faces_logic "[plain $inst] faces its pins ($orient) to rows of logic"
+    set rows_inside 0
+    foreach row [$block getRows] {
+      if {[overlap [$row getBBox] [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]] > 0} {
+        incr rows_inside
+      }
+    }
+    set intruders 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+      if {[overlap [$other getBBox] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]] > 0} {
+        incr intruders
+      }
+    }
+    result [expr {$rows_inside == 0 && $intruders == 0}] "[plain $inst] has a 6 um keep-out without rows ($rows_inside) or cells ($intruders)"
+  }
+}
+
+# signal pins: sides and order
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+proc pin_box {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} { return "" }
+  [lindex [$bterm getBPins] 0] getBBox
+}
+set south [concat \
+  rpt_valid rpt_ready [bus rpt_data 64] rpt_last \
+  cmd_valid cmd_ready [bus cmd_data 32] cmd_last \
+  clk_core rst_core_n rst_afe_n clk_afe \
+  afe_valid afe_ready [bus afe_data 64] afe_sof afe_eof]
+set on_edge 0
+set in_order 0
+set previous ""
+foreach name $south {
+  set box [pin_box $name]
+  if {$box eq "" || [$box yMin] != [$die yMin]} { incr on_edge; continue }
+  if {$previous ne "" && [$box xMin] <= $previous} { incr in_order }
+  set previous [$box xMin]
+}
+result [expr {$on_edge == 0}] "[llength $south] stream, clock and reset pins on the south edge ($on_edge off)"
+result [expr {$in_order == 0}] "south pins in the order rpt, cmd, clocks and resets, afe, bit 0 westmost ($in_order out of order)"
+foreach {side names} [list west {pm_sleep_req pm_sleep_ack pm_wake pm_idle} east [concat scan_en scan_mode [bus scan_in 16] [bus scan_out 16]]] {
+  set off 0
+  foreach name $names {
+    set box [pin_box $name]
+    set edge [expr {$side eq "west" ? [$die xMin] : [$die xMax]}]
+    set x [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+    if {$box eq "" || $x != $edge || [$box yMax] > $strip_top} { incr off }
+  }
+  result [expr {$off == 0}] "[llength $names] pins on the $side edge within the strip ($off off)"
+}
+
+# supply taps
+proc taps {net} {
+  set sides {}
+  set bterm [$::block findBTerm $net]
+  if {$bterm eq "NULL"} { return $sides }
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] == [[$::block getDieArea] yMin]} { dict incr sides south }
+    if {[$box yMax] == [[$::block getDieArea] yMax]} { dict incr sides north }
+    if {[$box xMax] == [[$::block getDieArea] xMax]} { dict incr sides east }
+    if {[$box xMin] == [[$::block getDieArea] xMin]} { dict incr sides west }
+  }
+  return $sides
+}
+foreach {net wanted} {VDD {south 2 east 2} VDDT {north 4} VSS {south 2 north 2 east 1 west 1}} {
+  set found [taps $net]
+  set ok 1
+  foreach {side number} $wanted {
+    if {![dict exists $found $side] || [dict get $found $side] != $number} { set ok 0 }
+  }
+  result $ok "$net taps $wanted (found: $found)"
+}
+
+# layers
+set high 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { incr high }
+    }
+  }
+}
+result [expr {$high == 0}] "signal pins on Metal1 to Metal5 ($high above)"
+set wires_high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { incr wires_high }
+  }
+}
+result [expr {$wires_high == 0}] "signal wires on Metal1 to Metal5 ($wires_high above)"
+set settings 0
+foreach script [glob flow/*.tcl] {
+  set text [read [set channel [open $script]]]
+  close $channel
+  foreach {line layers} [regexp -all -inline -- {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
+    if {![regexp {^Metal[1-5]-Metal[1-5]$} $layers]} { incr settings }
+  }
+}
+result [expr {$settings == 0}] "routing settings in flow/ keep signals on Metal1 to Metal5 ($settings not)"
+
+# scan chains
+# the next flop of a chain, past the buffers and inverter pairs that repair may have put in
+proc load_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [load_flop [$output getNet]]
+        if {$found ne ""} { return $found }
+      }
+    }
+  }
+  return ""
+}
+proc domain {inst} { expr {[string match u_trk/* [plain $inst]] ? "tracking" : "always-on"} }
+set chained 0
+set crossing 0
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set flop [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? "" : [load_flop [$bterm getNet]]}]
+  set domains {}
+  set length 0
+  while {$flop ne "" && $length < 100000} {
+    dict incr domains [domain $flop]
+    incr length
+    set net [[$flop findITerm Q] getNet]
+    set flop [expr {$net eq "NULL" ? "" : [load_flop $net]}]
+  }
+  lappend lengths $length
+  incr chained $length
+  if {[dict size $domains] > 1} { incr crossing }
+  set wanted [expr {$chain < 3 ? "always-on" : "tracking"}]
+  if {$length > 0 && [dict keys $domains] ne $wanted} { incr crossing }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flops }
+}
+set chains [llength [lsearch -all -not -exact $lengths 0]]
+result [expr {$chains == 16}] "16 scan chains from scan_in ($chains)"
+result [expr {$chained == $flops && $flops > 0}] "every scan flop is on a chain ($chained of $flops)"
+result [expr {$crossing == 0}] "no chain crosses a domain, chains 0 to 2 always-on and 3 to 15 tracking ($crossing not)"
+set core_lengths [lrange $lengths 1 2]
+set trk_lengths [lrange $lengths 3 end]
+set balanced [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1
+  && [tcl::mathfunc::max {*}$trk_lengths] - [tcl::mathfunc::min {*}$trk_lengths] <= 1}]
+result $balanced "chains balanced within each group (lengths $lengths)"
+
+puts "check: $failures failed"
+exit [expr {$failures > 0}]
