@@ -196,8 +196,8 @@ effect of every earlier write.
 Errors: a packet with an unknown opcode is discarded up to its ``cmd_last``.
 A write whose ``cmd_last`` comes before ``n`` data words writes the words it
 has, and one that carries more than ``n`` discards the rest. A read header
-without ``cmd_last`` discards the words up to it. Each of these increments
-``CMD_ERRORS``. A write to a read-only or unmapped address is ignored, and a
+without ``cmd_last`` is performed, and the words up to ``cmd_last`` are
+discarded. Each of these increments ``CMD_ERRORS`` once. A write to a read-only or unmapped address is ignored, and a
 read of an unmapped address returns 0. These are not errors.
 
 Report packets

@@ -50,7 +50,10 @@ beat with index 511 completes the frame if it carries ``afe_eof``. A frame is
 aborted when ``afe_eof`` arrives on any other index, when beat 511 lacks it,
 or when the FIFO is flushed by a reset (see `Resets`_). After an abort, ingest
 discards beats until the next ``afe_sof``. Baseline updates already made by an
-aborted frame are kept.
+aborted frame are kept. A beat that ends a frame wrongly (``afe_eof`` on
+another index, or beat 511 without it) updates its baselines but is not passed
+on, and the abort takes its place. A beat with both ``afe_sof`` and
+``afe_eof`` is processed and aborted, so it is never handed over.
 
 Baseline and delta
 ~~~~~~~~~~~~~~~~~~
@@ -87,9 +90,11 @@ Touch, wake and idle
 A completed frame with baselines valid is a *touch frame* if any node in it is
 touched. At the end of a touch frame the idle count is cleared and
 ``pm_idle`` falls. At the end of any other completed frame the idle count
-increments (saturating at 65,535), and ``pm_idle`` rises when it reaches
-``IDLE_FRAMES``. A touch frame that completes while the power controller is
-asleep raises ``pm_wake``. Aborted frames change none of these.
+increments (saturating at 65,535), and ``pm_idle`` rises at the end of such a
+frame when the count is at least ``IDLE_FRAMES``. ``pm_idle`` falls only at
+the end of a touch frame. A touch frame that completes while the power
+controller is asleep (``pm_sleep_ack`` high, the wake sequence included)
+raises ``pm_wake``. Aborted frames change none of these.
 
 Handover
 ~~~~~~~~
@@ -99,7 +104,8 @@ power controller allows handover, the frame is *handed over*: the power
 controller counts it, and its deltas are streamed to the frame writer as
 64-bit beats (four 16-bit deltas in the same positions as the raw values) with
 ``sof``, ``eof`` and the low 12 bits of the frame number. The frame number
-counts every ``afe_sof`` beat taken since ``rst_core_n``. If a handed frame is
+of a frame is the count of ``afe_sof`` beats taken since ``rst_core_n``, its
+own included, so the first frame is number 1. If a handed frame is
 aborted, ingest signals the abort to the frame writer, which drops the frame.
 
 Tracking domain
@@ -501,7 +507,8 @@ Both reset ports are asynchronous and active low, and each is released through
 first cycle after each release may carry a transfer. While ``scan_mode`` is
 high, every reset made by logic (the synchronized resets and ``trk_rst_n``)
 is driven from the ``rst_core_n`` port, so that no shifted value clears a
-chain.
+chain. The AFE side's synchronizer takes both reset ports, so the tester must
+hold ``rst_afe_n`` high while ``scan_mode`` is high.
 
 Power domains and sleep
 -----------------------
