@@ -33,7 +33,8 @@ module ttp_stats #(
   localparam int WIDTH = COLS / LANES;
   localparam int OFFSET_BITS = $clog2(WIDTH);
   localparam int GROUPS = WIDTH / 8;
-  localparam int STEP_BITS = $clog2(STEPS) + 1;
+  localparam int STEP_COUNT = NODES / LANES;
+  localparam int STEP_BITS = $clog2(STEP_COUNT) + 1;
   localparam int DEPTH = 32 / LANES;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int LANE_BITS = $clog2(LANES);
@@ -85,7 +86,7 @@ module ttp_stats #(
   logic                 consume;
   logic                 flush_step;
 
-  assign issue = scan_active_q && (issue_step_q < STEP_BITS'(STEPS)) && !refuse;
+  assign issue = scan_active_q && (issue_step_q < STEP_BITS'(STEP_COUNT)) && !refuse;
   assign lr_en = issue;
   assign fr_en = issue;
   assign lr_addr = issue ? {issue_step_q[OFFSET_BITS +: 5], issue_step_q[2:0]} : 8'd0;
@@ -121,7 +122,7 @@ module ttp_stats #(
 
   assign node_offset = tag_node_step_q[OFFSET_BITS-1:0];
   assign node_row = tag_node_step_q[OFFSET_BITS +: 5];
-  assign flush_step = scan_active_q && (expected_q == STEP_BITS'(STEPS));
+  assign flush_step = scan_active_q && (expected_q == STEP_BITS'(STEP_COUNT));
   assign consume = flush_step || (tag_node_valid_q && (tag_node_step_q == expected_q));
   assign accept = consume && !refuse;
 

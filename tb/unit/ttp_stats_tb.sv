@@ -1,8 +1,10 @@
 `timescale 1ns/1ps
 
-module ttp_stats_tb;
+module ttp_stats_tb #(
+  parameter int LANES = ttp_pkg::LANES
+);
 
-  localparam int CASES = 5;
+  localparam int CASES = 6;
   localparam int CASE_WORDS = 1 + 256 + 256 + 64 + 256;
   localparam string DIR = "tests/cases/unit_stats/";
 
@@ -35,7 +37,7 @@ module ttp_stats_tb;
 
   int errors;
 
-  ttp_stats dut (.*);
+  ttp_stats #(.LANES(LANES)) dut (.*);
 
   initial clk = 1'b0;
   always #3.225 clk = ~clk;
@@ -97,7 +99,7 @@ module ttp_stats_tb;
     // peak updates, back to back and with gaps
     sent = 0;
     while (sent < updates) begin
-      pk_valid = ($urandom_range(3) != 0);
+      pk_valid = cases[base][0] || ($urandom_range(3) != 0);
       pk_label = cases[base + 513 + sent][7:0];
       step();
       if (pk_valid && pk_ready) begin
