@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module ttp_filter_tb;
+module ttp_filter_tb #(
+  parameter int LANES = ttp_pkg::LANES
+);
 
   localparam int CASES = 5;
   localparam int CASE_WORDS = 513;
@@ -25,7 +27,7 @@ module ttp_filter_tb;
   int errors;
   int cycles;
 
-  ttp_filter dut (.*);
+  ttp_filter #(.LANES(LANES)) dut (.*);
 
   initial clk = 1'b0;
   always #3.225 clk = ~clk;
@@ -63,7 +65,7 @@ module ttp_filter_tb;
     step();
     start = 1'b0;
     cycles = 1;
-    while (!done && cycles < 1000) begin
+    while (!done && cycles < 3000) begin
       step();
       cycles++;
     end
