@@ -1,0 +1,17 @@
+rtl/ttp_pkg.sv
+rtl/ttp_sram_1p.sv
+rtl/ttp_sram_2p.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+rtl/ttp_frame_writer.sv
+rtl/ttp_filter.sv
+rtl/ttp_labeler.sv
+rtl/ttp_stats.sv
+rtl/ttp_tracker.sv
+rtl/ttp_report_fmt.sv
+rtl/ttp_trk_seq.sv
+rtl/ttp_tracking.sv
+rtl/ttp_watershed.sv
+tb/unit/ttp_tracking_tb.sv
