@@ -36,10 +36,10 @@
     "top": "ttp_tb",
     "files": ["tb/ttp_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases/workload", "tests/cases/resets", "tests/cases/backpressure", "tests/cases/sleep", "tests/cases/labels", "tests/cases/dense", "tests/cases/large", "tests/cases/watershed", "tests/cases/registers"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=backpressure", "+test=sleep", "+test=labels", "+test=dense", "+test=large", "+test=watershed", "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ttp_model.py",
