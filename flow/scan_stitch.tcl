@@ -103,34 +103,37 @@ proc output_net {inst} {
   return $net
 }
 
-# The chain output reaches scan_out through what the netlist already has there: the clamp gate of a
-# tracking chain takes it on its data input, a port buffer on its input, and a bare port takes the net.
+# The chain output drives its scan_out port directly. Port buffers and ties that the netlist had there
+# may be shared between ports, so the port leaves their net, and those left without a load go.
 proc connect_scan_out {port net} {
   set bterm [[block] findBTerm $port]
-  set driver [driver_of [$bterm getNet]]
-  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    set upstream [driver_of [$input getNet]]
-    if {$upstream eq "" || ![string match sg13g2_buf_* [[[$upstream getInst] getMaster] getName]]} {
-      $input disconnect
-      $input connect $net
-      return "buffer"
-    }
-    set driver $upstream
-  }
-  if {$driver ne "" && [string match sg13g2_and2_* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    $input disconnect
-    $input connect $net
-    return "clamp"
-  }
   $bterm disconnect
   $bterm connect $net
-  return "port"
+}
+proc remove_unloaded {} {
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+      if {![regexp {^sg13g2_(buf|tiehi|tielo)} [[$inst getMaster] getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      }
+      if {$output eq "" || $output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "" && $output ne "NULL"} { odb::dbNet_destroy $output }
+        set removed 1
+        incr count
+      }
+    }
+  }
+  puts "scan: $count port buffers and ties left without a load removed"
 }
 
-# Tracking chains leave the domain through a clamp. Where the netlist has none on a scan output, one
-# sg13g2_and2_1 is added in the always-on strip, on the isolation net of the report clamps.
+# Tracking chains leave the domain through a clamp. The netlist has none on the scan outputs, so one
+# sg13g2_and2_1 is added for each in the always-on strip, on the isolation net of the report clamps.
 proc isolation_net {} {
   foreach inst [[block] getInsts] {
     if {[string match u_clamp_* [plain_name $inst]] && [string match sg13g2_and2_* [[$inst getMaster] getName]]} {
@@ -153,15 +156,6 @@ proc add_clamp {index net} {
   return $clamped
 }
 
-proc connect_scan_out_kind {port} {
-  set driver [driver_of [[[block] findBTerm $port] getNet]]
-  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
-  }
-  if {$driver ne "" && [string match sg13g2_and2_* [[[$driver getInst] getMaster] getName]]} { return clamp }
-  return other
-}
-
 set index 0
 foreach chain $chains {
   set chain [fix_tail $chain]
@@ -172,12 +166,13 @@ foreach chain $chains {
     $scan_input connect $previous
     set previous [output_net $inst]
   }
-  if {$index >= 3 && [string match *clamp* [connect_scan_out_kind "scan_out\[$index\]"]] == 0} {
+  if {$index >= 3} {
     set previous [add_clamp $index $previous]
   }
-  set through [connect_scan_out "scan_out\[$index\]" $previous]
-  puts "scan: chain $index, [llength $chain] flops, out through $through"
+  connect_scan_out "scan_out\[$index\]" $previous
+  puts "scan: chain $index, [llength $chain] flops[expr {$index >= 3 ? ", out through scan_clamp_$index" : ""}]"
   incr index
 }
 
+remove_unloaded
 save_stage scan_stitch

@@ -234,21 +234,42 @@ proc load_flop {net} {
   }
   return ""
 }
+# the port that a chain's last flop drives, through buffers, inverters and its clamp
+proc end_port {net {depth 0}} {
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  if {$depth > 8} { return "" }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate|and2)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [end_port [$output getNet] [expr {$depth + 1}]]
+        if {$found ne ""} { return $found }
+      }
+    }
+  }
+  return ""
+}
 proc domain {inst} { expr {[string match u_trk/* [plain $inst]] ? "tracking" : "always-on"} }
 set chained 0
 set crossing 0
+set misrouted 0
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set flop [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? "" : [load_flop [$bterm getNet]]}]
   set domains {}
   set length 0
+  set tail ""
   while {$flop ne "" && $length < 100000} {
     dict incr domains [domain $flop]
     incr length
+    set tail $flop
     set net [[$flop findITerm Q] getNet]
     set flop [expr {$net eq "NULL" ? "" : [load_flop $net]}]
   }
+  set out [expr {$tail eq "" ? "" : [end_port [[$tail findITerm Q] getNet]]}]
+  if {$out ne "scan_out\[$chain\]"} { incr misrouted }
   lappend lengths $length
   incr chained $length
   if {[dict size $domains] > 1} { incr crossing }
@@ -261,6 +282,7 @@ foreach inst [$block getInsts] {
 }
 set chains [llength [lsearch -all -not -exact $lengths 0]]
 result [expr {$chains == 16}] "16 scan chains from scan_in ($chains)"
+result [expr {$misrouted == 0}] "chain k ends on scan_out\[k\] ($misrouted not)"
 result [expr {$chained == $flops && $flops > 0}] "every scan flop is on a chain ($chained of $flops)"
 result [expr {$crossing == 0}] "no chain crosses a domain, chains 0 to 2 always-on and 3 to 15 tracking ($crossing not)"
 set core_lengths [lrange $lengths 1 2]
