@@ -88,6 +88,17 @@ class Case:
     def op(self, code, arg1=0, arg2=0):
         self.ops.append((code << 56) | ((arg1 & 0xFFFFFF) << 32) | (arg2 & 0xFFFFFFFF))
 
+    def custom_beats(self, raw, count, sof_at=(0,), eof_at=()):
+        """Beats 0 to count - 1 of a frame with the framing flags given by index."""
+        raw = np.asarray(raw, dtype=np.int64).reshape(tm.NODES)
+        first = len(self.afe)
+        for beat in range(count):
+            data = 0
+            for i in range(4):
+                data |= int(raw[4 * beat + i]) << (16 * i)
+            self.afe.append((int(beat in eof_at) << 65) | (int(beat in sof_at) << 64) | data)
+        return first
+
     def frame_beats(self, raw):
         raw = np.asarray(raw, dtype=np.int64).reshape(tm.NODES)
         assert raw.min() >= 0 and raw.max() <= 0xFFFF
@@ -369,7 +380,28 @@ def case_resets():
     case.frame(panel(base, [(r + 0.5, c, 2000, 1.1) for r, c in many[:3]] + [(10.0, 60.0, 2200, 1.1)]))
     case.frame(panel(base, [(20.0, 20.0, 2400, 1.2)]))
     case.read(tm.REG_FRAMES_IN, 5)
-    case.sim_us = 500
+
+    # framing errors: each aborted frame keeps the baseline updates of the beats it passed
+    touch = [(20.5, 20.3, 2400, 1.2), (6.0, 40.0, 2000, 1.1)]
+    raw = panel(base, touch)
+    frame = model.start_frame()
+    case.op(AFE_SEND, 301, case.custom_beats(raw, 301, eof_at=(300,)))
+    model.abort_frame(frame, raw, 301)
+    raw = panel(base, [(r + 0.2, c, a, s) for r, c, a, s in touch])
+    frame = model.start_frame()
+    case.op(AFE_SEND, 512, case.custom_beats(raw, 512))
+    model.abort_frame(frame, raw, 512)
+    raw = panel(base, [(0.5, 0.5, 2000, 1.0)])
+    case.op(AFE_SEND, 1, case.custom_beats(raw, 1, eof_at=(0,)))
+    model.single_beat_frame(raw)
+    raw = panel(base, [(r + 0.4, c, a, s) for r, c, a, s in touch])
+    frame = model.start_frame()
+    case.op(AFE_SEND, 200, case.custom_beats(raw, 200))
+    model.abort_frame(frame, raw, 200)
+    case.frame(panel(base, [(r + 0.6, c, a, s) for r, c, a, s in touch]))
+    case.frame(panel(base, [(r + 0.8, c + 0.1, a, s) for r, c, a, s in touch]))
+    case.read(tm.REG_FRAMES_IN, 5)
+    case.sim_us = 600
     case.end()
     return case
 

@@ -670,6 +670,18 @@ class Ttp:
         if frame["handed"]:
             self.drop_frame()
 
+    def single_beat_frame(self, raw):
+        """A beat with both afe_sof and afe_eof: its four nodes are processed, and it is never handed over."""
+        self.frames_in += 1
+        config = self.ingest_config()
+        raw = np.asarray(raw, dtype=np.int64).reshape(NODES)[:4]
+        if not self.baselines_valid:
+            self.baselines[:4] = raw
+            return
+        _, _, updated = ingest_nodes(raw, self.baselines[:4], config["delta_gain"],
+                                     config["baseline_shift"], config["touch_threshold"])
+        self.baselines[:4] = updated
+
     def partial_update_is_noop(self, raw):
         """True when an aborted frame leaves every baseline as it is, wherever it is cut."""
         raw = np.asarray(raw, dtype=np.int64).reshape(NODES)
