@@ -85,10 +85,11 @@ module ttp_filter #(
     end
   end
 
-  logic [LANES-1:0][21:0] b_first_q;
-  logic [LANES-1:0][21:0] b_last_q;
+  logic [LANES-1:1][21:0] b_first_q;
+  logic [LANES-2:0][21:0] b_last_q;
   logic [LANES-1:0][14:0] value_q;
 
+  logic write_sum_q;
   logic shift_lines;
   logic top_row;
   logic column_slot;
@@ -198,20 +199,34 @@ module ttp_filter #(
         b_prev_q <= '0;
         b_prev2_q <= '0;
         p0_q <= '0;
-        b_first_q[l] <= '0;
-        b_last_q[l] <= '0;
         sum_q <= '0;
       end else if (slot_window_q.valid) begin
         a_prev_q <= a_q;
         b_prev_q <= b_q;
         b_prev2_q <= b_prev_q;
         sum_q <= operand_x + operand_y + operand_z;
-        if (slot_window_q.offset == OFFSET_BITS'(0)) begin
-          b_first_q[l] <= b_q;
-          b_last_q[l] <= b_prev_q;
-        end
         if (slot_window_q.offset == OFFSET_BITS'(1)) begin
           p0_q <= 23'(a_prev_q) + 23'(b_q);
+        end
+      end
+    end
+
+    // halo columns for the neighbour lanes
+    if (l > 0) begin : g_first
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          b_first_q[l] <= '0;
+        end else if (slot_window_q.valid && (slot_window_q.offset == OFFSET_BITS'(0))) begin
+          b_first_q[l] <= b_q;
+        end
+      end
+    end
+    if (l < LANES - 1) begin : g_last
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          b_last_q[l] <= '0;
+        end else if (slot_window_q.valid && (slot_window_q.offset == OFFSET_BITS'(0))) begin
+          b_last_q[l] <= b_prev_q;
         end
       end
     end
@@ -235,7 +250,6 @@ module ttp_filter #(
   end
 
   // write address and offset of each slot
-  logic                   write_sum_q;
   logic                   write_clamp_q;
   logic [7:0]             address_sum_q;
   logic [7:0]             address_clamp_q;

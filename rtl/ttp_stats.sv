@@ -74,8 +74,9 @@ module ttp_stats #(
   end
 
   // scan issue
-  // A step refused for a full queue is read again, and the reads already in
-  // flight behind it are dropped by their step tag.
+  // A step refused for a full queue is read again, and the reads in flight
+  // behind it, the one issued in the refusing cycle included, are dropped by
+  // their step tag. The requests therefore come straight from registers.
   logic                 pass_active_q;
   logic                 scan_active_q;
   logic [STEP_BITS-1:0] issue_step_q;
@@ -86,7 +87,7 @@ module ttp_stats #(
   logic                 consume;
   logic                 flush_step;
 
-  assign issue = scan_active_q && (issue_step_q < STEP_BITS'(STEP_COUNT)) && !refuse;
+  assign issue = scan_active_q && (issue_step_q < STEP_BITS'(STEP_COUNT));
   assign lr_en = issue;
   assign fr_en = issue;
   assign lr_addr = issue ? {issue_step_q[OFFSET_BITS +: 5], issue_step_q[2:0]} : 8'd0;
@@ -310,12 +311,12 @@ module ttp_stats #(
   logic                 any_queued;
   logic                 take_peak;
 
-  logic [2*LANES-1:0] waiting_twice;
-  logic [LANES-1:0]   waiting;
+  logic [LANES-1:0]     waiting;
   logic [LANE_BITS-1:0] distance;
 
-  assign waiting_twice = {~queue_empty, ~queue_empty} >> turn_q;
-  assign waiting = waiting_twice[LANES-1:0];
+  for (genvar i = 0; i < LANES; i++) begin : g_waiting
+    assign waiting[i] = !queue_empty[LANE_BITS'(turn_q + LANE_BITS'(i))];
+  end
   assign any_queued = |waiting;
 
   always_comb begin
@@ -373,7 +374,7 @@ module ttp_stats #(
   update_t       update_modify_q;
   written_t      write_q;
   written_t      written_q;
-  written_t      written_old_q;
+  stats_record_t written_old_q;
   logic [3:0][31:0] sram_rdata;
   logic [127:0]  sram_word;
   stats_record_t read_q;
@@ -452,7 +453,7 @@ module ttp_stats #(
     end else if (forward_written_q) begin
       base = written_q.record;
     end else if (forward_old_q) begin
-      base = written_old_q.record;
+      base = written_old_q;
     end else begin
       base = read_q;
     end
@@ -510,7 +511,7 @@ module ttp_stats #(
         write_q.record <= modified;
       end
       written_q <= write_q;
-      written_old_q <= written_q;
+      written_old_q <= written_q.record;
     end
   end
 
