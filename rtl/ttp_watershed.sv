@@ -187,11 +187,15 @@ module ttp_watershed
 
   // ---------------------------------------------------------------------------
   always_comb begin
-    rec_en = 1'b0; rec_addr = lab_q;
+    rec_en = 1'b0;
+    rec_addr = '0;
     lr_en = 1'b0; lr_we = 1'b0; lr_addr = '0; lr_wdata = '0; lr_wmask = '0;
     fr_en = 1'b0; fr_addr = '0;
     case (state)
-      S_SCAN: rec_en = inlist && (lab_q != 8'd255);
+      S_SCAN: begin
+        rec_en = inlist && (lab_q != 8'd255);
+        rec_addr = rec_en ? lab_q : 8'd0;
+      end
       S_CODES:
         if (peak_valid[pi_q] && peak_label[pi_q] == lab_q && !first_q && code_v) begin
           lr_en = 1'b1; lr_we = 1'b1;
