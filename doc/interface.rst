@@ -465,6 +465,11 @@ Requests that meet
      - the frame is reported before ``pm_sleep_ack`` rises
    * - ``pm_sleep_req`` during an open tracker packet
      - the packet ends before the commit, and no new tracker packet starts
+   * - ``pm_sleep_ack`` with report beats still in the output stage
+     - the last beat of every tracker packet has been taken by the report
+       multiplexer before ``pm_sleep_ack`` rises. Up to three beats can still
+       wait in the always-on output register and skid buffer, and they leave
+       the port normally
    * - a dropped frame before a sleep request
      - counted as completed, so sleep is not blocked
    * - ``rst_core_n`` while asleep with the request high

@@ -153,8 +153,11 @@ effect at the next frame.
      - up to 21 beats
      - ``ttp_report_fmt``
 
-A frame at the peak workload takes under 7,000 cycles, against 155,000
-available at 1,000 frames/s. The last two steps of the plan's seam merge
+The plan allowed under 7,000 cycles for a frame at the peak workload. The
+bench's workload run measures 9,384 cycles from the ``afe_eof`` beat to the
+last report beat (``FIGURE frame_cycles``), which still leaves more than
+145,000 of the 155,000 cycles available at 1,000 frames/s. The watershed's
+sweeps and the tracker's assignment take most of the difference. The last two steps of the plan's seam merge
 (table flattening) fall away because the equivalence table is kept flat, and
 the relabel pass writes the final labels back instead.
 

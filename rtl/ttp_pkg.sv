@@ -40,7 +40,7 @@ package ttp_pkg;
     logic [18:0] wsum;
   } stats_record_t;
 
-  // tracking parameters, latched by the sequencer when a frame is handed over
+  // tracking parameters, latched by the sequencer when it starts a frame
   typedef struct packed {
     logic [3:0]   filter_center;
     logic [3:0]   filter_edge;
