@@ -156,8 +156,7 @@ effect at the next frame.
 The plan allowed under 7,000 cycles for a frame at the peak workload. The
 bench's workload run measures 9,384 cycles from the ``afe_eof`` beat to the
 last report beat (``FIGURE frame_cycles``), which still leaves more than
-145,000 of the 155,000 cycles available at 1,000 frames/s. The watershed's
-sweeps and the tracker's assignment take most of the difference. The last two steps of the plan's seam merge
+145,000 of the 155,000 cycles available at 1,000 frames/s. The last two steps of the plan's seam merge
 (table flattening) fall away because the equivalence table is kept flat, and
 the relabel pass writes the final labels back instead.
 
