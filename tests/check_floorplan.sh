@@ -15,7 +15,7 @@ units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 start = text.index("\nPINS ")
 end = text.index("END PINS", start)
 pins = text[start:end]
-entry = re.compile(r"(- " + re.escape(pin).replace(r"\[", r"\\\[").replace(r"\]", r"\\\]") + r" .*?PLACED \( )(-?\d+)( -?\d+ \))", re.S)
+entry = re.compile(r"(- (?:" + re.escape(pin) + "|" + re.escape(pin.replace("[", "\\[").replace("]", "\\]")) + r") .*?(?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", re.S)
 moved, count = entry.subn(lambda m: m.group(1) + str(int(float(x) * units)) + m.group(3), pins, count=1)
 if count != 1:
     sys.exit("pin %s not found in %s" % (pin, source))
