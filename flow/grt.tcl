@@ -1,0 +1,21 @@
+source flow/setup.tcl
+load_stage cts
+read_sdc constraints/func.sdc
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc constraints/func.sdc
+set_parasitics
+
+# global route on Metal2 to Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+file mkdir $build/grt
+global_route -congestion_report_file $build/grt/congestion.rpt -verbose
+
+# timing on global wires
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+save_stage grt
