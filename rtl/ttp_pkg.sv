@@ -4,7 +4,7 @@ package ttp_pkg;
   localparam int ROWS = 32;
   localparam int COLS = 64;
   localparam int NODES = ROWS * COLS;
-  localparam int LANES = 8;
+  localparam int LANES = 2;
   localparam int STRIP = COLS / LANES;
   localparam int STEPS = NODES / LANES;
   localparam int LANE_CODES = 254 / LANES;
