@@ -561,3 +561,57 @@ Tracking scan outputs pass the clamps, and ``scan_mode`` holds isolation off
 and the reset synchronizers bypassed. Registers with an enable are clock gated
 (``sg13g2_slgcp_1``, test enable on ``scan_en``). The domain clock gate is the
 instantiated ``ttp_clock_gate``, the others are inferred by synthesis.
+
+Timing budgets
+--------------
+
+Every budget below is at the slow corner (1.08 V, 125 C, maximum RC) with
+5% OCV on cells and nets and 0.2 ns of setup uncertainty. Hold is checked at
+the fast corner too, with 0.05 ns of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - command input to its register
+     - 3.65 ns
+     - 6.45 - 2.6 (outside) - 0.2 (uncertainty)
+   * - report output register to port
+     - 3.35 ns
+     - 6.45 - 2.9 - 0.2
+   * - ``rpt_ready`` to the output and skid load enables
+     - 3.35 ns
+     - 6.45 - 2.9 - 0.2
+   * - power-manager handshake
+     - 3.05 ns
+     - 6.45 - 3.2 - 0.2
+   * - AFE stream
+     - 13.8 ns
+     - 25 - 11 - 0.2
+   * - SRAM read to its data register
+     - 0.4 ns plus the early clock
+     - clock to DOUT is at most 5.40 ns (one-port) and 5.57 ns (two-port),
+       5.85 ns with the 5% derate, against 6.25 ns
+   * - SRAM input hold
+     - one delay cell on each input
+     - DIN hold is up to 0.89 ns at the slow corner and 0.34 ns at the fast
+       one, more than a register's clock to output
+
+Because an SRAM read leaves only about 0.4 ns, read data is registered next
+to the macro's pins with no logic in front, and the SRAM clock pins may be
+taken from the tree up to 0.5 ns ahead of the register leaves. Multipliers are
+split so that no stage exceeds about 4.5 ns before scan flops and layout. The
+first placement must reach a worst setup slack of -0.32 ns (5% of the period)
+or better with scan flops, clock gates, OCV and uncertainty in, before routing
+is started. Each clock tree must keep its skew within 150 ps and its insertion
+delay under 1.5 ns, with macro clock pins left out of the skew.
+
+Static IR drop
+--------------
+
+The requirement is a drop within 2% of the supply at 1.25 times the power of
+the peak workload. Sign-off computes the power of the workload run itself, so
+the limit there is 2% / 1.25 = 1.6%, on VDD and on VDDT, with each net fed at
+its taps alone.
