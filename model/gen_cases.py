@@ -550,11 +550,15 @@ def case_labels():
     expect_contacts(frame["detail"], 1, "labels reuse 2")
     assert int(frame["detail"].final[23, 4]) == 1
 
-    # seam case: one component over the seam between lanes 0 and 1
-    shape = block([10], range(6, 13)) + block([11], range(10, 13)) + block([12], range(6, 13))
-    seam = summit(shape, 1500, 60, (11, 11))
+    # seam case: two arms in lane 0 joined only inside lane 1
+    boundary = tm.STRIP
+    shape = (block([10], range(boundary - 2, boundary + 5)) + block([11], range(boundary + 2, boundary + 5))
+             + block([12], range(boundary - 2, boundary + 5)))
+    seam = summit(shape, 1500, 60, (11, boundary + 3))
     frame = case.frame(from_delta(model, seam))
     expect_contacts(frame["detail"], 1, "labels seam")
+    provisional = frame["detail"].labels.provisional
+    assert provisional[10, boundary - 1] != provisional[12, boundary - 1]
     final = frame["detail"].final
     assert len({int(final[r, c]) for r, c in shape}) == 1
 
@@ -567,15 +571,20 @@ def case_labels():
     frame = case.frame(from_delta(model, summit(comb, 1600, 50, (7, 19)) + summit(stair, 1800, 30, (16, 43))))
     expect_contacts(frame["detail"], 2, "labels comb and stair")
 
-    # exhaustion of lane 3: isolated foreground nodes below the peak threshold
+    # exhaustion of one lane: isolated foreground nodes below the peak threshold
+    lane = tm.LANES // 2 - 1
     noise = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    dots = 0
     for r in range(0, tm.ROWS, 2):
-        for c in range(24, 32, 2):
+        for c in range(lane * tm.STRIP, (lane + 1) * tm.STRIP, 2):
             noise[r, c] = 150
+            dots += 1
     contact = summit(block(range(12, 16), range(50, 54)), 1400, 80, (13, 51))
+    assert 50 // tm.STRIP != lane
     frame = case.frame(from_delta(model, noise + contact))
     detail = frame["detail"]
-    assert detail.labels.unlabeled == 33 and detail.labels.exhausted
+    assert detail.labels.unlabeled == dots - tm.LANE_CODES and detail.labels.exhausted
+    assert detail.labels.unlabeled < 255
     expect_contacts(detail, 1, "labels exhaustion")
 
     # every lane exhausted: the unlabeled count saturates
@@ -584,7 +593,11 @@ def case_labels():
         for c in range(0, tm.COLS, 2):
             noise[r, c] = 150
     frame = case.frame(from_delta(model, noise))
-    assert frame["detail"].labels.unlabeled == 264
+    labels = frame["detail"].labels
+    assert labels.unlabeled == tm.NODES // 4 - tm.LANES * tm.LANE_CODES and labels.unlabeled > 255
+    for lane in range(tm.LANES):
+        strip = labels.provisional[:, lane * tm.STRIP:(lane + 1) * tm.STRIP]
+        assert (strip == tm.UNLABELED).any()
 
     # more than 32 peaks: the peak list overflows
     spots = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
@@ -690,13 +703,21 @@ def case_watershed():
     for row in range(tm.ROWS):
         phase = (row - 2) % 4
         picture[row, 1] = [1400, 1000, 600, 1000][phase] + 10 * row
-    for r in range(0, tm.ROWS, 2):
-        for c in (4, 6):
+    remaining = 254 - 6 - 1
+    for lane in range(tm.LANES):
+        first = lane * tm.STRIP
+        spots = [(r, c) for r in range(0, tm.ROWS, 2) for c in range(max(first, 4), first + tm.STRIP, 2)]
+        take = min(tm.LANE_CODES - int(lane == 0), remaining)
+        assert take <= len(spots)
+        for r, c in spots[:take]:
             picture[r, c] = 150
-        for c in range(8, tm.COLS, 2):
-            picture[r, c] = 150
+        remaining -= take
+    assert remaining == 0
     frame = case.frame(from_delta(model, picture))
     detail = frame["detail"]
+    assert not detail.labels.exhausted
+    free = [c for c in range(1, 255) if not (detail.labels.allocated[c] and detail.labels.eq[c] == c)]
+    assert len(free) == 6 and len(detail.peak_list) == 8
     assert detail.flags & 1 and detail.split
     case.sim_us = 300
     case.end()
