@@ -698,6 +698,32 @@ def case_watershed():
     frame = case.frame(from_delta(model, ridges(True)))
     expect_contacts(frame["detail"], 4, "watershed plateau")
 
+    # long successor chains: down one column to a peak at row 20, and left along row 25 over the
+    # middle of the panel to a peak at column 6; both peaks come after the first in the peak list
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    column = {3: 1000, 4: 1400, 5: 1800, 6: 2200, 7: 1900, 8: 1500, 9: 1100, 10: 700, 11: 450,
+              12: 500, 13: 700, 14: 900, 15: 1100, 16: 1300, 17: 1500, 18: 1700, 19: 1900, 20: 2300,
+              21: 1500, 22: 900, 23: 400}
+    for row, value in column.items():
+        picture[row, 44] = value
+    ridge = {4: 1000, 5: 2000}
+    for col in range(6, 51):
+        ridge[col] = 3200 - 60 * (col - 6)
+    for col, value in ridge.items():
+        picture[25, col] = value
+        picture[24, col] = value // 2
+        picture[26, col] = value * 4 // 10
+    frame = case.frame(from_delta(model, picture))
+    detail = frame["detail"]
+    expect_contacts(detail, 3, "watershed chains")
+    top, lower, left = (int(detail.final[r, c]) for r, c in ((6, 44), (20, 44), (25, 6)))
+    assert len({top, lower, left}) == 3 and top == int(detail.labels.final[6, 44])
+    assert [(entry["row"], entry["col"]) for entry in detail.peak_list] == [(6, 44), (20, 44), (25, 6)]
+    assert all(int(detail.final[r, 44]) == top for r in range(3, 11))
+    assert all(int(detail.final[r, 44]) == lower for r in range(12, 24))
+    assert all(int(detail.final[r, c]) == left for r in (24, 25, 26) for c in ridge)
+    assert min(ridge) < tm.COLS // 2 <= max(ridge)
+
     # eight peaks in one component with only six codes left: the watershed runs out
     picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
     for row in range(tm.ROWS):
