@@ -543,8 +543,12 @@ asynchronously with ``rst_core_n``. After a reset, the controller first waits
 until its input register has sampled the ``pm_sleep_req`` port, so that a
 request that stood through the reset keeps the domain asleep. It leaves the
 asleep state once the sampled request is 0. It starts the tracking clock with
-``trk_rst_n`` held for 16 cycles, releases it, disables isolation, and lowers
-``pm_sleep_ack`` and ``pm_wake``. The first frame after wake is the first frame
+``trk_rst_n`` held for 16 cycles and then releases it. Every unit of the
+tracking domain takes ``trk_rst_n`` through its own ``ttp_reset_sync``, so it
+leaves reset two tracking clock cycles after ``trk_rst_n`` rises. The
+controller therefore disables isolation and allows handover five cycles after
+``trk_rst_n`` rises, and lowers ``pm_sleep_ack`` and ``pm_wake`` one cycle
+later. The first frame after wake is the first frame
 whose ``afe_sof`` is taken after isolation is off. Every tracking SRAM is
 written or cleared before it is read within a frame, and track validity is
 held in flops, so unknown memory contents after power-up cannot reach a

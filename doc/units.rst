@@ -3,7 +3,12 @@ Unit boundaries
 
 This page gives the signals between the units, so that each unit can be built
 and tested on its own. Every unit in the tracking domain runs on the gated
-tracking clock ``clk`` with the active-low reset ``rst_n`` (``trk_rst_n``).
+tracking clock ``clk`` with its own active-low reset ``rst_n``. It is made
+from ``trk_rst_n`` by a ``ttp_reset_sync`` of the unit in ``ttp_tracking``,
+which asserts it at once and releases it two clock cycles after ``trk_rst_n``
+rises. While ``scan_mode`` is high the synchronizers pass ``trk_rst_n``
+straight through. A unit is therefore out of reset three cycles before the
+power controller lifts isolation and allows handover.
 
 Conventions
 -----------
@@ -34,6 +39,10 @@ Tracking domain ports
      - in
      - 1
      - gated tracking clock, ``trk_rst_n``
+   * - scan_mode
+     - in
+     - 1
+     - bypasses the unit reset synchronizers
    * - cfg_live
      - in
      - ``trk_cfg_t``

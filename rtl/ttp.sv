@@ -255,6 +255,7 @@ module ttp
   ttp_tracking u_trk (
     .clk        (trk_clk),
     .rst_n      (trk_rst_n),
+    .scan_mode  (scan_mode),
     .cfg_live   (trk_cfg),
     .dlt_valid  (dlt_valid),
     .dlt_data   (dlt_data),

@@ -31,6 +31,7 @@ module ttp_power_ctrl (
     ACKNOWLEDGE,
     ASLEEP,
     WAKE_RESET,
+    WAKE_RELEASE,
     DEISOLATE,
     WAKE_ACKNOWLEDGE
   } state_t;
@@ -54,6 +55,16 @@ module ttp_power_ctrl (
   logic report_pulse_q;
   logic drop_pulse_q;
 
+  // Each count is kept as two 16-bit halves. The upper half takes its next value from a register that
+  // holds it plus one, so no carry runs through all 32 bits in one cycle.
+  logic [15:0] handed_high_next_q;
+  logic [15:0] done_high_next_q;
+  logic        handed_carry;
+  logic [16:0] done_low_sum;
+
+  assign handed_carry = handed_pulse_q && (handed_count_q[15:0] == 16'hffff);
+  assign done_low_sum = {1'b0, done_count_q[15:0]} + 17'(report_pulse_q) + 17'(drop_pulse_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handed_pulse_q <= 1'b0;
@@ -61,15 +72,25 @@ module ttp_power_ctrl (
       drop_pulse_q   <= 1'b0;
       handed_count_q <= '0;
       done_count_q   <= '0;
+      handed_high_next_q <= 16'd1;
+      done_high_next_q <= 16'd1;
     end else begin
       handed_pulse_q <= frame_handed;
       report_pulse_q <= report_done;
       drop_pulse_q   <= drop_event;
+      handed_high_next_q <= handed_count_q[31:16] + 16'd1;
+      done_high_next_q <= done_count_q[31:16] + 16'd1;
       if (handed_pulse_q) begin
-        handed_count_q <= handed_count_q + 32'd1;
+        handed_count_q[15:0] <= handed_count_q[15:0] + 16'd1;
+      end
+      if (handed_carry) begin
+        handed_count_q[31:16] <= handed_high_next_q;
       end
       if (report_pulse_q || drop_pulse_q) begin
-        done_count_q <= done_count_q + 32'(report_pulse_q) + 32'(drop_pulse_q);
+        done_count_q[15:0] <= done_low_sum[15:0];
+      end
+      if (done_low_sum[16]) begin
+        done_count_q[31:16] <= done_high_next_q;
       end
     end
   end
@@ -140,7 +161,15 @@ module ttp_power_ctrl (
           hold_count_q <= hold_count_q + 4'd1;
           if (hold_count_q == 4'd15) begin
             trk_rst_n_q <= 1'b1;
-            state_q     <= DEISOLATE;
+            state_q     <= WAKE_RELEASE;
+          end
+        end
+        // The tracking units release their own resets two cycles after trk_rst_n, so isolation waits
+        // four cycles to cover them. The count wraps to 0 as this state is entered.
+        WAKE_RELEASE: begin
+          hold_count_q <= hold_count_q + 4'd1;
+          if (hold_count_q == 4'd3) begin
+            state_q <= DEISOLATE;
           end
         end
         DEISOLATE: begin

@@ -1,6 +1,7 @@
 module ttp_tracking (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_mode,
   input  ttp_pkg::trk_cfg_t cfg_live,
 
   input  logic              dlt_valid,
@@ -120,6 +121,74 @@ module ttp_tracking (
   logic        ev_last;
   logic        ev_ready;
 
+  // unit resets
+  // Every unit releases its reset through its own synchronizer, placed among its flops, so no single
+  // net carries the release to the whole domain within one cycle.
+  logic frame_writer_rst_n;
+  logic filter_rst_n;
+  logic labeler_rst_n;
+  logic watershed_rst_n;
+  logic stats_rst_n;
+  logic tracker_rst_n;
+  logic report_fmt_rst_n;
+  logic trk_seq_rst_n;
+
+  ttp_reset_sync u_frame_writer_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (frame_writer_rst_n)
+  );
+
+  ttp_reset_sync u_filter_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (filter_rst_n)
+  );
+
+  ttp_reset_sync u_labeler_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (labeler_rst_n)
+  );
+
+  ttp_reset_sync u_watershed_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (watershed_rst_n)
+  );
+
+  ttp_reset_sync u_stats_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stats_rst_n)
+  );
+
+  ttp_reset_sync u_tracker_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (tracker_rst_n)
+  );
+
+  ttp_reset_sync u_report_fmt_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (report_fmt_rst_n)
+  );
+
+  ttp_reset_sync u_trk_seq_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (trk_seq_rst_n)
+  );
+
   // shared request ports: an idle user drives zeros
   assign fr_en = labeler_fr_en | stats_fr_en | watershed_fr_en;
   assign fr_addr = labeler_fr_addr | stats_fr_addr | watershed_fr_addr;
@@ -133,7 +202,7 @@ module ttp_tracking (
 
   ttp_frame_writer u_frame_writer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (frame_writer_rst_n),
     .dlt_valid     (dlt_valid),
     .dlt_data      (dlt_data),
     .dlt_sof       (dlt_sof),
@@ -154,7 +223,7 @@ module ttp_tracking (
 
   ttp_filter u_filter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (filter_rst_n),
     .start   (filter_start),
     .done    (filter_done),
     .cfg     (cfg),
@@ -168,7 +237,7 @@ module ttp_tracking (
 
   ttp_labeler u_labeler (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (labeler_rst_n),
     .start         (label_start),
     .done          (label_done),
     .cfg           (cfg),
@@ -196,7 +265,7 @@ module ttp_tracking (
 
   ttp_watershed u_watershed (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (watershed_rst_n),
     .start      (watershed_start),
     .done       (watershed_done),
     .split      (watershed_split),
@@ -222,7 +291,7 @@ module ttp_tracking (
 
   ttp_stats u_stats (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (stats_rst_n),
     .clear_start  (clear_start),
     .clear_done   (clear_done),
     .pass_start   (pass_start),
@@ -245,7 +314,7 @@ module ttp_tracking (
 
   ttp_tracker u_tracker (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (tracker_rst_n),
     .start         (track_start),
     .done          (track_done),
     .cfg           (cfg),
@@ -264,7 +333,7 @@ module ttp_tracking (
 
   ttp_report_fmt u_report_fmt (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (report_fmt_rst_n),
     .start           (report_start),
     .done            (report_done),
     .frame_number    (header_frame),
@@ -289,7 +358,7 @@ module ttp_tracking (
 
   ttp_trk_seq u_trk_seq (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (trk_seq_rst_n),
     .cfg_live             (cfg_live),
     .cfg                  (cfg),
     .frame_ready          (frame_ready),

@@ -106,11 +106,18 @@ module ttp_power_ctrl_tb;
     if (iso_n !== 1'b0) begin
       fail("isolation off with the reset");
     end
+    repeat (4) begin
+      @(posedge clk);
+      #0.1;
+      if (iso_n !== 1'b0 || hand_enable !== 1'b0 || grant_block !== 1'b1 || trk_rst_n !== 1'b1) begin
+        fail("isolation, handover or grant released before the local resets");
+      end
+    end
     @(posedge clk);
     #0.1;
     iso_off = cycle;
     if (iso_n !== 1'b1 || hand_enable !== 1'b1 || grant_block !== 1'b0 || pm_sleep_ack !== 1'b1) begin
-      fail("isolation, handover and grant not released one cycle after the reset");
+      fail("isolation, handover and grant not released five cycles after the reset");
     end
     if (!wake_clear) begin
       fail("no wake_clear with the ack step");
@@ -265,6 +272,40 @@ module ttp_power_ctrl_tb;
     tracker_packet_open = 1'b0;
     expect_sleep(10);
 
+    // counts carried into the upper half, the done count by a report and a drop together
+    @(negedge clk);
+    pm_sleep_req = 1'b0;
+    expect_wake();
+    repeat (65531) begin
+      @(negedge clk);
+      frame_handed = 1'b1;
+      drop_event = 1'b1;
+      @(negedge clk);
+      frame_handed = 1'b0;
+      drop_event = 1'b0;
+    end
+    repeat (2) begin
+      @(negedge clk);
+      frame_handed = 1'b1;
+      @(negedge clk);
+      frame_handed = 1'b0;
+    end
+    repeat (3) @(negedge clk);
+    if (frames_handed != 32'd65537 || frames_done != 32'd65535) begin
+      fail($sformatf("counters %0d handed, %0d done at the carry", frames_handed, frames_done));
+    end
+    report_done = 1'b1;
+    drop_event = 1'b1;
+    @(negedge clk);
+    report_done = 1'b0;
+    drop_event = 1'b0;
+    repeat (3) @(negedge clk);
+    if (frames_done != 32'd65537) begin
+      fail($sformatf("done count %0d after a report and a drop together", frames_done));
+    end
+    pm_sleep_req = 1'b1;
+    expect_sleep(10);
+
     // core reset while asleep with the request high
     @(negedge clk);
     rst_n = 1'b0;
@@ -317,7 +358,7 @@ module ttp_power_ctrl_tb;
   end
 
   initial begin
-    #100us;
+    #2ms;
     $display("ERROR: watchdog");
     $display("BENCH FAIL");
     $finish;

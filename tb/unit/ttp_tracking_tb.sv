@@ -7,6 +7,7 @@ module ttp_tracking_tb;
 
   logic              clk;
   logic              rst_n;
+  logic              scan_mode;
   ttp_pkg::trk_cfg_t cfg_live;
   logic              dlt_valid;
   logic [63:0]       dlt_data;
@@ -88,6 +89,7 @@ module ttp_tracking_tb;
     received = 0;
     drops = 0;
     rst_n = 1'b0;
+    scan_mode = 1'b0;
     cfg_live = '0;
     cfg_live.filter_center = 4'd4;
     cfg_live.filter_edge = 4'd2;
@@ -107,7 +109,8 @@ module ttp_tracking_tb;
     dlt_abort = 1'b0;
     step(3);
     rst_n = 1'b1;
-    step(2);
+    // the units leave reset two cycles later, and the power controller waits four
+    step(5);
 
     for (int f = 0; f < 2; f++) begin
       send(f);
