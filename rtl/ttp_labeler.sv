@@ -1,17 +1,3 @@
-// ttp_labeler: label pass (foreground, peaks, provisional labels), seam merge,
-// relabel and peak count (doc/specification.rst). Owns the two label SRAMs and
-// serves the label port while it is not running.
-//
-// Label pass pipeline, step s (all lanes in lockstep):
-//   cycle s     filtered read of the step's word
-//   cycle s+2   stage A: each lane takes its node, foreground and peak
-//               threshold compares, registered
-//   cycle s+3   stage B: provisional label (lookups, merge, allocation) and
-//               the peak comparisons against the node's arrived neighbours
-//   cycle s+4   stage C: registered label write into the label SRAMs
-// A node's peak candidate bit rides a delay line of 2W steps; the comparisons
-// with later neighbours clear it where they arrive, so it is final when it
-// leaves the line, and peaks leave in step order, lanes in order.
 module ttp_labeler
   import ttp_pkg::*;
 #(
@@ -22,668 +8,952 @@ module ttp_labeler
   input  logic             start,
   output logic             done,
   input  trk_cfg_t         cfg,
+
   // filtered read port
   output logic             fr_en,
   output logic [7:0]       fr_addr,
   input  logic [127:0]     fr_data,
-  // label port, served while the labeler is idle
+
+  // label port
   input  logic             lr_en,
   input  logic             lr_we,
   input  logic [7:0]       lr_addr,
   input  logic [63:0]      lr_wdata,
   input  logic [63:0]      lr_wmask,
   output logic [63:0]      lr_data,
-  // peak count updates to the statistics unit
+
+  // peak count updates
   output logic             pk_valid,
   output logic [7:0]       pk_label,
   input  logic             pk_ready,
-  // peak list and free codes for the watershed
+
+  // peak list and free codes
   output logic [31:0]      peak_valid,
   output logic [31:0][4:0] peak_row,
   output logic [31:0][5:0] peak_col,
   output logic [31:0][7:0] peak_label,
   output logic [255:0]     code_free,
-  // flags of the frame, valid from done to the next start
+
+  // frame flags
   output logic             exhausted,
   output logic             peak_overflow,
   output logic [7:0]       unlabeled
 );
 
-  localparam int W     = 64 / P;          // strip width
-  localparam int WB    = W / 8;           // label bytes of one lane in a word row
-  localparam int NC    = 254 / P;         // codes a lane
-  localparam int NCODE = NC * P;          // codes 1..NCODE can be allocated
-  localparam int STEPS = 2048 / P;
-  localparam int IW    = $clog2(NC);      // local code index width
-  localparam int NLOOK = (8 / P > 2) ? 8 / P : 2;  // lookup ports a lane
-  localparam int BPL   = 8 / P;           // label bytes of a word a lane (relabel)
-  localparam int SW    = $clog2(STEPS + 2 * W + 1);
-  localparam int NPAIR = 3 * (P - 1);     // seam pairs of one row
-  localparam int DL    = 2 * W;           // candidate delay line length
+  localparam int W = 64 / P;
+  localparam int LANE_NODES = 8 / P;
+  localparam int CODES = 254 / P;
+  localparam int TOP_CODE = CODES * P;
+  localparam int PASS_STEPS = 2048 / P;
+  localparam int INDEX_WIDTH = $clog2(CODES);
+  localparam int PORTS = (LANE_NODES > 2) ? LANE_NODES : 2;
+  localparam int STEP_WIDTH = $clog2(PASS_STEPS + 2 * W + 1);
+  localparam int PAIRS = 3 * (P - 1);
+  localparam int DELAY = 2 * W;
 
-  function automatic logic [7:0] base_of(input int l);
-    return 8'(l * NC + 1);
+  function automatic logic [7:0] base_of(input int lane);
+    return 8'(lane * CODES + 1);
   endfunction
 
-  typedef enum logic [2:0] {S_IDLE, S_LABEL, S_SEAM, S_RELABEL, S_PEAKS, S_DONE} state_t;
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_LABEL,
+    S_SEAM,
+    S_RELABEL,
+    S_PEAKS,
+    S_DONE
+  } state_t;
+
   state_t state;
+  logic   mode_label_q;
+  logic   mode_seam_q;
+  logic   mode_relabel_q;
+  logic   own_q;
 
-  // ---------------------------------------------------------------------------
-  // equivalence table: eq[c] for c = 1..NCODE in flops, flat (root = smallest
-  // code of the set). Codes above NCODE are never allocated and read as c.
-  logic [7:0] eq_q [NCODE+1];
-  logic [7:0] lk_out [P][NLOOK];
-  logic [IW-1:0] lk_idx [P][NLOOK];
+  // equivalence table
+  logic [7:0]             eq_q [TOP_CODE+1];
+  logic [7:0]             lookup [P][PORTS];
+  logic [INDEX_WIDTH-1:0] look_index_q [P][PORTS];
 
-  // one balanced NC:1 multiplexer a port over the lane's own entries
-  for (genvar gl = 0; gl < P; gl++) begin : g_lane
-    logic [7:0] tbl [2**IW];
+  for (genvar lane = 0; lane < P; lane++) begin : g_lane
+    logic [7:0] entries [2**INDEX_WIDTH];
+
     always_comb begin
-      for (int i = 0; i < 2**IW; i++) tbl[i] = (i < NC) ? eq_q[gl * NC + 1 + ((i < NC) ? i : 0)] : 8'd0;
+      for (int i = 0; i < 2**INDEX_WIDTH; i++) begin
+        entries[i] = 8'd0;
+        if (i < CODES) begin
+          entries[i] = eq_q[lane * CODES + 1 + i];
+        end
+      end
     end
-    for (genvar gj = 0; gj < NLOOK; gj++) begin : g_port
-      assign lk_out[gl][gj] = tbl[lk_idx[gl][gj]];
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      assign lookup[lane][port] = entries[look_index_q[lane][port]];
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // SRAMs and the label port
-  logic        sr_en, sr_we;
-  logic [7:0]  sr_addr;
-  logic [63:0] sr_wdata, sr_wmask, sr_rdata;
-  logic        own;  // the labeler uses the SRAMs itself
+  // label SRAMs and the label port
+  logic        ram_en;
+  logic        ram_we;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_wmask;
+  logic [63:0] ram_rdata;
+  logic        own_en;
+  logic        own_we;
+  logic [7:0]  own_addr;
+  logic [63:0] own_wdata;
+  logic [63:0] own_wmask;
 
-  // internal access
-  logic        in_en, in_we;
-  logic [7:0]  in_addr;
-  logic [63:0] in_wdata, in_wmask;
+  assign ram_en = own_q ? own_en : lr_en;
+  assign ram_we = own_q ? own_we : lr_we;
+  assign ram_addr = own_q ? own_addr : lr_addr;
+  assign ram_wdata = own_q ? own_wdata : lr_wdata;
+  assign ram_wmask = own_q ? own_wmask : lr_wmask;
 
-  assign own      = (state == S_LABEL) || (state == S_SEAM) || (state == S_RELABEL);
-  assign sr_en    = own ? in_en    : lr_en;
-  assign sr_we    = own ? in_we    : lr_we;
-  assign sr_addr  = own ? in_addr  : lr_addr;
-  assign sr_wdata = own ? in_wdata : lr_wdata;
-  assign sr_wmask = own ? in_wmask : lr_wmask;
-
-  for (genvar g = 0; g < 2; g++) begin : g_bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     ttp_sram_1p u_sram (
       .clk   (clk),
-      .en    (sr_en),
-      .we    (sr_we),
-      .addr  (sr_addr),
-      .wdata (sr_wdata[32*g +: 32]),
-      .wmask (sr_wmask[32*g +: 32]),
-      .rdata (sr_rdata[32*g +: 32])
+      .en    (ram_en),
+      .we    (ram_we),
+      .addr  (ram_addr),
+      .wdata (ram_wdata[32*bank +: 32]),
+      .wmask (ram_wmask[32*bank +: 32]),
+      .rdata (ram_rdata[32*bank +: 32])
     );
   end
 
-  // read data registered in the cycle it appears, no logic in front
-  logic [63:0] rd_q;
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) rd_q <= '0;
-    else        rd_q <= sr_rdata;
-  assign lr_data = rd_q;
+  logic [63:0] read_q;
 
-  // ---------------------------------------------------------------------------
-  // label pass counters
-  logic [SW-1:0] rs;     // next step to read
-  logic [SW-1:0] sa;     // stage A step
-  logic [SW-1:0] sb;     // stage B step
-  logic          a_run, b_run;
-  logic [2:0]    go_d;   // start of stages A and B
-
-  wire         rs_act  = (state == S_LABEL) && (rs < SW'(STEPS));
-  wire [SW-1:0] rs_w   = rs;
-  wire [4:0]   rs_row  = 5'(rs_w / W);
-  wire [7:0]   rs_off  = 8'(rs_w % W);
-
-  // stage A: node of each lane from the word
-  logic [14:0] fa_q [P];
-  logic        fga_q [P], pka_q [P];
-  wire  [7:0]  sa_off = 8'(sa % W);
-
-  // stage B position; the flags of the step are registered in stage A
-  // (sa = sb + 1) to keep the decode off the merge path
-  logic        b_arr_q, b_r0_q, b_o0_q, b_ol_q;
-  wire         b_arr  = b_run && b_arr_q;
-  wire [5:0]   b_row  = 6'(sb / W);
-  wire [7:0]   b_off  = 8'(sb % W);
-  wire         b_r0   = b_r0_q;                 // row 0
-  wire         b_o0   = b_o0_q;                 // offset 0
-  wire         b_ol   = b_ol_q;                 // offset W-1
-
-  // ---------------------------------------------------------------------------
-  // provisional labels: line of the last W+1 labels of each lane, as
-  // {labeled, local index}
-  logic          lbv_q [P][W+1];
-  logic [IW-1:0] lbi_q [P][W+1];
-  logic [IW:0]   nxt_q [P];      // codes used by the lane
-  logic [7:0]    unl_q;
-  logic          exh_q, ovf_q;
-
-  logic          mg_b   [P];     // merge in stage B
-  logic [7:0]    los_b  [P], win_b [P];
-  logic [7:0]    lab_b  [P];     // label of the node
-  logic          lv_b   [P];     // labeled (not 0, not 255)
-  logic [IW-1:0] li_b   [P];     // its local index
-  logic          new_b  [P];     // takes a new code
-  logic          unl_b  [P];     // left unlabeled
-  logic [IW-1:0] x1_b [P], x2_b [P];
-
-  always_comb begin
-    for (int l = 0; l < P; l++) begin
-      logic wv, nwv, nv, nev, v1, v2, fg;
-      logic [7:0] r1, r2;
-      wv  = !b_o0 && lbv_q[l][0];
-      nwv = !b_o0 && !b_r0 && lbv_q[l][W];
-      nv  = !b_r0 && lbv_q[l][W-1];
-      nev = !b_ol && !b_r0 && lbv_q[l][W-2];
-      // N labeled: W, NW and NE are already in its set. Otherwise W and NW
-      // are in one set (NW is W's N), and NE may be another.
-      x1_b[l] = nv ? lbi_q[l][W-1] : (wv ? lbi_q[l][0] : lbi_q[l][W]);
-      v1 = nv | wv | nwv;
-      x2_b[l] = lbi_q[l][W-2];
-      v2 = !nv && nev;
-      r1 = lk_out[l][0];
-      r2 = lk_out[l][1];
-      fg = fga_q[l] && b_arr;
-      mg_b[l]  = 1'b0;
-      los_b[l] = r2;
-      win_b[l] = r1;
-      new_b[l] = 1'b0;
-      unl_b[l] = 1'b0;
-      lab_b[l] = 8'd0;
-      if (fg) begin
-        if (!v1 && !v2) begin
-          if (nxt_q[l] < (IW+1)'(NC)) begin
-            new_b[l] = 1'b1;
-            lab_b[l] = base_of(l) + 8'(nxt_q[l]);
-          end else begin
-            unl_b[l] = 1'b1;
-            lab_b[l] = LABEL_UNLABELED;
-          end
-        end else if (v1 && v2) begin
-          if (r1 < r2) begin
-            lab_b[l] = r1; win_b[l] = r1; los_b[l] = r2;
-          end else begin
-            lab_b[l] = r2; win_b[l] = r2; los_b[l] = r1;
-          end
-          mg_b[l] = (r1 != r2);
-        end else begin
-          lab_b[l] = v1 ? r1 : r2;
-        end
-      end
-      lv_b[l] = fg && !unl_b[l];
-      li_b[l] = new_b[l] ? IW'(nxt_q[l]) : IW'(lab_b[l] - base_of(l));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= '0;
+    end else begin
+      read_q <= ram_rdata;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // peaks: filtered values of each lane's last W nodes, candidate delay line
-  logic [14:0] fs_q [P][W];      // [0] oldest
-  logic [14:0] fop_q [P];        // N of the previous step (NW at o > 0)
-  logic [14:0] f0s_q [P];        // row r-1, offset 0 (NE of lane l-1 at o = W-1)
-  logic        cd_q [P][DL+1];   // [j]: node of step sb - j, j = 1..DL
+  assign lr_data = read_q;
 
-  logic        cnew [P];
-  logic        clr [P][DL+1];    // comparisons that clear an earlier node
+  // label pass steps
+  logic [STEP_WIDTH-1:0] read_step_q;
+  logic [STEP_WIDTH-1:0] step_a_q;
+  logic [STEP_WIDTH-1:0] step_b_q;
+  logic                  run_a_q;
+  logic                  run_b_q;
+  logic [2:0]            start_delay_q;
+
+  wire                  reading = (state == S_LABEL) && (read_step_q < STEP_WIDTH'(PASS_STEPS));
+  wire [4:0]            read_row = 5'(read_step_q / W);
+  wire [7:0]            read_offset = 8'(read_step_q % W);
+  wire [7:0]            offset_a = 8'(step_a_q % W);
+  wire                  next_row0 = (step_a_q < STEP_WIDTH'(W));
+  wire                  next_first = (offset_a == 8'd0);
+  wire                  next_last = (offset_a == 8'(W - 1));
+
+  // stage A
+  logic [14:0] value_a_q [P];
+  logic        foreground_a_q [P];
+  logic        peak_a_q [P];
+
+  // stage B
+  logic       step_valid_b_q;
+  logic       row0_b_q;
+  logic       first_b_q;
+  logic       last_b_q;
+  wire        arrived = run_b_q && step_valid_b_q;
+  wire [4:0]  row_b = 5'(step_b_q / W);
+  wire [7:0]  offset_b = 8'(step_b_q % W);
+
+  // provisional labels
+  logic                   line_valid_q [P][W+1];
+  logic [INDEX_WIDTH-1:0] line_index_q [P][W+1];
+  logic [INDEX_WIDTH:0]   used_q [P];
+  logic                   use_west_q [P];
+  logic [7:0]             west_root_q [P];
+  logic [7:0]             unlabeled_q;
+  logic                   exhausted_q;
+  logic                   overflow_q;
+
+  logic                   merge [P];
+  logic                   less [P];
+  logic [7:0]             winner [P];
+  logic [7:0]             loser [P];
+  logic [7:0]             root_a [P];
+  logic [7:0]             root_b [P];
+  logic [7:0]             label [P];
+  logic                   labeled [P];
+  logic [INDEX_WIDTH-1:0] label_index [P];
+  logic                   fresh [P];
+  logic                   left_out [P];
+  logic                   next_north [P];
+  logic [3:0]             left_out_count;
+
+  always_comb begin
+    left_out_count = '0;
+    for (int l = 0; l < P; l++) begin
+      logic west;
+      logic northwest;
+      logic north;
+      logic northeast;
+      logic valid_a;
+      logic valid_b;
+      logic node;
+      logic take_a;
+      logic [INDEX_WIDTH-1:0] index_a;
+      logic [INDEX_WIDTH-1:0] index_b;
+
+      west = !first_b_q && line_valid_q[l][0];
+      northwest = !first_b_q && !row0_b_q && line_valid_q[l][W];
+      north = !row0_b_q && line_valid_q[l][W-1];
+      northeast = !last_b_q && !row0_b_q && line_valid_q[l][W-2];
+
+      // A labeled N is in one set with W, NW and NE. Without it, W and NW share a set and NE
+      // may differ.
+      valid_a = north || west || northwest;
+      valid_b = !north && northeast;
+
+      root_a[l] = use_west_q[l] ? west_root_q[l] : lookup[l][0];
+      root_b[l] = lookup[l][1];
+      less[l] = (root_a[l] < root_b[l]);
+      winner[l] = less[l] ? root_a[l] : root_b[l];
+      loser[l] = less[l] ? root_b[l] : root_a[l];
+      take_a = valid_a && (!valid_b || less[l]);
+      index_a = INDEX_WIDTH'(root_a[l] - base_of(l));
+      index_b = INDEX_WIDTH'(root_b[l] - base_of(l));
+
+      node = foreground_a_q[l] && arrived;
+      fresh[l] = node && !valid_a && !valid_b && (used_q[l] < (INDEX_WIDTH+1)'(CODES));
+      left_out[l] = node && !valid_a && !valid_b && !fresh[l];
+      merge[l] = node && valid_a && valid_b && (root_a[l] != root_b[l]);
+      labeled[l] = node && !left_out[l];
+
+      if (!node) begin
+        label[l] = LABEL_BACKGROUND;
+      end else if (fresh[l]) begin
+        label[l] = base_of(l) + 8'(used_q[l]);
+      end else if (left_out[l]) begin
+        label[l] = LABEL_UNLABELED;
+      end else if (take_a) begin
+        label[l] = root_a[l];
+      end else begin
+        label[l] = root_b[l];
+      end
+
+      if (fresh[l]) begin
+        label_index[l] = INDEX_WIDTH'(used_q[l]);
+      end else if (take_a) begin
+        label_index[l] = index_a;
+      end else begin
+        label_index[l] = index_b;
+      end
+
+      next_north[l] = !next_row0 && line_valid_q[l][W-2];
+      left_out_count = left_out_count + 4'(left_out[l]);
+    end
+  end
+
+  // peak candidates
+  logic [14:0] value_q [P][W];
+  logic [14:0] value_northwest_q [P];
+  logic [14:0] value_row_start_q [P];
+  logic        candidate_q [P][DELAY+1];
+
+  logic        candidate_new [P];
+  logic        clear [P][DELAY+1];
   logic        emit [P];
 
   always_comb begin
     for (int l = 0; l < P; l++) begin
-      cnew[l] = 1'b0;
+      candidate_new[l] = 1'b0;
       emit[l] = 1'b0;
-      for (int j = 0; j <= DL; j++) clr[l][j] = 1'b0;
+      for (int j = 0; j <= DELAY; j++) begin
+        clear[l][j] = 1'b0;
+      end
     end
+
     for (int l = 0; l < P; l++) begin
-      logic ok;
-      logic [14:0] fb, fa;
-      fb = fa_q[l];
-      fa = 15'd0;
-      ok = pka_q[l];
-      if (b_arr) begin
-        // N
-        if (!b_r0) begin
-          fa = fs_q[l][0];
-          if (fa > fb) ok = 1'b0; else clr[l][W] = 1'b1;
+      logic keep;
+      logic [14:0] center;
+
+      center = value_a_q[l];
+      keep = peak_a_q[l];
+
+      if (arrived) begin
+        // north
+        if (!row0_b_q) begin
+          if (value_q[l][0] > center) begin
+            keep = 1'b0;
+          end else begin
+            clear[l][W] = 1'b1;
+          end
         end
-        // NW
-        if (!b_r0 && !b_o0) begin
-          fa = fop_q[l];
-          if (fa > fb) ok = 1'b0; else clr[l][W+1] = 1'b1;
+
+        // northwest
+        if (!row0_b_q && !first_b_q) begin
+          if (value_northwest_q[l] > center) begin
+            keep = 1'b0;
+          end else begin
+            clear[l][W+1] = 1'b1;
+          end
         end
-        if (!b_r0 && b_o0 && l > 0) begin
-          fa = fs_q[(l+P-1)%P][W-1];
-          if (fa > fb) ok = 1'b0; else clr[(l+P-1)%P][1] = 1'b1;
+        if (!row0_b_q && first_b_q && l > 0) begin
+          if (value_q[(l+P-1)%P][W-1] > center) begin
+            keep = 1'b0;
+          end else begin
+            clear[(l+P-1)%P][1] = 1'b1;
+          end
         end
-        // NE
-        if (!b_r0 && !b_ol) begin
-          fa = fs_q[l][1];
-          if (fa > fb) ok = 1'b0; else clr[l][W-1] = 1'b1;
+
+        // northeast
+        if (!row0_b_q && !last_b_q) begin
+          if (value_q[l][1] > center) begin
+            keep = 1'b0;
+          end else begin
+            clear[l][W-1] = 1'b1;
+          end
         end
-        if (!b_r0 && b_ol && l < P - 1) begin
-          fa = f0s_q[(l+1)%P];
-          if (fa > fb) ok = 1'b0; else clr[(l+1)%P][DL-1] = 1'b1;
+        if (!row0_b_q && last_b_q && l < P - 1) begin
+          if (value_row_start_q[(l+1)%P] > center) begin
+            keep = 1'b0;
+          end else begin
+            clear[(l+1)%P][DELAY-1] = 1'b1;
+          end
         end
-        // W
-        if (!b_o0) begin
-          fa = fs_q[l][W-1];
-          if (fa > fb) ok = 1'b0; else clr[l][1] = 1'b1;
+
+        // west
+        if (!first_b_q) begin
+          if (value_q[l][W-1] > center) begin
+            keep = 1'b0;
+          end else begin
+            clear[l][1] = 1'b1;
+          end
         end
-        // E: the neighbour comes after the node in raster order
-        if (b_ol && l < P - 1) begin
-          fa = fs_q[(l+1)%P][1];
-          if (fb > fa) clr[(l+1)%P][W-1] = 1'b1; else ok = 1'b0;
+
+        // east, which comes later in raster order
+        if (last_b_q && l < P - 1) begin
+          if (center > value_q[(l+1)%P][1]) begin
+            clear[(l+1)%P][W-1] = 1'b1;
+          end else begin
+            keep = 1'b0;
+          end
         end
       end
-      cnew[l] = b_arr && ok;
-      emit[l] = cd_q[l][DL];
+
+      candidate_new[l] = arrived && keep;
+      emit[l] = candidate_q[l][DELAY];
     end
   end
 
   // peak list
-  logic [31:0]      pl_v_q;
-  logic [4:0]       pl_r_q [32];
-  logic [5:0]       pl_c_q [32];
-  logic [7:0]       pl_l_q [32];
-  logic [5:0]       npk_q;
+  logic [31:0] list_valid_q;
+  logic [4:0]  list_row_q [32];
+  logic [5:0]  list_col_q [32];
+  logic [7:0]  list_label_q [32];
+  logic [5:0]  list_count_q;
 
-  wire [SW-1:0] en_step = sb - SW'(DL);      // step of the emitted nodes
-  wire [4:0]    en_row  = 5'(en_step / W);
-  wire [5:0]    en_off  = 6'(en_step % W);
-  wire          en_act  = b_run && (sb >= SW'(DL));
+  wire [STEP_WIDTH-1:0] emit_step = step_b_q - STEP_WIDTH'(DELAY);
+  wire [4:0]            emit_row = 5'(emit_step / W);
+  wire [5:0]            emit_offset = 6'(emit_step % W);
+  wire                  emitting = run_b_q && (step_b_q >= STEP_WIDTH'(DELAY));
 
-  // ---------------------------------------------------------------------------
-  // seam merge
-  logic [4:0]  sm_row;
-  logic [2:0]  sm_ph;
-  logic [7:0]  sa_cur [P], sb_cur [P], sa_prv [P], sb_prv [P];
-  logic [NPAIR-1:0] sm_mask;
-  logic        sm_pairs;       // pairs of the row being issued
-  logic        sm_last;        // last row's pairs issued, pipeline draining
-  logic [1:0]  sm_drain;
-
-  // selected pair, registered with each lane's local indices of its labels
-  // (stage S0) before the lookups
-  logic        s0_v;
-  int          s0_s;
-  logic [IW-1:0] s0_ia [P], s0_ib [P];
-  logic        p_v;
-  logic [7:0]  p_a, p_b;
-  int          p_s;
-  logic [NPAIR-1:0] p_bit;
+  logic [6:0] emit_slot [P];
+  logic [6:0] emit_total;
 
   always_comb begin
-    p_v = 1'b0; p_a = '0; p_b = '0; p_s = 0; p_bit = '0;
-    for (int i = NPAIR - 1; i >= 0; i--)
-      if (sm_mask[i] && sm_pairs) begin
-        p_v = 1'b1;
-        p_s = i / 3;
-        p_bit = '0;
-        p_bit[i] = 1'b1;
+    logic [3:0] earlier;
+    earlier = '0;
+    for (int l = 0; l < P; l++) begin
+      emit_slot[l] = 7'(list_count_q) + 7'(earlier);
+      earlier = earlier + 4'(emit[l]);
+    end
+    emit_total = 7'(list_count_q) + 7'(earlier);
+  end
+
+  // seam merge
+  logic [4:0]        seam_row_q;
+  logic [2:0]        seam_phase_q;
+  logic [7:0]        left_q [P];
+  logic [7:0]        right_q [P];
+  logic [7:0]        left_previous_q [P];
+  logic [7:0]        right_previous_q [P];
+  logic [PAIRS-1:0]  pair_mask_q;
+  logic              pairs_open_q;
+  logic              seam_last_q;
+  logic [1:0]        drain_q;
+
+  logic              pair_valid;
+  logic [7:0]        pair_a;
+  logic [7:0]        pair_b;
+  logic [P-1:0]      pair_seam;
+  logic [PAIRS-1:0]  pair_bit;
+
+  always_comb begin
+    pair_valid = 1'b0;
+    pair_a = '0;
+    pair_b = '0;
+    pair_seam = '0;
+    pair_bit = '0;
+    for (int i = PAIRS - 1; i >= 0; i--) begin
+      if (pair_mask_q[i] && pairs_open_q) begin
+        pair_valid = 1'b1;
+        pair_seam = '0;
+        pair_seam[i/3] = 1'b1;
+        pair_bit = '0;
+        pair_bit[i] = 1'b1;
         case (i % 3)
-          0: begin p_a = sa_cur[i/3]; p_b = sb_cur[i/3]; end
-          1: begin p_a = sa_prv[i/3]; p_b = sb_cur[i/3]; end
-          default: begin p_a = sa_cur[i/3]; p_b = sb_prv[i/3]; end
+          0: begin
+            pair_a = left_q[i/3];
+            pair_b = right_q[i/3];
+          end
+          1: begin
+            pair_a = left_previous_q[i/3];
+            pair_b = right_q[i/3];
+          end
+          default: begin
+            pair_a = left_q[i/3];
+            pair_b = right_previous_q[i/3];
+          end
         endcase
       end
+    end
   end
 
-  // Seam merge pipeline. S0 registers the pair, S1 looks a pair's two labels up, S2 compares the
-  // roots and picks winner and loser, S3 rewrites every entry equal to the
-  // loser. Bypass: a lookup in S1 (cycle n) misses the merge S3 writes in
-  // that cycle (pair n-2), so S1 maps a root equal to S3's loser to its
-  // winner; in S2 (cycle n+1) the merge of pair n-1 is in S3, and S2 maps the
-  // same way. Every earlier merge is in the table, so each pair sees all the
-  // merges before it, exactly as one merge a cycle in order.
-  logic       s1_v;
-  logic [7:0] s1_ra, s1_rb;
-  logic       m3_v;
-  logic [7:0] m3_l, m3_w;
-  logic [7:0] s1_ra_n, s1_rb_n, s2_ra, s2_rb;
-  logic [7:0] ra0_dbg, rb0_dbg;  // table lookups before the bypass
+  // The seam merge runs in four stages: S0 registers a pair and its lookup indices, S1 looks
+  // both labels up, S2 compares the roots and S3 rewrites every entry equal to the loser. A
+  // lookup in S1 and a root held in S2 both miss the write that S3 makes in the same cycle, so
+  // both map that merge's loser to its winner.
+  logic         pair_valid_q;
+  logic [P-1:0] pair_seam_q;
+  logic         lookup_valid_q;
+  logic [7:0]   lookup_root_a_q;
+  logic [7:0]   lookup_root_b_q;
+  logic         merge_valid_q;
+  logic [7:0]   merge_winner_q;
+  logic [7:0]   merge_loser_q;
+
+  logic [7:0]   table_root_a;
+  logic [7:0]   table_root_b;
+  logic [7:0]   lookup_root_a;
+  logic [7:0]   lookup_root_b;
+  logic [7:0]   compare_root_a;
+  logic [7:0]   compare_root_b;
 
   always_comb begin
-    logic [7:0] ra0, rb0;
-    ra0 = lk_out[0][0];
-    rb0 = lk_out[0][1];
-    for (int l = 0; l < P; l++) begin
-      if (s0_s == l) ra0 = lk_out[l][0];
-      if (s0_s + 1 == l) rb0 = lk_out[l][1];
+    table_root_a = '0;
+    table_root_b = '0;
+    for (int s = 0; s < P - 1; s++) begin
+      if (pair_seam_q[s]) begin
+        table_root_a = table_root_a | lookup[s][0];
+        table_root_b = table_root_b | lookup[s+1][1];
+      end
     end
-    ra0_dbg = ra0;
-    rb0_dbg = rb0;
-    s1_ra_n = (m3_v && ra0 == m3_l) ? m3_w : ra0;
-    s1_rb_n = (m3_v && rb0 == m3_l) ? m3_w : rb0;
-    s2_ra   = (m3_v && s1_ra == m3_l) ? m3_w : s1_ra;
-    s2_rb   = (m3_v && s1_rb == m3_l) ? m3_w : s1_rb;
+    lookup_root_a = (merge_valid_q && table_root_a == merge_loser_q) ? merge_winner_q : table_root_a;
+    lookup_root_b = (merge_valid_q && table_root_b == merge_loser_q) ? merge_winner_q : table_root_b;
+    compare_root_a = (merge_valid_q && lookup_root_a_q == merge_loser_q) ? merge_winner_q : lookup_root_a_q;
+    compare_root_b = (merge_valid_q && lookup_root_b_q == merge_loser_q) ? merge_winner_q : lookup_root_b_q;
   end
 
-  // ---------------------------------------------------------------------------
   // relabel
-  logic [8:0]  rl_rd;        // next word to read
-  logic [8:0]  rl_wr;        // words written
-  logic        rl_ph;
-  logic [1:0]  rl_pend;      // reads in flight
-  logic [7:0]  rl_a1, rl_a2;
-  logic        wb_v;
-  logic [7:0]  wb_addr;
-  logic [63:0] wb_data;
-  logic [63:0] rl_fin;
+  logic [8:0]  relabel_read_q;
+  logic [8:0]  relabel_written_q;
+  logic        relabel_phase_q;
+  logic [2:0]  relabel_pending_q;
+  logic [7:0]  relabel_address_q [3];
+  logic [63:0] relabel_stored_q;
+  logic        writeback_valid_q;
+  logic [7:0]  writeback_address_q;
+  logic [63:0] writeback_data_q;
+  logic [INDEX_WIDTH-1:0] relabel_index [P][PORTS];
+  logic [63:0] relabel_word;
+
+  always_comb begin
+    for (int l = 0; l < P; l++) begin
+      for (int j = 0; j < PORTS; j++) begin
+        relabel_index[l][j] = '0;
+      end
+    end
+    for (int m = 0; m < 8; m++) begin
+      relabel_index[m / LANE_NODES][m % LANE_NODES] = INDEX_WIDTH'(read_q[8*m +: 8] - base_of(m / LANE_NODES));
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      logic [7:0] x;
-      x = rd_q[8*m +: 8];
-      rl_fin[8*m +: 8] = x;
-      if (x != 8'd0 && x != 8'd255)
-        rl_fin[8*m +: 8] = lk_out[m / BPL][m % BPL];
+      logic [7:0] stored;
+      stored = relabel_stored_q[8*m +: 8];
+      relabel_word[8*m +: 8] = stored;
+      if (stored != LABEL_BACKGROUND && stored != LABEL_UNLABELED) begin
+        relabel_word[8*m +: 8] = lookup[m / LANE_NODES][m % LANE_NODES];
+      end
     end
   end
 
-  // lookup indices of every mode
-  always_comb begin
-    for (int l = 0; l < P; l++)
-      for (int j = 0; j < NLOOK; j++) lk_idx[l][j] = '0;
-    case (state)
-      S_LABEL:
-        for (int l = 0; l < P; l++) begin
-          lk_idx[l][0] = x1_b[l];
-          lk_idx[l][1] = x2_b[l];
-        end
-      S_SEAM:
-        for (int l = 0; l < P; l++) begin
-          lk_idx[l][0] = s0_ia[l];
-          lk_idx[l][1] = s0_ib[l];
-        end
-      S_RELABEL:
-        for (int m = 0; m < 8; m++)
-          lk_idx[m / BPL][m % BPL] = IW'(rd_q[8*m +: 8] - base_of(m / BPL));
-      default: ;
-    endcase
-  end
-
-  // ---------------------------------------------------------------------------
-  // internal SRAM access
-  logic        wr_v;
-  logic [7:0]  wr_addr;
-  logic [63:0] wr_data, wr_mask;
+  // own SRAM access
+  logic        write_valid_q;
+  logic [7:0]  write_address_q;
+  logic [63:0] write_data_q;
+  logic [63:0] write_mask_q;
 
   always_comb begin
-    in_en = 1'b0; in_we = 1'b0; in_addr = '0; in_wdata = '0; in_wmask = '0;
-    case (state)
-      S_LABEL: begin
-        in_en = wr_v; in_we = 1'b1; in_addr = wr_addr;
-        in_wdata = wr_data; in_wmask = wr_mask;
+    own_en = 1'b0;
+    own_we = 1'b0;
+    own_addr = '0;
+    own_wdata = '0;
+    own_wmask = '0;
+    if (mode_label_q) begin
+      own_en = write_valid_q;
+      own_we = 1'b1;
+      own_addr = write_address_q;
+      own_wdata = write_data_q;
+      own_wmask = write_mask_q;
+    end
+    if (mode_seam_q) begin
+      own_en = (seam_phase_q == 3'd0 || seam_phase_q == 3'd1) && !seam_last_q;
+      own_addr = {seam_row_q, (seam_phase_q == 3'd0) ? 3'd0 : 3'd7};
+    end
+    if (mode_relabel_q) begin
+      if (!relabel_phase_q) begin
+        own_en = !relabel_read_q[8];
+        own_addr = relabel_read_q[7:0];
+      end else begin
+        own_en = writeback_valid_q;
+        own_we = 1'b1;
+        own_addr = writeback_address_q;
+        own_wdata = writeback_data_q;
+        own_wmask = '1;
       end
-      S_SEAM: begin
-        in_en = (sm_ph == 3'd0 || sm_ph == 3'd1) && !sm_last;
-        in_addr = {sm_row, (sm_ph == 3'd0) ? 3'd0 : 3'd7};
-      end
-      S_RELABEL: begin
-        if (!rl_ph) begin
-          in_en = !rl_rd[8];
-          in_addr = rl_rd[7:0];
-        end else begin
-          in_en = wb_v; in_we = 1'b1; in_addr = wb_addr;
-          in_wdata = wb_data; in_wmask = '1;
-        end
-      end
-      default: ;
-    endcase
+    end
   end
 
-  assign fr_en   = rs_act;
-  assign fr_addr = {rs_row, 3'(rs_off % 8)};
+  assign fr_en = reading;
+  assign fr_addr = reading ? {read_row, 3'(read_offset % 8)} : 8'd0;
 
-  // ---------------------------------------------------------------------------
   // peak count
-  logic [5:0] pc_i;
-  wire        pc_run = (state == S_PEAKS) && (pc_i < npk_q);
-  assign pk_valid = pc_run && (pl_l_q[pc_i[4:0]] != LABEL_UNLABELED);
-  assign pk_label = pl_l_q[pc_i[4:0]];
+  logic [5:0] count_index_q;
+  logic       update_valid_q;
+  logic [7:0] update_label_q;
+  wire        update_free = !update_valid_q || pk_ready;
 
-  // ---------------------------------------------------------------------------
-  // sequential
+  assign pk_valid = update_valid_q;
+  assign pk_label = update_label_q;
+
+  // equivalence table writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_q[0] <= '0;
+      for (int i = 1; i <= TOP_CODE; i++) begin
+        eq_q[i] <= 8'(i);
+      end
+    end else if (state == S_IDLE && start) begin
+      for (int i = 1; i <= TOP_CODE; i++) begin
+        eq_q[i] <= 8'(i);
+      end
+    end else begin
+      // label pass, each lane in its own codes
+      for (int l = 0; l < P; l++) begin
+        for (int i = 0; i < CODES; i++) begin
+          if (mode_label_q && merge[l] && eq_q[l * CODES + 1 + i] == loser[l]) begin
+            eq_q[l * CODES + 1 + i] <= winner[l];
+          end
+        end
+      end
+
+      // seam merge S3
+      for (int i = 1; i <= TOP_CODE; i++) begin
+        if (mode_seam_q && merge_valid_q && eq_q[i] == merge_loser_q) begin
+          eq_q[i] <= merge_winner_q;
+        end
+      end
+    end
+  end
+
+  // sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      done  <= 1'b0;
-      rs <= '0; sa <= '0; sb <= '0; a_run <= 1'b0; b_run <= 1'b0; go_d <= '0;
-      b_arr_q <= 1'b0; b_r0_q <= 1'b0; b_o0_q <= 1'b0; b_ol_q <= 1'b0;
-      for (int i = 1; i <= NCODE; i++) eq_q[i] <= 8'(i);
-      eq_q[0] <= '0;
+      mode_label_q <= 1'b0;
+      mode_seam_q <= 1'b0;
+      mode_relabel_q <= 1'b0;
+      own_q <= 1'b0;
+      done <= 1'b0;
+      read_step_q <= '0;
+      step_a_q <= '0;
+      step_b_q <= '0;
+      run_a_q <= 1'b0;
+      run_b_q <= 1'b0;
+      start_delay_q <= '0;
+      step_valid_b_q <= 1'b0;
+      row0_b_q <= 1'b0;
+      first_b_q <= 1'b0;
+      last_b_q <= 1'b0;
       for (int l = 0; l < P; l++) begin
-        fa_q[l] <= '0; fga_q[l] <= 1'b0; pka_q[l] <= 1'b0;
-        nxt_q[l] <= '0;
-        fop_q[l] <= '0; f0s_q[l] <= '0;
-        for (int j = 0; j <= W; j++) begin lbv_q[l][j] <= 1'b0; lbi_q[l][j] <= '0; end
-        for (int j = 0; j < W; j++) fs_q[l][j] <= '0;
-        for (int j = 0; j <= DL; j++) cd_q[l][j] <= 1'b0;
-        sa_cur[l] <= '0; sb_cur[l] <= '0; sa_prv[l] <= '0; sb_prv[l] <= '0;
+        value_a_q[l] <= '0;
+        foreground_a_q[l] <= 1'b0;
+        peak_a_q[l] <= 1'b0;
+        used_q[l] <= '0;
+        use_west_q[l] <= 1'b0;
+        west_root_q[l] <= '0;
+        for (int j = 0; j < PORTS; j++) begin
+          look_index_q[l][j] <= '0;
+        end
+        value_northwest_q[l] <= '0;
+        value_row_start_q[l] <= '0;
+        for (int j = 0; j <= W; j++) begin
+          line_valid_q[l][j] <= 1'b0;
+          line_index_q[l][j] <= '0;
+        end
+        for (int j = 0; j < W; j++) begin
+          value_q[l][j] <= '0;
+        end
+        for (int j = 0; j <= DELAY; j++) begin
+          candidate_q[l][j] <= 1'b0;
+        end
+        left_q[l] <= '0;
+        right_q[l] <= '0;
+        left_previous_q[l] <= '0;
+        right_previous_q[l] <= '0;
       end
-      unl_q <= '0; exh_q <= 1'b0; ovf_q <= 1'b0;
-      pl_v_q <= '0; npk_q <= '0;
-      for (int i = 0; i < 32; i++) begin pl_r_q[i] <= '0; pl_c_q[i] <= '0; pl_l_q[i] <= '0; end
-      wr_v <= 1'b0; wr_addr <= '0; wr_data <= '0; wr_mask <= '0;
-      sm_row <= '0; sm_ph <= '0; sm_mask <= '0; sm_pairs <= 1'b0; sm_last <= 1'b0; sm_drain <= '0;
-      s0_v <= 1'b0; s0_s <= 0;
-      for (int l = 0; l < P; l++) begin s0_ia[l] <= '0; s0_ib[l] <= '0; end
-      s1_v <= 1'b0; s1_ra <= '0; s1_rb <= '0; m3_v <= 1'b0; m3_l <= '0; m3_w <= '0;
-      rl_rd <= '0; rl_wr <= '0; rl_ph <= 1'b0; rl_pend <= '0; rl_a1 <= '0; rl_a2 <= '0;
-      wb_v <= 1'b0; wb_addr <= '0; wb_data <= '0;
-      pc_i <= '0;
+      unlabeled_q <= '0;
+      exhausted_q <= 1'b0;
+      overflow_q <= 1'b0;
+      list_valid_q <= '0;
+      list_count_q <= '0;
+      for (int i = 0; i < 32; i++) begin
+        list_row_q[i] <= '0;
+        list_col_q[i] <= '0;
+        list_label_q[i] <= '0;
+      end
+      write_valid_q <= 1'b0;
+      write_address_q <= '0;
+      write_data_q <= '0;
+      write_mask_q <= '0;
+      seam_row_q <= '0;
+      seam_phase_q <= '0;
+      pair_mask_q <= '0;
+      pairs_open_q <= 1'b0;
+      seam_last_q <= 1'b0;
+      drain_q <= '0;
+      pair_valid_q <= 1'b0;
+      pair_seam_q <= '0;
+      lookup_valid_q <= 1'b0;
+      lookup_root_a_q <= '0;
+      lookup_root_b_q <= '0;
+      merge_valid_q <= 1'b0;
+      merge_winner_q <= '0;
+      merge_loser_q <= '0;
+      relabel_read_q <= '0;
+      relabel_written_q <= '0;
+      relabel_phase_q <= 1'b0;
+      relabel_pending_q <= '0;
+      relabel_address_q[0] <= '0;
+      relabel_address_q[1] <= '0;
+      relabel_address_q[2] <= '0;
+      relabel_stored_q <= '0;
+      writeback_valid_q <= 1'b0;
+      writeback_address_q <= '0;
+      writeback_data_q <= '0;
+      count_index_q <= '0;
+      update_valid_q <= 1'b0;
+      update_label_q <= '0;
     end else begin
       done <= 1'b0;
       case (state)
-        // -------------------------------------------------------------------
-        S_IDLE: if (start) begin
-          state <= S_LABEL;
-          rs <= '0; sa <= '0; sb <= '0; a_run <= 1'b0; b_run <= 1'b0; go_d <= 3'b001;
-          for (int i = 1; i <= NCODE; i++) eq_q[i] <= 8'(i);
-          for (int l = 0; l < P; l++) begin
-            nxt_q[l] <= '0;
-            for (int j = 0; j <= DL; j++) cd_q[l][j] <= 1'b0;
+        S_IDLE: begin
+          if (start) begin
+            state <= S_LABEL;
+            mode_label_q <= 1'b1;
+            own_q <= 1'b1;
+            read_step_q <= '0;
+            step_a_q <= '0;
+            step_b_q <= '0;
+            run_a_q <= 1'b0;
+            run_b_q <= 1'b0;
+            start_delay_q <= 3'b001;
+            for (int l = 0; l < P; l++) begin
+              used_q[l] <= '0;
+              for (int j = 0; j <= DELAY; j++) begin
+                candidate_q[l][j] <= 1'b0;
+              end
+            end
+            unlabeled_q <= '0;
+            exhausted_q <= 1'b0;
+            overflow_q <= 1'b0;
+            list_valid_q <= '0;
+            list_count_q <= '0;
+            write_valid_q <= 1'b0;
           end
-          unl_q <= '0; exh_q <= 1'b0; ovf_q <= 1'b0;
-          pl_v_q <= '0; npk_q <= '0;
-          wr_v <= 1'b0;
         end
-        // -------------------------------------------------------------------
+
         S_LABEL: begin
           // reads
-          if (rs_act) rs <= rs + 1'b1;
-          go_d <= {go_d[1:0], 1'b0};
-          if (go_d[1]) a_run <= 1'b1;
-          if (go_d[2]) b_run <= 1'b1;
+          if (reading) begin
+            read_step_q <= read_step_q + 1'b1;
+          end
+          start_delay_q <= {start_delay_q[1:0], 1'b0};
+          if (start_delay_q[1]) begin
+            run_a_q <= 1'b1;
+          end
+          if (start_delay_q[2]) begin
+            run_b_q <= 1'b1;
+          end
+
           // stage A
-          if (a_run) begin
-            sa <= sa + 1'b1;
-            b_arr_q <= (sa < SW'(STEPS));
-            b_r0_q  <= (sa < SW'(W));
-            b_o0_q  <= (sa_off == 8'd0);
-            b_ol_q  <= (sa_off == 8'(W - 1));
+          if (run_a_q) begin
+            step_a_q <= step_a_q + 1'b1;
+            step_valid_b_q <= (step_a_q < STEP_WIDTH'(PASS_STEPS));
+            row0_b_q <= next_row0;
+            first_b_q <= next_first;
+            last_b_q <= next_last;
             for (int l = 0; l < P; l++) begin
-              logic [14:0] f;
-              f = fr_data[16 * (WB * l + (int'(sa_off) / 8) % WB) +: 15];
-              fa_q[l]  <= f;
-              fga_q[l] <= (f >= cfg.fg_threshold);
-              pka_q[l] <= (f >= cfg.fg_threshold) && (f >= cfg.peak_threshold);
+              logic [14:0] value;
+              value = fr_data[16 * (LANE_NODES * l + (int'(offset_a) / 8) % LANE_NODES) +: 15];
+              value_a_q[l] <= value;
+              foreground_a_q[l] <= (value >= cfg.fg_threshold);
+              peak_a_q[l] <= (value >= cfg.fg_threshold) && (value >= cfg.peak_threshold);
             end
           end
+
           // stage B
-          wr_v <= 1'b0;
-          if (b_run) begin
-            sb <= sb + 1'b1;
-            if (b_arr) begin
-              logic [7:0] cnt;
-              cnt = unl_q;
-              wr_v <= 1'b1;
-              wr_addr <= {b_row[4:0], 3'(b_off % 8)};
-              wr_mask <= '0;
+          write_valid_q <= 1'b0;
+          if (run_b_q) begin
+            step_b_q <= step_b_q + 1'b1;
+            if (arrived) begin
+              write_valid_q <= 1'b1;
+              write_address_q <= {row_b, 3'(offset_b % 8)};
+              write_mask_q <= '0;
+              if (left_out_count != 4'd0) begin
+                exhausted_q <= 1'b1;
+              end
+              if (9'(unlabeled_q) + 9'(left_out_count) > 9'd255) begin
+                unlabeled_q <= 8'd255;
+              end else begin
+                unlabeled_q <= unlabeled_q + 8'(left_out_count);
+              end
               for (int l = 0; l < P; l++) begin
                 int m;
-                m = WB * l + (int'(b_off) / 8) % WB;
-                wr_data[8*m +: 8] <= lab_b[l];
-                wr_mask[8*m +: 8] <= 8'hFF;
-                if (new_b[l]) nxt_q[l] <= nxt_q[l] + 1'b1;
-                if (unl_b[l]) begin
-                  exh_q <= 1'b1;
-                  if (cnt != 8'hFF) cnt = cnt + 1'b1;
+                m = LANE_NODES * l + (int'(offset_b) / 8) % LANE_NODES;
+                write_data_q[8*m +: 8] <= label[l];
+                write_mask_q[8*m +: 8] <= 8'hFF;
+                if (fresh[l]) begin
+                  used_q[l] <= used_q[l] + 1'b1;
                 end
+
+                // label line
                 for (int j = W; j > 0; j--) begin
-                  lbv_q[l][j] <= lbv_q[l][j-1];
-                  lbi_q[l][j] <= lbi_q[l][j-1];
+                  line_valid_q[l][j] <= line_valid_q[l][j-1];
+                  line_index_q[l][j] <= line_index_q[l][j-1];
                 end
-                lbv_q[l][0] <= lv_b[l];
-                lbi_q[l][0] <= li_b[l];
+                line_valid_q[l][0] <= labeled[l];
+                line_index_q[l][0] <= label_index[l];
+
+                // This node is the next node's W neighbor, and its label is still a root when
+                // the next node looks it up. The next node takes it from here, which keeps this
+                // label's index arithmetic off the next lookup.
+                use_west_q[l] <= !next_north[l] && !next_first && labeled[l];
+                west_root_q[l] <= label[l];
+                look_index_q[l][0] <= next_north[l] ? line_index_q[l][W-2] : line_index_q[l][W-1];
+                look_index_q[l][1] <= line_index_q[l][W-3];
+
                 // filtered values
-                for (int j = 0; j < W - 1; j++) fs_q[l][j] <= fs_q[l][j+1];
-                fs_q[l][W-1] <= fa_q[l];
-                fop_q[l] <= fs_q[l][0];
-                if (b_off == 0) f0s_q[l] <= fs_q[l][0];
+                for (int j = 0; j < W - 1; j++) begin
+                  value_q[l][j] <= value_q[l][j+1];
+                end
+                value_q[l][W-1] <= value_a_q[l];
+                value_northwest_q[l] <= value_q[l][0];
+                if (offset_b == 0) begin
+                  value_row_start_q[l] <= value_q[l][0];
+                end
               end
-              unl_q <= cnt;
             end
+
             // candidate delay line
             for (int l = 0; l < P; l++) begin
-              cd_q[l][1] <= cnew[l];
-              for (int j = 1; j < DL; j++) cd_q[l][j+1] <= cd_q[l][j] & ~clr[l][j];
+              candidate_q[l][1] <= candidate_new[l];
+              for (int j = 1; j < DELAY; j++) begin
+                candidate_q[l][j+1] <= candidate_q[l][j] & ~clear[l][j];
+              end
             end
-            // peaks leave the line in step order, lanes in order
-            if (en_act) begin
-              logic [5:0] n;
-              n = npk_q;
-              for (int l = 0; l < P; l++)
+
+            // peaks in step and lane order
+            if (emitting) begin
+              for (int l = 0; l < P; l++) begin
                 if (emit[l]) begin
-                  if (n < 6'd32) begin
-                    pl_v_q[n[4:0]] <= 1'b1;
-                    pl_r_q[n[4:0]] <= en_row;
-                    pl_c_q[n[4:0]] <= 6'(W * l) + en_off;
-                    n = n + 1'b1;
+                  if (emit_slot[l] < 7'd32) begin
+                    list_valid_q[emit_slot[l][4:0]] <= 1'b1;
+                    list_row_q[emit_slot[l][4:0]] <= emit_row;
+                    list_col_q[emit_slot[l][4:0]] <= 6'(W * l) + emit_offset;
                   end else begin
-                    ovf_q <= 1'b1;
+                    overflow_q <= 1'b1;
                   end
                 end
-              npk_q <= n;
+              end
+              list_count_q <= (emit_total > 7'd32) ? 6'd32 : 6'(emit_total);
             end
-            if (sb == SW'(STEPS + DL - 1)) begin
+
+            if (step_b_q == STEP_WIDTH'(PASS_STEPS + DELAY - 1)) begin
               state <= S_SEAM;
-              b_run <= 1'b0; a_run <= 1'b0;
-              sm_row <= '0; sm_ph <= '0; sm_pairs <= 1'b0; sm_last <= 1'b0; sm_drain <= '0;
-              s0_v <= 1'b0; s1_v <= 1'b0; m3_v <= 1'b0;
+              mode_label_q <= 1'b0;
+              mode_seam_q <= 1'b1;
+              run_b_q <= 1'b0;
+              run_a_q <= 1'b0;
+              seam_row_q <= '0;
+              seam_phase_q <= '0;
+              pairs_open_q <= 1'b0;
+              seam_last_q <= 1'b0;
+              drain_q <= '0;
+              pair_valid_q <= 1'b0;
+              lookup_valid_q <= 1'b0;
+              merge_valid_q <= 1'b0;
               for (int l = 0; l < P; l++) begin
-                sa_cur[l] <= '0; sb_cur[l] <= '0; sa_prv[l] <= '0; sb_prv[l] <= '0;
+                left_q[l] <= '0;
+                right_q[l] <= '0;
+                left_previous_q[l] <= '0;
+                right_previous_q[l] <= '0;
               end
             end
           end
-          // merges of the label pass, each lane in its own range
-          for (int l = 0; l < P; l++)
-            for (int i = 0; i < NC; i++)
-              if (mg_b[l] && eq_q[l * NC + 1 + i] == los_b[l])
-                eq_q[l * NC + 1 + i] <= win_b[l];
         end
-        // -------------------------------------------------------------------
+
         S_SEAM: begin
-          // row reads: word (r,0) in phase 0, word (r,7) in phase 1
-          if (!sm_last) begin
-            case (sm_ph)
-              3'd0, 3'd1: sm_ph <= sm_ph + 1'b1;
+          // reads of words (r,0) and (r,7)
+          if (!seam_last_q) begin
+            case (seam_phase_q)
+              3'd0, 3'd1: begin
+                seam_phase_q <= seam_phase_q + 1'b1;
+              end
               3'd2: begin
-                for (int s = 0; s < P - 1; s++) sb_cur[s] <= rd_q[8 * (W * (s + 1) / 8) +: 8];
-                sm_ph <= 3'd3;
+                for (int s = 0; s < P - 1; s++) begin
+                  right_q[s] <= read_q[8 * (W * (s + 1) / 8) +: 8];
+                end
+                seam_phase_q <= 3'd3;
               end
               3'd3: begin
-                for (int s = 0; s < P - 1; s++) sa_cur[s] <= rd_q[8 * (W * (s + 1) / 8 - 1) +: 8];
-                sm_ph <= 3'd4;
+                for (int s = 0; s < P - 1; s++) begin
+                  left_q[s] <= read_q[8 * (W * (s + 1) / 8 - 1) +: 8];
+                end
+                seam_phase_q <= 3'd4;
               end
               3'd4: begin
                 for (int s = 0; s < P - 1; s++) begin
-                  sm_mask[3*s]   <= (sa_cur[s] != 0 && sa_cur[s] != 255 && sb_cur[s] != 0 && sb_cur[s] != 255);
-                  sm_mask[3*s+1] <= (sa_prv[s] != 0 && sa_prv[s] != 255 && sb_cur[s] != 0 && sb_cur[s] != 255);
-                  sm_mask[3*s+2] <= (sa_cur[s] != 0 && sa_cur[s] != 255 && sb_prv[s] != 0 && sb_prv[s] != 255);
+                  logic left;
+                  logic right;
+                  logic left_previous;
+                  logic right_previous;
+                  left = (left_q[s] != LABEL_BACKGROUND) && (left_q[s] != LABEL_UNLABELED);
+                  right = (right_q[s] != LABEL_BACKGROUND) && (right_q[s] != LABEL_UNLABELED);
+                  left_previous = (left_previous_q[s] != LABEL_BACKGROUND) && (left_previous_q[s] != LABEL_UNLABELED);
+                  right_previous = (right_previous_q[s] != LABEL_BACKGROUND) && (right_previous_q[s] != LABEL_UNLABELED);
+                  pair_mask_q[3*s] <= left && right;
+                  pair_mask_q[3*s+1] <= left_previous && right;
+                  pair_mask_q[3*s+2] <= left && right_previous;
                 end
-                sm_pairs <= 1'b1;
-                sm_ph <= 3'd5;
+                pairs_open_q <= 1'b1;
+                seam_phase_q <= 3'd5;
               end
               default: begin
-                if (p_v) begin
-                  sm_mask <= sm_mask & ~p_bit;
+                if (pair_valid) begin
+                  pair_mask_q <= pair_mask_q & ~pair_bit;
                 end else begin
-                  sm_pairs <= 1'b0;
+                  pairs_open_q <= 1'b0;
                   for (int s = 0; s < P - 1; s++) begin
-                    sa_prv[s] <= sa_cur[s];
-                    sb_prv[s] <= sb_cur[s];
+                    left_previous_q[s] <= left_q[s];
+                    right_previous_q[s] <= right_q[s];
                   end
-                  sm_ph <= 3'd0;
-                  sm_row <= sm_row + 1'b1;
-                  if (sm_row == 5'd31) sm_last <= 1'b1;
+                  seam_phase_q <= 3'd0;
+                  seam_row_q <= seam_row_q + 1'b1;
+                  if (seam_row_q == 5'd31) begin
+                    seam_last_q <= 1'b1;
+                  end
                 end
               end
             endcase
           end else begin
-            sm_drain <= sm_drain + 1'b1;
-            if (sm_drain == 2'd3) begin
+            drain_q <= drain_q + 1'b1;
+            if (drain_q == 2'd3) begin
               state <= S_RELABEL;
-              rl_rd <= '0; rl_wr <= '0; rl_ph <= 1'b0; rl_pend <= '0; wb_v <= 1'b0;
+              mode_seam_q <= 1'b0;
+              mode_relabel_q <= 1'b1;
+              relabel_read_q <= '0;
+              relabel_written_q <= '0;
+              relabel_phase_q <= 1'b0;
+              relabel_pending_q <= '0;
+              writeback_valid_q <= 1'b0;
             end
           end
+
           // S0
-          s0_v <= p_v;
-          s0_s <= p_s;
+          pair_valid_q <= pair_valid;
+          pair_seam_q <= pair_seam;
           for (int l = 0; l < P; l++) begin
-            s0_ia[l] <= IW'(p_a - base_of(l));
-            s0_ib[l] <= IW'(p_b - base_of(l));
+            look_index_q[l][0] <= INDEX_WIDTH'(pair_a - base_of(l));
+            look_index_q[l][1] <= INDEX_WIDTH'(pair_b - base_of(l));
           end
+
           // S1
-          s1_v  <= s0_v;
-          s1_ra <= s1_ra_n;
-          s1_rb <= s1_rb_n;
+          lookup_valid_q <= pair_valid_q;
+          lookup_root_a_q <= lookup_root_a;
+          lookup_root_b_q <= lookup_root_b;
+
           // S2
-          m3_v <= s1_v && (s2_ra != s2_rb);
-          m3_w <= (s2_ra < s2_rb) ? s2_ra : s2_rb;
-          m3_l <= (s2_ra < s2_rb) ? s2_rb : s2_ra;
-          // S3: every entry equal to the loser takes the winner
-          if (m3_v)
-            for (int i = 1; i <= NCODE; i++)
-              if (eq_q[i] == m3_l) eq_q[i] <= m3_w;
+          merge_valid_q <= lookup_valid_q && (compare_root_a != compare_root_b);
+          merge_winner_q <= (compare_root_a < compare_root_b) ? compare_root_a : compare_root_b;
+          merge_loser_q <= (compare_root_a < compare_root_b) ? compare_root_b : compare_root_a;
         end
-        // -------------------------------------------------------------------
+
+        // reads in even cycles, writes in odd
         S_RELABEL: begin
-          rl_ph <= !rl_ph;
-          rl_pend <= {rl_pend[0], 1'b0};
-          rl_a2 <= rl_a1;
-          if (!rl_ph && !rl_rd[8]) begin
-            rl_rd <= rl_rd + 1'b1;
-            rl_pend[0] <= 1'b1;
-            rl_a1 <= rl_rd[7:0];
+          relabel_phase_q <= !relabel_phase_q;
+          relabel_pending_q <= {relabel_pending_q[1:0], 1'b0};
+          relabel_address_q[1] <= relabel_address_q[0];
+          relabel_address_q[2] <= relabel_address_q[1];
+          if (!relabel_phase_q && !relabel_read_q[8]) begin
+            relabel_read_q <= relabel_read_q + 1'b1;
+            relabel_pending_q[0] <= 1'b1;
+            relabel_address_q[0] <= relabel_read_q[7:0];
           end
-          if (rl_pend[1]) begin
-            wb_v <= 1'b1;
-            wb_addr <= rl_a2;
-            wb_data <= rl_fin;
+          if (relabel_pending_q[1]) begin
+            relabel_stored_q <= read_q;
+            look_index_q <= relabel_index;
           end
-          if (rl_ph && wb_v) begin
-            wb_v <= 1'b0;
-            rl_wr <= rl_wr + 1'b1;
-            for (int i = 0; i < 32; i++)
-              if (pl_v_q[i] && {pl_r_q[i], pl_c_q[i][2:0]} == wb_addr)
-                pl_l_q[i] <= wb_data[8 * pl_c_q[i][5:3] +: 8];
-            if (rl_wr == 9'd255) begin
+          if (relabel_phase_q && writeback_valid_q) begin
+            writeback_valid_q <= 1'b0;
+            relabel_written_q <= relabel_written_q + 1'b1;
+            for (int i = 0; i < 32; i++) begin
+              if (list_valid_q[i] && {list_row_q[i], list_col_q[i][2:0]} == writeback_address_q) begin
+                list_label_q[i] <= writeback_data_q[8 * list_col_q[i][5:3] +: 8];
+              end
+            end
+            if (relabel_written_q == 9'd255) begin
               state <= S_PEAKS;
-              pc_i <= '0;
+              mode_relabel_q <= 1'b0;
+              own_q <= 1'b0;
+              count_index_q <= '0;
+            end
+          end
+
+          // The next word is taken in the cycle that writes the previous one, so this comes
+          // after the write's clear.
+          if (relabel_pending_q[2]) begin
+            writeback_valid_q <= 1'b1;
+            writeback_address_q <= relabel_address_q[2];
+            writeback_data_q <= relabel_word;
+          end
+        end
+
+        S_PEAKS: begin
+          if (update_free) begin
+            if (count_index_q < list_count_q) begin
+              update_valid_q <= (list_label_q[count_index_q[4:0]] != LABEL_UNLABELED);
+              update_label_q <= list_label_q[count_index_q[4:0]];
+              count_index_q <= count_index_q + 1'b1;
+            end else begin
+              update_valid_q <= 1'b0;
+              state <= S_DONE;
             end
           end
         end
-        // -------------------------------------------------------------------
-        S_PEAKS: begin
-          if (!pc_run) begin
-            state <= S_DONE;
-          end else if (!pk_valid || pk_ready) begin
-            pc_i <= pc_i + 1'b1;
-          end
-        end
-        // -------------------------------------------------------------------
+
         default: begin
           state <= S_IDLE;
           done <= 1'b1;
@@ -692,24 +962,27 @@ module ttp_labeler
     end
   end
 
-  // ---------------------------------------------------------------------------
   // outputs
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      peak_valid[i] = pl_v_q[i];
-      peak_row[i]   = pl_r_q[i];
-      peak_col[i]   = pl_c_q[i];
-      peak_label[i] = pl_l_q[i];
+      peak_valid[i] = list_valid_q[i];
+      peak_row[i] = list_row_q[i];
+      peak_col[i] = list_col_q[i];
+      peak_label[i] = list_label_q[i];
     end
     code_free = '0;
-    for (int l = 0; l < P; l++)
-      for (int i = 0; i < NC; i++)
-        code_free[l * NC + 1 + i] = !((IW+1)'(i) < nxt_q[l] && eq_q[l * NC + 1 + i] == 8'(l * NC + 1 + i));
-    for (int c = NCODE + 1; c < 255; c++) code_free[c] = 1'b1;
+    for (int l = 0; l < P; l++) begin
+      for (int i = 0; i < CODES; i++) begin
+        code_free[l * CODES + 1 + i] = !((INDEX_WIDTH+1)'(i) < used_q[l] && eq_q[l * CODES + 1 + i] == 8'(l * CODES + 1 + i));
+      end
+    end
+    for (int c = TOP_CODE + 1; c < 255; c++) begin
+      code_free[c] = 1'b1;
+    end
   end
 
-  assign exhausted     = exh_q;
-  assign peak_overflow = ovf_q;
-  assign unlabeled     = unl_q;
+  assign exhausted = exhausted_q;
+  assign peak_overflow = overflow_q;
+  assign unlabeled = unlabeled_q;
 
 endmodule
