@@ -48,7 +48,7 @@ module ttp_watershed_tb;
   logic [125:0] record_read;
   int           writes;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (lr_en && lr_we) begin
       labels[lr_addr] <= (labels[lr_addr] & ~lr_wmask) | (lr_wdata & lr_wmask);
       writes++;
