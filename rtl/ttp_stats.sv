@@ -130,30 +130,48 @@ module ttp_stats #(
   // lanes: node capture, run accumulation and the lane's part of the queue
   logic [LANES-1:0]       push_blocked;
   logic [LANES-1:0]       queue_empty;
+  logic [LANES-1:0]       queue_filled_next;
   logic [LANES-1:0]       pop;
   logic [LANES-1:0][89:0] queue_head;
 
   assign refuse = consume && (|push_blocked);
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [2:0]  group;
+    logic [2:0]  group_q;
+    logic [2:0]  product_group_q;
     logic [7:0]  label_q;
     logic [14:0] value_q;
     logic [16:0] product_q;
     logic [5:0]  column;
-    logic [5:0]  data_column;
+    logic [5:0]  data_column_q;
     logic        run_valid_q;
     run_t        run_q;
     logic        labeled;
     logic        extend;
     logic        push;
 
+    // The node's place in the read word is registered with the read tag, once for the label and value
+    // and once for the product, so the wide selects start at lane-local registers.
+    logic [2:0] read_group;
+
     if (GROUPS > 1) begin : g_group
-      assign group = 3'(l * GROUPS) + 3'(tag_data_step_q[OFFSET_BITS-1:3]);
+      assign read_group = 3'(l * GROUPS) + 3'(tag_read_step_q[OFFSET_BITS-1:3]);
     end else begin : g_single
-      assign group = 3'(l);
+      assign read_group = 3'(l);
     end
-    assign data_column = 6'(l * WIDTH) + 6'(tag_data_step_q[OFFSET_BITS-1:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_q <= '0;
+        product_group_q <= '0;
+        data_column_q <= '0;
+      end else begin
+        group_q <= read_group;
+        product_group_q <= read_group;
+        data_column_q <= 6'(l * WIDTH) + 6'(tag_read_step_q[OFFSET_BITS-1:0]);
+      end
+    end
+
     assign column = 6'(l * WIDTH) + 6'(node_offset);
 
     // label and filtered value of the lane's node, weight times column
@@ -163,9 +181,9 @@ module ttp_stats #(
         value_q <= '0;
         product_q <= '0;
       end else if (tag_data_valid_q) begin
-        label_q <= lr_data[8*group +: 8];
-        value_q <= fr_data[16*group +: 15];
-        product_q <= fr_data[16*group + 4 +: 11] * data_column;
+        label_q <= lr_data[8*group_q +: 8];
+        value_q <= fr_data[16*group_q +: 15];
+        product_q <= fr_data[16*product_group_q + 4 +: 11] * data_column_q;
       end
     end
 
@@ -208,6 +226,7 @@ module ttp_stats #(
     logic [POINTER_BITS-1:0] write_q;
     logic [POINTER_BITS-1:0] read_q;
     logic [POINTER_BITS:0]   fill_q;
+    logic [POINTER_BITS:0]   fill_next;
     logic                    full;
     logic                    enqueue;
 
@@ -216,6 +235,16 @@ module ttp_stats #(
     assign enqueue = accept && push;
     assign queue_empty[l] = (fill_q == '0);
     assign queue_head[l] = entry_q[read_q];
+    assign queue_filled_next[l] = (fill_next != '0);
+
+    always_comb begin
+      fill_next = fill_q;
+      if (enqueue && !pop[l]) begin
+        fill_next = fill_q + 1'b1;
+      end else if (pop[l] && !enqueue) begin
+        fill_next = fill_q - 1'b1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -237,11 +266,7 @@ module ttp_stats #(
         if (pop[l]) begin
           read_q <= read_q + 1'b1;
         end
-        if (enqueue && !pop[l]) begin
-          fill_q <= fill_q + 1'b1;
-        end else if (pop[l] && !enqueue) begin
-          fill_q <= fill_q - 1'b1;
-        end
+        fill_q <= fill_next;
       end
     end
   end
@@ -306,29 +331,35 @@ module ttp_stats #(
   // A record is read on port A three cycles before its write-back on port B.
   // The three records modified before it are forwarded, newest first, and the
   // read is dropped when the write of the same cycle has its address.
+  // The lane to pop is chosen a cycle ahead, from the queue fills after this
+  // cycle's pushes and pop, so the head select starts at a register.
   logic [LANE_BITS-1:0] turn_q;
+  logic [LANE_BITS-1:0] turn_next;
+  logic [LANE_BITS-1:0] chosen_q;
+  logic                 any_queued_q;
   logic [LANE_BITS-1:0] chosen;
   logic                 any_queued;
   logic                 take_peak;
 
-  logic [LANES-1:0]     waiting;
-  logic [LANE_BITS-1:0] distance;
+  logic [LANES-1:0]     waiting_next;
+  logic [LANE_BITS-1:0] distance_next;
+
+  assign chosen = chosen_q;
+  assign any_queued = any_queued_q;
+  assign turn_next = any_queued ? LANE_BITS'(chosen + 1'b1) : turn_q;
 
   for (genvar i = 0; i < LANES; i++) begin : g_waiting
-    assign waiting[i] = !queue_empty[LANE_BITS'(turn_q + LANE_BITS'(i))];
+    assign waiting_next[i] = queue_filled_next[LANE_BITS'(turn_next + LANE_BITS'(i))];
   end
-  assign any_queued = |waiting;
 
   always_comb begin
-    distance = '0;
+    distance_next = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (waiting[i]) begin
-        distance = LANE_BITS'(i);
+      if (waiting_next[i]) begin
+        distance_next = LANE_BITS'(i);
       end
     end
   end
-
-  assign chosen = turn_q + distance;
 
   assign pk_ready = !clear_active_q && !pass_active_q && !any_queued;
   assign take_peak = pk_valid && pk_ready;
@@ -343,8 +374,12 @@ module ttp_stats #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_q <= '0;
-    end else if (any_queued) begin
-      turn_q <= chosen + 1'b1;
+      chosen_q <= '0;
+      any_queued_q <= 1'b0;
+    end else begin
+      turn_q <= turn_next;
+      chosen_q <= turn_next + distance_next;
+      any_queued_q <= |waiting_next;
     end
   end
 
@@ -564,5 +599,7 @@ module ttp_stats #(
   assert property (@(posedge clk) !(port_a_en && port_b_en && (port_a_addr == port_b_addr)));
   assert property (@(posedge clk) !(clear_active_q && write_q.valid));
   assert property (@(posedge clk) !(rec_en && update_pop_q.valid));
+  assert property (@(posedge clk) any_queued_q == !(&queue_empty));
+  assert property (@(posedge clk) !any_queued_q || !queue_empty[chosen_q]);
 
 endmodule
