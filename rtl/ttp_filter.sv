@@ -90,13 +90,28 @@ module ttp_filter #(
   logic [LANES-1:0][14:0] value_q;
 
   logic write_sum_q;
-  logic shift_lines;
-  logic top_row;
+  logic shift_lines_q;
+  logic top_row_q;
+  logic window_first_q;
+  logic window_second_q;
   logic column_slot;
   logic write_slot;
 
-  assign shift_lines = slot_data_q.valid && (slot_data_q.row <= 6'(ttp_pkg::ROWS));
-  assign top_row = (slot_data_q.row == 6'd1);
+  // decodes of the slot pipeline, registered one stage early because they select wide words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_lines_q <= 1'b0;
+      top_row_q <= 1'b0;
+      window_first_q <= 1'b0;
+      window_second_q <= 1'b0;
+    end else begin
+      shift_lines_q <= slot_read_q.valid && (slot_read_q.row <= 6'(ttp_pkg::ROWS));
+      top_row_q <= (slot_read_q.row == 6'd1);
+      window_first_q <= (slot_column_q.offset == OFFSET_BITS'(0));
+      window_second_q <= (slot_column_q.offset == OFFSET_BITS'(1));
+    end
+  end
+
   assign column_slot = slot_column_q.valid;
 
   // a slot writes row R - 1 at offsets 2 and up, and row R - 2 at offsets 0 and 1
@@ -124,22 +139,35 @@ module ttp_filter #(
     logic signed [23:0] shifted;
     logic signed [21:0] b_right;
     logic signed [21:0] b_left;
-    logic [2:0] group;
+    logic [2:0] read_group;
+    logic [2:0] group_q;
+    logic inside_q;
 
-    // node of this lane in the delta word
+    // node of this lane in the delta word, selected from lane-local registers
     if (GROUPS > 1) begin : g_group
-      assign group = 3'(l * GROUPS) + 3'(slot_data_q.offset[OFFSET_BITS-1:3]);
+      assign read_group = 3'(l * GROUPS) + 3'(slot_read_q.offset[OFFSET_BITS-1:3]);
     end else begin : g_single
-      assign group = 3'(l);
+      assign read_group = 3'(l);
     end
-    assign incoming = (slot_data_q.row < 6'(ttp_pkg::ROWS)) ? dr_data[16*group +: 16] : 16'sd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_q <= '0;
+        inside_q <= 1'b0;
+      end else begin
+        group_q <= read_group;
+        inside_q <= (slot_read_q.row < 6'(ttp_pkg::ROWS));
+      end
+    end
+
+    assign incoming = inside_q ? dr_data[16*group_q +: 16] : 16'sd0;
 
     // two rows of line buffer, shifted once a step
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         line_near_q <= '0;
         line_far_q <= '0;
-      end else if (shift_lines) begin
+      end else if (shift_lines_q) begin
         line_near_q <= {incoming, line_near_q[WIDTH-1:1]};
         line_far_q <= {line_near_q[0], line_far_q[WIDTH-1:1]};
       end
@@ -150,9 +178,9 @@ module ttp_filter #(
       if (!rst_n) begin
         centre_q <= '0;
         vertical_q <= '0;
-      end else if (shift_lines) begin
+      end else if (shift_lines_q) begin
         centre_q <= line_near_q[0];
-        vertical_q <= 17'(incoming) + (top_row ? 17'sd0 : 17'(signed'(line_far_q[0])));
+        vertical_q <= 17'(incoming) + (top_row_q ? 17'sd0 : 17'(signed'(line_far_q[0])));
       end
     end
 
@@ -182,14 +210,14 @@ module ttp_filter #(
     // the end of the row, so they are written in the first two slots of the
     // next row.
     always_comb begin
-      if (slot_window_q.offset == OFFSET_BITS'(1)) begin
+      if (window_second_q) begin
         operand_x = 24'(p0_q);
         operand_y = 24'(b_left);
         operand_z = '0;
       end else begin
         operand_x = 24'(a_prev_q);
         operand_y = 24'(b_prev2_q);
-        operand_z = (slot_window_q.offset == OFFSET_BITS'(0)) ? 24'(b_right) : 24'(b_q);
+        operand_z = window_first_q ? 24'(b_right) : 24'(b_q);
       end
     end
 
@@ -205,7 +233,7 @@ module ttp_filter #(
         b_prev_q <= b_q;
         b_prev2_q <= b_prev_q;
         sum_q <= operand_x + operand_y + operand_z;
-        if (slot_window_q.offset == OFFSET_BITS'(1)) begin
+        if (window_second_q) begin
           p0_q <= 23'(a_prev_q) + 23'(b_q);
         end
       end
@@ -216,7 +244,7 @@ module ttp_filter #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           b_first_q[l] <= '0;
-        end else if (slot_window_q.valid && (slot_window_q.offset == OFFSET_BITS'(0))) begin
+        end else if (slot_window_q.valid && window_first_q) begin
           b_first_q[l] <= b_q;
         end
       end
@@ -225,7 +253,7 @@ module ttp_filter #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           b_last_q[l] <= '0;
-        end else if (slot_window_q.valid && (slot_window_q.offset == OFFSET_BITS'(0))) begin
+        end else if (slot_window_q.valid && window_first_q) begin
           b_last_q[l] <= b_prev_q;
         end
       end
