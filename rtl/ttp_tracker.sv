@@ -103,15 +103,18 @@ module ttp_tracker
   logic [11:0] contact_peak [SLOTS];
 
   // track SRAM port and read pipeline
+  // The read word is captured by a register with no other load, which can sit at the macro, and used
+  // from a second register a cycle later.
   logic sram_en;
   logic sram_we;
   logic [7:0] sram_addr;
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
+  logic [31:0] read_data_q;
   logic [31:0] rdata;
   logic [6:0] sram_tag;
-  logic [1:0] read_valid;
-  logic [6:0] read_tag [2];
+  logic [2:0] read_valid;
+  logic [6:0] read_tag [3];
 
   // record port pipeline
   logic [1:0] rec_valid;
@@ -128,24 +131,28 @@ module ttp_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_data_q <= '0;
       rdata <= '0;
       read_valid <= '0;
       read_tag[0] <= '0;
       read_tag[1] <= '0;
+      read_tag[2] <= '0;
       rec_valid <= '0;
     end else begin
-      rdata <= sram_rdata;
-      read_valid <= {read_valid[0], sram_en & ~sram_we};
+      read_data_q <= sram_rdata;
+      rdata <= read_data_q;
+      read_valid <= {read_valid[1:0], sram_en & ~sram_we};
       read_tag[0] <= sram_tag;
       read_tag[1] <= read_tag[0];
+      read_tag[2] <= read_tag[1];
       rec_valid <= {rec_valid[0], rec_en};
     end
   end
 
-  wire rdata_valid = read_valid[1];
-  wire [2:0] rdata_word = read_tag[1][6:4];
-  wire [3:0] rdata_index = read_tag[1][3:0];
-  wire reads_idle = !sram_en && (read_valid == 2'b00);
+  wire rdata_valid = read_valid[2];
+  wire [2:0] rdata_word = read_tag[2][6:4];
+  wire [3:0] rdata_index = read_tag[2][3:0];
+  wire reads_idle = !sram_en && (read_valid == 3'b000);
 
   // array views
   logic [15:0] track_valid_view;
@@ -253,10 +260,16 @@ module ttp_tracker
   logic [23:0] wy_hold;
   logic [3:0] rank;
   logic [19:0] trial;
+  logic [20:0] trial_difference;
   logic trial_fits;
 
+  // one subtraction gives both the comparison and the new remainder
   assign trial = {remainder, quotient[12]};
-  assign trial_fits = trial >= {1'b0, divisor};
+  assign trial_difference = {1'b0, trial} - {2'b00, divisor};
+  assign trial_fits = !trial_difference[20];
+
+  // the remainder stays below the divisor, so a fitting trial leaves bit 19 clear
+  assert property (@(posedge clk) !(trial_fits && trial_difference[19]));
 
   // prediction and cost pipeline
   logic signed [15:0] pos_x;
@@ -272,8 +285,8 @@ module ttp_tracker
   assign sum_x = saturate(19'(pos_x) + 19'(vel_x));
   assign sum_y = saturate(19'(pos_y) + 19'(vel_y));
 
-  logic cost_valid [3];
-  logic [3:0] cost_column [3];
+  logic cost_valid [4];
+  logic [3:0] cost_column [4];
   logic cost_open [3];
   logic [12:0] cost_x;
   logic [12:0] cost_y;
@@ -282,16 +295,19 @@ module ttp_tracker
   logic signed [17:0] diff_x_neg;
   logic signed [17:0] diff_y_neg;
   logic [17:0] distance;
-  logic [16:0] cost_word;
+  logic [16:0] cost_word_q;
   wire [16:0] big = {1'b0, cfg.gate} + 17'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         cost_valid[k] <= 1'b0;
         cost_column[k] <= '0;
+      end
+      for (int k = 0; k < 3; k++) begin
         cost_open[k] <= 1'b0;
       end
+      cost_word_q <= '0;
       cost_x <= '0;
       cost_y <= '0;
       diff_x <= '0;
@@ -318,10 +334,12 @@ module ttp_tracker
       cost_column[2] <= cost_column[1];
       cost_open[2] <= cost_open[1];
       distance <= (diff_x[17] ? diff_x_neg : diff_x) + (diff_y[17] ? diff_y_neg : diff_y);
+
+      cost_valid[3] <= cost_valid[2];
+      cost_column[3] <= cost_column[2];
+      cost_word_q <= (cost_open[2] && distance <= {2'b00, cfg.gate}) ? distance[16:0] : big;
     end
   end
-
-  assign cost_word = (cost_open[2] && distance <= {2'b00, cfg.gate}) ? distance[16:0] : big;
 
   // assignment state, rows and columns numbered from 1
   logic signed [23:0] u [1:SLOTS];
@@ -486,10 +504,23 @@ module ttp_tracker
   end
 
   // Kalman update, gain times error in four nibble products and two adder levels
+  // Each nibble product is the sum of two digit products, for which three times the error is
+  // registered beside the error.
+  function automatic logic signed [20:0] digit_product(input logic [1:0] digit, input logic signed [16:0] error,
+                                                        input logic signed [18:0] error3);
+    case (digit)
+      2'd0: digit_product = '0;
+      2'd1: digit_product = 21'(error);
+      2'd2: digit_product = 21'(error) <<< 1;
+      default: digit_product = 21'(error3);
+    endcase
+  endfunction
+
   logic mac_valid;
   logic [1:0] mac_op;
   logic [15:0] mac_gain;
   logic signed [16:0] mac_error;
+  logic signed [18:0] mac_error3;
   logic signed [15:0] mac_base;
   logic [3:0] mac_stage_valid;
   logic [1:0] mac_stage_op [4];
@@ -527,7 +558,8 @@ module ttp_tracker
       mac_stage_op[0] <= mac_op;
       mac_stage_base[0] <= mac_base;
       for (int k = 0; k < 4; k++) begin
-        mac_part[k] <= 21'(mac_error * $signed({1'b0, mac_gain[4 * k +: 4]}));
+        mac_part[k] <= digit_product(mac_gain[4 * k +: 2], mac_error, mac_error3)
+                     + (digit_product(mac_gain[4 * k + 2 +: 2], mac_error, mac_error3) <<< 2);
       end
 
       mac_stage_op[1] <= mac_stage_op[0];
@@ -634,6 +666,7 @@ module ttp_tracker
       mac_op <= '0;
       mac_gain <= '0;
       mac_error <= '0;
+      mac_error3 <= '0;
       mac_base <= '0;
       birth_slot <= '0;
       pending <= '0;
@@ -712,7 +745,7 @@ module ttp_tracker
         end
 
         CENT_DIV_X, CENT_DIV_Y: begin
-          remainder <= trial_fits ? 19'(trial - {1'b0, divisor}) : trial[18:0];
+          remainder <= trial_fits ? trial_difference[18:0] : trial[18:0];
           quotient <= {quotient[11:0], trial_fits};
           step <= step + 4'd1;
           if (step == 4'd12) begin
@@ -777,13 +810,13 @@ module ttp_tracker
           if (column != 4'd10) begin
             column <= column + 4'd1;
           end
-          if (cost_valid[2]) begin
+          if (cost_valid[3]) begin
             sram_en <= 1'b1;
             sram_we <= 1'b1;
-            sram_addr <= cost_address(index, cost_column[2]);
-            sram_wdata <= {15'd0, cost_word};
+            sram_addr <= cost_address(index, cost_column[3]);
+            sram_wdata <= {15'd0, cost_word_q};
           end
-          if (column == 4'd10 && !cost_valid[0] && !cost_valid[1] && !cost_valid[2]) begin
+          if (column == 4'd10 && !cost_valid[0] && !cost_valid[1] && !cost_valid[2] && !cost_valid[3]) begin
             step <= '0;
             index <= index + 4'd1;
             hung_row <= 4'd1;
@@ -934,6 +967,7 @@ module ttp_tracker
             mac_op <= step[1:0];
             mac_gain <= step[0] ? gain_vel : gain_pos;
             mac_error <= step[1] ? error_y : error_x;
+            mac_error3 <= 19'(step[1] ? error_y : error_x) * 19'sd3;
             case (step[1:0])
               2'd0: mac_base <= pos_x;
               2'd1: mac_base <= vel_x;
