@@ -239,21 +239,30 @@ module ttp_ingest
   end
 
   // stage 3: difference
+  // The bank pair of the beat is kept once for each node, so the baseline select has few loads.
   logic [63:0] raw3_q;
   logic [8:0]  index3_q;
+  logic [3:0]  pair3_q;
   logic [63:0] base3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw3_q   <= '0;
       index3_q <= '0;
+      pair3_q  <= '0;
     end else if (tag_q[2].beat) begin
       raw3_q   <= raw2_q;
       index3_q <= index2_q;
+      pair3_q  <= {4{index2_q[0]}};
     end
   end
 
-  assign base3 = index3_q[0] ? {read_data_q[3], read_data_q[2]} : {read_data_q[1], read_data_q[0]};
+  for (genvar node = 0; node < 4; node++) begin : g_base
+    localparam int BANK = node / 2;
+    localparam int HALF = node % 2;
+
+    assign base3[16*node +: 16] = pair3_q[node] ? read_data_q[BANK + 2][16*HALF +: 16] : read_data_q[BANK][16*HALF +: 16];
+  end
 
   logic signed [16:0] diff4_q [4];
   logic [15:0]        base4_q [4];
@@ -338,8 +347,12 @@ module ttp_ingest
     end
   end
 
-  // stage 5: product and stepped baseline
-  logic signed [25:0] product6_q [4];
+  // stage 5: low half of the product and stepped baseline
+  // The carry-save product is added in two halves, the low 13 bits here and the high 13 bits with the
+  // low half's carry in stage 6, because the whole 26-bit add does not fit into stage 5.
+  logic [13:0]        product_low6_q [4];
+  logic [12:0]        product_sum_high6_q [4];
+  logic [12:0]        product_carry_high6_q [4];
   logic [15:0]        keep6_q [4];
   logic [15:0]        move6_q [4];
   logic [8:0]         index6_q;
@@ -348,14 +361,18 @@ module ttp_ingest
     if (!rst_n) begin
       index6_q <= '0;
       for (int node = 0; node < 4; node++) begin
-        product6_q[node] <= '0;
+        product_low6_q[node]        <= '0;
+        product_sum_high6_q[node]   <= '0;
+        product_carry_high6_q[node] <= '0;
         keep6_q[node]    <= '0;
         move6_q[node]    <= '0;
       end
     end else if (tag_q[5].beat) begin
       index6_q <= index5_q;
       for (int node = 0; node < 4; node++) begin
-        product6_q[node] <= product_sum5_q[node] + product_carry5_q[node];
+        product_low6_q[node]        <= {1'b0, product_sum5_q[node][12:0]} + {1'b0, product_carry5_q[node][12:0]};
+        product_sum_high6_q[node]   <= product_sum5_q[node][25:13];
+        product_carry_high6_q[node] <= product_carry5_q[node][25:13];
         keep6_q[node]    <= base5_q[node];
         if (tag_q[5].load) begin
           move6_q[node] <= raw5_q[node];
@@ -366,14 +383,17 @@ module ttp_ingest
     end
   end
 
-  // stage 6: saturate and touch
+  // stage 6: high half of the product, saturate and touch
+  logic signed [25:0] product6 [4];
   logic signed [21:0] scaled [4];
   logic signed [15:0] delta [4];
   logic [3:0]         touched;
 
   always_comb begin
     for (int node = 0; node < 4; node++) begin
-      scaled[node] = 22'(product6_q[node] >>> 4);
+      product6[node] = {product_sum_high6_q[node] + product_carry_high6_q[node] + 13'(product_low6_q[node][13]),
+                        product_low6_q[node][12:0]};
+      scaled[node] = 22'(product6[node] >>> 4);
       if (scaled[node] > 22'sd32767) begin
         delta[node] = 16'sh7fff;
       end else if (scaled[node] < -22'sd32768) begin
@@ -443,14 +463,23 @@ module ttp_ingest
   logic        frame_touch_q;
   logic        touch_so_far;
   logic [15:0] idle_count_q;
-  logic [15:0] idle_count_next;
+  logic [15:0] idle_next_q;
   logic        pm_wake_q;
   logic        pm_idle_q;
   logic        frame_end;
 
   assign touch_so_far = (frame_touch_q & ~tag_q[8].sof) | (|touched8_q);
   assign frame_end = tag_q[8].beat & tag_q[8].last & ~tag_q[8].load;
-  assign idle_count_next = (idle_count_q == 16'hffff) ? idle_count_q : idle_count_q + 16'd1;
+
+  // The next idle count is kept ready in a register. Frame ends are at least a frame apart, so it has
+  // always followed the count when it is taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_next_q <= 16'd1;
+    end else begin
+      idle_next_q <= (idle_count_q == 16'hffff) ? idle_count_q : idle_count_q + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -467,8 +496,8 @@ module ttp_ingest
           idle_count_q <= '0;
           pm_idle_q    <= 1'b0;
         end else begin
-          idle_count_q <= idle_count_next;
-          if (idle_count_next >= cfg_q.idle_frames) begin
+          idle_count_q <= idle_next_q;
+          if (idle_next_q >= cfg_q.idle_frames) begin
             pm_idle_q <= 1'b1;
           end
         end
@@ -483,5 +512,8 @@ module ttp_ingest
 
   assign pm_wake = pm_wake_q;
   assign pm_idle = pm_idle_q;
+
+  assert property (@(posedge clk)
+                   frame_end |-> (idle_next_q == ((idle_count_q == 16'hffff) ? idle_count_q : idle_count_q + 16'd1)));
 
 endmodule
