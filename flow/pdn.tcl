@@ -1,36 +1,105 @@
 source flow/setup.tcl
 load_stage floorplan
 
+set um [[block] getDbUnitsPerMicron]
+set die [[block] getDieArea]
+set core [[block] getCoreArea]
+set fence [lindex [[[block] findRegion $trk_region] getBoundaries] 0]
+set boundary [$fence yMin]
+set tech [ord::get_db_tech]
+set metal5 [$tech findLayer Metal5]
+set top_metal [$tech findLayer TopMetal1]
+
 # domains
 # The grid's tracking domain is a copy of the placement fence, 0.7 um taller at both ends, because a
 # domain that ends exactly on a row edge leaves the rail on that edge without vias.
-set fence [lindex [[[block] findRegion $trk_region] getBoundaries] 0]
 set grid_region [odb::dbRegion_create [block] ${trk_region}_GRID]
-set extra [expr {round(0.7 * [[block] getDbUnitsPerMicron])}]
-odb::dbBox_create $grid_region [$fence xMin] [expr {[$fence yMin] - $extra}] [$fence xMax] [expr {[$fence yMax] + $extra}]
-set_voltage_domain -name CORE -power VDD -ground VSS
-set_voltage_domain -name TRK -region ${trk_region}_GRID -power VDDT -ground VSS
+set extra [expr {round(0.7 * $um)}]
+odb::dbBox_create $grid_region [$fence xMin] [expr {$boundary - $extra}] [$fence xMax] [expr {[$fence yMax] + $extra}]
+proc voltage_domains {} {
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  set_voltage_domain -name TRK -region ${::trk_region}_GRID -power VDDT -ground VSS
+}
+voltage_domains
 
-# The rails are joined to the TopMetal1 straps by via stacks. Metal5 straps over the rows, parallel to
-# the rails, left the rails between them without a path to TopMetal1 (PDN-0179), so in the rows the
-# horizontal layer of the grid is the rails and Metal5 carries supply only over the memories. Both
-# domains use the same TopMetal1 pitch and offset with VSS first, so their VSS straps line up across
-# the domain boundary. The power straps sit at different distances from VSS in the two grids, so VDD
-# and VDDT never meet there.
+# rails and TopMetal1 straps
+# The strap sizes follow from the IR drop budget in doc/layout.rst. VSS comes first in every set of
+# straps, at the same offset in both domains, so its straps line up across the domain boundary. VDD and
+# VDDT sit at different distances from VSS, so they never meet there. The via stacks from the rails
+# are kept to four cuts across, because stacks as wide as the strap would block a quarter of the
+# Metal2 and Metal4 tracks.
 set strap_pitch 75.6
 set strap_offset 20.0
-set strap_width 4.0
-foreach {grid domain power power_spacing} {core_grid CORE VDD 12.0 trk_grid TRK VDDT 32.0} {
+set strap_width 10.0
+foreach {grid domain power power_spacing} {core_grid CORE VDD 12.0 trk_grid TRK VDDT 26.0} {
   define_pdn_grid -name $grid -voltage_domains $domain
   add_pdn_stripe -grid $grid -layer Metal1 -width 0.44 -followpins
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing $power_spacing -nets [list VSS $power] -extend_to_boundary
-  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns 4
+}
+pdngen -dont_add_pins
+
+# TopMetal1 over the memories
+# The grid builder stops the core straps short of every memory, although the memories use nothing
+# above Metal4. Each strap is therefore drawn again as one piece: VDD over the strip, VDDT over the
+# tracking region and VSS from the south edge to the north edge, which joins VSS of both domains in
+# metal.
+foreach {net y0 y1} [list VDD [$die yMin] $boundary VDDT $boundary [$die yMax] VSS [$die yMin] [$die yMax]] {
+  set columns {}
+  set swire ""
+  foreach wire [[[block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal} continue
+      dict set columns [$box xMin] [$box xMax]
+      set swire $wire
+      odb::dbSBox_destroy $box
+    }
+  }
+  foreach {x0 x1} $columns {
+    odb::dbSBox_create $swire $top_metal $x0 $y0 $x1 $y1 STRIPE
+  }
+  puts "grid: [dict size $columns] TopMetal1 straps of $net"
 }
 
-# memories
-# The memories' supplies are Metal4 bars that run north to south. Metal5 straps cross them at a pitch
-# under the height of the shortest bar (VDD!, 39 um on the single-port memory).
+# Metal5 straps
+# The grid builder can't take Metal5 straps over the rows together with the rails, so they are drawn
+# here. Each lies centred on a rail of its own net, which keeps it clear of the other net's
+# via stacks from the rails to TopMetal1. A set of VSS and power straps repeats every eight rows, which
+# also crosses the Metal4 supply bars of every memory, the shortest of them 38.8 um tall.
+set row_height [expr {round(3.78 * $um)}]
+set rails [expr {([$core yMax] - [$core yMin]) / $row_height}]
+set m5_width [expr {round(3.0 * $um)}]
+set rail_of_boundary [expr {($boundary - [$core yMin]) / $row_height}]
+set m5_wires {}
+foreach net {VDD VDDT VSS} {
+  dict set m5_wires $net [odb::dbSWire_create [[block] findNet $net] ROUTED]
+}
+set straps 0
+for {set rail 1} {$rail < $rails} {incr rail} {
+  switch [expr {$rail % 8}] {
+    2 { set net VSS }
+    5 { set net [expr {$rail < $rail_of_boundary ? "VDD" : "VDDT"}] }
+    default { continue }
+  }
+  set y [expr {[$core yMin] + $rail * $row_height}]
+  if {$net eq "VDDT"} {
+    set x0 [$core xMin]
+    set x1 [$core xMax]
+  } else {
+    set x0 [$die xMin]
+    set x1 [$die xMax]
+  }
+  odb::dbSBox_create [dict get $m5_wires $net] $metal5 $x0 [expr {$y - $m5_width / 2}] $x1 [expr {$y + $m5_width / 2}] STRIPE
+  incr straps
+}
+puts "grid: $straps Metal5 straps"
+
+# vias to the straps and the memories
+pdngen -reset
+voltage_domains
+define_pdn_grid -name existing -existing
+add_pdn_connect -grid existing -layers {Metal5 TopMetal1}
 proc sram_patterns {in_domain} {
   set patterns {}
   foreach inst [[block] getInsts] {
@@ -39,49 +108,18 @@ proc sram_patterns {in_domain} {
   }
   return $patterns
 }
-define_pdn_grid -macro -name aon_sram_grid -instances [sram_patterns 0] -voltage_domains CORE
-add_pdn_stripe -grid aon_sram_grid -layer Metal5 -width 2.0 -pitch 18.0 -offset 4.0 -spacing 2.0
-add_pdn_connect -grid aon_sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid aon_sram_grid -layers {Metal5 TopMetal1}
-pdngen -dont_add_pins
-
-# The grid builder gave no shapes to memory grids in a region's domain (PDN-0232), so the tracking
-# memories get theirs in a second pass, in which VDDT is the core supply and the straps built so far
-# are an existing grid that the memory straps join.
-pdngen -reset
-set_voltage_domain -name CORE -power VDDT -ground VSS
-define_pdn_grid -name existing -existing
-define_pdn_grid -macro -name trk_sram_grid -instances [sram_patterns 1]
-add_pdn_stripe -grid trk_sram_grid -layer Metal5 -width 2.0 -pitch 18.0 -offset 4.0 -spacing 2.0
-add_pdn_connect -grid trk_sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid trk_sram_grid -layers {Metal5 TopMetal1}
-pdngen -dont_add_pins
-
-# VSS across the domain boundary
-# The grid builder stops each domain's straps short of the other domain, so the VSS straps of the
-# strip are extended over the boundary onto those of the tracking region.
-set boundary [[lindex [[[block] findRegion $trk_region] getBoundaries] 0] yMin]
-set reach [expr {round(20.0 * [[block] getDbUnitsPerMicron])}]
-set vss [[block] findNet VSS]
-set bridge [odb::dbSWire_create $vss ROUTED]
-set top_layer [[ord::get_db_tech] findLayer TopMetal1]
-set bridges 0
-foreach swire [$vss getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
-    if {[$box yMax] < $boundary && [$box yMax] > $boundary - $reach} {
-      odb::dbSBox_create $bridge $top_layer [$box xMin] [$box yMax] [$box xMax] [expr {$boundary + $reach}] STRIPE
-      incr bridges
-    }
-  }
+foreach {grid domain in_domain} {aon_sram_grid CORE 0 trk_sram_grid TRK 1} {
+  define_pdn_grid -macro -name $grid -instances [sram_patterns $in_domain] -voltage_domains $domain -grid_over_boundary
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
 }
-puts "grid: $bridges VSS straps joined across the domain boundary"
+pdngen -dont_add_pins
 
 # supply pins
 # A tap that finds no strap is reported and left out, and the floorplan check fails on the count.
 # Each tap is a block pin on the end of one strap at the die edge, on the strap nearest the wanted
 # place, given from the core's south-west corner. TopMetal1 straps end on the north and south edges and
 # Metal5 straps on the east and west.
+proc dbu {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }
 proc add_tap {net layer_name edge target} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set die [[block] getDieArea]
@@ -91,7 +129,7 @@ proc add_tap {net layer_name edge target} {
   set best_gap ""
   foreach swire [[[block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+      if {[$box isVia] || [$box getTechLayer] ne $layer} continue
       switch $edge {
         south { set reaches [expr {[$box yMin] <= [$die yMin]}]; set at [expr {([$box xMin] + [$box xMax]) / 2}] }
         north { set reaches [expr {[$box yMax] >= [$die yMax]}]; set at [expr {([$box xMin] + [$box xMax]) / 2}] }
@@ -125,15 +163,15 @@ proc add_tap {net layer_name edge target} {
   $pin setPlacementStatus FIRM
   puts "taps: $net on $layer_name at the $edge edge, [format %.1f [expr {[lindex $box [expr {$edge in {south north} ? 0 : 1}]] / double([[block] getDbUnitsPerMicron])}]] um"
 }
-proc dbu {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }
 
-set core [[block] getCoreArea]
-set width [expr {([$core xMax] - [$core xMin]) / double([[block] getDbUnitsPerMicron])}]
-set height [expr {([$core yMax] - [$core yMin]) / double([[block] getDbUnitsPerMicron])}]
-set strip_top [expr {[[lindex [[[block] findRegion $trk_region] getBoundaries] 0] yMin] / double([[block] getDbUnitsPerMicron])}]
+set width [expr {([$core xMax] - [$core xMin]) / double($um)}]
+set height [expr {([$core yMax] - [$core yMin]) / double($um)}]
+set strip_height [expr {($boundary - [$core yMin]) / double($um)}]
 
 add_tap VDD TopMetal1 south [expr {0.30 * $width}]
 add_tap VDD TopMetal1 south [expr {0.70 * $width}]
+add_tap VDD Metal5 east [expr {0.30 * $strip_height}]
+add_tap VDD Metal5 east [expr {0.70 * $strip_height}]
 foreach share {0.125 0.375 0.625 0.875} {
   add_tap VDDT TopMetal1 north [expr {$share * $width}]
 }
@@ -141,16 +179,21 @@ add_tap VSS TopMetal1 south [expr {0.40 * $width}]
 add_tap VSS TopMetal1 south [expr {0.80 * $width}]
 add_tap VSS TopMetal1 north [expr {0.25 * $width}]
 add_tap VSS TopMetal1 north [expr {0.75 * $width}]
+add_tap VSS Metal5 east [expr {0.50 * $strip_height}]
+add_tap VSS Metal5 west [expr {0.50 * $height}]
 
 # connectivity
-# A cut-off part is reported here and does not stop the stage, so that placement can go on; sign-off
-# judges the grid.
+# Every net must reach every memory supply pin from its taps; a part cut off stops the stage.
+file mkdir $build/pdn
+set cut_off 0
 foreach net {VDD VDDT VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $build/pdn/$net.rpt} message]} {
     puts "grid: $net FAILS the connectivity check: $message"
+    incr cut_off
   } else {
     puts "grid: $net connected"
   }
 }
+if {$cut_off} { error "grid: $cut_off supply nets not connected" }
 
 save_stage pdn

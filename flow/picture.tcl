@@ -1,6 +1,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the flow platform's technology and cell views, which sign-off reads too
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

@@ -145,6 +145,8 @@ proc isolation_net {} {
 proc add_clamp {index net} {
   set port [[block] findBTerm "scan_out\[$index\]"]
   set clamp [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_and2_1] "scan_clamp_$index"]
+  # counted as a netlist cell, so that it never follows its driver into the tracking group
+  odb::dbIntProperty_create $clamp netlist 1
   [$clamp findITerm A] connect $net
   [$clamp findITerm B] connect [isolation_net]
   set clamped [odb::dbNet_create [block] "scan_clamp_out_$index"]

@@ -5,8 +5,9 @@ set build $::env(FLOW_DIR)
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # libraries
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the flow platform's technology and cell views, which sign-off reads too
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
@@ -95,6 +96,19 @@ proc assign_domains {} {
     }
   }
   puts "domains: $added added cells joined $::trk_region"
+
+  # Always-on cells that the tools dropped inside the fence go to the strip, just under the boundary,
+  # where the legalizer finds them a row.
+  set fence [lindex [[[block] findRegion $::trk_region] getBoundaries] 0]
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$fence yMin]} continue
+    $inst setLocation [$box xMin] [expr {[$fence yMin] - [[$inst getMaster] getHeight]}]
+    incr moved
+  }
+  puts "domains: $moved always-on cells moved out of $::trk_region"
 }
 
 # Supplies by domain. The stock rules give every cell VDD; cells of the tracking group are then moved

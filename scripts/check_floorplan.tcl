@@ -6,8 +6,9 @@ if {$def eq "" || ![file exists $def]} {
   exit 1
 }
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the flow platform's technology and cell views, which sign-off reads too
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
@@ -184,6 +185,30 @@ foreach {net wanted} {VDD {south 2 east 2} VDDT {north 4} VSS {south 2 north 2 e
   }
   result $ok "$net taps $wanted (found: $found)"
 }
+
+set east_vdd_off 0
+foreach pin [[$block findBTerm VDD] getBPins] {
+  set box [$pin getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] > $strip_top} { incr east_vdd_off }
+}
+result [expr {$east_vdd_off == 0}] "VDD east taps within the strip ($east_vdd_off above it)"
+
+# supply grid
+# every shape of each net, the memories' supply pins and the cells' rails included, joined to its taps
+foreach net {VDD VDDT VSS} {
+  set joined [expr {![catch {check_power_grid -net $net} message]}]
+  result $joined "$net grid connected[expr {$joined ? "" : " ($message)"}]"
+}
+
+# isolation clamps
+set clamps 0
+set clamps_off 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_clamp_|scan_clamp_)} [plain $inst]]} continue
+  incr clamps
+  if {[$inst getGroup] ne "NULL" || [[$inst getBBox] yMax] > $strip_top} { incr clamps_off }
+}
+result [expr {$clamps > 0 && $clamps_off == 0}] "$clamps isolation clamps in the strip ($clamps_off in the tracking region)"
 
 # layers
 set high 0

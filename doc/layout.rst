@@ -1,0 +1,165 @@
+Layout
+======
+
+The block is laid out flat, with the tracking domain ``u_trk`` fenced in one
+exclusive region (``TRK``) north of an always-on strip along the south edge.
+The flow runs one stage a session, each from the database of the stage
+before: floorplan, power grid, scan swap, global placement, scan stitching,
+placement, clock tree and global route. Every stage writes its database, a DEF
+and a netlist under ``build/flow/STAGE/``, and make redoes a stage when the
+content of its inputs changes. The tools that run each step are listed in
+``tools/README.rst``.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist. Each region is sized for
+62% utilization outside the memories with the cells as placed, that is with
+every flop 16.3 um2 larger as a scan flop and 15% more for the clock trees
+and timing repair. The core is a 3:2 rectangle in whole sites and rows, with
+a 10.08 um margin to the die in x and 11.34 um in y.
+
+.. list-table:: Outline from the P = 2 netlist (97,533 cells)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 2922.72 x 1950.48 um
+   * - always-on strip
+     - 279.72 um tall (74 rows)
+   * - tracking region
+     - 1670.76 um tall
+
+The strip has an even number of rows, so the rail on the boundary between
+the regions is VSS, which both domains share. Memory rows are placed flush
+with the east edge of the core, with 6 um keep-outs in which no row is left.
+The layout of the memory rows and the pins is given in the specification.
+
+Power grid
+----------
+
+Each domain has its own grid: VDD and VSS over the strip, VDDT and VSS over
+the tracking region. The rails are on Metal1, the horizontal straps on Metal5
+and the vertical straps on TopMetal1, and signals stay on Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch per net
+     - placement
+   * - Metal1 rails
+     - 0.44 um
+     - one row
+     - along the cell rows
+   * - Metal5 straps
+     - 3.0 um
+     - 30.24 um (8 rows)
+     - centred on a rail of their own net
+   * - TopMetal1 straps
+     - 10.0 um
+     - 75.6 um
+     - VSS at 20 um, VDD 22 um and VDDT 36 um east of it
+
+The rails are joined to the TopMetal1 straps by via stacks four cuts wide.
+The Metal5 straps join the TopMetal1 straps at every crossing of their own
+net and the memories' Metal4 supply bars (VDD!, VDDARRAY!, VSS!) wherever they
+cross them. A Metal5 strap lies exactly over a rail of its own net, so it
+never covers a via stack of the other net. The VSS straps on TopMetal1 run
+through both regions from the south edge to the north edge, which joins VSS
+of both domains in metal. The VDD and VDDT straps sit at different distances
+from VSS, so they never meet at the boundary.
+
+The Metal5 pitch is bounded by the memories: the shortest supply bar (VDD! of
+the single-port memory) is 38.8 um tall, and a pitch of 30.24 um with 3 um
+straps puts at least one whole strap of each net across every bar. The
+straps take 2 x (3.0 + 2 x 0.24) / 30.24 = 23% of the Metal5 tracks.
+
+.. list-table:: Taps, each a pin on the end of one strap at the die edge
+   :header-rows: 1
+
+   * - net
+     - taps
+     - layer
+   * - VDD
+     - two south, two east within the strip
+     - TopMetal1 south, Metal5 east
+   * - VDDT
+     - four north, at 1/8, 3/8, 5/8 and 7/8 of the width
+     - TopMetal1
+   * - VSS
+     - two south, two north, one east, one west
+     - TopMetal1 south and north, Metal5 east and west
+
+Strap sizes
+~~~~~~~~~~~
+
+The static drop is held to 1.6% of the 1.2 V supply (19.2 mV) on each net at
+the power that sign-off computes. Until the workload's power is measured, the
+grid is sized for 64 mW, the vectorless estimate of the first placed design
+at the slow corner with 20% activity on every input and no clock tree, which
+is above what the workload can draw with its clocks gated. Of it, 85% is
+taken on VDDT and 15% on VDD, and VSS carries all.
+
+``scripts/grid_drop.py`` solves the mesh of one net as a resistor network
+(TopMetal1 0.021 ohm/sq, Metal5 0.103 ohm/sq) with the current drawn evenly
+and the net fed at its taps alone. Vias, rails and cells are left out. With
+TopMetal1 straps of 10 um at 75.6 um:
+
+.. list-table:: Static drop at 64 mW, from ``scripts/grid_drop.py``
+   :header-rows: 1
+
+   * - Metal5 width
+     - VDDT
+     - VSS
+     - VDD
+   * - 2.0 um
+     - 6.6 mV (0.55%)
+     - 8.2 mV (0.69%)
+     - 6.7 mV (0.56%)
+   * - 3.0 um
+     - 5.7 mV (0.48%)
+     - 6.5 mV (0.54%)
+     - 4.7 mV (0.39%)
+   * - 4.0 um
+     - 5.2 mV (0.43%)
+     - 5.5 mV (0.46%)
+     - 3.6 mV (0.30%)
+
+The drop is set mostly by the spread of current from four taps across the
+width, which only Metal5 can carry, so wider TopMetal1 straps gain little.
+Straps of 3 um leave a margin of nearly three for vias, rails and local
+peaks, at under a quarter of the Metal5 tracks. The rails add little: a rail
+segment of 75.6 um fed at both ends drops about 0.02 mV. The figures are an
+estimate. Sign-off's analysis at the workload's power decides.
+
+Clock trees
+-----------
+
+clk_core has two trees. The always-on tree starts at the port and clocks the
+strip, and the tracking tree starts behind the domain clock gate
+``u_trk_clock_gate`` in the strip and clocks every register, clock gate and
+memory of ``u_trk``. clk_afe clocks the write side of the AFE FIFO. Leaf
+clusters take at most 8 sinks, the kit's fan-out limit, and the builder is
+held to a skew of 120 ps so that it cannot spend more than the 150 ps that
+each tree is allowed on timing.
+
+Cells that the tree and the repairs add join the tracking group when all
+their loads, or their driver, lie in it. Every other added cell is always-on,
+and one left inside the fence is moved under the boundary before the
+legalizer runs. The clamps on the tracking scan outputs count as netlist
+cells and stay in the strip.
+
+After the tree is built, the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival at the port registers. Hold is repaired with a margin of 0.03 ns, and
+0.1 ns more at the memories' inputs, set as hold uncertainty on their clock
+pins for that repair only.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5, with 30% of each layer's
+capacity held back in global routing.
