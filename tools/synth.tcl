@@ -30,8 +30,11 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $env(SYNTH_SDC)
 
 unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1
-synthesize
+synthesize -stages $out/stages
 
 report_results
 stat
 write_netlist -flat -paths $out/$top.v
+
+# inner stages and hints that guide the equivalence check
+write_hints $out/hints

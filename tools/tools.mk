@@ -7,3 +7,6 @@ LAYOUT = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/synth/$(TOP).v laypnr -threads
 
 # pictures are drawn by OpenROAD, since the layout tool draws none
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# equivalence: the synthesized netlist against the RTL, guided by the stages and hints of its synthesis
+EQUIVALENCE = tools/equivalence.sh $(FLOW_DIR)/synth $(FLOW_DIR)/equivalence $(TOP) $(THREADS) $(RTL_FILES)
