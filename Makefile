@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt check check_def test_check picture FORCE
+.PHONY: synth floorplan pdn place cts grt check check_def test_check picture equivalence ci ci_function ci_layout ci_early ci_equivalence ci_check FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -55,6 +55,28 @@ check_def:
 # the check seen to fail on a layout with one pin moved
 test_check: $(FLOW_DIR)/place/$(TOP).odb
 	tests/check_floorplan.sh $(FLOW_DIR)/place/$(TOP).def $(FLOW_DIR)/test_check
+
+# equivalence of the synthesized netlist with the RTL
+equivalence: $(FLOW_DIR)/synth/$(TOP).v
+	$(EQUIVALENCE)
+
+# Continuous integration runs every step, each in order, and fails if any failed.
+CI_STEPS := function layout early equivalence check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+ci_function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/function
+ci_layout: $(FLOW_DIR)/place/$(TOP).odb
+ci_early: $(FLOW_DIR)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def --out build/ci/early
+ci_equivalence: equivalence
+ci_check: check
 
 picture: $(FLOW_DIR)/place/$(TOP).odb
 	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=doc/placement.png PICTURE_RESOLUTION=4 \
