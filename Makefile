@@ -81,3 +81,6 @@ ci_check: check
 picture: $(FLOW_DIR)/place/$(TOP).odb
 	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=doc/placement.png PICTURE_RESOLUTION=4 \
 	  $(PICTURE) flow/picture.tcl
+
+# netlist simulations
+include tools/netlist_sims.mk
