@@ -15,7 +15,6 @@ import sys
 
 TRACKING_SUPPLY = "VDDT"
 CHAINS = 16
-FIRST_TRACKING_CHAIN = 3
 
 # where the netlist sits in the scan bench and, under tb/ttp_tb.sv, in the sleep bench
 SCAN_ROOT = "dut"

@@ -6,6 +6,7 @@ module ttp_scan_tb;
 
   localparam real SHIFT_NS = 40.0;
   localparam int CHAINS = 16;
+  localparam int FIRST_TRACKING_CHAIN = 3;
 
   logic        shift_clk = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -161,10 +162,16 @@ module ttp_scan_tb;
     failed = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit chain_failed;
-      chain_failed = mismatches[chain] != 0 || marker_seen[chain] != CHAIN_LENGTH[chain];
+      bit one_domain;
+      if (chain < FIRST_TRACKING_CHAIN)
+        one_domain = CHAIN_TRACKING_FLOPS[chain] == 0 && !CHAIN_CLAMPED[chain];
+      else
+        one_domain = CHAIN_TRACKING_FLOPS[chain] == CHAIN_LENGTH[chain] && CHAIN_CLAMPED[chain];
+      chain_failed = mismatches[chain] != 0 || marker_seen[chain] != CHAIN_LENGTH[chain] || !one_domain;
       failed |= chain_failed;
-      $display("chain %2d: length %4d in the netlist, marker out after %4d cycles, %5d mismatches%s: %s", chain,
-               CHAIN_LENGTH[chain], marker_seen[chain], mismatches[chain],
+      $display("chain %2d: length %4d in the netlist, %0d flops on VDDT%s, marker out after %4d cycles, %5d mismatches%s: %s",
+               chain, CHAIN_LENGTH[chain], CHAIN_TRACKING_FLOPS[chain], CHAIN_CLAMPED[chain] ? " and a clamp" : "",
+               marker_seen[chain], mismatches[chain],
                mismatches[chain] != 0 ? $sformatf(", first at cycle %0d (got %b, expected %b)", first_mismatch[chain],
                                                   first_got[chain], first_expected[chain]) : "",
                chain_failed ? "FAIL" : "PASS");
