@@ -42,8 +42,9 @@ listed in ``signoff/pending`` and in the README.
      - high
      - While ``scan_mode`` is high, every logic-made reset is driven from the
        ``rst_core_n`` port.
-     - scan shift simulation of the routed netlist with a pattern that holds 0
-       in the power controller's flops (not built yet)
+     - scan shift simulation ``make scan_sim`` through all 16 chains, with a
+       load that holds 0 in ``trk_rst_n_q`` (placed netlist so far, routed
+       netlist not yet)
    * - DR-4
      - A frame handed over as ``pm_sleep_req`` arrives is lost because busy
        lags, and a tracker packet granted as isolation starts never ends.
@@ -73,7 +74,8 @@ listed in ``signoff/pending`` and in the README.
      - high
      - All 256 records are cleared during the label pass.
      - bench run ``labels`` (one label reused in consecutive frames), sleep
-       simulation's first frame after wake (not built yet)
+       simulation ``make sleep_sim`` (first frame after each wake, with the
+       tracking SRAMs filled with unknowns)
    * - DR-8
      - Ten 4 x 4 contacts in rows 14 to 17 need about 12 updates in 8 cycles.
      - medium
