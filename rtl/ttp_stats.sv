@@ -222,9 +222,13 @@ module ttp_stats #(
     end
 
     // queue part of the lane
+    // The head entry is kept in a register of its own, written with the entry that the read pointer
+    // will point at, so the engine selects between lane registers and not through every entry.
     logic [DEPTH-1:0][89:0]  entry_q;
+    logic [89:0]             head_q;
     logic [POINTER_BITS-1:0] write_q;
     logic [POINTER_BITS-1:0] read_q;
+    logic [POINTER_BITS-1:0] read_next;
     logic [POINTER_BITS:0]   fill_q;
     logic [POINTER_BITS:0]   fill_next;
     logic                    full;
@@ -234,7 +238,8 @@ module ttp_stats #(
     assign push_blocked[l] = push && full;
     assign enqueue = accept && push;
     assign queue_empty[l] = (fill_q == '0);
-    assign queue_head[l] = entry_q[read_q];
+    assign queue_head[l] = head_q;
+    assign read_next = read_q + POINTER_BITS'(pop[l]);
     assign queue_filled_next[l] = (fill_next != '0);
 
     always_comb begin
@@ -253,6 +258,18 @@ module ttp_stats #(
         entry_q[write_q] <= run_q;
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_q <= '0;
+      end else if (enqueue && (write_q == read_next)) begin
+        head_q <= run_q;
+      end else begin
+        head_q <= entry_q[read_next];
+      end
+    end
+
+    assert property (@(posedge clk) (fill_q == '0) || (head_q == entry_q[read_q]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
