@@ -103,18 +103,15 @@ module ttp_tracker
   logic [11:0] contact_peak [SLOTS];
 
   // track SRAM port and read pipeline
-  // The read word is captured by a register with no other load, which can sit at the macro, and used
-  // from a second register a cycle later.
   logic sram_en;
   logic sram_we;
   logic [7:0] sram_addr;
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
-  logic [31:0] read_data_q;
   logic [31:0] rdata;
   logic [6:0] sram_tag;
-  logic [2:0] read_valid;
-  logic [6:0] read_tag [3];
+  logic [1:0] read_valid;
+  logic [6:0] read_tag [2];
 
   // record port pipeline
   logic [1:0] rec_valid;
@@ -131,28 +128,24 @@ module ttp_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data_q <= '0;
       rdata <= '0;
       read_valid <= '0;
       read_tag[0] <= '0;
       read_tag[1] <= '0;
-      read_tag[2] <= '0;
       rec_valid <= '0;
     end else begin
-      read_data_q <= sram_rdata;
-      rdata <= read_data_q;
-      read_valid <= {read_valid[1:0], sram_en & ~sram_we};
+      rdata <= sram_rdata;
+      read_valid <= {read_valid[0], sram_en & ~sram_we};
       read_tag[0] <= sram_tag;
       read_tag[1] <= read_tag[0];
-      read_tag[2] <= read_tag[1];
       rec_valid <= {rec_valid[0], rec_en};
     end
   end
 
-  wire rdata_valid = read_valid[2];
-  wire [2:0] rdata_word = read_tag[2][6:4];
-  wire [3:0] rdata_index = read_tag[2][3:0];
-  wire reads_idle = !sram_en && (read_valid == 3'b000);
+  wire rdata_valid = read_valid[1];
+  wire [2:0] rdata_word = read_tag[1][6:4];
+  wire [3:0] rdata_index = read_tag[1][3:0];
+  wire reads_idle = !sram_en && (read_valid == 2'b00);
 
   // array views
   logic [15:0] track_valid_view;
