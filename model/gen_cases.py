@@ -627,6 +627,13 @@ def case_dense():
                               (15 + k % 2, left + 1 + (k // 2) % 2))
         frame = case.frame(from_delta(model, picture))
         expect_contacts(frame["detail"], 10, "dense")
+
+    # every track lifts off, then a frame whose packet is the header alone
+    empty = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    frame = case.frame(from_delta(model, empty))
+    assert len(frame["detail"].beats) == 11
+    frame = case.frame(from_delta(model, empty))
+    assert len(frame["detail"].beats) == 1 and frame["detail"].beats[0][0] == 1
     case.op(FIGURES, 0, FIG_STATS)
     case.sim_us = 250
     case.end()
