@@ -6,9 +6,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
 # electrical repair
-# This builds the buffer tree of scan_en and of every other net over the fan-out limit of 8.
+# The buffers of every net are planned anew, scan_en and the reset trees included. Repairing only the
+# nets over a limit left reset trees up to 42 buffers deep.
 estimate_parasitics -placement
-repair_design
+repair_design -pre_placement
 assign_domains
 detailed_placement
 
