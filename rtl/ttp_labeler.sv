@@ -731,10 +731,13 @@ module ttp_labeler
                 unlabeled_q <= unlabeled_q + 8'(left_out_count);
               end
               for (int l = 0; l < P; l++) begin
-                int m;
-                m = LANE_NODES * l + (int'(offset_b) / 8) % LANE_NODES;
-                write_data_q[8*m +: 8] <= label[l];
-                write_mask_q[8*m +: 8] <= 8'hFF;
+                // constant byte selects, since a variable base is read wrongly by some tools
+                for (int m = 0; m < 8; m++) begin
+                  if (m == LANE_NODES * l + (int'(offset_b) / 8) % LANE_NODES) begin
+                    write_data_q[8*m +: 8] <= label[l];
+                    write_mask_q[8*m +: 8] <= 8'hFF;
+                  end
+                end
                 if (fresh[l]) begin
                   used_q[l] <= used_q[l] + 1'b1;
                 end
@@ -921,7 +924,11 @@ module ttp_labeler
             relabel_written_q <= relabel_written_q + 1'b1;
             for (int i = 0; i < 32; i++) begin
               if (list_valid_q[i] && {list_row_q[i], list_col_q[i][2:0]} == writeback_address_q) begin
-                list_label_q[i] <= writeback_data_q[8 * list_col_q[i][5:3] +: 8];
+                for (int m = 0; m < 8; m++) begin
+                  if (list_col_q[i][5:3] == 3'(m)) begin
+                    list_label_q[i] <= writeback_data_q[8*m +: 8];
+                  end
+                end
               end
             end
             if (relabel_written_q == 9'd255) begin
