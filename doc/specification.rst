@@ -116,20 +116,20 @@ the sequencer ``ttp_trk_seq``. All tracking parameters are latched by the
 sequencer when it starts a frame, so a register write during a frame takes
 effect at the next frame.
 
-.. list-table:: Frame schedule at P = 8 (clk_core cycles)
+.. list-table:: Frame schedule at P = 2 (clk_core cycles)
    :header-rows: 1
 
    * - pass
      - cycles
      - unit
    * - filter
-     - 256 plus latency
+     - 1,024 plus latency
      - ``ttp_filter``
    * - label pass (statistics records cleared alongside)
-     - 256 plus latency
+     - 1,024 plus latency
      - ``ttp_labeler``, ``ttp_stats``
    * - seam merge
-     - up to 7 x 94
+     - up to 94 for the one seam (7 x 94 at P = 8)
      - ``ttp_labeler``
    * - relabel
      - 512
@@ -138,13 +138,13 @@ effect at the next frame.
      - up to 32
      - ``ttp_labeler``, ``ttp_stats``
    * - statistics pass
-     - 256, plus queue stalls and drain
+     - 1,024, plus queue stalls and drain
      - ``ttp_stats``
    * - watershed
      - sweeps until no label changes
      - ``ttp_watershed``
    * - statistics clear and pass again, only if the watershed split a component
-     - about 550
+     - about 1,300
      - ``ttp_stats``
    * - tracker
      - up to about 4,000
@@ -153,17 +153,18 @@ effect at the next frame.
      - up to 21 beats
      - ``ttp_report_fmt``
 
-The plan allowed under 7,000 cycles for a frame at the peak workload. The
-bench's workload run measures 9,384 cycles from the ``afe_eof`` beat to the
-last report beat (``FIGURE frame_cycles``), which still leaves more than
-145,000 of the 155,000 cycles available at 1,000 frames/s. The last two steps of the plan's seam merge
+The plan allowed under 7,000 cycles for a frame at the peak workload with
+eight lanes. With the two lanes chosen (see ``runs/p_choice.rst``), the
+bench's workload run measures 12,459 cycles from the ``afe_eof`` beat to the
+last report beat (``FIGURE frame_cycles``), which leaves more than 140,000 of
+the 155,000 cycles available at 1,000 frames/s. The last two steps of the plan's seam merge
 (table flattening) fall away because the equivalence table is kept flat, and
 the relabel pass writes the final labels back instead.
 
 Lanes and memory layout
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The image passes run ``P`` lanes (``LANES`` in ``ttp_pkg``, 8 here; 2, 4 and
+The image passes run ``P`` lanes (``LANES`` in ``ttp_pkg``, 2 here; 2, 4 and
 8 are supported). Lane ``l`` owns the column strip ``W*l`` to ``W*l + W - 1``
 with ``W = 64 / P``, and visits it in raster order, one node per step, so a
 pass takes ``2048 / P`` steps. At step ``t`` every lane is at row
@@ -227,7 +228,7 @@ Provisional labels
 
 Code 0 is background and 255 marks a node left unlabeled. Lane ``l``
 allocates its codes in increasing order from its own range, which starts at
-``l * floor(254 / P) + 1`` and holds ``floor(254 / P)`` codes (31 at P = 8).
+``l * floor(254 / P) + 1`` and holds ``floor(254 / P)`` codes (127 at P = 2, 31 at P = 8).
 
 The equivalence table ``eq`` holds one 8-bit entry for each code 1 to 254 and
 is kept flat: every entry holds the root of its set, and the root of a set is
