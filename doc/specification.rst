@@ -157,9 +157,9 @@ The plan allowed under 7,000 cycles for a frame at the peak workload with
 eight lanes. With the two lanes chosen (see ``runs/p_choice.rst``), the
 bench's workload run measures 12,459 cycles from the ``afe_eof`` beat to the
 last report beat (``FIGURE frame_cycles``), which leaves more than 140,000 of
-the 155,000 cycles available at 1,000 frames/s. The last two steps of the plan's seam merge
-(table flattening) fall away because the equivalence table is kept flat, and
-the relabel pass writes the final labels back instead.
+the 155,000 cycles available at 1,000 frames/s. No table flattening follows
+the seam merge, because the equivalence table is kept flat, and the relabel
+pass writes the final labels back instead.
 
 Lanes and memory layout
 ~~~~~~~~~~~~~~~~~~~~~~~
