@@ -97,6 +97,28 @@ module ttp_filter #(
   logic column_slot;
   logic write_slot;
 
+  // filter parameters
+  // The frame's parameters come from the sequencer in the other logic band, so the filter keeps a copy
+  // beside its lanes. They are latched with the frame and first used three cycles after start.
+  logic [3:0] weight_center_q;
+  logic [3:0] weight_edge_q;
+  logic [3:0] weight_corner_q;
+  logic [3:0] sum_shift_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_center_q <= '0;
+      weight_edge_q <= '0;
+      weight_corner_q <= '0;
+      sum_shift_q <= '0;
+    end else begin
+      weight_center_q <= cfg.filter_center;
+      weight_edge_q <= cfg.filter_edge;
+      weight_corner_q <= cfg.filter_corner;
+      sum_shift_q <= cfg.filter_shift;
+    end
+  end
+
   // decodes of the slot pipeline, registered one stage early because they select wide words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,8 +212,8 @@ module ttp_filter #(
         a_q <= '0;
         b_q <= '0;
       end else if (column_slot) begin
-        a_q <= 22'(centre_q * signed'({1'b0, cfg.filter_center})) + 22'(vertical_q * signed'({1'b0, cfg.filter_edge}));
-        b_q <= 22'(centre_q * signed'({1'b0, cfg.filter_edge})) + 22'(vertical_q * signed'({1'b0, cfg.filter_corner}));
+        a_q <= 22'(centre_q * signed'({1'b0, weight_center_q})) + 22'(vertical_q * signed'({1'b0, weight_edge_q}));
+        b_q <= 22'(centre_q * signed'({1'b0, weight_edge_q})) + 22'(vertical_q * signed'({1'b0, weight_corner_q}));
       end
     end
 
@@ -260,7 +282,7 @@ module ttp_filter #(
     end
 
     // shift and clamp
-    assign shifted = sum_q >>> cfg.filter_shift;
+    assign shifted = sum_q >>> sum_shift_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
