@@ -97,6 +97,8 @@ module ttp_stats #(
   logic [STEP_BITS-1:0] tag_read_step_q;
   logic                 tag_data_valid_q;
   logic [STEP_BITS-1:0] tag_data_step_q;
+  logic                 tag_pick_valid_q;
+  logic [STEP_BITS-1:0] tag_pick_step_q;
   logic                 tag_node_valid_q;
   logic [STEP_BITS-1:0] tag_node_step_q;
 
@@ -106,6 +108,8 @@ module ttp_stats #(
       tag_read_step_q <= '0;
       tag_data_valid_q <= 1'b0;
       tag_data_step_q <= '0;
+      tag_pick_valid_q <= 1'b0;
+      tag_pick_step_q <= '0;
       tag_node_valid_q <= 1'b0;
       tag_node_step_q <= '0;
     end else begin
@@ -113,8 +117,10 @@ module ttp_stats #(
       tag_read_step_q <= issue_step_q;
       tag_data_valid_q <= tag_read_valid_q;
       tag_data_step_q <= tag_read_step_q;
-      tag_node_valid_q <= tag_data_valid_q;
-      tag_node_step_q <= tag_data_step_q;
+      tag_pick_valid_q <= tag_data_valid_q;
+      tag_pick_step_q <= tag_data_step_q;
+      tag_node_valid_q <= tag_pick_valid_q;
+      tag_node_step_q <= tag_pick_step_q;
     end
   end
 
@@ -138,20 +144,21 @@ module ttp_stats #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [2:0]  group_q;
-    logic [2:0]  product_group_q;
+    logic [7:0]  pick_label_q;
+    logic [14:0] pick_value_q;
+    logic [5:0]  pick_column_q;
     logic [7:0]  label_q;
     logic [14:0] value_q;
     logic [16:0] product_q;
     logic [5:0]  column;
-    logic [5:0]  data_column_q;
     logic        run_valid_q;
     run_t        run_q;
     logic        labeled;
     logic        extend;
     logic        push;
 
-    // The node's place in the read word is registered with the read tag, once for the label and value
-    // and once for the product, so the wide selects start at lane-local registers.
+    // The node's place in the read word is registered with the read tag, so the selects start at a
+    // lane-local register.
     logic [2:0] read_group;
 
     if (GROUPS > 1) begin : g_group
@@ -163,27 +170,38 @@ module ttp_stats #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         group_q <= '0;
-        product_group_q <= '0;
-        data_column_q <= '0;
       end else begin
         group_q <= read_group;
-        product_group_q <= read_group;
-        data_column_q <= 6'(l * WIDTH) + 6'(tag_read_step_q[OFFSET_BITS-1:0]);
       end
     end
 
     assign column = 6'(l * WIDTH) + 6'(node_offset);
 
-    // label and filtered value of the lane's node, weight times column
+    // label and filtered value of the lane's node
+    // The words come from the memory registers of the labeler and the filter, which stand in the other
+    // logic band, so the lane takes its node into a register of its own before any arithmetic.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_label_q <= '0;
+        pick_value_q <= '0;
+        pick_column_q <= '0;
+      end else if (tag_data_valid_q) begin
+        pick_label_q <= lr_data[8*group_q +: 8];
+        pick_value_q <= fr_data[16*group_q +: 15];
+        pick_column_q <= 6'(l * WIDTH) + 6'(tag_data_step_q[OFFSET_BITS-1:0]);
+      end
+    end
+
+    // weight times column
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         label_q <= '0;
         value_q <= '0;
         product_q <= '0;
-      end else if (tag_data_valid_q) begin
-        label_q <= lr_data[8*group_q +: 8];
-        value_q <= fr_data[16*group_q +: 15];
-        product_q <= fr_data[16*product_group_q + 4 +: 11] * data_column_q;
+      end else if (tag_pick_valid_q) begin
+        label_q <= pick_label_q;
+        value_q <= pick_value_q;
+        product_q <= pick_value_q[14:4] * pick_column_q;
       end
     end
 
