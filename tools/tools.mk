@@ -5,8 +5,5 @@ SYNTHESIZE = TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_FILES=$(FLOW_DIR)/synth/files.txt 
 # layout: one session a stage, on a flow script
 LAYOUT = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/synth/$(TOP).v laypnr -threads $(THREADS) -exit
 
-# pictures are drawn by OpenROAD, since the layout tool draws none
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
-
 # equivalence: the synthesized netlist against the RTL, guided by the stages and hints of its synthesis
 EQUIVALENCE = tools/equivalence.sh $(FLOW_DIR)/synth $(FLOW_DIR)/equivalence $(TOP) $(THREADS) $(RTL_FILES)
