@@ -78,9 +78,9 @@ ci_early: $(FLOW_DIR)/place/$(TOP).odb
 ci_equivalence: equivalence
 ci_check: check
 
+# layout picture, each cell coloured by its unit
 picture: $(FLOW_DIR)/place/$(TOP).odb
-	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=doc/placement.png PICTURE_RESOLUTION=4 \
-	  $(PICTURE) flow/picture.tcl
+	python3 scripts/layout_picture.py $(FLOW_DIR)/place/$(TOP).def doc/placement.png
 
 # netlist simulations
 include tools/netlist_sims.mk
