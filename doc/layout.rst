@@ -19,22 +19,63 @@ every flop 16.3 um2 larger as a scan flop and 15% more for the clock trees
 and timing repair. The core is a 3:2 rectangle in whole sites and rows, with
 a 10.08 um margin to the die in x and 11.34 um in y.
 
-.. list-table:: Outline from the P = 2 netlist (97,533 cells)
+.. list-table:: Outline from the P = 2 netlist (98,461 cells)
    :header-rows: 1
 
    * - item
      - size
    * - core
-     - 2922.72 x 1950.48 um
+     - 2936.16 x 1958.04 um
    * - always-on strip
      - 279.72 um tall (74 rows)
    * - tracking region
-     - 1670.76 um tall
+     - 1678.32 um tall
 
 The strip has an even number of rows, so the rail on the boundary between
 the regions is VSS, which both domains share. Memory rows are placed flush
-with the east edge of the core, with 6 um keep-outs in which no row is left.
-The layout of the memory rows and the pins is given in the specification.
+with the east edge of the core, with 6 um keep-outs. No vertical layer
+crosses a memory (the memories block Metal1 to Metal4 and Metal5 runs east to
+west), so neighbouring memories stand 30 um apart, and each gap, which holds
+no rows, carries about 60 vertical tracks on Metal2 and 60 on Metal4 through
+its row. Each band between two rows otherwise reaches the rest of the block
+only around the west ends of its rows, and the rows are arranged so that
+every unit sits in one band with the memories it uses.
+
+.. list-table:: Memory rows, north to south
+   :header-rows: 1
+
+   * - row
+     - memories, west to east
+     - pins face
+   * - frame north, against the north edge
+     - delta frames, six banks
+     - south
+   * - frame south
+     - filtered frame (four banks), delta frames (two banks)
+     - north
+   * - label north, 40 um below the frame group
+     - labels (two banks), statistics 0 and 1
+     - south
+   * - label south, on the domain boundary
+     - statistics 2 and 3, track state
+     - north
+   * - baselines, at the top of the strip
+     - baselines, four banks
+     - south
+
+The frame band between the frame rows holds the frame writer and the filter
+alone. Its height is their cell area as placed, at the region's utilization,
+over the core width (200.3 um for 0.586 mm2), and everything else of the
+tracking region goes to the label band (918.9 um). The filtered banks, which
+the labeler reads, stand westmost in the frame group's south row, next to the
+west channel that leads to the label band, and the label banks stand
+westmost in the label group's north row, under them. Registers that a memory
+output feeds, directly or through buffers and inverters, are moved with those
+cells in front of their pins before placement is legalized, since a read
+leaves only about 0.4 ns.
+
+``doc/placement.png`` is drawn by ``make picture`` (``scripts/layout_picture.py``)
+from the placed DEF, each cell coloured by its unit.
 
 Power grid
 ----------

@@ -6,21 +6,35 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
 # clock trees
-# The kit's fan-out limit of 8 holds on clock nets too, so the leaf clusters take at most 8 sinks.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+# clk_core has an always-on tree and, behind the domain gate u_trk_clock_gate, the tracking tree;
+# clk_afe clocks the FIFO write side. The kit's fan-out limit of 8 holds on clock nets too, so the
+# leaf clusters take at most 8 sinks. The skew bound keeps the builder from spending skew on timing
+# beyond the 150 ps that each tree is allowed.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.12
 assign_domains
 detailed_placement
 
-# The port budgets count from the mean arrival at the port registers, which the constraints read
-# once the tree is built.
+# The port budgets count from the mean arrival at the port registers, which the constraints take from
+# the tree once it is built.
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 # repair against the tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.1
+assign_domains
+detailed_placement
+
+# hold
+# SRAM inputs get 0.1 ns more hold margin than the registers, as pin uncertainty on the memories'
+# clock pins for this repair only, because their hold grows steeply with slew and the extracted
+# wires come later.
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.15 $sram_clocks
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $sram_clocks
 assign_domains
 detailed_placement
 connect_supplies
@@ -32,6 +46,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_clock_skew -digits 3
+report_check_types -max_fanout -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 10 -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+report_checks -path_delay min -to [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] -digits 3
+report_design_area
 
 save_stage cts

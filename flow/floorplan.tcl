@@ -84,10 +84,12 @@ proc memories {unit} {
 }
 
 # A row of memories is placed flush with the east edge of the core, the first in the list westmost, with
-# its pin side on the given line. Neighbours abut, because rows in a gap between two of them could hold
-# no cell and would leave their rails without a strap. The positions are set directly, since snapping
-# the pins to tracks would move abutting memories onto each other.
+# its pin side on the given line. Neighbours stand 30 um apart: no vertical layer crosses a memory, so
+# these gaps carry the vertical routes through a row, about 120 tracks on Metal2 and Metal4 each. The
+# gaps hold no rows, which would have no straps to feed them. The positions are set directly, since
+# snapping the pins to tracks could move neighbours onto each other.
 set halo 6.0
+set memory_gap 30.0
 proc place_row {insts pin_y orient} {
   set x [dbu $::x1]
   foreach inst [lreverse $insts] {
@@ -97,6 +99,7 @@ proc place_row {insts pin_y orient} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    set x [expr {$x - [dbu $::memory_gap]}]
   }
 }
 
@@ -104,40 +107,62 @@ proc height_of {inst} {
   expr {[[$inst getMaster] getHeight] / double([[block] getDbUnitsPerMicron])}
 }
 
+proc height_of {inst} {
+  expr {[[$inst getMaster] getHeight] / double([[block] getDbUnitsPerMicron])}
+}
+
 set baselines [memories u_ingest]
-set frames [concat [memories u_frame_writer] [memories u_filter]]
+set deltas [memories u_frame_writer]
+set filtered [memories u_filter]
 set labels [memories u_labeler]
 set stats [memories u_stats]
 set tracks [memories u_tracker]
-foreach {name list count} [list baselines $baselines 4 frames $frames 12 labels $labels 2 stats $stats 4 tracks $tracks 1] {
+foreach {name list count} [list baselines $baselines 4 deltas $deltas 8 filtered $filtered 4 labels $labels 2 stats $stats 4 tracks $tracks 1] {
   if {[llength $list] != $count} {
     error "floorplan: found [llength $list] memories for $name, expected $count"
   }
 }
-set sram_1p_height [height_of [lindex $frames 0]]
+set sram_1p_height [height_of [lindex $deltas 0]]
 set sram_2p_height [height_of [lindex $stats 0]]
 
 # baseline row at the top of the strip, pins south to ingest, two rows below the boundary so that its
 # keep-out stays in the strip
 place_row $baselines [expr {$strip_top - 2 * $row_height - $sram_1p_height}] R0
 
-# frame group: two facing rows, the north one against the north edge
-set frame_band 380.0
+# frame group: the delta and filtered frames in two facing rows, the north one against the north edge
+# The band between them holds the frame writer and the filter, so it is sized for their cells at the
+# region's utilization, and the rest of the height goes to the label band. A wider band fills with
+# labeler logic, whose nets can leave it only through its west end, because no vertical layer crosses
+# a memory row. The filtered banks, which the labeler reads, stand westmost in the south row, next to
+# the west channel that leads to the label band.
+set frame_need 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^u_trk/u_(frame_writer|filter)/} [plain_name $inst]]} continue
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
+  if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
+  set frame_need [expr {$frame_need + $area * $layout_growth / $utilization}]
+}
+set frame_band [expr {max(150.0, ceil($frame_need / $core_width / $row_height) * $row_height)}]
 set frame_north_pins [expr {$y1 - $sram_1p_height}]
 set frame_south_pins [expr {$frame_north_pins - $frame_band}]
-place_row [lrange $frames 0 5] $frame_north_pins R0
-place_row [lrange $frames 6 11] $frame_south_pins MX
+place_row [lrange $deltas 0 5] $frame_north_pins R0
+place_row [concat $filtered [lrange $deltas 6 7]] $frame_south_pins MX
 
-# label group: statistics and label banks, the logic band, statistics and track state
+# label group: label and statistics banks, the logic band, statistics and track state
+# The label banks stand westmost, under the filtered banks, so that the labeler lies near both and
+# the west channel. The south row stands on the domain boundary, two rows up so that its keep-out stays
+# in the region, because logic under it could reach the band only around its west end.
 set group_gap 40.0
-set label_band 480.0
 set label_north_pins [expr {$frame_south_pins - $sram_1p_height - $group_gap - $sram_2p_height}]
-set label_south_pins [expr {$label_north_pins - $label_band}]
-place_row [concat [lrange $stats 0 1] $labels] $label_north_pins R0
+set label_south_pins [expr {$strip_top + 2 * $row_height + $sram_2p_height}]
+set label_band [expr {$label_north_pins - $label_south_pins}]
+place_row [concat $labels [lrange $stats 0 1]] $label_north_pins R0
 place_row [concat [lrange $stats 2 3] $tracks] $label_south_pins MX
+puts [format "floorplan: frame band %.1f um for %.3f mm2, label band %.1f um" $frame_band [expr {$frame_need / 1e6}] $label_band]
 
 # keep-outs around the memories
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$memory_gap - 2 * $halo + 1.0}]
 
 # pins
 # The three streams share the south edge in the neighbours' order, bit 0 westmost in each bus. The

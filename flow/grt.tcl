@@ -1,9 +1,8 @@
 source flow/setup.tcl
 load_stage cts
-read_sdc constraints/func.sdc
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 set_parasitics
 
 # global route on Metal2 to Metal5
@@ -17,5 +16,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -digits 3
 
 save_stage grt

@@ -5,6 +5,46 @@ set_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# memory read registers
+# A memory's read data leaves about 0.4 ns after its clock to output, so every register that a memory
+# output feeds, directly or through buffers and inverters, is moved in front of that pin, outside the
+# keep-out, with the cells between them, before the legalizer runs.
+proc read_path {net depth} {
+  set cells {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set cell [$load getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      lappend cells $cell
+    } elseif {$depth < 4 && [regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set behind [read_path [$output getNet] [expr {$depth + 1}]]
+        if {[llength $behind]} { lappend cells $cell {*}$behind }
+      }
+    }
+  }
+  return $cells
+}
+set front [expr {round(7.0 * [[block] getDbUnitsPerMicron])}]
+set row [expr {round(3.78 * [[block] getDbUnitsPerMicron])}]
+set captured 0
+foreach memory [[block] getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  set box [$memory getBBox]
+  set y [expr {[$memory getOrient] eq "MX" ? [$box yMax] + $front : [$box yMin] - $front - $row}]
+  foreach output [$memory getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach cell [read_path [$output getNet] 0] {
+      $cell setLocation [[$output getBBox] xMin] $y
+      incr captured
+    }
+  }
+}
+puts "place: $captured memory read registers and the cells before them moved to their pins"
+detailed_placement
+
 # electrical repair
 # The buffers of every net are planned anew, scan_en and the reset trees included. Repairing only the
 # nets over a limit left reset trees up to 42 buffers deep.

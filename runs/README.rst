@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, with its record.
+Timing is at the slow corner with scan flops, clock gates, 5% OCV and the
+setup uncertainty in, from the last stage that was timed: placement with
+ideal clocks, the clock tree stage with the built trees and placement
+wires, or global route with its wires. WNS and TNS are setup, hold is the
+worst hold slack over both corners. Overflow is the global router's total of
+gcell edges over the capacity left after its 30% reserve. Area is the cell
+and memory area at placement. A dash marks a figure not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``p_choice.rst``
+     - P = 8, 4, 2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,365,977 (synthesis, P = 2)
+   * - ``power_grid.rst``
+     - 94,442 cells
+     - placement
+     - -1.949
+     - -605.3
+     - -
+     - -
+     - -
+     - 3,807,770
+   * - ``reset_trees.rst``, before
+     - 97,533 cells
+     - clock tree
+     - -2.753
+     - -1,987.4
+     - 0.019
+     - -
+     - -
+     - 3,862,469
+   * - ``reset_trees.rst``, after; ``congestion.rst``, first floorplan
+     - 97,533 cells
+     - global route, congested
+     - -1.362
+     - -1,122.5
+     - 0.030
+     - 73,922
+     - -
+     - 3,867,997
+   * - ``congestion.rst`` 1; ``clock_tree.rst``
+     - about 98,400 cells
+     - global route, congested
+     - -2.558
+     - -2,489.9
+     - 0.032
+     - 62,369
+     - -
+     - 3,915,963
+   * - ``congestion.rst`` 2
+     - about 98,400 cells
+     - global route, congested
+     - -0.838
+     - -131.7
+     - 0.031
+     - 40,828
+     - -
+     - 3,906,742
+   * - ``congestion.rst`` 3; ``clock_tree.rst``
+     - 98,461 cells (``3677f1d``)
+     - global route, congested
+     - 0.037
+     - 0
+     - 0.035
+     - 41,143
+     - -
+     - 3,871,474
+   * - ``congestion.rst`` 4
+     - 98,461 cells (``3677f1d``)
+     - global route
+     - -6.481
+     - -360.3
+     - -0.972
+     - 9,390
+     - -
+     - 3,866,914
