@@ -16,7 +16,31 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# repair on global wires
+# Nets that run around the memory rows are far longer than placement took them to be, so setup and
+# hold are repaired again, with the same hold margins as after the clock tree, and the changed nets
+# are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.15 $sram_clocks
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $sram_clocks
+assign_domains
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $build/grt/congestion_repaired.rpt
+check_placement
+
+# reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -digits 3
+report_design_area
 
 save_stage grt

@@ -94,3 +94,12 @@ and memory area at placement. A dash marks a figure not measured.
      - 9,390
      - -
      - 3,866,914
+   * - ``congestion.rst``, repair on global wires
+     - 98,461 cells (``3677f1d``)
+     - global route, repaired
+     - -0.806
+     - -85.5
+     - -0.144
+     - 9,390
+     - -
+     - 3,866,914

@@ -126,15 +126,57 @@ the slack figures compare floorplans only roughly; the last two runs share
 the netlist of ``3677f1d`` (98,461 cells). The overflow figures are the
 router's total over Metal2 to Metal5 with 30% of each layer held back.
 
+Repair on global wires
+----------------------
+
+Timing on the first global routes was far worse than at placement: -6.481 ns
+of setup and -0.972 ns of hold. The worst paths ran from watershed registers
+through cells that drove 0.5 to 0.6 pF, that is nets that the router led
+around the memory rows while placement had timed them straight across. The
+global route stage now repairs design rules, setup and hold (with the same
+margins as after the clock tree) on the global wires and routes the changed
+nets again.
+
+.. list-table:: Global route, label banks westmost, netlist of ``3677f1d``
+   :header-rows: 1
+
+   * - item
+     - routed
+     - repaired and routed again
+   * - WNS (ns)
+     - -6.481
+     - -0.806
+   * - TNS (ns)
+     - -360.3
+     - -85.5
+   * - worst hold (ns)
+     - -0.972
+     - -0.144
+   * - edges over the adjusted capacity
+     - 4,471
+     - 5,513
+   * - tracks over the adjusted capacity
+     - 9,390
+     - 9,390
+   * - area (um2)
+     - 3,997,979
+     - 4,058,339
+
+.. code-block:: text
+
+   4471 gcell edges exceed the adjusted capacity by 9390 tracks; all have free tracks.
+
+No edge is over its physical track count; the overflow is against the
+capacity left after the 30% reserve.
+
 Open
 ----
 
-The global route still has 9,390 edges over the reduced capacity, so it is
-not yet clean. Timing on the global routes is far worse than at placement:
--6.481 ns of setup and -0.972 ns of hold. The worst paths run from watershed
-registers through cells that drive 0.5 to 0.6 pF, that is nets that the
-router led around the memory rows, while placement had timed them straight
-across. Watershed cells still stand in the west of the frame band and the
-west channel (``congestion_bands.png`` shows the run before). Keeping each
-unit in its band, by fences or by placement that sees the rows as walls, and
-timing repair on the global routes are the next steps.
+The global route is not yet free of overflow against the adjusted capacity,
+and timing on it misses by 0.806 ns of setup and 0.144 ns of hold. The worst
+setup path now runs from the frame writer's input register ``in_data_q[40]``
+to its row buffer ``rest_q[872]`` through a net of 0.72 pF. Watershed cells
+still stand in the west of the frame band and the west channel
+(``congestion_bands.png`` shows the run before the last two). Keeping each
+unit in its band, by fences or by placement that sees the rows as walls, is
+the next step, and detailed routing waits for it.
