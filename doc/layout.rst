@@ -203,4 +203,7 @@ Routing
 -------
 
 Signals and clocks route on Metal2 to Metal5, with 30% of each layer's
-capacity held back in global routing.
+capacity held back in global routing. Nets between bands run around the
+memory rows and come out far longer than placement estimates them, so the
+global route stage repairs setup and hold again on the global wires and
+routes the changed nets anew.
