@@ -36,6 +36,7 @@ WAIT_OPEN_PACKET = 0x23
 CHECK_TRACKER = 0x24
 CUT_PACKET = 0x25
 WAIT_RPT_BEATS = 0x26
+EXPECT_ORDER = 0x27
 PM_REQUEST = 0x30
 PM_REQUEST_AT_EOF = 0x31
 PM_REQUEST_AT_PACKET = 0x32
@@ -341,6 +342,17 @@ def case_resets():
     case.read(tm.REG_FRAMES_IN, 5)
     case.read(tm.REG_SCRATCH, 1)
 
+    # afe reset alone in a handed frame with no frame after it: the flush itself drops the frame
+    frame = case.cut_frame(steady(model), 250)
+    assert frame["handed"]
+    case.op(RESET_AFE, 0, 0)
+    case.op(AFE_ABORT)
+    model.abort_frame(frame, frame["raw"], 250)
+    case.op(WAIT_CYCLES, 0, 24)
+    case.op(RESET_AFE, 0, 1)
+    case.op(WAIT_CYCLES, 0, 64)
+    case.read(tm.REG_FRAMES_HANDED, 3)
+
     # core reset alone in mid-frame; a frame and a command are offered during the reset
     case.frame(panel(base, [(r + 0.9, c - 0.6, a, s) for r, c, a, s in hands]))
     frame = case.cut_frame(steady(model), 300)
@@ -571,6 +583,20 @@ def case_labels():
     frame = case.frame(from_delta(model, summit(comb, 1600, 50, (7, 19)) + summit(stair, 1800, 30, (16, 43))))
     expect_contacts(frame["detail"], 2, "labels comb and stair")
 
+    # a merge in the label pass whose loser is the 76th code of lane 0: 74 dots take the codes
+    # 1 to 74, the two arms of a U take 75 and 76, and its bar joins them
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    dots = [(r, c) for r in range(0, tm.ROWS, 2) for c in range(0, tm.STRIP, 2)][:74]
+    for r, c in dots:
+        picture[r, c] = 150
+    shape = block(range(12, 21), [4, 10]) + block([21], range(4, 11))
+    picture += summit(shape, 1600, 50, (21, 7))
+    frame = case.frame(from_delta(model, picture))
+    provisional = frame["detail"].labels.provisional
+    assert int(provisional[12, 4]) == 75 and int(provisional[12, 10]) == 76
+    assert int(frame["detail"].final[12, 10]) == 75
+    expect_contacts(frame["detail"], 1, "labels merge of code 76")
+
     # exhaustion of one lane: isolated foreground nodes below the peak threshold
     lane = tm.LANES // 2 - 1
     noise = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
@@ -634,8 +660,24 @@ def case_dense():
     assert len(frame["detail"].beats) == 11
     frame = case.frame(from_delta(model, empty))
     assert len(frame["detail"].beats) == 1 and frame["detail"].beats[0][0] == 1
+    # Columns 0, 31, 32 and 63 each end a run at the start of a strip row and start one that ends a
+    # step later, so both lanes push at two steps in a row. A dot at column 16 on odd rows leaves
+    # lane 1 first to pop at the next row start, and a dot at column 48 on even rows lane 0.
+    # The pops then run 129, 2, 2, 1 after odd rows, labels 129 and 1 three updates apart, and
+    # lane 1 holds two entries after even rows.
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    rows = range(2, 22)
+    for col in (0, 63):
+        picture += summit(block(rows, [col]), 3000, 80, (2, col))
+    picture += summit(block(rows, [31, 32]), 3000, 80, (2, 31))
+    for r in range(3, 21):
+        picture[r, 16 if r % 2 else 48] = 150
+    frame = case.frame(from_delta(model, picture))
+    final = frame["detail"].final
+    assert [int(final[2, c]) for c in (0, 31, 32, 63)] == [1, 2, 2, tm.LANE_CODES + 2]
+    expect_contacts(frame["detail"], 3, "dense row wraps")
     case.op(FIGURES, 0, FIG_STATS)
-    case.sim_us = 250
+    case.sim_us = 300
     case.end()
     return case
 
@@ -664,7 +706,20 @@ def case_large():
     raw[20:26, 30:36] = 0xFFFF
     frame = case.frame(raw)
     assert int(frame["detail"].filtered.max()) == 32767
-    case.sim_us = 200
+
+    # a contact ringed by nodes below their baselines, at a gain of 3.375: the gain bits 1, 2 and
+    # 4, 5 are set and bits 0 and 3 clear, so the sign bits of a negative difference meet in pairs
+    case.write(tm.REG_DELTA_GAIN, [0x36])
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    for r, c in block(range(7, 14), range(39, 46)):
+        picture[r, c] = -200
+    picture += summit(block(range(8, 13), range(40, 45)), 1500, 120, (10, 42)) + 200 * np.pad(
+        np.ones((5, 5), dtype=np.int64), ((8, tm.ROWS - 13), (40, tm.COLS - 45)))
+    frame = case.frame(from_delta(model, picture))
+    delta = frame["delta"]
+    assert delta[7, 42] == -675 and delta.max() < 32767
+    expect_contacts(frame["detail"], 1, "large ring")
+    case.sim_us = 260
     case.end()
     return case
 
@@ -827,6 +882,24 @@ def case_registers():
     frame = case.frame(panel(base, [(r + 1.5, c + 1.1, a, s) for r, c, a, s in hands], rng, 2), wait=False)
     for k in range(4):
         case.read(0x07 + k, 2, wait=False)
+    case.op(WAIT_TRACKER, 0, case.trk_packets)
+    case.op(WAIT_READ, 0, case.rd_packets)
+
+    # A read response of three beats fills the output register and the skid buffer while the port
+    # stalls, and its last beat waits in the decoder, which takes the second read meanwhile. A
+    # tracker packet and the second response then both wait when the first response ends, and the
+    # tracker packet goes first, because the response sent the previous packet.
+    case.op(RPT_MODE, RPT_STALL, 0)
+    case.op(EXPECT_ORDER, 3, 0b101)
+    case.read(0x0C, 3, wait=False)
+    case.op(WAIT_OPEN_PACKET)
+    case.frame(panel(base, [(r + 1.8, c + 1.2, a, s) for r, c, a, s in hands], rng, 2), wait=False)
+    case.op(AFE_WAIT_IDLE)
+    case.op(WAIT_CYCLES, 0, 20000)
+    case.read(tm.REG_ID, 2, wait=False)
+    case.op(CMD_WAIT_IDLE)
+    case.op(WAIT_CYCLES, 0, 50)
+    case.op(RPT_MODE, RPT_READY, 0)
     case.op(WAIT_TRACKER, 0, case.trk_packets)
     case.op(WAIT_READ, 0, case.rd_packets)
 
