@@ -12,6 +12,7 @@ implementation figures).
 """
 import importlib.util
 import os
+import re
 
 
 def load(name):
@@ -25,7 +26,14 @@ def load(name):
 filter_gen = load("unit_filter")
 stats_gen = load("unit_stats")
 
-ROWS, COLS, LANES = 32, 64, 8
+def lanes():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "rtl", "ttp_pkg.sv")
+    with open(path) as handle:
+        return int(re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read()).group(1))
+
+
+# contacts take slots in label order, and the labels follow the lane count of the package
+ROWS, COLS, LANES = 32, 64, lanes()
 FG_THRESHOLD, PEAK_THRESHOLD, CONTACT_MIN_WEIGHT = 100, 200, 64
 CONTACTS = [(6, 31, 2400), (20, 10, 1800), (29, 60, 2100)]
 
