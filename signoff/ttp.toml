@@ -30,3 +30,53 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# ports that the locked budgets leave to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "sleep", "shift"]
+input_ns = [0.0, 1.29]
+output_ns = [0.0, 1.29]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+
+# the stream budgets hold in the shift mode too
+[[timing.port]]
+name = "afe_*"
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "pm_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
