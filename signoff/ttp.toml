@@ -80,3 +80,20 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_afe_n"]
+modes = ["func", "sleep"]
+reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in every clock domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe_fifo.wr_gray_q", "u_afe_fifo.rd_gray_q", "u_afe_fifo.read_up_q", "u_afe_reset_sync.stage2"]
+reason = "Gray-coded FIFO pointers, the read side's out-of-reset state and the AFE side's reset state, each through a two-flop ttp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_afe_fifo.entry_q"]
+reason = "FIFO words, read only once the write pointer that covers them has passed its synchronizer"
