@@ -676,8 +676,17 @@ def case_dense():
     final = frame["detail"].final
     assert [int(final[2, c]) for c in (0, 31, 32, 63)] == [1, 2, 2, tm.LANE_CODES + 2]
     expect_contacts(frame["detail"], 3, "dense row wraps")
+
+    # twelve candidates: the ten of largest weight are kept and the contact limit flag is set
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    for k in range(12):
+        row, col = 4 + 16 * (k // 6), 3 + 11 * (k % 6)
+        picture += summit(block(range(row, row + 3), range(col, col + 3)), 1200 + 50 * k, 60, (row + 1, col + 1))
+    frame = case.frame(from_delta(model, picture))
+    assert frame["detail"].flags & 4
+    expect_contacts(frame["detail"], 10, "dense contact limit")
     case.op(FIGURES, 0, FIG_STATS)
-    case.sim_us = 300
+    case.sim_us = 350
     case.end()
     return case
 
