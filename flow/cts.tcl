@@ -14,6 +14,42 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -m
 assign_domains
 detailed_placement
 
+# memory clocks ahead of the registers
+# A memory read leaves about 0.4 ns after its clock to output, and the builder puts the memory clock
+# pins later than the register leaves. Each is therefore taken from the tree five levels above its
+# leaf, with an even number of inverters between, which brings it 0.2 to 0.4 ns ahead of the registers.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+set early 0
+foreach memory [[block] getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  foreach pin [$memory getITerms] {
+    if {![string match *_CLK [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    set levels 0
+    set inversions 0
+    while {$levels < 5 || $inversions % 2} {
+      set driver [tree_driver $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} break
+      set up [[[$driver getInst] findITerm A] getNet]
+      if {$up eq "NULL"} break
+      if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} { incr inversions }
+      incr levels
+      set net $up
+    }
+    if {$levels >= 5 && $inversions % 2 == 0} {
+      $pin disconnect
+      $pin connect $net
+      incr early
+    }
+  }
+}
+puts "clock: $early memory clock pins taken ahead of the leaves"
+
 # The port budgets count from the mean arrival at the port registers, which the constraints take from
 # the tree once it is built.
 set ::clock_tree_built 1
@@ -51,5 +87,6 @@ report_checks -path_delay max -group_path_count 10 -digits 3
 report_checks -path_delay min -group_path_count 5 -digits 3
 report_checks -path_delay min -to [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] -digits 3
 report_design_area
+report_checks -path_delay max -from [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -digits 3 -format full_clock_expanded
 
 save_stage cts

@@ -103,3 +103,12 @@ and memory area at placement. A dash marks a figure not measured.
      - 9,390
      - -
      - 3,866,914
+   * - ``clock_tree.rst``, memory clocks five levels up
+     - 98,461 cells (``3677f1d``)
+     - global route, repaired
+     - -1.827
+     - -141.2
+     - -0.391
+     - 5,952
+     - -
+     - 3,866,914
