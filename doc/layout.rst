@@ -193,6 +193,11 @@ and one left inside the fence is moved under the boundary before the
 legalizer runs. The clamps on the tracking scan outputs count as netlist
 cells and stay in the strip.
 
+The builder puts the memory clock pins later than the register leaves. Each
+is therefore taken from the tree after the build, five buffer levels above
+its leaf with an even number of inverters between, which brings it 0.2 to
+0.4 ns ahead of the registers, as the memories' read time needs.
+
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
 arrival at the port registers. Hold is repaired with a margin of 0.03 ns, and
