@@ -1,0 +1,30 @@
+#!/bin/sh
+# The clock report must fail on a tracking register moved onto the always-on tree, and on a skew limit
+# tighter than the tree. With limits above the current tree it must pass, so that each failure is the
+# case's own.
+set -e
+database=${1:-build/flow/cts/ttp.odb}
+work=${2:-build/flow/test_clocks}
+mkdir -p "$work"
+loose="CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=0.5"
+
+make -s --no-print-directory clock_move CLOCK_DB="$database" MOVED_DB="$work/moved.odb" > "$work/move.log" 2>&1 \
+  || { tail -5 "$work/move.log"; echo "FAIL: the moved database was not written"; exit 1; }
+
+run() {
+  log=$1
+  shift
+  env "$@" make -s --no-print-directory clocks > "$work/$log.log" 2>&1 && echo 0 || echo $?
+}
+good=$(run good CLOCK_DB="$database" $loose)
+moved=$(run moved CLOCK_DB="$work/moved.odb" $loose)
+tight=$(run tight CLOCK_DB="$database" CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=0.1)
+
+[ "$good" -eq 0 ] && grep -q '^CLOCKS PASS$' "$work/good.log" \
+  || { tail -3 "$work/good.log"; echo "FAIL: the current tree does not pass the loose limits"; exit 1; }
+[ "$moved" -ne 0 ] && grep -q '^CLOCKS FAIL: .*registers on the wrong tree' "$work/moved.log" \
+  || { tail -3 "$work/moved.log"; echo "FAIL: the report passed a tracking register on the always-on tree"; exit 1; }
+[ "$tight" -ne 0 ] && grep -q '^CLOCKS FAIL: skew ' "$work/tight.log" \
+  || { tail -3 "$work/tight.log"; echo "FAIL: the report passed a skew over 0.1 ns"; exit 1; }
+echo "PASS: $(grep '^CLOCKS' "$work/moved.log")"
+echo "PASS: $(grep '^CLOCKS' "$work/tight.log")"
