@@ -1,0 +1,15 @@
+# clock tree report: arrivals, skew and insertion delay of each tree on the clock tree stage's database
+# The targets take the database as it stands, so that a report never starts the stages again.
+CLOCK_DB ?= $(FLOW_DIR)/cts/$(TOP).odb
+CLOCK_SESSION = CLOCK_DB=$(CLOCK_DB) FLOW_DIR=$(FLOW_DIR) laypnr -threads $(THREADS) -exit
+
+.PHONY: clocks clock_move test_clocks
+clocks:
+	$(CLOCK_SESSION) scripts/clock_report.tcl
+
+# a copy of the database with one tracking register on the always-on tree, for the report's own test
+clock_move:
+	MOVED_DB=$(MOVED_DB) $(CLOCK_SESSION) tests/clock_report/move_clock_pin.tcl
+
+test_clocks:
+	tests/clock_report.sh $(CLOCK_DB) $(FLOW_DIR)/test_clocks
