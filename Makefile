@@ -84,3 +84,6 @@ picture: $(FLOW_DIR)/place/$(TOP).odb
 
 # netlist simulations
 include tools/netlist_sims.mk
+
+# clock tree report
+include tools/clock_report.mk
