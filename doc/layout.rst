@@ -204,6 +204,17 @@ arrival at the port registers. Hold is repaired with a margin of 0.03 ns, and
 0.1 ns more at the memories' inputs, set as hold uncertainty on their clock
 pins for that repair only.
 
+``make clocks`` (``scripts/clock_report.tcl``) measures each tree on the
+stage's database at the slow and the fast corner, with propagated clocks and
+no derates. It reports the register count, the least, mean and greatest
+arrival at the flip-flop clock pins, the skew, the insertion delay and the
+lead of each memory clock pin over its tree's mean. It fails on a skew over
+150 ps or an insertion delay over 1.5 ns in any tree, on a tree without
+registers, on a register of ``u_trk`` off the tracking tree or another
+register on it, and on any arrival that it cannot read.
+``make test_clocks`` shows it failing on a moved register and on a tighter
+limit.
+
 Routing
 -------
 

@@ -78,8 +78,7 @@ sinks hang on the average leaf buffer (7,231 leaf buffers for 22,608 sinks in
 the second run), because the gates split the registers into small groups.
 The always-on registers are balanced to the same latency, so the domain
 gate's enable is launched 2.8 ns after the gate's own clock edge; it still
-meets setup. The skew figures are the builder's; the project's own skew
-script is not written yet. A trunk of our own over the tracking region, with the
+meets setup. The skew figures are the builder's. A trunk of our own over the tracking region, with the
 builder below it, and clock gates placed by their registers are the next
 steps.
 
@@ -141,3 +140,144 @@ and the worst hold path is a labeler shift register (``value_q[0][23]`` to
 ``value_q[0][22]``). Neither runs through a memory, so the difference is
 taken to come from the placement of those units, which both runs share,
 together with the repair; it was not traced further.
+
+Trees as the timer sees them
+----------------------------
+
+``make clocks`` (``scripts/clock_report.tcl``) was run on the clock tree
+stage of ``1c6dd62``. It reads the stage's database with propagated clocks,
+placement parasitics and no derates, and takes the late arrival of the rising
+edge at every flip-flop clock pin, one corner at a time. Memory and clock
+gate clock pins are left out of the skew.
+
+.. list-table:: Clock arrivals in ns, clock tree stage of ``1c6dd62``
+   :header-rows: 1
+
+   * - tree
+     - corner
+     - registers
+     - min
+     - mean
+     - max
+     - skew
+     - memory lead
+   * - always-on
+     - slow
+     - 2,789
+     - 3.028
+     - 3.092
+     - 3.197
+     - 0.169
+     - 0.652 to 0.749
+   * - always-on
+     - fast
+     - 2,789
+     - 1.380
+     - 1.439
+     - 1.494
+     - 0.114
+     - 0.265 to 0.345
+   * - tracking
+     - slow
+     - 19,792
+     - 2.898
+     - 3.099
+     - 3.342
+     - 0.445
+     - 0.591 to 0.800
+   * - tracking
+     - fast
+     - 19,792
+     - 1.314
+     - 1.512
+     - 1.705
+     - 0.391
+     - 0.172 to 0.331
+   * - clk_afe
+     - slow
+     - 617
+     - 1.044
+     - 1.048
+     - 1.051
+     - 0.007
+     -
+   * - clk_afe
+     - fast
+     - 617
+     - 0.492
+     - 0.495
+     - 0.500
+     - 0.008
+     -
+
+.. code-block:: text
+
+   CLOCKS FAIL: skew always-on slow 0.169 ns over 0.150; insertion always-on slow 3.197 ns over 1.500;
+   skew tracking slow 0.445 ns over 0.150; insertion tracking slow 3.342 ns over 1.500;
+   skew tracking fast 0.391 ns over 0.150; insertion tracking fast 1.705 ns over 1.500
+
+The insertion delay misses in both clk_core trees at the slow corner and in
+the tracking tree at the fast one. The skew misses too, although the builder
+reported 127 ps for clk_core. The builder's figure is its own estimate before
+the setup repair, the detailed placement and the move of the 31 memory clock
+pins onto nets five levels up, and the stage log already warned that the
+timer put the clk_core registers 497 ps apart. Which of these widened the
+tracking tree's spread was not traced. Its earliest register is
+``u_trk/u_stats/read_q[114]`` (2.898 ns) and its latest
+``u_trk/u_filter/g_lane[1].line_near_q[27]`` (3.342 ns).
+
+The memory clock pins lead the mean register arrival of their tree by 0.59
+to 0.80 ns at the slow corner and 0.17 to 0.35 ns at the fast one, against
+0.3 to 0.5 ns planned. The report lists this lead but does not fail on it.
+
+.. list-table:: Tree structure
+   :header-rows: 1
+
+   * - tree
+     - buffers
+     - clock gates
+     - levels to a register
+     - levels under an inferred gate
+     - inferred gate clock pins, slow (ns)
+   * - always-on
+     - 1,390
+     - 411
+     - 18 to 21
+     - 1 to 4
+     - 2.369 to 2.864, mean 2.697
+   * - tracking
+     - 7,924 and 12 inverters
+     - 3,249
+     - 14 to 18
+     - 0 to 4
+     - 2.285 to 3.015, mean 2.727
+   * - clk_afe
+     - 116
+     - 0
+     - 6
+     -
+     -
+
+The domain clock gate's clock pin sees the edge at 0.605 ns (slow). From
+there about eleven levels take it to the inferred gates at 2.73 ns on
+average, which is 80% of the insertion delay, and at most four levels follow
+under each gate. Of the tracking tree's buffers 5,386 are ``buf_1`` or
+``buf_2`` and 989 are ``buf_8`` or ``buf_16``, so most of the trunk over the
+tracking region is driven by small cells. The always-on registers all lie in
+the strip, yet they get 18 to 21 levels, because the builder balances them to
+the tracking tree's latency as one clk_core tree. clk_afe, with 116 buffers in
+six levels (107 of them ``buf_16``), stays near 1.05 ns. The stage log also
+lists a tree buffer with a fan-out of 11 (``clkbuf_8_9__f__00197_``) against
+the limit of 8.
+
+The report's own test (``make test_clocks``) passes. It needs the current
+tree to pass limits of 4.0 ns and 0.5 ns, and the report to fail on a copy of
+the database with the tracking register
+``u_trk/u_filter/g_lane[1].line_near_q[27]`` clocked from the leaf net of the
+always-on register ``u_ingest/base5_q[2][15]``, and on a skew limit of 0.1 ns:
+
+.. code-block:: text
+
+   CLOCKS FAIL: skew always-on slow 2.455 ns over 0.500; insertion always-on slow 5.483 ns over 4.000;
+   skew always-on fast 1.442 ns over 0.500; 1 registers on the wrong tree
+   (u_trk/u_filter/g_lane[1].line_near_q[27]$_DFFE_PP0P_ on always-on)
