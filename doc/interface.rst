@@ -325,7 +325,11 @@ Power-manager handshake
      - resets and starts the tracking domain, then lowers ``pm_sleep_ack`` and
        ``pm_wake``
 
-A request that falls before ``pm_sleep_ack`` rises cancels the sleep. After
+A request that falls while the block still waits for its frames to finish
+cancels the sleep. Once the block has committed to sleep, four cycles before
+``pm_sleep_ack`` rises, the sequence completes even if the request falls, and
+the block then wakes at once. The tracks are lost in that case, with no
+lift-off beats, as after every sleep. After
 ``rst_core_n`` the block is asleep with ``pm_sleep_ack`` high, and wakes only
 once it has sampled ``pm_sleep_req`` low.
 

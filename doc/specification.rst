@@ -83,6 +83,8 @@ node's baseline is loaded with the raw value (``b' = x``), touch, wake and
 idle detection are off, and the frame is not handed to the tracking domain.
 The flag is set when such a frame completes. A frame aborted before that
 leaves the flag clear, and the next complete frame loads all baselines again.
+A finger on the panel during the load frame becomes part of its nodes'
+baselines, so it is not seen until it lifts and the baselines recover.
 
 Touch, wake and idle
 ~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +131,7 @@ effect at the next frame.
      - 1,024 plus latency
      - ``ttp_labeler``, ``ttp_stats``
    * - seam merge
-     - up to 94 for the one seam (7 x 94 at P = 8)
+     - about 290 for the one seam: 6 a row plus one a valid pair
      - ``ttp_labeler``
    * - relabel
      - 512
@@ -155,7 +157,7 @@ effect at the next frame.
 
 The plan allowed under 7,000 cycles for a frame at the peak workload with
 eight lanes. With the two lanes chosen (see ``runs/p_choice.rst``), the
-bench's workload run measures 12,459 cycles from the ``afe_eof`` beat to the
+bench's workload run measures 12,461 cycles from the ``afe_eof`` beat to the
 last report beat (``FIGURE frame_cycles``), which leaves more than 140,000 of
 the 155,000 cycles available at 1,000 frames/s. No table flattening follows
 the seam merge, because the equivalence table is kept flat, and the relabel
@@ -533,7 +535,9 @@ handed over and completed are equal and no tracker report packet is open. The
 register that commits to sleep also blocks the report multiplexer's grant to
 the tracker. The controller then enables isolation, stops the tracking clock,
 asserts ``trk_rst_n`` and raises ``pm_sleep_ack``, one step a cycle. While it
-waits, a fall of ``pm_sleep_req`` returns it to the awake state. Asleep,
+waits for the counts, a fall of ``pm_sleep_req`` returns it to the awake
+state. After the commit the sequence runs to the end, and a request that has
+fallen meanwhile starts the wake sequence at once. Asleep,
 ingest keeps tracking baselines, and commands and read responses still work.
 
 Wake
