@@ -3,7 +3,11 @@ Design review
 
 The plan was reviewed before design work by engineers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases came from a later reading of the plan. Each finding below is
+set of cases (R2) came from a later reading of the plan. The changes that the
+design then made to the plan (two lanes, the flat equivalence table, the
+watershed that sweeps until no label changes with a second statistics pass,
+per-unit reset synchronizers, the floorplan bands, the baseline load frame)
+were reviewed the same way, by an engineer who had no part in them (R3). Each finding below is
 given with its failing case, its severity, the fix that was taken into the
 specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
@@ -156,3 +160,36 @@ listed in ``signoff/pending`` and in the README.
      - medium
      - Sweeps alternate in direction and repeat until none changes a label.
      - bench run ``watershed``, watershed unit test
+   * - R3-1
+     - With an identity filter, a zigzag component of 460 nodes in 7 bands
+       whose root is the second peak moves the new code one chain step a
+       sweep, so the frame takes 645,919 cycles against 155,000.
+     - medium
+     - None yet. A bound needs a different split method (for example pointer
+       jumping on stored successor directions) or a sweep limit that the
+       reference model follows. Open, listed in ``signoff/pending``.
+     - own test ``make bound_sim`` (expected to fail until the fix)
+   * - R3-2
+     - The frame band was sized from named cells only, which left out about
+       0.11 mm2 of the filter's and frame writer's logic, so the band was 16%
+       short and logic spilled into the west channel.
+     - medium
+     - The band is sized from all of its units' cells, the unnamed logic
+       assigned by its neighbours.
+     - floorplan band figure and cell area by band (``runs/congestion.rst``)
+   * - R3-3
+     - The outline leaves out the keep-outs and memory gaps, and the
+       utilization check runs on the placed layout before the clock tree and
+       repair, so the tracking region reaches about 65% after repair.
+     - low
+     - Open. The outline formula must subtract keep-outs and gaps, and the
+       check must also run after global route.
+     - ``make check_def`` on the global route DEF (not run yet)
+   * - R3-4
+     - The interface said that a request falling before ``pm_sleep_ack``
+       cancels the sleep, while the controller completes the sequence once
+       committed, four cycles earlier.
+     - low
+     - The documents now give the controller's behaviour: a fall after the
+       commit completes the sleep and wakes at once.
+     - bench run ``sleep`` (two-cycle request, and a cancelled one)
