@@ -44,6 +44,7 @@ WAIT_PM = 0x33
 CHECK_PM = 0x34
 HOLD_QUIET = 0x35
 PM_AUTO_WAKE = 0x36
+CHECK_ACK_RISES = 0x37
 RESET_CORE = 0x40
 RESET_AFE = 0x41
 WAIT_CYCLES = 0x50
@@ -82,6 +83,7 @@ class Case:
         self.frame_cache = {}
         self.details = []
         self.sim_us = 0.0
+        self.wait_cycles = 0
         self.awake = False
 
     # plumbing
@@ -217,8 +219,10 @@ class Case:
         dump("rd.hex", self.rd, 17)
         dump("ops.hex", self.ops, 16)
         limit_us = int(self.sim_us * 1.5) + 400
-        dump("info.hex", [len(self.ops), len(self.afe), len(self.cmd), len(self.trk), len(self.rd),
-                          limit_us], 8)
+        info = [len(self.ops), len(self.afe), len(self.cmd), len(self.trk), len(self.rd), limit_us]
+        if self.wait_cycles:
+            info.append(self.wait_cycles)
+        dump("info.hex", info, 8)
 
 
 # panel pictures
@@ -508,6 +512,37 @@ def case_sleep():
     case.frame(panel(base, [(12.0, 12.0, 2500, 1.2)]))
     case.wake()
     case.frame(panel(base, [(12.2, 12.2, 2500, 1.2)]))
+    case.op(CHECK_ACK_RISES, 0, 2)
+
+    # a request that falls while a frame is processed cancels the sleep, and the tracks are kept
+    pair = [(12.4, 12.4, 2500, 1.2), (24.0, 36.0, 2100, 1.1)]
+    case.op(PM_REQUEST_AT_EOF)
+    case.frame(panel(base, pair), wait=False)
+    case.op(AFE_WAIT_IDLE)
+    case.op(WAIT_CYCLES, 0, 300)
+    case.op(PM_REQUEST, case.trk_packets, 0)
+    case.op(WAIT_TRACKER, 0, case.trk_packets)
+    case.op(WAIT_CYCLES, 0, 100)
+    case.op(CHECK_PM, PM_ACK, 0)
+    case.op(CHECK_ACK_RISES, 0, 0)
+    model.withdraw_sleep(committed=False)
+    detail = case.frame(panel(base, [(r + 0.2, c + 0.2, a, s) for r, c, a, s in pair]))["detail"]
+    assert not any(beat >> 55 & 1 for beat in contacts_of(detail)), "sleep: a track was lost on a cancelled request"
+
+    # a request of two cycles with no frame in the pipeline is committed, so the block sleeps and wakes
+    # at once, and the contacts are born again with no lift-off beats
+    case.op(PM_REQUEST, 0, 1)
+    case.op(WAIT_CYCLES, 0, 1)
+    case.op(PM_REQUEST, 0, 0)
+    case.op(WAIT_CYCLES, 0, 8)
+    case.op(CHECK_PM, PM_ACK | PM_WAKE, PM_ACK)
+    case.op(WAIT_CYCLES, 0, 32)
+    case.op(CHECK_PM, PM_ACK | PM_WAKE, 0)
+    case.op(CHECK_ACK_RISES, 0, 1)
+    model.withdraw_sleep(committed=True)
+    detail = case.frame(panel(base, [(r + 0.4, c + 0.4, a, s) for r, c, a, s in pair]))["detail"]
+    assert [beat >> 60 for last, beat in detail.beats] == [tm.BEAT_HEADER, tm.BEAT_CONTACT, tm.BEAT_CONTACT]
+    assert all(beat >> 55 & 1 for beat in contacts_of(detail)), "sleep: a track survived the wake"
 
     # a dropped frame ahead of the request does not block sleep
     case.op(RPT_MODE, RPT_STALL, 0)
@@ -821,6 +856,53 @@ def case_watershed():
     return case
 
 
+def zigzag(bands):
+    """A path that alternates between two rows at every column, in bands three rows apart, joined at
+    alternate ends."""
+    path = []
+    for band in range(bands):
+        top = 3 * band
+        cols = range(tm.COLS) if band % 2 == 0 else range(tm.COLS - 1, -1, -1)
+        if band:
+            row, col = path[-1]
+            for joint in range(row + 1, top + col % 2):
+                path.append((joint, col))
+        for col in cols:
+            path.append((top + col % 2, col))
+    return path
+
+
+def case_watershed_bound():
+    """One steepest-ascent chain of 460 nodes whose root is a second listed peak: the watershed moves
+    its new code one step a sweep, so the frame takes far longer than a frame period."""
+    case = Case("watershed_bound", seed=5)
+    model = case.model
+    case.power_on()
+    case.write(tm.REG_FILTER, [FILTER_IDENTITY])
+    case.frame(background(7))
+
+    path = zigzag(7)
+    top = 30000
+    step = (top - 2000) // len(path)
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    for index, (row, col) in enumerate(path):
+        picture[row, col] = 2000 + step * index
+    # a spike on the chain's first node, so that the list's first peak keeps the old label there
+    picture[path[0]] = top - 1000
+    case.op(MARK_TIME)
+    detail = case.frame(from_delta(model, picture))["detail"]
+    assert len(path) == 460 and detail.split
+    peaks = [(entry["row"], entry["col"]) for entry in detail.peak_list]
+    assert peaks == [(0, 0), (19, 63)], peaks
+    expect_contacts(detail, 2, "watershed_bound")
+
+    case.sim_us = 5000
+    case.wait_cycles = 1000000
+    case.op(FIGURES, 0, FIG_FRAME_CYCLES | FIG_STATS)
+    case.end()
+    return case
+
+
 def case_registers():
     case = Case("registers", seed=19)
     model = case.model
@@ -950,6 +1032,7 @@ CASES = {
     "watershed": case_watershed,
     "registers": case_registers,
     "broken": case_broken,
+    "watershed_bound": case_watershed_bound,
 }
 
 

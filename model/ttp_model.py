@@ -519,6 +519,16 @@ class Ttp:
         self.pm_wake = False
         self.reset_tracking()
 
+    def withdraw_sleep(self, committed):
+        """pm_sleep_req falls before pm_sleep_ack has risen.
+
+        While the block still waits for its frames the sleep is cancelled and nothing changes. After
+        the commit the sequence completes and the block wakes at once, so the tracks are lost.
+        """
+        if committed:
+            self.sleep()
+            self.wake()
+
     # registers
 
     def read_register(self, address):
