@@ -87,3 +87,6 @@ include tools/netlist_sims.mk
 
 # clock tree report
 include tools/clock_report.mk
+
+# bench runs outside the sign-off bench
+include tools/bench_extra.mk
