@@ -168,7 +168,7 @@ listed in ``signoff/pending`` and in the README.
      - None yet. A bound needs a different split method (for example pointer
        jumping on stored successor directions) or a sweep limit that the
        reference model follows. Open, listed in ``signoff/pending``.
-     - own test ``make bound_sim`` (expected to fail until the fix)
+     - own test ``make bound_sim``, which fails on it
    * - R3-2
      - The frame band was sized from named cells only, which left out about
        0.11 mm2 of the filter's and frame writer's logic, so the band was 16%
