@@ -398,6 +398,6 @@ module ttp_filter #(
     end
   end
 
-  assert property (@(posedge clk) !(fr_en && write_clamp_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fr_en && write_clamp_q));
 
 endmodule

@@ -340,7 +340,7 @@ module ttp_frame_writer (
   assign dr_data = read_q[read_buffer_q];
 
   // beats arrive at most every second cycle, which the row flush relies on
-  assert property (@(posedge clk) in_valid_q |=> !in_valid_q);
-  assert property (@(posedge clk) !(dr_en && flush_active_q && (dr_buffer == flush_buffer_q)));
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid_q |=> !in_valid_q);
+  assert property (@(posedge clk) disable iff (!rst_n) !(dr_en && flush_active_q && (dr_buffer == flush_buffer_q)));
 
 endmodule

@@ -513,7 +513,7 @@ module ttp_ingest
   assign pm_wake = pm_wake_q;
   assign pm_idle = pm_idle_q;
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
                    frame_end |-> (idle_next_q == ((idle_count_q == 16'hffff) ? idle_count_q : idle_count_q + 16'd1)));
 
 endmodule

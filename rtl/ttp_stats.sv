@@ -287,7 +287,7 @@ module ttp_stats #(
       end
     end
 
-    assert property (@(posedge clk) (fill_q == '0) || (head_q == entry_q[read_q]));
+    assert property (@(posedge clk) disable iff (!rst_n) (fill_q == '0) || (head_q == entry_q[read_q]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -631,10 +631,10 @@ module ttp_stats #(
 
   assign rec_data = read_q;
 
-  assert property (@(posedge clk) !(port_a_en && port_b_en && (port_a_addr == port_b_addr)));
-  assert property (@(posedge clk) !(clear_active_q && write_q.valid));
-  assert property (@(posedge clk) !(rec_en && update_pop_q.valid));
-  assert property (@(posedge clk) any_queued_q == !(&queue_empty));
-  assert property (@(posedge clk) !any_queued_q || !queue_empty[chosen_q]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(port_a_en && port_b_en && (port_a_addr == port_b_addr)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(clear_active_q && write_q.valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rec_en && update_pop_q.valid));
+  assert property (@(posedge clk) disable iff (!rst_n) any_queued_q == !(&queue_empty));
+  assert property (@(posedge clk) disable iff (!rst_n) !any_queued_q || !queue_empty[chosen_q]);
 
 endmodule

@@ -262,7 +262,7 @@ module ttp_tracker
   assign trial_fits = !trial_difference[20];
 
   // the remainder stays below the divisor, so a fitting trial leaves bit 19 clear
-  assert property (@(posedge clk) !(trial_fits && trial_difference[19]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(trial_fits && trial_difference[19]));
 
   // prediction and cost pipeline
   logic signed [15:0] pos_x;
