@@ -90,3 +90,6 @@ include tools/clock_report.mk
 
 # bench runs outside the sign-off bench
 include tools/bench_extra.mk
+
+# hand-off views
+include tools/views.mk
