@@ -7,6 +7,11 @@ VIEWS_MODES := func sleep shift
 VIEWS_TOOL = laypnr -threads $(THREADS) -exit
 VIEWS_SESSION = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_TOOL)
 
+# Parasitics are extracted by OpenROAD from the stage's DEF, as sign-off extracts them. laypnr's own
+# extractor gave a median of 22% more capacitance per net than OpenROAD with the same rules, on a
+# small routed IHP block.
+VIEWS_EXTRACTION = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -exit -no_init
+
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
@@ -31,14 +36,20 @@ define views_session
 	$(3) $(VIEWS_SESSION) $(2) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 endef
 
-# abstract, netlist and parasitics in one session
+# abstract and netlist
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs
 	$(call views_session,layout,flow/views_layout.tcl)
-	@grep '^views:' $(VIEWS_DIR)/layout.log
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF): $(VIEWS_DIR)/$(TOP).lef ;
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
+
+# parasitics of the three corners in one session
+$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef: $(VIEWS_DIR)/inputs
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_EXTRACTION) flow/views_parasitics.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/parasitics.log
+$(filter-out %_slow_1p08V_125C.spef,$(VIEWS_SPEF)): $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef ;
 
 # constraints of each mode, read on the slow corner's parasitics
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).lef
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
 	$(call views_session,sdc_$*,flow/views_sdc.tcl,VIEWS_MODE=$*)
 
 # one timing model a session, so that each has its own corner alone
