@@ -8,8 +8,8 @@ VIEWS_TOOL = laypnr -threads $(THREADS) -exit
 VIEWS_SESSION = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_TOOL)
 
 # Parasitics are extracted by OpenROAD from the stage's DEF, as sign-off extracts them. laypnr's own
-# extractor gave a median of 22% more capacitance per net than OpenROAD with the same rules, on a
-# small routed IHP block.
+# extractor gave a median of 22% more capacitance per net than OpenROAD with the same rules, on the
+# flow's gcd design for this kit.
 VIEWS_EXTRACTION = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -exit -no_init
 
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
