@@ -97,3 +97,12 @@ reason = "Gray-coded FIFO pointers, the read side's out-of-reset state and the A
 scheme = "qualified"
 from = ["u_afe_fifo.entry_q"]
 reason = "FIFO words, read only once the write pointer that covers them has passed its synchronizer"
+
+# drop analysis: the workload run at the typical corner, each supply fed at its taps
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 883.680, 5.670], ["TopMetal1", 2093.280, 5.670], ["Metal5", 2953.200, 90.720], ["Metal5", 2953.200, 211.680]]
+sources.VDDT = [["TopMetal1", 368.480, 1978.830], ["TopMetal1", 1124.480, 1978.830], ["TopMetal1", 1880.480, 1978.830], ["TopMetal1", 2560.880, 1978.830]]
+sources.VSS = [["TopMetal1", 1164.080, 5.670], ["TopMetal1", 2373.680, 5.670], ["TopMetal1", 710.480, 1978.830], ["TopMetal1", 2222.480, 1978.830], ["Metal5", 2953.200, 139.860], ["Metal5", 5.040, 986.580]]
