@@ -99,6 +99,7 @@ from = ["u_afe_fifo.entry_q"]
 reason = "FIFO words, read only once the write pointer that covers them has passed its synchronizer"
 
 # drop analysis: the workload run at the typical corner, each supply fed at its taps
+# The sources are the output of make power_sources, copied here; redo it when the outline moves.
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
