@@ -1,9 +1,36 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its GDS, LEF, Liberty views at the
-slow, typical and fast corners, the routed netlist, SPEF, one SDC per timing
-mode and the UPF. ``make views`` builds them from a clean checkout.
+The block is delivered as a hard macro. ``make views`` builds the hand-off
+views from the last layout stage into ``build/views/`` and reads every one of
+them back before it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``ttp.gds``, merged with the SRAMs' GDS
+   * - abstract
+     - ``ttp.lef``, signal pins on their layers, supply pins VDD, VDDT and
+       VSS, Metal1 to TopMetal1 closed over the die
+   * - timing models
+     - ``ttp_slow_1p08V_125C.lib``, ``ttp_typ_1p20V_25C.lib``,
+       ``ttp_fast_1p32V_m40C.lib``, one session a corner
+   * - netlist
+     - ``ttp.v``
+   * - parasitics
+     - ``ttp_<corner>.spef`` at the same three corners
+   * - constraints
+     - ``ttp_func.sdc``, ``ttp_sleep.sdc``, ``ttp_shift.sdc``, written flat
+   * - power intent
+     - ``upf/ttp.upf``
+
+The UPF names the tracking domain by its instance ``u_trk``, as in the RTL.
+The hand-off netlist is flat, and its tracking cells carry the prefix
+``u_trk/`` instead, so the UPF applies to the RTL and to a hierarchical view
+only. A UPF for the flat netlist is not written yet.
 
 Pins
 ----
@@ -14,7 +41,7 @@ east: ``rpt_*``, ``cmd_*``, ``clk_core``, ``rst_core_n``, ``rst_afe_n``,
 the host-interface block's pins (reports and commands) and of the AFE's pins,
 so the top-level routes between them do not cross. The power-manager
 handshake is on the west edge within the always-on strip, and the scan ports
-are on the east edge within the strip. Signal pins are on Metal2 to Metal4.
+are on the east edge within the strip.
 
 Supplies
 --------
