@@ -2,8 +2,7 @@ source flow/setup.tcl
 load_stage place
 read_sdc constraints/func.sdc
 set_parasitics
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+routing_layers
 
 # clock trees
 # clk_core has an always-on tree and, behind the domain gate u_trk_clock_gate, the tracking tree;

@@ -56,21 +56,66 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
-# tracking region
+# tracking bands
+# The frame writer and the filter are fenced into the frame band, and the rest of u_trk into the label
+# group's part of the region, because the placer otherwise spreads units across the memory rows and
+# their nets run around the rows' west ends. Synthesis names registers, clock gates and memories by
+# unit but not the logic between them. Each unnamed cell joins the band of the cells that it drives,
+# since logic belongs to the registers that it feeds: the labeler's logic behind the filtered banks'
+# read registers, which voted by all neighbours joined the frame band, so that labeler paths crossed
+# the rows twice. A cell that drives no placed cell then follows its drivers. Nets of more than 32
+# pins (enables, resets, configuration) are not counted.
 set dbu [[block] getDbUnitsPerMicron]
 proc dbu {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }
-set region [odb::dbRegion_create [block] $trk_region]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu $x0] [dbu $strip_top] [dbu $x1] [dbu $y1]
-set group [odb::dbGroup_create $region $trk_region]
-set trk_cells 0
+set band {}
+set unnamed {}
 foreach inst [[block] getInsts] {
-  if {[string match "$trk_prefix*" [plain_name $inst]]} {
-    $group addInst $inst
-    incr trk_cells
+  set name [plain_name $inst]
+  if {![string match "$trk_prefix*" $name]} continue
+  if {[regexp {^u_trk/u_(frame_writer|filter)(_reset)?/} $name]} {
+    dict set band $inst frame
+  } elseif {[regexp {^u_trk/u_[a-z_]+/} $name]} {
+    dict set band $inst label
+  } else {
+    lappend unnamed $inst
   }
 }
-puts "floorplan: $trk_cells cells in $trk_region"
+proc band_votes {inst side} {
+  set votes {frame 0 label 0}
+  foreach iterm [$inst getITerms] {
+    if {$side eq "loads" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      set neighbour [$other getInst]
+      if {[dict exists $::band $neighbour]} { dict incr votes [dict get $::band $neighbour] }
+    }
+  }
+  return $votes
+}
+foreach side {loads drivers} {
+  set changed 1
+  while {$changed && [llength $unnamed]} {
+    set changed 0
+    set decided {}
+    set left {}
+    foreach inst $unnamed {
+      set votes [band_votes $inst $side]
+      if {[dict get $votes frame] + [dict get $votes label] == 0} {
+        lappend left $inst
+      } else {
+        lappend decided $inst [expr {[dict get $votes frame] > [dict get $votes label] ? "frame" : "label"}]
+      }
+    }
+    foreach {inst which} $decided {
+      dict set band $inst $which
+      set changed 1
+    }
+    set unnamed $left
+  }
+}
+foreach inst $unnamed { dict set band $inst label }
 
 # memories by unit
 proc memories {unit} {
@@ -90,7 +135,7 @@ proc memories {unit} {
 # snapping the pins to tracks could move neighbours onto each other.
 set halo 6.0
 set memory_gap 30.0
-proc place_row {insts pin_y orient} {
+proc place_row {insts pin_y orient {gap 30.0}} {
   set x [dbu $::x1]
   foreach inst [lreverse $insts] {
     set master [$inst getMaster]
@@ -99,12 +144,8 @@ proc place_row {insts pin_y orient} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    set x [expr {$x - [dbu $::memory_gap]}]
+    set x [expr {$x - [dbu $gap]}]
   }
-}
-
-proc height_of {inst} {
-  expr {[[$inst getMaster] getHeight] / double([[block] getDbUnitsPerMicron])}
 }
 
 proc height_of {inst} {
@@ -136,9 +177,9 @@ place_row $baselines [expr {$strip_top - 2 * $row_height - $sram_1p_height}] R0
 # a memory row. The filtered banks, which the labeler reads, stand westmost in the south row, next to
 # the west channel that leads to the label band.
 set frame_need 0.0
-foreach inst [[block] getInsts] {
+dict for {inst which} $band {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^u_trk/u_(frame_writer|filter)/} [plain_name $inst]]} continue
+  if {$which ne "frame" || [$master isBlock]} continue
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
   if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
   set frame_need [expr {$frame_need + $area * $layout_growth / $utilization}]
@@ -147,22 +188,78 @@ set frame_band [expr {max(150.0, ceil($frame_need / $core_width / $row_height) *
 set frame_north_pins [expr {$y1 - $sram_1p_height}]
 set frame_south_pins [expr {$frame_north_pins - $frame_band}]
 place_row [lrange $deltas 0 5] $frame_north_pins R0
-place_row [concat $filtered [lrange $deltas 6 7]] $frame_south_pins MX
+# The read data of the filtered banks, 128 nets, crosses this row and the label north row on its way to
+# the labeler and the watershed. With 30 um gaps about 118 of them crowded through one gap, whose
+# capacity is 86 tracks, so the gaps of these two rows are 50 um wide.
+set crossing_gap 50.0
+place_row [concat $filtered [lrange $deltas 6 7]] $frame_south_pins MX $crossing_gap
 
 # label group: label and statistics banks, the logic band, statistics and track state
 # The label banks stand westmost, under the filtered banks, so that the labeler lies near both and
 # the west channel. The south row stands on the domain boundary, two rows up so that its keep-out stays
-# in the region, because logic under it could reach the band only around its west end.
-set group_gap 40.0
+# in the region, because logic under it could reach the band only around its west end. The gap between
+# the groups is a channel, 60 um tall, for the routes from the filtered banks, which jog there from the
+# gaps of one row to those of the other.
+set group_gap 60.0
 set label_north_pins [expr {$frame_south_pins - $sram_1p_height - $group_gap - $sram_2p_height}]
 set label_south_pins [expr {$strip_top + 2 * $row_height + $sram_2p_height}]
 set label_band [expr {$label_north_pins - $label_south_pins}]
-place_row [concat $labels [lrange $stats 0 1]] $label_north_pins R0
+place_row [concat $labels [lrange $stats 0 1]] $label_north_pins R0 $crossing_gap
 place_row [concat [lrange $stats 2 3] $tracks] $label_south_pins MX
 puts [format "floorplan: frame band %.1f um for %.3f mm2, label band %.1f um" $frame_band [expr {$frame_need / 1e6}] $label_band]
 
+# tracking regions
+# TRK holds the label group from the strip to the top of the label north row, and TRK_FRAME the frame
+# group above it. Both are exclusive, so no always-on cell is placed in either.
+set label_top [expr {$label_north_pins + $sram_2p_height}]
+foreach {name y_low y_high which} [list $trk_region $strip_top $label_top label $frame_region $label_top $y1 frame] {
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y_low] [dbu $x1] [dbu $y_high]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  dict for {inst band_of} $band {
+    if {$band_of eq $which} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "floorplan: $count cells in $name"
+}
+
 # keep-outs around the memories
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$memory_gap - 2 * $halo + 1.0}]
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$crossing_gap - 2 * $halo + 1.0}]
+
+# The channel between the groups holds no cells. Cells there took the tracks of the routes that
+# cross it, and could reach their units only around the west ends of the rows.
+set label_west [dbu $x1]
+foreach inst [concat $labels [lrange $stats 0 1]] {
+  set label_west [expr {min($label_west, [[$inst getBBox] xMin])}]
+}
+odb::dbBlockage_create [block] [expr {$label_west - [dbu $halo]}] [dbu $label_top] [dbu $x1] [dbu [expr {$frame_south_pins - $sram_1p_height}]]
+
+# The label rows mix single-port and two-port memories, which are 18 um taller. Cells in the space
+# behind a shorter memory, up to the back edge of its row, reached their logic only around the row,
+# so that space is blocked too.
+proc block_behind {insts orient} {
+  set halo [dbu $::halo]
+  set backs {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend backs [expr {$orient eq "MX" ? [$box yMin] : [$box yMax]}]
+  }
+  set edge [expr {$orient eq "MX" ? [tcl::mathfunc::min {*}$backs] - $halo : [tcl::mathfunc::max {*}$backs] + $halo}]
+  foreach inst $insts back $backs {
+    set box [$inst getBBox]
+    if {$orient eq "MX" && $back > $edge + $halo} {
+      odb::dbBlockage_create [block] [expr {[$box xMin] - $halo}] $edge [expr {[$box xMax] + $halo}] $back
+    } elseif {$orient eq "R0" && $back < $edge - $halo} {
+      odb::dbBlockage_create [block] [expr {[$box xMin] - $halo}] $back [expr {[$box xMax] + $halo}] $edge
+    }
+  }
+}
+block_behind [concat $labels [lrange $stats 0 1]] R0
+block_behind [concat [lrange $stats 2 3] $tracks] MX
 
 # pins
 # The three streams share the south edge in the neighbours' order, bit 0 westmost in each bus. The

@@ -3,13 +3,12 @@ load_stage scan_swap
 read_sdc constraints/func.sdc
 set_parasitics
 
-# signals stay on Metal1 to Metal5
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+routing_layers
 
 # placement
 # The target density is the region utilization that the floorplan is sized for, with a little room for
-# the buffers that repair adds.
-global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+# the buffers that repair adds. Cells swell where the global routes are crowded, as around the labeler's
+# equivalence tables, but the density stays below 0.8 so that the rest of a band is not packed full.
+global_placement -timing_driven -routability_driven -routability_max_density 0.8 -density 0.65 -pad_left 1 -pad_right 1
 
 save_stage global_place

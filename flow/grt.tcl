@@ -5,9 +5,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 
-# global route on Metal2 to Metal5
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+routing_layers
+
+# global route
 file mkdir $build/grt
 global_route -congestion_report_file $build/grt/congestion.rpt -verbose
 

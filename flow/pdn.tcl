@@ -11,11 +11,11 @@ set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
 
 # domains
-# The grid's tracking domain is a copy of the placement fence, 0.7 um taller at both ends, because a
+# The grid's tracking domain covers both placement fences, 0.7 um taller at both ends, because a
 # domain that ends exactly on a row edge leaves the rail on that edge without vias.
 set grid_region [odb::dbRegion_create [block] ${trk_region}_GRID]
 set extra [expr {round(0.7 * $um)}]
-odb::dbBox_create $grid_region [$fence xMin] [expr {$boundary - $extra}] [$fence xMax] [expr {[$fence yMax] + $extra}]
+odb::dbBox_create $grid_region [$fence xMin] [expr {$boundary - $extra}] [$fence xMax] [expr {[[[block] getCoreArea] yMax] + $extra}]
 proc voltage_domains {} {
   set_voltage_domain -name CORE -power VDD -ground VSS
   set_voltage_domain -name TRK -region ${::trk_region}_GRID -power VDDT -ground VSS

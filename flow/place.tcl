@@ -2,8 +2,7 @@ source flow/setup.tcl
 load_stage scan_stitch
 read_sdc constraints/func.sdc
 set_parasitics
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+routing_layers
 
 # memory read registers
 # A memory's read data leaves about 0.4 ns after its clock to output, so every register that a memory

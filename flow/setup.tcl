@@ -23,9 +23,10 @@ foreach macro $macros {
 # cells that layout must not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
-# tracking domain
+# tracking domain, fenced as two regions
 set trk_prefix u_trk/
 set trk_region TRK
+set frame_region TRK_FRAME
 
 proc block {} { ord::get_db_block }
 
@@ -34,13 +35,13 @@ proc plain_name {object} {
   string map {\\ ""} [$object getName]
 }
 
-proc trk_group {} {
-  return [[block] findGroup $::trk_region]
+proc trk_groups {} {
+  list [[block] findGroup $::trk_region] [[block] findGroup $::frame_region]
 }
 
 proc in_trk {inst} {
   set group [$inst getGroup]
-  expr {$group ne "NULL" && [$group getName] eq $::trk_region}
+  expr {$group ne "NULL" && [$group getName] in [list $::trk_region $::frame_region]}
 }
 
 proc inst_loads {inst} {
@@ -73,7 +74,6 @@ proc inst_drivers {inst} {
 # all lie in the tracking domain, or whose driver does, joins it, so that it is placed and powered
 # there; every other one stays in the always-on strip.
 proc assign_domains {} {
-  set group [trk_group]
   set added 0
   set changed 1
   while {$changed} {
@@ -83,21 +83,30 @@ proc assign_domains {} {
       if {[odb::dbIntProperty_find $inst netlist] ne "NULL"} continue
       if {[[$inst getMaster] isBlock]} continue
       set loads [inst_loads $inst]
-      set drivers [inst_drivers $inst]
       set all_trk [expr {[llength $loads] > 0}]
-      foreach load $loads { if {![in_trk $load]} { set all_trk 0; break } }
+      set votes {}
+      foreach load $loads {
+        if {![in_trk $load]} { set all_trk 0; break }
+        dict incr votes [[$load getGroup] getName]
+      }
       set from_trk 0
-      foreach driver $drivers { if {[in_trk $driver]} { set from_trk 1 } }
+      foreach driver [inst_drivers $inst] {
+        if {[in_trk $driver]} {
+          set from_trk 1
+          dict incr votes [[$driver getGroup] getName] 1000
+        }
+      }
       if {$all_trk || $from_trk} {
-        $group addInst $inst
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        [[block] findGroup $best] addInst $inst
         incr added
         set changed 1
       }
     }
   }
-  puts "domains: $added added cells joined $::trk_region"
+  puts "domains: $added added cells joined the tracking groups"
 
-  # Always-on cells that the tools dropped inside the fence go to the strip, just under the boundary,
+  # Always-on cells that the tools dropped inside the fences go to the strip, just under the boundary,
   # where the legalizer finds them a row.
   set fence [lindex [[[block] findRegion $::trk_region] getBoundaries] 0]
   set moved 0
@@ -130,15 +139,32 @@ proc connect_supplies {} {
 
   set vddt [[block] findNet VDDT]
   set count 0
-  foreach inst [[trk_group] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "POWER"} {
-        $iterm connect $vddt
-        incr count
+  foreach group [trk_groups] {
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+          $iterm connect $vddt
+          incr count
+        }
       }
     }
   }
-  puts "supplies: $count power pins of $::trk_region cells on VDDT"
+  puts "supplies: $count power pins of tracking cells on VDDT"
+}
+
+# Fill cells only, since the kit's decap cells break rule M1.b once routed. A filler in a tracking
+# region joins that region's group, so that it is powered from VDDT.
+proc place_fillers {} {
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  foreach group [trk_groups] {
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    foreach inst [[block] getInsts] {
+      if {![string match sg13g2_fill_* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+      set box [$inst getBBox]
+      if {[$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} { $group addInst $inst }
+    }
+  }
+  connect_supplies
 }
 
 proc save_stage {name} {
@@ -151,6 +177,18 @@ proc save_stage {name} {
 
 proc load_stage {name} {
   read_db $::build/$name/$::design.odb
+}
+
+# Signals and clocks route on Metal2 to Metal5. The global router holds back half of Metal2, which
+# the cell pins crowd, and 40% of Metal3, against 15% of Metal4 and Metal5, which the detailed router
+# fills almost fully. A flat 30% left the vertical layers overflowing in the labeler's part of the band
+# with Metal2 only 29% used.
+proc routing_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
 }
 
 proc set_parasitics {} {

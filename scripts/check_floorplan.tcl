@@ -31,14 +31,17 @@ proc plain {object} { string map {\\ ""} [$object getName] }
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set region [$block findRegion TRK]
-result [expr {$region ne "NULL"}] "the tracking region TRK exists"
-if {$region eq "NULL"} { exit 1 }
+set frame_region [$block findRegion TRK_FRAME]
+result [expr {$region ne "NULL" && $frame_region ne "NULL"}] "the tracking regions TRK and TRK_FRAME exist"
+if {$region eq "NULL" || $frame_region eq "NULL"} { exit 1 }
 set fence [lindex [$region getBoundaries] 0]
+set frame_fence [lindex [$frame_region getBoundaries] 0]
 set strip_top [$fence yMin]
 
 # regions
-result [expr {[$fence xMin] == [$core xMin] && [$fence xMax] == [$core xMax] && [$fence yMax] == [$core yMax]}] \
-  "TRK spans the core north of the strip"
+result [expr {[$fence xMin] == [$core xMin] && [$fence xMax] == [$core xMax] && [$fence yMax] == [$frame_fence yMin]
+  && [$frame_fence xMin] == [$core xMin] && [$frame_fence xMax] == [$core xMax] && [$frame_fence yMax] == [$core yMax]}] \
+  "TRK and TRK_FRAME above it span the core north of the strip"
 set strip_height [expr {($strip_top - [$core yMin]) / $um}]
 result [expr {$strip_height >= 200.0 && $strip_height <= 280.0}] "the always-on strip is [format %.1f $strip_height] um tall (200 to 280)"
 set misplaced 0
@@ -46,11 +49,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set trk [string match u_trk/* [plain $inst]]
   set group [$inst getGroup]
-  if {$trk && ($group eq "NULL" || [$group getName] ne "TRK")} { incr misplaced }
+  if {$trk && ($group eq "NULL" || [$group getName] ni {TRK TRK_FRAME})} { incr misplaced }
   set y [[$inst getBBox] yMin]
   if {[$inst isPlaced] && !$trk && $group eq "NULL" && $y >= $strip_top} { incr misplaced }
 }
-result [expr {$misplaced == 0}] "every u_trk/ cell is in TRK and every other netlist cell in the strip ($misplaced off)"
+result [expr {$misplaced == 0}] "every u_trk/ cell is in TRK or TRK_FRAME and every other netlist cell in the strip ($misplaced off)"
 
 # utilization by region
 proc overlap {box x0 y0 x1 y1} {

@@ -44,9 +44,10 @@ def read_def(path):
     for name, master, x, y, orient in re.findall(
             r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", section):
         cells.append((name.replace("\\", ""), master, int(x) / units, int(y) / units))
-    region = re.search(r"REGIONS.*?- TRK \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.S)
-    fence = [int(v) / units for v in region.groups()] if region else None
-    return die, cells, fence
+    regions = text[text.index("\nREGIONS"):text.index("END REGIONS")] if "\nREGIONS" in text else ""
+    fences = [[int(v) / units for v in box]
+              for box in re.findall(r"- TRK(?:_FRAME)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions)]
+    return die, cells, fences
 
 
 def write_png(path, pixels, width, height):
@@ -73,7 +74,7 @@ def main():
     memories = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     sizes = macro_sizes([os.path.join(platform, "sg13g2_stdcell.lef")]
                         + [os.path.join(memories, name) for name in os.listdir(memories) if name.endswith(".lef")])
-    die, cells, fence = read_def(args.def_file)
+    die, cells, fences = read_def(args.def_file)
     scale = args.um_per_pixel
     width = int((die[2] - die[0]) / scale) + 1
     height = int((die[3] - die[1]) / scale) + 1
@@ -103,7 +104,7 @@ def main():
         w, h = sizes.get(master, (1.0, 3.78))
         colour = next(colour for prefix, colour in UNITS if name.startswith(prefix))
         fill(x, y, x + w, y + h, colour)
-    if fence:
+    for fence in fences:
         outline(*fence, FENCE)
     write_png(args.png_file, pixels, width, height)
 
