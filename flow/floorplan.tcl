@@ -210,8 +210,10 @@ puts [format "floorplan: frame band %.1f um for %.3f mm2, label band %.1f um" $f
 
 # tracking regions
 # TRK holds the label group from the strip to the top of the label north row, and TRK_FRAME the frame
-# group above it. Both are exclusive, so no always-on cell is placed in either.
-set label_top [expr {$label_north_pins + $sram_2p_height}]
+# group above it. Both are exclusive, so no always-on cell is placed in either. Their boundary is
+# the first row edge above the label north row, since a row that both regions share takes no cell of
+# either and was filled with cells on VDD.
+set label_top [expr {$y0 + ceil(($label_north_pins + $sram_2p_height - $y0) / $row_height) * $row_height}]
 foreach {name y_low y_high which} [list $trk_region $strip_top $label_top label $frame_region $label_top $y1 frame] {
   set region [odb::dbRegion_create [block] $name]
   $region setRegionType EXCLUSIVE

@@ -72,7 +72,8 @@ proc inst_drivers {inst} {
 
 # Cells that the tools add (buffers, clock tree, repair) join no group by themselves. One whose loads
 # all lie in the tracking domain, or whose driver does, joins it, so that it is placed and powered
-# there; every other one stays in the always-on strip.
+# there: the group of its driver, or else the group of most of its loads. Every other one stays in
+# the always-on strip.
 proc assign_domains {} {
   set added 0
   set changed 1
@@ -152,17 +153,18 @@ proc connect_supplies {} {
   puts "supplies: $count power pins of tracking cells on VDDT"
 }
 
-# Fill cells only, since the kit's decap cells break rule M1.b once routed. A filler in a tracking
-# region joins that region's group, so that it is powered from VDDT.
+# Fill cells only, since the kit's decap cells break rule M1.b once routed. A filler north of the
+# strip joins the group of the region that holds its middle, so that it is powered from VDDT.
 proc place_fillers {} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-  foreach group [trk_groups] {
-    set fence [lindex [[$group getRegion] getBoundaries] 0]
-    foreach inst [[block] getInsts] {
-      if {![string match sg13g2_fill_* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
-      set box [$inst getBBox]
-      if {[$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} { $group addInst $inst }
-    }
+  set boundary [[lindex [[[block] findRegion $::trk_region] getBoundaries] 0] yMin]
+  set frame_bottom [[lindex [[[block] findRegion $::frame_region] getBoundaries] 0] yMin]
+  foreach inst [[block] getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$middle < $boundary} continue
+    [[block] findGroup [expr {$middle < $frame_bottom ? $::trk_region : $::frame_region}]] addInst $inst
   }
   connect_supplies
 }
