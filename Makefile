@@ -7,13 +7,16 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt check check_def test_check picture equivalence ci ci_function ci_layout ci_early ci_equivalence ci_check FORCE
+.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence ci ci_function ci_layout ci_early ci_equivalence ci_check FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
 grt: $(FLOW_DIR)/grt/$(TOP).odb
+route: $(FLOW_DIR)/route/$(TOP).odb
+eco: $(FLOW_DIR)/final/$(TOP).def
+gds: $(FLOW_DIR)/final/$(TOP).gds
 
 # Each stage depends on a stamp that holds the sums of its inputs. The stamp is rewritten only when a
 # sum changes, so a stage is redone when its inputs' content changes, whatever their dates.
@@ -45,12 +48,37 @@ $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place/$(TOP).odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/scan_stitch/$(TOP).odb))
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/place/$(TOP).odb))
 $(eval $(call layout_stage,grt,$(FLOW_DIR)/cts/$(TOP).odb))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/grt/$(TOP).odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(TOP).odb))
+$(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/eco/$(TOP).odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/eco/$(TOP).def $@
+
+# GDS of the routed block with the kit's cell and memory layouts
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).def scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py $< $@ --tech $(PLATFORM)/sg13g2.lyt \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach memory,$(MEMORIES),--lef $(KIT)/sg13g2_sram/lef/$(memory).lef --cells $(KIT)/sg13g2_sram/gds/$(memory).gds) \
+	  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # floorplan and scan targets, on the placed design
 check: $(FLOW_DIR)/place/$(TOP).odb
 	$(MAKE) --no-print-directory check_def CHECK_DEF=$(FLOW_DIR)/place/$(TOP).def
 check_def:
 	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl
+
+# router violations, unrouted nets, antennas and slack of the routed block, against signoff/pending
+check_route:
+	ROUTE_STAGE=eco $(LAYOUT) scripts/check_route.tcl
+
+# the route check seen to fail on a block with one wire removed
+test_check_route: $(FLOW_DIR)/final/$(TOP).def
+	tests/check_route.sh $(FLOW_DIR) $(FLOW_DIR)/test_check_route
+layout_script:
+	$(LAYOUT) $(LAYOUT_SCRIPT)
 
 # the check seen to fail on a layout with one pin moved
 test_check: $(FLOW_DIR)/place/$(TOP).odb
@@ -72,15 +100,17 @@ ci:
 	test $$failed -eq 0
 ci_function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/function
-ci_layout: $(FLOW_DIR)/place/$(TOP).odb
+ci_layout: $(FLOW_DIR)/final/$(TOP).gds
+	$(MAKE) --no-print-directory check_route
 ci_early: $(FLOW_DIR)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def --out build/ci/early
 ci_equivalence: equivalence
 ci_check: check
 
-# layout picture, each cell coloured by its unit
-picture: $(FLOW_DIR)/place/$(TOP).odb
+# layout pictures of the placed and the routed block, each cell coloured by its unit
+picture: $(FLOW_DIR)/place/$(TOP).odb $(FLOW_DIR)/final/$(TOP).def
 	python3 scripts/layout_picture.py $(FLOW_DIR)/place/$(TOP).def doc/placement.png
+	python3 scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def doc/layout.png
 
 # netlist simulations
 include tools/netlist_sims.mk

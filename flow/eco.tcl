@@ -1,0 +1,83 @@
+source flow/setup.tcl
+load_stage route
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+routing_layers
+
+# timing on extracted wires
+file mkdir $build/eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/routed.spef
+read_spef $build/eco/routed.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# pins of every net before the repair
+proc net_pins {} {
+  set pins {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# repair
+# Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired
+# with 0.03 ns in hand, because the nets routed again come out a little longer than their estimates:
+# without it the stage ended at -0.001 ns. Hold at the memory inputs keeps its extra 0.1 ns, as in
+# the earlier stages.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.03
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.15 $sram_clocks
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $sram_clocks
+assign_domains
+detailed_placement
+connect_supplies
+global_route -end_incremental
+
+# Wires of every net whose pins changed or moved are removed, and the router lays them again.
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[[block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted changed nets removed"
+
+detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $build/eco/antenna.rpt
+
+# fill again
+place_fillers
+check_placement
+
+save_stage eco
+
+# timing after the repair
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/final.spef
+read_spef $build/eco/final.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -digits 3
