@@ -1,12 +1,13 @@
 Layout
 ======
 
-The block is laid out flat, with the tracking domain ``u_trk`` fenced in one
-exclusive region (``TRK``) north of an always-on strip along the south edge.
-The flow runs one stage a session, each from the database of the stage
-before: floorplan, power grid, scan swap, global placement, scan stitching,
-placement, clock tree and global route. Every stage writes its database, a DEF
-and a netlist under ``build/flow/STAGE/``, and make redoes a stage when the
+The block is laid out flat, with the tracking domain ``u_trk`` fenced in two
+exclusive regions north of an always-on strip along the south edge: ``TRK``
+for the label group and ``TRK_FRAME`` for the frame group. The flow runs one
+stage a session, each from the database of the stage before: floorplan, power
+grid, scan swap, global placement, scan stitching, placement, clock tree,
+global route, detailed route and the ECO on the routed database. Every stage
+writes its database, a DEF and a netlist under ``build/flow/STAGE/``, and make redoes a stage when the
 content of its inputs changes. The tools that run each step are listed in
 ``tools/README.rst``.
 
@@ -37,9 +38,11 @@ with the east edge of the core, with 6 um keep-outs. No vertical layer
 crosses a memory (the memories block Metal1 to Metal4 and Metal5 runs east to
 west), so neighbouring memories stand 30 um apart, and each gap, which holds
 no rows, carries about 60 vertical tracks on Metal2 and 60 on Metal4 through
-its row. Each band between two rows otherwise reaches the rest of the block
-only around the west ends of its rows, and the rows are arranged so that
-every unit sits in one band with the memories it uses.
+its row. The frame south row and the label north row, which the filtered
+banks' read data crosses on its way to the labeler and the watershed, have
+gaps of 50 um. Each band between two rows otherwise reaches the rest of the
+block only around the west ends of its rows, and the rows are arranged so
+that every unit sits in one band with the memories it uses.
 
 .. list-table:: Memory rows, north to south
    :header-rows: 1
@@ -53,7 +56,7 @@ every unit sits in one band with the memories it uses.
    * - frame south
      - filtered frame (four banks), delta frames (two banks)
      - north
-   * - label north, 40 um below the frame group
+   * - label north, 60 um below the frame group
      - labels (two banks), statistics 0 and 1
      - south
    * - label south, on the domain boundary
@@ -64,10 +67,17 @@ every unit sits in one band with the memories it uses.
      - south
 
 The frame band between the frame rows holds the frame writer and the filter
-alone. Its height is their cell area as placed, at the region's utilization,
-over the core width (200.3 um for 0.586 mm2), and everything else of the
-tracking region goes to the label band (918.9 um). The filtered banks, which
-the labeler reads, stand westmost in the frame group's south row, next to the
+alone, fenced in ``TRK_FRAME``, and the rest of ``u_trk`` is fenced in ``TRK``
+below it. Synthesis names registers, clock gates and memories by unit but not
+the logic between them, so an unnamed cell joins the band of the cells it
+drives, and one that drives no named cell that of its drivers. The frame
+band's height is the frame group's cell area as placed, at the region's
+utilization, over the core width (238.1 um for 0.691 mm2), and everything else
+of the tracking region goes to the label band (864.9 um). The 60 um between
+the groups is a routing channel under a placement blockage, and so are the
+18 um strips behind the single-port memories of the mixed label rows, up to
+the back of the two-port memories, since cells there reach their logic only
+around the rows. The filtered banks, which the labeler reads, stand westmost in the frame group's south row, next to the
 west channel that leads to the label band, and the label banks stand
 westmost in the label group's north row, under them. Registers that a memory
 output feeds, directly or through buffers and inverters, are moved with those
@@ -218,8 +228,28 @@ limit.
 Routing
 -------
 
-Signals and clocks route on Metal2 to Metal5, with 30% of each layer's
-capacity held back in global routing. Nets between bands run around the
-memory rows and come out far longer than placement estimates them, so the
-global route stage repairs setup and hold again on the global wires and
-routes the changed nets anew.
+Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access.
+Global routing holds back 50% of Metal2, where the cell pins crowd, 40% of
+Metal3 and 15% of Metal4 and Metal5. Placement is routability driven, with the
+density held under 0.8. Nets between bands run around the memory rows and
+come out far longer than placement estimates them, so the global route stage
+repairs setup and hold again on the global wires and routes the changed nets
+anew.
+
+The route stage repairs antennas on the global routes with the kit's diode,
+fills the rows with fill cells (no decap cells, which break rule M1.b once
+routed), and routes in detail. The ECO stage works on the routed database: it
+times the extracted wires, repairs setup and hold with the same margins as
+before, removes the wires of every net whose pins changed or moved, routes
+them again and fills the rows anew. It writes the DEF that sign-off reads
+(``build/flow/final/ttp.def``), and ``make gds`` streams it with the kit's
+cell and memory layouts to ``build/flow/final/ttp.gds``
+(``scripts/write_gds.py``, with the flow platform's layer map, pins on
+datatype 2 with their labels on datatype 25).
+
+``make check_route`` holds the repaired block to the router's report and the
+extracted timing: no router violation, no signal net without wire, no antenna
+violation and no negative setup or hold slack, unless signoff/pending lists
+the item under ``route_drc``, ``route_unrouted``, ``route_antennas``,
+``route_setup`` or ``route_hold``. ``make test_check_route`` shows it failing on
+the block with one wire removed.

@@ -5,10 +5,13 @@ Each row is one run of the flow that decided something, with its record.
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and the
 setup uncertainty in, from the last stage that was timed: placement with
 ideal clocks, the clock tree stage with the built trees and placement
-wires, or global route with its wires. WNS and TNS are setup, hold is the
-worst hold slack over both corners. Overflow is the global router's total of
-gcell edges over the capacity left after its 30% reserve. Area is the cell
-and memory area at placement. A dash marks a figure not measured.
+wires, global route with its wires, or the ECO on the routed database with
+extracted wires. WNS and TNS are setup, hold is the worst hold slack over
+both corners. Overflow is the global router's total of tracks over the
+capacity left after its reserves (30% on every layer up to the fences, then
+50%, 40%, 15% and 15% on Metal2 to Metal5). DRC is the detailed router's count
+of violations left. Area is the cell and memory area at placement. A dash
+marks a figure not measured.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +115,66 @@ and memory area at placement. A dash marks a figure not measured.
      - 5,952
      - -
      - 3,866,914
+   * - ``band_fences.rst`` 1, fences
+     - 98,461 cells (``3677f1d``)
+     - global route, repaired
+     - -0.102
+     - -0.1
+     - 0.030
+     - 5,810
+     - -
+     - 3,879,756
+   * - ``band_fences.rst`` 2, routability, channel
+     - 98,461 cells (``3677f1d``)
+     - global route, repaired
+     - -0.033
+     - -0.0
+     - 0.037
+     - 3,793
+     - -
+     - 3,896,752
+   * - ``band_fences.rst`` 3, strips behind short memories
+     - 98,461 cells (``3677f1d``)
+     - global route, repaired
+     - -2.473
+     - -14.1
+     - 0.019
+     - 4,068
+     - -
+     - 3,866,196
+   * - ``band_fences.rst`` 4, unnamed logic by its loads
+     - 98,461 cells (``72d3a90``)
+     - global route, repaired
+     - -0.649
+     - -6.7
+     - 0.031
+     - 2,857
+     - -
+     - 3,893,697
+   * - ``band_fences.rst`` 5, 50 um gaps
+     - 98,461 cells (``72d3a90``)
+     - detailed route, timed at global route
+     - 0.046
+     - 0
+     - 0.037
+     - 1,040
+     - 22
+     - 3,890,942
+   * - ``band_fences.rst`` 6, boundary on a row edge; ``routed.rst``
+     - 98,461 cells (``72d3a90``)
+     - ECO on the routed database
+     - 0.010
+     - 0
+     - 0.050
+     - 1,146
+     - 0
+     - 3,863,371
+   * - ``band_fences.rst`` 7, padding on the equivalence table
+     - 98,461 cells (``72d3a90``)
+     - detailed route
+     - -0.249
+     - -3.3
+     - 0.005
+     - 2,854
+     - 0
+     - 3,893,087

@@ -1,0 +1,119 @@
+First routed block
+==================
+
+The floorplan of run 6 in ``band_fences.rst`` (netlist of ``72d3a90``,
+98,461 cells) was taken through detailed routing and the ECO on the routed
+database. Global route left 1,146 tracks over the capacity that its reserves
+leave, on 964 gcell edges, none of them over its physical track count, and
+setup at -0.513 ns after its repair. The detailed route closed with no router
+violation in 38 s on 8 threads, so the rest of the misses were left to the
+ECO.
+
+Route stage
+-----------
+
+Before the route, the antennas on the global routes were repaired with 18
+diodes, and the rows were filled with fill cells only (152,732). The router
+lifted wire to higher layers on 397 nets and more, and left six nets over the
+antenna ratio, all scan inputs (``scan_in[5]`` to ``scan_in[12]``). They run
+from the east edge of the strip to chain heads across the tracking region,
+mostly on Metal5, the top signal layer, at ratios up to 2,255 against 200 on
+Metal5. The stage now checks the antennas after the route and, where any
+remain, takes the fillers out, adds diodes on the routed nets (22 here), lays
+the fillers again and has the router complete the changed nets.
+
+.. code-block:: text
+
+   [WARNING GRT-0243] Unable to repair antennas on 6 net(s), scan_in[11] among them.
+   [INFO GRT-0015] Inserted 22 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+ECO stage
+---------
+
+On the extracted wires of the route (the flow platform's extraction rules),
+setup missed by 0.293 ns (TNS -5.1 ns), on the report data ports
+(``rpt_data[63]``, output budget 2.9 ns) and on labeler merge paths
+(``look_index_q`` to ``writeback_data_q``). The ECO stage repairs design
+rules, setup and hold on those wires, legalizes the new and resized cells,
+lets the router complete the changed nets and fills the rows again. Repaired
+with no setup margin, it ended at -0.001 ns, because the nets routed again
+came out a little longer than their estimates, so setup is now repaired with
+0.03 ns in hand.
+
+.. list-table:: Slow corner, extracted wires
+   :header-rows: 1
+
+   * - item
+     - after the route
+     - after the ECO
+   * - WNS (ns)
+     - -0.293
+     - 0.010
+   * - TNS (ns)
+     - -5.1
+     - 0
+   * - worst hold, both corners (ns)
+     - 0.029
+     - 0.050
+   * - router violations
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 0
+   * - signal nets without wire
+     - -
+     - 0
+
+The ECO resized 77 cells and added 149 hold buffers, all in the always-on
+strip (the baseline memories' inputs, with the extra 0.1 ns of hold margin).
+``make check_route`` passes on the result.
+
+.. code-block:: text
+
+   route check: pass     0 router violations in build/flow/eco/drc.rpt
+   route check: pass     0 signal nets without wire
+   route check: pass     0 antenna violations
+   route check: pass     worst setup slack 0.010 ns
+   route check: pass     worst hold slack 0.050 ns
+
+The DEF that sign-off reads is ``build/flow/final/ttp.def``, and ``make gds``
+streams it with the kit's cell and memory layouts to
+``build/flow/final/ttp.gds`` (194 MB) in 19 s. From the netlist to the GDS
+the flow took about 9 minutes on 8 threads, so CI now runs it to the end and
+holds the result to ``make check_route``. ``doc/layout.png`` is the
+routed block, each cell coloured by its unit.
+
+Clock trees on the routed wires
+-------------------------------
+
+The builder reported 2.37 to 2.49 ns of insertion delay on clk_core and 119 ps
+of skew, on straight wires. The project's clock report (``make clocks``) on
+the repaired database reads far more:
+
+.. code-block:: text
+
+   tree       buffers inverters   gates    levels  gates on under gate  gate clock pins slow
+   always-on     1336       0     411  14 to 16    0 to 1    1 to 4     1.672/2.043/2.249
+   tracking      8134       8    3249   8 to 14    1 to 2    0 to 4     3.466/4.186/4.549
+   tracking slow: earliest u_trk/u_filter/g_lane[0].line_near_q[94]$_DFFE_PP0P_ 4.018, latest u_trk/u_tracker/u[10][20]$_DFFE_PP0P_ 4.819
+   CLOCKS FAIL: ... skew tracking slow 0.800 ns over 0.150; insertion tracking slow 4.819 ns over 1.500; ...
+
+The cause is the trunk of the tracking tree. The domain clock gate stands in
+the strip at (1561, 151) um and drives a single ``sg13g2_buf_4`` at
+(1576, 1625) um, in the frame band, from which the tree spreads over both
+bands. That first net crosses the baseline row, the label south row, the label
+band and the label north row in a straight line as the builder sees it, while
+the router, which has no vertical layer over a memory, takes it around the
+rows' west ends and through their gaps. The same holds for the next levels,
+which go back from the frame band to the label band. A trunk of our own that
+rises from the domain gate through the west channel, with one tap in each band
+and the builder below each tap, is the next step. It was not tried here.
+
+Not checked
+-----------
+
+The flow's timing runs one session with both corners and the flow platform's
+extraction. Sign-off's own figures are in the next section. The GDS has not
+been through the kit's DRC or LVS here.
