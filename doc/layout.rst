@@ -84,8 +84,9 @@ output feeds, directly or through buffers and inverters, are moved with those
 cells in front of their pins before placement is legalized, since a read
 leaves only about 0.4 ns.
 
-``doc/placement.png`` is drawn by ``make picture`` (``scripts/layout_picture.py``)
-from the placed DEF, each cell coloured by its unit.
+``doc/placement.png`` and ``doc/layout.png`` are drawn by ``make picture``
+(``scripts/layout_picture.py``) from the placed and the final DEF, each cell
+coloured by its unit and the two tracking regions outlined.
 
 Power grid
 ----------
@@ -197,9 +198,11 @@ clusters take at most 8 sinks, the kit's fan-out limit, and the builder is
 held to a skew of 120 ps so that it cannot spend more than the 150 ps that
 each tree is allowed on timing.
 
-Cells that the tree and the repairs add join the tracking group when all
-their loads, or their driver, lie in it. Every other added cell is always-on,
-and one left inside the fence is moved under the boundary before the
+Cells that the tree and the repairs add join a tracking group when all
+their loads, or their driver, lie in the tracking domain: the group of the
+driver, or else that of most of the loads. Fillers and antenna diodes join
+the group of the region that holds them. Every other added cell is
+always-on, and one left inside a fence is moved under the boundary before the
 legalizer runs. The clamps on the tracking scan outputs count as netlist
 cells and stay in the strip.
 
