@@ -17,11 +17,20 @@ detailed_placement
 # A memory read leaves about 0.4 ns after its clock to output, and the builder puts the memory clock
 # pins later than the register leaves. Each is therefore taken from the tree five levels above its
 # leaf, with an even number of inverters between, which brings it 0.2 to 0.4 ns ahead of the registers.
+# Where that net already drives 8 pins, the kit's fan-out limit, the pin goes further up, to at most
+# eight levels, since sign-off found two tree buffers driving 9 and 10 pins.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
+}
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
 }
 set early 0
 foreach memory [[block] getInsts] {
@@ -31,7 +40,7 @@ foreach memory [[block] getInsts] {
     set net [$pin getNet]
     set levels 0
     set inversions 0
-    while {$levels < 5 || $inversions % 2} {
+    while {$levels < 5 || $inversions % 2 || ($levels <= 8 && [sink_count $net] >= 8)} {
       set driver [tree_driver $net]
       if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} break
       set up [[[$driver getInst] findITerm A] getNet]
@@ -40,7 +49,7 @@ foreach memory [[block] getInsts] {
       incr levels
       set net $up
     }
-    if {$levels >= 5 && $inversions % 2 == 0} {
+    if {$levels >= 5 && $levels <= 8 && $inversions % 2 == 0 && [sink_count $net] < 8} {
       $pin disconnect
       $pin connect $net
       incr early

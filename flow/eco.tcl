@@ -33,16 +33,16 @@ set before [net_pins]
 
 # repair
 # Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired
-# with 0.03 ns in hand, because the nets routed again come out a little longer than their estimates:
-# without it the stage ended at -0.001 ns. Hold at the memory inputs keeps its extra 0.1 ns, as in
-# the earlier stages.
+# with 0.4 ns in hand and hold with 0.08 ns: on the first routed block sign-off, which extracts with
+# its own rules and times each corner alone, read setup 0.37 ns and hold 0.07 ns worse than this
+# stage did. Hold at the memory inputs keeps its extra 0.1 ns, as in the earlier stages.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.03
+repair_timing -setup -setup_margin 0.4
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clocks
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 unset_clock_uncertainty -hold $sram_clocks
 assign_domains
 detailed_placement

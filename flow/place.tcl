@@ -52,6 +52,13 @@ repair_design -pre_placement
 assign_domains
 detailed_placement
 
+# port buffers
+# Sign-off wants a buffer at every port that switches, and inputs that feed one register directly
+# had none.
+buffer_ports -inputs -outputs
+assign_domains
+detailed_placement
+
 # setup repair before the clock tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

@@ -111,9 +111,79 @@ which go back from the frame band to the label band. A trunk of our own that
 rises from the domain gate through the west channel, with one tap in each band
 and the builder below each tap, is the next step. It was not tried here.
 
+Sign-off
+--------
+
+``signoff run --only slack,electrical,routing,antenna`` on this block passed
+the antenna check and failed the others. The routing check was stopped
+before its end, so routing was not judged.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 206 s
+   FAIL  electrical   18 of 28 items passed, 748 s
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_5_5__f__00197_/X 10 (at most 8), clkbuf_leaf_187__00197_/X 9 (at most 8)
+           fail port_buffers: 28 ports meet logic with no buffer or pad between: afe_data[10], afe_data[12], afe_data[15], afe_data[27], afe_data[28] and 23 more
+   FAIL  slack        54 of 60 items passed, 751 s
+           fail setup/func/slow_1p08V_125C: -0.35793 ns (at least 0), u_trk/u_labeler/used_q[1][0]$_DFFE_PP0P_/Q_N to u_trk/u_watershed/free_q[230]$_DFFE_PP0P_/D; 21 of 51194 endpoints miss, by 3.048 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.017258 ns (at least 0), scan_in[12] to u_trk/u_tracker/mac_gain[4]$_DFFE_PP0P_/SCD; 1 of 51181 endpoints miss, by 0.01726 ns in all
+           fail recovery/shift/slow_1p08V_125C: -2.9085 ns (at least 0), rst_core_n to u_trk/u_filter/g_lane[0].line_far_q[265]$_DFFE_PP0P_/RESET_B; 14484 of 23198 endpoints miss, by 1.301e+04 ns in all
+
+Three causes are the flow's and were mended in the next run:
+
+- Each memory clock pin taken five levels up the tree added a load to a buffer
+  that drove 8 already. A pin now goes further up, to at most eight levels,
+  where the net there drives 8 pins.
+- Inputs that feed one register and outputs driven straight from their
+  register had no buffer. The placement stage now buffers every port after the
+  electrical repair.
+- Sign-off read setup 0.37 ns and hold 0.07 ns worse than the ECO stage, which
+  extracts with the flow platform's rules and times both corners in one
+  session. The ECO stage now repairs setup with 0.4 ns in hand and hold with
+  0.08 ns.
+
+The shift-mode miss comes from the constraints. The reset ports are bounded
+by ``set_max_delay 6.0`` in every mode. In the shift mode ``rst_core_n``
+reaches every reset pin through the scan bypass multiplexers, so the bound
+covers the distribution of ``trk_rst_n`` from the power controller to each
+unit's synchronizer and each unit's reset tree behind it, 8.6 ns at the slow
+corner. The flow times only the functional mode, so it never sees these paths.
+
+Second run
+----------
+
+The same floorplan with those three changes, from the placement stage on.
+
+.. list-table:: Slow corner, the flow's extracted wires
+   :header-rows: 1
+
+   * - item
+     - first run
+     - second run
+   * - global route overflow (tracks)
+     - 1,146
+     - 1,715
+   * - WNS after the global route repair (ns)
+     - -0.513
+     - 0.040
+   * - WNS after the route (ns)
+     - -0.293
+     - -0.227
+   * - WNS after the ECO (ns)
+     - 0.010
+     - 0.052
+   * - worst hold after the ECO (ns)
+     - 0.050
+     - 0.085
+   * - router violations, antennas
+     - 0, 0
+     - 0, 0
+
+The placement stage added 112 input and 87 output port buffers. The ECO did
+not reach its 0.4 ns of setup margin.
+
 Not checked
 -----------
 
 The flow's timing runs one session with both corners and the flow platform's
-extraction. Sign-off's own figures are in the next section. The GDS has not
-been through the kit's DRC or LVS here.
+extraction. The GDS has not been through the kit's DRC or LVS here.
