@@ -178,3 +178,12 @@ marks a figure not measured.
      - 2,854
      - 0
      - 3,893,087
+   * - ``routed.rst``, second run: port buffers, memory clock fan-out, ECO margins
+     - 98,461 cells (``72d3a90``)
+     - ECO on the routed database
+     - 0.052
+     - 0
+     - 0.085
+     - 1,715
+     - 0
+     - 3,862,494
