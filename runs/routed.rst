@@ -182,6 +182,28 @@ The same floorplan with those three changes, from the placement stage on.
 The placement stage added 112 input and 87 output port buffers. The ECO did
 not reach its 0.4 ns of setup margin.
 
+``signoff run --only slack,electrical`` on the second run, from a copy of the
+configuration that points at its DEF and GDS:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 814 s
+   FAIL  slack        56 of 60 items passed, 817 s
+           fail setup/func/slow_1p08V_125C: -0.26011 ns (at least 0), u_trk/u_labeler/look_index_q[0][2][4]$_DFFE_PP0P_/Q_N to u_trk/u_labeler/writeback_data_q[20]$_DFFE_PP0P_/D; 20 of 51194 endpoints miss, by 2.479 ns in all
+           fail recovery/shift/slow_1p08V_125C: -4.6088 ns (at least 0), rst_core_n to u_trk/u_filter/g_lane[0].line_near_q[385]$_DFFE_PP0P_/RESET_B; 15609 of 23198 endpoints miss, by 1.935e+04 ns in all
+           fail recovery/shift/typ_1p20V_25C: -0.40951 ns (at least 0), rst_core_n to u_trk/u_filter/g_lane[0].line_near_q[385]$_DFFE_PP0P_/RESET_B; 165 of 23198 endpoints miss, by 24.77 ns in all
+
+Hold now passes at every corner (worst 0.075 ns), and the fan-out and port
+buffer items pass. The sleep mode reads as the functional one. The setup
+misses that remain are the labeler's one-cycle merge, from the lookup index
+through the equivalence table to the write-back data (``look_index_q`` to
+``writeback_data_q``, 16 endpoints), and ``used_q`` to the watershed's
+``free_q``. The ECO had no further gain on them. The shift-mode recovery miss
+grew from 2.9 to 4.6 ns, since the larger hold margin and the port buffer on
+``rst_core_n`` lengthened the reset trees, whose removal checks in the
+functional mode pull against the shift-mode bound. Routing, the decks and the
+clock checks were not run on the second block.
+
 Not checked
 -----------
 
