@@ -20,13 +20,8 @@ from the east edge of the strip to chain heads across the tracking region,
 mostly on Metal5, the top signal layer, at ratios up to 2,255 against 200 on
 Metal5. The stage now checks the antennas after the route and, where any
 remain, takes the fillers out, adds diodes on the routed nets (22 here), lays
-the fillers again and has the router complete the changed nets.
-
-.. code-block:: text
-
-   [WARNING GRT-0243] Unable to repair antennas on 6 net(s), scan_in[11] among them.
-   [INFO GRT-0015] Inserted 22 diodes.
-   [INFO ANT-0002] Found 0 net violations.
+the fillers again and has the router complete the changed nets. The antenna
+check after that found no violating net.
 
 ECO stage
 ---------
