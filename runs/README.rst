@@ -187,3 +187,12 @@ marks a figure not measured.
      - 1,715
      - 0
      - 3,862,494
+   * - ``signoff_first.rst``, whole sign-off of the ``band_fences.rst`` run 6 block
+     - 98,461 cells (``72d3a90``)
+     - sign-off, extracted wires, every mode and corner
+     - -0.358
+     - -3.0
+     - -0.017
+     - -
+     - 0
+     - 3,863,371
