@@ -21,8 +21,9 @@ Results
        synthesized and final netlists)
      -
    * - logic
-     - size, structure, crossings, equiv
-     - rtl had not finished when this record was written
+     - size, structure, crossings, equiv, rtl (92 of 73,835 points on
+       random cycles)
+     -
    * - layout
      - placement, macros, grid, routing, antenna, power, ir
      -
@@ -32,6 +33,9 @@ Results
    * - timing
      - parasitics, corners, exceptions, constrained, sdc
      - slack, electrical, clocks
+   * - project
+     - lock, goals
+     - record (``runs/signoff.csv`` has no row yet)
 
 Report lines of the failed checks:
 
@@ -47,8 +51,17 @@ Report lines of the failed checks:
    fail port_skew/func/slow_1p08V_125C/clk_core: 1.8942 ns (at most 0.5), u_cmd_decoder/cmd_ready_q$_DFF_PP0_/CLK
         at 2.434, mean 4.328; 113 of 137 port registers over
 
-Static drop at the workload's power, each supply fed at its taps: VDD 0.48%
-(5.7 mV worst) and VDDT 0.77% (9.3 mV worst), against 1.6%.
+Static drop at the workload's power (62.5 mW), each supply fed at its taps:
+VDD 0.48% (5.7 mV worst) and VDDT 0.77% (9.3 mV worst), against 1.6%. The
+verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ttp (not signed off): 26 passed; failed: slack, clocks, electrical, record;
+   not applicable: frozen, rebuilt, levels, faults
+
+The pending rows for the failed items were written from this run's report,
+after it had started, so the run itself did not read them.
 
 Diagnosis
 ---------
