@@ -61,8 +61,9 @@ for {set chain 1} {$chain < 16} {incr chain} {
 # asynchronous resets
 # Both reset ports are asynchronous. Only the reset synchronizers and the rst_afe_n flush synchronizer
 # take them in functional modes, and those own the release, so the bound keeps the assertion within a
-# clk_core cycle and no hold check applies. In shift mode rst_core_n reaches every register under the
-# same bound.
+# clk_core cycle and no hold check applies. In shift mode rst_core_n reaches every register through the
+# scan bypass of the reset synchronizers, and its buffer tree over all reset pins takes about 9 ns, so
+# the bound follows the clock period of the mode: 6.0 ns at 6.45 ns, 39.55 ns in shift.
 set reset_ports [get_ports {rst_core_n rst_afe_n}]
 if {[info exists resets_timed_as_inputs]} {
   # Synthesis infers a clock gate only where the resets of the enable logic are timed, so it is given the
@@ -70,7 +71,7 @@ if {[info exists resets_timed_as_inputs]} {
   set_input_delay -clock clk_core 0.0 [get_ports {rst_core_n scan_mode scan_en}]
   set_input_delay -clock clk_afe 0.0 [get_ports rst_afe_n]
 } else {
-  set_max_delay -ignore_clock_latency 6.0 -from $reset_ports
+  set_max_delay -ignore_clock_latency [expr {$core_period - 0.45}] -from $reset_ports
   set_false_path -hold -from $reset_ports
 }
 
