@@ -1,6 +1,8 @@
 include = "signoff/ttp.limits.toml"
 design = "design.json"
-patience = 3
+# The mutant check proves some mutants equivalent within a time-out, and on a slower machine two such
+# proofs were left undecided at a patience of 3, so the time-outs get more room.
+patience = 8
 
 [files]
 synth = "build/flow/synth/ttp.v"
