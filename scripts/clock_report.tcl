@@ -18,7 +18,11 @@ read_sdc constraints/func.sdc
 # taken off again.
 unset_timing_derate
 set_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # clock pins by kind
@@ -97,6 +101,8 @@ proc arrival {iterm corner} {
   foreach line [split [string trim $text] \n] {
     if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+) } $line -> clock early late]} {
       lappend found $clock $late
+    } elseif {[regexp {^\[INFO [A-Z]+-[0-9]+\] } $line]} {
+      puts $line
     } elseif {![regexp {^\(\S+ [\^v]\) r ---:---} $line]} {
       error "unread arrival line at [plain_name [$iterm getInst]]: $line"
     }
