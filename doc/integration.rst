@@ -2,35 +2,229 @@ Integration notes
 =================
 
 The block is delivered as a hard macro. ``make views`` builds the hand-off
-views from the last layout stage into ``build/views/`` and reads every one of
-them back before it passes.
+views from one layout stage into ``build/views/`` and reads every one of them
+back before it passes. It reads the stage's DEF and GDS as they stand and never
+starts a layout run, so ``make gds`` must come first. ``FLOW_DIR`` may point at
+a copy of a stage instead of ``build/flow``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - source
+     - how it is made
    * - layout
-     - ``ttp.gds``, merged with the SRAMs' GDS
+     - ``ttp.gds``
+     - ``final/ttp.gds`` of the stage
+     - copied from ``make gds``, which merges the routed DEF with the kit's
+       cell and SRAM layouts (``scripts/write_gds.py``)
    * - abstract
-     - ``ttp.lef``, signal pins on their layers, supply pins VDD, VDDT and
-       VSS, Metal1 to TopMetal1 closed over the die
-   * - timing models
-     - ``ttp_slow_1p08V_125C.lib``, ``ttp_typ_1p20V_25C.lib``,
-       ``ttp_fast_1p32V_m40C.lib``, one session a corner
+     - ``ttp.lef``
+     - the stage's DEF
+     - ``flow/views_layout.tcl``, with signal pins on their layers, supply
+       pins VDD, VDDT and VSS, and Metal1 to TopMetal1 closed over the die
    * - netlist
      - ``ttp.v``
+     - the stage's DEF
+     - ``flow/views_layout.tcl``, flat, with fillers and antenna diodes
    * - parasitics
-     - ``ttp_<corner>.spef`` at the same three corners
+     - ``ttp_<corner>.spef``
+     - the stage's DEF
+     - ``flow/views_parasitics.tcl``, extracted with the flow's nominal rules
+       and the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+       fast one
    * - constraints
-     - ``ttp_func.sdc``, ``ttp_sleep.sdc``, ``ttp_shift.sdc``, written flat
+     - ``ttp_func.sdc``, ``ttp_sleep.sdc``, ``ttp_shift.sdc``
+     - ``constraints/<mode>.sdc``
+     - ``flow/views_sdc.tcl``, read after the clock tree on the slow corner's
+       parasitics and written flat with propagated clocks
+   * - timing models
+     - ``ttp_<corner>.lib``
+     - the stage's DEF, the corner's SPEF and ``ttp_func.sdc``
+     - ``flow/views_model.tcl``, one session a corner with only that corner's
+       libraries loaded, from a copy of the constraints without
+       ``set_driving_cell``
    * - power intent
+     - ``ttp_flat.upf``
+     - ``upf/ttp.upf`` and the stage's fences
+     - ``flow/views_upf.tcl``, for the flat netlist
+   * - power intent, RTL
      - ``upf/ttp.upf``
+     - written by hand
+     - applies to the RTL and to a hierarchical netlist
 
-The UPF names the tracking domain by its instance ``u_trk``, as in the RTL.
-The hand-off netlist is flat, and its tracking cells carry the prefix
-``u_trk/`` instead, so the UPF applies to the RTL and to a hierarchical view
-only. A UPF for the flat netlist is not written yet.
+Timing views
+------------
+
+Each timing model and each parasitics file is for one corner, and every
+model is written from the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - capacitance
+     - model and parasitics
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 times nominal
+     - ``ttp_slow_1p08V_125C.lib``, ``.spef``
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+     - ``ttp_typ_1p20V_25C.lib``, ``.spef``
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``, the kit's nearest
+     - 0.88 times nominal
+     - ``ttp_fast_1p32V_m40C.lib``, ``.spef``
+
+The constraints of each mode are written once, at the slow corner. Their port
+delays refer to the clock pin of one port register, so they hold at every
+corner. A chip that times the sleep or the shift mode at the block's ports
+uses the netlist, the parasitics and that mode's SDC, since the models carry
+the functional mode alone. The models also leave out the exceptions given
+with ``-to`` or ``-through``, which bound only paths inside the block (the
+crossings between ``clk_afe`` and ``clk_core``).
+
+The chip's input drivers are left out of the models, because the chip times
+its own drivers. Each model is written in a session with its own corner
+alone, because with several corners loaded a model can take the slow
+corner's clock to output, which would hide hold misses at the chip level.
+The check reads back the nominal voltage and temperature of each model, which
+must be those of its corner, and compares every clock to output arc with the
+same arc of the next slower corner. An arc is an output, its clock, the early
+or late timing group and the rise or fall table, and its figure is the first
+value of the table (the smallest clock slew and load). Each of the 348 arcs
+(87 outputs) must be faster at the typical corner than at the slow one, and
+faster at the fast corner than at the typical one. On the routed block of
+commit 8668a25 ``make views`` gave these figures, from the late groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core`` to ``rpt_valid``
+     - 4.831
+     - 3.018
+     - 2.018
+   * - ``clk_core`` to ``pm_sleep_ack``
+     - 4.829
+     - 3.017
+     - 2.030
+   * - ``cmd_data[0]`` setup to ``clk_core``
+     - -1.202
+     - -0.798
+     - -0.576
+   * - ``cmd_data[0]`` hold to ``clk_core``
+     - 1.640
+     - 1.075
+     - 0.763
+   * - mean rising clock to output over 87 outputs
+     - 4.910
+     - 3.051
+     - 2.024
+
+The smallest step between corners over the 348 arcs was 0.743 ns from slow to
+typical and 0.395 ns from typical to fast.
+
+Flat power intent
+-----------------
+
+The hand-off netlist is flat. Its tracking cells carry the prefix ``u_trk/``
+in their own names, and the cells that the clock trees and the repairs added
+have other names, so ``upf/ttp.upf``, which names the instance ``u_trk``,
+does not apply to it. ``ttp_flat.upf`` is generated from ``upf/ttp.upf`` and
+the layout. It has the same supplies, power states, isolation strategy and
+level shifter rule, and differs in two lists:
+
+- PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
+  carry VDDT, fillers included (252,186 instances on the routed block of
+  commit 8668a25). PD_AON holds the rest through its scope.
+- The isolation strategy names each clamp of the netlist (the cells of
+  ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``, and the
+  ``scan_clamp_<n>`` cells on the tracking scan chains) with the tracking pin
+  that drives its data input. The isolation signal is
+  ``u_power_ctrl/iso_en_q``, active high, as in the RTL.
+
+Every name is a flat netlist name, in which ``/`` is part of the instance
+name. The first line of the file says that it is generated and by what.
+
+``flow/views_check_upf.tcl`` reads the file back, compares it with
+``upf/ttp.upf`` outside the two lists, and fails when an instance that lies
+within a tracking fence is missing from PD_TRK, when an instance outside them
+is in it, when a listed clamp is missing, lies in PD_TRK or is not controlled
+by the isolation signal, and when a net driven from PD_TRK reaches an
+always-on cell or a port through no clamp. It judges the domain by placement,
+not by the groups that the file is written from.
+
+On the routed block of commit 8668a25 the check fails on two scan outputs,
+which are not driven while VDDT is off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - driver in the tracking fence
+     - location (um)
+     - cause
+   * - ``scan_out[2]``
+     - ``output38724`` (``sg13g2_buf_1``)
+     - 2946.24, 449.82
+     - The last flop of the always-on chain 2 also feeds the tracking
+       domain. A buffer that the electrical repair at placement put on that
+       net counted only its tracking loads, since a port is no cell, and
+       joined the tracking group, and the port buffer behind it followed its
+       driver.
+   * - ``scan_out[5]``
+     - ``output38727`` (``sg13g2_buf_1``)
+     - 2944.32, 449.82
+     - The setup repair after the clock tree rebuilt the clamp
+       ``scan_clamp_5`` as ``remap45068`` (``sg13g2_and2_1``), which lost the
+       clamp's mark as a netlist cell, followed its tracking input into the
+       fence and took the port buffer with it.
+
+The fix belongs to the placement and repair stages, not to the views.
+
+Checks of the views
+-------------------
+
+``make test_views`` runs both checks on damaged copies of the views. Each
+copy must fail with the fault that its damage causes, and the views as built
+must not show that fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - damage
+     - expected fault
+   * - ``empty_lef``
+     - empty abstract
+     - ``ttp.lef empty``
+   * - ``short_liberty``
+     - typical model cut after 300,000 bytes
+     - the model cannot be read
+   * - ``slow_as_fast``
+     - slow model under the fast corner's name
+     - the fast model is not faster than the typical one
+   * - ``missing_pin``
+     - sleep constraints on a pin that the netlist lacks
+     - the pin is not found
+   * - ``tracking_left_out``
+     - the tracker's SRAM left out of PD_TRK
+     - tracking instance missing from PD_TRK
+   * - ``always_on_put_in``
+     - an ingest SRAM put into PD_TRK
+     - always-on instance in PD_TRK
 
 Pins
 ----

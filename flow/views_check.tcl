@@ -93,9 +93,37 @@ foreach mode $modes {
 }
 
 # timing models
-# The output arcs of a slower corner must be slower, which a model written with the wrong corner
-# loaded fails.
+# Each model must carry its own corner. Its nominal voltage and temperature are those in the corner's
+# name, and every clock to output arc is faster than the same arc of the slower corner before it,
+# which a model written with another corner loaded fails. An arc is a pin, its clock, the early or
+# late group (the early one has an sdf_cond) and the table, and its figure is the table's first value
+# (the smallest slew and load).
+proc liberty_arcs {text} {
+  set arcs {}
+  set starts [regexp -all -indices -inline {pin\("([^"]+)"\) \{} $text]
+  lappend starts [list [string length $text] 0] {}
+  foreach {match name} [lrange $starts 0 end-2] {next_match next_name} [lrange $starts 2 end] {
+    set pin [string range $text {*}$name]
+    set chunk [string range $text [lindex $match 0] [lindex $next_match 0]-1]
+    foreach arc [lrange [split [string map [list "timing() \{" \x01] $chunk] \x01] 1 end] {
+      if {![regexp {timing_type : (\w+);} $arc -> type]} continue
+      set clock [expr {[regexp {related_pin : "([^"]+)";} $arc -> related] ? $related : "-"}]
+      set group [expr {[string match *sdf_cond* $arc] ? "early" : "late"}]
+      foreach {-> table value} [regexp -all -inline {(\w+)\(\w*\) \{\s*values\("\s*([-0-9.eE+]+)} $arc] {
+        set key [list $pin $clock $type $group $table]
+        if {[dict exists $arcs $key]} { error "two $group $type arcs from $clock on $pin" }
+        dict set arcs $key $value
+      }
+    }
+  }
+  return $arcs
+}
+
 set previous ""
+set shown {
+  rpt_valid rising_edge cell_rise pm_sleep_ack rising_edge cell_rise
+  cmd_data[0] setup_rising rise_constraint cmd_data[0] hold_rising rise_constraint
+}
 dict for {corner settings} $corners {
   set lib [view ${design}_$corner.lib]
   if {![read_clean [file tail $lib] [list read_liberty -corner $corner $lib]]} continue
@@ -109,16 +137,65 @@ dict for {corner settings} $corners {
 
   set text [read [set channel [open $lib]]]
   close $channel
-  set delays [regexp -all -inline {timing_type : rising_edge;\s+cell_rise\([^)]*\) \{\s+values\("([0-9.]+)} $text]
-  set first [lmap {match value} $delays { set value }]
-  if {![llength $first]} {
+  regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts decimals minus degrees
+  set voltage $volts.$decimals
+  set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
+  if {![regexp {nom_voltage : ([-0-9.]+);} $text -> nominal] || $nominal != $voltage} {
+    fault "[file tail $lib] has no nominal voltage of $voltage V"
+  }
+  if {![regexp {nom_temperature : ([-0-9.]+);} $text -> nominal] || $nominal != $temperature} {
+    fault "[file tail $lib] has no nominal temperature of $temperature C"
+  }
+
+  if {[catch { liberty_arcs $text } arcs]} {
+    fault "[file tail $lib] cannot be parsed: $arcs"
+    continue
+  }
+  set outputs [dict filter $arcs script {key value} {
+    expr {[lindex $key 2] in {rising_edge falling_edge} && [lindex $key 4] in {cell_rise cell_fall}}
+  }]
+  if {![dict size $outputs]} {
     fault "[file tail $lib] has no clock to output arc"
     continue
   }
-  set mean [expr {[tcl::mathop::+ {*}$first] / [llength $first]}]
-  puts "views: [file tail $lib] mean clock to output [format %.3f $mean] ns over [llength $first] arcs"
-  if {$previous ne "" && $mean >= $previous} { fault "[file tail $lib] is not faster than the corner before" }
-  set previous $mean
+  set late [dict values [dict filter $outputs script {key value} {
+    expr {[lindex $key 3] eq "late" && [lindex $key 4] eq "cell_rise"}
+  }]]
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  puts "views: [file tail $lib] [dict size $outputs] clock to output arcs, late rise mean [format %.3f $mean] ns over [llength $late] pins"
+  foreach {pin type table} $shown {
+    set values [dict values [dict filter $arcs script {key value} {
+      expr {[lindex $key 0] eq $pin && [lindex $key 2] eq $type && [lindex $key 3] eq "late" && [lindex $key 4] eq $table}
+    }]]
+    if {[llength $values] == 1} {
+      puts "views: [file tail $lib] $pin $type [format %.3f [lindex $values 0]] ns"
+    } else {
+      fault "[file tail $lib] has [llength $values] late $type arcs on $pin"
+    }
+  }
+
+  if {$previous ne ""} {
+    lassign $previous slower_corner slower_arcs
+    set missing [lmap key [dict keys $slower_arcs] { expr {[dict exists $outputs $key] ? [continue] : $key} }]
+    set extra [lmap key [dict keys $outputs] { expr {[dict exists $slower_arcs $key] ? [continue] : $key} }]
+    if {[llength $missing] || [llength $extra]} {
+      fault "[file tail $lib] lacks [llength $missing] and adds [llength $extra] clock to output arcs against $slower_corner ([lrange [concat $missing $extra] 0 1])"
+    }
+    set not_faster {}
+    set least ""
+    dict for {key value} $outputs {
+      if {![dict exists $slower_arcs $key]} continue
+      set margin [expr {[dict get $slower_arcs $key] - $value}]
+      if {$margin <= 0} { lappend not_faster "[lindex $key 0] [lindex $key 3] [lindex $key 4]" }
+      if {$least eq "" || $margin < $least} { set least $margin }
+    }
+    if {[llength $not_faster]} {
+      fault "[file tail $lib] is not faster than $slower_corner on [llength $not_faster] of [dict size $outputs] clock to output arcs ([lrange $not_faster 0 1])"
+    } else {
+      puts "views: [file tail $lib] faster than $slower_corner on every clock to output arc, by [format %.3f $least] ns at the least"
+    }
+  }
+  set previous [list $corner $outputs]
 }
 
 # abstract

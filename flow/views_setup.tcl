@@ -48,3 +48,24 @@ proc read_layout {} {
 proc block {} { ord::get_db_block }
 
 proc view {name} { return $::views/$name }
+
+# UPF commands of a file, each as its list of words
+# The file runs in an interpreter that knows only these commands, so any other command, or a word
+# that Tcl cannot parse, is an error.
+proc record_command {args} { lappend ::upf_commands $args }
+proc read_upf_commands {file} {
+  set ::upf_commands {}
+  set reader [interp create -safe]
+  foreach command {upf_version set_design_top create_power_domain create_supply_port create_supply_net
+      connect_supply_net create_supply_set associate_supply_set add_power_state set_isolation
+      set_level_shifter} {
+    interp alias $reader $command {} record_command $command
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set status [catch { $reader eval $text } message]
+  interp delete $reader
+  if {$status} { error $message }
+  return $::upf_commands
+}
