@@ -1,4 +1,4 @@
-# hand-off views of the block, from the database of one layout stage
+# hand-off views of the block, from the files of one layout stage
 VIEWS_STAGE ?= final
 VIEWS_DIR ?= build/views
 VIEWS_LAYOUT := $(FLOW_DIR)/$(VIEWS_STAGE)/$(TOP).def
@@ -15,11 +15,14 @@ VIEWS_EXTRACTION = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) openroad 
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) \
+  $(VIEWS_DIR)/$(TOP)_flat.upf
 
 # Only the final stage has a GDS. An earlier stage gives every other view, and the check says that
 # the GDS is missing.
+VIEWS_SOURCES := $(VIEWS_LAYOUT)
 ifeq ($(VIEWS_STAGE),final)
+VIEWS_SOURCES += $(FLOW_DIR)/final/$(TOP).gds
 VIEWS += $(VIEWS_DIR)/$(TOP).gds
 endif
 
@@ -27,8 +30,24 @@ endif
 views: $(VIEWS_DIR)/checked
 power_sources: $(VIEWS_DIR)/power_sources.toml
 
-$(VIEWS_DIR)/inputs: $(VIEWS_LAYOUT) $(wildcard flow/views_*.tcl) $(SDC_FILES) FORCE
+# The layout files are summed here but are no prerequisites, so that the views never start a layout
+# run and can be built from a copy of a stage in another FLOW_DIR. Run make gds first.
+$(VIEWS_DIR)/inputs: FORCE
+	@for file in $(VIEWS_SOURCES); do test -f $$file || { echo "views: no $$file, build the layout first"; exit 1; }; done
+	@mkdir -p $(@D)
+	@{ sha256sum $(VIEWS_SOURCES); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# each view from the layout and its own scripts
+$(VIEWS_DIR)/inputs_%: $(VIEWS_DIR)/inputs flow/views_setup.tcl FORCE
 	$(stamp)
+$(VIEWS_DIR)/inputs_layout: flow/views_layout.tcl
+$(VIEWS_DIR)/inputs_parasitics: flow/views_parasitics.tcl
+$(VIEWS_DIR)/inputs_sdc: flow/views_sdc.tcl $(SDC_FILES)
+$(VIEWS_DIR)/inputs_model: flow/views_model.tcl
+$(VIEWS_DIR)/inputs_upf: flow/views_upf.tcl upf/$(TOP).upf
+$(VIEWS_DIR)/inputs_sources: flow/views_sources.tcl
+$(VIEWS_DIR)/inputs_check: flow/views_check.tcl flow/views_check_upf.tcl scripts/check_gds.py upf/$(TOP).upf
 
 # run LOG, SCRIPT, settings: one session, whose log is shown in part when it fails
 define views_session
@@ -37,61 +56,85 @@ define views_session
 endef
 
 # abstract and netlist
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs_layout
 	$(call views_session,layout,flow/views_layout.tcl)
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
 
+# power intent of the flat netlist
+$(VIEWS_DIR)/$(TOP)_flat.upf: $(VIEWS_DIR)/inputs_upf
+	$(call views_session,upf,flow/views_upf.tcl)
+	@grep '^views:' $(VIEWS_DIR)/upf.log
+
 # parasitics of the three corners in one session
-$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef: $(VIEWS_DIR)/inputs
+$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef: $(VIEWS_DIR)/inputs_parasitics
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_EXTRACTION) flow/views_parasitics.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
 	@grep '^views:' $(VIEWS_DIR)/parasitics.log
 $(filter-out %_slow_1p08V_125C.spef,$(VIEWS_SPEF)): $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef ;
 
 # constraints of each mode, read on the slow corner's parasitics
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs_sdc $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
 	$(call views_session,sdc_$*,flow/views_sdc.tcl,VIEWS_MODE=$*)
 
 # one timing model a session, so that each has its own corner alone
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs_model $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
 	$(call views_session,model_$*,flow/views_model.tcl,VIEWS_CORNER=$*)
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).gds
-	cp $< $@
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/inputs
+	cp $(FLOW_DIR)/final/$(TOP).gds $@
 
-$(VIEWS_DIR)/power_sources.toml: $(VIEWS_DIR)/inputs
+$(VIEWS_DIR)/power_sources.toml: $(VIEWS_DIR)/inputs_sources
 	$(call views_session,power_sources,flow/views_sources.tcl)
 	@cat $@
 
+# run FOLDER, NAME: both checks on the views in FOLDER, with their logs as NAME.log and NAME_upf.log
+define views_checks
+VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(1) $(VIEWS_TOOL) flow/views_check.tcl > $(2).log 2>&1; first=$$?; \
+  VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(1) $(VIEWS_TOOL) flow/views_check_upf.tcl > $(2)_upf.log 2>&1; second=$$?
+endef
+
 # Every view is read back. The check passes only with all of them present and clean, the GDS
 # included at the final stage.
-$(VIEWS_DIR)/checked: $(VIEWS)
-	@echo "$(VIEWS_SESSION) flow/views_check.tcl > $(VIEWS_DIR)/check.log"
-	@$(VIEWS_SESSION) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1; status=$$?; \
-	  grep -E '^(views|VIEWS)' $(VIEWS_DIR)/check.log; test $$status -eq 0
 ifeq ($(VIEWS_STAGE),final)
-	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS_DIR)/$(TOP).gds $(TOP)
+VIEWS_GDS_CHECK = $(PYTHON_EXE) scripts/check_gds.py $(VIEWS_DIR)/$(TOP).gds $(TOP)
 else
-	@echo "views: no GDS, since stage $(VIEWS_STAGE) is not the final one"
+VIEWS_GDS_CHECK = echo "views: no GDS, since stage $(VIEWS_STAGE) is not the final one"
 endif
+$(VIEWS_DIR)/checked: $(VIEWS_DIR)/inputs_check $(VIEWS)
+	@echo "views: flow/views_check.tcl and flow/views_check_upf.tcl on $(VIEWS_DIR)"
+	@$(call views_checks,$(VIEWS_DIR),$(VIEWS_DIR)/check); \
+	  grep -h -E '^(views|VIEWS)' $(VIEWS_DIR)/check.log $(VIEWS_DIR)/check_upf.log; \
+	  $(VIEWS_GDS_CHECK); third=$$?; \
+	  test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
 	@touch $@
 
-# The check on damaged copies of the views, each of which it must fail: an empty abstract, a model
-# cut short, the slow model under the fast corner's name, and a constraint on a pin that is missing.
+# The checks on damaged copies of the views, each of which they must fail with the fault that the
+# damage causes, where the views as built do not show it: an empty abstract, a model cut short, the
+# slow model under the fast corner's name, a constraint on a pin that is missing, a tracking SRAM left
+# out of PD_TRK and an always-on SRAM put into it.
 VIEWS_TEST_DIR ?= $(VIEWS_DIR)_test
+
+# run NAME, FILE, DAMAGE, FAULT
 define views_damage
 	@rm -rf $(VIEWS_TEST_DIR)/$(1) && mkdir -p $(VIEWS_TEST_DIR)/$(1)
 	@cp -al $(VIEWS_DIR)/. $(VIEWS_TEST_DIR)/$(1)/
 	@rm $(VIEWS_TEST_DIR)/$(1)/$(2)
 	@$(3) > $(VIEWS_TEST_DIR)/$(1)/$(2)
-	@VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_TEST_DIR)/$(1) $(VIEWS_TOOL) flow/views_check.tcl > $(VIEWS_TEST_DIR)/$(1).log 2>&1; \
-	  status=$$?; grep -E 'FAULT|VIEWS' $(VIEWS_TEST_DIR)/$(1).log | head -3; \
-	  test $$status -ne 0 && grep -q '^VIEWS FAIL' $(VIEWS_TEST_DIR)/$(1).log \
-	  && echo "$(1): failed as expected" || { echo "$(1): did not fail as expected"; exit 1; }
+	@$(call views_checks,$(VIEWS_TEST_DIR)/$(1),$(VIEWS_TEST_DIR)/$(1)); \
+	  faults="$$(grep -h 'FAULT' $(VIEWS_TEST_DIR)/$(1).log $(VIEWS_TEST_DIR)/$(1)_upf.log)"; \
+	  echo "$$faults" | grep -E '$(4)' | head -2; \
+	  if [ $$first -ne 0 -o $$second -ne 0 ] && echo "$$faults" | grep -q -E '$(4)' \
+	    && ! grep -h 'FAULT' $(VIEWS_TEST_DIR)/clean.log $(VIEWS_TEST_DIR)/clean_upf.log | grep -q -E '$(4)'; \
+	  then echo "$(1): failed as expected"; else echo "$(1): did not fail as expected"; exit 1; fi
 endef
 
-test_views: $(VIEWS_DIR)/checked
-	$(call views_damage,empty_lef,$(TOP).lef,true)
-	$(call views_damage,short_liberty,$(TOP)_typ_1p20V_25C.lib,head -c 300000 $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.lib)
-	$(call views_damage,slow_as_fast,$(TOP)_fast_1p32V_m40C.lib,sed 's/ttp_slow_1p08V_125C/ttp_fast_1p32V_m40C/' $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib)
-	$(call views_damage,missing_pin,$(TOP)_sleep.sdc,sed 's/iso_en_q/iso_en_missing/' $(VIEWS_DIR)/$(TOP)_sleep.sdc)
+test_views: $(VIEWS)
+	@mkdir -p $(VIEWS_TEST_DIR)
+	@$(call views_checks,$(VIEWS_DIR),$(VIEWS_TEST_DIR)/clean); \
+	  echo "views as built: check exit $$first, power intent check exit $$second"
+	$(call views_damage,empty_lef,$(TOP).lef,true,$(TOP).lef empty)
+	$(call views_damage,short_liberty,$(TOP)_typ_1p20V_25C.lib,head -c 300000 $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.lib,$(TOP)_typ_1p20V_25C.lib cannot be read)
+	$(call views_damage,slow_as_fast,$(TOP)_fast_1p32V_m40C.lib,sed 's/ttp_slow_1p08V_125C/ttp_fast_1p32V_m40C/' $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib,$(TOP)_fast_1p32V_m40C.lib .*not faster)
+	$(call views_damage,missing_pin,$(TOP)_sleep.sdc,sed 's/iso_en_q/iso_en_missing/' $(VIEWS_DIR)/$(TOP)_sleep.sdc,$(TOP)_sleep.sdc: .*not found)
+	$(call views_damage,tracking_left_out,$(TOP)_flat.upf,grep -v -x '  u_trk/u_tracker/u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,u_trk/u_tracker/u_sram/u_macro .*missing from PD_TRK)
+	$(call views_damage,always_on_put_in,$(TOP)_flat.upf,sed '/^create_power_domain PD_TRK/a u_ingest/g_bank[0].u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,always-on instance u_ingest/g_bank\[0\].u_sram/u_macro .*in PD_TRK)
