@@ -234,9 +234,10 @@ allocates its codes in increasing order from its own range, which starts at
 
 The equivalence table ``eq`` holds one 8-bit entry for each code 1 to 254 and
 is kept flat: every entry holds the root of its set, and the root of a set is
-its smallest code. At each step, a foreground node looks at its in-lane
-neighbours W, NW, N and NE that have been visited (same strip only). Those
-with label 0 or 255 are ignored.
+its smallest code. The entry of a code not yet allocated in the frame holds 0,
+so a code is a root in use exactly when ``eq[c] = c``. At each step, a
+foreground node looks at its in-lane neighbours W, NW, N and NE that have been
+visited (same strip only). Those with label 0 or 255 are ignored.
 
 - With no labeled neighbour, the node takes the lane's next code ``a``, and
   ``eq[a] = a``. A lane whose codes are used up gives the node 255, counts it
@@ -248,8 +249,9 @@ with label 0 or 255 are ignored.
 
 The label written for the node is the root it took. A lane's merges touch only
 its own codes during the label pass. The merge takes one cycle, both lookups
-and the table write, and a write in one cycle is seen by the lookups of the
-next.
+and the table write. The lookups read the table a cycle ahead of the merge,
+and the previous cycle's write is bypassed into them, so a write in one cycle
+is seen by the lookups of the next.
 
 Seam merge and relabel
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -632,6 +632,28 @@ def case_labels():
     assert int(frame["detail"].final[12, 10]) == 75
     expect_contacts(frame["detail"], 1, "labels merge of code 76")
 
+    # relabel lookups next to many live codes: in each lane two bars over the whole strip width take
+    # the codes of index 32 and 64, the first of their groups of 16, which have the fewest bits set,
+    # and dots take every other code up to index 80, so that an entry of the bar's group read by
+    # mistake changes its final label
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    bars = []
+    for lane in range(tm.LANES):
+        start = lane * tm.STRIP
+        dots = [(r, start + c) for r in (0, 2, 10, 20) for c in range(0, tm.STRIP, 2)]
+        dots += [(12, start + c) for c in range(0, tm.STRIP - 2, 2)]
+        for r, c in dots:
+            picture[r, c] = 150
+        for rows, index in ((range(5, 8), 32), (range(15, 18), 64)):
+            bar = block(rows, range(start + 2, start + tm.STRIP - 2))
+            picture += summit(bar, 1800, 40, (rows[1], start + tm.STRIP // 2))
+            bars.append((bar, lane * tm.LANE_CODES + 1 + index))
+    frame = case.frame(from_delta(model, picture))
+    provisional = frame["detail"].labels.provisional
+    for bar, code in bars:
+        assert {int(provisional[r, c]) for r, c in bar} == {code}
+    expect_contacts(frame["detail"], 2 * tm.LANES, "labels relabel among live codes")
+
     # exhaustion of one lane: isolated foreground nodes below the peak threshold
     lane = tm.LANES // 2 - 1
     noise = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)

@@ -50,9 +50,20 @@ module ttp_labeler
   localparam int STEP_WIDTH = $clog2(PASS_STEPS + 2 * W + 1);
   localparam int PAIRS = 3 * (P - 1);
   localparam int DELAY = 2 * W;
+  localparam int LOW_WIDTH = (INDEX_WIDTH + 1) / 2;
+  localparam int LOWS = 2 ** LOW_WIDTH;
+  localparam int HIGHS = 2 ** (INDEX_WIDTH - LOW_WIDTH);
 
   function automatic logic [7:0] base_of(input int lane);
     return 8'(lane * CODES + 1);
+  endfunction
+
+  function automatic logic [LOWS-1:0] low_select(input logic [INDEX_WIDTH-1:0] index);
+    return LOWS'(1) << index[LOW_WIDTH-1:0];
+  endfunction
+
+  function automatic logic [HIGHS-1:0] high_select(input logic [INDEX_WIDTH-1:0] index);
+    return HIGHS'(1) << index[INDEX_WIDTH-1:LOW_WIDTH];
   endfunction
 
   typedef enum logic [2:0] {
@@ -73,22 +84,26 @@ module ttp_labeler
   // equivalence table
   logic [7:0]             eq_q [TOP_CODE+1];
   logic [7:0]             lookup [P][PORTS];
-  logic [INDEX_WIDTH-1:0] look_index_q [P][PORTS];
+  logic [LOWS-1:0]        look_low_q [P][PORTS];
+  logic [HIGHS-1:0]       look_high_q [P][PORTS];
+  logic [7:0]             look_root_q [P][PORTS];
 
+  // Lookup indices are held as two one-hot halves, so that a lookup is an AND-OR over the
+  // lane's entries with no decoder in front.
   for (genvar lane = 0; lane < P; lane++) begin : g_lane
-    logic [7:0] entries [2**INDEX_WIDTH];
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      logic [7:0] found;
 
-    always_comb begin
-      for (int i = 0; i < 2**INDEX_WIDTH; i++) begin
-        entries[i] = 8'd0;
-        if (i < CODES) begin
-          entries[i] = eq_q[lane * CODES + 1 + i];
+      always_comb begin
+        found = '0;
+        for (int i = 0; i < CODES; i++) begin
+          if (look_high_q[lane][port][i / LOWS] && look_low_q[lane][port][i % LOWS]) begin
+            found = found | eq_q[lane * CODES + 1 + i];
+          end
         end
       end
-    end
 
-    for (genvar port = 0; port < PORTS; port++) begin : g_port
-      assign lookup[lane][port] = entries[look_index_q[lane][port]];
+      assign lookup[lane][port] = found;
     end
   end
 
@@ -150,6 +165,7 @@ module ttp_labeler
   wire                  next_row0 = (step_a_q < STEP_WIDTH'(W));
   wire                  next_first = (offset_a == 8'd0);
   wire                  next_last = (offset_a == 8'(W - 1));
+  wire                  ahead_row0 = (step_b_q < STEP_WIDTH'(W - 2));
 
   // stage A
   logic [14:0] value_a_q [P];
@@ -174,6 +190,9 @@ module ttp_labeler
   logic [7:0]             unlabeled_q;
   logic                   exhausted_q;
   logic                   overflow_q;
+  logic                   previous_merge_q [P];
+  logic [7:0]             previous_winner_q [P];
+  logic [7:0]             previous_loser_q [P];
 
   logic                   merge [P];
   logic                   less [P];
@@ -187,6 +206,7 @@ module ttp_labeler
   logic                   fresh [P];
   logic                   left_out [P];
   logic                   next_north [P];
+  logic                   ahead_north [P];
   logic [3:0]             left_out_count;
 
   always_comb begin
@@ -200,6 +220,7 @@ module ttp_labeler
       logic valid_b;
       logic node;
       logic take_a;
+      logic [7:0] north_root;
       logic [INDEX_WIDTH-1:0] index_a;
       logic [INDEX_WIDTH-1:0] index_b;
 
@@ -213,8 +234,13 @@ module ttp_labeler
       valid_a = north || west || northwest;
       valid_b = !north && northeast;
 
-      root_a[l] = use_west_q[l] ? west_root_q[l] : lookup[l][0];
-      root_b[l] = lookup[l][1];
+      // The roots were read from the table a cycle ago, before the previous node's merge was
+      // written, so that merge is applied to them here. NE is taken only while N is unlabeled,
+      // and N is the previous node's NE, without which that node cannot merge, so NE needs no
+      // bypass.
+      north_root = (previous_merge_q[l] && look_root_q[l][0] == previous_loser_q[l]) ? previous_winner_q[l] : look_root_q[l][0];
+      root_a[l] = use_west_q[l] ? west_root_q[l] : north_root;
+      root_b[l] = look_root_q[l][1];
       less[l] = (root_a[l] < root_b[l]);
       winner[l] = less[l] ? root_a[l] : root_b[l];
       loser[l] = less[l] ? root_b[l] : root_a[l];
@@ -249,6 +275,7 @@ module ttp_labeler
       end
 
       next_north[l] = !next_row0 && line_valid_q[l][W-2];
+      ahead_north[l] = !ahead_row0 && line_valid_q[l][W-3];
       left_out_count = left_out_count + 4'(left_out[l]);
     end
   end
@@ -431,6 +458,9 @@ module ttp_labeler
   logic         merge_valid_q;
   logic [7:0]   merge_winner_q;
   logic [7:0]   merge_loser_q;
+  logic         bypass_valid_q;
+  logic [7:0]   bypass_winner_q;
+  logic [7:0]   bypass_loser_q;
 
   logic [7:0]   table_root_a;
   logic [7:0]   table_root_b;
@@ -448,18 +478,18 @@ module ttp_labeler
         table_root_b = table_root_b | lookup[s+1][1];
       end
     end
-    lookup_root_a = (merge_valid_q && table_root_a == merge_loser_q) ? merge_winner_q : table_root_a;
-    lookup_root_b = (merge_valid_q && table_root_b == merge_loser_q) ? merge_winner_q : table_root_b;
-    compare_root_a = (merge_valid_q && lookup_root_a_q == merge_loser_q) ? merge_winner_q : lookup_root_a_q;
-    compare_root_b = (merge_valid_q && lookup_root_b_q == merge_loser_q) ? merge_winner_q : lookup_root_b_q;
+    lookup_root_a = (bypass_valid_q && table_root_a == bypass_loser_q) ? bypass_winner_q : table_root_a;
+    lookup_root_b = (bypass_valid_q && table_root_b == bypass_loser_q) ? bypass_winner_q : table_root_b;
+    compare_root_a = (bypass_valid_q && lookup_root_a_q == bypass_loser_q) ? bypass_winner_q : lookup_root_a_q;
+    compare_root_b = (bypass_valid_q && lookup_root_b_q == bypass_loser_q) ? bypass_winner_q : lookup_root_b_q;
   end
 
   // relabel
   logic [8:0]  relabel_read_q;
   logic [8:0]  relabel_written_q;
   logic        relabel_phase_q;
-  logic [2:0]  relabel_pending_q;
-  logic [7:0]  relabel_address_q [3];
+  logic [3:0]  relabel_pending_q;
+  logic [7:0]  relabel_address_q [4];
   logic [63:0] relabel_stored_q;
   logic        writeback_valid_q;
   logic [7:0]  writeback_address_q;
@@ -484,7 +514,7 @@ module ttp_labeler
       stored = relabel_stored_q[8*m +: 8];
       relabel_word[8*m +: 8] = stored;
       if (stored != LABEL_BACKGROUND && stored != LABEL_UNLABELED) begin
-        relabel_word[8*m +: 8] = lookup[m / LANE_NODES][m % LANE_NODES];
+        relabel_word[8*m +: 8] = look_root_q[m / LANE_NODES][m % LANE_NODES];
       end
     end
   end
@@ -539,20 +569,24 @@ module ttp_labeler
   assign pk_label = update_label_q;
 
   // equivalence table writes
+  // An entry holds 0 until its code is allocated, so a code is in use exactly while its entry
+  // holds the code itself.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eq_q[0] <= '0;
-      for (int i = 1; i <= TOP_CODE; i++) begin
-        eq_q[i] <= 8'(i);
+      for (int i = 0; i <= TOP_CODE; i++) begin
+        eq_q[i] <= '0;
       end
     end else if (state == S_IDLE && start) begin
       for (int i = 1; i <= TOP_CODE; i++) begin
-        eq_q[i] <= 8'(i);
+        eq_q[i] <= '0;
       end
     end else begin
       // label pass, each lane in its own codes
       for (int l = 0; l < P; l++) begin
         for (int i = 0; i < CODES; i++) begin
+          if (mode_label_q && fresh[l] && used_q[l] == (INDEX_WIDTH+1)'(i)) begin
+            eq_q[l * CODES + 1 + i] <= 8'(l * CODES + 1 + i);
+          end
           if (mode_label_q && merge[l] && eq_q[l * CODES + 1 + i] == loser[l]) begin
             eq_q[l * CODES + 1 + i] <= winner[l];
           end
@@ -594,8 +628,13 @@ module ttp_labeler
         used_q[l] <= '0;
         use_west_q[l] <= 1'b0;
         west_root_q[l] <= '0;
+        previous_merge_q[l] <= 1'b0;
+        previous_winner_q[l] <= '0;
+        previous_loser_q[l] <= '0;
         for (int j = 0; j < PORTS; j++) begin
-          look_index_q[l][j] <= '0;
+          look_low_q[l][j] <= '0;
+          look_high_q[l][j] <= '0;
+          look_root_q[l][j] <= '0;
         end
         value_northwest_q[l] <= '0;
         value_row_start_q[l] <= '0;
@@ -642,13 +681,16 @@ module ttp_labeler
       merge_valid_q <= 1'b0;
       merge_winner_q <= '0;
       merge_loser_q <= '0;
+      bypass_valid_q <= 1'b0;
+      bypass_winner_q <= '0;
+      bypass_loser_q <= '0;
       relabel_read_q <= '0;
       relabel_written_q <= '0;
       relabel_phase_q <= 1'b0;
       relabel_pending_q <= '0;
-      relabel_address_q[0] <= '0;
-      relabel_address_q[1] <= '0;
-      relabel_address_q[2] <= '0;
+      for (int i = 0; i < 4; i++) begin
+        relabel_address_q[i] <= '0;
+      end
       relabel_stored_q <= '0;
       writeback_valid_q <= 1'b0;
       writeback_address_q <= '0;
@@ -658,6 +700,15 @@ module ttp_labeler
       update_label_q <= '0;
     end else begin
       done <= 1'b0;
+
+      // table reads, and the merge they miss
+      look_root_q <= lookup;
+      for (int l = 0; l < P; l++) begin
+        previous_merge_q[l] <= mode_label_q && merge[l];
+        previous_winner_q[l] <= winner[l];
+        previous_loser_q[l] <= loser[l];
+      end
+
       case (state)
         S_IDLE: begin
           if (start) begin
@@ -755,8 +806,13 @@ module ttp_labeler
                 // label's index arithmetic off the next lookup.
                 use_west_q[l] <= !next_north[l] && !next_first && labeled[l];
                 west_root_q[l] <= label[l];
-                look_index_q[l][0] <= next_north[l] ? line_index_q[l][W-2] : line_index_q[l][W-1];
-                look_index_q[l][1] <= line_index_q[l][W-3];
+
+                // lookup indices of the node two steps on, whose N, NW and NE neighbors sit one
+                // place further back in the label line
+                look_low_q[l][0] <= low_select(ahead_north[l] ? line_index_q[l][W-3] : line_index_q[l][W-2]);
+                look_high_q[l][0] <= high_select(ahead_north[l] ? line_index_q[l][W-3] : line_index_q[l][W-2]);
+                look_low_q[l][1] <= low_select(line_index_q[l][W-4]);
+                look_high_q[l][1] <= high_select(line_index_q[l][W-4]);
 
                 // filtered values
                 for (int j = 0; j < W - 1; j++) begin
@@ -808,6 +864,7 @@ module ttp_labeler
               pair_valid_q <= 1'b0;
               lookup_valid_q <= 1'b0;
               merge_valid_q <= 1'b0;
+              bypass_valid_q <= 1'b0;
               for (int l = 0; l < P; l++) begin
                 left_q[l] <= '0;
                 right_q[l] <= '0;
@@ -889,8 +946,10 @@ module ttp_labeler
           pair_valid_q <= pair_valid;
           pair_seam_q <= pair_seam;
           for (int l = 0; l < P; l++) begin
-            look_index_q[l][0] <= INDEX_WIDTH'(pair_a - base_of(l));
-            look_index_q[l][1] <= INDEX_WIDTH'(pair_b - base_of(l));
+            look_low_q[l][0] <= low_select(INDEX_WIDTH'(pair_a - base_of(l)));
+            look_high_q[l][0] <= high_select(INDEX_WIDTH'(pair_a - base_of(l)));
+            look_low_q[l][1] <= low_select(INDEX_WIDTH'(pair_b - base_of(l)));
+            look_high_q[l][1] <= high_select(INDEX_WIDTH'(pair_b - base_of(l)));
           end
 
           // S1
@@ -898,18 +957,22 @@ module ttp_labeler
           lookup_root_a_q <= lookup_root_a;
           lookup_root_b_q <= lookup_root_b;
 
-          // S2
+          // S2, with copies for the bypasses, since S3 takes the winner and loser to every entry
           merge_valid_q <= lookup_valid_q && (compare_root_a != compare_root_b);
           merge_winner_q <= (compare_root_a < compare_root_b) ? compare_root_a : compare_root_b;
           merge_loser_q <= (compare_root_a < compare_root_b) ? compare_root_b : compare_root_a;
+          bypass_valid_q <= lookup_valid_q && (compare_root_a != compare_root_b);
+          bypass_winner_q <= (compare_root_a < compare_root_b) ? compare_root_a : compare_root_b;
+          bypass_loser_q <= (compare_root_a < compare_root_b) ? compare_root_b : compare_root_a;
         end
 
         // reads in even cycles, writes in odd
         S_RELABEL: begin
           relabel_phase_q <= !relabel_phase_q;
-          relabel_pending_q <= {relabel_pending_q[1:0], 1'b0};
-          relabel_address_q[1] <= relabel_address_q[0];
-          relabel_address_q[2] <= relabel_address_q[1];
+          relabel_pending_q <= {relabel_pending_q[2:0], 1'b0};
+          for (int i = 1; i < 4; i++) begin
+            relabel_address_q[i] <= relabel_address_q[i-1];
+          end
           if (!relabel_phase_q && !relabel_read_q[8]) begin
             relabel_read_q <= relabel_read_q + 1'b1;
             relabel_pending_q[0] <= 1'b1;
@@ -917,7 +980,12 @@ module ttp_labeler
           end
           if (relabel_pending_q[1]) begin
             relabel_stored_q <= read_q;
-            look_index_q <= relabel_index;
+            for (int l = 0; l < P; l++) begin
+              for (int j = 0; j < PORTS; j++) begin
+                look_low_q[l][j] <= low_select(relabel_index[l][j]);
+                look_high_q[l][j] <= high_select(relabel_index[l][j]);
+              end
+            end
           end
           if (relabel_phase_q && writeback_valid_q) begin
             writeback_valid_q <= 1'b0;
@@ -939,11 +1007,11 @@ module ttp_labeler
             end
           end
 
-          // The next word is taken in the cycle that writes the previous one, so this comes
-          // after the write's clear.
-          if (relabel_pending_q[2]) begin
+          // The table is read into look_root_q in the cycle after the indices, and the word is
+          // taken a cycle later, just before its write cycle.
+          if (relabel_pending_q[3]) begin
             writeback_valid_q <= 1'b1;
-            writeback_address_q <= relabel_address_q[2];
+            writeback_address_q <= relabel_address_q[3];
             writeback_data_q <= relabel_word;
           end
         end
@@ -969,6 +1037,27 @@ module ttp_labeler
     end
   end
 
+  // free codes
+  logic [TOP_CODE:1] code_free_next;
+  logic [TOP_CODE:1] code_free_q;
+
+  always_comb begin
+    for (int c = 1; c <= TOP_CODE; c++) begin
+      code_free_next[c] = (eq_q[c] != 8'(c));
+    end
+  end
+
+  // The watershed loads the free codes long after done, and the table changes only in a pass, so
+  // the register a cycle behind it gives the same codes whenever the labeler is idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_free_q <= '1;
+    end else begin
+      code_free_q <= code_free_next;
+      assert (state != S_IDLE || code_free_q == code_free_next);
+    end
+  end
+
   // outputs
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -978,11 +1067,7 @@ module ttp_labeler
       peak_label[i] = list_label_q[i];
     end
     code_free = '0;
-    for (int l = 0; l < P; l++) begin
-      for (int i = 0; i < CODES; i++) begin
-        code_free[l * CODES + 1 + i] = !((INDEX_WIDTH+1)'(i) < used_q[l] && eq_q[l * CODES + 1 + i] == 8'(l * CODES + 1 + i));
-      end
-    end
+    code_free[TOP_CODE:1] = code_free_q;
     for (int c = TOP_CODE + 1; c < 255; c++) begin
       code_free[c] = 1'b1;
     end

@@ -128,6 +128,26 @@ module ttp_labeler_tb;
     end
   end
 
+  // A node's N root is read from the table before the previous node's merge is written, and
+  // the bypass maps that merge's loser to its winner. NE has no bypass, because a merge needs
+  // the merging node's NE labeled, which is the next node's N, and NE counts only without N.
+  int north_bypass = 0;
+  int north_missing = 0;
+
+  always @(posedge clk) begin
+    if (dut.mode_label_q && dut.arrived) begin
+      for (int l = 0; l < P; l++) begin
+        if (dut.foreground_a_q[l] && !dut.use_west_q[l] && dut.previous_merge_q[l]
+            && dut.look_root_q[l][0] == dut.previous_loser_q[l]) begin
+          north_bypass++;
+        end
+        if (dut.previous_merge_q[l] && (dut.row0_b_q || !dut.line_valid_q[l][dut.W-1])) begin
+          north_missing++;
+        end
+      end
+    end
+  end
+
   // The filtered port is shared by OR, so its requests are 0 while idle.
   int idle_cycles = 0;
   int idle_requests = 0;
@@ -310,6 +330,11 @@ module ttp_labeler_tb;
 
     $display("west roots taken without lookup: %0d, %0d wrong", west_taken, west_wrong);
     check(west_taken > 0 && west_wrong == 0, "west roots");
+
+    $display("label pass: %0d N roots taken through the bypass, %0d merges without the next N",
+             north_bypass, north_missing);
+    check(north_bypass > 0, "label bypass coverage");
+    check(north_missing == 0, "no merge before a node without N");
 
     // With one seam a row's three pairs hold at most one real merge, because labeled nodes of
     // rows r-1 and r in one column are neighbors and already share a root. Only the S2 bypass
