@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence ci ci_function ci_layout ci_early ci_equivalence ci_check FORCE
+.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -84,12 +84,20 @@ layout_script:
 test_check: $(FLOW_DIR)/place/$(TOP).odb
 	tests/check_floorplan.sh $(FLOW_DIR)/place/$(TOP).def $(FLOW_DIR)/test_check
 
-# equivalence of the synthesized netlist with the RTL
+# equivalence with the RTL, of the synthesized netlist and of the routed netlist after the ECO stage
+EQUIVALENCE_DIR ?= $(FLOW_DIR)/equivalence
+FINAL_NETLIST ?= $(FLOW_DIR)/eco/$(TOP).v
 equivalence: $(FLOW_DIR)/synth/$(TOP).v
 	$(EQUIVALENCE)
+equivalence_final: $(FINAL_NETLIST)
+	$(EQUIVALENCE_FINAL)
+
+# the routed netlist's proof seen to fail on a copy with one isolation clamp made an OR gate
+test_equivalence: $(FINAL_NETLIST)
+	tests/check_equivalence.sh $(FINAL_NETLIST) $(EQUIVALENCE_DIR)/test
 
 # Continuous integration runs every step, each in order, and fails if any failed.
-CI_STEPS := function layout early equivalence check
+CI_STEPS := function layout early equivalence equivalence_final check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -99,13 +107,33 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 ci_function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 ci_layout: $(FLOW_DIR)/final/$(TOP).gds
 	$(MAKE) --no-print-directory check_route
 ci_early: $(FLOW_DIR)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def --out build/ci/early
 ci_equivalence: equivalence
+ci_equivalence_final: equivalence_final
 ci_check: check
+
+# The whole sign-off: a clean build to GDS, the sign-off command with its record, then the project's
+# own scripts. Every step after the build runs on the layout that the build left, without building it
+# again, and the target fails when any step failed.
+SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
+SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
+  $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
+SIGNOFF_SCRIPTS := check check_route clocks netlist_sims bound_sim equivalence equivalence_final
+signoff:
+	rm -rf $(FLOW_DIR)
+	@passed=0; failed=0; \
+	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
+	step $(MAKE) --no-print-directory gds; \
+	step signoff run signoff/$(TOP).toml --record; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) $$script; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # layout pictures of the placed and the routed block, each cell coloured by its unit
 picture: $(FLOW_DIR)/place/$(TOP).odb $(FLOW_DIR)/final/$(TOP).def
