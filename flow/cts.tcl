@@ -10,6 +10,34 @@ routing_layers
 # leaf clusters take at most 8 sinks. The skew bound keeps the builder from spending skew on timing
 # beyond the 150 ps that each tree is allowed.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.12
+
+# tracking tree root
+# The builder leaves the domain clock gate, a single-drive cell in the strip, to drive the wire up to
+# the tracking tree's root buffer inside the region, and that buffer to drive the long wires to both
+# bands. Routed, that took the tracking registers about 0.8 ns past the always-on port registers,
+# against 0.5 ns of port skew. A buf_16 next to the gate now drives the wire, marked always-on so that
+# it stays by the gate, and the root buffers are raised to buf_16.
+set domain_gate [[block] findInst u_trk_clock_gate/u_cell]
+set gated [[$domain_gate findITerm GCLK] getNet]
+set root_loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set master_16 [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_driver [odb::dbInst_create [block] $master_16 trk_clock_root]
+set gate_net [odb::dbNet_create [block] trk_clock_root]
+$gate_net setSigType CLOCK
+odb::dbIntProperty_create $gate_driver always_on 1
+[$gate_driver findITerm A] connect $gated
+[$gate_driver findITerm X] connect $gate_net
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $gate_net
+  set root [$iterm getInst]
+  if {[string match sg13g2_buf_* [[$root getMaster] getName]]} { $root swapMaster $master_16 }
+}
+lassign [$domain_gate getLocation] gate_x gate_y
+$gate_driver setLocation [expr {$gate_x + [[$domain_gate getMaster] getWidth]}] $gate_y
+$gate_driver setPlacementStatus PLACED
+puts "clock: trk_clock_root by the domain gate drives [llength $root_loads] root buffers"
+
 assign_domains
 detailed_placement
 

@@ -11,14 +11,15 @@ foreach inst [[block] getInsts] {
 # outline
 # The outline follows from the netlist. Each region is sized for 62% of its area outside the memories,
 # with the cells as placed: every flop 16.3 um2 larger once it is a scan flop, and the clock trees and
-# timing repair a further 15%. The core is a 3:2 rectangle in whole sites and rows. The always-on
-# strip is an even number of rows along the south edge, so that the rail on the boundary with the
-# tracking region is VSS, which both domains share.
+# timing repair a growth that was measured per region after the clock tree stage (runs/outline.rst).
+# The core is a 3:2 rectangle in whole sites and rows. The always-on strip is an even number of rows
+# along the south edge, so that the rail on the boundary with the tracking region is VSS, which both
+# domains share.
 set site_width 0.48
 set row_height 3.78
 set utilization 0.62
 set scan_growth 16.3
-set layout_growth 1.15
+set growth {aon 1.104 trk 1.122}
 set need {aon 0.0 trk 0.0}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
@@ -29,7 +30,7 @@ foreach inst [[block] getInsts] {
     continue
   }
   if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
-  dict set need $domain [expr {[dict get $need $domain] + $area * $layout_growth / $utilization}]
+  dict set need $domain [expr {[dict get $need $domain] + $area * [dict get $growth $domain] / $utilization}]
 }
 set core_area [expr {[dict get $need aon] + [dict get $need trk]}]
 set core_sites [expr {int(ceil(sqrt(1.5 * $core_area) / $site_width))}]
@@ -182,7 +183,7 @@ dict for {inst which} $band {
   if {$which ne "frame" || [$master isBlock]} continue
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
   if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
-  set frame_need [expr {$frame_need + $area * $layout_growth / $utilization}]
+  set frame_need [expr {$frame_need + $area * [dict get $growth trk] / $utilization}]
 }
 set frame_band [expr {max(150.0, ceil($frame_need / $core_width / $row_height) * $row_height)}]
 set frame_north_pins [expr {$y1 - $sram_1p_height}]

@@ -82,6 +82,7 @@ proc assign_domains {} {
     foreach inst [[block] getInsts] {
       if {[$inst getGroup] ne "NULL"} continue
       if {[odb::dbIntProperty_find $inst netlist] ne "NULL"} continue
+      if {[odb::dbIntProperty_find $inst always_on] ne "NULL"} continue
       if {[[$inst getMaster] isBlock]} continue
       set loads [inst_loads $inst]
       set all_trk [expr {[llength $loads] > 0}]
