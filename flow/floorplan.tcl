@@ -8,6 +8,12 @@ foreach inst [[block] getInsts] {
   odb::dbIntProperty_create $inst netlist 1
 }
 
+# Timing repair may rebuild a clamp from other cells, which then follow their driver into the
+# tracking group. The clamps are kept as instantiated.
+foreach inst [[block] getInsts] {
+  if {[string match u_clamp_* [plain_name $inst]]} { $inst setDoNotTouch 1 }
+}
+
 # outline
 # The outline follows from the netlist. Each region is sized for 62% of its area outside the memories,
 # with the cells as placed: every flop 16.3 um2 larger once it is a scan flop, and the clock trees and

@@ -57,6 +57,15 @@ proc inst_loads {inst} {
   return $loads
 }
 
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { return 1 }
+  }
+  return 0
+}
+
 proc inst_drivers {inst} {
   set drivers {}
   foreach iterm [$inst getITerms] {
@@ -73,7 +82,7 @@ proc inst_drivers {inst} {
 # Cells that the tools add (buffers, clock tree, repair) join no group by themselves. One whose loads
 # all lie in the tracking domain, or whose driver does, joins it, so that it is placed and powered
 # there: the group of its driver, or else the group of most of its loads. Every other one stays in
-# the always-on strip.
+# the always-on strip, and so does any cell on a port's net, since every port is always-on.
 proc assign_domains {} {
   set added 0
   set changed 1
@@ -84,6 +93,7 @@ proc assign_domains {} {
       if {[odb::dbIntProperty_find $inst netlist] ne "NULL"} continue
       if {[odb::dbIntProperty_find $inst always_on] ne "NULL"} continue
       if {[[$inst getMaster] isBlock]} continue
+      if {[drives_port $inst]} continue
       set loads [inst_loads $inst]
       set all_trk [expr {[llength $loads] > 0}]
       set votes {}
