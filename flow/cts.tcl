@@ -22,7 +22,7 @@ set gated [[$domain_gate findITerm GCLK] getNet]
 set root_loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 set master_16 [[ord::get_db] findMaster sg13g2_buf_16]
 set gate_driver [odb::dbInst_create [block] $master_16 trk_clock_root]
-set gate_net [odb::dbNet_create [block] trk_clock_root]
+set gate_net [odb::dbNet_create [block] trk_clock_root_out]
 $gate_net setSigType CLOCK
 odb::dbIntProperty_create $gate_driver always_on 1
 [$gate_driver findITerm A] connect $gated
