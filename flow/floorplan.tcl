@@ -17,7 +17,8 @@ foreach inst [[block] getInsts] {
 # outline
 # The outline follows from the netlist. Each region is sized for 62% of its area outside the memories,
 # with the cells as placed: every flop 16.3 um2 larger once it is a scan flop, and the clock trees and
-# timing repair a growth that was measured per region after the clock tree stage (runs/outline.rst).
+# timing repair a growth that was measured per region on the routed block after its ECO stage
+# (runs/outline.rst).
 # The core is a 3:2 rectangle in whole sites and rows. The always-on strip is an even number of rows
 # along the south edge, so that the rail on the boundary with the tracking region is VSS, which both
 # domains share.
@@ -25,7 +26,7 @@ set site_width 0.48
 set row_height 3.78
 set utilization 0.62
 set scan_growth 16.3
-set growth {aon 1.104 trk 1.122}
+set growth {aon 1.108 trk 1.149}
 set need {aon 0.0 trk 0.0}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
