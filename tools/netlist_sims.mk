@@ -1,6 +1,7 @@
 # netlist simulations: scan shift, power-up and sleep, in four states with Poppy
-# The placed netlist is taken unless SIM_NETLIST names another, with its DEF beside it for the supplies.
-NETLIST_STAGE ?= place
+# The routed netlist after the ECO stage is taken unless SIM_NETLIST names another, with its DEF beside
+# it for the supplies.
+NETLIST_STAGE ?= eco
 SIM_NETLIST ?= $(FLOW_DIR)/$(NETLIST_STAGE)/$(TOP).v
 SIM_DEF ?= $(SIM_NETLIST:.v=.def)
 SIM_DIR ?= build/netlist_sims
