@@ -33,17 +33,29 @@ set before [net_pins]
 
 # repair
 # Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired
-# with 0.4 ns in hand and hold with 0.08 ns: on the first routed block sign-off, which extracts with
-# its own rules and times each corner alone, read setup 0.37 ns and hold 0.07 ns worse than this
-# stage did. Hold at the memory inputs keeps its extra 0.1 ns, as in the earlier stages.
+# with 0.55 ns in hand and hold with 0.08 ns: sign-off, which takes the slow corner's wire capacitance
+# 12% above these rules and times each corner alone, read the labeler's lookup paths 0.40 to 0.44 ns
+# worse than this stage did, since their small gates drive long wires at slews over 1 ns, and hold
+# up to 0.07 ns worse. The repair is let spend more area per step than by default, because it
+# stopped at the margin with room to spare. Hold at the memory inputs keeps its extra 0.1 ns, as in the earlier stages. Slew and
+# capacitance are repaired with 20% in hand before and after, because sign-off takes the slow
+# corner's wire capacitance 12% above these rules, and the hold repair downsizes drivers: delay cells
+# on long configuration nets were left at 322 fF against 300 fF. New cells are legalized before each
+# timing repair, so that it sees them where they will stay.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.4
+repair_design -slew_margin 20 -cap_margin 20
+assign_domains
+detailed_placement
+set_opt_config -area_per_period 20
+repair_timing -setup -setup_margin 0.55
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clocks
 repair_timing -hold -hold_margin 0.08
 unset_clock_uncertainty -hold $sram_clocks
+assign_domains
+detailed_placement
+repair_design -slew_margin 20 -cap_margin 20
 assign_domains
 detailed_placement
 connect_supplies

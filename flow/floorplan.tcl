@@ -26,7 +26,7 @@ set site_width 0.48
 set row_height 3.78
 set utilization 0.62
 set scan_growth 16.3
-set growth {aon 1.108 trk 1.149}
+set growth {aon 1.173 trk 1.152}
 set need {aon 0.0 trk 0.0}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]

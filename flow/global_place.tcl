@@ -5,6 +5,13 @@ set_parasitics
 
 routing_layers
 
+# tie cells
+# Synthesis shares one tie cell among many constant pins, the memories' write masks among them, and
+# placement then buffers that net into a tree across the block. Each constant pin gets its own tie.
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+assign_domains
+
 # placement
 # The target density is the region utilization that the floorplan is sized for, with a little room for
 # the buffers that repair adds. Cells swell where the global routes are crowded, as around the labeler's

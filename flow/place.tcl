@@ -59,6 +59,12 @@ buffer_ports -inputs -outputs
 assign_domains
 detailed_placement
 
+# The scan clamps are kept as inserted from here on, like the netlist's clamps. Marked any earlier,
+# they would get no port buffer, since the port buffering leaves the nets of untouchable drivers alone.
+foreach inst [[block] getInsts] {
+  if {[string match scan_clamp_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # setup repair before the clock tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

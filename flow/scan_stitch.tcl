@@ -155,7 +155,6 @@ proc add_clamp {index net} {
   set box [$pin getBBox]
   $clamp setLocation [expr {[$box xMin] - round(30.0 * [[block] getDbUnitsPerMicron])}] [$box yMin]
   $clamp setPlacementStatus PLACED
-  $clamp setDoNotTouch 1
   return $clamped
 }
 

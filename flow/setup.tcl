@@ -57,6 +57,11 @@ proc inst_loads {inst} {
   return $loads
 }
 
+proc in_strip {inst} {
+  set fence [lindex [[[block] findRegion $::trk_region] getBoundaries] 0]
+  expr {[$inst isPlaced] && [[$inst getBBox] yMax] <= [$fence yMin]}
+}
+
 proc drives_port {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -79,10 +84,12 @@ proc inst_drivers {inst} {
   return $drivers
 }
 
-# Cells that the tools add (buffers, clock tree, repair) join no group by themselves. One whose loads
-# all lie in the tracking domain, or whose driver does, joins it, so that it is placed and powered
-# there: the group of its driver, or else the group of most of its loads. Every other one stays in
-# the always-on strip, and so does any cell on a port's net, since every port is always-on.
+# Cells that the tools add (buffers, clock tree, repair) join no group by themselves. One whose driver
+# lies in the tracking domain joins it, and so does one whose loads all lie there unless the tool put
+# it in the strip, so that it is placed and powered there: the group of its driver, or else the group
+# of most of its loads. Every other one stays in the always-on strip, and so does any cell on a port's
+# net, since every port is always-on. A buffer that the repair put by an always-on driver would
+# otherwise be legalized past the memory rows at the boundary, and leave its driver a long wire.
 proc assign_domains {} {
   set added 0
   set changed 1
@@ -108,6 +115,7 @@ proc assign_domains {} {
           dict incr votes [[$driver getGroup] getName] 1000
         }
       }
+      if {$all_trk && !$from_trk && [in_strip $inst]} { set all_trk 0 }
       if {$all_trk || $from_trk} {
         set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
         [[block] findGroup $best] addInst $inst

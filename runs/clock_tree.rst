@@ -281,3 +281,48 @@ always-on register ``u_ingest/base5_q[2][15]``, and on a skew limit of 0.1 ns:
    CLOCKS FAIL: skew always-on slow 2.455 ns over 0.500; insertion always-on slow 5.483 ns over 4.000;
    skew always-on fast 1.442 ns over 0.500; 1 registers on the wrong tree
    (u_trk/u_filter/g_lane[1].line_near_q[27]$_DFFE_PP0P_ on always-on)
+
+Root by the domain gate and large tree buffers
+----------------------------------------------
+
+The first whole sign-off run failed port skew by 1.89 ns, and the routed
+block of commit ``8668a25`` by 0.777 ns: ``cmd_ready_q`` at 2.586 ns against a
+mean of 3.363 ns over the port registers. The domain clock gate
+(``sg13g2_slgcp_1``) drove 124 fF to the tracking tree's root, a ``buf_8``
+that drove 226 fF, 0.72 and 0.46 ns. A ``buf_16`` (``trk_clock_root``) placed
+next to the gate now drives that wire, and the root buffers are raised to
+``buf_16`` (commit ``df78a82``). An earlier try with chains of ``buf_16`` as
+the builder's root buffers was worse on the same database and was dropped.
+On the block of commit ``f807b6a`` every sign-off clock item passed, port
+skew included.
+
+A second trial limited the builder to large buffers, on the placed database
+of commit ``f807b6a`` at the clock tree stage (no routed wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree buffers
+     - tracking insertion, skew (slow, ns)
+     - always-on insertion, skew (slow, ns)
+     - utilization, strip and tracking
+   * - any ``buf``
+     - 3.436, 0.462
+     - 3.001, 0.276
+     - 60.7%, 60.6%
+   * - ``buf_4``, ``buf_8``, ``buf_16``
+     - 2.893, 0.450
+     - 2.557, 0.164
+     - 61.9%, 61.3%
+   * - ``buf_8``, ``buf_16``
+     - 2.728, 0.352
+     - 2.542, 0.205
+     - 63.5%, 62.9%
+
+Larger buffers take off 0.5 to 0.7 ns but keep 9 to 16 levels, since the
+builder reaches the 3,273 inferred clock gates of the tracking domain through
+a trunk that branches mostly in two, and they cost up to 2.8 points of
+utilization, which the frozen outline does not have. The trial was not
+taken over. Insertion delay and skew stay open (``clock_report`` in
+``signoff/pending``); a trunk that branches eightfold to the clock gates,
+built by script, is the remaining approach.
