@@ -1,8 +1,9 @@
-# clock tree report: arrivals, skew and insertion delay of each tree on the clock tree stage's database
+# clock tree report: arrivals, skew and insertion delay of each tree on the routed database after the
+# ECO stage, with its extracted wires
 # The targets take the database as it stands, so that a report never starts the stages again.
-CLOCK_DB ?= $(FLOW_DIR)/cts/$(TOP).odb
-# on routed wires: CLOCK_DB=$(FLOW_DIR)/eco/$(TOP).odb CLOCK_SPEF=$(FLOW_DIR)/eco/final.spef
-CLOCK_SPEF ?=
+CLOCK_DB ?= $(FLOW_DIR)/eco/$(TOP).odb
+CLOCK_SPEF ?= $(FLOW_DIR)/eco/final.spef
+# at the clock tree stage, on placement wires: CLOCK_DB=$(FLOW_DIR)/cts/$(TOP).odb CLOCK_SPEF=
 CLOCK_SESSION = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) FLOW_DIR=$(FLOW_DIR) laypnr -threads $(THREADS) -exit
 
 .PHONY: clocks clock_move test_clocks
