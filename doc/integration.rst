@@ -103,7 +103,7 @@ or late timing group and the rise or fall table, and its figure is the first
 value of the table (the smallest clock slew and load). Each of the 348 arcs
 (87 outputs) must be faster at the typical corner than at the slow one, and
 faster at the fast corner than at the typical one. On the routed block of
-commit 8668a25 ``make views`` gave these figures, from the late groups:
+commit f807b6a ``make views`` gave these figures, from the late groups:
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +113,28 @@ commit 8668a25 ``make views`` gave these figures, from the late groups:
      - typical (ns)
      - fast (ns)
    * - ``clk_core`` to ``rpt_valid``
-     - 4.831
-     - 3.018
-     - 2.018
+     - 4.579
+     - 2.862
+     - 1.920
    * - ``clk_core`` to ``pm_sleep_ack``
-     - 4.829
-     - 3.017
-     - 2.030
+     - 4.542
+     - 2.841
+     - 1.912
    * - ``cmd_data[0]`` setup to ``clk_core``
-     - -1.202
-     - -0.798
-     - -0.576
+     - -0.922
+     - -0.652
+     - -0.513
    * - ``cmd_data[0]`` hold to ``clk_core``
-     - 1.640
-     - 1.075
-     - 0.763
+     - 1.427
+     - 0.969
+     - 0.726
    * - mean rising clock to output over 87 outputs
-     - 4.910
-     - 3.051
-     - 2.024
+     - 4.579
+     - 2.856
+     - 1.903
 
-The smallest step between corners over the 348 arcs was 0.743 ns from slow to
-typical and 0.395 ns from typical to fast.
+The smallest step between corners over the 348 arcs was 0.496 ns from slow to
+typical and 0.274 ns from typical to fast.
 
 Flat power intent
 -----------------
@@ -147,8 +147,8 @@ the layout. It has the same supplies, power states, isolation strategy and
 level shifter rule, and differs in two lists:
 
 - PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
-  carry VDDT, fillers included (252,186 instances on the routed block of
-  commit 8668a25). PD_AON holds the rest through its scope.
+  carry VDDT, fillers included (250,647 instances on the routed block of
+  commit f807b6a). PD_AON holds the rest through its scope.
 - The isolation strategy names each clamp of the netlist (the cells of
   ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``, and the
   ``scan_clamp_<n>`` cells on the tracking scan chains) with the tracking pin
@@ -166,33 +166,12 @@ by the isolation signal, and when a net driven from PD_TRK reaches an
 always-on cell or a port through no clamp. It judges the domain by placement,
 not by the groups that the file is written from.
 
-On the routed block of commit 8668a25 the check fails on two scan outputs,
-which are not driven while VDDT is off:
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - driver in the tracking fence
-     - location (um)
-     - cause
-   * - ``scan_out[2]``
-     - ``output38724`` (``sg13g2_buf_1``)
-     - 2946.24, 449.82
-     - The last flop of the always-on chain 2 also feeds the tracking
-       domain. A buffer that the electrical repair at placement put on that
-       net counted only its tracking loads, since a port is no cell, and
-       joined the tracking group, and the port buffer behind it followed its
-       driver.
-   * - ``scan_out[5]``
-     - ``output38727`` (``sg13g2_buf_1``)
-     - 2944.32, 449.82
-     - The setup repair after the clock tree rebuilt the clamp
-       ``scan_clamp_5`` as ``remap45068`` (``sg13g2_and2_1``), which lost the
-       clamp's mark as a netlist cell, followed its tracking input into the
-       fence and took the port buffer with it.
-
-The fix belongs to the placement and repair stages, not to the views.
+On the routed block of commit f807b6a the check passes: 81 clamps take
+``u_power_ctrl/iso_en_q``, and no net leaves PD_TRK without a clamp. Two
+conditions keep it so, and the layout flow holds both. A cell that drives a
+port stays in the always-on strip whatever its other loads, and the clamps
+are marked don't-touch, so that timing repair never rebuilds one from other
+cells inside the tracking fence.
 
 Checks of the views
 -------------------

@@ -16,21 +16,25 @@ Floorplan
 
 The outline follows from the synthesized netlist. Each region is sized for
 62% utilization outside the memories with the cells as placed, that is with
-every flop 16.3 um2 larger as a scan flop and 15% more for the clock trees
-and timing repair. The core is a 3:2 rectangle in whole sites and rows, with
-a 10.08 um margin to the die in x and 11.34 um in y.
+every flop 16.3 um2 larger as a scan flop and a growth for the clock trees
+and timing repair of 17.3% in the strip and 15.2% in the tracking region,
+measured on a routed block after its ECO stage (``runs/outline.rst``). The
+core is a 3:2 rectangle in whole sites and rows, with a 10.08 um margin to
+the die in x and 11.34 um in y. The outline is frozen with the RTL.
 
-.. list-table:: Outline from the P = 2 netlist (98,461 cells)
+.. list-table:: Outline from the P = 2 netlist of the frozen RTL (98,576 cells)
    :header-rows: 1
 
    * - item
      - size
+   * - die
+     - 2978.40 x 1995.84 um (5.944 mm2)
    * - core
-     - 2936.16 x 1958.04 um
+     - 2958.24 x 1973.16 um
    * - always-on strip
      - 279.72 um tall (74 rows)
    * - tracking region
-     - 1678.32 um tall
+     - 1693.44 um tall
 
 The strip has an even number of rows, so the rail on the boundary between
 the regions is VSS, which both domains share. Memory rows are placed flush
@@ -72,8 +76,8 @@ below it. Synthesis names registers, clock gates and memories by unit but not
 the logic between them, so an unnamed cell joins the band of the cells it
 drives, and one that drives no named cell that of its drivers. The frame
 band's height is the frame group's cell area as placed, at the region's
-utilization, over the core width (238.1 um for 0.691 mm2), and everything else
-of the tracking region goes to the label band (864.9 um). The 60 um between
+utilization, over the core width (234.4 um for 0.693 mm2), and everything else
+of the tracking region goes to the label band (880.0 um). The 60 um between
 the groups is a routing channel under a placement blockage, and so are the
 18 um strips behind the single-port memories of the mixed label rows, up to
 the back of the two-port memories, since cells there reach their logic only
@@ -202,9 +206,19 @@ Cells that the tree and the repairs add join a tracking group when all
 their loads, or their driver, lie in the tracking domain: the group of the
 driver, or else that of most of the loads. Fillers and antenna diodes join
 the group of the region that holds them. Every other added cell is
-always-on, and one left inside a fence is moved under the boundary before the
+always-on, and so is any cell that drives a port, since every port is
+always-on. One left inside a fence is moved under the boundary before the
 legalizer runs. The clamps on the tracking scan outputs count as netlist
-cells and stay in the strip.
+cells and stay in the strip, and every clamp is marked don't-touch, so that
+timing repair cannot rebuild it from other cells inside a fence.
+
+The builder leaves the domain clock gate, a single-drive cell, to drive the
+wire to the tracking tree's root inside the region. A buf_16
+(``trk_clock_root``) next to the gate now drives that wire, marked always-on
+so that it stays by the gate, and the tracking root buffers are raised to
+buf_16. On the block before this change the tracking registers were clocked
+about 0.8 ns after the always-on port registers, which broke the 0.5 ns port
+skew limit.
 
 The builder puts the memory clock pins later than the register leaves. Each
 is therefore taken from the tree after the build, five buffer levels above
