@@ -47,8 +47,8 @@ listed in ``signoff/pending`` and in the README.
      - While ``scan_mode`` is high, every logic-made reset is driven from the
        ``rst_core_n`` port.
      - scan shift simulation ``make scan_sim`` through all 16 chains, with a
-       load that holds 0 in ``trk_rst_n_q`` (placed netlist so far, routed
-       netlist not yet)
+       load that holds 0 in ``trk_rst_n_q``, on the routed netlist after
+       the ECO stage
    * - DR-4
      - A frame handed over as ``pm_sleep_req`` arrives is lost because busy
        lags, and a tracker packet granted as isolation starts never ends.
@@ -182,9 +182,13 @@ listed in ``signoff/pending`` and in the README.
        utilization check runs on the placed layout before the clock tree and
        repair, so the tracking region reaches about 65% after repair.
      - low
-     - Open. The outline formula must subtract keep-outs and gaps, and the
-       check must also run after global route.
-     - ``make check_def`` on the global route DEF (not run yet)
+     - The growth factors are measured per region on the routed block after
+       its ECO stage, so the outline covers the tree and every repair. The
+       sizing and the check both count the area outside the memories, keep-outs
+       and gaps included, so the two agree, although the rows themselves are
+       fuller than the figure.
+     - ``make check_def`` on the clock tree and final DEFs (60.0% and 61.3% on
+       the final block, ``runs/outline.rst``)
    * - R3-4
      - The interface said that a request falling before ``pm_sleep_ack``
        cancels the sleep, while the controller completes the sequence once

@@ -103,7 +103,7 @@ or late timing group and the rise or fall table, and its figure is the first
 value of the table (the smallest clock slew and load). Each of the 348 arcs
 (87 outputs) must be faster at the typical corner than at the slow one, and
 faster at the fast corner than at the typical one. On the routed block of
-commit f807b6a ``make views`` gave these figures, from the late groups:
+commit 7a66767 ``make views`` gave these figures, from the late groups:
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +113,28 @@ commit f807b6a ``make views`` gave these figures, from the late groups:
      - typical (ns)
      - fast (ns)
    * - ``clk_core`` to ``rpt_valid``
-     - 4.579
-     - 2.862
-     - 1.920
+     - 3.703
+     - 2.326
+     - 1.558
    * - ``clk_core`` to ``pm_sleep_ack``
-     - 4.542
-     - 2.841
-     - 1.912
+     - 3.759
+     - 2.348
+     - 1.572
    * - ``cmd_data[0]`` setup to ``clk_core``
-     - -0.922
-     - -0.652
-     - -0.513
+     - -0.496
+     - -0.394
+     - -0.340
    * - ``cmd_data[0]`` hold to ``clk_core``
-     - 1.427
-     - 0.969
-     - 0.726
+     - 0.978
+     - 0.698
+     - 0.544
    * - mean rising clock to output over 87 outputs
-     - 4.579
-     - 2.856
-     - 1.903
+     - 4.117
+     - 2.568
+     - 1.703
 
-The smallest step between corners over the 348 arcs was 0.496 ns from slow to
-typical and 0.274 ns from typical to fast.
+The smallest step between corners over the 348 arcs was 0.461 ns from slow to
+typical and 0.256 ns from typical to fast.
 
 Flat power intent
 -----------------
@@ -147,8 +147,8 @@ the layout. It has the same supplies, power states, isolation strategy and
 level shifter rule, and differs in two lists:
 
 - PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
-  carry VDDT, fillers included (250,647 instances on the routed block of
-  commit f807b6a). PD_AON holds the rest through its scope.
+  carry VDDT, fillers included (255,099 instances on the routed block of
+  commit 7a66767). PD_AON holds the rest through its scope.
 - The isolation strategy names each clamp of the netlist (the cells of
   ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``, and the
   ``scan_clamp_<n>`` cells on the tracking scan chains) with the tracking pin
@@ -166,7 +166,7 @@ by the isolation signal, and when a net driven from PD_TRK reaches an
 always-on cell or a port through no clamp. It judges the domain by placement,
 not by the groups that the file is written from.
 
-On the routed block of commit f807b6a the check passes: 81 clamps take
+On the routed block of commit 7a66767 the check passes: 81 clamps take
 ``u_power_ctrl/iso_en_q``, and no net leaves PD_TRK without a clamp. Two
 conditions keep it so, and the layout flow holds both. A cell that drives a
 port stays in the always-on strip whatever its other loads, and the clamps

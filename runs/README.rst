@@ -2,6 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow that decided something, with its record.
+The RTL is frozen from commit ``e3eea88`` and the outline from commit
+``7a66767`` (``outline.rst``): a later change to either needs a reason from a
+report, a review finding or a failing test. ``signoff.csv`` is written by
+``signoff run signoff/ttp.toml --record`` and holds the figures of the last
+recorded run (``make signoff`` on commit ``b14132c``).
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and the
 setup uncertainty in, from the last stage that was timed: placement with
 ideal clocks, the clock tree stage with the built trees and placement
@@ -196,3 +201,40 @@ marks a figure not measured.
      - -
      - 0
      - 3,863,371
+   * - ``outline.rst``, labeler lookups a cycle ahead, buf_16 domain root
+     - 98,576 cells (``1b59b67``)
+     - ECO on the routed database
+     - 0.242
+     - 0
+     - 0.085
+     - -
+     - 0
+     - -
+   * - ``outline.rst``; ``signoff_second.rst``, whole sign-off of this block
+     - 98,576 cells (``f807b6a``)
+     - sign-off, extracted wires, every mode and corner
+     - 0.019
+     - 0
+     - 0.111
+     - -
+     - 0
+     - -
+   * - ``signoff_second.rst``, ties per pin, port buffers on the scan clamps,
+       slew margins, ECO setup margin 0.55 ns
+     - 98,576 cells (``7a66767``, outline of ``4fd9a49``)
+     - sign-off of slack, electrical and clocks
+     - 0.487
+     - 0
+     - 0.112
+     - -
+     - 0
+     - -
+   * - ``signoff_second.rst``, ``outline.rst``, frozen outline, ``make signoff``
+     - 98,576 cells (``7a66767``, run on ``b14132c``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS
+     - 0.122
+     - 0
+     - 0.109
+     - 180
+     - 0
+     - -
