@@ -3,10 +3,10 @@
 # tighter than the tree. With limits above the current tree it must pass, so that each failure is the
 # case's own.
 set -e
-database=${1:-build/flow/cts/ttp.odb}
+database=${1:-build/flow/eco/ttp.odb}
 work=${2:-build/flow/test_clocks}
 mkdir -p "$work"
-loose="CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=0.5"
+loose="CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=1.0"
 
 make -s --no-print-directory clock_move CLOCK_DB="$database" MOVED_DB="$work/moved.odb" > "$work/move.log" 2>&1 \
   || { tail -5 "$work/move.log"; echo "FAIL: the moved database was not written"; exit 1; }
@@ -17,7 +17,8 @@ run() {
   env "$@" make -s --no-print-directory clocks > "$work/$log.log" 2>&1 && echo 0 || echo $?
 }
 good=$(run good CLOCK_DB="$database" $loose)
-moved=$(run moved CLOCK_DB="$work/moved.odb" $loose)
+# the moved copy has no extracted wires of its own, so it is timed on placement estimates
+moved=$(run moved CLOCK_DB="$work/moved.odb" CLOCK_SPEF= $loose)
 tight=$(run tight CLOCK_DB="$database" CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=0.1)
 
 [ "$good" -eq 0 ] && grep -q '^CLOCKS PASS$' "$work/good.log" \
