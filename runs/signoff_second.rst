@@ -119,4 +119,12 @@ capacitance 12% above the extraction rules, so the ECO setup margin was
 raised from 0.4 to 0.55 ns. The outline was then derived again
 (``runs/outline.rst``), and the final block passed.
 
+At placement, with ideal clocks, the final flow reads -0.511 ns of setup on a
+filter register (``g_lane[1].vertical_q[16]``) and -3.716 ns of recovery on
+the filter's reset release, which placement buffers as a chain of about 40
+cells. The stages after the tree repair both, and sign-off passes, but the
+placement figure no longer meets the -0.32 ns bar that placement met at RTL
+``3677f1d`` (+0.265 ns), since the flow now repairs slew and port buffers
+differently.
+
 Not run: the kit's extra DRC rules and the density rules.
