@@ -124,7 +124,7 @@ filter register (``g_lane[1].vertical_q[16]``) and -3.716 ns of recovery on
 the filter's reset release, which placement buffers as a chain of about 40
 cells. The stages after the tree repair both, and sign-off passes, but the
 placement figure no longer meets the -0.32 ns bar that placement met at RTL
-``3677f1d`` (+0.265 ns), since the flow now repairs slew and port buffers
-differently.
+``3677f1d`` (+0.265 ns). The cause of the change at placement was not
+looked into.
 
 Not run: the kit's extra DRC rules and the density rules.
