@@ -15,41 +15,47 @@ foreach inst [[block] getInsts] {
 }
 
 # outline
-# The outline follows from the netlist. Each region is sized for 62% of its area outside the memories,
-# with the cells as placed: every flop 16.3 um2 larger once it is a scan flop, and the clock trees and
-# timing repair a growth that was measured per region on the routed block after its ECO stage
-# (runs/outline.rst).
-# The core is a 3:2 rectangle in whole sites and rows. The always-on strip is an even number of rows
-# along the south edge, so that the rail on the boundary with the tracking region is VSS, which both
-# domains share.
+# The outline was frozen with the RTL and is placed as fixed figures, so that a netlist change shows as
+# utilization and never moves it. runs/outline.rst derives it: each region sized for 62% of its area
+# outside the memories as placed, from the synthesized cells with every flop 16.3 um2 larger once it
+# is a scan flop, and clock trees and timing repair at a growth of 1.173 in the strip and 1.152 in the
+# tracking region. The strip is an even number of rows along the south edge, so that the rail on the
+# boundary with the tracking region is VSS, which both domains share.
 set site_width 0.48
 set row_height 3.78
-set utilization 0.62
-set scan_growth 16.3
-set growth {aon 1.173 trk 1.152}
-set need {aon 0.0 trk 0.0}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / [[block] getDbUnitsPerMicron] ** 2}]
-  set domain [expr {[string match "$trk_prefix*" [plain_name $inst]] ? "trk" : "aon"}]
-  if {[$master isBlock]} {
-    dict set need $domain [expr {[dict get $need $domain] + $area}]
-    continue
-  }
-  if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
-  dict set need $domain [expr {[dict get $need $domain] + $area * [dict get $growth $domain] / $utilization}]
-}
-set core_area [expr {[dict get $need aon] + [dict get $need trk]}]
-set core_sites [expr {int(ceil(sqrt(1.5 * $core_area) / $site_width))}]
-set core_rows [expr {int(ceil(sqrt($core_area / 1.5) / $row_height))}]
-set strip_rows [expr {2 * int(ceil([dict get $need aon] / ($core_sites * $site_width) / $row_height / 2))}]
+set core_sites 6163
+set core_rows 522
+set strip_rows 74
 set margin_x 10.08
 set margin_y 11.34
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set strip_height [expr {$strip_rows * $row_height}]
-puts [format "floorplan: core %.2f x %.2f um, strip %.2f um tall, needed %.3f mm2 always-on and %.3f mm2 tracking" \
-  $core_width $core_height $strip_height [expr {[dict get $need aon] / 1e6}] [expr {[dict get $need trk] / 1e6}]]
+
+# planned utilization of this netlist in the frozen outline, by the same estimate
+set scan_growth 16.3
+set growth {aon 1.173 trk 1.152}
+set cells {aon 0.0 trk 0.0}
+set memories {aon 0.0 trk 0.0}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / [[block] getDbUnitsPerMicron] ** 2}]
+  set domain [expr {[string match "$trk_prefix*" [plain_name $inst]] ? "trk" : "aon"}]
+  if {[$master isBlock]} {
+    dict set memories $domain [expr {[dict get $memories $domain] + $area}]
+    continue
+  }
+  if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
+  dict set cells $domain [expr {[dict get $cells $domain] + $area * [dict get $growth $domain]}]
+}
+set region_area [dict create aon [expr {$core_width * $strip_height}] \
+  trk [expr {$core_width * ($core_height - $strip_height)}]]
+foreach domain {aon trk} {
+  set free [expr {[dict get $region_area $domain] - [dict get $memories $domain]}]
+  puts [format "floorplan: %s planned utilization %.1f%% against 62%%" $domain \
+    [expr {100.0 * [dict get $cells $domain] / $free}]]
+}
+puts [format "floorplan: core %.2f x %.2f um, strip %.2f um tall" $core_width $core_height $strip_height]
 set x0 $margin_x
 set y0 $margin_y
 set x1 [expr {$x0 + $core_width}]
@@ -179,20 +185,12 @@ set sram_2p_height [height_of [lindex $stats 0]]
 place_row $baselines [expr {$strip_top - 2 * $row_height - $sram_1p_height}] R0
 
 # frame group: the delta and filtered frames in two facing rows, the north one against the north edge
-# The band between them holds the frame writer and the filter, so it is sized for their cells at the
-# region's utilization, and the rest of the height goes to the label band. A wider band fills with
-# labeler logic, whose nets can leave it only through its west end, because no vertical layer crosses
-# a memory row. The filtered banks, which the labeler reads, stand westmost in the south row, next to
-# the west channel that leads to the label band.
-set frame_need 0.0
-dict for {inst which} $band {
-  set master [$inst getMaster]
-  if {$which ne "frame" || [$master isBlock]} continue
-  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
-  if {[string match sg13g2_dfrbp* [$master getName]]} { set area [expr {$area + $scan_growth}] }
-  set frame_need [expr {$frame_need + $area * [dict get $growth trk] / $utilization}]
-}
-set frame_band [expr {max(150.0, ceil($frame_need / $core_width / $row_height) * $row_height)}]
+# The band between them holds the frame writer and the filter. It was sized with the outline for their
+# cells at 62% (0.693 mm2) and is now fixed at 62 rows, the rest of the height going to the label band.
+# A wider band fills with labeler logic, whose nets can leave it only through its west end, because no
+# vertical layer crosses a memory row. The filtered banks, which the labeler reads, stand westmost in the
+# south row, next to the west channel that leads to the label band.
+set frame_band [expr {62 * $row_height}]
 set frame_north_pins [expr {$y1 - $sram_1p_height}]
 set frame_south_pins [expr {$frame_north_pins - $frame_band}]
 place_row [lrange $deltas 0 5] $frame_north_pins R0
@@ -214,7 +212,7 @@ set label_south_pins [expr {$strip_top + 2 * $row_height + $sram_2p_height}]
 set label_band [expr {$label_north_pins - $label_south_pins}]
 place_row [concat $labels [lrange $stats 0 1]] $label_north_pins R0 $crossing_gap
 place_row [concat [lrange $stats 2 3] $tracks] $label_south_pins MX
-puts [format "floorplan: frame band %.1f um for %.3f mm2, label band %.1f um" $frame_band [expr {$frame_need / 1e6}] $label_band]
+puts [format "floorplan: frame band %.1f um, label band %.1f um" $frame_band $label_band]
 
 # tracking regions
 # TRK holds the label group from the strip to the top of the label north row, and TRK_FRAME the frame

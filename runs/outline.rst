@@ -102,3 +102,14 @@ The core is larger than the plan's estimate of 2.79 x 1.86 mm, because the
 synthesized logic with scan flops is larger than the 1.9 mm2 that the plan
 assumed. The outline is frozen with the RTL: the factors change only with a
 reason from a report.
+
+Fixed figures
+-------------
+
+Since the freeze the floorplan script places the outline as fixed figures
+(6,163 sites by 522 rows, a strip of 74 rows and a frame band of 62 rows)
+and no longer derives it from the netlist, so that a change of the netlist
+shows as utilization. It still prints the utilization that its estimate
+gives for each region against 62%. With the frozen netlist the script wrote
+the same floorplan DEF as the derivation above (61.0% planned in the strip,
+62.1% in the tracking region).
