@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-set of cases (R2) came from a later reading of the plan. The changes that the
-design then made to the plan (two lanes, the flat equivalence table, the
-watershed that sweeps until no label changes with a second statistics pass,
-per-unit reset synchronizers, the floorplan bands, the baseline load frame)
-were reviewed the same way, by an engineer who had no part in them (R3). Each finding below is
-given with its failing case, its severity, the fix that was taken into the
+The plan (requirements and plan only) was reviewed before design work by
+working concrete cases through it (DR). A second set of cases (R2) came from a
+later reading of the plan. The changes that the design then made to the plan
+(two lanes, the flat equivalence table, the watershed that sweeps until no
+label changes with a second statistics pass, per-unit reset synchronizers, the
+floorplan bands, the baseline load frame) were reviewed the same way, from the
+requirements and the changed specification only, outside the work that made
+them (R3). The watershed's walks, which replaced its sweeps, were reviewed
+the same way (R4). Each finding below is given with its failing case, its severity, the fix that was taken into the
 specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
 listed in ``signoff/pending`` and in the README.
@@ -165,10 +166,10 @@ listed in ``signoff/pending`` and in the README.
        whose root is the second peak moves the new code one chain step a
        sweep, so the frame takes 645,919 cycles against 155,000.
      - medium
-     - None yet. A bound needs a different split method (for example pointer
-       jumping on stored successor directions) or a sweep limit that the
-       reference model follows. Open, listed in ``signoff/pending``.
-     - own test ``make bound_sim``, which fails on it
+     - The sweeps were replaced by walks that resolve each node once, with a
+       resolved flag in the filtered word and a derived worst case of 75,592
+       cycles (specification, Watershed). The method was reviewed as R4.
+     - own test ``make bound_sim`` (zigzag, spiral and full-frame cases)
    * - R3-2
      - The frame band was sized from named cells only, which left out about
        0.11 mm2 of the filter's and frame writer's logic, so the band was 16%
@@ -197,3 +198,59 @@ listed in ``signoff/pending`` and in the README.
      - The documents now give the controller's behaviour: a fall after the
        commit completes the sleep and wakes at once.
      - bench run ``sleep`` (two-cycle request, and a cancelled one)
+   * - R4-1
+     - Two contacts whose tops clamp at 32,767 on five nodes each. The four
+       top nodes beside each listed peak had no larger neighbour, so they were
+       roots that kept ``L``, and ``L`` took 121 of 135 nodes with its
+       centroid between the contacts.
+     - high
+     - A neighbour is higher when its value is larger, or equal and later in
+       raster order, the peak rule's own order, so a flat top drains to its
+       listed peak. The reference model follows. A root below the peak
+       threshold or past the 32nd listed peak still keeps ``L``, which the
+       specification states.
+     - bench run ``watershed`` (its plateau frame)
+   * - R4-2
+     - The statistics text let the first node of an empty record write the
+       whole record, which would clear the peak count that the peak count
+       step wrote before it, so no label would be split.
+     - medium
+     - The specification states that the statistics pass never changes
+       ``peaks``, and that the clear before the second pass leaves it at 0,
+       which nothing reads.
+     - bench runs ``watershed`` and ``workload`` (both split)
+   * - R4-3
+     - The neighbourhood read placed the west wrap at ``k = 0`` in the next
+       node group and left the panel edges open. Taking the group modulo 8
+       made columns 0 and 63 neighbours and gave 31 wrong labels.
+     - medium
+     - The west wrap is into the previous group and the east into the next,
+       and rows and columns outside the panel are ignored.
+     - ``make bound_sim`` full-frame case (components on both edges)
+   * - R4-4
+     - The text said that the order of nodes in chains did not change the
+       count, but each walk adds its word read.
+     - low
+     - It changes the time, not the bound.
+     - specification only
+   * - R4-5
+     - The choice of method counted pointer jumping's 67,584 cycles against
+       it, while the walks' bound is higher.
+     - low
+     - Memory is given as the reason, with both times side by side.
+     - specification only
+   * - R4-6
+     - With every code in use, a label with two peaks is not split, but its
+       peaks were marked resolved, against the sentence that no node outside
+       a split label changes.
+     - low
+     - The sentence now covers labels, and says that such peaks may be left
+       resolved, which no later step reads.
+     - specification only
+   * - R4-7
+     - The margin under the schedule rested on the workload's measured frame,
+       not on the worst case.
+     - low
+     - The schedule gives each step's worst case and their sum, 85,660
+       cycles against 155,000.
+     - specification only

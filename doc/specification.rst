@@ -118,48 +118,69 @@ the sequencer ``ttp_trk_seq``. All tracking parameters are latched by the
 sequencer when it starts a frame, so a register write during a frame takes
 effect at the next frame.
 
-.. list-table:: Frame schedule at P = 2 (clk_core cycles)
+.. list-table:: Frame schedule at P = 2, worst case of each step (clk_core cycles)
    :header-rows: 1
 
-   * - pass
-     - cycles
+   * - step
+     - worst case
      - unit
+   * - from the ``afe_eof`` beat to the start of the filter pass, sequencer idle
+     - 27
+     - ``ttp_frame_writer``, ``ttp_trk_seq``
    * - filter
-     - 1,024 plus latency
+     - 1,065
      - ``ttp_filter``
    * - label pass (statistics records cleared alongside)
-     - 1,024 plus latency
+     - 1,092
      - ``ttp_labeler``, ``ttp_stats``
-   * - seam merge
-     - about 290 for the one seam: 6 a row plus one a valid pair
+   * - seam merge: 196 plus one a valid seam pair (at most 94)
+     - 290
      - ``ttp_labeler``
    * - relabel
-     - 512
+     - 516
      - ``ttp_labeler``
-   * - peak count
-     - up to 32
+   * - peak count: two plus one a listed peak
+     - 34
      - ``ttp_labeler``, ``ttp_stats``
-   * - statistics pass
-     - 1,024, plus queue stalls and drain
+   * - statistics pass, queue drain included
+     - 1,037
      - ``ttp_stats``
    * - watershed
-     - sweeps until no label changes
+     - 75,592 (see Watershed)
      - ``ttp_watershed``
    * - statistics clear and pass again, only if the watershed split a component
-     - about 1,300
+     - 257 + 3,084
      - ``ttp_stats``
-   * - tracker
-     - up to about 4,000
+   * - tracker, assignment bound 1,551 included
+     - 2,559
      - ``ttp_tracker``
-   * - report
-     - up to 21 beats
+   * - report, ``rpt_ready`` held high: five cycles a beat
+     - 100
      - ``ttp_report_fmt``
+   * - hand-overs between steps, one cycle each
+     - 7
+     - ``ttp_trk_seq``
+
+Frame time bound. The worst cases add up to 85,660 cycles, of which the
+watershed takes 75,592, against the 155,000 cycles of a frame at 1,000
+frames/s, which leaves 69,340 (45%). Each figure is derived from the RTL for
+any input frame and any register values, step by step in
+``doc/frame_time.rst``. The tracker's and the report's
+largest figures cannot occur in the same frame, and the second statistics pass
+is taken at its hard bound of one pushed run a lane and step (3,084), above the
+2,061 that the worst label pattern found reaches. The bound holds with
+``rpt_ready`` high and no read response holding the report port. A low
+``rpt_ready`` stops the report and with it the frame, and a read response
+delays the frame header by the length of that packet. The frame after a late
+frame waits for it, and ``afe_sof`` beats that find both delta buffers owned
+are dropped (see Frame writer). The bench runs the constructed worst cases of
+the watershed with ``make bound_sim``.
 
 The plan allowed under 7,000 cycles for a frame at the peak workload with
 eight lanes. With the two lanes chosen (see ``runs/p_choice.rst``), the
-bench's workload run measures 12,461 cycles from the ``afe_eof`` beat to the
-last report beat (``FIGURE frame_cycles``), which leaves more than 140,000 of
-the 155,000 cycles available at 1,000 frames/s. No table flattening follows
+bench's workload run (``+test=workload``) measures the cycles from the
+``afe_eof`` beat to the last report beat as ``FIGURE frame_cycles``, and the
+worst case above bounds every frame. No table flattening follows
 the seam merge, because the equivalence table is kept flat, and the relabel
 pass writes the final labels back instead.
 
@@ -325,7 +346,11 @@ final label ``L`` (neither 0 nor 255) adds to record ``L``. Because all sums
 saturate and every term is non-negative, the order of accumulation does not
 change the result. The peak is the node with the largest ``f``, and of equal
 values the one with the smaller raster index. A record with ``count = 0`` is
-empty, and the first node to reach it sets its bounding box and peak.
+empty, and the first node to reach it sets its bounding box and peak. The
+statistics pass never changes ``peaks``, which only the peak count writes, so
+the peak count may come before it. The clear before the second statistics pass
+of a split frame leaves ``peaks`` at 0, and nothing reads it after the
+watershed.
 
 All 256 records are cleared (written to zero) during the label pass, through
 the write port, when the banks are otherwise idle. No update therefore adds to
@@ -353,19 +378,117 @@ allocated with ``eq[c] = c``) and not already given out by the watershed in
 this frame. If no code is free, that peak takes none and the label exhaustion
 flag is set.
 
-Within the component, the successor of a node ``n`` is the neighbour ``q``
-among its eight with final label ``L`` and ``f(q) > f(n)`` whose ``f(q)`` is
-largest, and of equal values the first in the order NW, N, NE, W, E, SW, S,
-SE. A node without a successor is a root. A root that is a listed peak of
-``L`` with a code keeps that code, and every other root keeps ``L``. Every
-node takes the label of the root at the end of its chain of successors.
+Within the component, a neighbour ``q`` is *higher* than a node ``n`` when
+``f(q) > f(n)``, or when ``f(q) = f(n)`` and ``q`` comes after ``n`` in raster
+order (E, SW, S or SE of ``n``). This is the order of the peak rule, so a flat
+top drains to its listed peak, its last node in raster order. The successor of
+``n`` is the higher neighbour with final label ``L`` whose ``f(q)`` is largest,
+and of equal values the first in the order NW, N, NE, W, E, SW, S, SE.
+Neighbours outside the panel are ignored. A node without a successor is a root,
+and a root is a node that meets the peak rule's comparisons. A root that is a
+listed peak of ``L`` with a code keeps that code, and every other root keeps
+``L``. Every node takes the label of the root at the end of its chain of
+successors. Note that a root below ``PEAK_THRESHOLD``, or one beyond the 32nd
+listed peak, is no listed peak, so its nodes stay with ``L``.
 
-The hardware reaches this by sweeps over the bounding box, alternating in
-direction, that set each node to its successor's current label, and it repeats
-them until a sweep changes no label. The result does not depend on the sweep
-order. If any component was split, every record is cleared and the statistics
-pass runs again over the new labels, which accumulates the statistics of the
-new components.
+Two labeled nodes that are neighbours always carry the same final label (see
+the reference rule above), so within the component the test "final label
+``L``" is the same as "a label from 1 to 254". The split relies on this, because
+it rewrites labels while it works.
+
+Resolved flag. Bit 15 of each node's 16 bits in the filtered frame is its
+resolved flag. The filter writes every node with the flag clear, and nothing
+but the watershed sets it. Every reader of filtered values takes bits 14 to 0
+only. A node is resolved once its label holds its result.
+
+Codes. Labels ``L`` from 1 to 254 are visited in increasing order, and the
+record is read for each label that has a listed peak. For a label with
+``peaks >= 2`` the peak list is scanned in order, codes are given as above,
+and every listed peak of ``L`` is resolved at once: its label is written with
+its code (``L`` for the first, and for one that found no free code) and its
+flag is set. A listed peak has no higher neighbour, so it is a root. A label
+that has been given at least one new code is a *split label*. No label outside
+a split label changes, and a label with two or more peaks but no new code keeps
+the label of every node (its listed peaks may be left resolved, which no later
+step reads).
+
+Walks. The frame is then scanned in word order, and each node that carries a
+split label and is not resolved starts a walk:
+
+1. Find. From the start node, each step reads the node's neighbourhood (labels,
+   values and flags of its eight neighbours) and takes its successor. The walk
+   ends at the first node that has no successor (a root) or whose successor is
+   resolved. The result is the label of that root, or of that resolved
+   successor.
+2. Write. From the start node again, each step reads the neighbourhood, writes
+   the result into the node's label, sets its flag and moves to the successor,
+   until the node written is the root or its successor is resolved.
+
+A root that is not a listed peak is not resolved until a walk reaches it, and
+its label is still ``L`` then, so it passes ``L`` on. A resolved node holds the
+label of the root at the end of its own chain, and so does every node that
+reaches it. Each successor is higher than its node in a strict order, so no walk meets itself, and
+every node is written exactly once, by the walk that first reaches it. Because
+the scan's copy of a word can be stale after a walk, the word is read again
+before the scan moves to its next node. The result does not depend on the scan
+order.
+
+If any component was split, every record is cleared and the statistics pass
+runs again over the new labels, which accumulates the statistics of the new
+components.
+
+Choice of method. Pointer jumping needs an 11-bit pointer for each of the
+2,048 nodes, 22.5 kbit that no memory has free in this step. The filtered word
+has one spare bit, the label word none, the delta buffer goes back to the frame
+writer after the filter pass, and a further SRAM would change the floorplan
+and the memory count. The walks need only the one spare bit and a masked write
+path into the filtered banks, they reuse the unit's neighbourhood window and
+successor logic, and they write each node once. Their time, below, is of the
+same order as the ``ceil(log2 2048) = 11`` rounds of pointer jumping would
+take at three port cycles a node (67,584 cycles), so memory decides.
+
+Cycle budget of the watershed. A neighbourhood read is nine word reads on the
+label and filtered ports together (rows ``r - 1`` to ``r + 1`` and word
+columns ``k - 1`` to ``k + 1``). At ``k = 0`` the west neighbours lie in word
+column 7 of the previous node group (``m - 1``), and at ``k = 7`` the east
+neighbours in word column 0 of the next (``m + 1``). Rows -1 and 32, and
+columns -1 and 64, are outside the panel. The unit must meet these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - at most (cycles)
+   * - visit of a label in the code step, without a listed peak
+     - 1
+   * - record read of a label with a listed peak
+     - 4
+   * - peak list scan of a label with ``peaks >= 2``
+     - 33
+   * - scan of one word (read and test of its eight nodes)
+     - 12
+   * - find step (neighbourhood read and successor)
+     - 15
+   * - write step (neighbourhood read, successor and write)
+     - 16
+   * - word read again after a walk
+     - 4
+
+With ``N`` nodes in split labels, at most 32 labels with a listed peak and at
+most 16 split labels (each has two listed peaks), the watershed takes at most
+
+.. code-block:: text
+
+   254 + 32 x 4 + 16 x 33           codes        910
+   256 x 12                         scan       3,072
+   N x (15 + 16 + 4), N <= 2,046    walks     71,610
+                                    total     75,592
+
+cycles. Every node of a split label is found and written once and ends one
+walk at most, and the two listed peaks of a split label are never walked.
+The worst case is a frame whose foreground is one component of all 2,048
+nodes with two listed peaks and a free code. How the nodes are ordered into
+chains changes the number of walks and so the time, but not the bound.
 
 Tracker
 ~~~~~~~

@@ -381,16 +381,22 @@ def watershed(labels, filtered, records, peak_list, code_free):
         members = [(r, c) for r in range(ROWS) for c in range(COLS) if int(labels[r, c]) == label]
         successor = {}
         for r, c in members:
+            own = int(filtered[r, c])
             best = None
-            best_value = int(filtered[r, c])
+            best_value = own
             for dr, dc in NEIGHBOURS:
                 rr, cc = r + dr, c + dc
                 if not (0 <= rr < ROWS and 0 <= cc < COLS):
                     continue
                 if int(labels[rr, cc]) != label:
                     continue
-                if int(filtered[rr, cc]) > best_value:
-                    best_value = int(filtered[rr, cc])
+                # higher in the peak rule's order: larger, or equal and later in raster order
+                value = int(filtered[rr, cc])
+                later = dr > 0 or (dr == 0 and dc > 0)
+                if value < own or (value == own and not later):
+                    continue
+                if best is None or value > best_value:
+                    best_value = value
                     best = (rr, cc)
             successor[(r, c)] = best
         for r, c in members:
