@@ -13,7 +13,11 @@ module ttp_filter #(
 
   input  logic              fr_en,
   input  logic [7:0]        fr_addr,
-  output logic [127:0]      fr_data
+  output logic [127:0]      fr_data,
+
+  input  logic              fw_en,
+  input  logic [7:0]        fw_addr,
+  input  logic [7:0]        fw_mask
 );
 
   localparam int WIDTH = ttp_pkg::COLS / LANES;
@@ -366,18 +370,29 @@ module ttp_filter #(
     end
   end
 
-  // filtered frame banks and their read port
+  // resolved flags: bit 15 of the nodes in fw_mask
+  logic [127:0] flag_data;
+  logic [127:0] flag_mask;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      flag_data[16*m +: 16] = 16'h8000;
+      flag_mask[16*m +: 16] = {fw_mask[m], 15'd0};
+    end
+  end
+
+  // filtered frame banks, their read port and the flag writes
   logic             read_issue_q;
   logic [3:0][31:0] sram_rdata;
 
   for (genvar j = 0; j < 4; j++) begin : g_bank
     ttp_sram_1p u_sram (
       .clk   (clk),
-      .en    (write_clamp_q | fr_en),
-      .we    (write_clamp_q),
-      .addr  (write_clamp_q ? address_clamp_q : fr_addr),
-      .wdata (write_data[32*j +: 32]),
-      .wmask (write_mask[32*j +: 32]),
+      .en    (write_clamp_q | fr_en | fw_en),
+      .we    (write_clamp_q | fw_en),
+      .addr  (write_clamp_q ? address_clamp_q : fw_en ? fw_addr : fr_addr),
+      .wdata (fw_en ? flag_data[32*j +: 32] : write_data[32*j +: 32]),
+      .wmask (fw_en ? flag_mask[32*j +: 32] : write_mask[32*j +: 32]),
       .rdata (sram_rdata[j])
     );
   end
@@ -399,5 +414,7 @@ module ttp_filter #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(fr_en && write_clamp_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fw_en && write_clamp_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fw_en && fr_en));
 
 endmodule

@@ -45,6 +45,9 @@ module ttp_tracking (
   logic [7:0]   stats_fr_addr;
   logic         watershed_fr_en;
   logic [7:0]   watershed_fr_addr;
+  logic         fw_en;
+  logic [7:0]   fw_addr;
+  logic [7:0]   fw_mask;
 
   // label port
   logic         lr_en;
@@ -232,7 +235,10 @@ module ttp_tracking (
     .dr_data (dr_data),
     .fr_en   (fr_en),
     .fr_addr (fr_addr),
-    .fr_data (fr_data)
+    .fr_data (fr_data),
+    .fw_en   (fw_en),
+    .fw_addr (fw_addr),
+    .fw_mask (fw_mask)
   );
 
   ttp_labeler u_labeler (
@@ -282,6 +288,9 @@ module ttp_tracking (
     .fr_en      (watershed_fr_en),
     .fr_addr    (watershed_fr_addr),
     .fr_data    (fr_data),
+    .fw_en      (fw_en),
+    .fw_addr    (fw_addr),
+    .fw_mask    (fw_mask),
     .peak_valid (peak_valid),
     .peak_row   (peak_row),
     .peak_col   (peak_col),
