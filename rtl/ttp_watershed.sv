@@ -160,18 +160,45 @@ module ttp_watershed
   assign fw_mask = flag_mask_q;
 
   // lowest free code
+  // The code is taken from a register one cycle ahead, because a search of 256 codes and the label
+  // write behind it do not fit one cycle. The next and the one after it are both searched, so that a
+  // code given in a cycle only selects between them.
+  logic         giving;
   logic [255:0] available;
+  logic [255:0] after;
+  logic [255:0] available_below;
+  logic [255:0] after_below;
+  logic [255:0] lowest_q;
+  logic         code_valid_q;
   logic [7:0]   code;
-  logic         code_valid;
 
   always_comb begin
     available = free_q & ~given_q;
-    code_valid = |available;
+    after = available & ~lowest_q;
+    available_below = available << 1;
+    after_below = after << 1;
+    for (int s = 1; s < 256; s = s * 2) begin
+      available_below = available_below | (available_below << s);
+      after_below = after_below | (after_below << s);
+    end
     code = '0;
-    for (int c = 255; c >= 0; c--) begin
-      if (available[c]) begin
-        code = 8'(c);
+    for (int c = 0; c < 256; c++) begin
+      if (lowest_q[c]) begin
+        code = code | 8'(c);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lowest_q <= '0;
+      code_valid_q <= 1'b0;
+    end else if (giving) begin
+      lowest_q <= after & ~after_below;
+      code_valid_q <= |after;
+    end else begin
+      lowest_q <= available & ~available_below;
+      code_valid_q <= |available;
     end
   end
 
@@ -214,6 +241,7 @@ module ttp_watershed
     pick_rest = scan_vector & ~(8'd1 << pick_node);
   end
 
+  assign giving = (state == S_CODES) && listed_q[0] && !first_q && code_valid_q;
   assign walk_start = pick_valid_q && split_label_q[pick_label_q];
   assign last_word = (word_q == {scan_last_q, 3'd7});
 
@@ -468,15 +496,16 @@ module ttp_watershed
         // codes for later peaks, every listed peak resolved
         S_CODES: begin
           logic coding;
-          coding = listed_q[peak_index_q] && !first_q && code_valid;
-          if (listed_q[peak_index_q]) begin
+          coding = listed_q[0] && !first_q && code_valid_q;
+          listed_q <= listed_q >> 1;
+          if (listed_q[0]) begin
             flag_en_q <= 1'b1;
             flag_addr_q <= {peak_row[peak_index_q], peak_col[peak_index_q][2:0]};
             flag_mask_q <= 8'd1 << peak_col[peak_index_q][5:3];
             if (first_q) begin
               first_q <= 1'b0;
-            end else if (code_valid) begin
-              given_q[code] <= 1'b1;
+            end else if (code_valid_q) begin
+              given_q <= given_q | lowest_q;
               coded_q <= 1'b1;
             end else begin
               exhausted_q <= 1'b1;
