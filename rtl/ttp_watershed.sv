@@ -623,22 +623,36 @@ module ttp_watershed
 
         // A find ends at a root or at a resolved successor, and the write that follows stops at the
         // same node, because every node before it is still unresolved when its successor is taken.
+        // The centre read of the next step goes out with the decision.
         S_COLLECT: begin
           if (best_done_q) begin
-            read_index_q <= '0;
-            if (!best_valid_q || best_flag_q) begin
-              if (!writing_q) begin
+            logic       walk_end;
+            logic       restart;
+            logic [4:0] next_row;
+            logic [5:0] next_col;
+            walk_end = !best_valid_q || best_flag_q;
+            restart = walk_end && !writing_q;
+            next_row = restart ? start_row_q : best_row_q;
+            next_col = restart ? start_col_q : best_col_q;
+            if (walk_end && writing_q) begin
+              state <= S_WORD;
+            end else begin
+              if (restart) begin
                 writing_q <= 1'b1;
                 result_q <= best_valid_q ? best_label_q : center_label_q;
-                center_row_q <= start_row_q;
-                center_col_q <= start_col_q;
-                state <= S_ISSUE;
-              end else begin
-                state <= S_WORD;
               end
-            end else begin
-              center_row_q <= best_row_q;
-              center_col_q <= best_col_q;
+              center_row_q <= next_row;
+              center_col_q <= next_col;
+              read_index_q <= 4'd1;
+              issue_valid_q <= 1'b1;
+              issue_index_q <= '0;
+              issue_outside_q <= 1'b0;
+              issue_row_q <= next_row;
+              issue_col_q <= next_col;
+              label_en_q <= 1'b1;
+              label_addr_q <= {next_row, next_col[2:0]};
+              filtered_en_q <= 1'b1;
+              filtered_addr_q <= {next_row, next_col[2:0]};
               state <= S_ISSUE;
             end
           end
