@@ -925,6 +925,169 @@ def case_watershed_bound():
     return case
 
 
+def successors(labels, filtered):
+    """Each node's successor by the watershed's rule, within its own final label."""
+    following = {}
+    for row in range(tm.ROWS):
+        for col in range(tm.COLS):
+            label = int(labels[row, col])
+            if label in (tm.BACKGROUND, tm.UNLABELED):
+                continue
+            best = None
+            best_value = int(filtered[row, col])
+            for dr, dc in tm.NEIGHBOURS:
+                r, c = row + dr, col + dc
+                if 0 <= r < tm.ROWS and 0 <= c < tm.COLS and int(labels[r, c]) == label:
+                    if int(filtered[r, c]) > best_value:
+                        best_value = int(filtered[r, c])
+                        best = (r, c)
+            following[(row, col)] = best
+    return following
+
+
+def chain_lengths(following):
+    """Nodes from each node to the root of its chain, the root included."""
+    lengths = {}
+    for start in following:
+        walk = []
+        node = start
+        while node is not None and node not in lengths:
+            walk.append(node)
+            node = following[node]
+        length = 0 if node is None else lengths[node]
+        for node in reversed(walk):
+            length += 1
+            lengths[node] = length
+    return lengths
+
+
+def spiral():
+    """A path that winds inward from (0, 0) with one free row or column between its turns."""
+    path = [(0, 0)]
+    moves = [(0, 1), (1, 0), (0, -1), (-1, 0)]
+    across = [tm.COLS - 1, tm.COLS - 1] + list(range(tm.COLS - 3, 0, -2))
+    down = list(range(tm.ROWS - 1, 0, -2))
+    legs = [length for pair in zip(across, down) for length in pair]
+    for turn, length in enumerate(legs):
+        dr, dc = moves[turn % 4]
+        for _ in range(length):
+            row, col = path[-1]
+            path.append((row + dr, col + dc))
+    return path
+
+
+def ramp(path, low, high):
+    """Values rising along the path, one step a node."""
+    step = (high - low) // (len(path) - 1)
+    return {node: low + step * index for index, node in enumerate(path)}
+
+
+def assert_loose(path):
+    """Only nodes at most two apart along the path may touch, so its chain cannot cut across."""
+    index = {node: position for position, node in enumerate(path)}
+    assert len(index) == len(path)
+    for position, (row, col) in enumerate(path):
+        for dr, dc in tm.NEIGHBOURS:
+            other = index.get((row + dr, col + dc))
+            assert other is None or abs(other - position) <= 2, ((row, col), (row + dr, col + dc))
+
+
+def bound_case(name, seed, picture, wait_cycles):
+    """A worst case of the watershed: one frame after the baseline frame, timed from its last beat."""
+    case = Case(name, seed=seed)
+    model = case.model
+    case.power_on()
+    case.write(tm.REG_FILTER, [FILTER_IDENTITY])
+    case.frame(background(7))
+    case.op(MARK_TIME)
+    detail = case.frame(from_delta(model, picture))["detail"]
+    case.wait_cycles = wait_cycles
+    case.sim_us = wait_cycles * 0.00645 + 300
+    case.op(FIGURES, 0, FIG_FRAME_CYCLES | FIG_STATS)
+    case.end()
+    return case, detail
+
+
+def case_watershed_spiral():
+    """The whole frame is one component: a ridge winds inward from (0, 0), and the rows and
+    columns between its turns are a plateau that drains into the ridge's next ring. The ridge's
+    inner end is the second listed peak, so nearly every node of the frame takes its new code at
+    the end of a chain of up to a thousand nodes."""
+    path = spiral()
+    assert_loose(path)
+    valley = 150
+    picture = np.full((tm.ROWS, tm.COLS), valley, dtype=np.int64)
+    for node, value in ramp(path, 400, 30000).items():
+        picture[node] = value
+    picture[path[0]] = 29000
+    case, detail = bound_case("watershed_spiral", 6, picture, 4000000)
+
+    peaks = [(entry["row"], entry["col"]) for entry in detail.peak_list]
+    assert peaks == [path[0], path[-1]], peaks
+    assert detail.split and int(detail.labels.final.min()) == 1
+    lengths = chain_lengths(successors(detail.labels.final, detail.filtered))
+    moved = int((detail.final != detail.labels.final).sum())
+    assert len(path) > tm.NODES // 2 and max(lengths.values()) > 1000 and moved > tm.NODES - 8
+    expect_contacts(detail, 2, "watershed_spiral")
+    return case
+
+
+def case_watershed_peaks():
+    """The whole frame is one component with 32 listed peaks. Rows 0 to 6 hold 31 short ramps
+    that each rise to a peak, and a ridge that starts in row 6 snakes down the even rows to the
+    32nd peak at (30, 63). The odd rows are a plateau, each node of which drains into the higher
+    of the ridge rows beside it, by the NW to SE order where two values tie."""
+    valley = 150
+    picture = np.full((tm.ROWS, tm.COLS), valley, dtype=np.int64)
+    for row in (0, 2, 4, 6):
+        for col in range(tm.COLS):
+            picture[row, col] = 1000 + 300 * (col % 8)
+    path = [(6, col) for col in range(56, tm.COLS)]
+    for band, row in enumerate(range(8, tm.ROWS, 2)):
+        cols = range(tm.COLS - 1, -1, -1) if band % 2 == 0 else range(tm.COLS)
+        path.append((row - 1, path[-1][1]))
+        path.extend((row, col) for col in cols)
+    assert_loose(path)
+    for node, value in ramp(path, 1000, 32000).items():
+        picture[node] = value
+    case, detail = bound_case("watershed_peaks", 7, picture, 4000000)
+
+    peaks = [(entry["row"], entry["col"]) for entry in detail.peak_list]
+    assert len(peaks) == tm.PEAK_LIST and peaks[-1] == (30, 63), peaks
+    assert int(detail.labels.final.min()) == 1 and detail.split
+    codes = {int(code) for code in np.unique(detail.final)}
+    assert len(codes) == tm.PEAK_LIST, len(codes)
+    lengths = chain_lengths(successors(detail.labels.final, detail.filtered))
+    assert max(lengths.values()) > len(path) - 40
+    expect_contacts(detail, 10, "watershed_peaks")
+    return case
+
+
+def case_watershed_nested():
+    """Sixteen nested L-shaped components, each a row from (2k, 63) to (2k, 2k) and on down
+    column 2k to row 31, each with two listed peaks: a spike at (2k, 63), and the top of a ramp
+    that rises along the whole L to (31, 2k). Every component is split, and their bounding boxes
+    add up to seven times the frame."""
+    picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    boxes = 0
+    for k in range(16):
+        corner = 2 * k
+        path = [(corner, col) for col in range(tm.COLS - 1, corner - 1, -1)]
+        path.extend((row, corner) for row in range(corner + 1, tm.ROWS))
+        assert_loose(path)
+        for node, value in ramp(path, 1000, 30000).items():
+            picture[node] = value
+        picture[path[0]] = 29000
+        boxes += (tm.ROWS - corner) * (tm.COLS - corner)
+    case, detail = bound_case("watershed_nested", 8, picture, 4000000)
+
+    assert len(detail.peak_list) == tm.PEAK_LIST and boxes > 7 * tm.NODES
+    split = [label for label in range(1, 255) if detail.records[label].count]
+    assert len(split) == 32 and detail.split, split
+    expect_contacts(detail, 10, "watershed_nested")
+    return case
+
+
 def case_registers():
     case = Case("registers", seed=19)
     model = case.model
@@ -1055,6 +1218,9 @@ CASES = {
     "registers": case_registers,
     "broken": case_broken,
     "watershed_bound": case_watershed_bound,
+    "watershed_spiral": case_watershed_spiral,
+    "watershed_peaks": case_watershed_peaks,
+    "watershed_nested": case_watershed_nested,
 }
 
 
