@@ -20,7 +20,7 @@ EXTRA_BUILD = poppy verilate --binary --timing -j $(THREADS) --top-module ttp_tb
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(RTL_FILES) tb/ttp_tb.sv $(EXTRA_FILES)
 
-.PHONY: bound_sim
+.PHONY: bound_sim bound_sim_fail sleep_clock_fail
 
 # Each worst case of the watershed against the frame period (FRAME_LIMIT) and the derived bound
 # (FRAME_BOUND). A case fails on a report that differs from the model's, on a frame over either
@@ -50,3 +50,29 @@ bound_sim:
 	  printf '%-18s %10s %10s %10s  %s\n' $$name "$$cycles" $(FRAME_LIMIT) $(FRAME_BOUND) "$$result"; \
 	done; \
 	test $$failed -eq 0
+
+# a frame limit below the workload's frame time must fail the target
+bound_sim_fail:
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(EXTRA_DIR)_fail BOUND_CASES=workload FRAME_LIMIT=10000 \
+	  > $(EXTRA_DIR)_fail.log 2>&1; status=$$?; tail -2 $(EXTRA_DIR)_fail.log; \
+	  test $$status -ne 0 && grep -q '^workload .*FAIL: over-limit' $(EXTRA_DIR)_fail.log
+
+# The tracking clock check must fail when the gate's enable is forced on, from time zero (in the
+# first reset) and once the sleep run is asleep with the request high.
+FORCE_GATE := $(EXTRA_DIR)_clock/force_gate.sv
+sleep_clock_fail:
+	@mkdir -p $(dir $(FORCE_GATE))
+	@printf '%s\n' 'module ttp_tb_force_gate;' '  string mode;' '  initial begin' \
+	  '    void'"'"'($$value$$plusargs("force_gate=%s", mode));' \
+	  '    if (mode == "asleep") begin' '      wait (ttp_tb.released);' '      #20000;' \
+	  '      wait (ttp_tb.pm_sleep_req === 1'"'"'b1 && ttp_tb.pm_sleep_ack === 1'"'"'b1);' '    end' \
+	  '    force ttp_tb.dut.u_trk_clock_gate.enable = 1'"'"'b1;' '  end' 'endmodule' \
+	  'bind ttp_tb ttp_tb_force_gate u_force_gate();' > $(FORCE_GATE)
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(EXTRA_DIR)_clock EXTRA_FILES=$(FORCE_GATE) BOUND_CASES= \
+	  > $(EXTRA_DIR)_clock/build_make.log 2>&1 || { tail -5 $(EXTRA_DIR)_clock/build_make.log; exit 1; }
+	@for mode in reset asleep; do \
+	  log=$(EXTRA_DIR)_clock/sleep_$$mode.log; \
+	  $(EXTRA_DIR)_clock/obj/Vttp_tb +test=sleep +period_ns=6.45 +force_gate=$$mode > $$log 2>&1; \
+	  grep '^BENCH FAIL' $$log || { echo "forced $$mode: the check did not fail"; exit 1; }; \
+	  grep -q '^BENCH FAIL: tracking clock ran' $$log || exit 1; \
+	done
