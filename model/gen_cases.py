@@ -993,16 +993,19 @@ def assert_loose(path):
 
 
 def bound_case(name, seed, picture, wait_cycles):
-    """A worst case of the watershed: one frame after the baseline frame, timed from its last beat."""
+    """A worst case of the watershed after the baseline frame, sent twice so that the second frame
+    also meets a valid track for every kept contact. The largest frame time counts."""
     case = Case(name, seed=seed)
     model = case.model
     case.power_on()
     case.write(tm.REG_FILTER, [FILTER_IDENTITY])
     case.frame(background(7))
     case.op(MARK_TIME)
+    first = case.frame(from_delta(model, picture))["detail"]
     detail = case.frame(from_delta(model, picture))["detail"]
+    assert (first.final == detail.final).all()
     case.wait_cycles = wait_cycles
-    case.sim_us = wait_cycles * 0.00645 + 300
+    case.sim_us = 2 * wait_cycles * 0.00645 + 300
     case.op(FIGURES, 0, FIG_FRAME_CYCLES | FIG_STATS)
     case.end()
     return case, detail
