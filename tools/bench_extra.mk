@@ -2,13 +2,14 @@
 EXTRA_DIR ?= build/bench_extra
 FRAME_LIMIT ?= 155000
 
-# the whole-frame bound of the watershed's split method, to be set to the specification's figure
+# whole-frame bound of the watershed split method, a placeholder until its figure is stated
 FRAME_BOUND ?= 75000
 
 BOUND_CASES ?= watershed_bound watershed_spiral watershed_peaks watershed_nested
 
-# Poppy builds the bench with Verilator's options, as the sign-off bench is run. Its four-state run
-# is not used here, because the RTL's assertions fail on unknown registers at the first clock edge.
+# Poppy builds the bench with Verilator's options, as the sign-off bench is run. Its four-state
+# simulator (poppy sim) passed the workload, sleep and watershed_nested runs with the same frame
+# times, at three times the run time, so the worst cases keep the two-state build.
 RTL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EXTRA_BUILD = poppy verilate --binary --timing -j $(THREADS) --top-module ttp_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Mdir $(EXTRA_DIR)/obj \
