@@ -2,10 +2,16 @@
 EXTRA_DIR ?= build/bench_extra
 FRAME_LIMIT ?= 155000
 
-# Poppy builds the bench with Verilator's options, as the sign-off bench is run. Its four-state run
-# is not used here, because the RTL's assertions fail on unknown registers at the first clock edge.
+# whole-frame bound of the watershed split method, a placeholder until its figure is stated
+FRAME_BOUND ?= 75000
+
+BOUND_CASES ?= watershed_bound watershed_spiral watershed_peaks watershed_nested
+
+# Poppy builds the bench with Verilator's options, as the sign-off bench is run. Its four-state
+# simulator (poppy sim) passed the workload, sleep and watershed_nested runs with the same frame
+# times, at three times the run time, so the worst cases keep the two-state build.
 RTL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EXTRA_BUILD = poppy verilate --binary --timing --top-module ttp_tb --timescale 1ns/1ps \
+EXTRA_BUILD = poppy verilate --binary --timing -j $(THREADS) --top-module ttp_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Mdir $(EXTRA_DIR)/obj \
   $(RTL_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(RTL_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -13,17 +19,61 @@ EXTRA_BUILD = poppy verilate --binary --timing --top-module ttp_tb --timescale 1
   $(RTL_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(RTL_FILES) tb/ttp_tb.sv
+  $(RTL_FILES) tb/ttp_tb.sv $(EXTRA_FILES)
 
-.PHONY: bound_sim
+.PHONY: bound_sim bound_sim_fail sleep_clock_fail
 
-# The watershed's longest chain against the frame period. The present design fails it, a miss that
-# the bench notes list, and FRAME_LIMIT=700000 shows that the check passes a frame within its limit.
+# Each worst case of the watershed against the frame period (FRAME_LIMIT) and the derived bound
+# (FRAME_BOUND). A case fails on a report that differs from the model's, on a frame over either
+# figure, and on a run that ends without its frame time.
 bound_sim:
 	@mkdir -p $(EXTRA_DIR)
 	$(EXTRA_BUILD) > $(EXTRA_DIR)/build.log 2>&1 || { tail -20 $(EXTRA_DIR)/build.log; exit 1; }
-	@echo "$(EXTRA_DIR)/obj/Vttp_tb +test=watershed_bound +period_ns=6.45 +frame_limit=$(FRAME_LIMIT) > $(EXTRA_DIR)/watershed_bound.log"
-	@$(EXTRA_DIR)/obj/Vttp_tb +test=watershed_bound +period_ns=6.45 +frame_limit=$(FRAME_LIMIT) \
-	  > $(EXTRA_DIR)/watershed_bound.log 2>&1; status=$$?; \
-	  grep -E '^(FIGURE|frame_cycles|[0-9]+ tracker|BENCH|BOUND)' $(EXTRA_DIR)/watershed_bound.log; \
-	  test $$status -eq 0 && grep -q '^BOUND PASS$$' $(EXTRA_DIR)/watershed_bound.log
+	@failed=0; \
+	printf '%-18s %10s %10s %10s  %s\n' case frame_cycles limit bound result; \
+	for name in $(BOUND_CASES); do \
+	  log=$(EXTRA_DIR)/$$name.log; \
+	  $(EXTRA_DIR)/obj/Vttp_tb +test=$$name +period_ns=6.45 +frame_limit=$(FRAME_LIMIT) > $$log 2>&1; \
+	  status=$$?; \
+	  cycles=$$(sed -n 's/^FIGURE frame_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  open=$$(sed -n 's/^frame open for \([0-9][0-9]*\) cycles.*/\1/p' $$log); \
+	  result=""; \
+	  grep -q '^BENCH FAIL' $$log && result="$$result bench-fail"; \
+	  if [ -z "$$cycles" ]; then \
+	    result="$$result no-figure"; cycles="$${open:+>}$${open:-none}"; \
+	  else \
+	    [ $$cycles -gt $(FRAME_LIMIT) ] && result="$$result over-limit"; \
+	    [ $$cycles -gt $(FRAME_BOUND) ] && result="$$result over-bound"; \
+	  fi; \
+	  grep -q '^BOUND PASS$$' $$log || result="$$result no-pass"; \
+	  [ $$status -eq 0 ] || result="$$result exit-$$status"; \
+	  if [ -n "$$result" ]; then failed=1; result="FAIL:$$result"; else result=pass; fi; \
+	  printf '%-18s %10s %10s %10s  %s\n' $$name "$$cycles" $(FRAME_LIMIT) $(FRAME_BOUND) "$$result"; \
+	done; \
+	test $$failed -eq 0
+
+# a frame limit below the workload's frame time must fail the target
+bound_sim_fail:
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(EXTRA_DIR)_fail BOUND_CASES=workload FRAME_LIMIT=10000 \
+	  > $(EXTRA_DIR)_fail.log 2>&1; status=$$?; tail -2 $(EXTRA_DIR)_fail.log; \
+	  test $$status -ne 0 && grep -q '^workload .*FAIL: over-limit' $(EXTRA_DIR)_fail.log
+
+# The tracking clock check must fail when the gate's enable is forced on, from time zero (in the
+# first reset) and once the sleep run is asleep with the request high.
+FORCE_GATE := $(EXTRA_DIR)_clock/force_gate.sv
+sleep_clock_fail:
+	@mkdir -p $(dir $(FORCE_GATE))
+	@printf '%s\n' 'module ttp_tb_force_gate;' '  string mode;' '  initial begin' \
+	  '    void'"'"'($$value$$plusargs("force_gate=%s", mode));' \
+	  '    if (mode == "asleep") begin' '      wait (ttp_tb.released);' '      #20000;' \
+	  '      wait (ttp_tb.pm_sleep_req === 1'"'"'b1 && ttp_tb.pm_sleep_ack === 1'"'"'b1);' '    end' \
+	  '    force ttp_tb.dut.u_trk_clock_gate.enable = 1'"'"'b1;' '  end' 'endmodule' \
+	  'bind ttp_tb ttp_tb_force_gate u_force_gate();' > $(FORCE_GATE)
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(EXTRA_DIR)_clock EXTRA_FILES=$(FORCE_GATE) BOUND_CASES= \
+	  > $(EXTRA_DIR)_clock/build_make.log 2>&1 || { tail -5 $(EXTRA_DIR)_clock/build_make.log; exit 1; }
+	@for mode in reset asleep; do \
+	  log=$(EXTRA_DIR)_clock/sleep_$$mode.log; \
+	  $(EXTRA_DIR)_clock/obj/Vttp_tb +test=sleep +period_ns=6.45 +force_gate=$$mode > $$log 2>&1; \
+	  grep '^BENCH FAIL' $$log || { echo "forced $$mode: the check did not fail"; exit 1; }; \
+	  grep -q '^BENCH FAIL: tracking clock ran' $$log || exit 1; \
+	done
