@@ -2,8 +2,8 @@
 EXTRA_DIR ?= build/bench_extra
 FRAME_LIMIT ?= 155000
 
-# whole-frame bound of the watershed split method, a placeholder until its figure is stated
-FRAME_BOUND ?= 75000
+# worst case of a whole frame, derived in the specification's frame schedule
+FRAME_BOUND ?= 85660
 
 BOUND_CASES ?= watershed_bound watershed_spiral watershed_peaks watershed_nested
 
