@@ -19,9 +19,20 @@ EXTRA_BUILD = poppy verilate --binary --timing -j $(THREADS) --top-module ttp_tb
   $(RTL_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(RTL_FILES) tb/ttp_tb.sv $(EXTRA_FILES)
+  $(RTL_FILES) tb/ttp_tb.sv tb/ttp_tb_sleep_clock.sv $(EXTRA_FILES)
 
-.PHONY: bound_sim bound_sim_fail sleep_clock_fail
+.PHONY: bound_sim bound_sim_fail sleep_clock sleep_clock_fail
+
+# the tracking clock check on the sleep and resets cases, which the sign-off bench cannot carry
+sleep_clock:
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(EXTRA_DIR)_sleep BOUND_CASES= \
+	  > $(EXTRA_DIR)_sleep.log 2>&1 || { tail -5 $(EXTRA_DIR)_sleep.log; exit 1; }
+	@for name in sleep resets; do \
+	  log=$(EXTRA_DIR)_sleep/$$name.log; \
+	  $(EXTRA_DIR)_sleep/obj/Vttp_tb +test=$$name +period_ns=6.45 > $$log 2>&1; status=$$?; \
+	  grep -E "^BENCH (PASS|FAIL)" $$log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log || exit 1; \
+	done
 
 # Each worst case of the watershed against the frame period (FRAME_LIMIT) and the derived bound
 # (FRAME_BOUND). A case fails on a report that differs from the model's, on a frame over either
