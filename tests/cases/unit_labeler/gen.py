@@ -3,9 +3,15 @@
 # folder is generated: run this script to remake them, and never edit them by hand.
 import os
 import random
+import sys
+from types import SimpleNamespace
+
+import numpy as np
 
 ROWS, COLS = 32, 64
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
+import ttp_model  # noqa: E402
 ORDER = [(-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1)]
 BACKGROUND, UNLABELED = 0, 255
 
@@ -188,52 +194,36 @@ def pack_record(record):
 
 
 def watershed(f, final, peak_list, all_records, code_free):
-    labels = [row[:] for row in final]
-    given = set()
-    split = False
-    exhausted = False
+    # expected labels from the reference model
+    records = [SimpleNamespace(peaks=all_records[L]['peaks'] if L in all_records else 0) for L in range(256)]
+    entries = [dict(row=r, col=c, final=final[r][c]) for (r, c) in peak_list]
+    labels, split, exhausted = ttp_model.watershed(np.array(final, dtype=np.int64), np.array(f, dtype=np.int64),
+                                                   records, entries, [bool(x) for x in code_free])
+    labels = [[int(x) for x in row] for row in labels]
 
-    for L in range(1, 255):
-        record = all_records.get(L)
-        if record is None or record['peaks'] < 2:
-            continue
+    # Every node of a split label must be resolved. A listed peak of a label with two or more peaks
+    # may be, and no other node.
+    split_labels = {final[r][c] for r in range(ROWS) for c in range(COLS) if labels[r][c] != final[r][c]}
+    required = [[final[r][c] in split_labels for c in range(COLS)] for r in range(ROWS)]
+    allowed = [row[:] for row in required]
+    for (r, c) in peak_list:
+        L = final[r][c]
+        if L in all_records and all_records[L]['peaks'] >= 2:
+            allowed[r][c] = True
+    return labels, split, exhausted, required, allowed
 
-        # codes for the second and later peaks
-        own = [(r, c) for (r, c) in peak_list if final[r][c] == L]
-        code_of = {}
-        for (r, c) in own[1:]:
-            free = [x for x in range(256) if code_free[x] and x not in given]
-            if not free:
-                exhausted = True
-                continue
-            given.add(free[0])
-            code_of[(r, c)] = free[0]
 
-        # steepest ascent
-        successor = {}
-        for r in range(ROWS):
-            for c in range(COLS):
-                if final[r][c] != L:
-                    continue
-                best = None
-                for dy, dx in ORDER:
-                    y, x = r + dy, c + dx
-                    if inside(y, x) and final[y][x] == L and f[y][x] > f[r][c]:
-                        if best is None or f[y][x] > f[best[0]][best[1]]:
-                            best = (y, x)
-                successor[(r, c)] = best
-
-        # every node takes the label of its chain's root
-        for node in successor:
-            root = node
-            while successor[root] is not None:
-                root = successor[root]
-            new = code_of.get(root, L)
-            if labels[node[0]][node[1]] != new:
-                split = True
-            labels[node[0]][node[1]] = new
-
-    return labels, split, exhausted
+def resolved_words(required, allowed):
+    # required nodes in bits 7:0, allowed nodes in bits 15:8, node m of the word in bit m
+    words = []
+    for a in range(256):
+        r, k = a // 8, a % 8
+        word = 0
+        for m in range(8):
+            word |= int(required[r][8 * m + k]) << m
+            word |= int(allowed[r][8 * m + k]) << (8 + m)
+        words.append(word)
+    return words
 
 
 def words16(f):
@@ -314,17 +304,21 @@ def make_case(name, f, foreground, threshold, lanes=(8, 4, 2)):
     all_records = records(f, final, peak_list)
     write(os.path.join(folder, 'records.hex'), [pack_record(all_records.get(L)) for L in range(256)], 32)
 
-    labels, split, exhausted = watershed(f, final, peak_list, all_records, code_free)
+    labels, split, exhausted, required, allowed = watershed(f, final, peak_list, all_records, code_free)
     write(os.path.join(folder, 'ws.hex'), words8(labels), 16)
     write(os.path.join(folder, 'ws_flags.hex'), [int(split), int(exhausted)], 1)
+    write(os.path.join(folder, 'ws_resolved.hex'), resolved_words(required, allowed), 4)
+    expected = labels
 
     # a single free code, so that later peaks find none
     one_free = [0] * 256
     one_free[[c for c in range(256) if code_free[c]][0]] = 1
-    labels, split, exhausted = watershed(f, final, peak_list, all_records, one_free)
+    labels, split, exhausted, required, allowed = watershed(f, final, peak_list, all_records, one_free)
     write(os.path.join(folder, 'code_free1.hex'), [sum(b << i for i, b in enumerate(one_free))], 64)
     write(os.path.join(folder, 'ws1.hex'), words8(labels), 16)
     write(os.path.join(folder, 'ws1_flags.hex'), [int(split), int(exhausted)], 1)
+    write(os.path.join(folder, 'ws1_resolved.hex'), resolved_words(required, allowed), 4)
+    return final, peak_list, expected
 
 
 def empty():
@@ -479,6 +473,21 @@ def main():
     f[path[0][0]][path[0][1] - 2] = 4000
     f[path[0][0] + 1][path[0][1] - 2] = 3000
     make_case('spiral', f, foreground, threshold)
+
+    # Two merged contacts whose tops clamp at 32,767 on five nodes each, a plus across the word
+    # columns 7 and 0 and a row. Each flat top must drain to its listed peak, its last node.
+    f = empty()
+    blob(f, 12, 8, 30000, 2.5)
+    blob(f, 12, 17, 30000, 2.5)
+    plus = [(11, 8), (12, 7), (12, 8), (12, 9), (13, 8)]
+    row = [(12, c) for c in range(15, 20)]
+    for r, c in plus + row:
+        f[r][c] = 32767
+    final, peak_list, labels = make_case('flat_top', f, foreground, threshold)
+    assert peak_list == [(12, 19), (13, 8)], peak_list
+    for top in (plus, row):
+        assert len({labels[r][c] for r, c in top}) == 1
+    assert labels[12][19] != labels[13][8]
 
     # more than 32 peaks
     f = empty()
