@@ -1,3 +1,4 @@
++define+FUNCTIONAL
 rtl/ttp_pkg.sv
 rtl/ttp_sram_1p.sv
 rtl/ttp_sram_2p.sv

@@ -19,10 +19,14 @@ module ttp_filter_tb #(
   logic              fr_en;
   logic [7:0]        fr_addr;
   logic [127:0]      fr_data;
+  logic              fw_en;
+  logic [7:0]        fw_addr;
+  logic [7:0]        fw_mask;
 
   logic [127:0] cases [CASES*CASE_WORDS];
   logic [127:0] delta [256];
   logic [127:0] read_stage;
+  logic [127:0] expected [256];
 
   int errors;
   int cycles;
@@ -47,9 +51,62 @@ module ttp_filter_tb #(
     #1.5;
   endtask
 
+  // read every word back on the filtered port and compare, two cycles behind the requests
+  task automatic read_back(string what);
+    int bad;
+    bad = 0;
+    fork
+      begin
+        for (int a = 0; a < 256; a++) begin
+          fr_en = 1'b1;
+          fr_addr = 8'(a);
+          step();
+        end
+        fr_en = 1'b0;
+      end
+      begin
+        step(2);
+        for (int a = 0; a < 256; a++) begin
+          if (fr_data !== expected[a]) begin
+            if (bad < 4) begin
+              $display("FAIL %s: word %0d read %h expected %h", what, a, fr_data, expected[a]);
+            end
+            bad++;
+          end
+          step();
+        end
+      end
+    join
+    if (bad != 0) begin
+      errors++;
+    end
+  endtask
+
+  // Two rounds of masked flag writes, the second over the first, so that a write must leave the
+  // flags outside its mask and every value bit alone.
+  task automatic set_flags(int c);
+    logic [7:0] mask;
+    for (int round = 0; round < 2; round++) begin
+      for (int a = 0; a < 256; a++) begin
+        mask = round == 0 ? 8'(a * 37 + c * 11) : 8'(8'h5A >> (a % 4));
+        fw_en = 1'b1;
+        fw_addr = 8'(a);
+        fw_mask = mask;
+        for (int m = 0; m < 8; m++) begin
+          expected[a][16*m+15] = expected[a][16*m+15] | mask[m];
+        end
+        step();
+      end
+    end
+    fw_en = 1'b0;
+    fw_addr = '0;
+    fw_mask = '0;
+    step();
+    read_back($sformatf("case %0d flags", c));
+  endtask
+
   task automatic run_case(int c);
     logic [15:0] setting;
-    int bad;
     int base;
     base = c * CASE_WORDS;
     setting = cases[base][15:0];
@@ -79,32 +136,10 @@ module ttp_filter_tb #(
       $display("FAIL case %0d: delta port still requested after done", c);
       errors++;
     end
-    bad = 0;
-    fork
-      begin
-        for (int a = 0; a < 256; a++) begin
-          fr_en = 1'b1;
-          fr_addr = 8'(a);
-          step();
-        end
-        fr_en = 1'b0;
-      end
-      begin
-        step(2);
-        for (int a = 0; a < 256; a++) begin
-          if (fr_data !== cases[base + 257 + a]) begin
-            if (bad < 4) begin
-              $display("FAIL case %0d: word %0d read %h expected %h", c, a, fr_data, cases[base + 257 + a]);
-            end
-            bad++;
-          end
-          step();
-        end
-      end
-    join
-    if (bad != 0) begin
-      errors++;
+    for (int a = 0; a < 256; a++) begin
+      expected[a] = cases[base + 257 + a];
     end
+    read_back($sformatf("case %0d", c));
   endtask
 
   initial begin
@@ -114,13 +149,23 @@ module ttp_filter_tb #(
     start = 1'b0;
     fr_en = 1'b0;
     fr_addr = '0;
+    fw_en = 1'b0;
+    fw_addr = '0;
+    fw_mask = '0;
     cfg = '0;
     step(3);
     rst_n = 1'b1;
     step(2);
-    for (int c = 0; c < CASES; c++) begin
-      run_case(c);
+
+    // Each pass after the first runs over flags set on the frame before, and its read-back expects
+    // every flag clear. Case 0 runs again at the end for the flags of the last case.
+    for (int c = 0; c <= CASES; c++) begin
+      run_case(c % CASES);
       step(3);
+      if (c < CASES) begin
+        set_flags(c);
+        step(3);
+      end
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -349,8 +349,10 @@ module ttp_labeler_tb;
 
     $display("ttp_labeler_tb P=%0d: %0d passed, %0d failed", P, checks - errors, errors);
     if (errors != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "ttp_labeler_tb failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 

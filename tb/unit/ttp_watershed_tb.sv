@@ -99,6 +99,13 @@ module ttp_watershed_tb;
   int errors = 0;
   int checks = 0;
 
+  // +cases=DIR takes the cases from another folder, for a run on altered expectations
+  string case_dir = DIR;
+
+  initial begin
+    void'($value$plusargs("cases=%s", case_dir));
+  end
+
   task automatic check(input bit ok, input string what);
     checks++;
     if (!ok) begin
@@ -115,7 +122,7 @@ module ttp_watershed_tb;
     int nodes;
     int limit;
 
-    folder = {DIR, name, "/"};
+    folder = {case_dir, name, "/"};
     suffix = one_code ? " (one code)" : "";
     $readmemh({folder, "final.hex"}, labels);
     $readmemh({folder, "filt.hex"}, filtered);
