@@ -7,11 +7,11 @@ module ttp_labeler_tb;
   parameter int P = ttp_pkg::LANES;
 
   localparam string DIR = "tests/cases/unit_labeler/";
-  localparam int CASES = 13;
+  localparam int CASES = 14;
 
   string cases [CASES] = '{
     "merge_next", "seam", "seam_chain", "random0", "random1", "random2", "exhaust",
-    "plateau", "pairs", "triple", "ridge", "spiral", "overflow"
+    "plateau", "pairs", "triple", "ridge", "spiral", "overflow", "flat_top"
   };
 
   logic             clk = 1'b0;
