@@ -149,5 +149,8 @@ include tools/clock_report.mk
 # bench runs outside the sign-off bench
 include tools/bench_extra.mk
 
+# unit benches
+include tools/unit_sims.mk
+
 # hand-off views
 include tools/views.mk
