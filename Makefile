@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -97,7 +97,7 @@ test_equivalence: $(FINAL_NETLIST)
 	tests/check_equivalence.sh $(FINAL_NETLIST) $(EQUIVALENCE_DIR)/test
 
 # Continuous integration runs every step, each in order, and fails if any failed.
-CI_STEPS := function layout early equivalence equivalence_final check
+CI_STEPS := function unit layout early equivalence equivalence_final check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -115,6 +115,7 @@ ci_early: $(FLOW_DIR)/place/$(TOP).odb
 ci_equivalence: equivalence
 ci_equivalence_final: equivalence_final
 ci_check: check
+ci_unit: unit_sims
 
 # The whole sign-off: a clean build to GDS, the sign-off command with its record, then the project's
 # own scripts. Every step after the build runs on the layout that the build left, without building it

@@ -160,7 +160,7 @@ listed in ``signoff/pending`` and in the README.
        four rows.
      - medium
      - Sweeps alternate in direction and repeat until none changes a label.
-     - bench run ``watershed``, watershed unit test
+     - bench run ``watershed``, watershed unit bench
    * - R3-1
      - With an identity filter, a zigzag component of 460 nodes in 7 bands
        whose root is the second peak moves the new code one chain step a
@@ -209,7 +209,8 @@ listed in ``signoff/pending`` and in the README.
        listed peak. The reference model follows. A root below the peak
        threshold or past the 32nd listed peak still keeps ``L``, which the
        specification states.
-     - bench run ``watershed`` (its plateau frame)
+     - bench run ``watershed`` (its plateau frame), watershed and labeler unit
+       benches (``flat_top``, ``make unit_sims``)
    * - R4-2
      - The statistics text let the first node of an empty record write the
        whole record, which would clear the peak count that the peak count
@@ -226,7 +227,8 @@ listed in ``signoff/pending`` and in the README.
      - medium
      - The west wrap is into the previous group and the east into the next,
        and rows and columns outside the panel are ignored.
-     - ``make bound_sim`` full-frame case (components on both edges)
+     - ``make bound_sim`` (``watershed_spiral`` and ``watershed_peaks`` fill the
+       frame), watershed unit bench
    * - R4-4
      - The text said that the order of nodes in chains did not change the
        count, but each walk adds its word read.
