@@ -826,6 +826,18 @@ def case_watershed():
     frame = case.frame(from_delta(model, ridges(True)))
     expect_contacts(frame["detail"], 4, "watershed plateau")
 
+    # a tail whose local top (180) lies below the peak threshold: it is a root but no listed
+    # peak, so its nodes keep the split component's label
+    picture = ridges(False)
+    for col, value in {25: 300, 26: 150, 27: 120, 28: 180, 29: 110}.items():
+        picture[25, col] = value
+    frame = case.frame(from_delta(model, picture))
+    detail = frame["detail"]
+    expect_contacts(detail, 4, "watershed tail root")
+    assert (25, 28) not in [(entry["row"], entry["col"]) for entry in detail.peak_list]
+    kept = int(detail.labels.final[25, 28])
+    assert all(int(detail.final[25, c]) == kept for c in (27, 28, 29))
+
     # long successor chains: down one column to a peak at row 20, and left along row 25 over the
     # middle of the panel to a peak at column 6; both peaks come after the first in the peak list
     picture = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
