@@ -23,7 +23,7 @@ proc read_clean {name script} {
 }
 
 # files
-set files [list $design.lef $design.v]
+set files [list $design.lef $design.v ${design}_pg.v pins.csv]
 foreach corner [dict keys $corners] {
   lappend files ${design}_$corner.lib ${design}_$corner.spef
 }
@@ -84,13 +84,59 @@ dict for {corner settings} $corners {
 }
 
 # constraints
+# A handed-off SDC is read by the chip's own tools, so it may source no file and name no path.
 foreach mode $modes {
   if {[llength [all_clocks]]} { delete_clock -all }
   set sdc [view ${design}_$mode.sdc]
+  set channel [open $sdc]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp {^\s*source\M|(^|[\s\{"])(/|\.\./|~/)[\w.]|\$(::)?env\(} $line]} {
+      fault "[file tail $sdc] line $number needs a file outside the views: [string range $line 0 79]"
+    }
+  }
+  close $channel
   if {[read_clean [file tail $sdc] [list read_sdc $sdc]] && ![llength [all_clocks]]} {
     fault "[file tail $sdc] defines no clock"
   }
 }
+
+# netlist with supply pins
+# Every supply pin of every cell is joined to one of the block's supply ports.
+set channel [open [view ${design}_pg.v]]
+set text [read $channel]
+close $channel
+set supplies {VDD VDDT VSS}
+foreach net $supplies {
+  if {![regexp "\\minout\\s+$net\\s*;" $text]} { fault "${design}_pg.v has no supply port $net" }
+}
+set joined {}
+set stray 0
+foreach {-> pin net} [regexp -all -inline {\.\\?(VDD|VSS|VDDARRAY)!?\s*\(\s*([^\s)]*)\s*\)} $text] {
+  if {$net ni $supplies} {
+    if {!$stray} { fault "${design}_pg.v joins a supply pin $pin to '$net'" }
+    incr stray
+  } else {
+    dict incr joined $pin:$net
+  }
+}
+if {$stray > 1} { fault "${design}_pg.v has $stray supply pins off the supply ports" }
+if {![dict exists $joined VDD:VDDT] || ![dict exists $joined VDD:VDD]} { fault "${design}_pg.v joins no cell to VDD or none to VDDT" }
+puts "views: ${design}_pg.v supply pins [join [lmap {key count} $joined { string cat $key " " $count }] {, }]"
+
+# pin table
+set channel [open [view pins.csv]]
+set header [gets $channel]
+set listed {}
+while {[gets $channel line] >= 0} {
+  lassign [split $line ,] name direction side layer order
+  if {$direction ni {power ground}} { lappend listed $name }
+}
+close $channel
+if {[lsort -unique $listed] ne $ports} { fault "pins.csv lists other ports than the netlist" }
+puts "views: pins.csv [llength $listed] signal pin shapes"
 
 # timing models
 # Each model must carry its own corner. Its nominal voltage and temperature are those in the corner's
