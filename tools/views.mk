@@ -15,8 +15,8 @@ VIEWS_EXTRACTION = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) openroad 
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) \
-  $(VIEWS_DIR)/$(TOP)_flat.upf
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/pins.csv \
+  $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_DIR)/$(TOP)_flat.upf
 
 # Only the final stage has a GDS. An earlier stage gives every other view, and the check says that
 # the GDS is missing.
@@ -26,9 +26,15 @@ VIEWS_SOURCES += $(FLOW_DIR)/final/$(TOP).gds
 VIEWS += $(VIEWS_DIR)/$(TOP).gds
 endif
 
-.PHONY: views power_sources test_views
+.PHONY: views power_sources leakage test_views
 views: $(VIEWS_DIR)/checked
 power_sources: $(VIEWS_DIR)/power_sources.toml
+
+# leakage of each domain at the slow and typical corners, from the kit's Liberty and the layout's supplies
+leakage: $(VIEWS_DIR)/leakage.txt
+$(VIEWS_DIR)/leakage.txt: $(VIEWS_DIR)/inputs flow/views_leakage.tcl
+	VIEWS_LAYOUT=$(VIEWS_LAYOUT) tclsh flow/views_leakage.tcl > $@.new && mv $@.new $@
+	@cat $@
 
 # The layout files are summed here but are no prerequisites, so that the views never start a layout
 # run and can be built from a copy of a stage in another FLOW_DIR. Run make gds first.
@@ -58,7 +64,7 @@ endef
 # abstract and netlist
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs_layout
 	$(call views_session,layout,flow/views_layout.tcl)
-$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/pins.csv: $(VIEWS_DIR)/$(TOP).lef ;
 
 # power intent of the flat netlist
 $(VIEWS_DIR)/$(TOP)_flat.upf: $(VIEWS_DIR)/inputs_upf
@@ -79,6 +85,37 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs_sdc $(VIEWS_DIR)/$(TOP)_slow_1p08
 # one timing model a session, so that each has its own corner alone
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs_model $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
 	$(call views_session,model_$*,flow/views_model.tcl,VIEWS_CORNER=$*)
+
+# power of the workload run at the slow and typical corners, with the activity that sign-off's run of
+# the workload wrote
+VIEWS_ACTIVITY ?= build/signoff/ttp/activity/activity.tcl
+VIEWS_POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C
+.PHONY: workload_power
+workload_power: $(VIEWS_POWER_CORNERS:%=$(VIEWS_DIR)/power_%.log)
+	@grep -H -E '^(power:|Clock|Total)' $^
+$(VIEWS_DIR)/inputs_power: flow/views_power.tcl
+$(VIEWS_DIR)/power_%.log: $(VIEWS_DIR)/inputs_power $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
+	@test -f $(VIEWS_ACTIVITY) || { echo "views: no activity at $(VIEWS_ACTIVITY), run the sign-off first"; exit 1; }
+	$(call views_session,power_$*,flow/views_power.tcl,VIEWS_CORNER=$* VIEWS_ACTIVITY=$(VIEWS_ACTIVITY))
+
+# pin table of doc/integration.rst, between its two marker comments
+VIEWS_PIN_DOC := doc/integration.rst
+VIEWS_PIN_BLOCK = { echo; echo ".. csv-table::"; echo "   :header-rows: 1"; echo; sed 's/^/   /' $(VIEWS_DIR)/pins.csv; echo; }
+.PHONY: pin_table check_pin_table
+pin_table: $(VIEWS_DIR)/pins.csv
+	@$(VIEWS_PIN_BLOCK) > $(VIEWS_DIR)/pins.rst
+	@awk -v block=$(VIEWS_DIR)/pins.rst '/^\.\. pin table end/ { while ((getline line < block) > 0) print line; skip = 0 } \
+	  !skip { print } /^\.\. pin table begin/ { skip = 1 }' $(VIEWS_PIN_DOC) > $(VIEWS_DIR)/doc.new
+	@mv $(VIEWS_DIR)/doc.new $(VIEWS_PIN_DOC)
+	@echo "views: pin table of $(VIEWS_PIN_DOC) written from $(VIEWS_DIR)/pins.csv"
+check_pin_table: $(VIEWS_DIR)/pins.csv
+	@$(VIEWS_PIN_BLOCK) > $(VIEWS_DIR)/pins.rst
+	@awk '/^\.\. pin table end/ { skip = 1 } /^\.\. pin table begin/ { keep = 1; next } keep && !skip' \
+	  $(VIEWS_PIN_DOC) > $(VIEWS_DIR)/pins_doc.rst
+	@if diff -q $(VIEWS_DIR)/pins.rst $(VIEWS_DIR)/pins_doc.rst > /dev/null; \
+	  then echo "views: pin table of $(VIEWS_PIN_DOC) matches $(VIEWS_DIR)/pins.csv"; \
+	  else diff $(VIEWS_DIR)/pins.rst $(VIEWS_DIR)/pins_doc.rst | head -5; \
+	    echo "views: FAULT pin table of $(VIEWS_PIN_DOC) differs from $(VIEWS_DIR)/pins.csv"; exit 1; fi
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/inputs
 	cp $(FLOW_DIR)/final/$(TOP).gds $@
@@ -106,12 +143,24 @@ $(VIEWS_DIR)/checked: $(VIEWS_DIR)/inputs_check $(VIEWS)
 	  grep -h -E '^(views|VIEWS)' $(VIEWS_DIR)/check.log $(VIEWS_DIR)/check_upf.log; \
 	  $(VIEWS_GDS_CHECK); third=$$?; \
 	  test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
+	@$(VIEWS_MANIFEST) > $(VIEWS_DIR)/manifest.txt
+	@head -4 $(VIEWS_DIR)/manifest.txt
 	@touch $@
+
+# The manifest names the commit whose scripts made the views, and says whether the work tree differed
+# from it in the files that the views are made from.
+VIEWS_MADE_FROM := flow/views_*.tcl tools/views.mk scripts/check_gds.py upf constraints
+VIEWS_MANIFEST = { \
+  echo "commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- $(VIEWS_MADE_FROM) | grep -q . && echo ', with local changes')"; \
+  echo "made by make views THREADS=$(THREADS) VIEWS_STAGE=$(VIEWS_STAGE)"; \
+  echo "layout $(VIEWS_LAYOUT) sha256 $$(sha256sum $(VIEWS_LAYOUT) | cut -c1-16)"; \
+  echo "tools $$(grep -h -o -m1 'generated-by: [^ ]* [^ ]*' $(VIEWS_DIR)/$(TOP)_func.sdc)"; \
+  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); }
 
 # The checks on damaged copies of the views, each of which they must fail with the fault that the
 # damage causes, where the views as built do not show it: an empty abstract, a model cut short, the
-# slow model under the fast corner's name, a constraint on a pin that is missing, a tracking SRAM left
-# out of PD_TRK and an always-on SRAM put into it.
+# slow model under the fast corner's name, constraints that source a file, a constraint on a pin that
+# is missing, a tracking SRAM left out of PD_TRK and an always-on SRAM put into it.
 VIEWS_TEST_DIR ?= $(VIEWS_DIR)_test
 
 # run NAME, FILE, DAMAGE, FAULT
@@ -135,6 +184,7 @@ test_views: $(VIEWS)
 	$(call views_damage,empty_lef,$(TOP).lef,true,$(TOP).lef empty)
 	$(call views_damage,short_liberty,$(TOP)_typ_1p20V_25C.lib,head -c 300000 $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.lib,$(TOP)_typ_1p20V_25C.lib cannot be read)
 	$(call views_damage,slow_as_fast,$(TOP)_fast_1p32V_m40C.lib,sed 's/ttp_slow_1p08V_125C/ttp_fast_1p32V_m40C/' $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib,$(TOP)_fast_1p32V_m40C.lib .*not faster)
+	$(call views_damage,outside_file,$(TOP)_func.sdc,sed '/^current_design/a source constraints/interfaces.sdc' $(VIEWS_DIR)/$(TOP)_func.sdc,$(TOP)_func.sdc line [0-9]+ needs a file outside)
 	$(call views_damage,missing_pin,$(TOP)_sleep.sdc,sed 's/iso_en_q/iso_en_missing/' $(VIEWS_DIR)/$(TOP)_sleep.sdc,$(TOP)_sleep.sdc: .*not found)
 	$(call views_damage,tracking_left_out,$(TOP)_flat.upf,grep -v -x '  u_trk/u_tracker/u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,u_trk/u_tracker/u_sram/u_macro .*missing from PD_TRK)
 	$(call views_damage,always_on_put_in,$(TOP)_flat.upf,sed '/^create_power_domain PD_TRK/a u_ingest/g_bank[0].u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,always-on instance u_ingest/g_bank\[0\].u_sram/u_macro .*in PD_TRK)
