@@ -159,8 +159,9 @@ VIEWS_MANIFEST = { \
 
 # The checks on damaged copies of the views, each of which they must fail with the fault that the
 # damage causes, where the views as built do not show it: an empty abstract, a model cut short, the
-# slow model under the fast corner's name, constraints that source a file, a constraint on a pin that
-# is missing, a tracking SRAM left out of PD_TRK and an always-on SRAM put into it.
+# slow model under the fast corner's name, a cell's supply pin on a net that is no supply port, a port
+# left out of the pin table, constraints that source a file, a constraint on a pin that is missing, a
+# tracking SRAM left out of PD_TRK and an always-on SRAM put into it.
 VIEWS_TEST_DIR ?= $(VIEWS_DIR)_test
 
 # run NAME, FILE, DAMAGE, FAULT
@@ -184,6 +185,8 @@ test_views: $(VIEWS)
 	$(call views_damage,empty_lef,$(TOP).lef,true,$(TOP).lef empty)
 	$(call views_damage,short_liberty,$(TOP)_typ_1p20V_25C.lib,head -c 300000 $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.lib,$(TOP)_typ_1p20V_25C.lib cannot be read)
 	$(call views_damage,slow_as_fast,$(TOP)_fast_1p32V_m40C.lib,sed 's/ttp_slow_1p08V_125C/ttp_fast_1p32V_m40C/' $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib,$(TOP)_fast_1p32V_m40C.lib .*not faster)
+	$(call views_damage,stray_supply,$(TOP)_pg.v,sed '/\.VDD(VDDT)/{s//.VDD(VDDT_SW)/;:rest;n;b rest}' $(VIEWS_DIR)/$(TOP)_pg.v,$(TOP)_pg.v joins a supply pin VDD to .VDDT_SW.)
+	$(call views_damage,pin_left_out,pins.csv,grep -v '^pm_wake' $(VIEWS_DIR)/pins.csv,pins.csv lists other ports than the netlist)
 	$(call views_damage,outside_file,$(TOP)_func.sdc,sed '/^current_design/a source constraints/interfaces.sdc' $(VIEWS_DIR)/$(TOP)_func.sdc,$(TOP)_func.sdc line [0-9]+ needs a file outside)
 	$(call views_damage,missing_pin,$(TOP)_sleep.sdc,sed 's/iso_en_q/iso_en_missing/' $(VIEWS_DIR)/$(TOP)_sleep.sdc,$(TOP)_sleep.sdc: .*not found)
 	$(call views_damage,tracking_left_out,$(TOP)_flat.upf,grep -v -x '  u_trk/u_tracker/u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,u_trk/u_tracker/u_sram/u_macro .*missing from PD_TRK)
