@@ -1,61 +1,96 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro. ``make views`` builds the hand-off
-views from one layout stage into ``build/views/`` and reads every one of them
-back before it passes. It reads the stage's DEF and GDS as they stand and never
-starts a layout run, so ``make gds`` must come first. ``FLOW_DIR`` may point at
-a copy of a stage instead of ``build/flow``.
+``ttp`` is delivered as a hard macro of 2,978.40 x 1,995.84 um on IHP SG13G2.
+It has two supplies: VDD for the always-on strip along the south edge and
+VDDT for the tracking region above it, with VSS common to both. Every signal
+port is on the always-on side of the isolation clamps. The chip provides the
+clocks, the resets, the power manager that switches VDDT, and the power
+switch itself.
+
+Every figure below names the run that produced it. The layout is the frozen
+routed block, built by ``make gds THREADS=8`` from commit ``ff0d5b7``. Its
+DEF (sha256 ``21b9fe5c``) is byte for byte the DEF that ``make signoff`` on
+commit ``b14132c`` signed off (``runs/signoff_second.rst``), so the sign-off
+figures quoted here hold for it. The release run rebuilds the layout from a
+clean checkout and takes every sign-off figure and every view again. The
+figures here will then be replaced by that run's figures.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final layout into
+``build/views/`` and reads every one of them back before it passes. It reads
+the DEF and GDS as they stand and never starts a layout run, so ``make gds``
+must come first. ``FLOW_DIR`` may point at a copy of a stage instead of
+``build/flow``. Each view is written by its own session from the files
+below, and ``build/views/manifest.txt`` records the commit, the make command,
+the layout's checksum and the checksum of every view.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - source
-     - how it is made
+     - made by
+     - content
    * - layout
      - ``ttp.gds``
-     - ``final/ttp.gds`` of the stage
-     - copied from ``make gds``, which merges the routed DEF with the kit's
-       cell and SRAM layouts (``scripts/write_gds.py``)
+     - ``make gds`` (``scripts/write_gds.py``), copied
+     - the routed DEF merged with the kit's cell and SRAM layouts
    * - abstract
      - ``ttp.lef``
-     - the stage's DEF
-     - ``flow/views_layout.tcl``, with signal pins on their layers, supply
-       pins VDD, VDDT and VSS, and Metal1 to TopMetal1 closed over the die
+     - ``flow/views_layout.tcl``
+     - signal pins on their layers, supply pins VDD, VDDT and VSS, Metal1 to
+       TopMetal1 closed over the whole die
    * - netlist
      - ``ttp.v``
-     - the stage's DEF
-     - ``flow/views_layout.tcl``, flat, with fillers and antenna diodes
+     - ``flow/views_layout.tcl``
+     - flat, without supply pins, fillers and antenna diodes included
+   * - netlist with supplies
+     - ``ttp_pg.v``
+     - ``flow/views_layout.tcl``
+     - the same netlist with every cell's supply pins joined to VDD, VDDT or
+       VSS
+   * - pin table
+     - ``pins.csv``
+     - ``flow/views_layout.tcl``
+     - every pin shape with its edge, layer, order and position (see Pins)
    * - parasitics
      - ``ttp_<corner>.spef``
-     - the stage's DEF
-     - ``flow/views_parasitics.tcl``, extracted with the flow's nominal rules
-       and the capacitance scaled by 1.12 at the slow corner and 0.88 at the
-       fast one
+     - ``flow/views_parasitics.tcl``
+     - extracted with the flow's nominal rules, capacitance scaled by 1.12 at
+       the slow corner and 0.88 at the fast one
    * - constraints
      - ``ttp_func.sdc``, ``ttp_sleep.sdc``, ``ttp_shift.sdc``
-     - ``constraints/<mode>.sdc``
-     - ``flow/views_sdc.tcl``, read after the clock tree on the slow corner's
-       parasitics and written flat with propagated clocks
+     - ``flow/views_sdc.tcl``
+     - each mode read after the clock tree on the slow corner's parasitics
+       and written flat with propagated clocks
    * - timing models
      - ``ttp_<corner>.lib``
-     - the stage's DEF, the corner's SPEF and ``ttp_func.sdc``
-     - ``flow/views_model.tcl``, one session a corner with only that corner's
-       libraries loaded, from a copy of the constraints without
-       ``set_driving_cell``
+     - ``flow/views_model.tcl``
+     - one session a corner with only that corner's libraries, from the
+       functional constraints without ``set_driving_cell``
    * - power intent
      - ``ttp_flat.upf``
-     - ``upf/ttp.upf`` and the stage's fences
-     - ``flow/views_upf.tcl``, for the flat netlist
+     - ``flow/views_upf.tcl``
+     - ``upf/ttp.upf`` with the domain and isolation lists of the flat
+       netlist
    * - power intent, RTL
      - ``upf/ttp.upf``
      - written by hand
      - applies to the RTL and to a hierarchical netlist
 
+Every view but the GDS was written by ``make views THREADS=2`` on commit
+``6bd277f``, with no local changes, from the layout above, and the figures
+below that come from the views are from that run. ``make test_views
+THREADS=2`` ran on commit ``d72ffd7``, which adds two damaged copies. The GDS is the file that ``make gds
+THREADS=8`` wrote on commit ``ff0d5b7``. Its checksum differs from that of
+the GDS that sign-off read on ``b14132c``, although both were streamed from
+the same DEF, and the two were not compared shape by shape.
+
 Timing views
-------------
+~~~~~~~~~~~~
 
 Each timing model and each parasitics file is for one corner, and every
 model is written from the functional constraints.
@@ -84,28 +119,30 @@ model is written from the functional constraints.
      - 0.88 times nominal
      - ``ttp_fast_1p32V_m40C.lib``, ``.spef``
 
-The constraints of each mode are written once, at the slow corner. Their port
-delays refer to the clock pin of one port register, so they hold at every
-corner. A chip that times the sleep or the shift mode at the block's ports
-uses the netlist, the parasitics and that mode's SDC, since the models carry
-the functional mode alone. The models also leave out the exceptions given
-with ``-to`` or ``-through``, which bound only paths inside the block (the
-crossings between ``clk_afe`` and ``clk_core``).
+A model written with several corners loaded can take the slow corner's clock
+to output at the fast corner, which hides hold misses at the chip level, so
+each model is written in a session with its own corner alone. The chip's
+input drivers are left out of the models, because the chip times its own
+drivers. The models carry the functional mode alone. A chip that times the
+sleep or the shift mode at the block's ports uses the netlist, the
+parasitics and that mode's SDC. The models also leave out the exceptions
+given with ``-to`` or ``-through``, which bound only paths inside the block
+(the crossings between ``clk_afe`` and ``clk_core``).
 
-The chip's input drivers are left out of the models, because the chip times
-its own drivers. Each model is written in a session with its own corner
-alone, because with several corners loaded a model can take the slow
-corner's clock to output, which would hide hold misses at the chip level.
+The constraints of each mode are written once, at the slow corner. Their
+port delays refer to the clock pin of one port register (``-reference_pin``),
+so they hold at every corner. They source no file and name no path, so the
+chip's tools read them with the netlist alone.
+
 The check reads back the nominal voltage and temperature of each model, which
 must be those of its corner, and compares every clock to output arc with the
 same arc of the next slower corner. An arc is an output, its clock, the early
 or late timing group and the rise or fall table, and its figure is the first
 value of the table (the smallest clock slew and load). Each of the 348 arcs
 (87 outputs) must be faster at the typical corner than at the slow one, and
-faster at the fast corner than at the typical one. On the routed block of
-commit 7a66767 ``make views`` gave these figures, from the late groups:
+faster at the fast corner than at the typical one.
 
-.. list-table::
+.. list-table:: Late arcs of the models
    :header-rows: 1
 
    * - arc
@@ -137,23 +174,22 @@ The smallest step between corners over the 348 arcs was 0.461 ns from slow to
 typical and 0.256 ns from typical to fast.
 
 Flat power intent
------------------
+~~~~~~~~~~~~~~~~~
 
 The hand-off netlist is flat. Its tracking cells carry the prefix ``u_trk/``
 in their own names, and the cells that the clock trees and the repairs added
 have other names, so ``upf/ttp.upf``, which names the instance ``u_trk``,
-does not apply to it. ``ttp_flat.upf`` is generated from ``upf/ttp.upf`` and
-the layout. It has the same supplies, power states, isolation strategy and
-level shifter rule, and differs in two lists:
+does not apply to it. ``ttp_flat.upf`` has the same supplies, power states,
+isolation strategy and level shifter rule, and differs in two lists:
 
 - PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
-  carry VDDT, fillers included (255,099 instances on the routed block of
-  commit 7a66767). PD_AON holds the rest through its scope.
-- The isolation strategy names each clamp of the netlist (the cells of
-  ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``, and the
-  ``scan_clamp_<n>`` cells on the tracking scan chains) with the tracking pin
-  that drives its data input. The isolation signal is
-  ``u_power_ctrl/iso_en_q``, active high, as in the RTL.
+  carry VDDT, fillers included (255,099 instances). PD_AON holds the rest
+  (41,089) through its scope.
+- The isolation strategy names each of the 81 clamps of the netlist (the
+  cells of ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``,
+  and the ``scan_clamp_<n>`` cells on the tracking scan chains) with the
+  tracking pin that drives its data input. The isolation signal is
+  ``u_power_ctrl/iso_en_q``, active high.
 
 Every name is a flat netlist name, in which ``/`` is part of the instance
 name. The first line of the file says that it is generated and by what.
@@ -164,17 +200,19 @@ within a tracking fence is missing from PD_TRK, when an instance outside them
 is in it, when a listed clamp is missing, lies in PD_TRK or is not controlled
 by the isolation signal, and when a net driven from PD_TRK reaches an
 always-on cell or a port through no clamp. It judges the domain by placement,
-not by the groups that the file is written from.
-
-On the routed block of commit 7a66767 the check passes: 81 clamps take
-``u_power_ctrl/iso_en_q``, and no net leaves PD_TRK without a clamp. Two
-conditions keep it so, and the layout flow holds both. A cell that drives a
-port stays in the always-on strip whatever its other loads, and the clamps
-are marked don't-touch, so that timing repair never rebuilds one from other
-cells inside the tracking fence.
+not by the groups that the file is written from. On this layout no net leaves
+PD_TRK without a clamp.
 
 Checks of the views
--------------------
+~~~~~~~~~~~~~~~~~~~
+
+``flow/views_check.tcl`` reads the netlist, all three parasitics files, the
+constraints of each mode, the three models and the abstract, each with its
+own reader, and fails on any warning or error from a reader. It also fails
+when a handed-off SDC sources a file or names a path, when a supply pin in
+``ttp_pg.v`` is joined to anything but VDD, VDDT or VSS, and when
+``pins.csv`` lists other ports than the netlist. ``scripts/check_gds.py``
+reads the GDS.
 
 ``make test_views`` runs both checks on damaged copies of the views. Each
 copy must fail with the fault that its damage causes, and the views as built
@@ -195,6 +233,15 @@ must not show that fault.
    * - ``slow_as_fast``
      - slow model under the fast corner's name
      - the fast model is not faster than the typical one
+   * - ``stray_supply``
+     - one cell's VDD pin joined to a net ``VDDT_SW`` in ``ttp_pg.v``
+     - a supply pin joined to a net that is no supply port
+   * - ``pin_left_out``
+     - ``pm_wake`` left out of ``pins.csv``
+     - the pin table lists other ports than the netlist
+   * - ``outside_file``
+     - functional constraints that source a file outside the views
+     - the SDC needs a file outside the views
    * - ``missing_pin``
      - sleep constraints on a pin that the netlist lacks
      - the pin is not found
@@ -211,75 +258,710 @@ Pins
 All three streams, both clocks and both resets are on the south edge, west to
 east: ``rpt_*``, ``cmd_*``, ``clk_core``, ``rst_core_n``, ``rst_afe_n``,
 ``clk_afe``, ``afe_*``, with bit 0 westmost in each bus. This is the order of
-the host-interface block's pins (reports and commands) and of the AFE's pins,
-so the top-level routes between them do not cross. The power-manager
-handshake is on the west edge within the always-on strip, and the scan ports
-are on the east edge within the strip.
+the neighbours' pins (the host-interface block's reports and commands, then
+the AFE's), so the routes between them do not cross. The power-manager
+handshake (``pm_*``) is on the west edge within the always-on strip, and the
+scan ports are on the east edge within the strip. The 174 signal pins of the
+south edge are on Metal2 at a pitch of 14.4 um, and the 4 of the west edge
+and the 34 of the east edge on Metal3.
 
-Supplies
---------
+The table lists every pin shape, numbered along its edge from west to east on
+the south and north edges and from south to north on the west and east
+edges. Positions are the shape's centre in um from the die's lower left
+corner. The table is ``build/views/pins.csv`` as written by
+``flow/views_layout.tcl`` from the routed DEF. ``make pin_table`` writes it
+into this document, and ``make check_pin_table`` fails when the copy here
+differs from the file.
 
-.. list-table::
+.. pin table begin
+
+.. csv-table::
    :header-rows: 1
 
-   * - net
-     - domain
-     - taps
-   * - VDD
-     - always-on (PD_AON)
-     - four: two on the south edge, two on the east edge within the strip
-   * - VDDT
-     - tracking (PD_TRK, ``u_trk``)
-     - four on the north edge
-   * - VSS
-     - both, joined in metal
-     - six: two south, two north, one east, one west
+   pin,direction,side,layer,order,x_um,y_um
+   rpt_valid,output,south,Metal2,1,216.960,0.360
+   rpt_ready,input,south,Metal2,2,231.360,0.360
+   rpt_data[0],output,south,Metal2,3,245.760,0.360
+   rpt_data[1],output,south,Metal2,4,260.160,0.360
+   rpt_data[2],output,south,Metal2,5,274.560,0.360
+   rpt_data[3],output,south,Metal2,6,288.960,0.360
+   rpt_data[4],output,south,Metal2,7,303.360,0.360
+   rpt_data[5],output,south,Metal2,8,317.760,0.360
+   rpt_data[6],output,south,Metal2,9,332.160,0.360
+   rpt_data[7],output,south,Metal2,10,346.560,0.360
+   rpt_data[8],output,south,Metal2,11,360.960,0.360
+   rpt_data[9],output,south,Metal2,12,375.360,0.360
+   rpt_data[10],output,south,Metal2,13,389.760,0.360
+   rpt_data[11],output,south,Metal2,14,404.160,0.360
+   rpt_data[12],output,south,Metal2,15,418.560,0.360
+   rpt_data[13],output,south,Metal2,16,432.960,0.360
+   rpt_data[14],output,south,Metal2,17,447.360,0.360
+   rpt_data[15],output,south,Metal2,18,461.760,0.360
+   rpt_data[16],output,south,Metal2,19,476.160,0.360
+   rpt_data[17],output,south,Metal2,20,490.560,0.360
+   rpt_data[18],output,south,Metal2,21,504.960,0.360
+   rpt_data[19],output,south,Metal2,22,519.360,0.360
+   rpt_data[20],output,south,Metal2,23,533.760,0.360
+   rpt_data[21],output,south,Metal2,24,548.160,0.360
+   rpt_data[22],output,south,Metal2,25,562.560,0.360
+   rpt_data[23],output,south,Metal2,26,576.960,0.360
+   rpt_data[24],output,south,Metal2,27,591.360,0.360
+   rpt_data[25],output,south,Metal2,28,605.760,0.360
+   rpt_data[26],output,south,Metal2,29,620.160,0.360
+   rpt_data[27],output,south,Metal2,30,634.560,0.360
+   rpt_data[28],output,south,Metal2,31,648.960,0.360
+   rpt_data[29],output,south,Metal2,32,663.360,0.360
+   rpt_data[30],output,south,Metal2,33,677.760,0.360
+   rpt_data[31],output,south,Metal2,34,692.160,0.360
+   rpt_data[32],output,south,Metal2,35,706.560,0.360
+   rpt_data[33],output,south,Metal2,36,720.960,0.360
+   rpt_data[34],output,south,Metal2,37,735.360,0.360
+   rpt_data[35],output,south,Metal2,38,749.760,0.360
+   rpt_data[36],output,south,Metal2,39,764.160,0.360
+   rpt_data[37],output,south,Metal2,40,778.560,0.360
+   rpt_data[38],output,south,Metal2,41,792.960,0.360
+   rpt_data[39],output,south,Metal2,42,807.360,0.360
+   rpt_data[40],output,south,Metal2,43,821.760,0.360
+   rpt_data[41],output,south,Metal2,44,836.160,0.360
+   rpt_data[42],output,south,Metal2,45,850.560,0.360
+   rpt_data[43],output,south,Metal2,46,864.960,0.360
+   rpt_data[44],output,south,Metal2,47,879.360,0.360
+   VDD,power,south,TopMetal1,48,883.680,5.670
+   rpt_data[45],output,south,Metal2,49,893.760,0.360
+   rpt_data[46],output,south,Metal2,50,908.160,0.360
+   rpt_data[47],output,south,Metal2,51,922.560,0.360
+   rpt_data[48],output,south,Metal2,52,936.960,0.360
+   rpt_data[49],output,south,Metal2,53,951.360,0.360
+   rpt_data[50],output,south,Metal2,54,965.760,0.360
+   rpt_data[51],output,south,Metal2,55,980.160,0.360
+   rpt_data[52],output,south,Metal2,56,994.560,0.360
+   rpt_data[53],output,south,Metal2,57,1008.960,0.360
+   rpt_data[54],output,south,Metal2,58,1023.360,0.360
+   rpt_data[55],output,south,Metal2,59,1037.760,0.360
+   rpt_data[56],output,south,Metal2,60,1052.160,0.360
+   rpt_data[57],output,south,Metal2,61,1066.560,0.360
+   rpt_data[58],output,south,Metal2,62,1080.960,0.360
+   rpt_data[59],output,south,Metal2,63,1095.360,0.360
+   rpt_data[60],output,south,Metal2,64,1109.760,0.360
+   rpt_data[61],output,south,Metal2,65,1124.160,0.360
+   rpt_data[62],output,south,Metal2,66,1138.560,0.360
+   rpt_data[63],output,south,Metal2,67,1152.960,0.360
+   VSS,ground,south,TopMetal1,68,1164.080,5.670
+   rpt_last,output,south,Metal2,69,1167.360,0.360
+   cmd_valid,input,south,Metal2,70,1181.760,0.360
+   cmd_ready,output,south,Metal2,71,1196.160,0.360
+   cmd_data[0],input,south,Metal2,72,1210.560,0.360
+   cmd_data[1],input,south,Metal2,73,1224.960,0.360
+   cmd_data[2],input,south,Metal2,74,1239.360,0.360
+   cmd_data[3],input,south,Metal2,75,1253.760,0.360
+   cmd_data[4],input,south,Metal2,76,1268.160,0.360
+   cmd_data[5],input,south,Metal2,77,1282.560,0.360
+   cmd_data[6],input,south,Metal2,78,1296.960,0.360
+   cmd_data[7],input,south,Metal2,79,1311.360,0.360
+   cmd_data[8],input,south,Metal2,80,1325.760,0.360
+   cmd_data[9],input,south,Metal2,81,1340.160,0.360
+   cmd_data[10],input,south,Metal2,82,1354.560,0.360
+   cmd_data[11],input,south,Metal2,83,1368.960,0.360
+   cmd_data[12],input,south,Metal2,84,1383.360,0.360
+   cmd_data[13],input,south,Metal2,85,1397.760,0.360
+   cmd_data[14],input,south,Metal2,86,1412.160,0.360
+   cmd_data[15],input,south,Metal2,87,1426.560,0.360
+   cmd_data[16],input,south,Metal2,88,1440.960,0.360
+   cmd_data[17],input,south,Metal2,89,1455.360,0.360
+   cmd_data[18],input,south,Metal2,90,1469.760,0.360
+   cmd_data[19],input,south,Metal2,91,1484.160,0.360
+   cmd_data[20],input,south,Metal2,92,1498.560,0.360
+   cmd_data[21],input,south,Metal2,93,1512.960,0.360
+   cmd_data[22],input,south,Metal2,94,1527.360,0.360
+   cmd_data[23],input,south,Metal2,95,1541.760,0.360
+   cmd_data[24],input,south,Metal2,96,1556.160,0.360
+   cmd_data[25],input,south,Metal2,97,1570.560,0.360
+   cmd_data[26],input,south,Metal2,98,1584.960,0.360
+   cmd_data[27],input,south,Metal2,99,1599.360,0.360
+   cmd_data[28],input,south,Metal2,100,1613.760,0.360
+   cmd_data[29],input,south,Metal2,101,1628.160,0.360
+   cmd_data[30],input,south,Metal2,102,1642.560,0.360
+   cmd_data[31],input,south,Metal2,103,1656.960,0.360
+   cmd_last,input,south,Metal2,104,1671.360,0.360
+   clk_core,input,south,Metal2,105,1685.760,0.360
+   rst_core_n,input,south,Metal2,106,1700.160,0.360
+   rst_afe_n,input,south,Metal2,107,1714.560,0.360
+   clk_afe,input,south,Metal2,108,1728.960,0.360
+   afe_valid,input,south,Metal2,109,1743.360,0.360
+   afe_ready,output,south,Metal2,110,1757.760,0.360
+   afe_data[0],input,south,Metal2,111,1772.160,0.360
+   afe_data[1],input,south,Metal2,112,1786.560,0.360
+   afe_data[2],input,south,Metal2,113,1800.960,0.360
+   afe_data[3],input,south,Metal2,114,1815.360,0.360
+   afe_data[4],input,south,Metal2,115,1829.760,0.360
+   afe_data[5],input,south,Metal2,116,1844.160,0.360
+   afe_data[6],input,south,Metal2,117,1858.560,0.360
+   afe_data[7],input,south,Metal2,118,1872.960,0.360
+   afe_data[8],input,south,Metal2,119,1887.360,0.360
+   afe_data[9],input,south,Metal2,120,1901.760,0.360
+   afe_data[10],input,south,Metal2,121,1916.160,0.360
+   afe_data[11],input,south,Metal2,122,1930.560,0.360
+   afe_data[12],input,south,Metal2,123,1944.960,0.360
+   afe_data[13],input,south,Metal2,124,1959.360,0.360
+   afe_data[14],input,south,Metal2,125,1973.760,0.360
+   afe_data[15],input,south,Metal2,126,1988.160,0.360
+   afe_data[16],input,south,Metal2,127,2002.560,0.360
+   afe_data[17],input,south,Metal2,128,2016.960,0.360
+   afe_data[18],input,south,Metal2,129,2031.360,0.360
+   afe_data[19],input,south,Metal2,130,2045.760,0.360
+   afe_data[20],input,south,Metal2,131,2060.160,0.360
+   afe_data[21],input,south,Metal2,132,2074.560,0.360
+   afe_data[22],input,south,Metal2,133,2088.960,0.360
+   VDD,power,south,TopMetal1,134,2093.280,5.670
+   afe_data[23],input,south,Metal2,135,2103.360,0.360
+   afe_data[24],input,south,Metal2,136,2117.760,0.360
+   afe_data[25],input,south,Metal2,137,2132.160,0.360
+   afe_data[26],input,south,Metal2,138,2146.560,0.360
+   afe_data[27],input,south,Metal2,139,2160.960,0.360
+   afe_data[28],input,south,Metal2,140,2175.360,0.360
+   afe_data[29],input,south,Metal2,141,2189.760,0.360
+   afe_data[30],input,south,Metal2,142,2204.160,0.360
+   afe_data[31],input,south,Metal2,143,2218.560,0.360
+   afe_data[32],input,south,Metal2,144,2232.960,0.360
+   afe_data[33],input,south,Metal2,145,2247.360,0.360
+   afe_data[34],input,south,Metal2,146,2261.760,0.360
+   afe_data[35],input,south,Metal2,147,2276.160,0.360
+   afe_data[36],input,south,Metal2,148,2290.560,0.360
+   afe_data[37],input,south,Metal2,149,2304.960,0.360
+   afe_data[38],input,south,Metal2,150,2319.360,0.360
+   afe_data[39],input,south,Metal2,151,2333.760,0.360
+   afe_data[40],input,south,Metal2,152,2348.160,0.360
+   afe_data[41],input,south,Metal2,153,2362.560,0.360
+   VSS,ground,south,TopMetal1,154,2373.680,5.670
+   afe_data[42],input,south,Metal2,155,2376.960,0.360
+   afe_data[43],input,south,Metal2,156,2391.360,0.360
+   afe_data[44],input,south,Metal2,157,2405.760,0.360
+   afe_data[45],input,south,Metal2,158,2420.160,0.360
+   afe_data[46],input,south,Metal2,159,2434.560,0.360
+   afe_data[47],input,south,Metal2,160,2448.960,0.360
+   afe_data[48],input,south,Metal2,161,2463.360,0.360
+   afe_data[49],input,south,Metal2,162,2477.760,0.360
+   afe_data[50],input,south,Metal2,163,2492.160,0.360
+   afe_data[51],input,south,Metal2,164,2506.560,0.360
+   afe_data[52],input,south,Metal2,165,2520.960,0.360
+   afe_data[53],input,south,Metal2,166,2535.360,0.360
+   afe_data[54],input,south,Metal2,167,2549.760,0.360
+   afe_data[55],input,south,Metal2,168,2564.160,0.360
+   afe_data[56],input,south,Metal2,169,2578.560,0.360
+   afe_data[57],input,south,Metal2,170,2592.960,0.360
+   afe_data[58],input,south,Metal2,171,2607.360,0.360
+   afe_data[59],input,south,Metal2,172,2621.760,0.360
+   afe_data[60],input,south,Metal2,173,2636.160,0.360
+   afe_data[61],input,south,Metal2,174,2650.560,0.360
+   afe_data[62],input,south,Metal2,175,2664.960,0.360
+   afe_data[63],input,south,Metal2,176,2679.360,0.360
+   afe_sof,input,south,Metal2,177,2693.760,0.360
+   afe_eof,input,south,Metal2,178,2708.160,0.360
+   pm_sleep_req,input,west,Metal3,1,0.360,71.400
+   pm_sleep_ack,output,west,Metal3,2,0.360,101.220
+   pm_wake,output,west,Metal3,3,0.360,131.460
+   pm_idle,output,west,Metal3,4,0.360,161.280
+   VSS,ground,west,Metal5,5,5.040,986.580
+   VDDT,power,north,TopMetal1,1,368.480,1990.170
+   VSS,ground,north,TopMetal1,2,786.080,1990.170
+   VDDT,power,north,TopMetal1,3,1124.480,1990.170
+   VDDT,power,north,TopMetal1,4,1880.480,1990.170
+   VSS,ground,north,TopMetal1,5,2222.480,1990.170
+   VDDT,power,north,TopMetal1,6,2560.880,1990.170
+   scan_en,input,east,Metal3,1,2978.040,19.320
+   scan_mode,input,east,Metal3,2,2978.040,22.680
+   scan_in[0],input,east,Metal3,3,2978.040,26.040
+   scan_in[1],input,east,Metal3,4,2978.040,29.400
+   scan_in[2],input,east,Metal3,5,2978.040,32.760
+   scan_in[3],input,east,Metal3,6,2978.040,36.120
+   scan_in[4],input,east,Metal3,7,2978.040,39.480
+   scan_in[5],input,east,Metal3,8,2978.040,42.840
+   scan_in[6],input,east,Metal3,9,2978.040,46.200
+   scan_in[7],input,east,Metal3,10,2978.040,49.560
+   scan_in[8],input,east,Metal3,11,2978.040,52.920
+   scan_in[9],input,east,Metal3,12,2978.040,56.280
+   scan_in[10],input,east,Metal3,13,2978.040,59.640
+   scan_in[11],input,east,Metal3,14,2978.040,63.000
+   scan_in[12],input,east,Metal3,15,2978.040,66.360
+   scan_in[13],input,east,Metal3,16,2978.040,69.720
+   scan_in[14],input,east,Metal3,17,2978.040,73.080
+   scan_in[15],input,east,Metal3,18,2978.040,76.440
+   scan_out[0],output,east,Metal3,19,2978.040,79.800
+   scan_out[1],output,east,Metal3,20,2978.040,83.160
+   scan_out[2],output,east,Metal3,21,2978.040,86.520
+   scan_out[3],output,east,Metal3,22,2978.040,89.880
+   VDD,power,east,Metal5,23,2973.360,90.720
+   scan_out[4],output,east,Metal3,24,2978.040,93.240
+   scan_out[5],output,east,Metal3,25,2978.040,96.600
+   scan_out[6],output,east,Metal3,26,2978.040,99.960
+   scan_out[7],output,east,Metal3,27,2978.040,103.320
+   scan_out[8],output,east,Metal3,28,2978.040,106.680
+   scan_out[9],output,east,Metal3,29,2978.040,110.040
+   scan_out[10],output,east,Metal3,30,2978.040,113.400
+   scan_out[11],output,east,Metal3,31,2978.040,116.760
+   scan_out[12],output,east,Metal3,32,2978.040,120.120
+   scan_out[13],output,east,Metal3,33,2978.040,123.480
+   scan_out[14],output,east,Metal3,34,2978.040,126.840
+   scan_out[15],output,east,Metal3,35,2978.040,130.200
+   VSS,ground,east,Metal5,36,2973.360,139.860
+   VDD,power,east,Metal5,37,2973.360,211.680
 
-The block's grids use Metal5 (horizontal) and TopMetal1 (vertical), so the
-chip connects from TopMetal2 at the taps. The static IR drop of the block is
-held within 1.6% of the supply at the power that sign-off computes, which is
-2% at 1.25 times the peak workload's power. Chip-level drop adds to it.
-
-VDDT is switched by the chip's power manager, which holds no power switch in
-this block. The block's own sequence guarantees that every output of the
-tracking domain is clamped low and that the domain is in reset before
-``pm_sleep_ack`` rises, and that it stays so until ``pm_sleep_req`` falls.
-The power manager must restore VDDT to its full value before it lowers
-``pm_sleep_req``.
+.. pin table end
 
 Clocks and resets
 -----------------
 
-``clk_core`` (155 MHz) and ``clk_afe`` (40 MHz) are asynchronous to each other.
-Both resets are asynchronous, active low, and released inside the block
-through two-flop synchronizers, so they need no timing at the chip level
-beyond a pulse of two cycles of the slower clock. The port budgets count from
-the mean clock arrival at the block's port registers. The chip's clock tree
-must balance to the latency in the Liberty views.
+``clk_core`` (155 MHz, 6.45 ns) and ``clk_afe`` (40 MHz, 25 ns) are
+asynchronous to each other. Each drives a clock tree inside the block, so the
+block's port registers are clocked some time after the clock port. The chip's
+tree must treat each clock pin as a sink with the insertion delay below, so
+that the chip's registers on the other end of a port path are clocked
+together with the block's port registers. The figures are the mean clock
+arrival at the port registers (137 on ``clk_core``, 70 on ``clk_afe``), from
+``make signoff`` on ``b14132c``. The clock to output arcs of the Liberty
+models include this latency.
 
-Timing modes
-------------
+.. list-table:: Insertion delay at the port registers
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+     - farthest port register from the mean, slow (ns)
+   * - ``clk_core``
+     - 2.669
+     - 1.707
+     - 1.154
+     - 0.189
+   * - ``clk_afe``
+     - 0.892
+     - 0.574
+     - 0.392
+     - 0.017
+
+The port budgets count from the mean clock arrival at the port registers. An
+input budget is the time from the chip's launching edge, taken at that
+arrival, to the input's arrival at the block's pin. An output budget is the
+time that the chip needs from the block's pin to its capturing register. The
+block has the rest of the period less 0.2 ns of uncertainty.
+
+.. list-table:: Port budgets (slow corner)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, input and output
+     - inside
+   * - ``afe_*``
+     - ``clk_afe``
+     - 11.0 ns
+     - 13.8 ns
+   * - ``cmd_*``
+     - ``clk_core``
+     - 2.6 ns
+     - 3.65 ns
+   * - ``rpt_*``
+     - ``clk_core``
+     - 2.9 ns
+     - 3.35 ns
+   * - ``pm_*``
+     - ``clk_core``
+     - 3.2 ns
+     - 3.05 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_afe``
+     - 5.0 ns in the functional modes, 8.0 ns in shift (a fifth of the
+       period)
+     -
+   * - ``scan_in[1:15]``, ``scan_out[1:15]``
+     - ``clk_core``
+     - 1.29 ns in the functional modes, 8.0 ns in shift
+     -
+
+Every budget has a minimum of 0 ns for hold. Both resets are asynchronous,
+active low, and released inside the block through two-flop synchronizers.
+They need no timing at the chip level beyond a pulse of two cycles of the
+slower clock, and ``rst_afe_n`` must stay high while ``scan_mode`` is high.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - resets ingest (the baselines valid flag), the command decoder, the
+       configuration registers, the report path and the FIFO write side, and
+       puts the power controller asleep, which isolates the tracking domain
+       and holds it in reset. ``pm_sleep_ack`` is 1 after it.
+   * - ``rst_afe_n``
+     - resets the AFE input registers and the FIFO write side and aborts the
+       frame in ingest. Baselines, configuration and tracks are kept.
+   * - tracking domain
+     - has no reset port. It is reset alone by a sleep and wake, which
+       asserts ``trk_rst_n`` for 16 cycles.
+
+Power
+-----
+
+.. list-table:: Supplies and taps
+   :header-rows: 1
+
+   * - net
+     - domain
+     - taps (layer, centre in um)
+   * - VDD
+     - always-on (PD_AON)
+     - TopMetal1 (883.680, 5.670) and (2093.280, 5.670) on the south edge,
+       Metal5 (2973.360, 90.720) and (2973.360, 211.680) on the east edge
+   * - VDDT
+     - tracking (PD_TRK)
+     - TopMetal1 (368.480, 1990.170), (1124.480, 1990.170),
+       (1880.480, 1990.170) and (2560.880, 1990.170) on the north edge
+   * - VSS
+     - both, joined in metal
+     - TopMetal1 (1164.080, 5.670) and (2373.680, 5.670) south,
+       (786.080, 1990.170) and (2222.480, 1990.170) north, Metal5
+       (2973.360, 139.860) east and (5.040, 986.580) west
+
+These are the sources under ``[power]`` in ``signoff/ttp.toml``, written by
+``make power_sources`` from the layout. The block's grids end on TopMetal1
+(vertical) and Metal5 (horizontal). The chip reaches the TopMetal1 taps from
+TopMetal2 above them, and the Metal5 taps with Metal5 that abuts them at the
+die's edge. Both supplies are 1.2 V, so no level shifter is needed.
+
+Power at the peak workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak workload is ten contacts with two merged pairs at 1,000 frames/s.
+The bench's ``workload`` case (``model/gen_cases.py``, ``case_workload``),
+which sign-off's ``[power]`` table runs, is that workload: after power-on and
+one frame that loads the baselines, it sends three frames 1 ms apart, each of
+ten contacts, four of them in two merged pairs that the watershed splits. Its
+window of 2.1 ms holds the load frame and three tracked frames, where 1,000
+frames/s would give 2.1 tracked frames, so its power is not below the peak
+workload's. Clock power is about two thirds of the total and does not depend
+on the frames.
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - SDC
-     - use
-   * - func
-     - ``constraints/func.sdc``
-     - all-on operation
+   * - corner
+     - total
+     - clock
+     - source
+   * - typical (1.2 V, 25 C)
+     - 66.66 mW
+     - 45.09 mW
+     - sign-off, ``make signoff`` on ``b14132c``, workload run
+   * - slow (1.08 V, 125 C)
+     - 45.3 mW (about 53 mW, see below)
+     - 35.9 mW
+     - ``make workload_power`` (``flow/views_power.tcl``) with the sign-off
+       run's activity, on commit ``6bd277f``
+
+The slow corner's figure is the project's own estimate. The script reads the
+routed netlist with the corner's Liberty and parasitics and sets every pin's
+activity from the sign-off run's workload activity. At the typical corner the
+same script gives 56.7 mW against sign-off's 66.66 mW. The difference lies
+in the registers' internal power (11.3 mW against 21.2 mW), and on one
+register (``u_afe_fifo/afe_ready_q``) the script's figure is exactly half of
+sign-off's. The cause was not found. Scaled by the same ratio, the slow
+corner's power is about 53 mW. Either way the slow corner draws less current
+than the typical one (about 49 mA against 55.6 mA), so the typical corner
+sets the supply current. The fast corner's power was not computed.
+
+Leakage with VDDT off
+~~~~~~~~~~~~~~~~~~~~~
+
+With VDDT off only the always-on cells leak. The figures are each cell's
+``cell_leakage_power`` from the kit's Liberty, summed by the supply that the
+DEF joins it to (``make leakage``, ``flow/views_leakage.tcl``). The power
+switch's own leakage is the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - PD_AON (VDD)
+     - PD_TRK (VDDT, when on)
+   * - typical
+     - 5.4 uW
+     - 32.8 uW
+   * - slow
+     - 25.3 uW
+     - 151.9 uW
+
+At the typical corner the sign-off run's instance power gives 5.3 uW and
+32.3 uW for the two domains, with the workload's states.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirement is a drop within 2% of the supply (24 mV) at 1.25 times the
+power of the peak workload, from the supply to the cells. The block's share
+is measured from its taps: sign-off feeds each net at its taps alone, at the
+power of the workload run at the typical corner (66.66 mW), with the
+workload's activity, and holds it to 2% / 1.25 = 1.6%. The chip's grid,
+from the supply to the taps, gets what is left. Because drop is in
+proportion to current, both levels are scaled to 1.25 times the power.
+
+.. list-table:: Drop from the taps, sign-off ``make signoff`` on ``b14132c``
+   :header-rows: 1
+
+   * - net
+     - at 66.66 mW
+     - at 1.25 times
+     - left to the chip ahead of the taps
+   * - VDD
+     - 0.849% (10.2 mV)
+     - 1.06% (12.7 mV)
+     - 0.94% (11.3 mV)
+   * - VDDT
+     - 0.413% (4.95 mV)
+     - 0.52% (6.2 mV)
+     - 1.48% (17.8 mV)
+   * - VSS
+     - 0.700% (8.4 mV)
+     - 0.87% (10.5 mV)
+     - 1.13% (13.5 mV)
+
+The chip's figure is the drop at the worst tap of the net, with the block
+drawing 1.25 times its workload current. The block's analysis takes every tap
+of a net at one voltage, so taps of one net should be fed alike. The drop
+rests on the typical corner's power, as sign-off computes it. The worst
+places are an always-on register at the west end of the strip (VDD), a
+tracking clock buffer (VDDT) and a tracking clock buffer at the strip's
+boundary (VSS).
+
+Sleep and wake
+--------------
+
+The power manager drives ``pm_sleep_req`` and reads ``pm_sleep_ack``,
+``pm_wake`` and ``pm_idle``, all on ``clk_core`` on the west edge.
+``pm_idle`` rises after ``IDLE_FRAMES`` frames without a touch, and the power
+manager may then raise ``pm_sleep_req``.
+
+The block finishes the frames it has taken, lets the last report packet out,
+then enables isolation, stops the tracking clock, asserts ``trk_rst_n`` and
+raises ``pm_sleep_ack``, one step a cycle. VDDT may be switched off once
+``pm_sleep_ack`` is 1 while ``pm_sleep_req`` is 1. While asleep, ingest keeps
+tracking the baselines, commands and register reads work, and a touch frame
+raises ``pm_wake``.
+
+To wake the block, the power manager restores VDDT to its full value and only
+then lowers ``pm_sleep_req``. The block starts the tracking clock with
+``trk_rst_n`` held for 16 cycles, releases it, and five cycles later lifts
+isolation and allows frames to be handed over. ``pm_sleep_ack`` and
+``pm_wake`` fall one cycle after that (24 cycles after the request fell in
+the power-up simulation). After ``rst_core_n`` the block is asleep and waits
+for the power manager's request to be 0, so VDDT must be on before
+``pm_sleep_req`` is 0 after a reset too.
+
+.. list-table:: State across a sleep
+   :header-rows: 1
+
+   * - state
+     - domain
+     - across VDDT off
+   * - baselines, baselines valid flag, idle count
+     - always-on
+     - kept
+   * - configuration registers, frame counters, command decoder
+     - always-on
+     - kept
+   * - tracks (validity, position, velocity, age), frame buffers, labels,
+       statistics
+     - tracking
+     - lost, the first frame after wake starts with no track
+   * - report stream, drop event, busy status, tracking scan outputs
+     - tracking to always-on
+     - clamped to 0 by isolation from before ``pm_sleep_ack`` rises until
+       one cycle before it falls
+
+The sleep simulation of the routed netlist (``make netlist_sims``, below)
+shows nothing unknown past the clamps while VDDT is off, and the first report
+after each wake equal to the model's.
+
+Sleep simulation
+~~~~~~~~~~~~~~~~
+
+``tests/sleep/ttp_sleep_tb.sv`` runs the bench's ``sleep`` case around the
+routed netlist after the ECO stage, in four states with the kit's cell and
+SRAM models and no timing. The case sleeps three times: after a request in
+the last beat of a handed frame, after a request during an open tracker
+packet, and after a request that stands through ``rst_core_n``. When
+``pm_sleep_ack`` rises under a standing request, the bench forces every net
+that leaves VDDT to unknown and sets every word of the 19 tracking SRAMs
+unknown. VDDT returns when ``pm_wake`` rises, or half a cycle after the
+request falls.
+
+Every one of the 20,292 tracking registers takes its reset from logic (a
+reset synchronizer behind the scan-mode multiplexer), and the bench requires
+each to be held in reset one cycle after ``pm_sleep_ack`` rises and again as
+VDDT returns, so that each is 0 when the supply comes back. A register whose
+reset is tied off would be made unknown through its cell model
+(``tests/sleep/tracking_state.py``), and the routed netlist has none. The
+3,273 clock gate latches are not made unknown, because the stopped tracking
+clock holds their clock input low, so they follow their enable as soon as
+VDDT returns.
+
+While VDDT is off, every output port, every always-on register and every
+clamp output (which must be 0) is checked in every ``clk_core`` cycle. After
+each wake the bench compares every beat of the first tracker packet with the
+case's expected packets, which ``model/ttp_model.py`` wrote, and names the
+packet and its beats.
+
+.. list-table:: ``make netlist_sims THREADS=2`` on commit ``6bd277f``
+   :header-rows: 1
+
    * - sleep
-     - ``constraints/sleep.sdc``
-     - VDDT off, isolation held on
-   * - shift
-     - ``constraints/shift.sdc``
-     - scan shift at 25 MHz on both clock ports
+     - request
+     - VDDT off
+     - VDDT back on
+     - first tracker packet after wake
+   * - 1
+     - in the last beat of a handed frame
+     - 6,144 cycles
+     - ``pm_wake``
+     - packet 3, expected beats 9 to 11, matched
+   * - 2
+     - during an open tracker packet
+     - 2,201 cycles
+     - ``pm_wake``
+     - packet 6, expected beats 19 to 20, matched
+   * - 3
+     - standing through ``rst_core_n``
+     - 2,439 cycles
+     - request fell
+     - packet 13, expected beats 43 to 44, matched
+
+In every cycle with VDDT off no output port, always-on register or clamp
+output was unknown. All 20,292 tracking registers were held in reset one
+cycle after ``pm_sleep_ack`` rose and as VDDT returned, and all 81 nets that
+leave VDDT are read by the 81 clamps. All 15 tracker packets
+and 6 read responses of the case matched the model. ``make
+netlist_sims_fail`` shows the run failing on each of these bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - failure
+   * - ``bypassed_clamp``
+     - the isolation input of the ``drop_event`` clamp tied high
+     - unknown always-on registers (``drop_pulse_q``) while VDDT is off
+   * - ``port_reset``
+     - ``u_trk/u_tracker/track_valid[0]`` reset from the ``rst_core_n``
+       port instead of the tracking reset
+     - one tracking register out of reset while VDDT is off
+   * - ``wrong_frame``
+     - bit 0 of the last beat of packet 3 changed in a copy of the case's
+       expected packets
+     - the bench stops at beat 2 of packet 3, the first packet after the
+       first wake
+
+The simulation has no delays, so it says nothing about glitches on the
+clamps while VDDT falls or rises. Nets into the tracking domain are not
+checked, and the supply of every cell is taken from the DEF.
 
 Test
 ----
 
-Sixteen scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds
-the clk_afe flops, chains 1 and 2 the always-on clk_core flops and chains 3 to
-15 the tracking flops. ``scan_mode`` must be high during scan test, which
-holds isolation off and bypasses the reset synchronizers, and VDDT must be on.
+Scan is full scan with muxed scan flops in 16 chains, from ``scan_in[n]`` to
+``scan_out[n]``. No chain crosses a clock or a power domain.
+
+.. list-table:: Scan chains of the routed netlist
+   :header-rows: 1
+
+   * - chains
+     - length
+     - clock
+     - domain
+   * - 0
+     - 617
+     - ``clk_afe``
+     - always-on
+   * - 1, 2
+     - 1,394 and 1,395
+     - ``clk_core``
+     - always-on
+   * - 3
+     - 1,560
+     - ``clk_core``
+     - tracking, through ``scan_clamp_3``
+   * - 4 to 15
+     - 1,561 each
+     - ``clk_core``
+     - tracking, through ``scan_clamp_<n>``
+
+During scan test the tester holds ``scan_mode`` at 1 and ``rst_afe_n`` at 1,
+drives ``scan_en`` at 1 to shift and 0 to capture, and runs both clock ports
+at up to 25 MHz (40 ns). VDDT must be on. ``scan_mode`` drives every reset
+made inside the block from ``rst_core_n``, so that no shifted value clears a
+chain, and holds isolation off, so that the clamps on chains 3 to 15 pass the
+chain outputs whatever state is shifted into the power controller.
+``scan_en`` opens every clock gate, the tracking domain's included.
+
+The shift simulation of the routed netlist (``make netlist_sims``) shifts
+every chain through its full length in both directions of every bit. While
+it shifts zeros into the power controller's flops, which in functional terms
+isolate the tracking domain and hold it in reset, the tracking chains still
+shift through their clamps on ``scan_mode`` alone. With ``scan_mode`` at 0
+the chains fail (``make netlist_sims_fail``). No capture cycle is simulated.
+
+Left to the chip
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what the chip does
+   * - power switch for VDDT
+     - the block holds no switch, and the kit has no power switch cell. The
+       chip switches VDDT from outside the block, under its power manager,
+       and feeds the four VDDT taps from it.
+   * - metal fill and density
+     - the block has filler cells but no metal fill, and the kit's density
+       rules were not run on it. The chip fills the whole die, the block's
+       area included, on the block's GDS as placed, and runs the density
+       rules there.
+   * - seal ring
+     - the block has none. The chip's seal ring is drawn at the die's edge.
+   * - supply budget
+     - the chip's grid may drop at most the figures under Static IR drop
+       ahead of the taps.
+   * - clock balancing
+     - the chip's trees treat ``clk_core`` and ``clk_afe`` at the block's
+       pins as sinks with the insertion delays under Clocks and resets.
+
+Sources of the figures
+----------------------
+
+The release run builds the layout from a clean checkout and runs the sign-off
+and the project's own targets again. Every figure in this document is then
+taken again from that run, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - run and commit
+   * - insertion delays, port register spread, power at the typical corner,
+       IR drop
+     - ``make signoff`` on ``b14132c``, on the same DEF as the layout here
+   * - timing model arcs, PD_TRK and clamp counts, pin table, supply pin
+       counts
+     - ``make views THREADS=2`` on ``6bd277f``
+   * - damaged views caught
+     - ``make test_views THREADS=2`` on ``d72ffd7``
+   * - power at the slow corner
+     - ``make workload_power THREADS=2`` on ``6bd277f``, with the activity of
+       the sign-off run on ``b14132c``
+   * - leakage by domain
+     - ``make leakage THREADS=2`` on ``6bd277f``
+   * - scan chains, wake time, sleep simulation and its bad inputs
+     - ``make netlist_sims`` and ``make netlist_sims_fail`` with
+       ``THREADS=2`` on ``6bd277f``
