@@ -43,9 +43,3 @@ puts "power: activity set on $annotated pins"
 
 # power by group
 report_power
-if {[info exists ::env(VIEWS_POWER_PROBE)]} {
-  report_power -instances [get_cells $::env(VIEWS_POWER_PROBE)] -digits 4
-  foreach pin [get_pins -of_objects [get_cells $::env(VIEWS_POWER_PROBE)]] {
-    puts "probe [get_full_name $pin] [get_property $pin activity]"
-  }
-}
