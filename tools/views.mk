@@ -88,15 +88,21 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs_model $(VIEWS_DIR)/$(TOP)_func.sd
 
 # power of the workload run at the slow and typical corners, with the activity that sign-off's run of
 # the workload wrote
+# OpenROAD computes it, because laypnr gave the registers half of OpenROAD's clock pin internal power
+# on this block (u_afe_fifo/afe_ready_q: 0.87 against 1.73 uW, 56.7 against 67.6 mW in all at the
+# typical corner), and OpenROAD's register figure equalled sign-off's.
 VIEWS_ACTIVITY ?= build/signoff/ttp/activity/activity.tcl
 VIEWS_POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C
+VIEWS_POWER = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -exit -no_init
 .PHONY: workload_power
 workload_power: $(VIEWS_POWER_CORNERS:%=$(VIEWS_DIR)/power_%.log)
 	@grep -H -E '^(power:|Clock|Total)' $^
 $(VIEWS_DIR)/inputs_power: flow/views_power.tcl
 $(VIEWS_DIR)/power_%.log: $(VIEWS_DIR)/inputs_power $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
 	@test -f $(VIEWS_ACTIVITY) || { echo "views: no activity at $(VIEWS_ACTIVITY), run the sign-off first"; exit 1; }
-	$(call views_session,power_$*,flow/views_power.tcl,VIEWS_CORNER=$* VIEWS_ACTIVITY=$(VIEWS_ACTIVITY))
+	VIEWS_CORNER=$* VIEWS_ACTIVITY=$(VIEWS_ACTIVITY) $(VIEWS_POWER) flow/views_power.tcl > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
 
 # pin table of doc/integration.rst, between its two marker comments
 VIEWS_PIN_DOC := doc/integration.rst
