@@ -655,20 +655,17 @@ on the frames.
      - 45.09 mW
      - sign-off, ``make signoff`` on ``b14132c``, workload run
    * - slow (1.08 V, 125 C)
-     - 45.3 mW (about 53 mW, see below)
-     - 35.9 mW
+     - 53.8 mW
+     - 36.5 mW
      - ``make workload_power`` (``flow/views_power.tcl``) with the sign-off
-       run's activity, on commit ``6bd277f``
+       run's activity, on commit ``0ffd905``
 
-The slow corner's figure is the project's own estimate. The script reads the
-routed netlist with the corner's Liberty and parasitics and sets every pin's
-activity from the sign-off run's workload activity. At the typical corner the
-same script gives 56.7 mW against sign-off's 66.66 mW. The difference lies
-in the registers' internal power (11.3 mW against 21.2 mW), and on one
-register (``u_afe_fifo/afe_ready_q``) the script's figure is exactly half of
-sign-off's. The cause was not found. Scaled by the same ratio, the slow
-corner's power is about 53 mW. Either way the slow corner draws less current
-than the typical one (about 49 mA against 55.6 mA), so the typical corner
+The slow corner's figure is the project's own. The script reads the routed
+netlist with the corner's Liberty and the views' parasitics, and sets every
+pin's activity from the sign-off run's workload activity. At the typical
+corner the same script gives 67.6 mW (clock 46.1 mW), 1.4% above sign-off's
+figure. The slow corner draws less current than the typical one (49.8 mA
+against 55.6 mA), because its supply is 10% lower, so the typical corner
 sets the supply current. The fast corner's power was not computed.
 
 Leakage with VDDT off
@@ -729,7 +726,9 @@ proportion to current, both levels are scaled to 1.25 times the power.
 The chip's figure is the drop at the worst tap of the net, with the block
 drawing 1.25 times its workload current. The block's analysis takes every tap
 of a net at one voltage, so taps of one net should be fed alike. The drop
-rests on the typical corner's power, as sign-off computes it. The worst
+rests on the typical corner's power, as sign-off computes it. At the slow
+corner the block draws 49.8 mA against 55.6 mA, which gives about 9.1 mV on
+VDD, the same 0.85% of its lower supply. The worst
 places are an always-on register at the west end of the strip (VDD), a
 tracking clock buffer (VDDT) and a tracking clock buffer at the strip's
 boundary (VSS).
@@ -958,7 +957,7 @@ taken again from that run, as the table shows.
    * - damaged views caught
      - ``make test_views THREADS=2`` on ``d72ffd7``
    * - power at the slow corner
-     - ``make workload_power THREADS=2`` on ``6bd277f``, with the activity of
+     - ``make workload_power THREADS=2`` on ``0ffd905``, with the activity of
        the sign-off run on ``b14132c``
    * - leakage by domain
      - ``make leakage THREADS=2`` on ``6bd277f``
