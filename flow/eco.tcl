@@ -10,7 +10,7 @@ routing_layers
 file mkdir $build/eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/routed.spef
-read_spef $build/eco/routed.spef
+read_parasitics $build/eco/routed.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -32,23 +32,21 @@ proc net_pins {} {
 set before [net_pins]
 
 # repair
-# Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired
-# with 0.55 ns in hand and hold with 0.08 ns: sign-off, which takes the slow corner's wire capacitance
-# 12% above these rules and times each corner alone, read the labeler's lookup paths 0.40 to 0.44 ns
-# worse than this stage did, since their small gates drive long wires at slews over 1 ns, and hold
-# up to 0.07 ns worse. The repair is let spend more area per step than by default, because it
-# stopped at the margin with room to spare. Hold at the memory inputs keeps its extra 0.1 ns, as in the earlier stages. Slew and
-# capacitance are repaired with 20% in hand before and after, because sign-off takes the slow
-# corner's wire capacitance 12% above these rules, and the hold repair downsizes drivers: delay cells
-# on long configuration nets were left at 322 fF against 300 fF. New cells are legalized before each
-# timing repair, so that it sees them where they will stay.
+# Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired with
+# 0.15 ns in hand, because this extraction reads the long nets of the labeler's lookup paths 3 to 4%
+# lighter than sign-off's, which timed the worst of them up to 0.11 ns better. Hold is repaired with 0.08 ns in hand, and the
+# memory inputs keep their extra 0.1 ns, as in the earlier stages. The repair is let spend more area
+# per step than by default, because it stopped at the margin with room to spare. Slew and capacitance
+# are repaired with 20% in hand before and after, because the hold repair downsizes drivers: delay
+# cells on long configuration nets were left at 322 fF against 300 fF. New cells are legalized before
+# each timing repair, so that it sees them where they will stay.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 assign_domains
 detailed_placement
 set_opt_config -area_per_period 20
-repair_timing -setup -setup_margin 0.55
+repair_timing -setup -setup_margin 0.15
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clocks
 repair_timing -hold -hold_margin 0.08
@@ -86,7 +84,7 @@ save_stage eco
 # timing after the repair
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/final.spef
-read_spef $build/eco/final.spef
+read_parasitics $build/eco/final.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

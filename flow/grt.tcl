@@ -20,10 +20,11 @@ report_tns -digits 3
 # repair on global wires
 # Nets that run around the memory rows are far longer than placement took them to be, so setup and
 # hold are repaired again, with the same hold margins as after the clock tree, and the changed nets
-# are routed again. Slew and capacitance are repaired with 20% in hand, because sign-off takes the
-# slow corner's wire capacitance 12% above these rules: a memory's mask input read 0.707 ns there
-# against its 0.595 ns limit. Buffers that this adds on long nets then meet the setup repair that
-# follows, which the ECO stage would not give them.
+# are routed again. Slew and capacitance are repaired with 20% in hand. That margin dates from
+# estimates without sign-off's 12% on the slow corner's wire capacitance, when a memory's mask input
+# read 0.707 ns there against its 0.595 ns limit, and it is kept until a run shows that less will do.
+# Buffers that this adds on long nets then meet the setup repair that follows, which the ECO stage
+# would not give them.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0

@@ -57,7 +57,7 @@ save_stage route
 # The database is saved first, because extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route/routed.spef
-read_spef $build/route/routed.spef
+read_parasitics $build/route/routed.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -12,9 +12,11 @@ foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
+# The cells are timed by the platform's Liberty, the views that sign-off reads. The kit's newer release
+# of the same corners times the labeler's lookup paths 0.07 ns slower.
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
   read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
@@ -212,6 +214,50 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# Wire values by corner
+# Sign-off extracts the layout once and scales all capacitance by 1.12 at the slow corner and by 0.88 at
+# the fast one, so the estimates and the extracted wires here are scaled alike. The platform's values
+# put 2 ohm on each cut, which set_layer_rc also writes into the database, while sign-off takes the
+# kit's 20 ohm, so the cuts are set to that.
+set corner_scales {slow 1.12 fast 0.88}
+set layer_rc {
+  Metal1 8.54576e-03 1e-10
+  Metal2 2.53519e-03 1.69121e-04
+  Metal3 1.54329e-03 1.82832e-04
+  Metal4 6.31424e-04 1.66454e-04
+  Metal5 6.84051e-04 8.57431e-05
+}
+set via_rc {Via1 2.0e-02 Via2 2.0e-02 Via3 2.0e-02 Via4 2.0e-02 TopVia1 4.0e-03 TopVia2 2.2e-03}
+
 proc set_parasitics {} {
-  source $::platform/setRC.tcl
+  foreach {corner scale} $::corner_scales {
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {1.73072e-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * $scale}]
+  }
+  foreach {via resistance} $::via_rc {
+    set_layer_rc -via $via -resistance $resistance
+  }
+}
+
+# One extracted SPEF is read at each corner with its capacitance unit scaled, as sign-off reads it.
+proc read_parasitics {spef} {
+  foreach {corner scale} $::corner_scales {
+    set copy [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $copy w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> value unit]} {
+        puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner $corner $copy
+  }
 }
