@@ -44,6 +44,40 @@ foreach memory [[block] getInsts] {
 puts "place: $captured memory read registers and the cells before them moved to their pins"
 detailed_placement
 
+# reset trees
+# Timing-driven global placement buffers the reset nets while the cells are still far from their
+# places, and the repair below then buffered each link of those chains again, which left reset paths
+# 50 buffers deep and up to 5.6 ns over their recovery check. Its buffers behind reset pins are taken
+# out first, so that the repair plans each reset tree from its source.
+proc reset_chain {inst found} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      if {![string match rebuffer* [$cell getName]] || [dict exists $found [$cell getName]]} continue
+      dict set found [$cell getName] 1
+      set found [reset_chain $cell $found]
+    }
+  }
+  return $found
+}
+set found {}
+foreach inst [[block] getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  foreach driver [[$pin getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set cell [$driver getInst]
+    if {![string match rebuffer* [$cell getName]] || [dict exists $found [$cell getName]]} continue
+    dict set found [$cell getName] 1
+    set found [reset_chain $cell $found]
+  }
+}
+set chained [dict keys $found]
+puts "place: [llength $chained] placement buffers on reset trees removed"
+if {[llength $chained]} { remove_buffers {*}$chained }
+
 # electrical repair
 # The buffers of every net are planned anew, scan_en and the reset trees included. Repairing only the
 # nets over a limit left reset trees up to 42 buffers deep.
