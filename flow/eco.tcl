@@ -34,12 +34,13 @@ set before [net_pins]
 # repair
 # Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired with
 # 0.15 ns in hand, because this extraction reads the long nets of the labeler's lookup paths 3 to 4%
-# lighter than sign-off's, which timed the worst of them up to 0.11 ns better. Hold is repaired with 0.08 ns in hand, and the
-# memory inputs keep their extra 0.1 ns, as in the earlier stages. The repair is let spend more area
-# per step than by default, because it stopped at the margin with room to spare. Slew and capacitance
-# are repaired with 20% in hand before and after, because the hold repair downsizes drivers: delay
-# cells on long configuration nets were left at 322 fF against 300 fF. New cells are legalized before
-# each timing repair, so that it sees them where they will stay.
+# lighter than sign-off's, which timed the worst of them up to 0.11 ns better. Hold is repaired with
+# 0.03 ns in hand, as in the earlier stages, since the fast corner's wires are now scaled as sign-off
+# scales them, and the memory inputs keep their extra 0.1 ns. The repair is let spend more area per
+# step than by default, because it stopped at the margin with room to spare. Slew and capacitance are
+# repaired with 20% in hand before and after, because the hold repair downsizes drivers: delay cells
+# on long configuration nets were left at 322 fF against 300 fF. New cells are legalized before each
+# timing repair, so that it sees them where they will stay.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -49,7 +50,7 @@ set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 0.15
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clocks
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.03
 unset_clock_uncertainty -hold $sram_clocks
 assign_domains
 detailed_placement
