@@ -34,7 +34,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_parasitics $spef
 
 # router violations, from the router's own report
 set report [open $drc_report]
