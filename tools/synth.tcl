@@ -28,8 +28,12 @@ read_rtl -top $top {*}$sources
 set resets_timed_as_inputs 1
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $env(SYNTH_SDC)
 
+# clock gates
+# Each gate drives its registers directly as one leaf of the tree, so a set is split into gates of at most
+# 8 bits, the fan-out limit that bounds a leaf cluster. Sets of 4 bits or more keep their gate, which
+# gates every register that the gates chosen by cost alone covered.
 unset_dont_use sg13g2_slgcp_1
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 synthesize -stages $out/stages
 
 report_results
