@@ -4,87 +4,420 @@ read_sdc constraints/func.sdc
 set_parasitics
 routing_layers
 
-# clock trees
-# clk_core has an always-on tree and, behind the domain gate u_trk_clock_gate, the tracking tree;
-# clk_afe clocks the FIFO write side. The kit's fan-out limit of 8 holds on clock nets too, so the
-# leaf clusters take at most 8 sinks. The skew bound keeps the builder from spending skew on timing
-# beyond the 150 ps that each tree is allowed.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.12
+proc dbu {value} { expr {round($value * [[block] getDbUnitsPerMicron])} }
 
-# tracking tree root
-# The builder leaves the domain clock gate, a single-drive cell in the strip, to drive the wire up to
-# the tracking tree's root buffer inside the region, and that buffer to drive the long wires to both
-# bands. Routed, that took the tracking registers about 0.8 ns past the always-on port registers,
-# against 0.5 ns of port skew. A buf_16 next to the gate now drives the wire, marked always-on so that
-# it stays by the gate, and the root buffers are raised to buf_16.
-set domain_gate [[block] findInst u_trk_clock_gate/u_cell]
-set gated [[$domain_gate findITerm GCLK] getNet]
-set root_loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set master_16 [[ord::get_db] findMaster sg13g2_buf_16]
-set gate_driver [odb::dbInst_create [block] $master_16 trk_clock_root]
-set gate_net [odb::dbNet_create [block] trk_clock_root_out]
-$gate_net setSigType CLOCK
-odb::dbIntProperty_create $gate_driver always_on 1
-[$gate_driver findITerm A] connect $gated
-[$gate_driver findITerm X] connect $gate_net
-foreach iterm $root_loads {
-  $iterm disconnect
-  $iterm connect $gate_net
-  set root [$iterm getInst]
-  if {[string match sg13g2_buf_* [[$root getMaster] getName]]} { $root swapMaster $master_16 }
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
-lassign [$domain_gate getLocation] gate_x gate_y
-$gate_driver setLocation [expr {$gate_x + [[$domain_gate getMaster] getWidth]}] $gate_y
-$gate_driver setPlacementStatus PLACED
-puts "clock: trk_clock_root by the domain gate drives [llength $root_loads] root buffers"
 
-assign_domains
-detailed_placement
-
-# memory clocks ahead of the registers
-# A memory read leaves about 0.4 ns after its clock to output, and the builder puts the memory clock
-# pins later than the register leaves. Each is therefore taken from the tree five levels above its
-# leaf, with an even number of inverters between, which brings it 0.2 to 0.4 ns ahead of the registers.
-# Where that net already drives 8 pins, the kit's fan-out limit, the pin goes further up, to at most
-# eight levels, since sign-off found two tree buffers driving 9 and 10 pins.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
 }
-proc sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
+
+proc centre {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} { set box [$iterm getBBox] }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# clock gates by their registers
+# Each inferred gate drives at most 8 registers, so it goes to the middle of them. The gate is a
+# single-drive cell, which meets the clock slew limit only over a short wire: where its registers span
+# more than 40 um, a buf_4 at their middle drives them and the gate drives only the buffer. About one
+# gate in ten has registers spread over more than 200 um, which one buf_4 drives only with slews of
+# 0.5 ns; their registers are split by place into parts of at most 120 um, each with its own buf_4
+# behind a buf_8 at the gate.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc span_of {iterms} {
+  set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre $iterm] 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc split_span {iterms limit} {
+  if {[llength $iterms] == 1 || [span_of $iterms] <= $limit} { return [list $iterms] }
+  set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [centre $iterm] $axis] }]] { lindex $pair 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_span [lrange $sorted $half end] $limit]
+}
+
+# a buffer of the given cell at the middle of its loads, which it takes over from their net
+proc leaf_buffer {master name input loads group} {
+  set xs [lmap iterm $loads { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [centre $iterm] 1 }]
+  set buffer [odb::dbInst_create [block] $master $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  if {$group ne "NULL"} { $group addInst $buffer }
+  return $net
+}
+
+set moved_gates 0
+set gate_buffers 0
+set split_gates 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  if {[string match u_trk_clock_gate/* [plain_name $inst]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [clock_loads $net]
+  if {[llength $loads] == 0} continue
+  set xs [lmap iterm $loads { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [centre $iterm] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved_gates
+  set span [span_of $loads]
+  if {$span <= [dbu 40.0]} continue
+  incr gate_buffers
+  if {$span <= [dbu 200.0]} {
+    leaf_buffer $leaf_master clock_leaf_$gate_buffers $net $loads [$inst getGroup]
+    continue
+  }
+  set parts [split_span $loads [dbu 120.0]]
+  set spread_gate([$inst getName]) 1
+  set split [leaf_buffer $split_master clock_split_$gate_buffers $net $loads [$inst getGroup]]
+  set index 0
+  foreach part $parts {
+    leaf_buffer $leaf_master clock_leaf_${gate_buffers}_[incr index] $split $part [$inst getGroup]
+  }
+  incr split_gates
+}
+puts "clock: $moved_gates clock gates moved to their registers, $gate_buffers with a buffer behind, $split_gates of them split"
+
+# registers without a gate
+# These are taken in groups of at most 8 by place and get a buf_1 and a buf_4 in series, which stand in
+# for a gate and its buffer, so that every sink of a tap has about the same time behind it and the
+# builder can treat them all alike.
+proc split_groups {iterms} {
+  if {[llength $iterms] <= 8} { return [list $iterms] }
+  set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [centre $iterm] $axis] }]] { lindex $pair 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]
+}
+set head_master [[ord::get_db] findMaster sg13g2_buf_1]
+set pairs 0
+foreach net [list [[[block] findBTerm clk_core] getNet] [[[[block] findInst u_trk_clock_gate/u_cell] findITerm GCLK] getNet]] {
+  set by_group {}
+  foreach iterm [clock_loads $net] {
+    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    set group [[$iterm getInst] getGroup]
+    dict lappend by_group [expr {$group eq "NULL" ? "" : [$group getName]}] $iterm
+  }
+  dict for {group_name iterms} $by_group {
+    foreach members [split_groups $iterms] {
+      set xs [lmap iterm $members { lindex [centre $iterm] 0 }]
+      set ys [lmap iterm $members { lindex [centre $iterm] 1 }]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      incr pairs
+      set head [odb::dbInst_create [block] $head_master clock_pair_${pairs}_head]
+      set middle [odb::dbNet_create [block] clock_pair_${pairs}_head_net]
+      set buffer [odb::dbInst_create [block] $leaf_master clock_pair_$pairs]
+      set leaf [odb::dbNet_create [block] clock_pair_${pairs}_net]
+      foreach made [list $middle $leaf] { $made setSigType CLOCK }
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$head findITerm A] connect $net
+      [$head findITerm X] connect $middle
+      [$buffer findITerm A] connect $middle
+      [$buffer findITerm X] connect $leaf
+      $head setLocation [expr {$x - [$head_master getWidth]}] $y
+      $buffer setLocation $x $y
+      foreach made [list $head $buffer] {
+        $made setPlacementStatus PLACED
+        if {$group_name ne ""} { [[block] findGroup $group_name] addInst $made }
+      }
+    }
+  }
+}
+puts "clock: $pairs groups of registers without a gate behind a buffer pair"
+
+# trunks
+# Both trunks are built here from the floorplan, of buf_16 cells, and the builder only grows the tree
+# below each tap. Every path from a trunk's root to a tap has the same number of buffers and the same
+# length of wire, so the trunk is balanced by construction. No vertical layer crosses a memory row, so
+# every vertical run passes west of a row or through one of its gaps.
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set row_height 3.78
+set site_width 0.48
+set core_x [expr {[[[block] getCoreArea] xMin] / double([[block] getDbUnitsPerMicron])}]
+set core_y [expr {[[[block] getCoreArea] yMin] / double([[block] getDbUnitsPerMicron])}]
+set strip_top [expr {[[lindex [[[block] findRegion $trk_region] getBoundaries] 0] yMin] / double([[block] getDbUnitsPerMicron])}]
+set frame_bottom [expr {[[lindex [[[block] findRegion $frame_region] getBoundaries] 0] yMin] / double([[block] getDbUnitsPerMicron])}]
+set trunk_cells {}
+set trunk_nets {}
+
+proc trunk_buffer {name input x y} {
+  set inst [odb::dbInst_create [block] $::trunk_master $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  set column [expr {round(($x - $::core_x) / $::site_width - [$::trunk_master getWidth] / 2.0 / [dbu $::site_width])}]
+  set row [expr {round(($y - $::core_y) / $::row_height)}]
+  $inst setLocation [dbu [expr {$::core_x + $column * $::site_width}]] [dbu [expr {$::core_y + $row * $::row_height}]]
+  $inst setPlacementStatus PLACED
+  if {$y >= $::frame_bottom} {
+    [[block] findGroup $::frame_region] addInst $inst
+  } elseif {$y >= $::strip_top} {
+    [[block] findGroup $::trk_region] addInst $inst
+  } else {
+    odb::dbIntProperty_create $inst always_on 1
+  }
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# one buffer at each point of a path, each driving the next
+proc trunk_path {name input points} {
+  set net $input
+  set index 0
+  foreach point $points {
+    set net [trunk_buffer ${name}_[incr index] $net {*}$point]
+  }
+  return $net
+}
+
+# H tree: each level splits in two along x or y by the given half span, with a buffer at each end
+proc trunk_tree {name input x y levels} {
+  if {[llength $levels] == 0} { return [list [list $input $x $y]] }
+  lassign [lindex $levels 0] axis span
+  set ends {}
+  foreach side {-1 1} tag {a b} {
+    set end_x [expr {$axis eq "x" ? $x + $side * $span : $x}]
+    set end_y [expr {$axis eq "y" ? $y + $side * $span : $y}]
+    set net [trunk_buffer $name$tag $input $end_x $end_y]
+    lappend ends {*}[trunk_tree $name$tag $net $end_x $end_y [lrange $levels 1 end]]
+  }
+  return $ends
+}
+
+# clock pin and domain gate
+set core_net [[[block] findBTerm clk_core] getNet]
+set core_sinks [clock_loads $core_net]
+set pin_x [expr {[[[[block] findBTerm clk_core] getBBox] xMin] / double([[block] getDbUnitsPerMicron])}]
+set pin_net [trunk_buffer clock_pin $core_net $pin_x 16.0]
+
+# The domain gate goes to the strip's top row west of the baseline memories, where the tracking trunk
+# can rise west of the label south row.
+set domain_gate [[block] findInst u_trk_clock_gate/u_cell]
+set gated [[$domain_gate findITerm GCLK] getNet]
+set trk_sinks [clock_loads $gated]
+set gate_y [expr {$core_y + floor(($strip_top - $core_y) / $row_height - 2) * $row_height}]
+$domain_gate setLocation [dbu 1150.0] [dbu $gate_y]
+foreach iterm $core_sinks {
+  $iterm disconnect
+  if {[$iterm getInst] eq $domain_gate} { $iterm connect $pin_net }
+}
+foreach iterm $trk_sinks { $iterm disconnect }
+set trk_root [trunk_buffer trk_clock_root $gated 1190.0 $gate_y]
+
+# tracking trunk
+# From the root up to the branch point P, then one arm to the middle of the label band and one through
+# the gaps at x 1490 and 1593 to the frame band. Each arm ends in an H tree of 16 columns, in four rows
+# of taps over the label band and two over the frame band. P is placed so that both arms are 2,069.25 um
+# long to every tap, with seven buffers each, the tap included.
+set columns {{x 740.0} {x 370.0} {x 185.0} {x 92.5}}
+set branch [trunk_path trk_common $trk_root {{1050.0 470.0} {1270.0 900.0} {1490.0 1227.75}}]
+set label_centre [trunk_path trk_label $branch {{1490.0 876.0}}]
+set frame_centre [trunk_path trk_frame $branch {{1593.0 1645.0} {1593.0 1748.0}}]
+set taps {}
+foreach end [trunk_tree trk_label $label_centre 1490.0 876.0 [concat $columns {{y 220.0} {y 110.0}}]] {
+  lappend taps [list label {*}$end]
+}
+foreach end [trunk_tree trk_frame $frame_centre 1593.0 1748.0 [concat $columns {{y 58.5}}]] {
+  lappend taps [list frame {*}$end]
+}
+
+# always-on trunk along the strip, below the baseline memories
+# The always-on taps are held back to the tracking taps by a chain of buffers in the strip, since the
+# port registers of both trees must lie within 0.5 ns of their mean and the paths between the domains
+# would otherwise need hold buffers.
+set aon_delay_stages 11
+set aon_points {}
+for {set stage 0} {$stage < $aon_delay_stages} {incr stage} {
+  lappend aon_points [list [expr {1490.0 + ($stage % 2 ? 60.0 : -60.0)}] [expr {30.0 + 10.0 * $stage}]]
+}
+lappend aon_points {1490.0 88.0}
+set aon_centre [trunk_path aon_common $pin_net $aon_points]
+foreach end [trunk_tree aon $aon_centre 1490.0 88.0 [concat $columns {{y 38.0}}]] {
+  lappend taps [list aon {*}$end]
+}
+
+# sinks to the nearest tap of their band
+proc nearest_tap {band point} {
+  set best ""
+  foreach tap $::taps {
+    lassign $tap tap_band net x y
+    if {$tap_band ne $band} continue
+    set distance [expr {abs([lindex $point 0] - [dbu $x]) + abs([lindex $point 1] - [dbu $y])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach iterm [concat $trk_sinks $core_sinks] {
+  set inst [$iterm getInst]
+  if {$inst eq $domain_gate} continue
+  set group [$inst getGroup]
+  set band [expr {$group eq "NULL" ? "aon" : ([$group getName] eq $frame_region ? "frame" : "label")}]
+  $iterm connect [nearest_tap $band [centre $iterm]]
+}
+set tap_nets [lsort -unique [lmap tap $taps { lindex $tap 1 }]]
+foreach net $tap_nets { set tap_net([$net getName]) 1 }
+foreach tap $taps {
+  lassign $tap band net x y
+  dict incr tap_sinks $band [llength [clock_loads $net]]
+}
+puts "clock: [llength $trunk_cells] trunk buffers, [llength $tap_nets] taps, sinks by band: $tap_sinks"
+
+# tap clusters
+# Every sink of a tap is a gate, a buffer or a memory, and the builder adds nothing in front of sinks
+# that drive trees of their own, so a tap would drive them all. They are split by place into groups of
+# at most 8, each behind a buf_8 at its middle. The split gates, which have one level more behind them,
+# stay on the tap net where it has room, so that their registers are not later than the rest.
+set group_master [[ord::get_db] findMaster sg13g2_buf_8]
+set group_drivers 0
+proc drive_groups {net} {
+  set early {}
+  set grouped {}
+  foreach iterm [clock_loads $net] {
+    if {[info exists ::spread_gate([[$iterm getInst] getName])]} { lappend early $iterm } else { lappend grouped $iterm }
+  }
+  set groups {}
+  if {[llength $grouped] > 0} { set groups [split_groups $grouped] }
+  while {[llength $early] > 0 && [llength $groups] + [llength $early] > 8} {
+    set groups [split_groups [concat $grouped $early]]
+    set early {}
+  }
+  foreach members $groups {
+    set xs [lmap iterm $members { lindex [centre $iterm] 0 }]
+    set ys [lmap iterm $members { lindex [centre $iterm] 1 }]
+    set driver [odb::dbInst_create [block] $::group_master clock_group_[incr ::group_drivers]]
+    set group_net [odb::dbNet_create [block] clock_group_${::group_drivers}_net]
+    $group_net setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $group_net
+    $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $driver setPlacementStatus PLACED
+    set group [[[lindex $members 0] getInst] getGroup]
+    if {$group ne "NULL"} { $group addInst $driver }
+  }
+  if {[llength [clock_loads $net]] > 8} { drive_groups $net }
+}
+foreach net $tap_nets { drive_groups $net }
+puts "clock: $group_drivers group buffers below the taps"
+
+# The trunk nets are kept from repair. Its cells are not marked, since the power connection of every
+# later stage refuses a marked cell.
+foreach net $trunk_nets {
+  if {![info exists tap_net([$net getName])]} { $net setDoNotTouch 1 }
+}
+detailed_placement
+
+# trees below the taps
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_afe] \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.12 -no_insertion_delay
+assign_domains
+detailed_placement
+
+# memory clocks ahead of their read registers
+# A memory read leaves about 0.4 ns after its clock to output. Each memory clock pin therefore goes to
+# the net on its way up to the tap whose edge leads the mean of its port's read registers by closest
+# to 0.4 ns, where that net drives fewer than 8 pins.
+proc read_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found [$inst findITerm CLK]
+    } elseif {[regexp {^sg13g2_buf_} $master] && $depth < 4} {
+      lappend found {*}[read_registers [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc late_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  sta::redirect_string_begin
+  sta::report_arrival -scene slow -digits 4 [sta::find_pin $name]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no clock arrival at $name" }
+  return $late
+}
+
+estimate_parasitics -placement
 set early 0
 foreach memory [[block] getInsts] {
   if {![[$memory getMaster] isBlock]} continue
   foreach pin [$memory getITerms] {
-    if {![string match *_CLK [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
-    set net [$pin getNet]
-    set levels 0
-    set inversions 0
-    while {$levels < 5 || $inversions % 2 || ($levels <= 8 && [sink_count $net] >= 8)} {
-      set driver [tree_driver $net]
-      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} break
-      set up [[[$driver getInst] findITerm A] getNet]
-      if {$up eq "NULL"} break
-      if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} { incr inversions }
-      incr levels
-      set net $up
+    if {[[$pin getMTerm] getName] ni {A_CLK B_CLK} || [$pin getNet] eq "NULL"} continue
+    set port [string index [[$pin getMTerm] getName] 0]
+    set readers {}
+    foreach data [$memory getITerms] {
+      if {[string match ${port}_DOUT* [[$data getMTerm] getName]] && [$data getNet] ne "NULL"} {
+        lappend readers {*}[read_registers [$data getNet] 0]
+      }
     }
-    if {$levels >= 5 && $levels <= 8 && $inversions % 2 == 0 && [sink_count $net] < 8} {
+    if {[llength $readers] == 0} continue
+    set target [expr {[tcl::mathop::+ {*}[lmap reader [lsort -unique $readers] { late_arrival $reader }]] / [llength [lsort -unique $readers]] - 0.4}]
+    set net [$pin getNet]
+    set best $net
+    set best_error [expr {abs([late_arrival $pin] - $target)}]
+    while {![info exists tap_net([$net getName])]} {
+      set driver [tree_driver $net]
+      if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      set up [tree_driver $net]
+      if {$up eq "" || [llength [clock_loads $net]] >= 8} continue
+      set error [expr {abs([late_arrival $up] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$pin getNet]} {
       $pin disconnect
-      $pin connect $net
+      $pin connect $best
       incr early
     }
   }
 }
-puts "clock: $early memory clock pins taken ahead of the leaves"
+puts "clock: $early memory clock pins moved up their tree"
 
 # The port budgets count from the mean arrival at the port registers, which the constraints take from
 # the tree once it is built.

@@ -4,8 +4,13 @@ if {$database eq "" || ![file exists $database]} {
   exit 1
 }
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.150}]
-set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 1.5}]
 set trees {always-on tracking clk_afe}
+set insertion_limits {always-on 2.8 tracking 2.8 clk_afe 1.5}
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
+  foreach tree $trees { dict set insertion_limits $tree $::env(CLOCK_INSERTION_LIMIT) }
+}
+set lead_low 0.3
+set lead_high 0.5
 set corners {slow fast}
 
 # design and timing
@@ -166,6 +171,35 @@ foreach tree $trees {
   }
 }
 
+# read registers of each memory port
+# A port's read registers are those whose D pin its DOUT pins reach, directly or through buffers and
+# inverters.
+proc read_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found [$inst findITerm CLK]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $depth < 4} {
+      set out [[$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]] getNet]
+      if {$out ne "NULL"} { lappend found {*}[read_registers $out [expr {$depth + 1}]] }
+    }
+  }
+  return $found
+}
+foreach iterm $memories {
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set readers {}
+  foreach pin [[$iterm getInst] getITerms] {
+    if {[string match ${port}_DOUT* [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+      lappend readers {*}[read_registers [$pin getNet] 0]
+    }
+  }
+  set memory_readers($iterm) [lsort -unique $readers]
+}
+
 # tree table
 puts ""
 puts [format "%-10s %-5s %9s %8s %8s %8s %8s %9s %11s" tree corner registers min mean max skew insertion "memory lead"]
@@ -180,35 +214,54 @@ foreach tree $trees {
     if {[info exists memory_sinks($tree)]} {
       set leads {}
       foreach iterm $memory_sinks($tree) {
+        set pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+        set memory_lead($pin,$corner) -
+        if {[llength $memory_readers($iterm)] == 0} continue
         lassign [arrival $iterm $corner] clock late
-        set memory_lead([plain_name [$iterm getInst]]/[[$iterm getMTerm] getName],$corner) [expr {$average($tree,$corner) - $late}]
-        lappend leads [expr {$average($tree,$corner) - $late}]
+        set readers [mean [lmap reader $memory_readers($iterm) { lindex [arrival $reader $corner] 1 }]]
+        set memory_lead($pin,$corner) [expr {$readers - $late}]
+        lappend leads $memory_lead($pin,$corner)
+        if {$corner eq "slow" && ($memory_lead($pin,$corner) < $lead_low || $memory_lead($pin,$corner) > $lead_high)} {
+          lappend lead_misses [format "%s %.3f" $pin $memory_lead($pin,$corner)]
+        }
       }
-      set leads [lsort -real $leads]
-      set lead [format "%.3f..%.3f" [lindex $leads 0] [lindex $leads end]]
+      if {[llength $leads] > 0} {
+        set leads [lsort -real $leads]
+        set lead [format "%.3f..%.3f" [lindex $leads 0] [lindex $leads end]]
+      }
     }
     puts [format "%-10s %-5s %9d %8.3f %8.3f %8.3f %8.3f %9.3f %11s" $tree $corner [llength $sinks($tree)] \
       $low($tree,$corner) $average($tree,$corner) $high($tree,$corner) $skew $high($tree,$corner) $lead]
     if {$skew > $skew_limit} {
       lappend failures [format "skew %s %s %.3f ns over %.3f" $tree $corner $skew $skew_limit]
     }
+    set insertion_limit [dict get $insertion_limits $tree]
     if {$high($tree,$corner) > $insertion_limit} {
       lappend failures [format "insertion %s %s %.3f ns over %.3f" $tree $corner $high($tree,$corner) $insertion_limit]
     }
   }
 }
-puts "arrivals in ns from the clock port, late, without derates; memory lead is the tree's mean register arrival less the memory clock pin's"
+puts "arrivals in ns from the clock port, late, without derates"
+puts "memory lead is the mean arrival at a memory port's own read registers less that at its clock pin"
+if {[info exists lead_misses]} {
+  lappend failures "[llength $lead_misses] memory clock leads outside $lead_low to $lead_high ns at slow ([lindex $lead_misses 0])"
+}
 
 # memory clock pins
 puts ""
-puts [format "%-44s %-10s %7s %7s" "memory clock pin" tree slow fast]
+puts [format "%-60s %-10s %8s %7s %7s" "memory clock pin" tree "readers" slow fast]
 foreach tree $trees {
   if {![info exists memory_sinks($tree)] || [llength $sinks($tree)] == 0} continue
   foreach iterm $memory_sinks($tree) {
     set pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
-    puts [format "%-44s %-10s %7.3f %7.3f" $pin $tree $memory_lead($pin,slow) $memory_lead($pin,fast)]
+    set row [list $pin $tree [llength $memory_readers($iterm)]]
+    foreach corner $corners {
+      lappend row [expr {$memory_lead($pin,$corner) eq "-" ? "-" : [format %.3f $memory_lead($pin,$corner)]}]
+    }
+    puts [format "%-60s %-10s %8d %7s %7s" {*}$row]
   }
 }
+puts "memory leads are held to $lead_low to $lead_high ns at the slow corner; a port without read registers shows -"
 
 # structure
 puts ""
