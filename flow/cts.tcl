@@ -25,14 +25,12 @@ proc centre {iterm} {
 }
 
 # clock gates by their registers
-# Each inferred gate drives at most 8 registers, so it goes to the middle of them. The gate is a
-# single-drive cell, which meets the clock slew limit only over a short wire: where its registers span
-# more than 40 um, a buf_4 at their middle drives them and the gate drives only the buffer. About one
-# gate in ten has registers spread over more than 200 um, which one buf_4 drives only with slews of
-# 0.5 ns; their registers are split by place into parts of at most 120 um, each with its own buf_4
-# behind a buf_8 at the gate.
+# Synthesis groups the bits of an enable by name, and the placer spreads them by their data, so the
+# registers of one gate can lie a millimetre apart. Each gate's registers are therefore split by place
+# into parts of at most 120 um, and every part past the first gets a copy of the gate. Each gate then
+# stands at the middle of its part and drives a buf_4 next to it, since a single-drive gate meets the
+# clock slew limit only over a very short wire.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
-set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc span_of {iterms} {
   set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
@@ -50,10 +48,14 @@ proc split_span {iterms limit} {
   concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_span [lrange $sorted $half end] $limit]
 }
 
+proc middle {iterms} {
+  set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre $iterm] 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # a buffer of the given cell at the middle of its loads, which it takes over from their net
 proc leaf_buffer {master name input loads group} {
-  set xs [lmap iterm $loads { lindex [centre $iterm] 0 }]
-  set ys [lmap iterm $loads { lindex [centre $iterm] 1 }]
   set buffer [odb::dbInst_create [block] $master $name]
   set net [odb::dbNet_create [block] ${name}_net]
   $net setSigType CLOCK
@@ -63,50 +65,55 @@ proc leaf_buffer {master name input loads group} {
   }
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $net
-  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setLocation {*}[middle $loads]
   $buffer setPlacementStatus PLACED
   if {$group ne "NULL"} { $group addInst $buffer }
   return $net
 }
 
-set moved_gates 0
-set gate_buffers 0
-set split_gates 0
+set gates {}
 foreach inst [[block] getInsts] {
-  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
-  if {[string match u_trk_clock_gate/* [plain_name $inst]]} continue
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && ![string match u_trk_clock_gate/* [plain_name $inst]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+set leaves 0
+foreach inst $gates {
+  set master [$inst getMaster]
   set net [[$inst findITerm GCLK] getNet]
   set loads [clock_loads $net]
   if {[llength $loads] == 0} continue
-  set xs [lmap iterm $loads { lindex [centre $iterm] 0 }]
-  set ys [lmap iterm $loads { lindex [centre $iterm] 1 }]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  incr moved_gates
-  set span [span_of $loads]
-  if {$span <= [dbu 40.0]} continue
-  incr gate_buffers
-  if {$span <= [dbu 200.0]} {
-    leaf_buffer $leaf_master clock_leaf_$gate_buffers $net $loads [$inst getGroup]
-    continue
-  }
   set parts [split_span $loads [dbu 120.0]]
-  set spread_gate([$inst getName]) 1
-  set split [leaf_buffer $split_master clock_split_$gate_buffers $net $loads [$inst getGroup]]
-  set index 0
+  set index -1
   foreach part $parts {
-    leaf_buffer $leaf_master clock_leaf_${gate_buffers}_[incr index] $split $part [$inst getGroup]
+    incr index
+    set gate $inst
+    set output $net
+    if {$index > 0} {
+      set gate [odb::dbInst_create [block] $master "[$inst getName]_copy$index"]
+      set output [odb::dbNet_create [block] "[$inst getName]_copy${index}_net"]
+      $output setSigType CLOCK
+      foreach pin {CLK GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+      [$gate findITerm GCLK] connect $output
+      if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $gate }
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr copies
+    }
+    lassign [middle $part] x y
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    leaf_buffer $leaf_master clock_leaf_[incr leaves] $output $part [$inst getGroup]
   }
-  incr split_gates
 }
-puts "clock: $moved_gates clock gates moved to their registers, $gate_buffers with a buffer behind, $split_gates of them split"
+puts "clock: [llength $gates] clock gates moved to their registers, $copies copies for parts further than 120 um"
 
 # registers without a gate
-# These are taken in groups of at most 8 by place and get a buf_1 and a buf_4 in series, which stand in
-# for a gate and its buffer, so that every sink of a tap has about the same time behind it and the
-# builder can treat them all alike.
+# These are taken in groups of at most 8 by place and get two buf_1 and a buf_4 in series, which stand
+# in for a gate and its buffer, so that every sink of a tap has about the same time behind it.
 proc split_groups {iterms} {
   if {[llength $iterms] <= 8} { return [list $iterms] }
   set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
@@ -127,34 +134,16 @@ foreach net [list [[[block] findBTerm clk_core] getNet] [[[[block] findInst u_tr
   }
   dict for {group_name iterms} $by_group {
     foreach members [split_groups $iterms] {
-      set xs [lmap iterm $members { lindex [centre $iterm] 0 }]
-      set ys [lmap iterm $members { lindex [centre $iterm] 1 }]
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       incr pairs
-      set head [odb::dbInst_create [block] $head_master clock_pair_${pairs}_head]
-      set middle [odb::dbNet_create [block] clock_pair_${pairs}_head_net]
-      set buffer [odb::dbInst_create [block] $leaf_master clock_pair_$pairs]
-      set leaf [odb::dbNet_create [block] clock_pair_${pairs}_net]
-      foreach made [list $middle $leaf] { $made setSigType CLOCK }
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      [$head findITerm A] connect $net
-      [$head findITerm X] connect $middle
-      [$buffer findITerm A] connect $middle
-      [$buffer findITerm X] connect $leaf
-      $head setLocation [expr {$x - [$head_master getWidth]}] $y
-      $buffer setLocation $x $y
-      foreach made [list $head $buffer] {
-        $made setPlacementStatus PLACED
-        if {$group_name ne ""} { [[block] findGroup $group_name] addInst $made }
-      }
+      set group [expr {$group_name eq "" ? "NULL" : [[block] findGroup $group_name]}]
+      set leaf [leaf_buffer $leaf_master clock_pair_$pairs $net $members $group]
+      set buffer [[tree_driver $leaf] getInst]
+      set first [leaf_buffer $head_master clock_pair_${pairs}_second $net [list [$buffer findITerm A]] $group]
+      leaf_buffer $head_master clock_pair_${pairs}_first $net [list [[[tree_driver $first] getInst] findITerm A]] $group
     }
   }
 }
-puts "clock: $pairs groups of registers without a gate behind a buffer pair"
+puts "clock: $pairs groups of registers without a gate behind three buffers"
 
 # trunks
 # Both trunks are built here from the floorplan, of buf_16 cells, and the builder only grows the tree
@@ -240,17 +229,18 @@ set trk_root [trunk_buffer trk_clock_root $gated 1190.0 $gate_y]
 # tracking trunk
 # From the root up to the branch point P, then one arm to the middle of the label band and one through
 # the gaps at x 1490 and 1593 to the frame band. Each arm ends in an H tree of 16 columns, in four rows
-# of taps over the label band and two over the frame band. P is placed so that both arms are 2,069.25 um
-# long to every tap, with seven buffers each, the tap included.
+# of taps over the label band, which cover it from the strip to the label north row, and in one row over
+# the frame band, so that a tap of either band has about 40 sinks. P is placed so that both arms are
+# 2,070 um long to every tap, with seven buffers each, the tap included.
 set columns {{x 740.0} {x 370.0} {x 185.0} {x 92.5}}
-set branch [trunk_path trk_common $trk_root {{1050.0 470.0} {1270.0 900.0} {1490.0 1227.75}}]
+set branch [trunk_path trk_common $trk_root {{1050.0 470.0} {1270.0 900.0} {1490.0 1168.5}}]
 set label_centre [trunk_path trk_label $branch {{1490.0 876.0}}]
-set frame_centre [trunk_path trk_frame $branch {{1593.0 1645.0} {1593.0 1748.0}}]
+set frame_centre [trunk_path trk_frame $branch {{1593.0 1645.0} {1593.0 1706.0} {1593.0 1748.0}}]
 set taps {}
-foreach end [trunk_tree trk_label $label_centre 1490.0 876.0 [concat $columns {{y 220.0} {y 110.0}}]] {
+foreach end [trunk_tree trk_label $label_centre 1490.0 876.0 [concat $columns {{y 260.0} {y 130.0}}]] {
   lappend taps [list label {*}$end]
 }
-foreach end [trunk_tree trk_frame $frame_centre 1593.0 1748.0 [concat $columns {{y 58.5}}]] {
+foreach end [trunk_tree trk_frame $frame_centre 1593.0 1748.0 $columns] {
   lappend taps [list frame {*}$end]
 }
 
@@ -258,7 +248,7 @@ foreach end [trunk_tree trk_frame $frame_centre 1593.0 1748.0 [concat $columns {
 # The always-on taps are held back to the tracking taps by a chain of buffers in the strip, since the
 # port registers of both trees must lie within 0.5 ns of their mean and the paths between the domains
 # would otherwise need hold buffers.
-set aon_delay_stages 11
+set aon_delay_stages 10
 set aon_points {}
 for {set stage 0} {$stage < $aon_delay_stages} {incr stage} {
   lappend aon_points [list [expr {1490.0 + ($stage % 2 ? 60.0 : -60.0)}] [expr {30.0 + 10.0 * $stage}]]
@@ -301,23 +291,13 @@ puts "clock: [llength $trunk_cells] trunk buffers, [llength $tap_nets] taps, sin
 # tap clusters
 # Every sink of a tap is a gate, a buffer or a memory, and the builder adds nothing in front of sinks
 # that drive trees of their own, so a tap would drive them all. They are split by place into groups of
-# at most 8, each behind a buf_8 at its middle. The split gates, which have one level more behind them,
-# stay on the tap net where it has room, so that their registers are not later than the rest.
+# at most 8, each behind a buf_8 at its middle.
 set group_master [[ord::get_db] findMaster sg13g2_buf_8]
 set group_drivers 0
 proc drive_groups {net} {
-  set early {}
-  set grouped {}
-  foreach iterm [clock_loads $net] {
-    if {[info exists ::spread_gate([[$iterm getInst] getName])]} { lappend early $iterm } else { lappend grouped $iterm }
-  }
-  set groups {}
-  if {[llength $grouped] > 0} { set groups [split_groups $grouped] }
-  while {[llength $early] > 0 && [llength $groups] + [llength $early] > 8} {
-    set groups [split_groups [concat $grouped $early]]
-    set early {}
-  }
-  foreach members $groups {
+  set loads [clock_loads $net]
+  if {[llength $loads] == 0} return
+  foreach members [split_groups $loads] {
     set xs [lmap iterm $members { lindex [centre $iterm] 0 }]
     set ys [lmap iterm $members { lindex [centre $iterm] 1 }]
     set driver [odb::dbInst_create [block] $::group_master clock_group_[incr ::group_drivers]]
