@@ -9,8 +9,8 @@ set insertion_limits {always-on 2.8 tracking 2.8 clk_afe 1.5}
 if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
   foreach tree $trees { dict set insertion_limits $tree $::env(CLOCK_INSERTION_LIMIT) }
 }
-set lead_low 0.3
-set lead_high 0.5
+set lead_low [expr {[info exists ::env(CLOCK_LEAD_LOW)] ? $::env(CLOCK_LEAD_LOW) : 0.3}]
+set lead_high [expr {[info exists ::env(CLOCK_LEAD_HIGH)] ? $::env(CLOCK_LEAD_HIGH) : 0.5}]
 set corners {slow fast}
 
 # design and timing
