@@ -160,13 +160,14 @@ set frame_bottom [expr {[[lindex [[[block] findRegion $frame_region] getBoundari
 set trunk_cells {}
 set trunk_nets {}
 
-proc trunk_buffer {name input x y} {
-  set inst [odb::dbInst_create [block] $::trunk_master $name]
+proc trunk_buffer {name input x y {master ""}} {
+  if {$master eq ""} { set master $::trunk_master }
+  set inst [odb::dbInst_create [block] $master $name]
   set net [odb::dbNet_create [block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
-  set column [expr {round(($x - $::core_x) / $::site_width - [$::trunk_master getWidth] / 2.0 / [dbu $::site_width])}]
+  set column [expr {round(($x - $::core_x) / $::site_width - [$master getWidth] / 2.0 / [dbu $::site_width])}]
   set row [expr {round(($y - $::core_y) / $::row_height)}]
   $inst setLocation [dbu [expr {$::core_x + $column * $::site_width}]] [dbu [expr {$::core_y + $row * $::row_height}]]
   $inst setPlacementStatus PLACED
@@ -230,12 +231,16 @@ set trk_root [trunk_buffer trk_clock_root $gated 1190.0 $gate_y]
 # From the root up to the branch point P, then one arm to the middle of the label band and one through
 # the gaps at x 1490 and 1593 to the frame band. Each arm ends in an H tree of 16 columns, in four rows
 # of taps over the label band, which cover it from the strip to the label north row, and in one row over
-# the frame band, so that a tap of either band has about 40 sinks. P is placed so that both arms are
-# 2,070 um long to every tap, with seven buffers each, the tap included.
+# the frame band, so that a tap of either band has about 40 sinks. Both arms have seven buffers to every
+# tap, the tap included. With equal wire the routed frame taps led the label taps by 72 ps, because the
+# frame arm's two extra buffers each drive one short step where the label arm's last two drive a branch
+# each. The frame arm therefore takes them in steps of 363 um and 260 um, the first through a buf_8.
 set columns {{x 740.0} {x 370.0} {x 185.0} {x 92.5}}
-set branch [trunk_path trk_common $trk_root {{1050.0 470.0} {1270.0 900.0} {1490.0 1168.5}}]
+set branch [trunk_path trk_common $trk_root {{1050.0 470.0} {1270.0 900.0} {1490.0 1298.5}}]
 set label_centre [trunk_path trk_label $branch {{1490.0 876.0}}]
-set frame_centre [trunk_path trk_frame $branch {{1593.0 1645.0} {1593.0 1706.0} {1593.0 1748.0}}]
+set frame_step [trunk_buffer trk_frame_1 $branch 1593.0 1645.0]
+set frame_step [trunk_buffer trk_frame_2 $frame_step 1333.0 1748.0 [[ord::get_db] findMaster sg13g2_buf_8]]
+set frame_centre [trunk_buffer trk_frame_3 $frame_step 1593.0 1748.0]
 set taps {}
 foreach end [trunk_tree trk_label $label_centre 1490.0 876.0 [concat $columns {{y 260.0} {y 130.0}}]] {
   lappend taps [list label {*}$end]
@@ -248,10 +253,10 @@ foreach end [trunk_tree trk_frame $frame_centre 1593.0 1748.0 $columns] {
 # The always-on taps are held back to the tracking taps by a chain of buffers in the strip, since the
 # port registers of both trees must lie within 0.5 ns of their mean and the paths between the domains
 # would otherwise need hold buffers.
-set aon_delay_stages 10
+set aon_delay_stages 9
 set aon_points {}
 for {set stage 0} {$stage < $aon_delay_stages} {incr stage} {
-  lappend aon_points [list [expr {1490.0 + ($stage % 2 ? 60.0 : -60.0)}] [expr {30.0 + 10.0 * $stage}]]
+  lappend aon_points [list [expr {1490.0 + ($stage % 2 ? 120.0 : -120.0)}] [expr {30.0 + 10.0 * $stage}]]
 }
 lappend aon_points {1490.0 88.0}
 set aon_centre [trunk_path aon_common $pin_net $aon_points]
