@@ -196,34 +196,67 @@ Clock trees
 
 clk_core has two trees. The always-on tree starts at the port and clocks the
 strip, and the tracking tree starts behind the domain clock gate
-``u_trk_clock_gate`` in the strip and clocks every register, clock gate and
-memory of ``u_trk``. clk_afe clocks the write side of the AFE FIFO. Leaf
-clusters take at most 8 sinks, the kit's fan-out limit, and the builder is
-held to a skew of 120 ps so that it cannot spend more than the 150 ps that
-each tree is allowed on timing.
+``u_trk_clock_gate`` and clocks every register, clock gate and memory of
+``u_trk``. clk_afe clocks the write side of the AFE FIFO and is left to the
+tree builder. Both clk_core trees are built by ``flow/cts.tcl`` from the
+floorplan: a trunk of buf_16 cells to a set of taps, and fixed levels of
+cells below each tap. Every net of either tree drives at most 8 pins, the
+kit's fan-out limit.
 
+A buf_16 next to the clk_core pin drives the always-on trunk and the domain
+clock gate, which is placed in the top row of the strip at x = 1,150 um, west
+of the baseline memories. A second buf_16 (``trk_clock_root``) next to the
+gate drives the tracking trunk. No vertical layer crosses a memory row, so the
+trunk rises west of the label south row, in three buffers, to a branch point
+P in the label band. From P one arm runs to the middle of the label band and
+ends in an H tree of 16 columns and four rows of taps, which cover the band
+from the strip to the label north row. The other arm passes the gaps of the
+label north and frame south rows at x = 1,490 um and 1,593 um and ends in an
+H tree of 16 taps along the frame band. A tap of either band then has about
+40 sinks. Both arms have seven buffers from P to every tap, the tap included.
+With equal wire on both arms the frame taps of the routed block led the label
+taps by 72 ps, since the frame arm's two extra buffers each drove one short
+step where the label arm's last two drive a branch each. The frame arm
+therefore takes them in steps of 363 um and 260 um, the first through a
+buf_8. The always-on trunk runs along the strip under the baseline memories
+to an H tree of 16 columns and two rows (32 taps). A chain of nine buf_16 in
+front of it holds the always-on taps back to the tracking taps, because the
+port registers of both trees must lie within 0.5 ns of their mean and the
+paths between the domains would otherwise need hold buffers.
+
+Below each tap every sink has the same three cells in front of its registers:
+
+* The sinks of a tap are split by place into groups of at most 8, each
+  driven by a buf_8 at its middle.
+* Synthesis puts at most 8 registers behind an inferred clock gate, but the
+  placer spreads them by their data, up to a millimetre apart. Each gate's
+  registers are split by place into parts of at most 120 um, every part past
+  the first gets a copy of the gate, and every gate drives a buf_4 at the
+  middle of its part. The gate is a single-drive cell and meets the clock
+  slew limit only over a very short wire.
+* Registers without a gate are taken in groups of at most 8, each behind a
+  buf_1, a buf_1 and a buf_4 in series, which take about the time of a gate
+  and its buffer.
+
+The tree builder (``clock_tree_synthesis -clk_nets`` with the tap nets and
+clk_afe) adds nothing below the taps, since every sink there drives a tree of
+its own. The trunk nets are marked don't-touch so that repair leaves them.
 Cells that the tree and the repairs add join a tracking group when all
 their loads, or their driver, lie in the tracking domain: the group of the
-driver, or else that of most of the loads. Fillers and antenna diodes join
-the group of the region that holds them. Every other added cell is
-always-on, and so is any cell that drives a port, since every port is
-always-on. One left inside a fence is moved under the boundary before the
-legalizer runs. The clamps on the tracking scan outputs count as netlist
+driver, or else that of most of the loads. The trunk cells join the group of
+the region that holds them, and those in the strip are always-on. Fillers
+and antenna diodes join the group of the region that holds them. Every other
+added cell is always-on, and so is any cell that drives a port, since every
+port is always-on. One left inside a fence is moved under the boundary before
+the legalizer runs. The clamps on the tracking scan outputs count as netlist
 cells and stay in the strip, and every clamp is marked don't-touch, so that
 timing repair cannot rebuild it from other cells inside a fence.
 
-The builder leaves the domain clock gate, a single-drive cell, to drive the
-wire to the tracking tree's root inside the region. A buf_16
-(``trk_clock_root``) next to the gate now drives that wire, marked always-on
-so that it stays by the gate, and the tracking root buffers are raised to
-buf_16. On the block before this change the tracking registers were clocked
-about 0.8 ns after the always-on port registers, which broke the 0.5 ns port
-skew limit.
-
-The builder puts the memory clock pins later than the register leaves. Each
-is therefore taken from the tree after the build, five buffer levels above
-its leaf with an even number of inverters between, which brings it 0.2 to
-0.4 ns ahead of the registers, as the memories' read time needs.
+A memory read leaves only about 0.4 ns, so each memory clock pin is moved up
+its tree, towards the tap, to the net whose edge leads the mean of its port's
+read registers by closest to 0.4 ns, where that net drives fewer than 8 pins.
+The read registers of a port are those whose D pin its DOUT pins reach,
+directly or through buffers.
 
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
@@ -231,16 +264,55 @@ arrival at the port registers. Hold is repaired with a margin of 0.03 ns, and
 0.1 ns more at the memories' inputs, set as hold uncertainty on their clock
 pins for that repair only.
 
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The farthest tracking registers lie 3.2 mm from the clk_core pin, which
+stands on the south edge, and the trunk reaches them only around the memory
+rows. The budget is the sum of the parts of the tracking tree at the slow
+corner, each measured on the routed block of ``dec2780`` (``runs/clock_tree.rst``):
+
+.. list-table:: Insertion budget of the clk_core trees, slow corner
+   :header-rows: 1
+
+   * - part
+     - cells
+     - delay (ns)
+   * - pin buffer and domain clock gate
+     - 2
+     - 0.46
+   * - root and trunk to a tap, 0.151 ns a stage
+     - 11 buf_16
+     - 1.67
+   * - group buffer, gate and leaf buffer to the mean register
+     - 3
+     - 0.50
+   * - half the skew budget
+     -
+     - 0.075
+   * - insertion budget
+     -
+     - 2.7
+
+The always-on tree is held to the tracking tree's latency, so the same
+budget applies to it. clk_afe, whose tree covers only the FIFO in the strip,
+keeps 1.5 ns.
+
+Clock report
+~~~~~~~~~~~~
+
 ``make clocks`` (``scripts/clock_report.tcl``) measures each tree on the
 stage's database at the slow and the fast corner, with propagated clocks and
 no derates. It reports the register count, the least, mean and greatest
-arrival at the flip-flop clock pins, the skew, the insertion delay and the
-lead of each memory clock pin over its tree's mean. It fails on a skew over
-150 ps or an insertion delay over 1.5 ns in any tree, on a tree without
-registers, on a register of ``u_trk`` off the tracking tree or another
-register on it, and on any arrival that it cannot read.
-``make test_clocks`` shows it failing on a moved register and on a tighter
-limit.
+arrival at the flip-flop clock pins, the skew, the insertion delay, the cells
+and levels of each tree, and the lead of each memory clock pin over the mean
+arrival at its port's read registers. It fails on a skew over 150 ps or an
+insertion delay over the tree's budget in any tree, on a memory lead outside
+0.3 to 0.5 ns at the slow corner, on a tree without registers, on a register
+of ``u_trk`` off the tracking tree or another register on it, and on any
+arrival that it cannot read. ``make test_clocks`` shows it failing on a moved
+register, on a tighter skew limit and on a lead range that the memories miss.
+``scripts/clock_picture.py`` draws the clk_core trees of a DEF.
 
 Routing
 -------
