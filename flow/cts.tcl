@@ -112,8 +112,9 @@ foreach inst $gates {
 puts "clock: [llength $gates] clock gates moved to their registers, $copies copies for parts further than 120 um"
 
 # registers without a gate
-# These are taken in groups of at most 8 by place and get two buf_1 and a buf_4 in series, which stand
-# in for a gate and its buffer, so that every sink of a tap has about the same time behind it.
+# These are taken in groups of at most 8 within 120 um and get two buf_1 and a buf_4 in series, which
+# stand in for a gate and its buffer, so that every sink of a tap has about the same time behind it.
+# Groups by count alone left sparse registers 0.26 ns slews at the slow corner.
 proc split_groups {iterms} {
   if {[llength $iterms] <= 8} { return [list $iterms] }
   set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
@@ -133,7 +134,7 @@ foreach net [list [[[block] findBTerm clk_core] getNet] [[[[block] findInst u_tr
     dict lappend by_group [expr {$group eq "NULL" ? "" : [$group getName]}] $iterm
   }
   dict for {group_name iterms} $by_group {
-    foreach members [split_groups $iterms] {
+    foreach members [concat {*}[lmap part [split_groups $iterms] { split_span $part [dbu 120.0] }]] {
       incr pairs
       set group [expr {$group_name eq "" ? "NULL" : [[block] findGroup $group_name]}]
       set leaf [leaf_buffer $leaf_master clock_pair_$pairs $net $members $group]
@@ -146,10 +147,10 @@ foreach net [list [[[block] findBTerm clk_core] getNet] [[[[block] findInst u_tr
 puts "clock: $pairs groups of registers without a gate behind three buffers"
 
 # trunks
-# Both trunks are built here from the floorplan, of buf_16 cells, and the builder only grows the tree
-# below each tap. Every path from a trunk's root to a tap has the same number of buffers and the same
-# length of wire, so the trunk is balanced by construction. No vertical layer crosses a memory row, so
-# every vertical run passes west of a row or through one of its gaps.
+# Both trunks are built here from the floorplan, mostly of buf_16 cells. Every path from a trunk's root
+# to a tap has the same number of buffers on matched steps, so the trunk is balanced by construction.
+# No vertical layer crosses a memory row, so every vertical run passes west of a row or through one of
+# its gaps.
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set row_height 3.78
 set site_width 0.48
@@ -303,21 +304,7 @@ proc drive_groups {net} {
   set loads [clock_loads $net]
   if {[llength $loads] == 0} return
   foreach members [split_groups $loads] {
-    set xs [lmap iterm $members { lindex [centre $iterm] 0 }]
-    set ys [lmap iterm $members { lindex [centre $iterm] 1 }]
-    set driver [odb::dbInst_create [block] $::group_master clock_group_[incr ::group_drivers]]
-    set group_net [odb::dbNet_create [block] clock_group_${::group_drivers}_net]
-    $group_net setSigType CLOCK
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    [$driver findITerm A] connect $net
-    [$driver findITerm X] connect $group_net
-    $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $driver setPlacementStatus PLACED
-    set group [[[lindex $members 0] getInst] getGroup]
-    if {$group ne "NULL"} { $group addInst $driver }
+    leaf_buffer $::group_master clock_group_[incr ::group_drivers] $net $members [[[lindex $members 0] getInst] getGroup]
   }
   if {[llength [clock_loads $net]] > 8} { drive_groups $net }
 }
@@ -331,7 +318,9 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
-# trees below the taps
+# builder
+# It is given the tap nets too but adds nothing below them, since every sink there drives a tree of its
+# own. It builds the clk_afe tree.
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_afe] \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.12 -no_insertion_delay
 assign_domains
