@@ -234,9 +234,9 @@ Below each tap every sink has the same three cells in front of its registers:
   the first gets a copy of the gate, and every gate drives a buf_4 at the
   middle of its part. The gate is a single-drive cell and meets the clock
   slew limit only over a very short wire.
-* Registers without a gate are taken in groups of at most 8, each behind a
-  buf_1, a buf_1 and a buf_4 in series, which take about the time of a gate
-  and its buffer.
+* Registers without a gate are taken in groups of at most 8 within 120 um,
+  each behind a buf_1, a buf_1 and a buf_4 in series, which take about the
+  time of a gate and its buffer.
 
 The tree builder (``clock_tree_synthesis -clk_nets`` with the tap nets and
 clk_afe) adds nothing below the taps, since every sink there drives a tree of

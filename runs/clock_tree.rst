@@ -340,3 +340,178 @@ it. The test passes:
    (u_trk/u_filter/g_lane[1].line_near_q[27]$_DFFE_PP0P_ on always-on)
    PASS: CLOCKS FAIL: skew always-on slow 0.310 ns over 0.100; skew always-on fast 0.116 ns over 0.100;
    skew tracking slow 0.548 ns over 0.100; skew tracking fast 0.149 ns over 0.100
+
+Trunks built by script
+----------------------
+
+The tree builder reached the 3,273 inferred gates of the tracking domain
+through 9 to 16 levels of mostly small cells, and a gate held about six
+registers, so that a leaf buffer drove three sinks on average. Four runs
+replaced this with trunks that ``flow/cts.tcl`` builds from the floorplan
+and with fixed levels below the taps (``doc/layout.rst``, Clock trees).
+
+Gating
+~~~~~~
+
+Synthesis now puts 4 to 8 bits behind a gate (``set_clock_gating -min_bits 4
+-max_bits 8``), so that a gate fills one leaf cluster of the fan-out limit.
+The registers behind a gate were listed from both netlists: every register
+that had a gate still has one, and 80 more have one. Sets of fewer than 4
+bits were left ungated before as well (the smallest gate held 3 registers of
+a split set), and 139 bits with a late or untimed enable stay ungated in both.
+The synthesized netlist was proved equal to the RTL (``make equivalence``,
+exit 0, 35 s).
+
+.. list-table:: Inferred clock gates, whole design, synthesized netlist
+   :header-rows: 1
+
+   * - netlist
+     - gates
+     - gated registers
+     - registers per gate
+     - gates with 8
+   * - before
+     - 3,684
+     - 20,212
+     - 3 to 6, mean 5.5
+     - 0
+   * - ``c4155ed``
+     - 2,665
+     - 20,292
+     - 4 to 8, mean 7.6
+     - 2,016
+
+Runs
+~~~~
+
+Each run was judged at the clock tree stage first and then routed with its
+ECO stage (``make gds``). The figures below are from ``make clocks`` on the
+routed block with its extracted wires, slow corner unless noted.
+
+1. ``2633a24``: buf_16 trunks to 128 taps (64 label, 32 frame, 32 always-on),
+   equal wire to every tap. The builder built nothing below the taps, where
+   every sink is a gate or a buffer, so a tap drove up to 54 pins; the stage
+   now splits each tap's sinks into groups of 8 behind a buf_8. Each gate
+   drives a buf_4, and gates whose registers spread over 200 um drive a
+   buf_8 and several buf_4.
+2. ``cf2fe3d``: a gate whose registers spread over more than 120 um is copied
+   once for each 120 um part, because one gate's registers lay up to a
+   millimetre apart and their buffers drove slews of 0.5 ns; 986 copies.
+   Ungated registers get three buffers in front, like a gate and its buffer.
+   Taps of about 40 sinks in both bands (112 taps).
+3. ``dec2780``: the routed frame taps led the label taps by 72 ps with equal
+   wire, so the frame arm takes its two extra buffers in longer steps, the
+   first a buf_8; the always-on chain has nine steps of 240 um in place of
+   ten of 120 um.
+4. ``2a8cd4c``: sign-off's clock item failed run 3 on the clock slew at the
+   typical corner (182 ps at ``u_afe_fifo/u_flush_sync/q``, 6 pins over
+   150 ps). The groups of ungated registers had been formed by count alone,
+   so sparse ones spread far; they are now kept within 120 um as well, which
+   took the worst register clock slew at the slow corner from 0.263 to
+   0.106 ns.
+
+.. list-table:: Routed block after the ECO stage
+   :header-rows: 1
+
+   * - run
+     - tracking insertion, skew (ns)
+     - always-on insertion, skew (ns)
+     - skew fast, tracking, always-on (ns)
+     - clock buffers, tracking, always-on
+     - levels to a register, tracking, always-on
+     - setup, hold at the ECO stage (ns)
+     - utilization at global route
+   * - before
+     - 2.785, 0.548
+     - 2.731, 0.310
+     -
+     - 7,924, 1,390
+     - 14 to 18, 18 to 21
+     -
+     -
+   * - 1
+     - 2.991, 0.556
+     - 3.095, 0.542
+     - 0.239, 0.250
+     - 4,668, 861
+     - 13 to 17, 19 to 21
+     - 0.499, 0.107
+     - 69.2%
+   * - 2
+     - 2.786, 0.334
+     - 2.814, 0.284
+     - 0.137, 0.129
+     - 5,446, 959
+     - 14 to 17, 19 to 21
+     - 0.470, 0.104
+     - 69.8%
+   * - 3
+     - 2.812, 0.288
+     - 2.840, 0.333
+     - 0.120, 0.157
+     - 5,446, 958
+     - 14 to 17, 18 to 20
+     - 0.442, 0.106
+     - 69.8%
+   * - 4
+     - 2.784, 0.267
+     - 2.718, 0.215
+     - 0.113, 0.093
+     - 5,773, 1,029
+     - 14 to 17, 18 to 21
+     - 0.474, 0.106
+     - 69.8%
+
+The "before" row is the routed block of the earlier runs above, whose
+utilization and ECO slacks were not taken again. At the clock tree stage, on
+placement wires and measured as ``make clocks`` does by a scratch script, the
+tracking tree spread 0.518, 0.339 and 0.315 ns in the first three runs and
+the always-on tree 0.503, 0.273 and 0.269 ns. The router left no violation in
+any run, and global routing met setup and hold after its repair (0.067 and
+0.040 ns in run 1, 0.456 and 0.039 ns in run 2, 0.423 and 0.039 ns in run 3,
+0.464 and 0.042 ns in run 4).
+
+.. code-block:: text
+
+   tree       corner registers      min     mean      max     skew insertion memory lead
+   always-on  slow       2789    2.503    2.588    2.718    0.215     2.718 0.334..0.456
+   tracking   slow      20292    2.518    2.627    2.784    0.267     2.784 0.300..0.389
+   clk_afe    slow        617    0.825    0.839    0.871    0.045     0.871           -
+   CLOCKS FAIL: skew always-on slow 0.215 ns over 0.150; insertion always-on slow 2.718 ns over 2.700;
+   skew tracking slow 0.267 ns over 0.150; insertion tracking slow 2.784 ns over 2.700;
+   1 memory clock leads outside 0.3 to 0.5 ns at slow (u_trk/u_stats/g_bank[2].u_sram/u_macro/A_CLK 0.300)
+
+In run 4 every memory clock pin but one leads its read registers by 0.300 to
+0.456 ns at the slow corner; ``u_stats/g_bank[2]`` falls short of 0.3 ns by
+less than a picosecond. Run 3 kept all of them within 0.3 to 0.5 ns, and run 1
+left three below 0.3 ns. The taps themselves are balanced: on the routed block of run 3 the
+label taps switch at 2.104 to 2.158 ns, the frame taps at 2.095 to 2.134 ns
+and the always-on taps at 2.112 to 2.212 ns, and a trunk stage takes 0.151 ns
+on average. The tracking registers lie between 2.556 and 2.772 ns from the
+first to the 99th percentile.
+
+``runs/clock_attempt1.png``, ``runs/clock_attempt2.png`` (clock tree stage),
+``runs/clock_attempt3.png`` and ``runs/clock_attempt4.png`` (routed) show the trunk in yellow (always-on
+in green), the group buffers' nets in blue, the gates' nets in red and the
+leaf buffers' nets in grey, drawn by ``scripts/clock_picture.py``. In run 1
+the grey nets of the widely spread gates cross the label band; the copies of
+run 2 remove them.
+
+Open
+~~~~
+
+Neither tree meets the 150 ps skew at the slow corner or the 2.7 ns insertion
+budget after four runs. The best figures are those of run 4: the tracking
+tree at 0.267 ns and 2.784 ns, the always-on tree at 0.215 ns and 2.718 ns.
+Both trees meet the skew at the fast corner.
+The spread lies below the taps, in the group buffer, gate and leaf buffer,
+whose loads vary from 1 to 8 pins over up to 120 um. Evening those out needs
+cells sized to their loads or delay cells on the early ones. The tool's own
+tree repair found nothing to change on this tree at the clock tree stage, and
+the builder adds nothing below a tap. Placement estimates also misjudge the
+two trees against each other: from the clock tree stage to the routed block
+the tracking tree got about 0.09 ns earlier and the always-on tree 0.05 ns
+later. The memory clock leads were chosen on derated timing at the clock tree
+stage. The 986 gate copies are new cells of the routed netlist, which
+``make equivalence_final`` proved equal to the RTL on the blocks of runs 3
+and 4 (exit 0, 33 and 35 s).
