@@ -497,6 +497,23 @@ leaf buffers' nets in grey, drawn by ``scripts/clock_picture.py``. In run 1
 the grey nets of the widely spread gates cross the label band; the copies of
 run 2 remove them.
 
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/ttp.toml --only clocks`` was run on the routed blocks of
+runs 3 and 4. Run 3 failed the clock slew at the typical corner, which led to
+run 4; run 4 passed every item, port skew in all modes and corners included.
+
+.. code-block:: text
+
+   run 3: FAIL  clocks       21 of 24 items passed, 972 s
+          fail slew/func/typ_1p20V_25C: 182.38 ps (at most 150), u_afe_fifo/u_flush_sync/q$_DFF_PP0_/CLK; 6 of 23698 pins over
+   run 4: PASS  clocks       24 of 24 items passed, 946 s
+
+``make test_clocks`` passes on the block of run 4: the report fails on the
+moved register, on a skew limit of 0.1 ns and on a memory lead range of 1.5 to
+2.0 ns, and passes the loose limits.
+
 Open
 ~~~~
 
