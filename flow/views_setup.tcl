@@ -17,7 +17,7 @@ set modes {func sleep shift}
 
 proc read_corner {corner args} {
   set cells [dict get $::corners $corner cells]
-  read_liberty {*}$args $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty {*}$args $::platform/lib/sg13g2_stdcell_$cells.lib
   foreach macro $::macros {
     read_liberty {*}$args $::kit/sg13g2_sram/lib/${macro}_[dict get $::corners $corner memories].lib
   }

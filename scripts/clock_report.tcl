@@ -24,7 +24,7 @@ read_sdc constraints/func.sdc
 unset_timing_derate
 set_parasitics
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
+  read_parasitics $::env(CLOCK_SPEF)
 } else {
   estimate_parasitics -placement
 }
