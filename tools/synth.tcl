@@ -3,7 +3,8 @@ set out $env(SYNTH_DIR)
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # libraries, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells are mapped on the layout platform's Liberty, which the flow and sign-off time with.
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
