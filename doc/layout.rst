@@ -270,7 +270,10 @@ Insertion budget
 The farthest tracking registers lie 3.2 mm from the clk_core pin, which
 stands on the south edge, and the trunk reaches them only around the memory
 rows. The budget is the sum of the parts of the tracking tree at the slow
-corner, each measured on the routed block of ``dec2780`` (``runs/clock_tree.rst``):
+corner, with the extracted wires and the corner's capacitance scale of 1.12,
+each measured on the routed block of ``d6da851``. The mean tap switches at
+2.245 ns (label taps 2.211 to 2.283 ns, frame taps 2.221 to 2.254 ns), and
+the mean tracking register at 2.749 ns.
 
 .. list-table:: Insertion budget of the clk_core trees, slow corner
    :header-rows: 1
@@ -280,10 +283,10 @@ corner, each measured on the routed block of ``dec2780`` (``runs/clock_tree.rst`
      - delay (ns)
    * - pin buffer and domain clock gate
      - 2
-     - 0.46
-   * - root and trunk to a tap, 0.151 ns a stage
+     - 0.47
+   * - root and trunk to the mean tap, 0.161 ns a stage
      - 11 buf_16
-     - 1.67
+     - 1.77
    * - group buffer, gate and leaf buffer to the mean register
      - 3
      - 0.50
@@ -292,7 +295,10 @@ corner, each measured on the routed block of ``dec2780`` (``runs/clock_tree.rst`
      - 0.075
    * - insertion budget
      -
-     - 2.7
+     - 2.82
+
+An earlier measurement on the block of ``dec2780`` read the wires without the
+capacitance scale and gave 0.151 ns a stage and a budget of 2.7 ns.
 
 The always-on tree is held to the tracking tree's latency, so the same
 budget applies to it. clk_afe, whose tree covers only the FIFO in the strip,

@@ -740,7 +740,7 @@ split so that no stage exceeds about 4.5 ns before scan flops and layout. The
 first placement must reach a worst setup slack of -0.32 ns (5% of the period)
 or better with scan flops, clock gates, OCV and uncertainty in, before routing
 is started. Each clock tree must keep its skew within 150 ps, with macro clock
-pins left out of the skew, and its insertion delay within 2.7 ns for the two
+pins left out of the skew, and its insertion delay within 2.82 ns for the two
 clk_core trees and 1.5 ns for clk_afe (``doc/layout.rst``, Insertion budget).
 
 Static IR drop

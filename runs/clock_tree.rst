@@ -532,3 +532,24 @@ later. The memory clock leads were chosen on derated timing at the clock tree
 stage. The 986 gate copies are new cells of the routed netlist, which
 ``make equivalence_final`` proved equal to the RTL on the blocks of runs 3
 and 4 (exit 0, 33 and 35 s).
+
+Merged flow
+~~~~~~~~~~~
+
+The trunks of run 4 were built again on the block of ``d6da851``, which adds
+the watershed's walks (about 8,900 fewer cells) and the flow's reading of the
+wires with sign-off's capacitance scale of 1.12 at the slow corner. With that
+scale the trunk takes 0.161 ns a stage in place of 0.151, so the insertion
+budget was derived again from this block (2.82 ns, ``doc/layout.rst``).
+
+.. code-block:: text
+
+   tree       corner registers      min     mean      max     skew insertion memory lead
+   always-on  slow       2789    2.560    2.670    2.846    0.286     2.846 0.325..0.420
+   tracking   slow      19008    2.635    2.749    2.949    0.313     2.949 0.304..0.391
+   clk_afe    slow        617    1.081    1.093    1.144    0.062     1.144           -
+
+Every memory lead lies within 0.3 to 0.5 ns. Both trees still miss the 150 ps
+skew at the slow corner (0.286 and 0.313 ns), and with it the insertion
+budget, whose mean part they meet. The cause is the one found in run 4: the
+three levels below each tap are built by script and not balanced.

@@ -5,7 +5,7 @@ if {$database eq "" || ![file exists $database]} {
 }
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.150}]
 set trees {always-on tracking clk_afe}
-set insertion_limits {always-on 2.7 tracking 2.7 clk_afe 1.5}
+set insertion_limits {always-on 2.82 tracking 2.82 clk_afe 1.5}
 if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
   foreach tree $trees { dict set insertion_limits $tree $::env(CLOCK_INSERTION_LIMIT) }
 }
