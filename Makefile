@@ -123,7 +123,7 @@ ci_unit: unit_sims
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-SIGNOFF_SCRIPTS := check check_route clocks netlist_sims bound_sim equivalence equivalence_final
+SIGNOFF_SCRIPTS := check check_route clocks netlist_sims bound_sim sleep_clock unit_sims equivalence equivalence_final
 signoff:
 	rm -rf $(FLOW_DIR)
 	@passed=0; failed=0; \

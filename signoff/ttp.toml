@@ -111,6 +111,6 @@ sources.VDD = [["TopMetal1", 883.680, 5.670], ["TopMetal1", 2093.280, 5.670], ["
 sources.VDDT = [["TopMetal1", 368.480, 1990.170], ["TopMetal1", 1124.480, 1990.170], ["TopMetal1", 1880.480, 1990.170], ["TopMetal1", 2560.880, 1990.170]]
 sources.VSS = [["TopMetal1", 1164.080, 5.670], ["TopMetal1", 2373.680, 5.670], ["TopMetal1", 786.080, 1990.170], ["TopMetal1", 2222.480, 1990.170], ["Metal5", 2973.360, 139.860], ["Metal5", 5.040, 986.580]]
 
-# the kit's extra rules run on one core for over an hour on this die, so they are left out as at a release
+# The kit's extra rules run on one core for over an hour on this die. They are run for the release.
 [decks]
-extra_rules = false
+extra_rules = true
