@@ -238,3 +238,42 @@ marks a figure not measured.
      - 180
      - 0
      - -
+   * - ``flow_timing.rst``, wires and cells read as sign-off reads them, ECO
+       setup margin 0.15 ns
+     - 98,576 cells (``137afdd``)
+     - sign-off of slack (flow 0.181, hold 0.107)
+     - 0.175
+     - 0
+     - 0.110
+     - 170
+     - 0
+     - -
+   * - ``flow_timing.rst``, ``congestion_route.rst``, reset trees rebuilt,
+       channel west of the boundary row, hold margin 0.03 ns
+     - 98,576 cells (``d2079cc``)
+     - sign-off of slack (flow 0.146, hold 0.062)
+     - 0.203
+     - 0
+     - 0.062
+     - 86
+     - 0
+     - -
+   * - ``clock_tree.rst`` runs 1 to 4, scripted trunks, gates of 4 to 8 bits
+     - 98,576 cells (``2633a24`` to ``2a8cd4c``)
+     - ECO on the routed database (run 4)
+     - 0.474
+     - 0
+     - 0.106
+     - -
+     - 0
+     - -
+   * - ``clock_tree.rst``, ``congestion_route.rst``, merged block: watershed
+       walks, trunks, flow timing
+     - 89,087 cells (``d6da851``)
+     - sign-off of slack, electrical and clocks (flow 0.401, hold 0.066)
+     - 0.464
+     - 0
+     - 0.064
+     - 32
+     - 0
+     - -

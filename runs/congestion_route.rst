@@ -118,3 +118,13 @@ The remaining overflow is not cured. The labeler's logic needs a place
 between the channel and its memories that does not put it back across the
 nets from the strip. Moving the boundary row's westmost memory, or widening
 the gaps in that row, are floorplan changes and were not tried.
+
+Merged block
+------------
+
+On the block of ``d6da851``, with the watershed's walks (about 8,900 fewer
+cells in the label band), the scripted clock trunks and the channel, the first
+route ended 9 tracks over on 9 edges and the route after the repair 32 tracks
+over on 31 edges, the tightest gcell at (907.2, 748.8) um at 115%. Detailed
+routing ended with no violation. The aim of no overflow before detailed
+routing is still not met, for the cause above.
