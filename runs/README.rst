@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow that decided something, with its record.
-The RTL is frozen from commit ``e3eea88`` and the outline from commit
+The RTL was frozen from commit ``e3eea88`` and the outline from commit
 ``7a66767`` (``outline.rst``): a later change to either needs a reason from a
-report, a review finding or a failing test. ``signoff.csv`` is written by
-``signoff run signoff/ttp.toml --record`` and holds the figures of the last
-recorded run (``make signoff`` on commit ``b14132c``).
+report, a review finding or a failing test. The RTL changed once since, for
+the watershed's frame time (finding R3-1, failing ``make bound_sim``), with
+the walks of commit ``d9d55e2``. The outline is placed as fixed figures.
+``signoff.csv`` is written by ``signoff run signoff/ttp.toml --record`` and
+holds the figures of the last recorded run.
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and the
 setup uncertainty in, from the last stage that was timed: placement with
 ideal clocks, the clock tree stage with the built trees and placement
