@@ -128,3 +128,10 @@ route ended 9 tracks over on 9 edges and the route after the repair 32 tracks
 over on 31 edges, the tightest gcell at (907.2, 748.8) um at 115%. Detailed
 routing ended with no violation. The aim of no overflow before detailed
 routing is still not met, for the cause above.
+
+The partial blockage is set at 40%, but on the release build (``make signoff``
+on ``beae5e2``) no cell stands inside it after placement: the corner from
+(780, 436) to (1,086, 740) um is left empty, about 0.09 mm2 of the tracking
+region (the dark square in ``doc/layout.png``). The region's utilization
+(56.0% after the ECO stage) leaves room for this, but the comment in
+``flow/global_place.tcl`` describes the intent, not the outcome.
