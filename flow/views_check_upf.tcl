@@ -144,9 +144,18 @@ set signal_net [[block] findNet [regsub -all {([/\[\]])} $signal {\\\1}]]
 if {$signal_net eq "NULL"} { fault "isolation signal $signal is no net of the netlist" }
 
 # nets under the isolation signal, up to the first register
+# Synthesis may keep the signal's register inverted and take the clamps' enable from Q while the
+# named net is Q_N, so every output of the register that drives the signal starts the search.
 set controlled {}
 if {$signal_net ne "NULL"} {
   set front [list $signal_net]
+  foreach iterm [$signal_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst findITerm CLK] eq "NULL"} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+    }
+  }
   while {[llength $front]} {
     set next {}
     foreach net $front {
