@@ -8,13 +8,18 @@ port is on the always-on side of the isolation clamps. The chip provides the
 clocks, the resets, the power manager that switches VDDT, and the power
 switch itself.
 
-Every figure below names the run that produced it. The layout is the frozen
-routed block, built by ``make gds THREADS=8`` from commit ``ff0d5b7``. Its
-DEF (sha256 ``21b9fe5c``) is byte for byte the DEF that ``make signoff`` on
-commit ``b14132c`` signed off (``runs/signoff_second.rst``), so the sign-off
-figures quoted here hold for it. The release run rebuilds the layout from a
-clean checkout and takes every sign-off figure and every view again. The
-figures here will then be replaced by that run's figures.
+The routed block holds 89,087 synthesized cells and 23 SRAMs. Synthesis puts
+4 to 8 registers behind each inferred clock gate, the clock trees are built
+on the scripted trunks of ``doc/layout.rst``, and the watershed splits merged
+contacts by walks.
+
+Every figure below names the run that produced it. The layout is the release
+build, made by ``make signoff THREADS=8`` on commit ``beae5e2`` in a clean
+clone. Its DEF has sha256 ``6138aa53`` and its GDS ``c857b0e4``. Sign-off
+figures come from that run's reports. Its verdict and ``report.json`` had
+not been written when this document was last brought up to date, so the
+figures taken from its timing, power and ``ir/`` reports are read from the
+reports themselves.
 
 Views
 -----
@@ -81,13 +86,15 @@ the layout's checksum and the checksum of every view.
      - written by hand
      - applies to the RTL and to a hierarchical netlist
 
-Every view but the GDS was written by ``make views THREADS=2`` on commit
-``6bd277f``, with no local changes, from the layout above, and the figures
-below that come from the views are from that run. ``make test_views
-THREADS=2`` ran on commit ``d72ffd7``, which adds two damaged copies. The GDS is the file that ``make gds
-THREADS=8`` wrote on commit ``ff0d5b7``. Its checksum differs from that of
-the GDS that sign-off read on ``b14132c``, although both were streamed from
-the same DEF, and the two were not compared shape by shape.
+Every view but the GDS was written by ``make views THREADS=3`` on commit
+``70ba4da`` from the release build, and the figures below that come from the
+views are from that run. Its power intent check failed on all 81 clamps
+(see Flat power intent), and passed after the check was corrected in commit
+``4238e31``. The views themselves are made by the same scripts on both
+commits, so they were not written again, and the manifest says ``70ba4da,
+with local changes``. ``make test_views THREADS=3`` on ``4238e31`` passed
+all nine cases. The GDS is the file that the release build wrote, and it is
+the file that the release sign-off read.
 
 Timing views
 ~~~~~~~~~~~~
@@ -150,28 +157,28 @@ faster at the fast corner than at the typical one.
      - typical (ns)
      - fast (ns)
    * - ``clk_core`` to ``rpt_valid``
-     - 3.703
-     - 2.326
-     - 1.558
+     - 3.565
+     - 2.257
+     - 1.534
    * - ``clk_core`` to ``pm_sleep_ack``
-     - 3.759
-     - 2.348
-     - 1.572
+     - 3.841
+     - 2.411
+     - 1.629
    * - ``cmd_data[0]`` setup to ``clk_core``
-     - -0.496
-     - -0.394
-     - -0.340
+     - -0.921
+     - -0.672
+     - -0.549
    * - ``cmd_data[0]`` hold to ``clk_core``
-     - 0.978
-     - 0.698
-     - 0.544
+     - 1.360
+     - 0.942
+     - 0.727
    * - mean rising clock to output over 87 outputs
-     - 4.117
-     - 2.568
-     - 1.703
+     - 4.004
+     - 2.508
+     - 1.679
 
-The smallest step between corners over the 348 arcs was 0.461 ns from slow to
-typical and 0.256 ns from typical to fast.
+The smallest step between corners over the 348 arcs was 0.525 ns from slow to
+typical and 0.290 ns from typical to fast.
 
 Flat power intent
 ~~~~~~~~~~~~~~~~~
@@ -183,8 +190,8 @@ does not apply to it. ``ttp_flat.upf`` has the same supplies, power states,
 isolation strategy and level shifter rule, and differs in two lists:
 
 - PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
-  carry VDDT, fillers included (255,099 instances). PD_AON holds the rest
-  (41,089) through its scope.
+  carry VDDT, fillers included (245,974 instances). PD_AON holds the rest
+  (40,204) through its scope.
 - The isolation strategy names each of the 81 clamps of the netlist (the
   cells of ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``,
   and the ``scan_clamp_<n>`` cells on the tracking scan chains) with the
@@ -202,6 +209,15 @@ by the isolation signal, and when a net driven from PD_TRK reaches an
 always-on cell or a port through no clamp. It judges the domain by placement,
 not by the groups that the file is written from. On this layout no net leaves
 PD_TRK without a clamp.
+
+Synthesis keeps the isolation register of this netlist inverted
+(``u_power_ctrl/iso_en_q$_DFFE_PP1P_``, a flop that resets to 0). The net
+``u_power_ctrl/iso_en_q`` is its ``Q_N`` output and feeds only the register's
+own next state, and the clamps' enables are decoded from its ``Q`` output
+through a NOR gate. The check therefore follows every output of the register
+that drives the isolation signal. A chip tool that requires each isolation
+cell's enable to be driven from the named net through buffers alone will not
+find the clamps under ``u_power_ctrl/iso_en_q``.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -516,10 +532,16 @@ asynchronous to each other. Each drives a clock tree inside the block, so the
 block's port registers are clocked some time after the clock port. The chip's
 tree must treat each clock pin as a sink with the insertion delay below, so
 that the chip's registers on the other end of a port path are clocked
-together with the block's port registers. The figures are the mean clock
-arrival at the port registers (137 on ``clk_core``, 70 on ``clk_afe``), from
-``make signoff`` on ``b14132c``. The clock to output arcs of the Liberty
-models include this latency.
+together with the block's port registers. The port constraints take as
+reference (``-reference_pin``) the register whose arrival lies nearest the
+mean arrival over every register of the clock, at each corner, and the
+figures below are the arrival at that register. They are read from the port
+paths of the release sign-off's timing reports (``timing/func``, setup and
+hold), with the constraints' derate of 5% taken off, and the setup and hold
+reports agree to 0.001 ns. The spread is the earliest and latest register of
+the tree that holds the port registers, from ``make clocks THREADS=3 -o
+build/flow/eco/ttp.odb`` on commit ``4238e31``. The clock to output arcs of
+the Liberty models include this latency.
 
 .. list-table:: Insertion delay at the port registers
    :header-rows: 1
@@ -528,19 +550,32 @@ models include this latency.
      - slow (ns)
      - typical (ns)
      - fast (ns)
-     - farthest port register from the mean, slow (ns)
+     - tree spread, slow (ns)
+     - tree spread, fast (ns)
    * - ``clk_core``
-     - 2.669
-     - 1.707
-     - 1.154
-     - 0.189
+     - 2.734
+     - 1.751
+     - 1.193
+     - 2.560 to 2.846 (always-on tree, mean 2.670)
+     - 1.122 to 1.244 (mean 1.167)
    * - ``clk_afe``
-     - 0.892
-     - 0.574
-     - 0.392
-     - 0.017
+     - 1.093
+     - 0.697
+     - 0.469
+     - 1.081 to 1.144
+     - 0.464 to 0.474
 
-The port budgets count from the mean clock arrival at the port registers. An
+The reference register of ``clk_core`` lies on the tracking tree at the
+typical and fast corners, since 19,008 of its 21,797 registers are tracking
+registers. Its arrival is 0.064 ns later than the mean of the always-on tree
+at the slow corner and 0.026 ns later at the fast corner. The mean over the
+port registers alone was not taken again for this build. ``make clocks``
+ends with ``CLOCKS FAIL`` on the trees' own limits (skew 0.286 ns always-on
+and 0.313 ns tracking against 0.150 ns, insertion 2.846 and 2.949 ns against
+2.820 ns, all at the slow corner). The sign-off's clock check passed in all
+24 items.
+
+The port budgets count from the arrival at the reference register. An
 input budget is the time from the chip's launching edge, taken at that
 arrival, to the input's arrival at the block's pin. An output budget is the
 time that the chip needs from the block's pin to its capturing register. The
@@ -651,22 +686,30 @@ on the frames.
      - clock
      - source
    * - typical (1.2 V, 25 C)
-     - 66.66 mW
-     - 45.09 mW
-     - sign-off, ``make signoff`` on ``b14132c``, workload run
+     - 70.08 mW
+     -
+     - release sign-off, workload run, sum of its instance power
+       (``power/instances.tsv``)
+   * - typical (1.2 V, 25 C)
+     - 70.0 mW
+     - 45.4 mW
+     - ``make workload_power THREADS=3`` (``flow/views_power.tcl``) with the
+       release sign-off's activity, on commit ``4238e31``
    * - slow (1.08 V, 125 C)
-     - 53.8 mW
-     - 36.5 mW
-     - ``make workload_power`` (``flow/views_power.tcl``) with the sign-off
-       run's activity, on commit ``0ffd905``
+     - 55.7 mW
+     - 35.9 mW
+     - the same run
 
-The slow corner's figure is the project's own. The script reads the routed
-netlist with the corner's Liberty and the views' parasitics, and sets every
-pin's activity from the sign-off run's workload activity. At the typical
-corner the same script gives 67.6 mW (clock 46.1 mW), 1.4% above sign-off's
-figure. The slow corner draws less current than the typical one (49.8 mA
-against 55.6 mA), because its supply is 10% lower, so the typical corner
-sets the supply current. The fast corner's power was not computed.
+The sign-off's own power figures are in its ``report.json``, which had not
+been written when these figures were taken, so its typical figure here is
+the sum over its table of instance power, and it has no clock share. The
+project's script reads the routed netlist with the corner's Liberty and the
+views' parasitics, and sets every pin's activity from the release sign-off's
+workload activity (``VIEWS_ACTIVITY`` pointing at that run's
+``activity/activity.tcl``). The slow corner draws less current than the
+typical one (51.6 mA against 58.3 mA), because its supply is 10% lower, so
+the typical corner sets the supply current. The fast corner's power was not
+computed.
 
 Leakage with VDDT off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -683,14 +726,16 @@ switch's own leakage is the chip's.
      - PD_AON (VDD)
      - PD_TRK (VDDT, when on)
    * - typical
-     - 5.4 uW
-     - 32.8 uW
+     - 5.5 uW
+     - 30.3 uW
    * - slow
-     - 25.3 uW
-     - 151.9 uW
+     - 25.7 uW
+     - 140.5 uW
 
-At the typical corner the sign-off run's instance power gives 5.3 uW and
-32.3 uW for the two domains, with the workload's states.
+These are from ``make leakage THREADS=3`` on commit ``4238e31``, over 286,178
+instances of which 245,974 are on VDDT. The release sign-off's instance power
+sums to 35.2 uW of leakage over both domains at the typical corner, with the
+workload's states, against 35.8 uW here. It was not split by domain.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -698,40 +743,42 @@ Static IR drop
 The requirement is a drop within 2% of the supply (24 mV) at 1.25 times the
 power of the peak workload, from the supply to the cells. The block's share
 is measured from its taps: sign-off feeds each net at its taps alone, at the
-power of the workload run at the typical corner (66.66 mW), with the
+power of the workload run at the typical corner (70.08 mW), with the
 workload's activity, and holds it to 2% / 1.25 = 1.6%. The chip's grid,
 from the supply to the taps, gets what is left. Because drop is in
 proportion to current, both levels are scaled to 1.25 times the power.
 
-.. list-table:: Drop from the taps, sign-off ``make signoff`` on ``b14132c``
+.. list-table:: Drop from the taps, release sign-off (``make signoff`` on ``beae5e2``, ``ir/``)
    :header-rows: 1
 
    * - net
-     - at 66.66 mW
+     - at 70.08 mW
      - at 1.25 times
      - left to the chip ahead of the taps
    * - VDD
-     - 0.849% (10.2 mV)
-     - 1.06% (12.7 mV)
-     - 0.94% (11.3 mV)
+     - 0.515% (6.18 mV)
+     - 0.64% (7.7 mV)
+     - 1.36% (16.3 mV)
    * - VDDT
-     - 0.413% (4.95 mV)
-     - 0.52% (6.2 mV)
-     - 1.48% (17.8 mV)
+     - 0.515% (6.18 mV)
+     - 0.64% (7.7 mV)
+     - 1.36% (16.3 mV)
    * - VSS
-     - 0.700% (8.4 mV)
-     - 0.87% (10.5 mV)
-     - 1.13% (13.5 mV)
+     - 0.620% (7.44 mV)
+     - 0.78% (9.3 mV)
+     - 1.22% (14.7 mV)
 
 The chip's figure is the drop at the worst tap of the net, with the block
 drawing 1.25 times its workload current. The block's analysis takes every tap
 of a net at one voltage, so taps of one net should be fed alike. The drop
 rests on the typical corner's power, as sign-off computes it. At the slow
-corner the block draws 49.8 mA against 55.6 mA, which gives about 9.1 mV on
-VDD, the same 0.85% of its lower supply. The worst
-places are an always-on register at the west end of the strip (VDD), a
-tracking clock buffer (VDDT) and a tracking clock buffer at the strip's
-boundary (VSS).
+corner the block draws 51.6 mA against 58.3 mA, which gives about 5.5 mV on
+VDD, the same 0.51% of its lower supply. The worst places are a filler at
+the west end of the strip (VDD, ``FILLER_10_175`` at 95.0, 52.9 um), a
+tracking clock buffer at the west edge (VDDT, ``clock_pair_155_first`` at
+24.5, 566.8 um) and a clock buffer in the strip (VSS,
+``clock_pair_12_second`` at 202.0, 86.7 um). The sign-off's ``ir`` group
+passed in 3 of 3 items.
 
 Sleep and wake
 --------------
@@ -795,14 +842,14 @@ that leaves VDDT to unknown and sets every word of the 19 tracking SRAMs
 unknown. VDDT returns when ``pm_wake`` rises, or half a cycle after the
 request falls.
 
-Every one of the 20,292 tracking registers takes its reset from logic (a
+Every one of the 19,008 tracking registers takes its reset from logic (a
 reset synchronizer behind the scan-mode multiplexer), and the bench requires
 each to be held in reset one cycle after ``pm_sleep_ack`` rises and again as
 VDDT returns, so that each is 0 when the supply comes back. A register whose
 reset is tied off would be made unknown through its cell model
 (``tests/sleep/tracking_state.py``), and the routed netlist has none. The
-3,273 clock gate latches are not made unknown, because the stopped tracking
-clock holds their clock input low, so they follow their enable as soon as
+latches of the 2,565 clock gates on the tracking tree (``make clocks``) are
+not made unknown, because the stopped tracking clock holds their clock input low, so they follow their enable as soon as
 VDDT returns.
 
 While VDDT is off, every output port, every always-on register and every
@@ -811,7 +858,7 @@ each wake the bench compares every beat of the first tracker packet with the
 case's expected packets, which ``model/ttp_model.py`` wrote, and names the
 packet and its beats.
 
-.. list-table:: ``make netlist_sims THREADS=2`` on commit ``6bd277f``
+.. list-table:: ``make netlist_sims THREADS=3 -o build/flow/eco/ttp.odb`` on commit ``4238e31``, release build
    :header-rows: 1
 
    * - sleep
@@ -836,11 +883,13 @@ packet and its beats.
      - packet 13, expected beats 43 to 44, matched
 
 In every cycle with VDDT off no output port, always-on register or clamp
-output was unknown. All 20,292 tracking registers were held in reset one
+output was unknown. All 19,008 tracking registers were held in reset one
 cycle after ``pm_sleep_ack`` rose and as VDDT returned, and all 81 nets that
 leave VDDT are read by the 81 clamps. All 15 tracker packets
-and 6 read responses of the case matched the model. ``make
-netlist_sims_fail`` shows the run failing on each of these bad inputs:
+and 6 read responses of the case matched the model. The power-up simulation
+of the same run saw ``pm_sleep_ack`` fall 24 cycles after the request. ``make
+netlist_sims_fail THREADS=3 -o build/flow/eco/ttp.odb`` on the same commit
+shows the run failing on each of these bad inputs:
 
 .. list-table::
    :header-rows: 1
@@ -886,14 +935,18 @@ Scan is full scan with muxed scan flops in 16 chains, from ``scan_in[n]`` to
      - 1,394 and 1,395
      - ``clk_core``
      - always-on
-   * - 3
-     - 1,560
-     - ``clk_core``
-     - tracking, through ``scan_clamp_3``
-   * - 4 to 15
-     - 1,561 each
+   * - 3 to 8, 10 to 14
+     - 1,462 each
      - ``clk_core``
      - tracking, through ``scan_clamp_<n>``
+   * - 9, 15
+     - 1,463 each
+     - ``clk_core``
+     - tracking, through ``scan_clamp_<n>``
+
+The lengths are those of ``make check THREADS=3 -o build/flow/place/ttp.odb``
+on the placed block and of the shift simulation on the routed netlist (below),
+which agree. All 22,414 scan flops are on a chain.
 
 During scan test the tester holds ``scan_mode`` at 1 and ``rst_afe_n`` at 1,
 drives ``scan_en`` at 1 to shift and 0 to capture, and runs both clock ports
@@ -908,7 +961,9 @@ every chain through its full length in both directions of every bit. While
 it shifts zeros into the power controller's flops, which in functional terms
 isolate the tracking domain and hold it in reset, the tracking chains still
 shift through their clamps on ``scan_mode`` alone. With ``scan_mode`` at 0
-the chains fail (``make netlist_sims_fail``). No capture cycle is simulated.
+the chains fail (``make netlist_sims_fail``). Both runs are those of the
+sleep simulation above, and every chain shifted with no mismatch. No capture
+cycle is simulated.
 
 Left to the chip
 ----------------
@@ -939,28 +994,41 @@ Left to the chip
 Sources of the figures
 ----------------------
 
-The release run builds the layout from a clean checkout and runs the sign-off
-and the project's own targets again. Every figure in this document is then
-taken again from that run, as the table shows.
+Every figure in this document is taken from the release build (``make
+signoff THREADS=8`` on commit ``beae5e2`` in a clean clone) or from the
+project's targets run on a copy of its layout database. The later commits
+change documents and one check script, not the flow inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - figures
      - run and commit
-   * - insertion delays, port register spread, power at the typical corner,
-       IR drop
-     - ``make signoff`` on ``b14132c``, on the same DEF as the layout here
+   * - insertion delays, power at the typical corner from sign-off, IR drop
+     - release sign-off, ``make signoff`` on ``beae5e2``, its timing,
+       ``power/`` and ``ir/`` reports (verdict and ``report.json`` not yet
+       written)
+   * - tree spreads
+     - ``make clocks THREADS=3 -o build/flow/eco/ttp.odb`` on ``4238e31``
    * - timing model arcs, PD_TRK and clamp counts, pin table, supply pin
        counts
-     - ``make views THREADS=2`` on ``6bd277f``
+     - ``make views THREADS=3`` on ``70ba4da``, its check passed on
+       ``4238e31``; ``make pin_table`` on ``4238e31`` left the table
+       unchanged
    * - damaged views caught
-     - ``make test_views THREADS=2`` on ``d72ffd7``
-   * - power at the slow corner
-     - ``make workload_power THREADS=2`` on ``0ffd905``, with the activity of
-       the sign-off run on ``b14132c``
+     - ``make test_views THREADS=3`` on ``4238e31``
+   * - power at the typical and slow corners, project's script
+     - ``make workload_power THREADS=3`` on ``4238e31``, with the activity of
+       the release sign-off
    * - leakage by domain
-     - ``make leakage THREADS=2`` on ``6bd277f``
-   * - scan chains, wake time, sleep simulation and its bad inputs
-     - ``make netlist_sims`` and ``make netlist_sims_fail`` with
-       ``THREADS=2`` on ``6bd277f``
+     - ``make leakage THREADS=3`` on ``4238e31``
+   * - scan chains
+     - ``make check THREADS=3 -o build/flow/place/ttp.odb`` and ``make
+       netlist_sims THREADS=3 -o build/flow/eco/ttp.odb`` on ``4238e31``
+   * - wake time, sleep simulation and its bad inputs
+     - ``make netlist_sims`` and ``make netlist_sims_fail``, each with
+       ``THREADS=3 -o build/flow/eco/ttp.odb``, on ``4238e31``
+
+Not taken again for this build: the mean clock arrival over the port
+registers alone, the sign-off's own power and clock power figures from its
+``report.json``, and the fast corner's power.
