@@ -132,7 +132,11 @@ each model is written in a session with its own corner alone. The chip's
 input drivers are left out of the models, because the chip times its own
 drivers. The models carry the functional mode alone. A chip that times the
 sleep or the shift mode at the block's ports uses the netlist, the
-parasitics and that mode's SDC. The models also leave out the exceptions
+parasitics and that mode's SDC. Note that ``ttp_sleep.sdc`` sets the ``Q`` pin of
+``u_power_ctrl/iso_en_q$_DFFE_PP1P_`` to 1, and that on this netlist the
+register is stored inverted, so ``Q`` at 1 means isolation off and the
+clamps pass their data in the sleep mode's analysis. The sleep constraints
+were not corrected for this build. The models also leave out the exceptions
 given with ``-to`` or ``-through``, which bound only paths inside the block
 (the crossings between ``clk_afe`` and ``clk_core``).
 
