@@ -87,13 +87,12 @@ the layout's checksum and the checksum of every view.
      - applies to the RTL and to a hierarchical netlist
 
 Every view but the GDS was written by ``make views THREADS=3`` on commit
-``70ba4da`` from the release build, and the figures below that come from the
-views are from that run. Its power intent check failed on all 81 clamps
-(see Flat power intent), and passed after the check was corrected in commit
-``4238e31``. The views themselves are made by the same scripts on both
-commits, so they were not written again, and the manifest says ``70ba4da,
-with local changes``. ``make test_views THREADS=3`` on ``4238e31`` passed
-all nine cases. The GDS is the file that the release build wrote, and it is
+``0e12feb``, with no local changes, from the release build, and the figures
+below that come from the views are from that run. A first run on ``70ba4da``
+failed its power intent check on all 81 clamps (see Flat power intent), and
+the check was corrected in ``4238e31``. The views of the two runs are the
+same files but for the date line of each SPEF. ``make test_views THREADS=3``
+on ``0e12feb`` passed all nine cases. The GDS is the file that the release build wrote, and it is
 the file that the release sign-off read.
 
 Timing views
@@ -540,9 +539,10 @@ together with the block's port registers. The port constraints take as
 reference (``-reference_pin``) the register whose arrival lies nearest the
 mean arrival over every register of the clock, at each corner, and the
 figures below are the arrival at that register. They are read from the port
-paths of the release sign-off's timing reports (``timing/func``, setup and
-hold), with the constraints' derate of 5% taken off, and the setup and hold
-reports agree to 0.001 ns. The spread is the earliest and latest register of
+paths of the release sign-off's timing reports (``timing/func``, and
+``timing/shift`` for ``clk_core`` at the slow corner), with the constraints'
+derate of 5% taken off. For ``clk_afe`` the setup and hold reports agree to
+0.001 ns. For ``clk_core`` only setup paths name the reference register. The spread is the earliest and latest register of
 the tree that holds the port registers, from ``make clocks THREADS=3 -o
 build/flow/eco/ttp.odb`` on commit ``4238e31``. The clock to output arcs of
 the Liberty models include this latency.
@@ -570,8 +570,8 @@ the Liberty models include this latency.
      - 0.464 to 0.474
 
 The reference register of ``clk_core`` lies on the tracking tree at the
-typical and fast corners, since 19,008 of its 21,797 registers are tracking
-registers. Its arrival is 0.064 ns later than the mean of the always-on tree
+typical and fast corners, since 19,008 of the 21,797 flops on its trees are
+tracking flops. Its arrival is 0.064 ns later than the mean of the always-on tree
 at the slow corner and 0.026 ns later at the fast corner. The mean over the
 port registers alone was not taken again for this build. ``make clocks``
 ends with ``CLOCKS FAIL`` on the trees' own limits (skew 0.286 ns always-on
@@ -698,7 +698,7 @@ on the frames.
      - 70.0 mW
      - 45.4 mW
      - ``make workload_power THREADS=3`` (``flow/views_power.tcl``) with the
-       release sign-off's activity, on commit ``4238e31``
+       release sign-off's activity, on commit ``0e12feb``
    * - slow (1.08 V, 125 C)
      - 55.7 mW
      - 35.9 mW
@@ -736,7 +736,7 @@ switch's own leakage is the chip's.
      - 25.7 uW
      - 140.5 uW
 
-These are from ``make leakage THREADS=3`` on commit ``4238e31``, over 286,178
+These are from ``make leakage THREADS=3`` on commit ``0e12feb``, over 286,178
 instances of which 245,974 are on VDDT. The release sign-off's instance power
 sums to 35.2 uW of leakage over both domains at the typical corner, with the
 workload's states, against 35.8 uW here. It was not split by domain.
@@ -1001,7 +1001,7 @@ Sources of the figures
 Every figure in this document is taken from the release build (``make
 signoff THREADS=8`` on commit ``beae5e2`` in a clean clone) or from the
 project's targets run on a copy of its layout database. The later commits
-change documents and one check script, not the flow inputs.
+change documents and the power intent check, not the flow inputs.
 
 .. list-table::
    :header-rows: 1
@@ -1016,16 +1016,16 @@ change documents and one check script, not the flow inputs.
      - ``make clocks THREADS=3 -o build/flow/eco/ttp.odb`` on ``4238e31``
    * - timing model arcs, PD_TRK and clamp counts, pin table, supply pin
        counts
-     - ``make views THREADS=3`` on ``70ba4da``, its check passed on
-       ``4238e31``; ``make pin_table`` on ``4238e31`` left the table
-       unchanged
+     - ``make views THREADS=3`` on ``0e12feb``. ``make pin_table`` on
+       ``4238e31`` left the table unchanged, and ``make check_pin_table`` on
+       ``0e12feb`` passed.
    * - damaged views caught
-     - ``make test_views THREADS=3`` on ``4238e31``
+     - ``make test_views THREADS=3`` on ``0e12feb``
    * - power at the typical and slow corners, project's script
-     - ``make workload_power THREADS=3`` on ``4238e31``, with the activity of
+     - ``make workload_power THREADS=3`` on ``0e12feb``, with the activity of
        the release sign-off
    * - leakage by domain
-     - ``make leakage THREADS=3`` on ``4238e31``
+     - ``make leakage THREADS=3`` on ``0e12feb``
    * - scan chains
      - ``make check THREADS=3 -o build/flow/place/ttp.odb`` and ``make
        netlist_sims THREADS=3 -o build/flow/eco/ttp.odb`` on ``4238e31``
