@@ -279,3 +279,13 @@ marks a figure not measured.
      - 32
      - 0
      - -
+   * - ``signoff_release.rst``, release 1.0, ``make signoff`` with the kit's
+       extra DRC rules
+     - 89,064 cells (``beae5e2``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS
+     - 0.464
+     - 0
+     - 0.064
+     - 32
+     - 0
+     - 2,557,200 (cells at sign-off)
