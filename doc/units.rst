@@ -94,7 +94,9 @@ Units inside the tracking domain
    * - ``ttp_filter``
      - ``start``, ``done``, ``cfg``. Uses the delta read port. Owns the 4
        filtered SRAMs and serves the filtered read port ``fr_en``,
-       ``fr_addr[7:0]`` in, ``fr_data[127:0]`` out.
+       ``fr_addr[7:0]`` in, ``fr_data[127:0]`` out, and the resolved flag
+       write ``fw_en``, ``fw_addr[7:0]``, ``fw_mask[7:0]`` in (bit 15 of the
+       nodes in the mask set to 1).
    * - ``ttp_labeler``
      - ``start``, ``done`` (after label pass, seam merge, relabel and peak
        count), ``cfg``. Uses the filtered read port. Owns the 2 label SRAMs
@@ -116,7 +118,8 @@ Units inside the tracking domain
    * - ``ttp_watershed``
      - ``start``, ``done``, ``split`` (some component was split),
        ``exhausted``. Uses the record, label (read and write) and filtered
-       ports, and the labeler's peak list and ``code_free``.
+       ports, the filter's resolved flag write, and the labeler's peak list
+       and ``code_free``.
    * - ``ttp_tracker``
      - ``start``, ``done``, ``cfg``. Uses the record port. Owns the track
        SRAM. At ``done``: ``contacts[3:0]``, ``liftoffs[3:0]``,
