@@ -160,6 +160,7 @@ listed in ``signoff/pending`` and in the README.
        four rows.
      - medium
      - Sweeps alternate in direction and repeat until none changes a label.
+       They were later replaced by the walks (R3-1, R4).
      - bench run ``watershed``, watershed unit bench
    * - R3-1
      - With an identity filter, a zigzag component of 460 nodes in 7 bands
