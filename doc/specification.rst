@@ -412,7 +412,8 @@ a split label changes, and a label with two or more peaks but no new code keeps
 the label of every node (its listed peaks may be left resolved, which no later
 step reads).
 
-Walks. The frame is then scanned in word order, and each node that carries a
+Walks. The rows from the smallest ``row_min`` to the largest ``row_max`` of
+the split labels are then scanned in word order, and each node that carries a
 split label and is not resolved starts a walk:
 
 1. Find. From the start node, each step reads the node's neighbourhood (labels,
@@ -427,8 +428,9 @@ split label and is not resolved starts a walk:
 A root that is not a listed peak is not resolved until a walk reaches it, and
 its label is still ``L`` then, so it passes ``L`` on. A resolved node holds the
 label of the root at the end of its own chain, and so does every node that
-reaches it. Each successor is higher than its node in a strict order, so no walk meets itself, and
-every node is written exactly once, by the walk that first reaches it. Because
+reaches it. Each successor is higher than its node in a strict order, so no
+walk meets itself, and every node is written exactly once, by the walk that
+first reaches it. Because
 the scan's copy of a word can be stale after a walk, the word is read again
 before the scan moves to its next node. The result does not depend on the scan
 order.
@@ -474,8 +476,9 @@ columns -1 and 64, are outside the panel. The unit must meet these limits:
    * - word read again after a walk
      - 4
 
-With ``N`` nodes in split labels, at most 32 labels with a listed peak and at
-most 16 split labels (each has two listed peaks), the watershed takes at most
+With ``N`` nodes walked (the nodes of split labels other than their listed
+peaks, at most 2,046), at most 32 labels with a listed peak and at most 16
+split labels (each has two listed peaks), the watershed takes at most
 
 .. code-block:: text
 
