@@ -21,6 +21,18 @@ The own scripts ended ``signoff: 10 passed, 1 failed``. ``clocks`` fails
 on the trees' skew, which stands in ``signoff/pending``, so the block is not
 signed off as a whole.
 
+``signoff run signoff/ttp.toml --release`` then ran on the same build and
+commit, with the release bars. It leaves the kit's extra rules out for a
+design of over 10,000 cells, which the run above had covered, and checks
+that ``signoff.csv`` holds this build's figures. It took 38 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1423 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ttp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Results
 -------
 
