@@ -34,7 +34,7 @@ $(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs
 
 # layout stages, each from the database of the one before
 define layout_stage
-$(FLOW_DIR)/$(1)/inputs: $(2) flow/setup.tcl flow/$(1).tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/$(1)/inputs: $(2) flow/setup.tcl flow/$(1).tcl $(wildcard flow/$(1)_*.tcl) $(SDC_FILES) FORCE
 	$$(stamp)
 $(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs
 	$$(LAYOUT) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
