@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -73,6 +73,10 @@ check_def:
 # router violations, unrouted nets, antennas and slack of the routed block, against signoff/pending
 check_route:
 	ROUTE_STAGE=eco $(LAYOUT) scripts/check_route.tcl
+
+# the labeler's seam-merge bypass logic in the synthesized netlist
+seam_bypass: $(FLOW_DIR)/synth/$(TOP).v
+	$(LAYOUT) scripts/seam_bypass_logic.tcl
 
 # the route check seen to fail on a block with one wire removed
 test_check_route: $(FLOW_DIR)/final/$(TOP).def

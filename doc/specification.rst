@@ -285,6 +285,29 @@ labels are both neither 0 nor 255 merges the roots of the two labels as
 above, one pair a cycle. Because the table stays flat, no earlier equivalence
 is lost by a later merge.
 
+The seam merge is pipelined in four stages with one pair entering a cycle:
+the pair is registered, both labels are looked up, the roots are compared,
+and every table entry equal to the loser is rewritten. The two pairs behind a
+merge do not yet see its rewrite, so its loser is replaced by its winner in
+the lookup of the pair two behind and in the comparison of the pair one
+behind. Pairs of different rows never meet in the pipeline, because each
+row spends five cycles reading its two label words before its first pair.
+
+With two lanes there is one seam, and the three pairs of a row join the same
+two components, since ``(r - 1, b - 1)`` and ``(r, b - 1)`` are connected
+within lane 0 and ``(r - 1, b)`` and ``(r, b)`` within lane 1. The lookup
+bypass needs all three pairs of a row to be valid, and then
+``(r - 1, b - 1)`` and ``(r - 1, b)`` were merged one row earlier, so the
+first pair finds equal roots and no merge goes ahead of the third. The lookup
+bypass is therefore never taken at P = 2. The comparison bypass is taken on
+either label (the labels case takes it on the lane-0 label in its seam bypass
+frame), but the merge that it replaces would join the same two roots again
+and rewrite no entry. No result at P = 2 therefore depends on either bypass.
+Both matter from P = 3, where the pairs of two seams share the components of
+the lane between them. Synthesis keeps the logic of both: ``make
+seam_bypass`` finds paths from the bypass registers to every bit of the
+lookup and merge registers in the synthesized netlist.
+
 The relabel pass then reads every label word and writes back ``eq[label]``
 for every label that is neither 0 nor 255. Afterwards the label frame holds
 *final labels*, and the final label of a component is the smallest code

@@ -609,6 +609,18 @@ def case_labels():
     final = frame["detail"].final
     assert len({int(final[r, c]) for r, c in shape}) == 1
 
+    # seam pairs one cycle apart whose first merge loses the lane-0 root: a column in lane 1 meets
+    # lane 0 first at row 2 and then at row 8, where a later lane-0 part starts, so that the pair
+    # (8, b - 1)-(7, b) follows (8, b - 1)-(8, b) with the root just merged away
+    shape = block(range(2, 11), [boundary]) + block([2], [boundary - 2, boundary - 1])
+    shape += block([8], [boundary - 2, boundary - 1]) + block([9], [boundary - 1])
+    frame = case.frame(from_delta(model, summit(shape, 1500, 60, (6, boundary))))
+    expect_contacts(frame["detail"], 1, "labels seam bypass")
+    provisional = frame["detail"].labels.provisional
+    assert 0 < provisional[2, boundary - 1] < provisional[8, boundary - 1] < provisional[2, boundary]
+    final = frame["detail"].final
+    assert {int(final[r, c]) for r, c in shape} == {int(provisional[2, boundary - 1])}
+
     # merges on consecutive steps of one lane: a comb closed from below
     comb = [(r, c) for r in range(3, 7) for c in (16, 18, 20, 22)] + block([7], range(16, 24))
     frame = case.frame(from_delta(model, summit(comb, 1600, 50, (7, 19))))
@@ -690,7 +702,7 @@ def case_labels():
     frame = case.frame(from_delta(model, spots + contact))
     assert frame["detail"].flags & 2
     expect_contacts(frame["detail"], 1, "labels overflow")
-    case.sim_us = 600
+    case.sim_us = 660
     case.end()
     return case
 
