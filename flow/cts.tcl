@@ -148,21 +148,83 @@ puts "clock: $pairs groups of registers without a gate behind three buffers"
 
 source flow/cts_trunk.tcl
 
-# tap clusters
-# Every sink of a tap is a gate, a buffer or a memory, and the builder adds nothing in front of sinks
-# that drive trees of their own, so a tap would drive them all. They are split by place into groups of
-# at most 8, each behind a buf_8 at its middle.
+# sinks within two levels of a tap
+# A tap drives at most 8 group buffers and each of them at most 8 sinks, so a tap of more than 64 sinks
+# would need a third level, which is late by a whole buffer. The most loaded tap therefore passes one
+# sink at a time to the nearest tap of its band with at least two fewer, the sink that the move takes
+# least further from its tap. The excess spreads by border sinks from tap to tap. Taken straight to
+# the nearest tap with room, or to any tap of the domain, it made groups of up to 870 um.
+set tap_capacity 64
+proc tap_distance {iterm tap} {
+  lassign [centre $iterm] x y
+  expr {abs($x - [dbu [lindex $tap 2]]) + abs($y - [dbu [lindex $tap 3]])}
+}
+foreach tap $taps { set tap_load([[lindex $tap 1] getName]) [llength [clock_loads [lindex $tap 1]]] }
+set moved_sinks 0
+while 1 {
+  lassign [lindex [lsort -integer -decreasing -index 1 [lmap tap $taps { list $tap $tap_load([[lindex $tap 1] getName]) }]] 0] tap load
+  if {$load <= $tap_capacity} break
+  set nearest ""
+  foreach other $taps {
+    if {[lindex $other 0] ne [lindex $tap 0] || $tap_load([[lindex $other 1] getName]) >= $load - 1} continue
+    set distance [expr {abs([lindex $other 2] - [lindex $tap 2]) + abs([lindex $other 3] - [lindex $tap 3])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} break
+  set best ""
+  foreach iterm [clock_loads [lindex $tap 1]] {
+    set extra [expr {[tap_distance $iterm $nearest] - [tap_distance $iterm $tap]}]
+    if {$best eq "" || $extra < $best_extra} {
+      set best $iterm
+      set best_extra $extra
+    }
+  }
+  $best disconnect
+  $best connect [lindex $nearest 1]
+  incr tap_load([[lindex $tap 1] getName]) -1
+  incr tap_load([[lindex $nearest 1] getName])
+  incr moved_sinks
+}
+puts "clock: $moved_sinks sinks moved to a neighbouring tap, largest tap [tcl::mathfunc::max {*}[lmap tap $taps { set tap_load([[lindex $tap 1] getName]) }]] sinks"
+
+# tap groups
+# Each tap's sinks are split by place into as few groups of at most 8 as the limit allows, of nearly
+# equal count, each behind a group buffer at its middle.
+proc split_count {iterms count} {
+  if {$count <= 1} { return [list $iterms] }
+  set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [centre $iterm] $axis] }]] { lindex $pair 0 }]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * double($first) / $count)}]
+  concat [split_count [lrange $sorted 0 [expr {$cut - 1}]] $first] [split_count [lrange $sorted $cut end] [expr {$count - $first}]]
+}
 set group_master [[ord::get_db] findMaster sg13g2_buf_8]
 set group_drivers 0
-proc drive_groups {net} {
+set memory_drivers 0
+foreach net $tap_nets {
   set loads [clock_loads $net]
-  if {[llength $loads] == 0} return
-  foreach members [split_groups $loads] {
-    leaf_buffer $::group_master clock_group_[incr ::group_drivers] $net $members [[[lindex $members 0] getInst] getGroup]
+  if {[llength $loads] == 0} continue
+  set memories [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+  set others [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
+  set count [expr {([llength $others] + 7) / 8}]
+  if {$count + [llength $memories] > 8} {
+    set others $loads
+    set memories {}
+    set count [expr {([llength $others] + 7) / 8}]
   }
-  if {[llength [clock_loads $net]] > 8} { drive_groups $net }
+  foreach members [split_count $others $count] {
+    leaf_buffer $group_master clock_group_[incr group_drivers] $net $members [[[lindex $members 0] getInst] getGroup]
+  }
+  foreach iterm $memories {
+    leaf_buffer $group_master clock_memory_[incr memory_drivers] $net [list $iterm] [[[tree_driver $net] getInst] getGroup]
+  }
 }
-foreach net $tap_nets { drive_groups $net }
+puts "clock: $memory_drivers memory clock pins behind a buffer of their own"
 puts "clock: $group_drivers group buffers below the taps"
 
 # The trunk nets are kept from repair. Its cells are not marked, since the power connection of every
@@ -172,12 +234,114 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
-# builder
-# It is given the tap nets too but adds nothing below them, since every sink there drives a tree of its
-# own. It builds the clk_afe tree.
-clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_afe] \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.12 -no_insertion_delay
+# builder, for clk_afe alone
+# Given the tap nets, it put two inverters on some of them, a level that their neighbours lack.
+clock_tree_synthesis -clk_nets clk_afe -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -max_skew 0.12 -no_insertion_delay
 assign_domains
+detailed_placement
+
+# levels below the taps, balanced by measurement
+# Every register lies exactly three cells below its tap (group buffer, then clock gate or two buffers
+# in its stead, then leaf buffer), but their loads differ from 1 to 8 pins over up to 120 um and the
+# taps themselves differ. Each group, stand-in and leaf buffer in turn, from the taps down, takes the
+# size whose mean arrival at its registers lies closest to the median arrival of its tree, unless that
+# size drives a clock pin slower than the slew bound.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_slew 0.15
+
+proc pin_of {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc registers_below {net} {
+  set found {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master]} {
+      lappend found $iterm
+    } elseif {[regexp {^sg13g2_buf_} $master]} {
+      lappend found {*}[registers_below [[$inst findITerm X] getNet]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / double([llength $pins])}
+}
+
+proc worst_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+
+proc balance {inst target registers} {
+  set clock_pins [lmap iterm [clock_loads [[$inst findITerm X] getNet]] { pin_of $iterm }]
+  set best ""
+  foreach master $::balance_sizes {
+    replace_cell [$inst getName] $master
+    if {[worst_slew $clock_pins] > $::balance_slew && $master ne [lindex $::balance_sizes end]} continue
+    set error [expr {abs([mean_arrival $registers] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell [$inst getName] $best
+}
+
+proc tree_of {inst} {
+  expr {[in_trk $inst] ? "tracking" : "always-on"}
+}
+
+proc median_arrivals {} {
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![string match clock_* [[[tree_driver $clock] getInst] getName]]} continue
+    dict lappend arrivals [tree_of $inst] [get_property [pin_of [$inst findITerm CLK]] arrival_max_rise]
+  }
+  set medians {}
+  dict for {tree values} $arrivals {
+    dict set medians $tree [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+  }
+  return $medians
+}
+
+set levels [dict create group {} first {} second {} leaf {}]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clock_group_\d+$} $name]} {
+    dict lappend levels group $inst
+  } elseif {[regexp {^clock_pair_\d+_(first|second)$} $name -> step]} {
+    dict lappend levels $step $inst
+  } elseif {[regexp {^clock_(leaf|pair)_\d+$} $name]} {
+    dict lappend levels leaf $inst
+  }
+}
+set targets [median_arrivals]
+puts "clock: median register arrival before balancing: $targets"
+foreach pass {1 2} {
+  foreach level {group first second leaf} {
+    foreach inst [dict get $levels $level] {
+      set registers [registers_below [[$inst findITerm X] getNet]]
+      if {[llength $registers] == 0} continue
+      balance $inst [dict get $targets [tree_of [[lindex $registers 0] getInst]]] [lmap iterm $registers { pin_of $iterm }]
+    }
+  }
+}
+foreach level {group first second leaf} {
+  set counts {}
+  foreach inst [dict get $levels $level] { dict incr counts [string map {sg13g2_ ""} [[$inst getMaster] getName]] }
+  puts "clock: $level cells after balancing: $counts"
+}
+puts "clock: median register arrival after balancing: [median_arrivals]"
 detailed_placement
 
 # memory clocks ahead of their read registers
@@ -207,6 +371,24 @@ proc late_arrival {iterm} {
   if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no clock arrival at $name" }
   return $late
 }
+
+# Each memory clock pin with a buffer of its own takes the size that brings it closest to 0.4 ns ahead.
+estimate_parasitics -placement
+foreach inst [[block] getInsts] {
+  if {![string match clock_memory_* [$inst getName]]} continue
+  set pin [lindex [clock_loads [[$inst findITerm X] getNet]] 0]
+  set port [string index [[$pin getMTerm] getName] 0]
+  set readers {}
+  foreach data [[$pin getInst] getITerms] {
+    if {[string match ${port}_DOUT* [[$data getMTerm] getName]] && [$data getNet] ne "NULL"} {
+      lappend readers {*}[read_registers [$data getNet] 0]
+    }
+  }
+  if {[llength $readers] == 0} continue
+  set readers [lmap iterm [lsort -unique $readers] { pin_of $iterm }]
+  balance $inst [expr {[mean_arrival $readers] - 0.4}] [list [pin_of $pin]]
+}
+detailed_placement
 
 estimate_parasitics -placement
 set early 0
