@@ -151,9 +151,9 @@ source flow/cts_trunk.tcl
 # sinks within two levels of a tap
 # A tap drives at most 8 group buffers and each of them at most 8 sinks, so a tap of more than 64 sinks
 # would need a third level, which is late by a whole buffer. The most loaded tap therefore passes one
-# sink at a time to the nearest tap of its band with at least two fewer, the sink that the move takes
-# least further from its tap. The excess spreads by border sinks from tap to tap. Taken straight to
-# the nearest tap with room, or to any tap of the domain, it made groups of up to 870 um.
+# sink at a time to the nearest tap of its band with at least two fewer: the sink that the move takes
+# least further from its tap, and of those the nearest to the new tap. The excess spreads from tap to
+# tap by border sinks. Taken straight to the nearest tap with room it made groups of up to 870 um.
 set tap_capacity 64
 proc tap_distance {iterm tap} {
   lassign [centre $iterm] x y
@@ -176,10 +176,11 @@ while 1 {
   if {$nearest eq ""} break
   set best ""
   foreach iterm [clock_loads [lindex $tap 1]] {
-    set extra [expr {[tap_distance $iterm $nearest] - [tap_distance $iterm $tap]}]
-    if {$best eq "" || $extra < $best_extra} {
+    set cost [list [expr {[tap_distance $iterm $nearest] - [tap_distance $iterm $tap]}] [tap_distance $iterm $nearest]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
+        ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
       set best $iterm
-      set best_extra $extra
+      set best_cost $cost
     }
   }
   $best disconnect
@@ -191,8 +192,9 @@ while 1 {
 puts "clock: $moved_sinks sinks moved to a neighbouring tap, largest tap [tcl::mathfunc::max {*}[lmap tap $taps { set tap_load([[lindex $tap 1] getName]) }]] sinks"
 
 # tap groups
-# Each tap's sinks are split by place into as few groups of at most 8 as the limit allows, of nearly
-# equal count, each behind a group buffer at its middle.
+# Each tap's sinks are split by place into 8 groups of nearly equal count, fewer only where a memory
+# clock pin takes a tap output of its own, each behind a group buffer at its middle. As few groups as
+# the limit allows spanned up to 300 um in the sparse frame band and arrived late however driven.
 proc split_count {iterms count} {
   if {$count <= 1} { return [list $iterms] }
   set xs [lmap iterm $iterms { lindex [centre $iterm] 0 }]
@@ -211,12 +213,11 @@ foreach net $tap_nets {
   if {[llength $loads] == 0} continue
   set memories [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
   set others [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
-  set count [expr {([llength $others] + 7) / 8}]
-  if {$count + [llength $memories] > 8} {
+  if {([llength $others] + 7) / 8 + [llength $memories] > 8} {
     set others $loads
     set memories {}
-    set count [expr {([llength $others] + 7) / 8}]
   }
+  set count [expr {max(([llength $others] + 7) / 8, min(8 - [llength $memories], [llength $others]))}]
   foreach members [split_count $others $count] {
     leaf_buffer $group_master clock_group_[incr group_drivers] $net $members [[[lindex $members 0] getInst] getGroup]
   }
