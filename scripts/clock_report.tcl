@@ -312,6 +312,86 @@ foreach tree $trees {
     $earliest($tree,slow) $low($tree,slow) $latest($tree,slow) $high($tree,slow)]
 }
 
+# levels below the taps
+# A tap is the last net above a register that is open to repair: the trunk nets above it are kept from
+# repair. Each stage's delay runs from its input to the next stage's input, or to the register.
+proc input_of {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+proc stages_below_tap {iterm} {
+  set stages {}
+  set net [$iterm getNet]
+  while 1 {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    set input [input_of $driver]
+    if {$input eq "" || [$input getNet] eq "NULL"} { return {} }
+    if {[[$input getNet] isDoNotTouch]} { return $stages }
+    set stages [linsert $stages 0 $input]
+    set net [$input getNet]
+  }
+}
+
+# late arrival at a pin of the rising clock edge at the port, which is a falling one past an inverter
+proc edge_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  sta::redirect_string_begin
+  sta::report_arrival -scene slow -digits 4 [sta::find_pin $name]
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split [string trim $text] \n] {
+    if {[regexp {^\(\S+ \^\) r (?:---|[-0-9.]+):(---|[-0-9.]+) f (?:---|[-0-9.]+):(---|[-0-9.]+)$} $line -> rise fall]} {
+      lappend found [expr {$rise ne "---" ? $rise : $fall}]
+    } elseif {![regexp {^\(\S+ v\) r } $line] && ![regexp {^\[INFO [A-Z]+-[0-9]+\] } $line]} {
+      error "unread arrival line at [plain_name [$iterm getInst]]: $line"
+    }
+  }
+  if {[llength $found] != 1 || [lindex $found 0] eq "---"} { error "no single arrival at $name ($text)" }
+  return [lindex $found 0]
+}
+
+proc spread {values} {
+  set values [lsort -real $values]
+  format "%.3f/%.3f/%.3f" [lindex $values 0] [mean $values] [lindex $values end]
+}
+
+puts ""
+puts [format "%-10s %5s %9s %19s %19s %19s %19s %19s" tree cells registers "tap" "first cell" "middle" "last cell" "below tap"]
+foreach tree {always-on tracking} {
+  array unset by_levels
+  foreach iterm $sinks($tree) {
+    set stages [stages_below_tap $iterm]
+    if {[llength $stages] == 0} continue
+    set times [lmap stage $stages { edge_arrival $stage }]
+    lappend times [lindex [arrival $iterm slow] 1]
+    lappend by_levels([llength $stages]) $times
+  }
+  foreach levels [lsort -integer [array names by_levels]] {
+    set rows $by_levels($levels)
+    set columns [list [spread [lmap row $rows { lindex $row 0 }]]]
+    lappend columns [spread [lmap row $rows { expr {[lindex $row 1] - [lindex $row 0]} }]]
+    if {$levels > 2} {
+      lappend columns [spread [lmap row $rows { expr {[lindex $row end-1] - [lindex $row 1]} }]]
+    } else {
+      lappend columns -
+    }
+    lappend columns [spread [lmap row $rows { expr {[lindex $row end] - [lindex $row end-1]} }]]
+    lappend columns [spread [lmap row $rows { expr {[lindex $row end] - [lindex $row 0]} }]]
+    puts [format "%-10s %5d %9d %19s %19s %19s %19s %19s" $tree $levels [llength $rows] {*}$columns]
+  }
+}
+puts "cells from the tap to a register, and at the slow corner in ns (min/mean/max) the arrival at the first"
+puts "pin below the tap, the delay of the first cell, of those in the middle and of the last to the register,"
+puts "and of all of them"
+
 # result
 if {[llength $misplaced] > 0} {
   lappend failures "[llength $misplaced] registers on the wrong tree ([lindex $misplaced 0])"
