@@ -247,7 +247,9 @@ detailed_placement
 # in its stead, then leaf buffer), but their loads differ from 1 to 8 pins over up to 120 um and the
 # taps themselves differ. Each group, stand-in and leaf buffer in turn, from the taps down, takes the
 # size whose mean arrival at its registers lies closest to the median arrival of its tree, unless that
-# size drives a clock pin slower than the slew bound.
+# size drives a clock pin slower than the slew bound. Arrivals are the latest of both corners with the
+# constraints' derates, on placement estimates. The bound of 0.15 ns at the slow corner keeps the
+# typical corner well under sign-off's clock slew limit of 150 ps.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
