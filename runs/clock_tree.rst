@@ -553,3 +553,218 @@ Every memory lead lies within 0.3 to 0.5 ns. Both trees still miss the 150 ps
 skew at the slow corner (0.286 and 0.313 ns), and with it the insertion
 budget, whose mean part they meet. The cause is the one found in run 4: the
 three levels below each tap are built by script and not balanced.
+
+Levels below the taps balanced by measurement
+---------------------------------------------
+
+The sixth attempt leaves the trunk as it is and works on the cells between
+each tap and its registers. ``make clocks`` now also lists, for each number
+of cells below a tap, the arrival at the first pin below the tap and the
+delay of the first cell, of the cells in the middle and of the last cell
+to the register, at the slow corner. The tap is found as the last net above
+a register that is open to repair, so the section needs no names or
+coordinates of the trunk.
+
+Before
+~~~~~~
+
+On the routed block of the merged flow above the report gives:
+
+.. code-block:: text
+
+   tree       cells registers                 tap          first cell              middle           last cell           below tap
+   always-on      3      1941   2.171/2.193/2.213   0.111/0.133/0.158   0.139/0.150/0.166   0.128/0.163/0.191   0.386/0.446/0.496
+   always-on      4       578   2.170/2.188/2.213   0.099/0.140/0.159   0.189/0.242/0.330   0.126/0.160/0.185   0.435/0.541/0.668
+   always-on      5       253   2.178/2.189/2.189   0.063/0.070/0.159   0.331/0.341/0.362   0.126/0.162/0.187   0.529/0.574/0.665
+   always-on      6        17   2.189/2.189/2.189   0.063/0.063/0.064   0.391/0.400/0.404   0.129/0.156/0.164   0.587/0.620/0.631
+   tracking       3     13070   2.225/2.256/2.296   0.117/0.144/0.199   0.138/0.152/0.180   0.130/0.169/0.203   0.401/0.465/0.542
+   tracking       4      5116   2.212/2.242/2.296   0.120/0.149/0.198   0.191/0.256/0.354   0.126/0.161/0.193   0.442/0.565/0.718
+   tracking       5       687   2.212/2.230/2.235   0.040/0.086/0.169   0.310/0.370/0.418   0.126/0.166/0.187   0.521/0.623/0.693
+   tracking       6       135   2.224/2.226/2.235   0.040/0.057/0.077   0.352/0.375/0.484   0.127/0.154/0.163   0.549/0.586/0.697
+
+The clock tree stage of ``6eb162c``, on placement estimates, gives similar
+rows, with the tracking taps 0.13 ns later. The spread has three causes:
+
+* Not every register has three cells below its tap. The stand-in chain of an
+  ungated group (two buf_1 and a buf_4) is one cell longer than a gate and
+  its buf_4, and about 0.05 ns slower. A tap of more than 64 sinks needs more
+  than 8 group buffers, so the stage put a second buf_8 level in front of
+  them, and the tree builder, which was also given the tap nets, put two
+  inverters on some of them (the rows of five and six cells). Each extra
+  level costs 0.1 to 0.17 ns, and the latest registers of both trees (2.949
+  and 2.846 ns) sat behind one.
+* Among the registers with three cells the group buffer took 0.117 to
+  0.199 ns for 4 to 8 sinks over 25 to 250 um, and the leaf buf_4 0.130 ns
+  for one register next to it against 0.173 ns for eight over 100 um. The
+  gate itself varies little. These fixed cells spread the three-cell rows by
+  0.141 ns in the tracking tree.
+* The taps reach their group buffers 84 ps apart in the tracking tree and
+  43 ps apart in the always-on tree, through the wire of each tap net.
+
+Method
+~~~~~~
+
+``flow/cts.tcl`` now builds the levels below the taps as follows.
+
+1. No tap takes more than 64 sinks. While one does, the most loaded tap
+   passes one sink to the nearest tap of its band with at least two fewer,
+   the sink whose move adds the least distance and, of those, the one
+   nearest to the new tap. The west end of the frame band had more sinks
+   than its taps could take: 115 sinks move.
+2. Each tap's sinks are split by place into 8 groups of nearly equal count,
+   each behind a group buffer, so that every register has exactly three
+   cells below its tap (four with the stand-in chain). A memory clock pin
+   gets a buffer of its own on the tap net where the tap has room.
+3. The builder runs for clk_afe alone.
+4. The stage times the tree on placement estimates and takes the median
+   register arrival of each tree as its target. Then, twice from the taps
+   down, each group buffer, stand-in buffer and leaf buffer tries buf_1,
+   buf_2, buf_4, buf_8 and buf_16 and keeps the size whose mean arrival at
+   its own registers lies nearest to the target, among the sizes that keep
+   every clock pin it drives under 0.15 ns of slew at the slow corner. A
+   size that is too small makes the branch later, so an early branch is
+   padded by its own driver without any added cell.
+5. Each memory buffer takes the size that puts its clock pin nearest to
+   0.4 ns ahead of the mean of its read registers. The step that moves
+   memory clock pins up the tree stays, and moved none.
+
+Delay cells were not needed: the smallest buffer sizes delayed the early
+branches enough. The balance uses the later corner with the constraints'
+derates. It adds about 25 s to the stage.
+
+Why this method
+~~~~~~~~~~~~~~~
+
+The registers' arrivals were spread by the cells below the taps, whose
+loads differ from branch to branch, and by levels that only some branches
+had. The structure is therefore made the same for every register first,
+and each driver is then sized from the arrival that the timer measures at
+its own registers, which takes in its load, its wire, its input slew and
+the lateness of its tap at once, so that no delay model has to be fitted
+to the cells. The tree builder was not used below the taps, because it
+adds no buffers in front of sinks that drive trees of their own (the clock
+gates) and had added a level on only some tap nets. Sizing keeps the cell
+count close to before, and the balance reads nothing of the floorplan but
+the taps' list, so it carries over to another outline.
+
+Result
+~~~~~~
+
+Commit ``7dad801``, slow corner, from ``make clocks``. The clock tree stage
+figures are on placement estimates, the routed ones on the extracted wires
+after the ECO stage. Before is ``6eb162c``: its clock tree stage run again at
+4 threads, and the routed block of the merged flow.
+
+.. list-table:: clk_core trees before and after
+   :header-rows: 1
+
+   * - tree, database
+     - skew before (ns)
+     - skew after (ns)
+     - insertion before (ns)
+     - insertion after (ns)
+     - memory leads before (ns)
+     - memory leads after (ns)
+   * - always-on, clock tree stage
+     - 0.286
+     - 0.103
+     - 2.846
+     - 2.724
+     - 0.318 to 0.421
+     - 0.352 to 0.366
+   * - tracking, clock tree stage
+     - 0.351
+     - 0.149
+     - 3.094
+     - 2.982
+     - 0.299 to 0.395
+     - 0.321 to 0.389
+   * - always-on, routed
+     - 0.286
+     - 0.101
+     - 2.846
+     - 2.726
+     - 0.325 to 0.420
+     - 0.355 to 0.370
+   * - tracking, routed
+     - 0.313
+     - 0.130
+     - 2.949
+     - 2.810
+     - 0.304 to 0.391
+     - 0.323 to 0.391
+
+.. code-block:: text
+
+   tree       corner registers      min     mean      max     skew insertion memory lead
+   always-on  slow       2789    2.625    2.667    2.726    0.101     2.726 0.355..0.370
+   always-on  fast       2789    1.146    1.167    1.196    0.049     1.196 0.148..0.153
+   tracking   slow      19008    2.680    2.736    2.810    0.130     2.810 0.323..0.391
+   tracking   fast      19008    1.166    1.192    1.229    0.063     1.229 0.139..0.164
+   tree       cells registers                 tap          first cell              middle           last cell           below tap
+   always-on      3      2411   2.182/2.214/2.241   0.100/0.141/0.183   0.129/0.163/0.232   0.107/0.149/0.202   0.405/0.453/0.522
+   always-on      4       378   2.175/2.212/2.241   0.102/0.132/0.173   0.182/0.207/0.244   0.089/0.124/0.172   0.427/0.463/0.500
+   tracking       3     16028   2.210/2.264/2.324   0.123/0.154/0.205   0.130/0.164/0.257   0.106/0.152/0.200   0.417/0.470/0.578
+   tracking       4      2980   2.213/2.273/2.324   0.124/0.145/0.201   0.181/0.208/0.270   0.090/0.122/0.175   0.437/0.475/0.541
+   CLOCKS PASS
+
+Both clk_core trees meet 150 ps of skew and the insertion budget of 2.82 ns
+at the slow corner, and every memory clock leads its read registers by 0.3
+to 0.5 ns. The ECO stage ends at 0.221 ns of setup slack and 0.054 ns of
+hold slack (0.401 and 0.066 ns before), and ``make check_route`` passes. The
+worst setup path is the core reset synchronizer's recovery path into the
+AFE FIFO. ``make test_clocks`` passes on the new block. The clock tree stage
+of ``5fd30dc``, whose change to ``flow/cts.tcl`` is a comment, wrote the same
+database, so the later stages were not redone.
+
+``signoff run signoff/ttp.toml --only clocks`` passes on the routed block:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 922 s
+   slew/func/typ_1p20V_25C: 93.271 ps (at most 150), u_trk/u_labeler/eq_q[129][5]$_DFFE_PP0P_/CLK; 0 of 22414 pins over
+   port_skew/func/slow_1p08V_125C/clk_core: 0.10006 ns (at most 0.5), u_report_mux/out_data_q[4]$_DFFE_PP0P_/CLK at 2.621, mean 2.721
+
+Its figure ``clock_skew_ns`` is 0.198 ns, because it takes clk_core as one
+clock over both trees, whose means differ by 0.07 ns.
+
+.. list-table:: Clock cells of the routed block
+   :header-rows: 1
+
+   * - tree
+     - buffers and inverters before
+     - buffers after
+     - sizes after
+   * - always-on
+     - 1,061 and 3
+     - 1,169
+     - buf_1 206, buf_2 218, buf_4 198, buf_8 328, buf_16 219
+   * - tracking
+     - 5,327 and 7
+     - 5,403
+     - buf_1 790, buf_2 978, buf_4 713, buf_8 2,155, buf_16 767
+
+The two trees have 174 more cells than before, mostly 843 group buffers and
+26 memory buffers in place of 686 group buffers and the builder's 10
+inverters. The
+larger sizes raise the cell area at the clock tree stage from 3,846,999 to
+3,891,242 um2, and utilization from 66% to 67%. The clock tree stage took
+85 s at 4 threads (58 s before), and the stages from global route to the
+GDS 114 s. ``runs/clock_attempt6.png`` shows the routed block in the colours
+of the earlier pictures.
+
+Open
+~~~~
+
+The tracking tree's insertion delay of 2.810 ns is only 10 ps under the
+budget. Its latest registers hang on the frame taps at the west end of the
+frame band, where the sinks of four taps spread over about 500 by 500 um,
+so that their groups span up to 370 um and arrive late with a buf_16. The
+trunk's taps there set this limit, not the levels below them. The balance
+is judged on placement estimates. On the block of ``664bd26``, the same
+method before step 2 made 8 groups, the mean register arrival of single
+taps moved by 0.096 to 0.160 ns from the clock tree stage to the routed
+block (read by a scratch script from both databases). That range of 64 ps
+is estimate error that the stage cannot see. The tight case
+of ``tests/clock_report.sh`` expects a skew over 0.1 ns, and the always-on
+tree now has 0.101 ns.
