@@ -725,8 +725,8 @@ database, so the later stages were not redone.
    slew/func/typ_1p20V_25C: 93.271 ps (at most 150), u_trk/u_labeler/eq_q[129][5]$_DFFE_PP0P_/CLK; 0 of 22414 pins over
    port_skew/func/slow_1p08V_125C/clk_core: 0.10006 ns (at most 0.5), u_report_mux/out_data_q[4]$_DFFE_PP0P_/CLK at 2.621, mean 2.721
 
-Its figure ``clock_skew_ns`` is 0.198 ns, because it takes clk_core as one
-clock over both trees, whose means differ by 0.07 ns.
+Its figure ``clock_skew_ns`` is 0.198 ns. It takes clk_core as one clock
+over both trees, which ``make clocks`` puts at 2.625 to 2.810 ns together.
 
 .. list-table:: Clock cells of the routed block
    :header-rows: 1
