@@ -11,8 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # isolation held on
-# The power controller's isolation register holds 1 while the tracking domain sleeps, so every clamp
-# drives 0 and no path leaves u_trk.
-set_case_analysis 1 [get_pins -of_objects [get_cells {u_power_ctrl/iso_en_q*}] -filter "direction == output && name == Q"]
+set clamp_cells [get_cells -quiet -filter "ref_name == sg13g2_and2_1" {u_clamp_* scan_clamp_*}]
+set clamp_enables [get_nets -of_objects [get_pins -of_objects $clamp_cells -filter "lib_pin_name == B"]]
+# The case is set on the drivers of the clamps' enable nets (pin B of each clamp cell), not on the
+# isolation register, whose stored sense synthesis chooses. 0 there drives every clamp output low.
+set_case_analysis 0 [get_pins -of_objects $clamp_enables -filter "direction == output"]
 
 source constraints/interfaces.sdc
