@@ -52,7 +52,7 @@ puts "views: [file tail $file] read, [llength $flat] commands"
 # the rest as in the RTL's file
 proc general {commands} {
   lmap command $commands {
-    foreach name {-elements -instance} {
+    foreach name {-elements -instance -isolation_signal -isolation_sense} {
       set at [lsearch -exact $command $name]
       if {$at >= 0} { set command [lreplace $command $at $at+1 $name *] }
     }
@@ -140,32 +140,40 @@ if {$isolation eq ""} {
   finish
 }
 set signal [option $isolation -isolation_signal]
+set sense [option $isolation -isolation_sense]
 set signal_net [[block] findNet [regsub -all {([/\[\]])} $signal {\\\1}]]
+if {$signal_net eq "NULL"} { set signal_net [[block] findNet $signal] }
 if {$signal_net eq "NULL"} { fault "isolation signal $signal is no net of the netlist" }
+if {$sense ni {high low}} { fault "isolation sense '$sense' is neither high nor low" }
 
-# nets under the isolation signal, up to the first register
-# Synthesis may keep the signal's register inverted and take the clamps' enable from Q while the
-# named net is Q_N, so every output of the register that drives the signal starts the search.
-set controlled {}
-if {$signal_net ne "NULL"} {
-  set front [list $signal_net]
-  foreach iterm [$signal_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [$inst findITerm CLK] eq "NULL"} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
-    }
-  }
+# levels under the isolation signal
+# With the signal at its sense, each net that it reaches through buffers and inverters alone gets a
+# level. A clamp is closed only if its enable is then 0.
+set levels {}
+if {$signal_net ne "NULL" && $sense in {high low}} {
+  set front [list [list $signal_net [expr {$sense eq "high"}]]]
   while {[llength $front]} {
     set next {}
-    foreach net $front {
-      if {[dict exists $controlled [$net getName]]} continue
-      dict set controlled [$net getName] 1
+    foreach pair $front {
+      lassign $pair net level
+      if {[dict exists $levels [$net getName]]} {
+        if {[dict get $levels [$net getName]] != $level} { fault "net [plain $net] is reached at both levels" }
+        continue
+      }
+      dict set levels [$net getName] $level
       foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [dict exists $members [plain $inst]] || [$inst findITerm CLK] ne "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          set step $level
+        } elseif {[string match sg13g2_inv_* $master]} {
+          set step [expr {!$level}]
+        } else {
+          continue
+        }
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [list [$output getNet] $step] }
         }
       }
     }
@@ -192,13 +200,16 @@ foreach pair [option $isolation -instance] {
   set data [$iterm getNet]
   set inputs [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? [$input getNet] : [continue]} }]
   if {$data eq "NULL" || $data ni $inputs} { fault "isolation cell $clamp does not take $port" }
-  set control 0
+  set closed 0
   foreach net $inputs {
-    if {$net ne "NULL" && $net ne $data && [dict exists $controlled [$net getName]]} { set control 1 }
+    if {$net ne "NULL" && $net ne $data && [dict exists $levels [$net getName]] && ![dict get $levels [$net getName]]} {
+      set closed 1
+    }
   }
-  if {!$control} { fault "isolation cell $clamp is not controlled by $signal" }
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} { fault "isolation cell $clamp is no AND gate" }
+  if {!$closed} { fault "isolation cell $clamp is not closed by $signal at sense $sense" }
 }
-puts "views: [dict size $clamps] isolation cells on $signal"
+puts "views: [dict size $clamps] isolation cells on $signal, sense $sense"
 
 # crossings
 # Every net that a PD_TRK cell drives may reach the always-on domain only through a listed clamp, and

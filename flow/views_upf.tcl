@@ -52,6 +52,7 @@ foreach command $commands {
 }
 set prefixes [lsort -unique $prefixes]
 set clamps {}
+set enables {}
 foreach inst [[block] getInsts] {
   set name [plain $inst]
   set matched 0
@@ -67,10 +68,55 @@ foreach inst [[block] getInsts] {
   }
   if {$driver eq ""} { error "views: no cell drives the data input of clamp $name" }
   lappend clamps [list $name $driver]
+  lappend enables [list $name [$inst findITerm B]]
 }
 set clamps [lsort -index 0 $clamps]
 if {![llength $clamps]} { error "views: no clamp found under $prefixes" }
 puts "views: [llength $tracking] instances in PD_TRK, [llength $clamps] clamps"
+
+# isolation signal
+# The layout buffers the clamps' enable B and may clone the inverter that drives it, so the signal is
+# the first net that every enable reaches back through buffers and inverters alone. Its sense is the
+# level that puts 0 on every enable, which closes the AND gates.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+set chains {}
+foreach pair $enables {
+  lassign $pair name enable
+  if {$enable eq "NULL" || [set net [$enable getNet]] eq "NULL"} { error "views: clamp $name has no enable B" }
+  set value 0
+  set chain [list [list $net $value]]
+  while {[set iterm [driver $net]] ne "NULL"} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set value [expr {!$value}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$iterm getInst] findITerm A] getNet]
+    lappend chain [list $net $value]
+  }
+  lappend chains $chain
+}
+set signal ""
+foreach link [lindex $chains 0] {
+  lassign $link net value
+  set shared 1
+  foreach chain $chains {
+    if {[lsearch -exact -index 0 $chain $net] < 0} { set shared 0 }
+  }
+  if {$shared} {
+    set signal [plain $net]
+    set sense [expr {$value ? "high" : "low"}]
+    break
+  }
+}
+if {$signal eq ""} { error "views: the clamps' enables share no net through buffers and inverters" }
+puts "views: isolation signal $signal, sense $sense"
 
 # flat view
 set labels {
@@ -95,6 +141,11 @@ foreach command $commands {
     foreach inst $tracking { puts $out "  $inst" }
     puts $out "\}"
   } elseif {$name eq "set_isolation" && [lsearch -exact $command -instance] >= 0} {
+    foreach {option word} [list -isolation_signal $signal -isolation_sense $sense] {
+      set at [lsearch -exact $command $option]
+      if {$at < 0} { error "views: $source gives set_isolation no $option" }
+      set command [lreplace $command $at+1 $at+1 $word]
+    }
     set at [lsearch -exact $command -instance]
     puts $out "[lreplace $command $at $at+1] -instance \{"
     foreach pair $clamps { puts $out "  \{[join $pair]\}" }

@@ -32,10 +32,11 @@ add_power_state SS_TRK -state OFF {-supply_expr {power == `{OFF}}}
 
 # isolation
 # The clamps are ttp_iso_clamp instances written in the RTL of the top, in PD_AON. Each output of u_trk
-# passes one, and each drives 0 while iso_en_q in the power controller is 1. No cell is to be inserted.
+# passes one, an AND gate with the enable iso_n, which the power controller drives low while the
+# tracking domain sleeps. No cell is to be inserted.
 set_isolation iso_trk_outputs -domain PD_TRK -applies_to outputs \
   -isolation_supply_set SS_AON -clamp_value 0 \
-  -isolation_signal u_power_ctrl/iso_en_q -isolation_sense high \
+  -isolation_signal iso_n -isolation_sense low \
   -location parent \
   -instance {{u_clamp_report u_trk/rpt_valid} {u_clamp_report u_trk/rpt_last} {u_clamp_report u_trk/rpt_data}
              {u_clamp_drop_event u_trk/drop_event} {u_clamp_busy u_trk/busy}}
