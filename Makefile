@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt route eco gds check check_route test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: synth floorplan pdn place cts grt route eco gds check check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -73,6 +73,42 @@ check_def:
 # router violations, unrouted nets, antennas and slack of the routed block, against signoff/pending
 check_route:
 	ROUTE_STAGE=eco $(LAYOUT) scripts/check_route.tcl
+
+# Sleep mode: every isolation clamp of the synthesized and the routed netlist held at 0 by the sleep
+# constraints. The RTL has 68 clamps (66 report bits, drop_event, busy), and scan stitching adds one on
+# each of the 13 tracking chains.
+SLEEP_NETLISTS := $(FLOW_DIR)/synth/$(TOP).v:68 $(FLOW_DIR)/eco/$(TOP).v:81
+SLEEP_DIR := $(FLOW_DIR)/check_sleep
+SLEEP_SDC ?= constraints/sleep.sdc
+
+# run NAME: the check on each netlist, with logs as NAME_synth.log and NAME_eco.log; status in passed, failed
+define sleep_checks
+passed=0; failed=0; \
+for pair in $(SLEEP_NETLISTS); do \
+  netlist=$${pair%:*}; log=$(SLEEP_DIR)/$(1)_$$(basename $$(dirname $$netlist)).log; \
+  if SLEEP_NETLIST=$$netlist SLEEP_CLAMPS=$${pair#*:} SLEEP_SDC=$(SLEEP_SDC) $(LAYOUT) scripts/check_sleep_clamps.tcl > $$log 2>&1; \
+  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+  grep -h -E '^(sleep check|SLEEP CHECK)' $$log || tail -5 $$log; \
+done
+endef
+
+check_sleep:
+	@mkdir -p $(SLEEP_DIR)
+	@$(call sleep_checks,good); test $$failed -eq 0
+
+# the sleep check seen to fail on a copy of the constraints with the clamps' enable held at 1
+check_sleep_fail:
+	@mkdir -p $(SLEEP_DIR)
+	@sed '/^set_case_analysis 0 \[get_pins -of_objects \$$clamp_enables/s/^set_case_analysis 0/set_case_analysis 1/' \
+	  constraints/sleep.sdc > $(SLEEP_DIR)/inverted.sdc
+	@grep -q '^set_case_analysis 1 \[get_pins -of_objects \$$clamp_enables' $(SLEEP_DIR)/inverted.sdc \
+	  || { echo "sleep check: no case on the clamps' enable to invert in constraints/sleep.sdc"; exit 1; }
+	@$(MAKE) --no-print-directory check_sleep_inverted SLEEP_SDC=$(SLEEP_DIR)/inverted.sdc
+check_sleep_inverted:
+	@$(call sleep_checks,inverted); \
+	  if [ $$passed -eq 0 ] && [ $$(grep -l 'FAIL .*clamp outputs held at 0' $(SLEEP_DIR)/inverted_*.log | wc -l) -eq 2 ]; \
+	  then echo "sleep check: failed on both netlists with the inverted case, as expected"; \
+	  else echo "sleep check: did not fail as expected with the inverted case"; exit 1; fi
 
 # the route check seen to fail on a block with one wire removed
 test_check_route: $(FLOW_DIR)/final/$(TOP).def
