@@ -167,7 +167,7 @@ VIEWS_MANIFEST = { \
 # damage causes, where the views as built do not show it: an empty abstract, a model cut short, the
 # slow model under the fast corner's name, a cell's supply pin on a net that is no supply port, a port
 # left out of the pin table, constraints that source a file, a constraint on a pin that is missing, a
-# tracking SRAM left out of PD_TRK and an always-on SRAM put into it.
+# tracking SRAM left out of PD_TRK, the isolation sense inverted and an always-on SRAM put into PD_TRK.
 VIEWS_TEST_DIR ?= $(VIEWS_DIR)_test
 
 # run NAME, FILE, DAMAGE, FAULT
@@ -194,6 +194,7 @@ test_views: $(VIEWS)
 	$(call views_damage,stray_supply,$(TOP)_pg.v,sed '/\.VDD(VDDT)/{s//.VDD(VDDT_SW)/;:rest;n;b rest}' $(VIEWS_DIR)/$(TOP)_pg.v,$(TOP)_pg.v joins a supply pin VDD to .VDDT_SW.)
 	$(call views_damage,pin_left_out,pins.csv,grep -v '^pm_wake' $(VIEWS_DIR)/pins.csv,pins.csv lists other ports than the netlist)
 	$(call views_damage,outside_file,$(TOP)_func.sdc,sed '/^current_design/a source constraints/interfaces.sdc' $(VIEWS_DIR)/$(TOP)_func.sdc,$(TOP)_func.sdc line [0-9]+ needs a file outside)
-	$(call views_damage,missing_pin,$(TOP)_sleep.sdc,sed 's/iso_en_q/iso_en_missing/' $(VIEWS_DIR)/$(TOP)_sleep.sdc,$(TOP)_sleep.sdc: .*not found)
+	$(call views_damage,missing_pin,$(TOP)_sleep.sdc,sed 's/^\(set_case_analysis 0 \[get_pins {[^}]*\/\)X}/\1missing}/' $(VIEWS_DIR)/$(TOP)_sleep.sdc,$(TOP)_sleep.sdc: .*not found)
 	$(call views_damage,tracking_left_out,$(TOP)_flat.upf,grep -v -x '  u_trk/u_tracker/u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,u_trk/u_tracker/u_sram/u_macro .*missing from PD_TRK)
+	$(call views_damage,inverted_sense,$(TOP)_flat.upf,sed -e 's/-isolation_sense high/-isolation_sense swap/; s/-isolation_sense low/-isolation_sense high/; s/-isolation_sense swap/-isolation_sense low/' $(VIEWS_DIR)/$(TOP)_flat.upf,isolation cell .* is not closed by)
 	$(call views_damage,always_on_put_in,$(TOP)_flat.upf,sed '/^create_power_domain PD_TRK/a u_ingest/g_bank[0].u_sram/u_macro' $(VIEWS_DIR)/$(TOP)_flat.upf,always-on instance u_ingest/g_bank\[0\].u_sram/u_macro .*in PD_TRK)
