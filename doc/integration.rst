@@ -131,11 +131,9 @@ each model is written in a session with its own corner alone. The chip's
 input drivers are left out of the models, because the chip times its own
 drivers. The models carry the functional mode alone. A chip that times the
 sleep or the shift mode at the block's ports uses the netlist, the
-parasitics and that mode's SDC. Note that ``ttp_sleep.sdc`` sets the ``Q`` pin of
-``u_power_ctrl/iso_en_q$_DFFE_PP1P_`` to 1, and that on this netlist the
-register is stored inverted, so ``Q`` at 1 means isolation off and the
-clamps pass their data in the sleep mode's analysis. The sleep constraints
-were not corrected for this build. The models also leave out the exceptions
+parasitics and that mode's SDC. ``ttp_sleep.sdc`` holds at 0 the output of
+each cell that drives a clamp's enable (pin ``B``), so every clamp output is
+0 in the sleep mode's analysis. The models also leave out the exceptions
 given with ``-to`` or ``-through``, which bound only paths inside the block
 (the crossings between ``clk_afe`` and ``clk_core``).
 
@@ -198,8 +196,13 @@ isolation strategy and level shifter rule, and differs in two lists:
 - The isolation strategy names each of the 81 clamps of the netlist (the
   cells of ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``,
   and the ``scan_clamp_<n>`` cells on the tracking scan chains) with the
-  tracking pin that drives its data input. The isolation signal is
-  ``u_power_ctrl/iso_en_q``, active high.
+  tracking pin that drives its data input. The isolation signal is the
+  first net from which every clamp's enable is reached through buffers and
+  inverters alone, with the level that puts 0 on the enables as its sense.
+  On the layout of this build that is ``_01250_``, active high, the NOR
+  gate's output ahead of the two inverters that drive the enable trees.
+  ``upf/ttp.upf`` names the same signal by its RTL name, ``iso_n``, active
+  low.
 
 Every name is a flat netlist name, in which ``/`` is part of the instance
 name. The first line of the file says that it is generated and by what.
@@ -207,20 +210,18 @@ name. The first line of the file says that it is generated and by what.
 ``flow/views_check_upf.tcl`` reads the file back, compares it with
 ``upf/ttp.upf`` outside the two lists, and fails when an instance that lies
 within a tracking fence is missing from PD_TRK, when an instance outside them
-is in it, when a listed clamp is missing, lies in PD_TRK or is not controlled
-by the isolation signal, and when a net driven from PD_TRK reaches an
-always-on cell or a port through no clamp. It judges the domain by placement,
-not by the groups that the file is written from. On this layout no net leaves
-PD_TRK without a clamp.
+is in it, when a listed clamp is missing, lies in PD_TRK, is no AND gate or
+is not closed by the isolation signal at its sense, and when a net driven
+from PD_TRK reaches an always-on cell or a port through no clamp. It judges
+the domain by placement, not by the groups that the file is written from. On
+this layout no net leaves PD_TRK without a clamp.
 
 Synthesis keeps the isolation register of this netlist inverted
-(``u_power_ctrl/iso_en_q$_DFFE_PP1P_``, a flop that resets to 0). The net
-``u_power_ctrl/iso_en_q`` is its ``Q_N`` output and feeds only the register's
-own next state, and the clamps' enables are decoded from its ``Q`` output
-through a NOR gate. The check therefore follows every output of the register
-that drives the isolation signal. A chip tool that requires each isolation
-cell's enable to be driven from the named net through buffers alone will not
-find the clamps under ``u_power_ctrl/iso_en_q``.
+(``u_power_ctrl/iso_en_q$_DFFE_PP1P_``), so the net ``u_power_ctrl/iso_en_q``
+is its ``Q_N`` output and reaches no clamp. The isolation signal is therefore
+taken from the clamps' side, and the check follows it through buffers and
+inverters only, so a signal with the wrong sense leaves the clamps open and
+fails.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -262,11 +263,14 @@ must not show that fault.
      - functional constraints that source a file outside the views
      - the SDC needs a file outside the views
    * - ``missing_pin``
-     - sleep constraints on a pin that the netlist lacks
+     - sleep constraints on enable pins that the netlist lacks
      - the pin is not found
    * - ``tracking_left_out``
      - the tracker's SRAM left out of PD_TRK
      - tracking instance missing from PD_TRK
+   * - ``inverted_sense``
+     - the isolation sense of ``ttp_flat.upf`` inverted
+     - isolation cell not closed by the isolation signal
    * - ``always_on_put_in``
      - an ingest SRAM put into PD_TRK
      - always-on instance in PD_TRK
