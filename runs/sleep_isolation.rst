@@ -166,6 +166,13 @@ test_views`` (with the new ``inverted_sense`` and the changed ``missing_pin``
 damage) were not run. Both damages were tried by hand, on a flat power
 intent written by ``flow/views_upf.tcl`` from the routed layout and on a sleep
 SDC written by ``flow/views_sdc.tcl`` over sign-off's slow parasitics, whose
-damaged copy gave ``pin '_10705_/missing' not found``. Sign-off's
-``sdc``, ``exceptions`` and ``constrained`` items were not run on the new
-constraints.
+damaged copy gave ``pin '_10705_/missing' not found``.
+
+Sign-off's constraint items were run on the new constraints with
+``signoff run signoff/ttp.toml --only sdc,exceptions,constrained -j 2``:
+
+::
+
+  PASS  exceptions   3 of 3 items passed, 1417 s
+  PASS  constrained  26 of 26 items passed, 1418 s
+  PASS  sdc          30 of 30 items passed, 1418 s
