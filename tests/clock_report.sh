@@ -19,7 +19,7 @@ run() {
 good=$(run good CLOCK_DB="$database" $loose)
 # the moved copy has no extracted wires of its own, so it is timed on placement estimates
 moved=$(run moved CLOCK_DB="$work/moved.odb" CLOCK_SPEF= $loose)
-tight=$(run tight CLOCK_DB="$database" CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=0.1 CLOCK_LEAD_LOW=-1.0 CLOCK_LEAD_HIGH=2.0)
+tight=$(run tight CLOCK_DB="$database" CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=0.03 CLOCK_LEAD_LOW=-1.0 CLOCK_LEAD_HIGH=2.0)
 lead=$(run lead CLOCK_DB="$database" CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=1.0 CLOCK_LEAD_LOW=1.5 CLOCK_LEAD_HIGH=2.0)
 
 [ "$good" -eq 0 ] && grep -q '^CLOCKS PASS$' "$work/good.log" \
@@ -27,7 +27,7 @@ lead=$(run lead CLOCK_DB="$database" CLOCK_INSERTION_LIMIT=4.0 CLOCK_SKEW_LIMIT=
 [ "$moved" -ne 0 ] && grep -q '^CLOCKS FAIL: .*registers on the wrong tree' "$work/moved.log" \
   || { tail -3 "$work/moved.log"; echo "FAIL: the report passed a tracking register on the always-on tree"; exit 1; }
 [ "$tight" -ne 0 ] && grep -q '^CLOCKS FAIL: skew ' "$work/tight.log" \
-  || { tail -3 "$work/tight.log"; echo "FAIL: the report passed a skew over 0.1 ns"; exit 1; }
+  || { tail -3 "$work/tight.log"; echo "FAIL: the report passed a skew over 0.03 ns"; exit 1; }
 [ "$lead" -ne 0 ] && grep -q '^CLOCKS FAIL: .*memory clock leads outside 1.5 to 2.0 ns' "$work/lead.log" \
   || { tail -3 "$work/lead.log"; echo "FAIL: the report passed memory leads under 1.5 ns"; exit 1; }
 echo "PASS: $(grep '^CLOCKS' "$work/moved.log")"
