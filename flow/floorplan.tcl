@@ -15,26 +15,26 @@ foreach inst [[block] getInsts] {
 }
 
 # outline
-# The outline was frozen with the RTL and is placed as fixed figures, so that a netlist change shows as
-# utilization and never moves it. runs/outline.rst derives it: each region sized for 62% of its area
-# outside the memories as placed, from the synthesized cells with every flop 16.3 um2 larger once it
-# is a scan flop, and clock trees and timing repair at a growth of 1.173 in the strip and 1.152 in the
-# tracking region. The strip is an even number of rows along the south edge, so that the rail on the
-# boundary with the tracking region is VSS, which both domains share.
+# Fixed figures, so that a netlist change shows as utilization and never moves the outline. Each region
+# holds its cells and memories at 62% of its area, from the areas placed on the release-1.0 layout after
+# the ECO stage (runs/outline.rst). The strip has an even number of rows, which keeps the rail on the
+# domain boundary on VSS.
 set site_width 0.48
 set row_height 3.78
-set core_sites 6163
-set core_rows 522
-set strip_rows 74
+set core_sites 6409
+set core_rows 540
+set strip_rows 82
 set margin_x 10.08
 set margin_y 11.34
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set strip_height [expr {$strip_rows * $row_height}]
 
-# planned utilization of this netlist in the frozen outline, by the same estimate
+# planned utilization, counting memories
+# Synthesized cells grow by the scan flops and by the clock trees and repair. The factors are the cell
+# area placed on the release-1.0 layout after the ECO stage over this estimate without them.
 set scan_growth 16.3
-set growth {aon 1.173 trk 1.152}
+set growth {aon 1.179 trk 1.136}
 set cells {aon 0.0 trk 0.0}
 set memories {aon 0.0 trk 0.0}
 foreach inst [[block] getInsts] {
@@ -51,9 +51,10 @@ foreach inst [[block] getInsts] {
 set region_area [dict create aon [expr {$core_width * $strip_height}] \
   trk [expr {$core_width * ($core_height - $strip_height)}]]
 foreach domain {aon trk} {
-  set free [expr {[dict get $region_area $domain] - [dict get $memories $domain]}]
-  puts [format "floorplan: %s planned utilization %.1f%% against 62%%" $domain \
-    [expr {100.0 * [dict get $cells $domain] / $free}]]
+  set used [expr {[dict get $cells $domain] + [dict get $memories $domain]}]
+  puts [format "floorplan: %s planned utilization %.1f%% against 62%% counting memories (%.3f mm2 cells + %.3f mm2 memories over %.3f mm2)" \
+    $domain [expr {100.0 * $used / [dict get $region_area $domain]}] [expr {[dict get $cells $domain] / 1e6}] \
+    [expr {[dict get $memories $domain] / 1e6}] [expr {[dict get $region_area $domain] / 1e6}]]
 }
 puts [format "floorplan: core %.2f x %.2f um, strip %.2f um tall" $core_width $core_height $strip_height]
 set x0 $margin_x
@@ -149,9 +150,10 @@ proc memories {unit} {
 # snapping the pins to tracks could move neighbours onto each other.
 set halo 6.0
 set memory_gap 30.0
-proc place_row {insts pin_y orient {gap 30.0}} {
+proc place_row {insts pin_y orient {gaps 30.0}} {
+  if {[llength $gaps] == 1} { set gaps [lrepeat [expr {[llength $insts] - 1}] $gaps] }
   set x [dbu $::x1]
-  foreach inst [lreverse $insts] {
+  foreach inst [lreverse $insts] gap [concat [lreverse $gaps] 0] {
     set master [$inst getMaster]
     set y [expr {$orient eq "MX" ? [dbu $pin_y] - [$master getHeight] : [dbu $pin_y]}]
     set x [expr {$x - [$master getWidth]}]
@@ -180,39 +182,88 @@ foreach {name list count} [list baselines $baselines 4 deltas $deltas 8 filtered
 set sram_1p_height [height_of [lindex $deltas 0]]
 set sram_2p_height [height_of [lindex $stats 0]]
 
-# baseline row at the top of the strip, pins south to ingest, two rows below the boundary so that its
-# keep-out stays in the strip
-place_row $baselines [expr {$strip_top - 2 * $row_height - $sram_1p_height}] R0
+# routing channels
+# No vertical layer crosses a memory, so a net passes a row only through a gap or around its west end.
+# A gap is sized from the nets that must pass it, at the Metal2 and Metal4 tracks that the global router
+# leaves (half of Metal2, 85% of Metal4).
+set tracks_per_um [expr {(1.0 - 0.5) / 0.48 + (1.0 - 0.15) / 0.48}]
+proc channel_for {nets} {
+  expr {ceil($nets / $::tracks_per_um / $::site_width) * $::site_width}
+}
 
-# frame group: the delta and filtered frames in two facing rows, the north one against the north edge
-# The band between them holds the frame writer and the filter. It was sized with the outline for their
-# cells at 62% (0.693 mm2) and is now fixed at 62 rows, the rest of the height going to the label band.
-# A wider band fills with labeler logic, whose nets can leave it only through its west end, because no
-# vertical layer crosses a memory row. The filtered banks, which the labeler reads, stand westmost in the
-# south row, next to the west channel that leads to the label band.
-set frame_band [expr {62 * $row_height}]
+# nets across the domain boundary
+set boundary_nets 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set aon [expr {[llength [$net getBTerms]] > 0}]
+  set trk 0
+  foreach iterm [$net getITerms] {
+    if {[string match "$trk_prefix*" [plain_name [$iterm getInst]]]} { set trk 1 } else { set aon 1 }
+  }
+  if {$aon && $trk} { incr boundary_nets }
+}
+set boundary_channel [channel_for $boundary_nets]
+puts [format "floorplan: %d nets cross the domain boundary, boundary channel %.2f um wide for %d tracks" \
+  $boundary_nets $boundary_channel [expr {int($boundary_channel * $tracks_per_um)}]]
+
+# nets into the frame group
+# The filtered banks' read data and the nets from the strip to the frame band met in one 50 um gap of
+# the label north row and overflowed it, so every gap between the groups takes both sets.
+set read_nets 0
+foreach memory $filtered {
+  foreach iterm [$memory getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr read_nets }
+  }
+}
+set frame_strip_nets 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set frame 0
+  set aon [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match "$trk_prefix*" [plain_name $inst]]} {
+      set aon 1
+    } elseif {[dict exists $band $inst] && [dict get $band $inst] eq "frame"} {
+      set frame 1
+    }
+  }
+  if {$aon && $frame} { incr frame_strip_nets }
+}
+set crossing_gap [channel_for [expr {$read_nets + $frame_strip_nets}]]
+puts [format "floorplan: %d read nets of the filtered banks and %d nets from the strip to the frame band, gaps of %.2f um between the groups for %d tracks" \
+  $read_nets $frame_strip_nets $crossing_gap [expr {int($crossing_gap * $tracks_per_um)}]]
+
+# frame group
+# The band between the facing rows holds the frame writer and the filter, 0.426 mm2 as placed on the
+# release-1.0 layout, in 60 rows at 62%.
+set frame_band [expr {60 * $row_height}]
 set frame_north_pins [expr {$y1 - $sram_1p_height}]
 set frame_south_pins [expr {$frame_north_pins - $frame_band}]
 place_row [lrange $deltas 0 5] $frame_north_pins R0
-# The read data of the filtered banks, 128 nets, crosses this row and the label north row on its way to
-# the labeler and the watershed. With 30 um gaps about 118 of them crowded through one gap, whose
-# capacity is 86 tracks, so the gaps of these two rows are 50 um wide.
-set crossing_gap 50.0
 place_row [concat $filtered [lrange $deltas 6 7]] $frame_south_pins MX $crossing_gap
 
-# label group: label and statistics banks, the logic band, statistics and track state
-# The label banks stand westmost, under the filtered banks, so that the labeler lies near both and
-# the west channel. The south row stands on the domain boundary, two rows up so that its keep-out stays
-# in the region, because logic under it could reach the band only around its west end. The gap between
-# the groups is a channel, 60 um tall, for the routes from the filtered banks, which jog there from the
-# gaps of one row to those of the other.
-set group_gap 60.0
+# label group
+# The nets through the gaps jog from one row's gaps to the other's in the channel between the groups.
+# At 60 um that channel overflowed, so its height carries them all on the Metal3 and Metal5 tracks that
+# the router leaves, less the 23% of Metal5 under straps.
+set across_per_um [expr {(1.0 - 0.4) / 0.42 + (1.0 - 0.15) * (1.0 - 0.23) / 0.42}]
+set group_gap [expr {ceil(($read_nets + $frame_strip_nets) / $across_per_um / $row_height) * $row_height}]
+puts [format "floorplan: channel between the groups %.2f um tall for %d tracks" $group_gap [expr {int($group_gap * $across_per_um)}]]
 set label_north_pins [expr {$frame_south_pins - $sram_1p_height - $group_gap - $sram_2p_height}]
 set label_south_pins [expr {$strip_top + 2 * $row_height + $sram_2p_height}]
 set label_band [expr {$label_north_pins - $label_south_pins}]
 place_row [concat $labels [lrange $stats 0 1]] $label_north_pins R0 $crossing_gap
-place_row [concat [lrange $stats 2 3] $tracks] $label_south_pins MX
-puts [format "floorplan: frame band %.1f um, label band %.1f um" $frame_band $label_band]
+
+# boundary rows
+# The boundary channel runs through the label south row between the statistics banks and on through the
+# baseline row, whose halves stand either side. It lies between the command pins and the AFE pins.
+place_row [concat [lrange $stats 2 3] $tracks] $label_south_pins MX [list $boundary_channel $memory_gap]
+set channel_west [expr {[[[lindex $stats 2] getBBox] xMax] / double($dbu)}]
+set east_half [expr {2 * [[[lindex $baselines 0] getMaster] getWidth] / double($dbu) + $memory_gap}]
+place_row $baselines [expr {$strip_top - 2 * $row_height - $sram_1p_height}] R0 \
+  [list $memory_gap [expr {$x1 - $east_half - $channel_west}] $memory_gap]
+puts [format "floorplan: frame band %.1f um, label band %.1f um, boundary channel from x %.1f um" $frame_band $label_band $channel_west]
 
 # tracking regions
 # TRK holds the label group from the strip to the top of the label north row, and TRK_FRAME the frame
@@ -236,7 +287,7 @@ foreach {name y_low y_high which} [list $trk_region $strip_top $label_top label 
 }
 
 # keep-outs around the memories
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$crossing_gap - 2 * $halo + 1.0}]
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {max($crossing_gap, $boundary_channel) - 2 * $halo + 1.0}]
 
 # The channel between the groups holds no cells. Cells there took the tracks of the routes that
 # cross it, and could reach their units only around the west ends of the rows.

@@ -26,8 +26,8 @@ voltage_domains
 # The strap sizes follow from the IR drop budget in doc/layout.rst. VSS comes first in every set of
 # straps, at the same offset in both domains, so its straps line up across the domain boundary. VDD and
 # VDDT sit at different distances from VSS, so they never meet there. The via stacks from the rails
-# are kept to four cuts across, because stacks as wide as the strap would block a quarter of the
-# Metal2 and Metal4 tracks.
+# are two cuts across. With four, the global route overflowed along the strap columns, and each stack
+# carries only a few microamperes.
 set strap_pitch 75.6
 set strap_offset 20.0
 set strap_width 10.0
@@ -36,7 +36,7 @@ foreach {grid domain power power_spacing} {core_grid CORE VDD 12.0 trk_grid TRK 
   add_pdn_stripe -grid $grid -layer Metal1 -width 0.44 -followpins
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing $power_spacing -nets [list VSS $power] -extend_to_boundary
-  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns 4
+  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns 2
 }
 pdngen -dont_add_pins
 

@@ -43,7 +43,9 @@ result [expr {[$fence xMin] == [$core xMin] && [$fence xMax] == [$core xMax] && 
   && [$frame_fence xMin] == [$core xMin] && [$frame_fence xMax] == [$core xMax] && [$frame_fence yMax] == [$core yMax]}] \
   "TRK and TRK_FRAME above it span the core north of the strip"
 set strip_height [expr {($strip_top - [$core yMin]) / $um}]
-result [expr {$strip_height >= 200.0 && $strip_height <= 280.0}] "the always-on strip is [format %.1f $strip_height] um tall (200 to 280)"
+# The strip needs 304.6 um of the core width at 62% and takes 82 rows, the next even count. One step of
+# two rows either way is allowed.
+result [expr {$strip_height >= 302.4 - 0.01 && $strip_height <= 317.52 + 0.01}] "the always-on strip is [format %.2f $strip_height] um tall (302.40 to 317.52)"
 set misplaced 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -65,16 +67,18 @@ foreach {name y0 y1} [list strip [$core yMin] $strip_top tracking $strip_top [$c
   set x0 [$core xMin]
   set x1 [$core xMax]
   set cells 0.0
-  set blocked 0.0
+  set memories 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
     set area [overlap [$inst getBBox] $x0 $y0 $x1 $y1]
-    if {[$master isBlock]} { set blocked [expr {$blocked + $area}] } else { set cells [expr {$cells + $area}] }
+    if {[$master isBlock]} { set memories [expr {$memories + $area}] } else { set cells [expr {$cells + $area}] }
   }
-  set free [expr {double($x1 - $x0) * ($y1 - $y0) - $blocked}]
-  set share [expr {100.0 * $cells / $free}]
-  result [expr {$share <= 62.0}] "utilization of the $name [format %.1f $share]% of the area outside memories (at most 62%)"
+  set region [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  set share [expr {100.0 * ($cells + $memories) / $region}]
+  result [expr {$share <= 62.0}] [format "utilization of the %s %.1f%% counting memories, %.3f mm2 cells and %.3f mm2 memories over %.3f mm2 (at most 62%%)" \
+    $name $share [expr {$cells / $::um / $::um / 1e6}] [expr {$memories / $::um / $::um / 1e6}] [expr {$region / $::um / $::um / 1e6}]]
+  puts [format "check: info  cell density of the %s outside memories %.1f%%" $name [expr {100.0 * $cells / ($region - $memories)}]]
 }
 
 # memories: keep-outs, east flush and pins towards logic
@@ -224,15 +228,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {$high == 0}] "signal pins on Metal1 to Metal5 ($high above)"
+# read from the DEF's regular nets, since the database gives a wire no list of shapes
+set channel [open $def]
+set text [read $channel]
+close $channel
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
 set wires_high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { incr wires_high }
-  }
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  set wires_high [regexp -all -- {(?:ROUTED|FIXED|COVER|NEW) TopMetal} [string range $text $nets_start $nets_end]]
 }
+unset text
 result [expr {$wires_high == 0}] "signal wires on Metal1 to Metal5 ($wires_high above)"
 set settings 0
 foreach script [glob flow/*.tcl] {
