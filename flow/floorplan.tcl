@@ -16,13 +16,13 @@ foreach inst [[block] getInsts] {
 
 # outline
 # Fixed figures, so that a netlist change shows as utilization and never moves the outline. Each region
-# holds its cells and memories at 62% of its area, from the areas placed on the release-1.0 layout after
-# the ECO stage (runs/outline.rst). The strip has an even number of rows, which keeps the rail on the
+# holds its cells and memories at 62% of its area, from the areas placed after the ECO stage on the
+# previous outline (runs/outline.rst). The strip has an even number of rows, which keeps the rail on the
 # domain boundary on VSS.
 set site_width 0.48
 set row_height 3.78
-set core_sites 6409
-set core_rows 540
+set core_sites 6431
+set core_rows 542
 set strip_rows 82
 set margin_x 10.08
 set margin_y 11.34
@@ -32,9 +32,9 @@ set strip_height [expr {$strip_rows * $row_height}]
 
 # planned utilization, counting memories
 # Synthesized cells grow by the scan flops and by the clock trees and repair. The factors are the cell
-# area placed on the release-1.0 layout after the ECO stage over this estimate without them.
+# area placed after the ECO stage over this estimate without them, on the previous outline.
 set scan_growth 16.3
-set growth {aon 1.179 trk 1.136}
+set growth {aon 1.182 trk 1.140}
 set cells {aon 0.0 trk 0.0}
 set memories {aon 0.0 trk 0.0}
 foreach inst [[block] getInsts] {

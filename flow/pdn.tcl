@@ -26,8 +26,8 @@ voltage_domains
 # The strap sizes follow from the IR drop budget in doc/layout.rst. VSS comes first in every set of
 # straps, at the same offset in both domains, so its straps line up across the domain boundary. VDD and
 # VDDT sit at different distances from VSS, so they never meet there. The via stacks from the rails
-# are two cuts across. With four, the global route overflowed along the strap columns, and each stack
-# carries only a few microamperes.
+# are kept to four cuts across, because stacks as wide as the strap would block a quarter of the
+# Metal2 and Metal4 tracks.
 set strap_pitch 75.6
 set strap_offset 20.0
 set strap_width 10.0
@@ -36,7 +36,7 @@ foreach {grid domain power power_spacing} {core_grid CORE VDD 12.0 trk_grid TRK 
   add_pdn_stripe -grid $grid -layer Metal1 -width 0.44 -followpins
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing $power_spacing -nets [list VSS $power] -extend_to_boundary
-  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns 2
+  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns 4
 }
 pdngen -dont_add_pins
 
@@ -181,6 +181,35 @@ add_tap VSS TopMetal1 north [expr {0.25 * $width}]
 add_tap VSS TopMetal1 north [expr {0.75 * $width}]
 add_tap VSS Metal5 east [expr {0.50 * $strip_height}]
 add_tap VSS Metal5 west [expr {0.50 * $height}]
+
+# rail ends under a strap
+# A row that ends part way under a strap gets a via stack narrower than the strap, whose single top cut
+# breaks the minimum cut rule. Such stacks and their fill are removed, since the rail is fed at its
+# other straps.
+set narrow {}
+foreach net {VDD VDDT VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {[regexp {^via5_6_\d+_\d+_1_1_} [[$box getBlockVia] getName]]} {
+        dict set narrow [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+      }
+    }
+  }
+}
+set removed 0
+foreach net {VDD VDDT VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} continue
+      if {[dict exists $narrow [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "grid: [dict size $narrow] via stacks narrower than their strap removed ($removed shapes)"
 
 # connectivity
 # Every net must reach every memory supply pin from its taps; a part cut off stops the stage.

@@ -43,7 +43,7 @@ result [expr {[$fence xMin] == [$core xMin] && [$fence xMax] == [$core xMax] && 
   && [$frame_fence xMin] == [$core xMin] && [$frame_fence xMax] == [$core xMax] && [$frame_fence yMax] == [$core yMax]}] \
   "TRK and TRK_FRAME above it span the core north of the strip"
 set strip_height [expr {($strip_top - [$core yMin]) / $um}]
-# The strip needs 304.6 um of the core width at 62% and takes 82 rows, the next even count. One step of
+# The strip needs 304.5 um of the core width at 62% and takes 82 rows, the next even count. One step of
 # two rows either way is allowed.
 result [expr {$strip_height >= 302.4 - 0.01 && $strip_height <= 317.52 + 0.01}] "the always-on strip is [format %.2f $strip_height] um tall (302.40 to 317.52)"
 set misplaced 0
