@@ -14,39 +14,55 @@ content of its inputs changes. The tools that run each step are listed in
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist. Each region is sized for
-62% utilization outside the memories with the cells as placed, that is with
-every flop 16.3 um2 larger as a scan flop and a growth for the clock trees
-and timing repair of 17.3% in the strip and 15.2% in the tracking region,
-measured on a routed block after its ECO stage (``runs/outline.rst``). The
-core is a 3:2 rectangle in whole sites and rows, with a 10.08 um margin to
-the die in x and 11.34 um in y. The outline is frozen with the RTL.
+The outline is placed as fixed figures, so that a netlist change shows as
+utilization and never moves it. Each region is sized for 62% utilization
+counting its memories, that is its cells and memories as placed over its
+area, from the areas measured after the ECO stage on the previous outline
+(``runs/outline.rst``). The core is a whole number of sites (0.48 um) and
+rows (3.78 um), with a 10.08 um margin to the die in x and 11.34 um in y,
+and the die is 3:2 with its long side south.
 
-.. list-table:: Outline from the P = 2 netlist of the frozen RTL (98,576 cells)
+.. list-table:: Outline
    :header-rows: 1
 
    * - item
      - size
    * - die
-     - 2978.40 x 1995.84 um (5.944 mm2)
+     - 3,107.04 x 2,071.44 um (6.436 mm2)
    * - core
-     - 2958.24 x 1973.16 um
+     - 3,086.88 x 2,048.76 um (6,431 sites by 542 rows)
    * - always-on strip
-     - 279.72 um tall (74 rows)
+     - 309.96 um tall (82 rows), 0.957 mm2
    * - tracking region
-     - 1693.44 um tall
+     - 1,738.80 um tall (460 rows), 5.367 mm2
 
 The strip has an even number of rows, so the rail on the boundary between
 the regions is VSS, which both domains share. Memory rows are placed flush
 with the east edge of the core, with 6 um keep-outs. No vertical layer
 crosses a memory (the memories block Metal1 to Metal4 and Metal5 runs east to
-west), so neighbouring memories stand 30 um apart, and each gap, which holds
-no rows, carries about 60 vertical tracks on Metal2 and 60 on Metal4 through
-its row. The frame south row and the label north row, which the filtered
-banks' read data crosses on its way to the labeler and the watershed, have
-gaps of 50 um. Each band between two rows otherwise reaches the rest of the
-block only around the west ends of its rows, and the rows are arranged so
-that every unit sits in one band with the memories it uses.
+west), so a net passes a row only through a gap, which holds no rows, or
+around the row's west end. The floorplan script counts the nets that must
+pass each kind of gap and sizes it for them, at 2.81 tracks per micron: the
+Metal2 and Metal4 tracks (0.48 um pitch) that the global router leaves, half
+of Metal2 and 85% of Metal4. Other neighbours stand 30 um apart.
+
+.. list-table:: Channels, from the floorplan stage's log
+   :header-rows: 1
+
+   * - channel
+     - nets counted in the netlist
+     - size
+   * - boundary channel, through the label south row and the baseline row
+     - 491 nets between the strip and the tracking region
+     - 174.72 um wide, 491 tracks
+   * - each gap of the frame south and label north rows
+     - 128 read nets of the filtered banks and 86 nets from the strip to the frame band
+     - 76.32 um wide, 214 tracks
+   * - between the frame and label groups
+     - the same 214 nets, jogging from one row's gaps to the other's on Metal3
+       and Metal5 (2.99 tracks per micron after the router's share and the
+       Metal5 straps)
+     - 71.82 um tall (19 rows), under a placement blockage
 
 .. list-table:: Memory rows, north to south
    :header-rows: 1
@@ -60,30 +76,36 @@ that every unit sits in one band with the memories it uses.
    * - frame south
      - filtered frame (four banks), delta frames (two banks)
      - north
-   * - label north, 60 um below the frame group
+   * - label north, 71.82 um below the frame group
      - labels (two banks), statistics 0 and 1
      - south
    * - label south, on the domain boundary
-     - statistics 2 and 3, track state
+     - statistics 2, the boundary channel, statistics 3, track state
      - north
    * - baselines, at the top of the strip
-     - baselines, four banks
+     - banks 0 and 1 west of the boundary channel, banks 2 and 3 at the east edge
      - south
+
+The boundary channel lies between the command pins and the AFE pins, so the
+configuration, command and ingest nets reach the tracking region there, away
+from the labeler's logic at the west end of the label band. The baseline
+row's halves stand either side of it, and the strip's rows between them carry
+logic under the channel.
 
 The frame band between the frame rows holds the frame writer and the filter
 alone, fenced in ``TRK_FRAME``, and the rest of ``u_trk`` is fenced in ``TRK``
 below it. Synthesis names registers, clock gates and memories by unit but not
 the logic between them, so an unnamed cell joins the band of the cells it
 drives, and one that drives no named cell that of its drivers. The frame
-band's height is the frame group's cell area as placed, at the region's
-utilization, over the core width (234.4 um for 0.693 mm2), and everything else
-of the tracking region goes to the label band (880.0 um). The 60 um between
-the groups is a routing channel under a placement blockage, and so are the
-18 um strips behind the single-port memories of the mixed label rows, up to
-the back of the two-port memories, since cells there reach their logic only
-around the rows. The filtered banks, which the labeler reads, stand westmost in the frame group's south row, next to the
-west channel that leads to the label band, and the label banks stand
-westmost in the label group's north row, under them. Registers that a memory
+band holds the frame group's cells as placed on the release-1.0 layout
+(0.426 mm2) at 62% in 60 rows (226.8 um), and everything else of the tracking
+region goes to the label band (921.1 um). The 18 um strips behind the
+single-port memories of the mixed label rows, up to the back of the
+two-port memories, are under placement blockages too, since cells there
+reach their logic only around the rows. The filtered banks, which the
+labeler reads, stand westmost in the frame group's south row, next to the
+west end that leads to the label band, and the label banks stand westmost in
+the label group's north row, under them. Registers that a memory
 output feeds, directly or through buffers and inverters, are moved with those
 cells in front of their pins before placement is legalized, since a read
 leaves only about 0.4 ns.
@@ -120,6 +142,10 @@ and the vertical straps on TopMetal1, and signals stay on Metal1 to Metal5.
      - VSS at 20 um, VDD 22 um and VDDT 36 um east of it
 
 The rails are joined to the TopMetal1 straps by via stacks four cuts wide.
+Where a row ends part way under a strap, its stack is narrower than the strap
+and has a single top cut, which breaks the minimum cut rule. The power grid
+stage removes those stacks (16 on the current outline, at the west end of the
+frame north row), and those rails are fed at their other straps.
 The Metal5 straps join the TopMetal1 straps at every crossing of their own
 net and the memories' Metal4 supply bars (VDD!, VDDARRAY!, VSS!) wherever they
 cross them. A Metal5 strap lies exactly over a rail of its own net, so it
@@ -204,25 +230,30 @@ cells below each tap. Every net of either tree drives at most 8 pins, the
 kit's fan-out limit.
 
 A buf_16 next to the clk_core pin drives the always-on trunk and the domain
-clock gate, which is placed in the top row of the strip at x = 1,150 um, west
-of the baseline memories. A second buf_16 (``trk_clock_root``) next to the
-gate drives the tracking trunk. No vertical layer crosses a memory row, so the
-trunk rises west of the label south row, in three buffers, to a branch point
-P in the label band. From P one arm runs to the middle of the label band and
-ends in an H tree of 16 columns and four rows of taps, which cover the band
-from the strip to the label north row. The other arm passes the gaps of the
-label north and frame south rows at x = 1,490 um and 1,593 um and ends in an
-H tree of 16 taps along the frame band. A tap of either band then has about
-40 sinks. Both arms have seven buffers from P to every tap, the tap included.
-With equal wire on both arms the frame taps of the routed block led the label
+clock gate. Every trunk position is taken from the floorplan by query (the
+core, the regions ``TRK`` and ``TRK_FRAME``, the memory rows and their gaps),
+and the stage log prints the main ones. The gate stands in the strip's top
+rows at the foot of the boundary channel, and a second buf_16
+(``trk_clock_root``) 40 um east of it drives the tracking trunk. No vertical
+layer crosses a memory row, so the trunk rises through the boundary channel,
+in three buffers, to a branch point P under the label north row's gap
+nearest the middle of the core. From P one arm runs to the middle of the
+label band and ends in an H tree of 16 columns and four rows of taps, which
+cover the band from the strip to the label north row. The other arm passes
+the frame south row's gap nearest P and ends in an H tree of 16 taps along
+the frame band. Both trees are centred on the core, with columns at halves
+to sixteenths of its width, and a tap of either band has about 40 sinks.
+Both arms have seven buffers from P to every tap, the tap included. With
+equal wire on both arms the frame taps of the routed block led the label
 taps by 72 ps, since the frame arm's two extra buffers each drove one short
 step where the label arm's last two drive a branch each. The frame arm
-therefore takes them in steps of 363 um and 260 um, the first through a
-buf_8. The always-on trunk runs along the strip under the baseline memories
-to an H tree of 16 columns and two rows (32 taps). A chain of nine buf_16 in
-front of it holds the always-on taps back to the tracking taps, because the
-port registers of both trees must lie within 0.5 ns of their mean and the
-paths between the domains would otherwise need hold buffers.
+therefore takes them in steps as long as the label arm's last two, the
+first through a buf_8. The always-on trunk runs along the strip under the
+baseline memories to an H tree of the same 16 columns and two rows (32
+taps). A chain of nine buf_16 in front of it holds the always-on taps back
+to the tracking taps, because the port registers of both trees must lie
+within 0.5 ns of their mean and the paths between the domains would
+otherwise need hold buffers.
 
 Below each tap every sink has the same three cells in front of its registers:
 

@@ -135,3 +135,185 @@ on ``beae5e2``) no cell stands inside it after placement: the corner from
 region (the dark square in ``doc/layout.png``). The region's utilization
 (56.0% after the ECO stage) leaves room for this, but the comment in
 ``flow/global_place.tcl`` describes the intent, not the outcome.
+
+Outline at 62% counting memories
+--------------------------------
+
+On the outline of ``runs/outline.rst`` the memory rows were placed again,
+with every channel sized from the nets that must pass it, and the partial
+blockage of global placement was removed. The floorplan stage counts the
+nets in the netlist and prints the sizes:
+
+.. code-block:: text
+
+   floorplan: 491 nets cross the domain boundary, boundary channel 174.72 um wide for 491 tracks
+   floorplan: 128 read nets of the filtered banks and 86 nets from the strip to the frame band, gaps of 76.32 um between the groups for 214 tracks
+   floorplan: channel between the groups 71.82 um tall for 214 tracks
+
+A gap carries 2.81 tracks per micron, the Metal2 and Metal4 tracks that the
+global router leaves (half of Metal2, 85% of Metal4), since no vertical layer
+crosses a memory. The boundary channel runs through the label south row,
+between statistics banks 2 and 3, and through the baseline row below it,
+between the command pins and the AFE pins. The channel between the groups is
+sized for the same 214 nets on Metal3 and Metal5 (2.99 tracks per micron
+after the router's share and the Metal5 straps).
+
+The trials below ran to global route at 4 threads, each from the one
+before unless the row says otherwise. The router gave the same figures at 4
+and 8 threads on one configuration, and a trial kept is marked.
+
+.. list-table:: Global route, tracks over the adjusted capacity (gcell edges)
+   :header-rows: 1
+
+   * - run
+     - first route
+     - after repair
+     - setup after repair (ns)
+     - where, after repair
+   * - release-1.0 outline with the 40% channel (build of ``6eb162c``)
+     - 9 (9)
+     - 32 (31)
+     - 0.069
+     - west end of the label south row, tightest gcell 115%
+   * - new outline, rows as before, no blockage (kept)
+     - 9 (9)
+     - 16 (15)
+     - 0.028
+     - the 50 um gaps of the label north and frame south rows nearest the middle
+   * - boundary channel, trunk still at the release-1.0 positions
+     - 33 (33)
+     - 40 (39)
+     - 0.227
+     - the same gaps, where the old trunk positions fell off the new gaps
+   * - gaps of 76.32 um between the groups, boundary channel (kept)
+     - 19 (15)
+     - 30 (23)
+     - 0.321
+     - between the groups, where the nets jog from one row's gap to the other's
+   * - the same without the boundary channel
+     - 11 (11)
+     - 26 (20)
+     - 0.253
+     - the same
+   * - channel between the groups 71.82 um tall (kept)
+     - 2 (2)
+     - 8 (8)
+     - 0.084
+     - frame band and label band, one track each
+   * - the same, target density 0.60
+     - 1 (1)
+     - 8 (8)
+     - 0.019
+     - strip and frame band
+   * - frame band of 64 rows instead of 60
+     - 4 (4)
+     - 9 (9)
+     - 0.137
+     - strip at the boundary channel's foot, frame band
+   * - 60 rows, every net routed again after the repair
+     - 2 (2)
+     - 2 (2) after the new route
+     - -0.153
+     - frame band
+   * - trunk rising through the boundary channel (kept)
+     - 3 (3)
+     - 15 (15)
+     - 0.034
+     - strip, frame band
+   * - two sites of cell padding in global placement (kept)
+     - 2 (2)
+     - 7 (7)
+     - 0.055
+     - strip at the boundary channel's foot, frame band, at TopMetal1 strap columns
+   * - via stacks from the rails two cuts wide instead of four
+     - 3 (3)
+     - 7 (7)
+     - 0.535
+     - the same places
+   * - the same, target density 0.60
+     - 4 (4)
+     - 12 (12)
+     - 0.027
+     - strip, label band
+   * - three more incremental route sessions after the repair
+     - 3 (3)
+     - 6 (6)
+     - 0.535
+     - the same places
+   * - baseline row's west half one channel width further west
+     - 4 (4)
+     - 16 (16)
+     - 0.199
+     - label band, the gaps of the label north row
+   * - the same, half a channel width
+     - 3 (3)
+     - 8 (8)
+     - 0.107
+     - strip, label band
+
+The boundary channel cleared the corner at the west end of the label south
+row, and no overflow has been there since. The gaps and the channel between
+the groups, sized from their counts, cleared the overflow that the wider
+outline first moved there. What is left is one track on each of a few gcell
+edges, and it moves between the strip (around the boundary channel's foot),
+the frame band under the delta banks' pins and the labeler's logic from one
+trial to the next. Most of those edges lie on a TopMetal1 strap column,
+whose via stacks on every rail take horizontal tracks, but narrower stacks
+left the count unchanged, and neither they nor the other trials that did not
+lower it were kept.
+
+The outline was then derived again twice, because the tracking region ended
+over 62% after the ECO stage (``runs/outline.rst``), and ended at 6,431 sites
+by 542 rows. Those runs used the kept settings above (boundary channel, gaps
+of 76.32 um, a 71.82 um channel between the groups, the trunk through the
+boundary channel, two sites of padding, four-cut stacks).
+
+.. list-table:: Global route on the final outlines (8 threads)
+   :header-rows: 1
+
+   * - outline
+     - first route
+     - after repair
+     - setup after repair (ns)
+   * - 6,409 x 540
+     - 2 (2)
+     - 7 (7)
+     - 0.055
+   * - 6,419 x 541
+     - 1 (1)
+     - 7 (7)
+     - 0.182
+   * - 6,431 x 542, before the grid's narrow stacks were removed
+     - 0 (0)
+     - 4 (4)
+     - 0.032
+   * - 6,431 x 542 (``36f28b5``)
+     - 1 (1)
+     - 15 (15)
+     - 0.114
+
+.. code-block:: text
+
+   grt.log, commit 36f28b5
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (907.2, 633.6) (936.0, 662.4) um: 105% of what detailed routing can fill; 0.0% of the die is above 100%.
+   [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
+
+``congestion_outline.png`` is the placement of that global route stage,
+drawn by ``scripts/layout_picture.py`` from ``build/flow/grt/ttp.def``, with
+the boundary channel between the statistics banks of the label south row and
+the baseline row's halves either side of it. The ``TRK`` fence no longer has
+an empty square west of the label south row.
+
+Result
+~~~~~~
+
+The first route of every final outline ends with at most one track over, and
+once with none, against 9 on the release-1.0 outline, and the tightest gcell
+falls from 115% to 102 to 105%. The aim of no overflow at the end of global
+route is still not met: the repair on the global wires and its incremental
+route leave 4 to 15 tracks over, one on each edge, in places that move from
+run to run (the strip around the boundary channel's foot, the frame band
+under the delta banks' pins, the labeler's logic). Detailed routing of the
+final outline ended with no router violation and no antenna violation, and
+the ECO stage met setup (+0.494 ns) and hold (+0.052 ns).

@@ -113,3 +113,111 @@ shows as utilization. It still prints the utilization that its estimate
 gives for each region against 62%. With the frozen netlist the script wrote
 the same floorplan DEF as the derivation above (61.0% planned in the strip,
 62.1% in the tracking region).
+
+Outline at 62% counting memories
+--------------------------------
+
+The requirements count cells and memories as placed over a region's area,
+while the outline above was sized for 62% of the area outside the memories.
+Counted the first way, the routed release-1.0 block was over the target in
+both regions. The outline was therefore derived again from that block's ECO
+stage (``build/flow/eco/ttp.odb`` of commit ``6eb162c``), with fill cells
+left out.
+
+.. list-table:: Release-1.0 layout after the ECO stage
+   :header-rows: 1
+
+   * - region
+     - cells (mm2)
+     - memories (mm2)
+     - area (mm2)
+     - utilization counting memories
+   * - strip
+     - 0.383
+     - 0.198
+     - 0.827
+     - 70.2%
+   * - tracking region
+     - 2.174
+     - 1.127
+     - 5.010
+     - 65.9%
+
+At 62% the strip needs 0.581 / 0.62 = 0.937 mm2 and the tracking region
+3.302 / 0.62 = 5.325 mm2. With a core of 6,409 sites (3,076.32 um) the
+tracking region needs 1,731.0 um, so it takes 458 rows (1,731.24 um,
+5.326 mm2). At 6,408 sites 458 rows fall 81 um2 short, so 6,409 is the
+narrowest core for that row count. The strip needs 304.6 um, or 80.6 rows,
+and takes 82, the next even count (309.96 um, 0.954 mm2). The core is then
+540 rows (2,041.20 um) tall, and with the margins of 10.08 um and 11.34 um
+the die is 3,096.48 x 2,063.88 um (6.391 mm2, within the limit of 6.2 to
+6.6 mm2). For that width a 3:2 die would be 2,064.32 um tall, 0.44 um more,
+which is less than one row.
+
+The floorplan script places these figures and prints its estimate for the
+netlist, now counting memories. Its growth factors were taken again as the
+cell area placed on the release-1.0 layout over the estimate without them:
+1.179 for the strip and 1.136 for the tracking region. The frame band keeps
+the frame group's 0.426 mm2 at 62% in 60 rows.
+
+The first run on this outline (commit ``2236afe``) ended at 60.9% in the
+strip and 61.9% in the tracking region after the ECO stage. Global placement
+was then given two sites of padding on each side of a cell, which lowered the
+global route overflow (``runs/congestion_route.rst``) but placed more cells,
+and the tracking region ended at 62.1% (2.181 + 1.127 mm2). The outline was
+therefore derived again from that measurement. The tracking region needs
+3.308 / 0.62 = 5.336 mm2, and a core of 6,419 sites (3,081.12 um) by 541
+rows, with 459 in the tracking region, gives a die of 3,101.28 x 2,067.66 um,
+0.21 um from 3:2, and the growth factors became 1.182 and 1.140. On it the
+cells grew again, and the tracking region ended
+at 62.04% (2.189 + 1.127 mm2), with 61.0% in the strip.
+
+The third derivation takes that measurement: the tracking region needs
+3.317 / 0.62 = 5.350 mm2 and the strip 0.583 / 0.62 = 0.940 mm2. No width
+gives both the fewest rows and a 3:2 die within one site: 459 tracking rows
+need 6,424 sites or more, but a 541-row die is 3:2 within one site only at
+6,419 or 6,420 sites. The tracking region therefore takes 460 rows, one
+more than its need at that width, and the core 6,431 sites (3,086.88 um) by
+542 rows (2,048.76 um). The die is 3,107.04 x 2,071.44 um (6.436 mm2), 0.12
+um from 3:2. The tracking region is 1,738.80 um tall (5.367 mm2) and the
+strip keeps 82 rows (309.96 um, 0.957 mm2), against a need of 304.5 um.
+
+.. list-table:: Utilization counting memories by outline (``make check_def`` on each stage's DEF)
+   :header-rows: 1
+
+   * - outline (commit)
+     - planned (strip, tracking)
+     - placement
+     - ECO stage
+     - ECO setup, hold (ns)
+   * - 6,409 x 540 (``2236afe``)
+     - 60.9%, 62.0%
+     - 57.6%, 60.0%
+     - 60.9%, 61.9%
+     - +0.363, +0.076
+   * - 6,409 x 540, cell padding of two sites
+     - 60.9%, 62.0%
+     - not taken
+     - 61.0%, 62.1%
+     - +0.280, +0.054
+   * - 6,419 x 541
+     - 60.9%, 61.9%
+     - not taken
+     - 61.0%, 62.04%
+     - +0.177, +0.044
+   * - 6,431 x 542 (``36f28b5``)
+     - 60.8%, 61.6%
+     - 57.2%, 59.3%
+     - 60.7%, 61.5%
+     - +0.494, +0.052
+
+On the last outline the cells outside the memories fill 50.4% of the strip
+and 51.2% of the tracking region after the ECO stage. The strip ends 1.3
+points under the target because its height moves in steps of two rows
+(0.023 mm2, 1.5 points of its utilization).
+
+Both regions end at or below 62% after the ECO stage on 6,431 x 542, so the
+outline is not derived again. That run (8 threads) ended with setup slack
++0.494 ns and hold slack +0.052 ns in the flow's own timing, and ``make
+check_route`` passed with no router violations, unrouted nets or antenna
+violations.
