@@ -98,8 +98,8 @@ below it. Synthesis names registers, clock gates and memories by unit but not
 the logic between them, so an unnamed cell joins the band of the cells it
 drives, and one that drives no named cell that of its drivers. The frame
 band holds the frame group's cells as placed on the release-1.0 layout
-(0.426 mm2) at 62% in 60 rows (226.8 um), and everything else of the tracking
-region goes to the label band (921.1 um). The 18 um strips behind the
+(0.426 mm2) in 60 rows (226.8 um), at 61%, and everything else of the
+tracking region goes to the label band (921.1 um). The 18 um strips behind the
 single-port memories of the mixed label rows, up to the back of the
 two-port memories, are under placement blockages too, since cells there
 reach their logic only around the rows. The filtered banks, which the
