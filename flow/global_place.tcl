@@ -15,7 +15,8 @@ assign_domains
 # placement
 # The target density is the region utilization that the floorplan is sized for, with a little room for
 # the buffers that repair adds. Cells swell where the global routes are crowded, as around the labeler's
-# equivalence tables, but the density stays below 0.8 so that the rest of a band is not packed full.
-global_placement -timing_driven -routability_driven -routability_max_density 0.8 -density 0.65 -pad_left 2 -pad_right 2
+# equivalence tables, up to a density of 0.7, which the bands have room for at 51% outside the memories.
+# Two sites of padding on each side spread the pins.
+global_placement -timing_driven -routability_driven -routability_max_density 0.7 -density 0.65 -pad_left 2 -pad_right 2
 
 save_stage global_place

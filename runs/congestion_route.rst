@@ -291,13 +291,22 @@ boundary channel, two sites of padding, four-cut stacks).
      - 1 (1)
      - 15 (15)
      - 0.114
+   * - the same, cells swelling to a density of 0.7 instead of 0.8
+     - 1 (1)
+     - 5 (5)
+     - 0.019
+
+On ``36f28b5`` ten of the 15 edges lay in the labeler's logic west of the
+middle of the label band, where routability-driven placement had let cells
+swell to a density of 0.8. Held to 0.7, which the bands have room for at 51%
+outside the memories, those cells spread and five edges were left.
 
 .. code-block:: text
 
-   grt.log, commit 36f28b5
+   grt.log, density 0.7
    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (907.2, 633.6) (936.0, 662.4) um: 105% of what detailed routing can fill; 0.0% of the die is above 100%.
-   [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (907.2, 633.6) (936.0, 662.4) um: 107% of what detailed routing can fill; 0.1% of the die is above 100%.
+   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
 
 ``congestion_outline.png`` is the placement of that global route stage,
 drawn by ``scripts/layout_picture.py`` from ``build/flow/grt/ttp.def``, with
@@ -310,10 +319,11 @@ Result
 
 The first route of every final outline ends with at most one track over, and
 once with none, against 9 on the release-1.0 outline, and the tightest gcell
-falls from 115% to 102 to 105%. The aim of no overflow at the end of global
+falls from 115% to 102 to 107%. The aim of no overflow at the end of global
 route is still not met: the repair on the global wires and its incremental
 route leave 4 to 15 tracks over, one on each edge, in places that move from
-run to run (the strip around the boundary channel's foot, the frame band
-under the delta banks' pins, the labeler's logic). Detailed routing of the
-final outline ended with no router violation and no antenna violation, and
-the ECO stage met setup (+0.494 ns) and hold (+0.052 ns).
+run to run. On the final layout these are two edges in the strip at the
+boundary channel's foot and at the baseline row's east half, one in the
+frame band under the delta banks' pins and two in the label band. Detailed
+routing ended with no router violation and no antenna violation, and the ECO
+stage met setup (+0.333 ns) and hold (+0.052 ns).

@@ -210,14 +210,19 @@ strip keeps 82 rows (309.96 um, 0.957 mm2), against a need of 304.5 um.
      - 57.2%, 59.3%
      - 60.7%, 61.5%
      - +0.494, +0.052
+   * - 6,431 x 542, cells swelling to 0.7
+     - 60.8%, 61.6%
+     - not taken
+     - 60.6%, 61.5%
+     - +0.333, +0.052
 
-On the last outline the cells outside the memories fill 50.4% of the strip
-and 51.2% of the tracking region after the ECO stage. The strip ends 1.3
+On the final layout the cells outside the memories fill 50.4% of the strip
+and 51.3% of the tracking region after the ECO stage. The strip ends 1.4
 points under the target because its height moves in steps of two rows
 (0.023 mm2, 1.5 points of its utilization).
 
 Both regions end at or below 62% after the ECO stage on 6,431 x 542, so the
-outline is not derived again. That run (8 threads) ended with setup slack
-+0.494 ns and hold slack +0.052 ns in the flow's own timing, and ``make
+outline is not derived again. The final run (8 threads) ended with setup
+slack +0.333 ns and hold slack +0.052 ns in the flow's own timing, and ``make
 check_route`` passed with no router violations, unrouted nets or antenna
 violations.
