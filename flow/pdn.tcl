@@ -182,6 +182,35 @@ add_tap VSS TopMetal1 north [expr {0.75 * $width}]
 add_tap VSS Metal5 east [expr {0.50 * $strip_height}]
 add_tap VSS Metal5 west [expr {0.50 * $height}]
 
+# rail ends under a strap
+# A row that ends part way under a strap gets a via stack narrower than the strap, whose single top cut
+# breaks the minimum cut rule. Such stacks and their fill are removed, since the rail is fed at its
+# other straps.
+set narrow {}
+foreach net {VDD VDDT VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {[regexp {^via5_6_\d+_\d+_1_1_} [[$box getBlockVia] getName]]} {
+        dict set narrow [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+      }
+    }
+  }
+}
+set removed 0
+foreach net {VDD VDDT VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} continue
+      if {[dict exists $narrow [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "grid: [dict size $narrow] via stacks narrower than their strap removed ($removed shapes)"
+
 # connectivity
 # Every net must reach every memory supply pin from its taps; a part cut off stops the stage.
 file mkdir $build/pdn
