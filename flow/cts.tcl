@@ -154,12 +154,19 @@ source flow/cts_trunk.tcl
 # sink at a time to the nearest tap of its band with at least two fewer: the sink that the move takes
 # least further from its tap, and of those the nearest to the new tap. The excess spreads from tap to
 # tap by border sinks. Taken straight to the nearest tap with room it made groups of up to 870 um.
+# A memory clock pin counts as 8 sinks, since it takes a tap output of its own that could drive a group,
+# and it stays on its tap. Counted as one, a tap of 64 sinks with a memory had no output left for it.
 set tap_capacity 64
+proc sink_weight {iterm} {
+  expr {[[[$iterm getInst] getMaster] isBlock] ? 8 : 1}
+}
 proc tap_distance {iterm tap} {
   lassign [centre $iterm] x y
   expr {abs($x - [dbu [lindex $tap 2]]) + abs($y - [dbu [lindex $tap 3]])}
 }
-foreach tap $taps { set tap_load([[lindex $tap 1] getName]) [llength [clock_loads [lindex $tap 1]]] }
+foreach tap $taps {
+  set tap_load([[lindex $tap 1] getName]) [tcl::mathop::+ 0 {*}[lmap iterm [clock_loads [lindex $tap 1]] { sink_weight $iterm }]]
+}
 set moved_sinks 0
 while 1 {
   lassign [lindex [lsort -integer -decreasing -index 1 [lmap tap $taps { list $tap $tap_load([[lindex $tap 1] getName]) }]] 0] tap load
@@ -176,6 +183,7 @@ while 1 {
   if {$nearest eq ""} break
   set best ""
   foreach iterm [clock_loads [lindex $tap 1]] {
+    if {[sink_weight $iterm] > 1} continue
     set cost [list [expr {[tap_distance $iterm $nearest] - [tap_distance $iterm $tap]}] [tap_distance $iterm $nearest]]
     if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
         ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
@@ -390,6 +398,32 @@ foreach inst [[block] getInsts] {
   if {[llength $readers] == 0} continue
   set readers [lmap iterm [lsort -unique $readers] { pin_of $iterm }]
   balance $inst [expr {[mean_arrival $readers] - 0.4}] [list [pin_of $pin]]
+
+  # A pin that still leads by less than 0.37 ns with its best size is taken onto the tap net, one
+  # buffer earlier, where that leads by at most 0.48 ns, because the lead fell by 20 to 60 ps from
+  # here to the routed block and a lead of 0.35 ns ended under 0.3.
+  set lead [expr {[mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise]}]
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  if {$lead < 0.37} {
+    set tap [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    $pin disconnect
+    $pin connect $tap
+    estimate_parasitics -placement
+    set tap_lead [expr {[mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise]}]
+    if {$tap_lead <= 0.48} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      puts [format "clock: %s on its tap, lead %.3f ns, %.3f ns with a buffer" $name $tap_lead $lead]
+    } else {
+      $pin disconnect
+      $pin connect $output
+      estimate_parasitics -placement
+      puts [format "clock: %s kept behind its buffer, lead %.3f ns, %.3f ns on the tap" $name $lead $tap_lead]
+    }
+  } else {
+    puts [format "clock: %s lead %.3f ns" $name $lead]
+  }
 }
 detailed_placement
 

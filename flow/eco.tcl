@@ -19,7 +19,7 @@ report_tns -digits 3
 proc net_pins {} {
   set pins {}
   foreach net [[block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -43,6 +43,66 @@ set before [net_pins]
 # timing repair, so that it sees them where they will stay.
 remove_fillers
 global_route -start_incremental
+
+# clock leaves on extracted wires
+# The clock stage balances the levels below the taps on placement estimates, and routing moved single
+# leaves by up to 0.1 ns from their tree's median. Each leaf buffer whose registers' mean arrival at the
+# slow corner lies more than 20 ps from its tree's median takes the size that brings it closest, under
+# the clock stage's slew bound of 0.15 ns, and its nets are routed again below.
+proc pin_of {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc leaf_registers {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} { lappend pins [pin_of $iterm] }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / double([llength $pins])}
+}
+set leaves {}
+set arrivals {}
+foreach inst [[block] getInsts] {
+  if {![regexp {^clock_(leaf|pair)_\d+$} [$inst getName]]} continue
+  set pins [leaf_registers $inst]
+  if {[llength $pins] == 0} continue
+  set tree [expr {[in_trk $inst] ? "tracking" : "always-on"}]
+  lappend leaves [list $inst $tree $pins]
+  dict lappend arrivals $tree {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+set medians {}
+dict for {tree values} $arrivals {
+  dict set medians $tree [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+}
+puts "eco: median clock arrival by tree: $medians"
+set resized 0
+foreach pass {1 2} {
+  foreach leaf $leaves {
+    lassign $leaf inst tree pins
+    set target [dict get $medians $tree]
+    if {abs([mean_arrival $pins] - $target) <= 0.02} continue
+    set original [[$inst getMaster] getName]
+    set best ""
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell [$inst getName] $master
+      if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
+      set error [expr {abs([mean_arrival $pins] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$best eq ""} { set best $original }
+    replace_cell [$inst getName] $best
+    if {$best ne $original} { incr resized }
+  }
+}
+puts "eco: $resized clock leaf buffers resized"
+assign_domains
+detailed_placement
+
 repair_design -slew_margin 20 -cap_margin 20
 assign_domains
 detailed_placement

@@ -36,6 +36,71 @@ assign_domains
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repaired.rpt
+
+# full edges cleared
+# The repair's buffers leave a track over on a few gcell edges, most at the foot of the boundary channel
+# where the crossing nets turn along the strip, in places that move from run to run. The cells within a
+# gcell of each full edge get a site of padding on each side and are legalized again, which spreads
+# their pins, and the signal nets listed on the edges, in later rounds those of every edge listed
+# before, are routed again against the finished routes.
+proc overflow_edges {report} {
+  set names {}
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] { lappend names [string range $source 4 end] }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  list $boxes $names
+}
+proc cells_near {box reach} {
+  set dbu [[block] getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set reach [expr {round($reach * $dbu)}]
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach || [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} continue
+    lappend found $inst
+  }
+  return $found
+}
+set listed {}
+for {set round 1} {$round <= 5} {incr round} {
+  lassign [overflow_edges $build/grt/congestion_repaired.rpt] boxes names
+  set listed [lsort -unique [concat $listed $names]]
+  puts "global route: [llength $boxes] gcell edges over after round [expr {$round - 1}], [llength $names] nets on them"
+  if {[llength $boxes] == 0} break
+  global_route -start_incremental
+  set spread {}
+  foreach box $boxes { lappend spread {*}[cells_near $box 7.2] }
+  set spread [lsort -unique $spread]
+  set_placement_padding -instances [lmap inst $spread { sta::find_instance [$inst getName] }] -left 1 -right 1
+  assign_domains
+  detailed_placement
+  set count 0
+  foreach name $listed {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set free [lmap iterm [$net getITerms] { expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm} }]
+    if {[llength $free] == 0} continue
+    set iterm [lindex $free 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr count
+  }
+  puts "global route: round $round spreads [llength $spread] cells and routes $count signal nets again"
+  connect_supplies
+  global_route -end_incremental -congestion_report_file $build/grt/congestion_repaired.rpt
+}
+lassign [overflow_edges $build/grt/congestion_repaired.rpt] boxes names
+puts "global route: [llength $boxes] gcell edges over at the end"
 check_placement
 
 # reports
