@@ -65,8 +65,8 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).def scripts/write_gds.py
 	  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # floorplan and scan targets, on the placed design
-check: $(FLOW_DIR)/place/$(TOP).odb
-	$(MAKE) --no-print-directory check_def CHECK_DEF=$(FLOW_DIR)/place/$(TOP).def
+check: $(FLOW_DIR)/final/$(TOP).def
+	$(MAKE) --no-print-directory check_def CHECK_DEF=$(FLOW_DIR)/eco/$(TOP).def
 check_def:
 	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl
 
@@ -154,7 +154,7 @@ ci_early: $(FLOW_DIR)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def --out build/ci/early
 ci_equivalence: equivalence
 ci_equivalence_final: equivalence_final
-ci_check: check
+ci_check: check check_sleep
 ci_unit: unit_sims
 
 # The whole sign-off: a clean build to GDS, the sign-off command with its record, then the project's
@@ -163,7 +163,7 @@ ci_unit: unit_sims
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-SIGNOFF_SCRIPTS := check check_route clocks netlist_sims bound_sim sleep_clock unit_sims equivalence equivalence_final
+SIGNOFF_SCRIPTS := check check_route check_sleep seam_bypass clocks netlist_sims bound_sim sleep_clock unit_sims equivalence equivalence_final
 signoff:
 	rm -rf $(FLOW_DIR)
 	@passed=0; failed=0; \

@@ -9,7 +9,8 @@ label changes with a second statistics pass, per-unit reset synchronizers, the
 floorplan bands, the baseline load frame) were reviewed the same way, from the
 requirements and the changed specification only, outside the work that made
 them (R3). The watershed's walks, which replaced its sweeps, were reviewed
-the same way (R4). Each finding below is given with its failing case, its severity, the fix that was taken into the
+the same way (R4). A reading of release 1.0 against the requirements gave
+four more (R5). Each finding below is given with its failing case, its severity, the fix that was taken into the
 specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
 listed in ``signoff/pending`` and in the README.
@@ -257,3 +258,39 @@ listed in ``signoff/pending`` and in the README.
      - The schedule gives each step's worst case and their sum, 85,660
        cycles against 155,000.
      - specification only
+   * - R5-1
+     - The outline was sized for 62% of the area outside the memories. Counted
+       as the requirements count it, cells and memories as placed, the routed
+       release-1.0 block held 65.9% in the tracking region and 70.2% in the
+       strip.
+     - high
+     - The outline was derived again at 62% counting memories from the ECO
+       stage's layout, and the floorplan check counts memories.
+     - ``make check`` on the ECO stage's DEF (``runs/outline.rst``)
+   * - R5-2
+     - The sleep constraints held ``Q`` of the isolation register at 1, but
+       synthesis stored that register inverted, so every clamp was open and
+       the sleep mode was timed with isolation off.
+     - medium
+     - The case analysis is set on the drivers of the clamps' enable nets,
+       found from the clamp cells, and the power intent names the clamps'
+       enable ``iso_n`` with its sense.
+     - ``make check_sleep`` and ``make check_sleep_fail``
+       (``runs/sleep_isolation.rst``)
+   * - R5-3
+     - Below each tap a group buffer, a gate and a leaf buffer of fixed sizes
+       drove 1 to 8 pins over up to 120 um, and some registers had a level
+       more, so the routed trees spread 0.313 and 0.286 ns against 150 ps.
+     - medium
+     - Every register is three cells below its tap, each driver is sized from
+       the arrival measured at its registers, and the ECO stage sizes the
+       leaves again on extracted wires.
+     - ``make clocks`` on the routed block (``runs/clock_tree.rst``)
+   * - R5-4
+     - A partial placement blockage west of the boundary memory row was left
+       empty by placement, and global route still ended 32 tracks over.
+     - low
+     - The memory rows were placed again with channels sized from the nets
+       that cross them, and the blockage was removed. Global route still
+       ends a few tracks over, one track on each edge (open).
+     - global route stage (``runs/congestion_route.rst``)

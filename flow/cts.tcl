@@ -400,8 +400,8 @@ foreach inst [[block] getInsts] {
   balance $inst [expr {[mean_arrival $readers] - 0.4}] [list [pin_of $pin]]
 
   # A pin that still leads by less than 0.37 ns with its best size is taken onto the tap net, one
-  # buffer earlier, where that leads by at most 0.48 ns, because the lead fell by 20 to 60 ps from
-  # here to the routed block and a lead of 0.35 ns ended under 0.3.
+  # buffer earlier, where that leads by at most 0.45 ns, because the lead moved by up to 60 ps from
+  # here to the routed block: a lead of 0.35 ns ended under 0.3, and one of 0.48 over 0.5.
   set lead [expr {[mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise]}]
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
   if {$lead < 0.37} {
@@ -411,7 +411,7 @@ foreach inst [[block] getInsts] {
     $pin connect $tap
     estimate_parasitics -placement
     set tap_lead [expr {[mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise]}]
-    if {$tap_lead <= 0.48} {
+    if {$tap_lead <= 0.45} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       puts [format "clock: %s on its tap, lead %.3f ns, %.3f ns with a buffer" $name $tap_lead $lead]

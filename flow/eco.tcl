@@ -47,8 +47,10 @@ global_route -start_incremental
 # clock leaves on extracted wires
 # The clock stage balances the levels below the taps on placement estimates, and routing moved single
 # leaves by up to 0.1 ns from their tree's median. Each leaf buffer whose registers' mean arrival at the
-# slow corner lies more than 20 ps from its tree's median takes the size that brings it closest, under
-# the clock stage's slew bound of 0.15 ns, and its nets are routed again below.
+# slow corner lies more than 20 ps from its tree's median takes the smallest size that brings it within
+# 5 ps of the closest, under the clock stage's slew bound of 0.15 ns, and its nets are routed again
+# below. The memory clock buffers are then sized again for their lead, since the leaves move the read
+# registers.
 proc pin_of {iterm} {
   sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -84,22 +86,74 @@ foreach pass {1 2} {
     set target [dict get $medians $tree]
     if {abs([mean_arrival $pins] - $target) <= 0.02} continue
     set original [[$inst getMaster] getName]
-    set best ""
+    set errors {}
     foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
       replace_cell [$inst getName] $master
       if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
-      set error [expr {abs([mean_arrival $pins] - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $master
-        set best_error $error
+      lappend errors $master [expr {abs([mean_arrival $pins] - $target)}]
+    }
+    set best $original
+    if {[llength $errors]} {
+      set least [tcl::mathfunc::min {*}[dict values $errors]]
+      foreach {master error} $errors {
+        if {$error <= $least + 0.005} {
+          set best $master
+          break
+        }
       }
     }
-    if {$best eq ""} { set best $original }
     replace_cell [$inst getName] $best
     if {$best ne $original} { incr resized }
   }
 }
 puts "eco: $resized clock leaf buffers resized"
+
+# memory clock leads
+proc read_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found [$inst findITerm CLK]
+    } elseif {[regexp {^sg13g2_buf_} $master] && $depth < 4} {
+      lappend found {*}[read_registers [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+set memory_resized 0
+foreach inst [[block] getInsts] {
+  if {![string match clock_memory_* [$inst getName]]} continue
+  set pin [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set port [string index [[$pin getMTerm] getName] 0]
+  set readers {}
+  foreach data [[$pin getInst] getITerms] {
+    if {[string match ${port}_DOUT* [[$data getMTerm] getName]] && [$data getNet] ne "NULL"} {
+      lappend readers {*}[read_registers [$data getNet] 0]
+    }
+  }
+  if {[llength $readers] == 0} continue
+  set readers [lmap iterm [lsort -unique $readers] { pin_of $iterm }]
+  set lead [expr {[mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise]}]
+  if {$lead >= 0.33 && $lead <= 0.47} continue
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_error [expr {abs($lead - 0.4)}]
+  foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell [$inst getName] $master
+    set error [expr {abs([mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise] - 0.4)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell [$inst getName] $best
+  puts [format "eco: %s lead %.3f ns, %s to %s" [$inst getName] $lead $original $best]
+  if {$best ne $original} { incr memory_resized }
+}
+puts "eco: $memory_resized memory clock buffers resized"
 assign_domains
 detailed_placement
 

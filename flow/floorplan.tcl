@@ -21,8 +21,8 @@ foreach inst [[block] getInsts] {
 # domain boundary on VSS.
 set site_width 0.48
 set row_height 3.78
-set core_sites 6431
-set core_rows 542
+set core_sites 6490
+set core_rows 547
 set strip_rows 82
 set margin_x 10.08
 set margin_y 11.34

@@ -268,10 +268,11 @@ proc load_flop {net} {
   }
   return ""
 }
-# the port that a chain's last flop drives, through buffers, inverters and its clamp
+# the port that a chain's last flop drives, through buffers, inverters and its clamp; repair has put up
+# to ten cells there
 proc end_port {net {depth 0}} {
   foreach bterm [$net getBTerms] { return [$bterm getName] }
-  if {$depth > 8} { return "" }
+  if {$depth > 16} { return "" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate|and2)} [[$inst getMaster] getName]]} continue
