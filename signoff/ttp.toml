@@ -107,9 +107,9 @@ reason = "FIFO words, read only once the write pointer that covers them has pass
 mode = "func"
 corner = "typ_1p20V_25C"
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 883.680, 5.670], ["TopMetal1", 2093.280, 5.670], ["Metal5", 2973.360, 90.720], ["Metal5", 2973.360, 211.680]]
-sources.VDDT = [["TopMetal1", 368.480, 1990.170], ["TopMetal1", 1124.480, 1990.170], ["TopMetal1", 1880.480, 1990.170], ["TopMetal1", 2560.880, 1990.170]]
-sources.VSS = [["TopMetal1", 1164.080, 5.670], ["TopMetal1", 2373.680, 5.670], ["TopMetal1", 786.080, 1990.170], ["TopMetal1", 2222.480, 1990.170], ["Metal5", 2973.360, 139.860], ["Metal5", 5.040, 986.580]]
+sources.VDD = [["TopMetal1", 959.280, 5.670], ["TopMetal1", 2168.880, 5.670], ["Metal5", 3130.320, 90.720], ["Metal5", 3130.320, 241.920]]
+sources.VDDT = [["TopMetal1", 368.480, 2084.670], ["TopMetal1", 1200.080, 2084.670], ["TopMetal1", 1956.080, 2084.670], ["TopMetal1", 2712.080, 2084.670]]
+sources.VSS = [["TopMetal1", 1239.680, 5.670], ["TopMetal1", 2524.880, 5.670], ["TopMetal1", 786.080, 2084.670], ["TopMetal1", 2373.680, 2084.670], ["Metal5", 3130.320, 170.100], ["Metal5", 5.040, 1047.060]]
 
 # The kit's extra rules run on one core for over an hour on this die. They are run for the release.
 [decks]
