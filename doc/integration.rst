@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ttp`` is delivered as a hard macro of 2,978.40 x 1,995.84 um on IHP SG13G2.
+``ttp`` is delivered as a hard macro of 3,135.36 x 2,090.34 um on IHP SG13G2.
 It has two supplies: VDD for the always-on strip along the south edge and
 VDDT for the tracking region above it, with VSS common to both. Every signal
 port is on the always-on side of the isolation clamps. The chip provides the
@@ -10,8 +10,24 @@ switch itself.
 
 The routed block holds 89,087 synthesized cells and 23 SRAMs. Synthesis puts
 4 to 8 registers behind each inferred clock gate, the clock trees are built
-on the scripted trunks of ``doc/layout.rst``, and the watershed splits merged
-contacts by walks.
+on the scripted trunks of ``doc/layout.rst`` with the levels below the taps
+sized by measurement, and the watershed splits merged contacts by walks.
+
+Release 1.1 differs from release 1.0 in what the chip sees as follows:
+
+- The outline grew from 2,978.40 x 1,995.84 um to 3,135.36 x 2,090.34 um,
+  because each region is now held to 62% counting its memories. The
+  always-on strip is 309.96 um tall (82 rows, 279.72 um before).
+- Every pin moved with the outline. The south-edge order is unchanged, at a
+  pitch of 15.36 um (14.4 um before), and the supply taps stand at the same
+  fractions of their edges (see Pins and Power).
+- The sleep mode's constraints hold the clamps' enable nets at 0, found from
+  the clamp cells, where release 1.0 held the isolation register's ``Q`` at
+  1, which synthesis stores inverted, so that the sleep mode was timed with
+  the clamps open. The power intent names the clamps' enable ``iso_n``,
+  active low, and the flat view the net that reaches every clamp enable.
+- Both clk_core trees are balanced within 150 ps, and the insertion delays
+  changed (see Clocks and resets).
 
 Every figure below names the run that produced it. The layout is the release
 build, made by ``make signoff THREADS=8`` on commit ``beae5e2`` in a clean
@@ -191,8 +207,8 @@ does not apply to it. ``ttp_flat.upf`` has the same supplies, power states,
 isolation strategy and level shifter rule, and differs in two lists:
 
 - PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
-  carry VDDT, fillers included (245,974 instances). PD_AON holds the rest
-  (40,204) through its scope.
+  carry VDDT, fillers included (283,766 instances). PD_AON holds the rest
+  (51,567) through its scope.
 - The isolation strategy names each of the 81 clamps of the netlist (the
   cells of ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``,
   and the ``scan_clamp_<n>`` cells on the tracking scan chains) with the
@@ -285,7 +301,7 @@ the neighbours' pins (the host-interface block's reports and commands, then
 the AFE's), so the routes between them do not cross. The power-manager
 handshake (``pm_*``) is on the west edge within the always-on strip, and the
 scan ports are on the east edge within the strip. The 174 signal pins of the
-south edge are on Metal2 at a pitch of 14.4 um, and the 4 of the west edge
+south edge are on Metal2 at a pitch of 15.36 um, and the 4 of the west edge
 and the 34 of the east edge on Metal3.
 
 The table lists every pin shape, numbered along its edge from west to east on
@@ -302,232 +318,232 @@ differs from the file.
    :header-rows: 1
 
    pin,direction,side,layer,order,x_um,y_um
-   rpt_valid,output,south,Metal2,1,216.960,0.360
-   rpt_ready,input,south,Metal2,2,231.360,0.360
-   rpt_data[0],output,south,Metal2,3,245.760,0.360
-   rpt_data[1],output,south,Metal2,4,260.160,0.360
-   rpt_data[2],output,south,Metal2,5,274.560,0.360
-   rpt_data[3],output,south,Metal2,6,288.960,0.360
-   rpt_data[4],output,south,Metal2,7,303.360,0.360
-   rpt_data[5],output,south,Metal2,8,317.760,0.360
-   rpt_data[6],output,south,Metal2,9,332.160,0.360
-   rpt_data[7],output,south,Metal2,10,346.560,0.360
-   rpt_data[8],output,south,Metal2,11,360.960,0.360
-   rpt_data[9],output,south,Metal2,12,375.360,0.360
-   rpt_data[10],output,south,Metal2,13,389.760,0.360
-   rpt_data[11],output,south,Metal2,14,404.160,0.360
-   rpt_data[12],output,south,Metal2,15,418.560,0.360
-   rpt_data[13],output,south,Metal2,16,432.960,0.360
-   rpt_data[14],output,south,Metal2,17,447.360,0.360
-   rpt_data[15],output,south,Metal2,18,461.760,0.360
-   rpt_data[16],output,south,Metal2,19,476.160,0.360
-   rpt_data[17],output,south,Metal2,20,490.560,0.360
-   rpt_data[18],output,south,Metal2,21,504.960,0.360
-   rpt_data[19],output,south,Metal2,22,519.360,0.360
-   rpt_data[20],output,south,Metal2,23,533.760,0.360
-   rpt_data[21],output,south,Metal2,24,548.160,0.360
-   rpt_data[22],output,south,Metal2,25,562.560,0.360
-   rpt_data[23],output,south,Metal2,26,576.960,0.360
-   rpt_data[24],output,south,Metal2,27,591.360,0.360
-   rpt_data[25],output,south,Metal2,28,605.760,0.360
-   rpt_data[26],output,south,Metal2,29,620.160,0.360
-   rpt_data[27],output,south,Metal2,30,634.560,0.360
-   rpt_data[28],output,south,Metal2,31,648.960,0.360
-   rpt_data[29],output,south,Metal2,32,663.360,0.360
-   rpt_data[30],output,south,Metal2,33,677.760,0.360
-   rpt_data[31],output,south,Metal2,34,692.160,0.360
-   rpt_data[32],output,south,Metal2,35,706.560,0.360
-   rpt_data[33],output,south,Metal2,36,720.960,0.360
-   rpt_data[34],output,south,Metal2,37,735.360,0.360
-   rpt_data[35],output,south,Metal2,38,749.760,0.360
-   rpt_data[36],output,south,Metal2,39,764.160,0.360
-   rpt_data[37],output,south,Metal2,40,778.560,0.360
-   rpt_data[38],output,south,Metal2,41,792.960,0.360
-   rpt_data[39],output,south,Metal2,42,807.360,0.360
-   rpt_data[40],output,south,Metal2,43,821.760,0.360
-   rpt_data[41],output,south,Metal2,44,836.160,0.360
-   rpt_data[42],output,south,Metal2,45,850.560,0.360
-   rpt_data[43],output,south,Metal2,46,864.960,0.360
-   rpt_data[44],output,south,Metal2,47,879.360,0.360
-   VDD,power,south,TopMetal1,48,883.680,5.670
-   rpt_data[45],output,south,Metal2,49,893.760,0.360
-   rpt_data[46],output,south,Metal2,50,908.160,0.360
-   rpt_data[47],output,south,Metal2,51,922.560,0.360
-   rpt_data[48],output,south,Metal2,52,936.960,0.360
-   rpt_data[49],output,south,Metal2,53,951.360,0.360
-   rpt_data[50],output,south,Metal2,54,965.760,0.360
-   rpt_data[51],output,south,Metal2,55,980.160,0.360
-   rpt_data[52],output,south,Metal2,56,994.560,0.360
-   rpt_data[53],output,south,Metal2,57,1008.960,0.360
-   rpt_data[54],output,south,Metal2,58,1023.360,0.360
-   rpt_data[55],output,south,Metal2,59,1037.760,0.360
-   rpt_data[56],output,south,Metal2,60,1052.160,0.360
-   rpt_data[57],output,south,Metal2,61,1066.560,0.360
-   rpt_data[58],output,south,Metal2,62,1080.960,0.360
-   rpt_data[59],output,south,Metal2,63,1095.360,0.360
-   rpt_data[60],output,south,Metal2,64,1109.760,0.360
-   rpt_data[61],output,south,Metal2,65,1124.160,0.360
-   rpt_data[62],output,south,Metal2,66,1138.560,0.360
-   rpt_data[63],output,south,Metal2,67,1152.960,0.360
-   VSS,ground,south,TopMetal1,68,1164.080,5.670
-   rpt_last,output,south,Metal2,69,1167.360,0.360
-   cmd_valid,input,south,Metal2,70,1181.760,0.360
-   cmd_ready,output,south,Metal2,71,1196.160,0.360
-   cmd_data[0],input,south,Metal2,72,1210.560,0.360
-   cmd_data[1],input,south,Metal2,73,1224.960,0.360
-   cmd_data[2],input,south,Metal2,74,1239.360,0.360
-   cmd_data[3],input,south,Metal2,75,1253.760,0.360
-   cmd_data[4],input,south,Metal2,76,1268.160,0.360
-   cmd_data[5],input,south,Metal2,77,1282.560,0.360
-   cmd_data[6],input,south,Metal2,78,1296.960,0.360
-   cmd_data[7],input,south,Metal2,79,1311.360,0.360
-   cmd_data[8],input,south,Metal2,80,1325.760,0.360
-   cmd_data[9],input,south,Metal2,81,1340.160,0.360
-   cmd_data[10],input,south,Metal2,82,1354.560,0.360
-   cmd_data[11],input,south,Metal2,83,1368.960,0.360
-   cmd_data[12],input,south,Metal2,84,1383.360,0.360
-   cmd_data[13],input,south,Metal2,85,1397.760,0.360
-   cmd_data[14],input,south,Metal2,86,1412.160,0.360
-   cmd_data[15],input,south,Metal2,87,1426.560,0.360
-   cmd_data[16],input,south,Metal2,88,1440.960,0.360
-   cmd_data[17],input,south,Metal2,89,1455.360,0.360
-   cmd_data[18],input,south,Metal2,90,1469.760,0.360
-   cmd_data[19],input,south,Metal2,91,1484.160,0.360
-   cmd_data[20],input,south,Metal2,92,1498.560,0.360
-   cmd_data[21],input,south,Metal2,93,1512.960,0.360
-   cmd_data[22],input,south,Metal2,94,1527.360,0.360
-   cmd_data[23],input,south,Metal2,95,1541.760,0.360
-   cmd_data[24],input,south,Metal2,96,1556.160,0.360
-   cmd_data[25],input,south,Metal2,97,1570.560,0.360
-   cmd_data[26],input,south,Metal2,98,1584.960,0.360
-   cmd_data[27],input,south,Metal2,99,1599.360,0.360
-   cmd_data[28],input,south,Metal2,100,1613.760,0.360
-   cmd_data[29],input,south,Metal2,101,1628.160,0.360
-   cmd_data[30],input,south,Metal2,102,1642.560,0.360
-   cmd_data[31],input,south,Metal2,103,1656.960,0.360
-   cmd_last,input,south,Metal2,104,1671.360,0.360
-   clk_core,input,south,Metal2,105,1685.760,0.360
-   rst_core_n,input,south,Metal2,106,1700.160,0.360
-   rst_afe_n,input,south,Metal2,107,1714.560,0.360
-   clk_afe,input,south,Metal2,108,1728.960,0.360
-   afe_valid,input,south,Metal2,109,1743.360,0.360
-   afe_ready,output,south,Metal2,110,1757.760,0.360
-   afe_data[0],input,south,Metal2,111,1772.160,0.360
-   afe_data[1],input,south,Metal2,112,1786.560,0.360
-   afe_data[2],input,south,Metal2,113,1800.960,0.360
-   afe_data[3],input,south,Metal2,114,1815.360,0.360
-   afe_data[4],input,south,Metal2,115,1829.760,0.360
-   afe_data[5],input,south,Metal2,116,1844.160,0.360
-   afe_data[6],input,south,Metal2,117,1858.560,0.360
-   afe_data[7],input,south,Metal2,118,1872.960,0.360
-   afe_data[8],input,south,Metal2,119,1887.360,0.360
-   afe_data[9],input,south,Metal2,120,1901.760,0.360
-   afe_data[10],input,south,Metal2,121,1916.160,0.360
-   afe_data[11],input,south,Metal2,122,1930.560,0.360
-   afe_data[12],input,south,Metal2,123,1944.960,0.360
-   afe_data[13],input,south,Metal2,124,1959.360,0.360
-   afe_data[14],input,south,Metal2,125,1973.760,0.360
-   afe_data[15],input,south,Metal2,126,1988.160,0.360
-   afe_data[16],input,south,Metal2,127,2002.560,0.360
-   afe_data[17],input,south,Metal2,128,2016.960,0.360
-   afe_data[18],input,south,Metal2,129,2031.360,0.360
-   afe_data[19],input,south,Metal2,130,2045.760,0.360
-   afe_data[20],input,south,Metal2,131,2060.160,0.360
-   afe_data[21],input,south,Metal2,132,2074.560,0.360
-   afe_data[22],input,south,Metal2,133,2088.960,0.360
-   VDD,power,south,TopMetal1,134,2093.280,5.670
-   afe_data[23],input,south,Metal2,135,2103.360,0.360
-   afe_data[24],input,south,Metal2,136,2117.760,0.360
-   afe_data[25],input,south,Metal2,137,2132.160,0.360
-   afe_data[26],input,south,Metal2,138,2146.560,0.360
-   afe_data[27],input,south,Metal2,139,2160.960,0.360
-   afe_data[28],input,south,Metal2,140,2175.360,0.360
-   afe_data[29],input,south,Metal2,141,2189.760,0.360
-   afe_data[30],input,south,Metal2,142,2204.160,0.360
-   afe_data[31],input,south,Metal2,143,2218.560,0.360
-   afe_data[32],input,south,Metal2,144,2232.960,0.360
-   afe_data[33],input,south,Metal2,145,2247.360,0.360
-   afe_data[34],input,south,Metal2,146,2261.760,0.360
-   afe_data[35],input,south,Metal2,147,2276.160,0.360
-   afe_data[36],input,south,Metal2,148,2290.560,0.360
-   afe_data[37],input,south,Metal2,149,2304.960,0.360
-   afe_data[38],input,south,Metal2,150,2319.360,0.360
-   afe_data[39],input,south,Metal2,151,2333.760,0.360
-   afe_data[40],input,south,Metal2,152,2348.160,0.360
-   afe_data[41],input,south,Metal2,153,2362.560,0.360
-   VSS,ground,south,TopMetal1,154,2373.680,5.670
-   afe_data[42],input,south,Metal2,155,2376.960,0.360
-   afe_data[43],input,south,Metal2,156,2391.360,0.360
-   afe_data[44],input,south,Metal2,157,2405.760,0.360
-   afe_data[45],input,south,Metal2,158,2420.160,0.360
-   afe_data[46],input,south,Metal2,159,2434.560,0.360
-   afe_data[47],input,south,Metal2,160,2448.960,0.360
-   afe_data[48],input,south,Metal2,161,2463.360,0.360
-   afe_data[49],input,south,Metal2,162,2477.760,0.360
-   afe_data[50],input,south,Metal2,163,2492.160,0.360
-   afe_data[51],input,south,Metal2,164,2506.560,0.360
-   afe_data[52],input,south,Metal2,165,2520.960,0.360
-   afe_data[53],input,south,Metal2,166,2535.360,0.360
-   afe_data[54],input,south,Metal2,167,2549.760,0.360
-   afe_data[55],input,south,Metal2,168,2564.160,0.360
-   afe_data[56],input,south,Metal2,169,2578.560,0.360
-   afe_data[57],input,south,Metal2,170,2592.960,0.360
-   afe_data[58],input,south,Metal2,171,2607.360,0.360
-   afe_data[59],input,south,Metal2,172,2621.760,0.360
-   afe_data[60],input,south,Metal2,173,2636.160,0.360
-   afe_data[61],input,south,Metal2,174,2650.560,0.360
-   afe_data[62],input,south,Metal2,175,2664.960,0.360
-   afe_data[63],input,south,Metal2,176,2679.360,0.360
-   afe_sof,input,south,Metal2,177,2693.760,0.360
-   afe_eof,input,south,Metal2,178,2708.160,0.360
+   rpt_valid,output,south,Metal2,1,228.000,0.360
+   rpt_ready,input,south,Metal2,2,243.360,0.360
+   rpt_data[0],output,south,Metal2,3,258.720,0.360
+   rpt_data[1],output,south,Metal2,4,274.080,0.360
+   rpt_data[2],output,south,Metal2,5,289.440,0.360
+   rpt_data[3],output,south,Metal2,6,304.800,0.360
+   rpt_data[4],output,south,Metal2,7,320.160,0.360
+   rpt_data[5],output,south,Metal2,8,335.520,0.360
+   rpt_data[6],output,south,Metal2,9,350.880,0.360
+   rpt_data[7],output,south,Metal2,10,366.240,0.360
+   rpt_data[8],output,south,Metal2,11,381.600,0.360
+   rpt_data[9],output,south,Metal2,12,396.960,0.360
+   rpt_data[10],output,south,Metal2,13,412.320,0.360
+   rpt_data[11],output,south,Metal2,14,427.680,0.360
+   rpt_data[12],output,south,Metal2,15,443.040,0.360
+   rpt_data[13],output,south,Metal2,16,458.400,0.360
+   rpt_data[14],output,south,Metal2,17,473.760,0.360
+   rpt_data[15],output,south,Metal2,18,489.120,0.360
+   rpt_data[16],output,south,Metal2,19,504.480,0.360
+   rpt_data[17],output,south,Metal2,20,519.840,0.360
+   rpt_data[18],output,south,Metal2,21,535.200,0.360
+   rpt_data[19],output,south,Metal2,22,550.560,0.360
+   rpt_data[20],output,south,Metal2,23,565.920,0.360
+   rpt_data[21],output,south,Metal2,24,581.280,0.360
+   rpt_data[22],output,south,Metal2,25,596.640,0.360
+   rpt_data[23],output,south,Metal2,26,612.000,0.360
+   rpt_data[24],output,south,Metal2,27,627.360,0.360
+   rpt_data[25],output,south,Metal2,28,642.720,0.360
+   rpt_data[26],output,south,Metal2,29,658.080,0.360
+   rpt_data[27],output,south,Metal2,30,673.440,0.360
+   rpt_data[28],output,south,Metal2,31,688.800,0.360
+   rpt_data[29],output,south,Metal2,32,704.160,0.360
+   rpt_data[30],output,south,Metal2,33,719.520,0.360
+   rpt_data[31],output,south,Metal2,34,734.880,0.360
+   rpt_data[32],output,south,Metal2,35,750.240,0.360
+   rpt_data[33],output,south,Metal2,36,765.600,0.360
+   rpt_data[34],output,south,Metal2,37,780.960,0.360
+   rpt_data[35],output,south,Metal2,38,796.320,0.360
+   rpt_data[36],output,south,Metal2,39,811.680,0.360
+   rpt_data[37],output,south,Metal2,40,827.040,0.360
+   rpt_data[38],output,south,Metal2,41,842.400,0.360
+   rpt_data[39],output,south,Metal2,42,857.760,0.360
+   rpt_data[40],output,south,Metal2,43,873.120,0.360
+   rpt_data[41],output,south,Metal2,44,888.480,0.360
+   rpt_data[42],output,south,Metal2,45,903.840,0.360
+   rpt_data[43],output,south,Metal2,46,919.200,0.360
+   rpt_data[44],output,south,Metal2,47,934.560,0.360
+   rpt_data[45],output,south,Metal2,48,949.920,0.360
+   VDD,power,south,TopMetal1,49,959.280,5.670
+   rpt_data[46],output,south,Metal2,50,965.280,0.360
+   rpt_data[47],output,south,Metal2,51,980.640,0.360
+   rpt_data[48],output,south,Metal2,52,996.000,0.360
+   rpt_data[49],output,south,Metal2,53,1011.360,0.360
+   rpt_data[50],output,south,Metal2,54,1026.720,0.360
+   rpt_data[51],output,south,Metal2,55,1042.080,0.360
+   rpt_data[52],output,south,Metal2,56,1057.440,0.360
+   rpt_data[53],output,south,Metal2,57,1072.800,0.360
+   rpt_data[54],output,south,Metal2,58,1088.160,0.360
+   rpt_data[55],output,south,Metal2,59,1103.520,0.360
+   rpt_data[56],output,south,Metal2,60,1118.880,0.360
+   rpt_data[57],output,south,Metal2,61,1134.240,0.360
+   rpt_data[58],output,south,Metal2,62,1149.600,0.360
+   rpt_data[59],output,south,Metal2,63,1164.960,0.360
+   rpt_data[60],output,south,Metal2,64,1180.320,0.360
+   rpt_data[61],output,south,Metal2,65,1195.680,0.360
+   rpt_data[62],output,south,Metal2,66,1211.040,0.360
+   rpt_data[63],output,south,Metal2,67,1226.400,0.360
+   VSS,ground,south,TopMetal1,68,1239.680,5.670
+   rpt_last,output,south,Metal2,69,1241.760,0.360
+   cmd_valid,input,south,Metal2,70,1257.120,0.360
+   cmd_ready,output,south,Metal2,71,1272.480,0.360
+   cmd_data[0],input,south,Metal2,72,1287.840,0.360
+   cmd_data[1],input,south,Metal2,73,1303.200,0.360
+   cmd_data[2],input,south,Metal2,74,1318.560,0.360
+   cmd_data[3],input,south,Metal2,75,1333.920,0.360
+   cmd_data[4],input,south,Metal2,76,1349.280,0.360
+   cmd_data[5],input,south,Metal2,77,1364.640,0.360
+   cmd_data[6],input,south,Metal2,78,1380.000,0.360
+   cmd_data[7],input,south,Metal2,79,1395.360,0.360
+   cmd_data[8],input,south,Metal2,80,1410.720,0.360
+   cmd_data[9],input,south,Metal2,81,1426.080,0.360
+   cmd_data[10],input,south,Metal2,82,1441.440,0.360
+   cmd_data[11],input,south,Metal2,83,1456.800,0.360
+   cmd_data[12],input,south,Metal2,84,1472.160,0.360
+   cmd_data[13],input,south,Metal2,85,1487.520,0.360
+   cmd_data[14],input,south,Metal2,86,1502.880,0.360
+   cmd_data[15],input,south,Metal2,87,1518.240,0.360
+   cmd_data[16],input,south,Metal2,88,1533.600,0.360
+   cmd_data[17],input,south,Metal2,89,1548.960,0.360
+   cmd_data[18],input,south,Metal2,90,1564.320,0.360
+   cmd_data[19],input,south,Metal2,91,1579.680,0.360
+   cmd_data[20],input,south,Metal2,92,1595.040,0.360
+   cmd_data[21],input,south,Metal2,93,1610.400,0.360
+   cmd_data[22],input,south,Metal2,94,1625.760,0.360
+   cmd_data[23],input,south,Metal2,95,1641.120,0.360
+   cmd_data[24],input,south,Metal2,96,1656.480,0.360
+   cmd_data[25],input,south,Metal2,97,1671.840,0.360
+   cmd_data[26],input,south,Metal2,98,1687.200,0.360
+   cmd_data[27],input,south,Metal2,99,1702.560,0.360
+   cmd_data[28],input,south,Metal2,100,1717.920,0.360
+   cmd_data[29],input,south,Metal2,101,1733.280,0.360
+   cmd_data[30],input,south,Metal2,102,1748.640,0.360
+   cmd_data[31],input,south,Metal2,103,1764.000,0.360
+   cmd_last,input,south,Metal2,104,1779.360,0.360
+   clk_core,input,south,Metal2,105,1794.720,0.360
+   rst_core_n,input,south,Metal2,106,1810.080,0.360
+   rst_afe_n,input,south,Metal2,107,1825.440,0.360
+   clk_afe,input,south,Metal2,108,1840.800,0.360
+   afe_valid,input,south,Metal2,109,1856.160,0.360
+   afe_ready,output,south,Metal2,110,1871.520,0.360
+   afe_data[0],input,south,Metal2,111,1886.880,0.360
+   afe_data[1],input,south,Metal2,112,1902.240,0.360
+   afe_data[2],input,south,Metal2,113,1917.600,0.360
+   afe_data[3],input,south,Metal2,114,1932.960,0.360
+   afe_data[4],input,south,Metal2,115,1948.320,0.360
+   afe_data[5],input,south,Metal2,116,1963.680,0.360
+   afe_data[6],input,south,Metal2,117,1979.040,0.360
+   afe_data[7],input,south,Metal2,118,1994.400,0.360
+   afe_data[8],input,south,Metal2,119,2009.760,0.360
+   afe_data[9],input,south,Metal2,120,2025.120,0.360
+   afe_data[10],input,south,Metal2,121,2040.480,0.360
+   afe_data[11],input,south,Metal2,122,2055.840,0.360
+   afe_data[12],input,south,Metal2,123,2071.200,0.360
+   afe_data[13],input,south,Metal2,124,2086.560,0.360
+   afe_data[14],input,south,Metal2,125,2101.920,0.360
+   afe_data[15],input,south,Metal2,126,2117.280,0.360
+   afe_data[16],input,south,Metal2,127,2132.640,0.360
+   afe_data[17],input,south,Metal2,128,2148.000,0.360
+   afe_data[18],input,south,Metal2,129,2163.360,0.360
+   VDD,power,south,TopMetal1,130,2168.880,5.670
+   afe_data[19],input,south,Metal2,131,2178.720,0.360
+   afe_data[20],input,south,Metal2,132,2194.080,0.360
+   afe_data[21],input,south,Metal2,133,2209.440,0.360
+   afe_data[22],input,south,Metal2,134,2224.800,0.360
+   afe_data[23],input,south,Metal2,135,2240.160,0.360
+   afe_data[24],input,south,Metal2,136,2255.520,0.360
+   afe_data[25],input,south,Metal2,137,2270.880,0.360
+   afe_data[26],input,south,Metal2,138,2286.240,0.360
+   afe_data[27],input,south,Metal2,139,2301.600,0.360
+   afe_data[28],input,south,Metal2,140,2316.960,0.360
+   afe_data[29],input,south,Metal2,141,2332.320,0.360
+   afe_data[30],input,south,Metal2,142,2347.680,0.360
+   afe_data[31],input,south,Metal2,143,2363.040,0.360
+   afe_data[32],input,south,Metal2,144,2378.400,0.360
+   afe_data[33],input,south,Metal2,145,2393.760,0.360
+   afe_data[34],input,south,Metal2,146,2409.120,0.360
+   afe_data[35],input,south,Metal2,147,2424.480,0.360
+   afe_data[36],input,south,Metal2,148,2439.840,0.360
+   afe_data[37],input,south,Metal2,149,2455.200,0.360
+   afe_data[38],input,south,Metal2,150,2470.560,0.360
+   afe_data[39],input,south,Metal2,151,2485.920,0.360
+   afe_data[40],input,south,Metal2,152,2501.280,0.360
+   afe_data[41],input,south,Metal2,153,2516.640,0.360
+   VSS,ground,south,TopMetal1,154,2524.880,5.670
+   afe_data[42],input,south,Metal2,155,2532.000,0.360
+   afe_data[43],input,south,Metal2,156,2547.360,0.360
+   afe_data[44],input,south,Metal2,157,2562.720,0.360
+   afe_data[45],input,south,Metal2,158,2578.080,0.360
+   afe_data[46],input,south,Metal2,159,2593.440,0.360
+   afe_data[47],input,south,Metal2,160,2608.800,0.360
+   afe_data[48],input,south,Metal2,161,2624.160,0.360
+   afe_data[49],input,south,Metal2,162,2639.520,0.360
+   afe_data[50],input,south,Metal2,163,2654.880,0.360
+   afe_data[51],input,south,Metal2,164,2670.240,0.360
+   afe_data[52],input,south,Metal2,165,2685.600,0.360
+   afe_data[53],input,south,Metal2,166,2700.960,0.360
+   afe_data[54],input,south,Metal2,167,2716.320,0.360
+   afe_data[55],input,south,Metal2,168,2731.680,0.360
+   afe_data[56],input,south,Metal2,169,2747.040,0.360
+   afe_data[57],input,south,Metal2,170,2762.400,0.360
+   afe_data[58],input,south,Metal2,171,2777.760,0.360
+   afe_data[59],input,south,Metal2,172,2793.120,0.360
+   afe_data[60],input,south,Metal2,173,2808.480,0.360
+   afe_data[61],input,south,Metal2,174,2823.840,0.360
+   afe_data[62],input,south,Metal2,175,2839.200,0.360
+   afe_data[63],input,south,Metal2,176,2854.560,0.360
+   afe_sof,input,south,Metal2,177,2869.920,0.360
+   afe_eof,input,south,Metal2,178,2885.280,0.360
    pm_sleep_req,input,west,Metal3,1,0.360,71.400
    pm_sleep_ack,output,west,Metal3,2,0.360,101.220
    pm_wake,output,west,Metal3,3,0.360,131.460
    pm_idle,output,west,Metal3,4,0.360,161.280
-   VSS,ground,west,Metal5,5,5.040,986.580
-   VDDT,power,north,TopMetal1,1,368.480,1990.170
-   VSS,ground,north,TopMetal1,2,786.080,1990.170
-   VDDT,power,north,TopMetal1,3,1124.480,1990.170
-   VDDT,power,north,TopMetal1,4,1880.480,1990.170
-   VSS,ground,north,TopMetal1,5,2222.480,1990.170
-   VDDT,power,north,TopMetal1,6,2560.880,1990.170
-   scan_en,input,east,Metal3,1,2978.040,19.320
-   scan_mode,input,east,Metal3,2,2978.040,22.680
-   scan_in[0],input,east,Metal3,3,2978.040,26.040
-   scan_in[1],input,east,Metal3,4,2978.040,29.400
-   scan_in[2],input,east,Metal3,5,2978.040,32.760
-   scan_in[3],input,east,Metal3,6,2978.040,36.120
-   scan_in[4],input,east,Metal3,7,2978.040,39.480
-   scan_in[5],input,east,Metal3,8,2978.040,42.840
-   scan_in[6],input,east,Metal3,9,2978.040,46.200
-   scan_in[7],input,east,Metal3,10,2978.040,49.560
-   scan_in[8],input,east,Metal3,11,2978.040,52.920
-   scan_in[9],input,east,Metal3,12,2978.040,56.280
-   scan_in[10],input,east,Metal3,13,2978.040,59.640
-   scan_in[11],input,east,Metal3,14,2978.040,63.000
-   scan_in[12],input,east,Metal3,15,2978.040,66.360
-   scan_in[13],input,east,Metal3,16,2978.040,69.720
-   scan_in[14],input,east,Metal3,17,2978.040,73.080
-   scan_in[15],input,east,Metal3,18,2978.040,76.440
-   scan_out[0],output,east,Metal3,19,2978.040,79.800
-   scan_out[1],output,east,Metal3,20,2978.040,83.160
-   scan_out[2],output,east,Metal3,21,2978.040,86.520
-   scan_out[3],output,east,Metal3,22,2978.040,89.880
-   VDD,power,east,Metal5,23,2973.360,90.720
-   scan_out[4],output,east,Metal3,24,2978.040,93.240
-   scan_out[5],output,east,Metal3,25,2978.040,96.600
-   scan_out[6],output,east,Metal3,26,2978.040,99.960
-   scan_out[7],output,east,Metal3,27,2978.040,103.320
-   scan_out[8],output,east,Metal3,28,2978.040,106.680
-   scan_out[9],output,east,Metal3,29,2978.040,110.040
-   scan_out[10],output,east,Metal3,30,2978.040,113.400
-   scan_out[11],output,east,Metal3,31,2978.040,116.760
-   scan_out[12],output,east,Metal3,32,2978.040,120.120
-   scan_out[13],output,east,Metal3,33,2978.040,123.480
-   scan_out[14],output,east,Metal3,34,2978.040,126.840
-   scan_out[15],output,east,Metal3,35,2978.040,130.200
-   VSS,ground,east,Metal5,36,2973.360,139.860
-   VDD,power,east,Metal5,37,2973.360,211.680
+   VSS,ground,west,Metal5,5,5.040,1047.060
+   VDDT,power,north,TopMetal1,1,368.480,2084.670
+   VSS,ground,north,TopMetal1,2,786.080,2084.670
+   VDDT,power,north,TopMetal1,3,1200.080,2084.670
+   VDDT,power,north,TopMetal1,4,1956.080,2084.670
+   VSS,ground,north,TopMetal1,5,2373.680,2084.670
+   VDDT,power,north,TopMetal1,6,2712.080,2084.670
+   scan_en,input,east,Metal3,1,3135.000,19.320
+   scan_mode,input,east,Metal3,2,3135.000,22.680
+   scan_in[0],input,east,Metal3,3,3135.000,26.040
+   scan_in[1],input,east,Metal3,4,3135.000,29.400
+   scan_in[2],input,east,Metal3,5,3135.000,32.760
+   scan_in[3],input,east,Metal3,6,3135.000,36.120
+   scan_in[4],input,east,Metal3,7,3135.000,39.480
+   scan_in[5],input,east,Metal3,8,3135.000,42.840
+   scan_in[6],input,east,Metal3,9,3135.000,46.200
+   scan_in[7],input,east,Metal3,10,3135.000,49.560
+   scan_in[8],input,east,Metal3,11,3135.000,52.920
+   scan_in[9],input,east,Metal3,12,3135.000,56.280
+   scan_in[10],input,east,Metal3,13,3135.000,59.640
+   scan_in[11],input,east,Metal3,14,3135.000,63.000
+   scan_in[12],input,east,Metal3,15,3135.000,66.360
+   scan_in[13],input,east,Metal3,16,3135.000,69.720
+   scan_in[14],input,east,Metal3,17,3135.000,73.080
+   scan_in[15],input,east,Metal3,18,3135.000,76.440
+   scan_out[0],output,east,Metal3,19,3135.000,79.800
+   scan_out[1],output,east,Metal3,20,3135.000,83.160
+   scan_out[2],output,east,Metal3,21,3135.000,86.520
+   scan_out[3],output,east,Metal3,22,3135.000,89.880
+   VDD,power,east,Metal5,23,3130.320,90.720
+   scan_out[4],output,east,Metal3,24,3135.000,93.240
+   scan_out[5],output,east,Metal3,25,3135.000,96.600
+   scan_out[6],output,east,Metal3,26,3135.000,99.960
+   scan_out[7],output,east,Metal3,27,3135.000,103.320
+   scan_out[8],output,east,Metal3,28,3135.000,106.680
+   scan_out[9],output,east,Metal3,29,3135.000,110.040
+   scan_out[10],output,east,Metal3,30,3135.000,113.400
+   scan_out[11],output,east,Metal3,31,3135.000,116.760
+   scan_out[12],output,east,Metal3,32,3135.000,120.120
+   scan_out[13],output,east,Metal3,33,3135.000,123.480
+   scan_out[14],output,east,Metal3,34,3135.000,126.840
+   scan_out[15],output,east,Metal3,35,3135.000,130.200
+   VSS,ground,east,Metal5,36,3130.320,170.100
+   VDD,power,east,Metal5,37,3130.320,241.920
 
 .. pin table end
 
@@ -655,17 +671,17 @@ Power
      - taps (layer, centre in um)
    * - VDD
      - always-on (PD_AON)
-     - TopMetal1 (883.680, 5.670) and (2093.280, 5.670) on the south edge,
-       Metal5 (2973.360, 90.720) and (2973.360, 211.680) on the east edge
+     - TopMetal1 (959.280, 5.670) and (2168.880, 5.670) on the south edge,
+       Metal5 (3130.320, 90.720) and (3130.320, 241.920) on the east edge
    * - VDDT
      - tracking (PD_TRK)
-     - TopMetal1 (368.480, 1990.170), (1124.480, 1990.170),
-       (1880.480, 1990.170) and (2560.880, 1990.170) on the north edge
+     - TopMetal1 (368.480, 2084.670), (1200.080, 2084.670),
+       (1956.080, 2084.670) and (2712.080, 2084.670) on the north edge
    * - VSS
      - both, joined in metal
-     - TopMetal1 (1164.080, 5.670) and (2373.680, 5.670) south,
-       (786.080, 1990.170) and (2222.480, 1990.170) north, Metal5
-       (2973.360, 139.860) east and (5.040, 986.580) west
+     - TopMetal1 (1239.680, 5.670) and (2524.880, 5.670) south,
+       (786.080, 2084.670) and (2373.680, 2084.670) north, Metal5
+       (3130.320, 170.100) east and (5.040, 1047.060) west
 
 These are the sources under ``[power]`` in ``signoff/ttp.toml``, written by
 ``make power_sources`` from the layout. The block's grids end on TopMetal1
@@ -734,14 +750,14 @@ switch's own leakage is the chip's.
      - PD_AON (VDD)
      - PD_TRK (VDDT, when on)
    * - typical
-     - 5.5 uW
-     - 30.3 uW
+     - 5.8 uW
+     - 31.6 uW
    * - slow
-     - 25.7 uW
-     - 140.5 uW
+     - 27.2 uW
+     - 146.8 uW
 
-These are from ``make leakage THREADS=3`` on commit ``0e12feb``, over 286,178
-instances of which 245,974 are on VDDT. The release sign-off's instance power
+These are from ``make leakage THREADS=4`` on the release 1.1 layout, over
+335,333 instances of which 283,766 are on VDDT. The release sign-off's instance power
 sums to 35.2 uW of leakage over both domains at the typical corner, with the
 workload's states, against 35.8 uW here. It was not split by domain.
 

@@ -28,13 +28,13 @@ and the die is 3:2 with its long side south.
    * - item
      - size
    * - die
-     - 3,107.04 x 2,071.44 um (6.436 mm2)
+     - 3,135.36 x 2,090.34 um (6.554 mm2)
    * - core
-     - 3,086.88 x 2,048.76 um (6,431 sites by 542 rows)
+     - 3,115.20 x 2,067.66 um (6,490 sites by 547 rows)
    * - always-on strip
-     - 309.96 um tall (82 rows), 0.957 mm2
+     - 309.96 um tall (82 rows), 0.966 mm2
    * - tracking region
-     - 1,738.80 um tall (460 rows), 5.367 mm2
+     - 1,757.70 um tall (465 rows), 5.476 mm2
 
 The strip has an even number of rows, so the rail on the boundary between
 the regions is VSS, which both domains share. Memory rows are placed flush
@@ -255,10 +255,14 @@ to the tracking taps, because the port registers of both trees must lie
 within 0.5 ns of their mean and the paths between the domains would
 otherwise need hold buffers.
 
-Below each tap every sink has the same three cells in front of its registers:
+Below each tap every register has exactly three cells in front of it:
 
-* The sinks of a tap are split by place into groups of at most 8, each
-  driven by a buf_8 at its middle.
+* A tap drives at most 8 group buffers of at most 8 sinks each, so a tap
+  takes at most 64 sinks, a memory clock pin counting as 8 because it takes
+  a tap output of its own. The most loaded tap passes its border sinks one at
+  a time to the nearest tap of its band with room. The sinks of a tap are
+  split by place into groups of nearly equal count, each behind a group
+  buffer at its middle.
 * Synthesis puts at most 8 registers behind an inferred clock gate, but the
   placer spreads them by their data, up to a millimetre apart. Each gate's
   registers are split by place into parts of at most 120 um, every part past
@@ -266,8 +270,22 @@ Below each tap every sink has the same three cells in front of its registers:
   middle of its part. The gate is a single-drive cell and meets the clock
   slew limit only over a very short wire.
 * Registers without a gate are taken in groups of at most 8 within 120 um,
-  each behind a buf_1, a buf_1 and a buf_4 in series, which take about the
+  each behind two buffers and a leaf buffer in series, which take about the
   time of a gate and its buffer.
+
+The arrivals spread because the loads of these cells differ from branch to
+branch and because the taps themselves differ by up to 0.1 ns. Each group,
+stand-in and leaf buffer, from the taps down and twice over, therefore takes
+the size from buf_1 to buf_16 whose mean arrival at its own registers lies
+closest to its tree's median, under a clock slew bound of 0.15 ns at the slow
+corner. The arrival that the timer gives at a driver's own registers already
+holds its load, its wire, its input slew and the lateness of its tap, so no
+delay model has to be fitted, and the method reads nothing of the floorplan
+but the list of taps. The tree builder was not used below the taps, because
+it adds nothing in front of clock gates and on some tap nets added a level.
+Routing moves single leaves by up to 0.1 ns, so the ECO stage sizes each leaf
+buffer again on the extracted wires, where its registers lie more than 20 ps
+from the median, taking the smallest size within 5 ps of the best.
 
 The tree builder (``clock_tree_synthesis -clk_nets`` with the tap nets and
 clk_afe) adds nothing below the taps, since every sink there drives a tree of
@@ -283,11 +301,14 @@ the legalizer runs. The clamps on the tracking scan outputs count as netlist
 cells and stay in the strip, and every clamp is marked don't-touch, so that
 timing repair cannot rebuild it from other cells inside a fence.
 
-A memory read leaves only about 0.4 ns, so each memory clock pin is moved up
-its tree, towards the tap, to the net whose edge leads the mean of its port's
-read registers by closest to 0.4 ns, where that net drives fewer than 8 pins.
-The read registers of a port are those whose D pin its DOUT pins reach,
-directly or through buffers.
+A memory read leaves only about 0.4 ns, so each memory clock pin has a buffer
+of its own on its tap, sized for a lead of 0.4 ns over the mean of its port's
+read registers. A pin that still leads by less than 0.37 ns is taken onto the
+tap itself, one buffer earlier, where that leads by at most 0.45 ns, because
+the lead moves by up to 60 ps from the clock tree stage to the routed block.
+The ECO stage sizes a memory buffer again where its routed lead lies outside
+0.33 to 0.47 ns. The read registers of a port are those whose D pin its DOUT
+pins reach, directly or through buffers.
 
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
@@ -298,13 +319,13 @@ pins for that repair only.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The farthest tracking registers lie 3.2 mm from the clk_core pin, which
-stands on the south edge, and the trunk reaches them only around the memory
-rows. The budget is the sum of the parts of the tracking tree at the slow
-corner, with the extracted wires and the corner's capacitance scale of 1.12,
-each measured on the routed block of ``d6da851``. The mean tap switches at
-2.245 ns (label taps 2.211 to 2.283 ns, frame taps 2.221 to 2.254 ns), and
-the mean tracking register at 2.749 ns.
+The farthest tracking registers lie about 3.3 mm from the clk_core pin,
+which stands on the south edge, and the trunk reaches them only through the
+boundary channel and the gaps of the memory rows. The budget is the sum of
+the parts of the tracking tree at the slow corner, with the extracted wires
+and the corner's capacitance scale of 1.12, each measured by ``make clocks``
+on the routed block of the release 1.1 build (commit ``1e3b2c6``). The taps
+switch between 2.131 and 2.241 ns.
 
 .. list-table:: Insertion budget of the clk_core trees, slow corner
    :header-rows: 1
@@ -312,24 +333,30 @@ the mean tracking register at 2.749 ns.
    * - part
      - cells
      - delay (ns)
-   * - pin buffer and domain clock gate
-     - 2
-     - 0.47
-   * - root and trunk to the mean tap, 0.161 ns a stage
-     - 11 buf_16
-     - 1.77
+   * - clock pin buffer to the domain clock gate
+     - 1
+     - 0.20
+   * - domain clock gate, root and trunk to the mean tap
+     - 1 gate, 11 buf_16
+     - 1.99
    * - group buffer, gate and leaf buffer to the mean register
      - 3
-     - 0.50
-   * - half the skew budget
+     - 0.475
+   * - skew budget above the mean register
      -
-     - 0.075
+     - 0.15
    * - insertion budget
      -
      - 2.82
 
-An earlier measurement on the block of ``dec2780`` read the wires without the
-capacitance scale and gave 0.151 ns a stage and a budget of 2.7 ns.
+The skew limit bounds the latest register to 150 ps after the earliest, and
+the mean lies between them, so the latest register lies at most 150 ps after
+the mean. The budget of release 1.0 added half the skew budget, which holds
+only for a spread that is even about its mean. The routed always-on tree of
+the release 1.1 build spreads 47 ps below its mean and 98 ps above it. The
+sum is 2.815 ns, kept at 2.82 ns. On the outline of release 1.0 the same
+parts were 0.47 ns to the root, 1.77 ns of trunk and 0.50 ns below the taps
+(block of ``d6da851``).
 
 The always-on tree is held to the tracking tree's latency, so the same
 budget applies to it. clk_afe, whose tree covers only the FIFO in the strip,
@@ -357,10 +384,14 @@ Routing
 Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access.
 Global routing holds back 50% of Metal2, where the cell pins crowd, 40% of
 Metal3 and 15% of Metal4 and Metal5. Placement is routability driven, with the
-density held under 0.8. Nets between bands run around the memory rows and
+density held under 0.7. Nets between bands run around the memory rows and
 come out far longer than placement estimates them, so the global route stage
 repairs setup and hold again on the global wires and routes the changed nets
-anew.
+anew. That repair leaves one track over on a few gcell edges, so in up to five
+rounds the cells within a gcell of each full edge get a site of padding and
+are legalized again, and the signal nets listed on the full edges so far are
+routed again. The rounds lower the count but do not clear it, and detailed
+routing starts a few tracks over (``runs/congestion_route.rst``).
 
 The route stage repairs antennas on the global routes with the kit's diode,
 fills the rows with fill cells (no decap cells, which break rule M1.b once

@@ -768,3 +768,68 @@ block (read by a scratch script from both databases). That range of 64 ps
 is estimate error that the stage cannot see. The tight case
 of ``tests/clock_report.sh`` expects a skew over 0.1 ns, and the always-on
 tree now has 0.101 ns.
+
+On the final outline
+~~~~~~~~~~~~~~~~~~~~
+
+The balance of ``7dad801`` was run on the outline of 6,431 by 542 with the
+trunk placed by query. At the routed block the tracking tree spread 0.149 ns
+and a filtered-frame bank led its read registers by 0.297 ns: that memory
+pin shared a group buffer with registers, because its tap already had 64
+sinks and no output left for it. On the next run the tracking tree spread
+0.158 ns. The estimate error named above is of the same size as the margin,
+so three changes followed, each judged on the routed block:
+
+* A memory clock pin counts as 8 sinks of its tap and always gets a buffer
+  of its own, and a pin that still leads by less than 0.37 ns is taken onto
+  the tap, where that leads by at most 0.45 ns.
+* The ECO stage sizes every leaf buffer whose registers lie more than 20 ps
+  from their tree's median on the extracted wires, taking the smallest size
+  within 5 ps of the best, and then sizes the memory buffers again for their
+  lead.
+* The chain-end check of ``make check`` follows up to 16 cells, since repair
+  put ten between the last flop of chain 3 and its port.
+
+.. list-table:: Routed clk_core trees, slow corner (``make clocks``)
+   :header-rows: 1
+
+   * - build
+     - always-on skew, insertion (ns)
+     - tracking skew, insertion (ns)
+     - memory leads (ns)
+     - result
+   * - ``7dad801`` on the 6,431 x 542 outline
+     - 0.120, 2.700
+     - 0.149, 2.751
+     - 0.297 to 0.391
+     - fail, one lead
+   * - with the tap rule for memory pins
+     - 0.108, 2.687
+     - 0.158, 2.760
+     - 0.335 to 0.451
+     - fail, tracking skew
+   * - with the ECO stage's leaf sizing
+     - 0.099, 2.686
+     - 0.139, 2.761
+     - 0.332 to 0.497
+     - pass
+   * - release 1.1 (``1e3b2c6``, 6,490 x 547)
+     - 0.145, 2.767
+     - 0.123, 2.739
+     - 0.326 to 0.388
+     - pass
+
+The balance of the clock tree stage and the leaf sizing of the ECO stage took
+the tracking region's cells from 2.174 to 2.244 mm2, which put it at 62.3%,
+so the outline was derived again (``runs/outline.rst``). The always-on tree
+of the release build spreads 47 ps below its mean and 98 ps above it, 5 ps
+under the limit, and the insertion budget was derived again for the outline
+with the full skew budget above the mean (``doc/layout.rst``). The tight
+case of ``tests/clock_report.sh`` now expects a skew over 0.03 ns.
+
+.. code-block:: text
+
+   tree       corner registers      min     mean      max     skew insertion memory lead
+   always-on  slow       2789    2.622    2.669    2.767    0.145     2.767 0.342..0.369
+   tracking   slow      19008    2.616    2.665    2.739    0.123     2.739 0.326..0.388
+   CLOCKS PASS

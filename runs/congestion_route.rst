@@ -327,3 +327,61 @@ boundary channel's foot and at the baseline row's east half, one in the
 frame band under the delta banks' pins and two in the label band. Detailed
 routing ended with no router violation and no antenna violation, and the ECO
 stage met setup (+0.333 ns) and hold (+0.052 ns).
+
+Rounds at the full edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The congestion report of the repaired global route lists, for each edge over
+its adjusted capacity, the nets on it. The global route stage now routes
+those signal nets again in an incremental session, up to five times, with
+the nets of every edge listed before. From the second run on, the cells
+within one gcell of each full edge also get a site of padding on each side
+and are legalized again. Every figure below is the global route stage of a
+full run at 8 threads.
+
+.. list-table:: Global route, gcell edges one track over
+   :header-rows: 1
+
+   * - run
+     - first route
+     - after repair
+     - after the rounds
+   * - nets routed again, three rounds (6,431 x 542)
+     - 1
+     - 5
+     - 1 (3, 1, 1)
+   * - five rounds, with the nets of earlier rounds
+     - 2
+     - 12
+     - 4 (8, 6, 6, 5, 4)
+   * - five rounds with padding
+     - 1
+     - 6
+     - 3 (5, 5, 5, 5, 3)
+   * - the same on 6,455 x 544
+     - 9
+     - 12
+     - 9 (13, 12, 9, 9, 9)
+   * - release 1.1 (6,490 x 547, ``1e3b2c6``)
+     - 2
+     - 11
+     - 9 (10, 9, 8, 8, 9)
+
+.. code-block:: text
+
+   grt.log, release 1.1
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (907.2, 590.4) (936.0, 619.2) um: 104% of what detailed routing can fill; 0.0% of the die is above 100%.
+   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+   global route: 9 gcell edges over at the end
+
+The rounds take a few edges off and then stop, because the nets on a full
+edge have no shorter way round and the padding only moves the excess to the
+next edge. The edges that stay lie at the foot of the boundary channel in the
+strip, where the crossing nets turn along the strip under a TopMetal1 strap
+column (capacity 13 to 14 tracks against about 20 beside it), and around the
+labeler's logic. The aim of no overflow before detailed routing is NOT met:
+release 1.1 starts detailed routing 9 tracks over on 9 edges, one track each,
+against 32 on 31 edges in release 1.0. Detailed routing ends with no
+violation. The strap column at the channel's foot was not moved, which is the
+next change to try, since it sets the capacity where the excess gathers.

@@ -226,3 +226,53 @@ outline is not derived again. The final run (8 threads) ended with setup
 slack +0.333 ns and hold slack +0.052 ns in the flow's own timing, and ``make
 check_route`` passed with no router violations, unrouted nets or antenna
 violations.
+
+Outline with the balanced clock trees
+-------------------------------------
+
+The clock levels below the taps were then sized by measurement, at the clock
+tree stage and again on the extracted wires of the ECO stage
+(``runs/clock_tree.rst``), and the cells grew. On 6,431 x 542 the tracking
+region ended at 62.2% (2.214 mm2 of cells), and on a first outline derived
+from that, 6,455 x 544, at 62.0% and then 62.3% (2.244 mm2) once the ECO
+stage took the smallest of the closest leaf sizes and sized the memory
+buffers again.
+
+The outline was derived from that last measurement. The tracking region
+needs (2.244 + 1.127) / 0.62 = 5.437 mm2, and the strip (0.392 + 0.198) /
+0.62 = 0.952 mm2. With 82 strip rows kept and 465 tracking rows the core is
+547 rows (2,067.66 um) tall, the die 2,090.34 um, and a 3:2 die 3,135.51 um
+wide. The core is then 6,490 sites (3,115.20 um), the die 3,135.36 x
+2,090.34 um (6.554 mm2, within 6.2 to 6.6 mm2) and 0.15 um from 3:2. The
+tracking region is 5.476 mm2 and the strip 0.966 mm2. One row fewer would
+leave 0.2 points of margin, less than the cells grew on each of the last two
+runs.
+
+.. list-table:: Utilization counting memories after the ECO stage (``make check``)
+   :header-rows: 1
+
+   * - outline (commit)
+     - strip
+     - tracking region
+     - ECO setup, hold (ns)
+   * - 6,431 x 542 with the balanced trees
+     - 61.6%
+     - 62.2%
+     - +0.221, +0.051
+   * - 6,455 x 544
+     - 61.4%
+     - 62.0%
+     - +0.429, +0.060
+   * - 6,455 x 544, smallest close leaf sizes
+     - 61.5%
+     - 62.3%
+     - +0.536, +0.058
+   * - 6,490 x 547 (``1e3b2c6``, release 1.1)
+     - 61.2%
+     - 61.0%
+     - +0.286, +0.044
+
+The release 1.1 block holds 0.393 mm2 of cells and 0.198 mm2 of memories in
+the strip and 2.212 mm2 and 1.127 mm2 in the tracking region. Outside the
+memories the cells fill 51.2% and 50.9%. This outline is frozen, and the die
+goal narrows to it at the next review of the limits.
