@@ -6,7 +6,9 @@ The RTL was frozen from commit ``e3eea88`` and the outline from commit
 ``7a66767`` (``outline.rst``): a later change to either needs a reason from a
 report, a review finding or a failing test. The RTL changed once since, for
 the watershed's frame time (finding R3-1, failing ``make bound_sim``), with
-the walks of commit ``d9d55e2``. The outline is placed as fixed figures.
+the walks of commit ``d9d55e2``. The outline was derived again for release
+1.1 at 62% counting memories (finding R5-1) and is frozen at 6,490 sites by
+547 rows (``outline.rst``). The outline is placed as fixed figures.
 ``signoff.csv`` is written by ``signoff run signoff/ttp.toml --record`` and
 holds the figures of the last recorded run.
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and the
@@ -289,3 +291,33 @@ marks a figure not measured.
      - 32
      - 0
      - 2,557,200 (cells at sign-off)
+   * - ``clock_tree.rst`` attempt 6, levels below the taps sized by
+       measurement, release-1.0 outline
+     - 89,087 cells (``7dad801``)
+     - ECO on the routed database, extracted wires
+     - 0.221
+     - 0
+     - 0.054
+     - -
+     - 0
+     - -
+   * - ``outline.rst``, ``congestion_route.rst``, outline at 62% counting
+       memories (6,431 x 542), channels sized from the crossing nets
+     - 89,087 cells (``3f068d9``)
+     - ECO on the routed database, extracted wires
+     - 0.333
+     - 0
+     - 0.052
+     - 5
+     - 0
+     - -
+   * - ``clock_tree.rst``, ``outline.rst``, ``congestion_route.rst``,
+       merged block on 6,455 x 544 with the ECO stage's leaf sizing
+     - 89,087 cells
+     - ECO on the routed database, extracted wires
+     - 0.536
+     - 0
+     - 0.058
+     - 15
+     - 0
+     - -
