@@ -30,12 +30,12 @@ Release 1.1 differs from release 1.0 in what the chip sees as follows:
   changed (see Clocks and resets).
 
 Every figure below names the run that produced it. The layout is the release
-build, made by ``make signoff THREADS=8`` on commit ``beae5e2`` in a clean
-clone. Its DEF has sha256 ``6138aa53`` and its GDS ``c857b0e4``. Sign-off
-figures come from that run's reports. Its verdict and ``report.json`` had
-not been written when this document was last brought up to date, so the
-figures taken from its timing, power and ``ir/`` reports are read from the
-reports themselves.
+1.1 build, made by ``make signoff THREADS=8`` on commit ``3b72c3d`` in a clean
+clone, which gave SIGNOFF PASS with every own script passing
+(``runs/signoff_release_1_1.rst``). Its DEF has sha256 ``8832762c``. The
+working build of commit ``1e3b2c6``, whose flow inputs are the same, wrote the
+same DEF, and the views and the figures of the project's scripts below were
+taken from it. Sign-off figures come from the release run's reports.
 
 Views
 -----
@@ -102,14 +102,10 @@ the layout's checksum and the checksum of every view.
      - written by hand
      - applies to the RTL and to a hierarchical netlist
 
-Every view but the GDS was written by ``make views THREADS=3`` on commit
-``0e12feb``, with no local changes, from the release build, and the figures
-below that come from the views are from that run. A first run on ``70ba4da``
-failed its power intent check on all 81 clamps (see Flat power intent), and
-the check was corrected in ``4238e31``. The views of the two runs are the
-same files but for the date line of each SPEF. ``make test_views THREADS=3``
-on ``0e12feb`` passed all nine cases. The GDS is the file that the release build wrote, and it is
-the file that the release sign-off read.
+Every view was written by ``make views THREADS=4`` on the working build of
+commit ``1e3b2c6``, from the layout whose DEF is the release build's, and
+``make test_views THREADS=4`` passed all its damage cases there. The figures
+below that come from the views are from that run.
 
 Timing views
 ~~~~~~~~~~~~
@@ -558,46 +554,42 @@ that the chip's registers on the other end of a port path are clocked
 together with the block's port registers. The port constraints take as
 reference (``-reference_pin``) the register whose arrival lies nearest the
 mean arrival over every register of the clock, at each corner, and the
-figures below are the arrival at that register. They are read from the port
-paths of the release sign-off's timing reports (``timing/func``, and
-``timing/shift`` for ``clk_core`` at the slow corner), with the constraints'
-derate of 5% taken off. For ``clk_afe`` the setup and hold reports agree to
-0.001 ns. For ``clk_core`` only setup paths name the reference register. The spread is the earliest and latest register of
-the tree that holds the port registers, from ``make clocks THREADS=3 -o
-build/flow/eco/ttp.odb`` on commit ``4238e31``. The clock to output arcs of
-the Liberty models include this latency.
+figures below are the arrival at that register. They are the mean arrival
+over the clock's registers from ``make clocks`` on the release 1.1 layout,
+which reads the flow's extraction with sign-off's capacitance scale at the
+slow and fast corners, without derates. For ``clk_afe`` the release
+sign-off's reports name the reference register on the AFE input paths, at
+0.857 ns slow, 0.547 ns typical and 0.370 ns fast with the constraints'
+derate of 5% taken off, which agrees with the mean within 3 ps. The
+typical corner of ``clk_core`` was not taken. The spread is the earliest and
+latest register of each tree. The clock to output arcs of the Liberty models
+include this latency.
 
 .. list-table:: Insertion delay at the port registers
    :header-rows: 1
 
    * - clock
      - slow (ns)
-     - typical (ns)
      - fast (ns)
      - tree spread, slow (ns)
      - tree spread, fast (ns)
    * - ``clk_core``
-     - 2.734
-     - 1.751
-     - 1.193
-     - 2.560 to 2.846 (always-on tree, mean 2.670)
-     - 1.122 to 1.244 (mean 1.167)
+     - 2.666
+     - 1.148
+     - always-on 2.622 to 2.767, tracking 2.616 to 2.739
+     - always-on 1.147 to 1.223, tracking 1.124 to 1.181
    * - ``clk_afe``
-     - 1.093
-     - 0.697
-     - 0.469
-     - 1.081 to 1.144
-     - 0.464 to 0.474
+     - 0.860
+     - 0.370
+     - 0.848 to 0.870
+     - 0.360 to 0.379
 
-The reference register of ``clk_core`` lies on the tracking tree at the
-typical and fast corners, since 19,008 of the 21,797 flops on its trees are
-tracking flops. Its arrival is 0.064 ns later than the mean of the always-on tree
-at the slow corner and 0.026 ns later at the fast corner. The mean over the
-port registers alone was not taken again for this build. ``make clocks``
-ends with ``CLOCKS FAIL`` on the trees' own limits (skew 0.286 ns always-on
-and 0.313 ns tracking against 0.150 ns, insertion 2.846 and 2.949 ns against
-2.820 ns, all at the slow corner). The sign-off's clock check passed in all
-24 items.
+19,008 of the 21,797 flops on the ``clk_core`` trees are tracking flops, so
+the mean lies on the tracking tree's side, 3 ps before the always-on tree's
+mean at the slow corner and 20 ps at the fast one. ``make clocks`` passes on
+the trees' own limits (skew 0.145 ns always-on and 0.123 ns tracking against
+0.150 ns, insertion 2.767 and 2.739 ns against 2.820 ns, all at the slow
+corner). The sign-off's clock check passed in all 24 items.
 
 The port budgets count from the arrival at the reference register. An
 input budget is the time from the chip's launching edge, taken at that
@@ -710,28 +702,28 @@ on the frames.
      - clock
      - source
    * - typical (1.2 V, 25 C)
-     - 70.08 mW
+     - 86.49 mW
      -
-     - release sign-off, workload run, sum of its instance power
+     - release 1.1 sign-off, workload run, sum of its instance power
        (``power/instances.tsv``)
    * - typical (1.2 V, 25 C)
-     - 70.0 mW
-     - 45.4 mW
-     - ``make workload_power THREADS=3`` (``flow/views_power.tcl``) with the
-       release sign-off's activity, on commit ``0e12feb``
+     - 86.4 mW
+     - 61.7 mW
+     - ``make workload_power THREADS=4`` (``flow/views_power.tcl``) on the
+       release 1.1 layout, with the release sign-off's activity
    * - slow (1.08 V, 125 C)
-     - 55.7 mW
-     - 35.9 mW
+     - 68.5 mW
+     - 48.7 mW
      - the same run
 
-The sign-off's own power figures are in its ``report.json``, which had not
-been written when these figures were taken, so its typical figure here is
-the sum over its table of instance power, and it has no clock share. The
-project's script reads the routed netlist with the corner's Liberty and the
-views' parasitics, and sets every pin's activity from the release sign-off's
-workload activity (``VIEWS_ACTIVITY`` pointing at that run's
-``activity/activity.tcl``). The slow corner draws less current than the
-typical one (51.6 mA against 58.3 mA), because its supply is 10% lower, so
+Release 1.0 drew 70.0 mW at the typical corner, 45.4 mW of it in the clock.
+The balanced trees of release 1.1 use larger leaf and group buffers (1,052
+buf_16 in the tracking tree against 163 before) over a die 10% larger, and
+the clock takes 16.3 mW more. The project's script reads the routed netlist with the corner's
+Liberty and the views' parasitics, and sets every pin's activity from the
+release sign-off's workload activity (``VIEWS_ACTIVITY`` pointing at that
+run's ``activity/activity.tcl``). The slow corner draws less current than the
+typical one (63.4 mA against 72.0 mA), because its supply is 10% lower, so
 the typical corner sets the supply current. The fast corner's power was not
 computed.
 
@@ -757,9 +749,7 @@ switch's own leakage is the chip's.
      - 146.8 uW
 
 These are from ``make leakage THREADS=4`` on the release 1.1 layout, over
-335,333 instances of which 283,766 are on VDDT. The release sign-off's instance power
-sums to 35.2 uW of leakage over both domains at the typical corner, with the
-workload's states, against 35.8 uW here. It was not split by domain.
+335,333 instances of which 283,766 are on VDDT.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -767,42 +757,42 @@ Static IR drop
 The requirement is a drop within 2% of the supply (24 mV) at 1.25 times the
 power of the peak workload, from the supply to the cells. The block's share
 is measured from its taps: sign-off feeds each net at its taps alone, at the
-power of the workload run at the typical corner (70.08 mW), with the
+power of the workload run at the typical corner (86.49 mW), with the
 workload's activity, and holds it to 2% / 1.25 = 1.6%. The chip's grid,
 from the supply to the taps, gets what is left. Because drop is in
 proportion to current, both levels are scaled to 1.25 times the power.
 
-.. list-table:: Drop from the taps, release sign-off (``make signoff`` on ``beae5e2``, ``ir/``)
+.. list-table:: Drop from the taps, release 1.1 sign-off (``ir/``)
    :header-rows: 1
 
    * - net
-     - at 70.08 mW
+     - at 86.49 mW
      - at 1.25 times
      - left to the chip ahead of the taps
    * - VDD
-     - 0.515% (6.18 mV)
-     - 0.64% (7.7 mV)
-     - 1.36% (16.3 mV)
+     - 0.69% (8.28 mV)
+     - 0.86% (10.4 mV)
+     - 1.14% (13.6 mV)
    * - VDDT
-     - 0.515% (6.18 mV)
-     - 0.64% (7.7 mV)
-     - 1.36% (16.3 mV)
+     - 0.73% (8.80 mV)
+     - 0.92% (11.0 mV)
+     - 1.08% (13.0 mV)
    * - VSS
-     - 0.620% (7.44 mV)
-     - 0.78% (9.3 mV)
-     - 1.22% (14.7 mV)
+     - 0.73% (8.71 mV)
+     - 0.91% (10.9 mV)
+     - 1.09% (13.1 mV)
 
 The chip's figure is the drop at the worst tap of the net, with the block
 drawing 1.25 times its workload current. The block's analysis takes every tap
 of a net at one voltage, so taps of one net should be fed alike. The drop
 rests on the typical corner's power, as sign-off computes it. At the slow
-corner the block draws 51.6 mA against 58.3 mA, which gives about 5.5 mV on
-VDD, the same 0.51% of its lower supply. The worst places are a filler at
-the west end of the strip (VDD, ``FILLER_10_175`` at 95.0, 52.9 um), a
-tracking clock buffer at the west edge (VDDT, ``clock_pair_155_first`` at
-24.5, 566.8 um) and a clock buffer in the strip (VSS,
-``clock_pair_12_second`` at 202.0, 86.7 um). The sign-off's ``ir`` group
-passed in 3 of 3 items.
+corner the block draws 63.4 mA against 72.0 mA. The worst places are a filler
+at the west end of the strip (VDD, ``FILLER_20_0`` at 12.0, 90.7 um), a
+filler at the west edge of the tracking region, far from the north taps
+(VDDT, ``FILLER_148_0`` at 11.0, 574.6 um), and a register of ingest in the
+strip (VSS, ``u_ingest/idle_next_q[3]`` at 395.8, 101.7 um). Release 1.0
+dropped 0.515%, 0.515% and 0.620% at 70.08 mW on its smaller die. The
+sign-off's ``ir`` group passed in 3 of 3 items.
 
 Sleep and wake
 --------------
@@ -882,7 +872,7 @@ each wake the bench compares every beat of the first tracker packet with the
 case's expected packets, which ``model/ttp_model.py`` wrote, and names the
 packet and its beats.
 
-.. list-table:: ``make netlist_sims THREADS=3 -o build/flow/eco/ttp.odb`` on commit ``4238e31``, release build
+.. list-table:: ``make netlist_sims`` in the release 1.1 run of ``make signoff``
    :header-rows: 1
 
    * - sleep
@@ -912,8 +902,9 @@ cycle after ``pm_sleep_ack`` rose and as VDDT returned, and all 81 nets that
 leave VDDT are read by the 81 clamps. All 15 tracker packets
 and 6 read responses of the case matched the model. The power-up simulation
 of the same run saw ``pm_sleep_ack`` fall 24 cycles after the request. ``make
-netlist_sims_fail THREADS=3 -o build/flow/eco/ttp.odb`` on the same commit
-shows the run failing on each of these bad inputs:
+netlist_sims_fail THREADS=3 -o build/flow/eco/ttp.odb`` on the release 1.0
+layout (commit ``4238e31``) showed the run failing on each of these bad
+inputs. It was not run again on the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -1018,41 +1009,28 @@ Left to the chip
 Sources of the figures
 ----------------------
 
-Every figure in this document is taken from the release build (``make
-signoff THREADS=8`` on commit ``beae5e2`` in a clean clone) or from the
-project's targets run on a copy of its layout database. The later commits
-change documents and the power intent check, not the flow inputs.
-
 .. list-table::
    :header-rows: 1
 
    * - figures
      - run and commit
-   * - insertion delays, power at the typical corner from sign-off, IR drop
-     - release sign-off, ``make signoff`` on ``beae5e2``, its timing,
-       ``power/`` and ``ir/`` reports (verdict and ``report.json`` not yet
-       written)
-   * - tree spreads
-     - ``make clocks THREADS=3 -o build/flow/eco/ttp.odb`` on ``4238e31``
-   * - timing model arcs, PD_TRK and clamp counts, pin table, supply pin
-       counts
-     - ``make views THREADS=3`` on ``0e12feb``. ``make pin_table`` on
-       ``4238e31`` left the table unchanged, and ``make check_pin_table`` on
-       ``0e12feb`` passed.
+   * - power at the typical corner from sign-off, IR drop, ``clk_afe``
+       reference register, scan chains, sleep simulation
+     - release 1.1 sign-off, ``make signoff THREADS=8`` on ``3b72c3d``
+   * - insertion delays and tree spreads
+     - ``make clocks`` on the working build of ``1e3b2c6`` (same DEF)
+   * - timing model arcs, PD_TRK and clamp counts, pin table, supply taps
+     - ``make views``, ``make pin_table`` and ``make power_sources``, each
+       with ``THREADS=4``, on the working build of ``1e3b2c6``
    * - damaged views caught
-     - ``make test_views THREADS=3`` on ``0e12feb``
+     - ``make test_views THREADS=4`` on the working build of ``1e3b2c6``
    * - power at the typical and slow corners, project's script
-     - ``make workload_power THREADS=3`` on ``0e12feb``, with the activity of
-       the release sign-off
+     - ``make workload_power THREADS=4`` on the working build of ``1e3b2c6``,
+       with the activity of the release 1.1 sign-off
    * - leakage by domain
-     - ``make leakage THREADS=3`` on ``0e12feb``
-   * - scan chains
-     - ``make check THREADS=3 -o build/flow/place/ttp.odb`` and ``make
-       netlist_sims THREADS=3 -o build/flow/eco/ttp.odb`` on ``4238e31``
-   * - wake time, sleep simulation and its bad inputs
-     - ``make netlist_sims`` and ``make netlist_sims_fail``, each with
-       ``THREADS=3 -o build/flow/eco/ttp.odb``, on ``4238e31``
+     - ``make leakage THREADS=4`` on the working build of ``1e3b2c6``
+   * - bad inputs of the sleep simulation
+     - ``make netlist_sims_fail`` on the release 1.0 layout (``4238e31``)
 
-Not taken again for this build: the mean clock arrival over the port
-registers alone, the sign-off's own power and clock power figures from its
-``report.json``, and the fast corner's power.
+Not taken for this build: the typical corner's insertion delay of
+``clk_core``, the fast corner's power, and the sign-off's own clock power.
