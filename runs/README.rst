@@ -321,3 +321,14 @@ marks a figure not measured.
      - 15
      - 0
      - -
+   * - ``signoff_release_1_1.rst``, release 1.1, ``make signoff`` with the
+       kit's extra DRC rules (6,490 x 547)
+     - 89,064 cells (``3b72c3d``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS, own
+       scripts 13 of 13
+     - 0.334
+     - 0
+     - 0.041
+     - 9
+     - 0
+     - 2,604,800 (cells at sign-off)
