@@ -118,6 +118,9 @@ module ttp
   logic        iso_drop_event;
   logic        iso_busy;
   logic        trk_rpt_ready;
+  logic        counted_rpt_valid;
+  logic        counted_drop_event;
+  logic        counted_busy;
 
   // ingest
   logic        dlt_valid;
@@ -126,6 +129,7 @@ module ttp
   logic        dlt_eof;
   logic [11:0] dlt_frame;
   logic        dlt_abort;
+  logic        dlt_active;
 
   ttp_ingest u_ingest (
     .clk             (clk_core),
@@ -150,7 +154,8 @@ module ttp
     .dlt_sof         (dlt_sof),
     .dlt_eof         (dlt_eof),
     .dlt_frame       (dlt_frame),
-    .dlt_abort       (dlt_abort)
+    .dlt_abort       (dlt_abort),
+    .dlt_active      (dlt_active)
   );
 
   // command decoder and registers
@@ -187,14 +192,14 @@ module ttp
     .reg_read_addr   (reg_read_addr),
     .reg_read_data   (reg_read_data),
     .asleep          (pm_sleep_ack),
-    .trk_busy        (iso_busy),
+    .trk_busy        (counted_busy),
     .pm_idle         (pm_idle),
     .pm_wake         (pm_wake),
     .baselines_valid (baselines_valid),
     .sof_taken       (sof_taken),
     .frames_handed   (frames_handed),
     .frames_done     (frames_done),
-    .drop_event      (iso_drop_event),
+    .drop_event      (counted_drop_event),
     .packet_error    (packet_error),
     .trk_cfg         (trk_cfg),
     .ingest_cfg      (ingest_cfg)
@@ -209,8 +214,9 @@ module ttp
     .pm_sleep_ack        (pm_sleep_ack),
     .frame_handed        (frame_handed),
     .report_done         (report_done),
-    .drop_event          (iso_drop_event),
+    .drop_event          (counted_drop_event),
     .tracker_packet_open (tracker_packet_open),
+    .delta_active        (dlt_active),
     .hand_enable         (hand_enable),
     .grant_block         (grant_block),
     .wake_clear          (wake_clear),
@@ -225,7 +231,7 @@ module ttp
   ttp_report_mux u_report_mux (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .trk_valid           (iso_rpt_valid),
+    .trk_valid           (counted_rpt_valid),
     .trk_data            (iso_rpt_data),
     .trk_last            (iso_rpt_last),
     .trk_ready           (trk_rpt_ready),
@@ -243,12 +249,17 @@ module ttp
   );
 
   // tracking domain
+  // The test enable takes scan_mode too, so the capture edge reaches the tracking chains whatever the
+  // enable register was loaded with.
   logic trk_clk;
+  logic trk_test_enable;
+
+  assign trk_test_enable = scan_en | scan_mode;
 
   ttp_clock_gate u_trk_clock_gate (
     .clk         (clk_core),
     .enable      (trk_clk_en),
-    .test_enable (scan_en),
+    .test_enable (trk_test_enable),
     .gated_clk   (trk_clk)
   );
 
@@ -289,6 +300,13 @@ module ttp
     .iso_n    (iso_n),
     .data_out (iso_busy)
   );
+
+  // tracking outputs count only in a cycle whose edge the domain gate passes
+  // A tracking register holds its value while the clock is stopped, so an unqualified valid or pulse
+  // would count again in every stopped cycle.
+  assign counted_rpt_valid = iso_rpt_valid & trk_clk_en;
+  assign counted_drop_event = iso_drop_event & trk_clk_en;
+  assign counted_busy = iso_busy & trk_clk_en;
 
   // chains are stitched after placement
   assign scan_out = '0;

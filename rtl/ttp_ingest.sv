@@ -27,7 +27,8 @@ module ttp_ingest
   output logic        dlt_sof,
   output logic        dlt_eof,
   output logic [11:0] dlt_frame,
-  output logic        dlt_abort
+  output logic        dlt_abort,
+  output logic        dlt_active
 );
 
   localparam int STAGES = 8;
@@ -458,6 +459,9 @@ module ttp_ingest
   assign dlt_eof = tag_q[8].last;
   assign dlt_frame = frame_number_q;
   assign dlt_abort = tag_q[8].abort_frame;
+
+  // a beat or abort to the frame writer in this cycle or the next
+  assign dlt_active = tag_q[7].send | tag_q[7].abort_frame | tag_q[8].send | tag_q[8].abort_frame;
 
   // touch, wake and idle at the end of a frame
   logic        frame_touch_q;

@@ -11,6 +11,7 @@ module ttp_power_ctrl (
   input  logic        report_done,
   input  logic        drop_event,
   input  logic        tracker_packet_open,
+  input  logic        delta_active,
 
   output logic        hand_enable,
   output logic        grant_block,
@@ -39,7 +40,7 @@ module ttp_power_ctrl (
   state_t      state_q;
   logic        req_q;
   logic        iso_en_q;
-  logic        trk_clk_en_q;
+  logic        clock_on_q;
   logic        trk_rst_n_q;
   logic        commit_q;
   logic        ack_q;
@@ -111,7 +112,6 @@ module ttp_power_ctrl (
     if (!rst_n) begin
       state_q       <= ASLEEP;
       iso_en_q      <= 1'b1;
-      trk_clk_en_q  <= 1'b0;
       trk_rst_n_q   <= 1'b0;
       commit_q      <= 1'b1;
       ack_q         <= 1'b1;
@@ -139,8 +139,7 @@ module ttp_power_ctrl (
           state_q  <= CLOCK_OFF;
         end
         CLOCK_OFF: begin
-          trk_clk_en_q <= 1'b0;
-          state_q      <= RESET;
+          state_q <= RESET;
         end
         RESET: begin
           trk_rst_n_q <= 1'b0;
@@ -152,7 +151,6 @@ module ttp_power_ctrl (
         end
         ASLEEP: begin
           if (!req_q) begin
-            trk_clk_en_q <= 1'b1;
             hold_count_q <= '0;
             state_q      <= WAKE_RESET;
           end
@@ -191,10 +189,60 @@ module ttp_power_ctrl (
 
   assign wake_clear = (state_q == WAKE_ACKNOWLEDGE);
 
+  // sleep sequence clock term
+  // It is on from the start of the wake sequence to the clock step of the sleep sequence.
+  logic clock_on_next;
+
+  assign clock_on_next = ((state_q == ASLEEP) & ~req_q) | (clock_on_q & (state_q != CLOCK_OFF));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on_q <= 1'b0;
+    end else begin
+      clock_on_q <= clock_on_next;
+    end
+  end
+
+  // wake reset window
+  // The tracking units release their own resets on the tracking clock, so it runs while trk_rst_n is
+  // low and for 16 cycles after its release.
+  logic [3:0] window_count_q;
+  logic       reset_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count_q <= 4'd15;
+    end else if (!trk_rst_n_q) begin
+      window_count_q <= 4'd15;
+    end else if (window_count_q != 4'd0) begin
+      window_count_q <= window_count_q - 4'd1;
+    end
+  end
+
+  assign reset_window = ~trk_rst_n_q | (window_count_q != 4'd0);
+
+  // domain gate enable
+  // The delta stream has no ready, so a beat or abort opens the gate from the cycle before it reaches
+  // the frame writer. The report valid in tracker_packet_open is qualified with this register, so a
+  // value that a stopped clock holds cannot open the gate again.
+  logic clock_enable_q;
+  logic tracking_work;
+
+  assign tracking_work = (handed_count_q != done_count_q) | handed_pulse_q | tracker_packet_open |
+                         delta_active | reset_window | scan_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable_q <= 1'b0;
+    end else begin
+      clock_enable_q <= clock_on_next & tracking_work;
+    end
+  end
+
   assign pm_sleep_ack = ack_q;
   assign hand_enable = hand_enable_q;
   assign grant_block = commit_q;
-  assign trk_clk_en = trk_clk_en_q;
+  assign trk_clk_en = clock_enable_q;
   assign frames_handed = handed_count_q;
   assign frames_done = done_count_q;
 

@@ -15,6 +15,7 @@ module ttp_power_ctrl_tb;
   logic        report_done = 1'b0;
   logic        drop_event = 1'b0;
   logic        tracker_packet_open = 1'b0;
+  logic        delta_active = 1'b1;
   logic        hand_enable;
   logic        grant_block;
   logic        wake_clear;
@@ -35,6 +36,7 @@ module ttp_power_ctrl_tb;
     .report_done         (report_done),
     .drop_event          (drop_event),
     .tracker_packet_open (tracker_packet_open),
+    .delta_active        (delta_active),
     .hand_enable         (hand_enable),
     .grant_block         (grant_block),
     .wake_clear          (wake_clear),
@@ -47,6 +49,7 @@ module ttp_power_ctrl_tb;
 
   int errors = 0;
   int cycle = 0;
+  int last_release = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -100,6 +103,7 @@ module ttp_power_ctrl_tb;
       #0.1;
     end
     reset_release = cycle;
+    last_release = reset_release;
     if (reset_release - start != 16) begin
       fail($sformatf("trk_rst_n held %0d cycles, not 16", reset_release - start));
     end
@@ -175,6 +179,56 @@ module ttp_power_ctrl_tb;
     check_asleep("after sleep");
   endtask
 
+  // domain gate enable between frames
+  task automatic expect_enable(input logic value, input int cycles, input string where);
+    repeat (cycles) begin
+      @(posedge clk);
+      #0.1;
+      if (trk_clk_en !== value) begin
+        fail($sformatf("%s: tracking clock enable %b, not %b", where, trk_clk_en, value));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_enable(input logic value, input int limit, input string where, output int cycles);
+    cycles = 0;
+    while (trk_clk_en !== value && cycles < limit) begin
+      @(posedge clk);
+      #0.1;
+      cycles++;
+    end
+    if (trk_clk_en !== value) begin
+      fail($sformatf("%s: tracking clock enable not %b within %0d cycles", where, value, limit));
+    end
+  endtask
+
+  // sleep from a stopped clock: the steps of the sequence with the gate closed throughout
+  task automatic expect_sleep_stopped(input int limit);
+    int guard;
+    guard = 0;
+    while (!grant_block && guard < limit) begin
+      @(posedge clk);
+      #0.1;
+      guard++;
+      if (trk_clk_en) begin
+        fail("tracking clock opened by a sleep request");
+      end
+    end
+    if (!grant_block) begin
+      fail("no commit to sleep from a stopped clock");
+      return;
+    end
+    repeat (4) begin
+      @(posedge clk);
+      #0.1;
+      if (trk_clk_en) begin
+        fail("tracking clock opened in the sleep sequence");
+      end
+    end
+    check_asleep("after sleep from a stopped clock");
+  endtask
+
   task automatic expect_no_ack(input int cycles);
     repeat (cycles) begin
       @(posedge clk);
@@ -187,6 +241,8 @@ module ttp_power_ctrl_tb;
   endtask
 
   initial begin
+    int waited;
+
     // request standing through reset: stays asleep
     #5.0;
     check_asleep("in reset");
@@ -347,6 +403,102 @@ module ttp_power_ctrl_tb;
       fail("scan mode does not pass the port reset low");
     end
     scan_mode = 1'b0;
+
+    // reset window after a wake with no work
+    delta_active = 1'b0;
+    @(negedge clk);
+    pm_sleep_req = 1'b0;
+    expect_wake();
+    wait_enable(1'b0, 20, "reset window", waited);
+    if (cycle - last_release != 16) begin
+      fail($sformatf("tracking clock ran %0d cycles after the reset release, not 16", cycle - last_release));
+    end
+    expect_enable(1'b0, 50, "idle");
+
+    // a handed frame runs the clock until its report is complete
+    @(negedge clk);
+    frame_handed = 1'b1;
+    @(negedge clk);
+    frame_handed = 1'b0;
+    wait_enable(1'b1, 1, "handed frame", waited);
+    expect_enable(1'b1, 40, "frame outstanding");
+    tracker_packet_open = 1'b1;
+    expect_enable(1'b1, 10, "report open");
+    @(negedge clk);
+    report_done = 1'b1;
+    tracker_packet_open = 1'b0;
+    @(negedge clk);
+    report_done = 1'b0;
+    wait_enable(1'b0, 3, "report complete", waited);
+    expect_enable(1'b0, 30, "after the report");
+
+    // a dropped frame counts as complete, so the clock stops and a request is acknowledged
+    @(negedge clk);
+    frame_handed = 1'b1;
+    @(negedge clk);
+    frame_handed = 1'b0;
+    wait_enable(1'b1, 1, "frame to be dropped", waited);
+    expect_enable(1'b1, 20, "frame before its drop");
+    @(negedge clk);
+    drop_event = 1'b1;
+    @(negedge clk);
+    drop_event = 1'b0;
+    wait_enable(1'b0, 3, "dropped frame", waited);
+    expect_enable(1'b0, 20, "after the drop");
+    if (frames_handed !== frames_done) begin
+      fail($sformatf("counters %0d handed, %0d done after the drop", frames_handed, frames_done));
+    end
+
+    // a delta beat or abort opens the gate for the cycle after it is seen
+    @(negedge clk);
+    delta_active = 1'b1;
+    @(posedge clk);
+    #0.1;
+    if (trk_clk_en !== 1'b1) begin
+      fail("delta beat did not open the gate in the next cycle");
+    end
+    @(negedge clk);
+    delta_active = 1'b0;
+    expect_enable(1'b0, 10, "after the delta beat");
+
+    // an open packet alone holds the gate
+    @(negedge clk);
+    tracker_packet_open = 1'b1;
+    wait_enable(1'b1, 1, "open packet", waited);
+    expect_enable(1'b1, 20, "open packet");
+    @(negedge clk);
+    tracker_packet_open = 1'b0;
+    wait_enable(1'b0, 1, "packet closed", waited);
+
+    // scan mode opens the gate
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_rst_n = 1'b1;
+    wait_enable(1'b1, 1, "scan mode", waited);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_enable(1'b0, 1, "scan mode off", waited);
+
+    // sleep requested while the clock is stopped, then terms that must not open it while asleep
+    expect_enable(1'b0, 5, "before the request");
+    @(negedge clk);
+    pm_sleep_req = 1'b1;
+    expect_sleep_stopped(10);
+    delta_active = 1'b1;
+    tracker_packet_open = 1'b1;
+    repeat (30) begin
+      @(posedge clk);
+      #0.1;
+      check_asleep("terms raised while asleep");
+    end
+    delta_active = 1'b0;
+    tracker_packet_open = 1'b0;
+
+    // wake again from there
+    @(negedge clk);
+    pm_sleep_req = 1'b0;
+    expect_wake();
+    wait_enable(1'b0, 20, "reset window after the second wake", waited);
 
     $display("errors %0d", errors);
     if (errors == 0) begin
