@@ -333,6 +333,12 @@ lift-off beats, as after every sleep. After
 ``rst_core_n`` the block is asleep with ``pm_sleep_ack`` high, and wakes only
 once it has sampled ``pm_sleep_req`` low.
 
+While awake, the block also stops the tracking domain's clock whenever no
+frame is being processed or reported. This shows at the ports only as lower
+power: streams, registers and the handshake behave as with the clock
+running. A request that arrives while the clock is stopped finds no frame to
+finish, and is acknowledged after the steps of the sleep sequence alone.
+
 Registers
 ---------
 
@@ -355,8 +361,10 @@ Registers are 32 bits wide, addressed by 8 bits. Unused bits read as 0.
      - STATUS
      - RO
      -
-     - bit 0 asleep (``pm_sleep_ack``), bit 1 tracking busy, bit 2 ``pm_idle``,
-       bit 3 ``pm_wake``, bit 4 baselines valid
+     - bit 0 asleep (``pm_sleep_ack``), bit 1 tracking busy (a frame taken
+       by the tracking domain and not yet reported, 0 while asleep and while
+       the tracking clock is stopped), bit 2 ``pm_idle``, bit 3 ``pm_wake``,
+       bit 4 baselines valid
    * - 0x02
      - SCRATCH
      - RW
@@ -444,6 +452,13 @@ GAIN reset values, position and velocity in hexadecimal:
 Counters are 32 bits and wrap. All registers take their reset values with
 ``rst_core_n``.
 
+Every register is in the always-on domain, so no access waits for the
+tracking domain or its clock, and a sleep commit never waits for an access.
+A read returns the values of the cycle in which the decoder performs it.
+Near a sleep commit, ``STATUS`` bit 1 reads 0, because the commit waits until
+every handed frame is complete, and bit 0 reads ``pm_sleep_ack`` of the cycle
+in which the read is performed.
+
 A write takes effect in the cycle after the decoder performs it. Ingest
 latches its registers (0x03 to 0x06) when it takes an ``afe_sof`` beat, and the
 tracking domain latches the others (0x07 to 0x13) when it starts a frame, so a
@@ -478,6 +493,24 @@ Requests that meet
      - counted as completed, so sleep is not blocked
    * - ``rst_core_n`` while asleep with the request high
      - the block stays asleep
+   * - ``pm_sleep_req`` while the tracking clock is stopped
+     - no frame is outstanding, so the block commits to sleep without
+       waiting
+   * - an AFE beat or a command word in the first cycle after the tracking
+       clock stops
+     - taken as in any other cycle. A handed frame starts the clock again
+       before its first delta reaches the tracking domain, and a command
+       needs no tracking clock
+   * - ``rpt_ready`` low when the last frame would leave the tracking domain
+       idle
+     - the tracking clock runs until the last beat of the packet has been
+       taken by the report multiplexer
+   * - a frame dropped while ``rpt_ready`` is held low
+     - counted as completed, so the tracking clock stops once the reports of
+       the other handed frames are complete, and a sleep request is
+       acknowledged
+   * - ``STATUS`` read in the cycle of a sleep commit
+     - bit 1 reads 0, bit 0 reads ``pm_sleep_ack`` of that cycle
    * - backpressure on reports
      - the pipeline holds the frame, and the frame writer drops frames
        that find both buffers owned

@@ -109,6 +109,8 @@ controller counts it, and its deltas are streamed to the frame writer as
 of a frame is the count of ``afe_sof`` beats taken since ``rst_core_n``, its
 own included, so the first frame is number 1. If a handed frame is
 aborted, ingest signals the abort to the frame writer, which drops the frame.
+The delta stream has no ready, so the frame writer must see every beat and
+abort at a tracking clock edge (see Tracking clock).
 
 Tracking domain
 ---------------
@@ -606,6 +608,25 @@ taken by the report multiplexer, or when the frame writer drops it. Equal
 counters, with no tracker packet open, mean that the tracking domain holds no
 frame, whatever happened to earlier frames.
 
+The counters meet again after every handed frame, because each one ends in
+exactly one of these:
+
+- its ``sof`` finds both buffers owned, and it is dropped at once. A later
+  abort of the same frame finds the writer discarding and adds no drop;
+- ingest aborts it while the writer holds a buffer for it (``rst_afe_n``
+  flushes the FIFO, or the frame is ended wrongly), and it is dropped at the
+  abort;
+- it is written whole, taken by the sequencer and reported.
+
+A frame that is not handed over never reaches the frame writer. The frame
+writer's other drops (a ``sof`` while a frame is still written without an
+abort, and an ``eof`` on a beat other than 511) cannot follow from ingest,
+which aborts an open handed frame before it takes the next ``afe_sof`` and
+passes ``eof`` only with beat 511. Both the sleep sequence and the
+tracking clock stop rely on the counters meeting, so a frame that is lost
+without a drop event would keep the tracking clock running and hold off
+sleep.
+
 Clocks
 ------
 
@@ -618,7 +639,8 @@ Clocks
    * - clk_core
      - 6.45 ns (155 MHz)
      - all logic but the AFE write side. The tracking domain runs on a gated
-       branch of it, stopped while the domain sleeps.
+       branch of it, stopped while the domain sleeps and while it has no
+       work (see Tracking clock).
    * - clk_afe
      - 25 ns (40 MHz), asynchronous to clk_core
      - AFE input registers and the write side of the AFE FIFO
@@ -630,6 +652,94 @@ The AFE FIFO holds 8 entries of 66 bits (data, ``sof``, ``eof``). Its Gray
 pointers cross through ``ttp_sync``. The write pointer passes three stages
 into clk_core, one more than the flush (below), so that reads stop before a
 reset write pointer can be seen.
+
+Tracking clock
+~~~~~~~~~~~~~~
+
+The tracking domain is clocked through the domain gate ``u_trk_clock_gate``
+(``ttp_clock_gate``). Its enable pin is driven, with no logic between, by one
+register of the power controller, ``clock_enable_q``. The register is loaded
+from always-on registers and from the tracker's report valid qualified with
+the register itself (below), so a value that a stopped clock holds cannot
+open the gate, and the register stays right while the clock is stopped. The
+gate passes the clock edge that ends a cycle in which the register is 1. The
+register is loaded with 1 when the sleep sequence's clock term is on in the
+next cycle and at least one of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - holds while
+   * - frame
+     - the counts of frames handed over and completed differ, the handover
+       pulse of a frame is still in the power controller's input register,
+       or a tracker packet is open (the report multiplexer owns the port for
+       the tracker, or the qualified tracker valid is high)
+   * - delta
+     - ingest presents a delta beat or an abort to the frame writer in this
+       cycle or the next
+   * - reset
+     - ``trk_rst_n`` is asserted, or was released less than 16 cycles ago
+   * - test
+     - ``scan_mode`` is high
+
+The sleep sequence's clock term is on from the first step of the wake
+sequence up to the clock step of the sleep sequence, so sleep closes the gate
+whatever the terms say, and the wake sequence opens it for the reset window.
+The reset term gives the tracking units 16 edges after the release, of which
+their reset synchronizers need two.
+
+A handed frame runs the clock from the second cycle after the one in which
+its ``afe_sof`` beat is taken. With no other term, the register falls in the
+third cycle after the one in which the last beat of the frame's report is
+taken, or its drop pulse is counted, so the tracking domain gets three more
+edges and its report formatter and sequencer return to idle. Between frames
+the clock is stopped. The delta term covers the cycle in which the frame
+writer captures a beat or an abort and the cycle after it, in which the
+writer acts on it, so the writer's input register holds no beat when the
+clock stops. Because the stream is pushed with no ready, the delta term
+alone covers every beat and abort, and the frame term covers the beats of a
+handed frame again.
+
+A register of the tracking domain keeps its value while the clock is
+stopped. Every signal from the tracking domain that the always-on side acts
+on is therefore taken only in a cycle in which the enable register is 1, that
+is in a cycle whose closing edge also reaches the tracking domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - taken by
+     - effect of the qualification
+   * - tracker report valid
+     - report multiplexer (arbitration, transfer, open packet)
+     - a transfer takes place at an edge that both sides see
+   * - drop event
+     - frame counters of the power controller and ``FRAMES_DROPPED``
+     - each drop pulse is counted once, however long the clock stays stopped
+       after it
+   * - busy
+     - ``STATUS`` bit 1
+     - reads 0 while the clock is stopped
+
+The report ready, the delta stream and the tracking parameters go the other
+way and are sampled by the tracking domain only at the edges it gets. After
+the last report beat is taken, the tracker's valid falls at the next edge,
+and a drop pulse falls at the edge after the one that raised it. The frame
+term still provides both edges, so no tracking output is left active when
+the clock stops. When the clock starts again, its first edge finds every
+tracking register as the last edge left it.
+
+No command or register access reaches the tracking domain. Every register
+is in ``ttp_config`` in the always-on domain. The tracking parameters reach
+the tracking domain as levels, which the sequencer copies when it takes a
+frame, and it takes a frame only while that frame runs the clock. The only
+tracking output that a register read returns is the busy bit, through its
+clamp and qualified as above. The decoder therefore never waits for the
+tracking clock, and neither the clock stop nor the sleep commit has an access
+to wait for.
 
 Resets
 ------
@@ -691,6 +801,14 @@ state. After the commit the sequence runs to the end, and a request that has
 fallen meanwhile starts the wake sequence at once. Asleep,
 ingest keeps tracking baselines, and commands and read responses still work.
 
+A sleep request may arrive while the tracking clock is stopped. The counts
+are then equal, so the controller commits without waiting and the clock
+stays stopped through the sequence. A read of ``STATUS`` near a sleep commit
+returns 0 in bit 1, because busy falls no later than the counts meet and
+the commit waits for them, and isolation clamps it to 0 from the isolation
+step on. Bit 0 is ``pm_sleep_ack`` of the cycle in which the decoder performs
+the read, so it reads 1 from the cycle after the acknowledge step.
+
 Wake
 ~~~~
 
@@ -699,9 +817,10 @@ asynchronously with ``rst_core_n``. After a reset, the controller first waits
 until its input register has sampled the ``pm_sleep_req`` port, so that a
 request that stood through the reset keeps the domain asleep. It leaves the
 asleep state once the sampled request is 0. It starts the tracking clock with
-``trk_rst_n`` held for 16 cycles and then releases it. Every unit of the
-tracking domain takes ``trk_rst_n`` through its own ``ttp_reset_sync``, so it
-leaves reset two tracking clock cycles after ``trk_rst_n`` rises. The
+``trk_rst_n`` held for 16 cycles and then releases it. The clock runs for 16
+more cycles and then stops unless a term of Tracking clock holds. Every unit
+of the tracking domain takes ``trk_rst_n`` through its own ``ttp_reset_sync``,
+so it leaves reset two tracking clock cycles after ``trk_rst_n`` rises. The
 controller therefore disables isolation and allows handover five cycles after
 ``trk_rst_n`` rises, and lowers ``pm_sleep_ack`` and ``pm_wake`` one cycle
 later. The first frame after wake is the first frame
@@ -720,7 +839,10 @@ and 2 for the clk_core always-on flops, chains 3 to 15 for the tracking flops.
 Tracking scan outputs pass the clamps, and ``scan_mode`` holds isolation off
 and the reset synchronizers bypassed. Registers with an enable are clock gated
 (``sg13g2_slgcp_1``, test enable on ``scan_en``). The domain clock gate is the
-instantiated ``ttp_clock_gate``, the others are inferred by synthesis.
+instantiated ``ttp_clock_gate``, the others are inferred by synthesis. The
+domain gate's test enable is ``scan_en`` or ``scan_mode``, so the capture
+edge reaches the tracking chains whatever value the enable register and the
+sleep sequence were loaded with.
 
 Timing budgets
 --------------
