@@ -10,7 +10,8 @@ floorplan bands, the baseline load frame) were reviewed the same way, from the
 requirements and the changed specification only, outside the work that made
 them (R3). The watershed's walks, which replaced its sweeps, were reviewed
 the same way (R4). A reading of release 1.0 against the requirements gave
-four more (R5). Each finding below is given with its failing case, its severity, the fix that was taken into the
+four more (R5). The tracking clock stop of release 1.2 was worked through the
+whole plan from the requirements before its RTL, and gave four more (R6). Each finding below is given with its failing case, its severity, the fix that was taken into the
 specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
 listed in ``signoff/pending`` and in the README.
@@ -294,3 +295,58 @@ listed in ``signoff/pending`` and in the README.
        that cross them, and the blockage was removed. Global route still
        ends a few tracks over, one track on each edge (open).
      - global route stage (``runs/congestion_route.rst``)
+   * - R6-1
+     - The host holds ``rpt_ready`` low for a few frames, both delta buffers
+       fill, and the next handed frame is dropped by the frame writer after
+       the always-on side has counted it as handed. If the handed count
+       stayed one above the completed count, the tracking clock would run on
+       every cycle from then on and sleep would never be acknowledged. A
+       frame aborted by ``rst_afe_n`` would do the same.
+     - high
+     - A dropped or aborted frame counts as completed, so the counts meet
+       after every drop and abort. The specification (Frame completion and
+       drops) shows that every handed frame ends in exactly one report or
+       one drop event, and the drop event is counted only in a cycle whose
+       edge the domain gate passes.
+     - bench cases ``clock_stop_drop`` (``rpt_ready`` low until a frame is
+       dropped, then the clock stops and a sleep request is acknowledged),
+       ``clock_stop_afe_reset`` (``rst_afe_n`` in mid-frame) and
+       ``clock_stop_report_held`` (a report held across the point where the
+       domain would go idle), bench run ``resets`` (``rst_afe_n`` in a handed
+       frame with no frame after it), power controller unit bench
+   * - R6-2
+     - With the clock stopped and ``pm_sleep_req`` high, the decoder takes a
+       read of a register in the tracking domain. The commit is set one edge
+       later, before the pending access opens the gate, so the domain
+       sleeps, the response never comes and ``cmd_ready`` stays low through
+       the sleep.
+     - medium
+     - No access reaches the tracking domain: every register is in the
+       always-on configuration block, the tracking parameters are copied by
+       the sequencer only while a frame runs the clock, and busy is read
+       through its clamp, qualified with the enable register so that it
+       reads 0 while the clock is stopped. Nothing is pending at the commit
+       (specification, Tracking clock).
+     - bench cases ``clock_stop_sleep`` (a register read in the cycle of
+       the sleep request while the clock is stopped) and
+       ``clock_stop_first_cycle`` (a beat and a command in the first cycle
+       after the clock stops)
+   * - R6-3
+     - The domain gate's test enable was ``scan_en``, which is low in the
+       capture cycle, so the gate passes the capture edge only if the enable
+       register and the sleep sequence were loaded with 1. A pattern with a
+       0 there gives the tracking flops no capture edge.
+     - medium
+     - The domain gate's test enable is ``scan_en`` or ``scan_mode``.
+     - the scan simulation's capture with the enable register loaded with 0
+   * - R6-4
+     - The check that no tracking register changes while the clock is
+       stopped fails on a correct reset, because the new cases assert
+       ``trk_rst_n`` with the gate closed and the tracking flops clear
+       asynchronously.
+     - low
+     - The check applies while ``trk_rst_n`` is high, and reset values are
+       checked apart.
+     - the bound check ``tb/ttp_tb_clock_stop.sv``, seen to fail once on a
+       register forced to change while the clock is stopped, and bench case
+       ``clock_stop_resets`` (each reset while the clock is stopped)
