@@ -105,6 +105,7 @@ module ttp
   logic frame_handed;
   logic report_done;
   logic tracker_packet_open;
+  logic tracker_owner;
 
   // clamped tracking outputs
   logic        trk_rpt_valid;
@@ -216,6 +217,7 @@ module ttp
     .report_done         (report_done),
     .drop_event          (counted_drop_event),
     .tracker_packet_open (tracker_packet_open),
+    .tracker_owner       (tracker_owner),
     .delta_active        (dlt_active),
     .hand_enable         (hand_enable),
     .grant_block         (grant_block),
@@ -241,6 +243,7 @@ module ttp
     .rsp_ready           (rsp_ready),
     .grant_block         (grant_block),
     .tracker_packet_open (tracker_packet_open),
+    .tracker_owner       (tracker_owner),
     .report_done         (report_done),
     .rpt_valid           (rpt_valid),
     .rpt_ready           (rpt_ready),

@@ -11,6 +11,7 @@ module ttp_power_ctrl (
   input  logic        report_done,
   input  logic        drop_event,
   input  logic        tracker_packet_open,
+  input  logic        tracker_owner,
   input  logic        delta_active,
 
   output logic        hand_enable,
@@ -222,14 +223,13 @@ module ttp_power_ctrl (
   assign reset_window = ~trk_rst_n_q | (window_count_q != 4'd0);
 
   // domain gate enable
-  // The delta stream has no ready, so a beat or abort opens the gate from the cycle before it reaches
-  // the frame writer. The report valid in tracker_packet_open is qualified with this register, so a
-  // value that a stopped clock holds cannot open the gate again.
+  // Every term is always-on state, so none can be a value that a stopped clock holds. The delta stream
+  // has no ready, so a beat or abort opens the gate from the cycle before it reaches the frame writer.
   logic clock_enable_q;
   logic tracking_work;
 
-  assign tracking_work = (handed_count_q != done_count_q) | handed_pulse_q | tracker_packet_open |
-                         delta_active | reset_window | scan_mode;
+  assign tracking_work = (handed_count_q != done_count_q) | handed_pulse_q | tracker_owner | delta_active |
+                         reset_window | scan_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,6 +14,7 @@ module ttp_report_mux (
 
   input  logic        grant_block,
   output logic        tracker_packet_open,
+  output logic        tracker_owner,
   output logic        report_done,
 
   output logic        rpt_valid,
@@ -95,6 +96,7 @@ module ttp_report_mux (
 
   assign report_done = accept & select_last & (owner_q == TRACKER);
   assign tracker_packet_open = (owner_q == TRACKER) | trk_valid;
+  assign tracker_owner = (owner_q == TRACKER);
 
   // output register and skid entry, loaded straight from rpt_ready
   logic        out_valid_q;

@@ -15,6 +15,7 @@ module ttp_power_ctrl_tb;
   logic        report_done = 1'b0;
   logic        drop_event = 1'b0;
   logic        tracker_packet_open = 1'b0;
+  logic        tracker_owner = 1'b0;
   logic        delta_active = 1'b1;
   logic        hand_enable;
   logic        grant_block;
@@ -36,6 +37,7 @@ module ttp_power_ctrl_tb;
     .report_done         (report_done),
     .drop_event          (drop_event),
     .tracker_packet_open (tracker_packet_open),
+    .tracker_owner       (tracker_owner),
     .delta_active        (delta_active),
     .hand_enable         (hand_enable),
     .grant_block         (grant_block),
@@ -423,10 +425,12 @@ module ttp_power_ctrl_tb;
     wait_enable(1'b1, 1, "handed frame", waited);
     expect_enable(1'b1, 40, "frame outstanding");
     tracker_packet_open = 1'b1;
+    tracker_owner = 1'b1;
     expect_enable(1'b1, 10, "report open");
     @(negedge clk);
     report_done = 1'b1;
     tracker_packet_open = 1'b0;
+    tracker_owner = 1'b0;
     @(negedge clk);
     report_done = 1'b0;
     wait_enable(1'b0, 3, "report complete", waited);
@@ -461,13 +465,15 @@ module ttp_power_ctrl_tb;
     delta_active = 1'b0;
     expect_enable(1'b0, 10, "after the delta beat");
 
-    // an open packet alone holds the gate
+    // a packet that owns the report port alone holds the gate
     @(negedge clk);
     tracker_packet_open = 1'b1;
+    tracker_owner = 1'b1;
     wait_enable(1'b1, 1, "open packet", waited);
     expect_enable(1'b1, 20, "open packet");
     @(negedge clk);
     tracker_packet_open = 1'b0;
+    tracker_owner = 1'b0;
     wait_enable(1'b0, 1, "packet closed", waited);
 
     // scan mode opens the gate
@@ -486,6 +492,7 @@ module ttp_power_ctrl_tb;
     expect_sleep_stopped(10);
     delta_active = 1'b1;
     tracker_packet_open = 1'b1;
+    tracker_owner = 1'b1;
     repeat (30) begin
       @(posedge clk);
       #0.1;
@@ -493,6 +500,7 @@ module ttp_power_ctrl_tb;
     end
     delta_active = 1'b0;
     tracker_packet_open = 1'b0;
+    tracker_owner = 1'b0;
 
     // wake again from there
     @(negedge clk);
