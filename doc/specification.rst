@@ -659,12 +659,11 @@ Tracking clock
 The tracking domain is clocked through the domain gate ``u_trk_clock_gate``
 (``ttp_clock_gate``). Its enable pin is driven, with no logic between, by one
 register of the power controller, ``clock_enable_q``. The register is loaded
-from always-on registers and from the tracker's report valid qualified with
-the register itself (below), so a value that a stopped clock holds cannot
-open the gate, and the register stays right while the clock is stopped. The
-gate passes the clock edge that ends a cycle in which the register is 1. The
-register is loaded with 1 when the sleep sequence's clock term is on in the
-next cycle and at least one of these holds:
+from always-on registers only, so no value that a stopped clock holds can
+reach it, and it stays right while the clock is stopped. The gate passes the
+clock edge that ends a cycle in which the register is 1. The register is
+loaded with 1 when the sleep sequence's clock term is on in the next cycle
+and at least one of these holds:
 
 .. list-table::
    :header-rows: 1
@@ -674,8 +673,7 @@ next cycle and at least one of these holds:
    * - frame
      - the counts of frames handed over and completed differ, the handover
        pulse of a frame is still in the power controller's input register,
-       or a tracker packet is open (the report multiplexer owns the port for
-       the tracker, or the qualified tracker valid is high)
+       or the report multiplexer owns the report port for a tracker packet
    * - delta
      - ingest presents a delta beat or an abort to the frame writer in this
        cycle or the next
