@@ -11,8 +11,9 @@ requirements and the changed specification only, outside the work that made
 them (R3). The watershed's walks, which replaced its sweeps, were reviewed
 the same way (R4). A reading of release 1.0 against the requirements gave
 four more (R5). The tracking clock stop of release 1.2 was worked through the
-whole plan from the requirements before its RTL, and gave four more (R6). Each finding below is given with its failing case, its severity, the fix that was taken into the
-specification, and the test or run that covers it. The bench runs are the
+whole plan from the requirements before its RTL, and gave four more (R6).
+Each finding below is given with its failing case, its severity, the fix
+that was taken into the specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
 listed in ``signoff/pending`` and in the README.
 
