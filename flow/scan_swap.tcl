@@ -48,18 +48,30 @@ puts "scan: $swapped flops swapped, $kept scan flops from synthesis"
 
 # clock gates
 # The gates that synthesis inferred have their test enable tied low. Each takes scan_en, so that every
-# gated register is clocked while shifting.
+# gated register is clocked while shifting. A gate whose test enable the RTL drives (the domain gate,
+# on scan_en or scan_mode) keeps its own net.
 set gates 0
+set own_test_enable 0
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
   if {$net ne "NULL" && $net eq $scan_en} continue
+  set tied 1
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_tielo"} { set tied 0 }
+    }
+  }
+  if {!$tied} {
+    incr own_test_enable
+    continue
+  }
   $test_enable disconnect
   $test_enable connect $scan_en
   incr gates
 }
-puts "scan: $gates clock gates take scan_en"
+puts "scan: $gates clock gates take scan_en, $own_test_enable keep the test enable of the RTL"
 
 # ties left without a load
 foreach inst [[block] getInsts] {
