@@ -151,8 +151,9 @@ Always-on units
        reset, read side on clk_core
    * - ``ttp_ingest``
      - FIFO read, baseline SRAMs, delta stream and ``dlt_abort`` to
-       ``u_trk``, ``frame_handed`` pulse, touch, wake and idle, the
-       ``ingest_cfg_t`` latch
+       ``u_trk``, ``dlt_active`` (a beat or abort in this cycle or the
+       next) to the power controller, ``frame_handed`` pulse, touch, wake
+       and idle, the ``ingest_cfg_t`` latch
    * - ``ttp_cmd_decoder``
      - command input registers and skid room, packet parser, register
        accesses on ``ttp_config``, read responses to the report multiplexer
@@ -160,11 +161,19 @@ Always-on units
      - registers, defaults, counters and status inputs
    * - ``ttp_power_ctrl``
      - sleep and wake sequence, frame counters, ``hand_enable`` to ingest,
-       isolation enable, tracking clock enable, ``trk_rst_n``, ``pm_*``
-       outputs, the grant block for the report multiplexer
+       isolation enable, the domain gate's enable register
+       (``clock_enable_q``, high only while the tracking domain has work),
+       ``trk_rst_n``, ``pm_*`` outputs, the grant block for the report
+       multiplexer
    * - ``ttp_report_mux``
      - packet arbitration between the clamped tracker stream and read
        responses, output register and two-entry skid buffer on
-       ``rpt_ready``, ``tracker_packet_open`` and ``report_done`` pulse
+       ``rpt_ready``, ``tracker_packet_open``, ``tracker_owner`` (a
+       tracker packet holds the grant) and ``report_done`` pulse
    * - ``ttp_iso_clamp``
      - one ``sg13g2_and2_1`` per bit, clamps low
+
+The clamped report valid, ``drop_event`` and ``busy`` are ANDed with the
+domain gate's enable before the report multiplexer, the frame counters and
+the status register, because a tracking register holds its last value while
+the gated clock is stopped.
