@@ -50,6 +50,21 @@ puts "scan: $swapped flops swapped, $kept scan flops from synthesis"
 # The gates that synthesis inferred have their test enable tied low. Each takes scan_en, so that every
 # gated register is clocked while shifting. A gate whose test enable the RTL drives (the domain gate,
 # on scan_en or scan_mode) keeps its own net.
+proc tied_low {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_tielo"} { return 1 }
+    if {![string match sg13g2_buf_* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set gates 0
 set own_test_enable 0
 foreach inst [[block] getInsts] {
@@ -57,13 +72,7 @@ foreach inst [[block] getInsts] {
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
   if {$net ne "NULL" && $net eq $scan_en} continue
-  set tied 1
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_tielo"} { set tied 0 }
-    }
-  }
-  if {!$tied} {
+  if {$net ne "NULL" && ![tied_low $net]} {
     incr own_test_enable
     continue
   }
