@@ -1233,6 +1233,332 @@ def case_broken():
     return case
 
 
+# tracking clock stopped between frames
+
+SPOTS = [(4.0, 6.0), (4.5, 22.0), (5.0, 40.0), (4.0, 57.0), (16.0, 12.0), (17.0, 33.0), (27.0, 8.0),
+         (27.5, 50.0)]
+
+
+def spots(count, step, amplitude=2000):
+    """Separate contacts that drift a little each frame, so that every track is matched."""
+    return [(row + 0.15 * step, col + 0.2 * step, amplitude + 60 * k, 1.1)
+            for k, (row, col) in enumerate(SPOTS[:count])]
+
+
+def held_report(case, picture, lead, delay, sleep=False):
+    """The report of the frame before is held at the port while the given frame's first beats are sent.
+    rpt_ready rises lead cycles after the frame is queued, so the held packet ends and the domain goes
+    idle while the afe_sof beat comes through the FIFO. A read follows the release after delay cycles,
+    with a sleep request in the same cycle if asked."""
+    case.op(WAIT_OPEN_PACKET)
+    case.op(WAIT_CYCLES, 0, 64)
+    frame = case.begin_frame(picture)
+    if lead:
+        case.op(WAIT_CYCLES, 0, lead)
+    case.op(RPT_MODE, RPT_READY, 0)
+    if delay:
+        case.op(WAIT_CYCLES, 0, delay)
+    case.read(tm.REG_SCRATCH, 1, wait=False)
+    if sleep:
+        case.op(PM_REQUEST, 0, 1)
+    return frame
+
+
+def case_clock_stop_first_cycle():
+    case = Case("clock_stop_first_cycle", seed=21)
+    base = background(11)
+    case.power_on()
+    case.frame(panel(base, []))
+    case.frame(panel(base, spots(8, 0)))
+
+    # Each held report ends at a fixed time after the release, and the afe_sof beat reaches ingest at a
+    # time set by the clk_afe phase, so the lead sweeps the beat across the end of the report and the
+    # delay sweeps the read across it.
+    case.op(RPT_MODE, RPT_STALL, 0)
+    held = case.frame(panel(base, spots(8, 1)), wait=False)
+    expect_contacts(held["detail"], 8, "clock_stop_first_cycle")
+    for step in range(16):
+        frame = held_report(case, panel(base, spots(8, step + 2)), step, 2 + step % 6)
+        case.op(WAIT_TRACKER, 0, case.trk_packets)
+        case.op(WAIT_READ, 0, case.rd_packets)
+        case.read(tm.REG_STATUS, 1)
+        case.op(RPT_MODE, RPT_STALL, 0)
+        case.end_frame(frame, wait=False)
+        expect_contacts(frame["detail"], 8, "clock_stop_first_cycle step %d" % step)
+    case.op(WAIT_OPEN_PACKET)
+    case.op(RPT_MODE, RPT_READY, 0)
+    case.op(WAIT_TRACKER, 0, case.trk_packets)
+    case.read(tm.REG_FRAMES_IN, 4)
+    case.sim_us = 2000
+    case.end()
+    return case
+
+
+def case_clock_stop_report_held():
+    case = Case("clock_stop_report_held", seed=22)
+    base = background(12)
+    case.power_on()
+    case.frame(panel(base, []))
+    case.frame(panel(base, spots(2, 0)))
+
+    # a packet of three beats held at the port, with two reads queued behind it
+    case.op(RPT_MODE, RPT_STALL, 0)
+    frame = case.frame(panel(base, spots(2, 1)), wait=False)
+    assert len(frame["detail"].beats) == 3
+    case.op(WAIT_OPEN_PACKET)
+    case.op(WAIT_CYCLES, 0, 400)
+    case.read(tm.REG_SCRATCH, 1, wait=False)
+    case.read(tm.REG_FRAMES_IN, 2, wait=False)
+    case.op(WAIT_CYCLES, 0, 400)
+    case.op(RPT_MODE, RPT_READY, 0)
+    case.op(WAIT_TRACKER, 0, case.trk_packets)
+    case.op(WAIT_READ, 0, case.rd_packets)
+
+    # a packet of nine beats held after four, so that the rest waits inside the domain, and after
+    # eight, so that only its last beat waits at the port
+    for step, allowed in ((2, 4), (3, 8), (4, 0), (5, 6)):
+        case.op(RPT_MODE, RPT_ALLOW, allowed)
+        frame = case.frame(panel(base, spots(8, step)), wait=False)
+        assert len(frame["detail"].beats) == 9
+        case.op(WAIT_OPEN_PACKET)
+        case.op(WAIT_CYCLES, 0, 600)
+        case.read(tm.REG_ID, 1, wait=False)
+        case.op(WAIT_CYCLES, 0, 200)
+        case.op(RPT_MODE, RPT_READY, 0)
+        case.op(WAIT_TRACKER, 0, case.trk_packets)
+        case.op(WAIT_READ, 0, case.rd_packets)
+
+    # rpt_ready mostly low and random across the end of the packet
+    case.op(RPT_MODE, RPT_RANDOM, 900)
+    for step in range(6, 9):
+        case.frame(panel(base, spots(8, step)))
+        case.op(WAIT_CYCLES, 0, 100)
+    case.op(RPT_MODE, RPT_READY, 0)
+    case.read(tm.REG_FRAMES_IN, 4)
+    case.sim_us = 900
+    case.end()
+    return case
+
+
+def case_clock_stop_drop():
+    case = Case("clock_stop_drop", seed=23)
+    model = case.model
+    base = background(13)
+    case.power_on()
+    case.frame(panel(base, []))
+    case.frame(panel(base, spots(3, 0)))
+
+    # rpt_ready low while four frames come back to back: the fourth finds both delta buffers owned
+    case.op(RPT_MODE, RPT_STALL, 0)
+    for index in range(4):
+        case.frame(panel(base, spots(3, index + 1)), wait=False, dropped=(index == 3))
+    case.op(AFE_WAIT_IDLE)
+    case.op(WAIT_CYCLES, 0, 3000)
+    case.op(RPT_MODE, RPT_READY, 0)
+    case.op(WAIT_TRACKER, 0, case.trk_packets)
+    case.read(tm.REG_FRAMES_HANDED, 3)
+
+    # the counts have met, so the clock stops after the next report and a request is acknowledged
+    case.frame(panel(base, spots(3, 6)))
+    case.op(WAIT_CYCLES, 0, 200)
+    case.op(PM_REQUEST, 0, 1)
+    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    case.op(WAIT_CYCLES, 0, 2)
+    case.op(CHECK_ACK_RISES, 0, 1)
+    model.sleep()
+    case.read(tm.REG_STATUS, 1)
+    case.op(PM_REQUEST, 0, 0)
+    case.wake()
+
+    # the same with the request raised at once after the drop
+    case.op(RPT_MODE, RPT_STALL, 0)
+    for index in range(4):
+        case.frame(panel(base, spots(3, index + 7)), wait=False, dropped=(index == 3))
+    case.op(AFE_WAIT_IDLE)
+    case.op(WAIT_CYCLES, 0, 3000)
+    case.op(PM_REQUEST, 0, 1)
+    case.op(WAIT_CYCLES, 0, 200)
+    case.op(CHECK_PM, PM_ACK, 0)
+    case.op(RPT_MODE, RPT_READY, 0)
+    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    case.op(CHECK_TRACKER, 0, case.trk_packets)
+    model.sleep()
+    case.op(PM_REQUEST, 0, 0)
+    case.wake()
+    case.frame(panel(base, spots(3, 12)))
+    case.frame(panel(base, spots(3, 13)))
+    case.read(tm.REG_FRAMES_HANDED, 3)
+    case.sim_us = 900
+    case.end()
+    return case
+
+
+def case_clock_stop_afe_reset():
+    case = Case("clock_stop_afe_reset", seed=24)
+    model = case.model
+    base = background(14)
+    case.power_on()
+    case.frame(panel(base, []))
+    case.frame(panel(base, spots(3, 0)))
+
+    # rst_afe_n in a handed frame, then a frame whose report must let the clock stop
+    for step, beats in ((1, 250), (3, 500)):
+        frame = case.cut_frame(steady(model), beats)
+        assert frame["handed"]
+        case.op(RESET_AFE, 0, 0)
+        case.op(AFE_ABORT)
+        model.abort_frame(frame, frame["raw"], beats)
+        case.op(WAIT_CYCLES, 0, 24)
+        case.op(RESET_AFE, 0, 1)
+        case.op(WAIT_CYCLES, 0, 64)
+        case.read(tm.REG_FRAMES_HANDED, 3)
+        case.frame(panel(base, spots(3, step)))
+
+    # rst_afe_n in a handed frame, then a sleep request with no frame after it
+    frame = case.cut_frame(steady(model), 300)
+    case.op(RESET_AFE, 0, 0)
+    case.op(AFE_ABORT)
+    model.abort_frame(frame, frame["raw"], 300)
+    case.op(WAIT_CYCLES, 0, 24)
+    case.op(RESET_AFE, 0, 1)
+    case.op(WAIT_CYCLES, 0, 64)
+    case.op(PM_REQUEST, 0, 1)
+    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    model.sleep()
+    case.read(tm.REG_FRAMES_HANDED, 3)
+    case.op(PM_REQUEST, 0, 0)
+    case.wake()
+    case.frame(panel(base, spots(3, 5)))
+    case.frame(panel(base, spots(3, 6)))
+    case.sim_us = 500
+    case.end()
+    return case
+
+
+def case_clock_stop_sleep():
+    case = Case("clock_stop_sleep", seed=25)
+    model = case.model
+    base = background(15)
+    case.power_on()
+    case.frame(panel(base, []))
+    case.frame(panel(base, spots(2, 0)))
+
+    # With the clock stopped, a STATUS read taken two cycles before, one before, in and one after the
+    # cycle in which the registered request is first seen. pm_sleep_ack rises at least four cycles after
+    # that, so every read sees the block awake.
+    step = 1
+    for order in ("read first", "read and wait", "together", "request first"):
+        case.op(WAIT_CYCLES, 0, 200)
+        if order == "request first":
+            case.op(PM_REQUEST, 0, 1)
+            case.read(tm.REG_STATUS, 1, wait=False)
+        else:
+            case.read(tm.REG_STATUS, 1, wait=False)
+            if order == "read and wait":
+                case.op(WAIT_CYCLES, 0, 1)
+            elif order == "read first":
+                case.op(WAIT_CYCLES, 0, 2)
+            case.op(PM_REQUEST, 0, 1)
+        case.op(WAIT_READ, 0, case.rd_packets)
+        case.op(WAIT_PM, PM_ACK, PM_ACK)
+        model.sleep()
+        case.read(tm.REG_STATUS, 1)
+        case.op(PM_REQUEST, 0, 0)
+        case.wake()
+        case.frame(panel(base, spots(2, step)))
+        step += 1
+
+    # a read in the first cycle after the clock stops at the end of a held report, alone and with a
+    # sleep request in the same cycle
+    case.op(RPT_MODE, RPT_STALL, 0)
+    held = case.frame(panel(base, spots(8, step)), wait=False)
+    for index in range(8):
+        sleep = index % 2 == 1
+        case.op(WAIT_OPEN_PACKET)
+        case.op(WAIT_CYCLES, 0, 64)
+        case.op(RPT_MODE, RPT_READY, 0)
+        case.op(WAIT_CYCLES, 0, 2 + index // 2 * 2)
+        case.read(tm.REG_SCRATCH, 1, wait=False)
+        if sleep:
+            case.op(PM_REQUEST, 0, 1)
+        case.op(WAIT_TRACKER, 0, case.trk_packets)
+        case.op(WAIT_READ, 0, case.rd_packets)
+        if sleep:
+            case.op(WAIT_PM, PM_ACK, PM_ACK)
+            model.sleep()
+            case.op(PM_REQUEST, 0, 0)
+            case.wake()
+        step += 1
+        case.op(RPT_MODE, RPT_STALL, 0)
+        held = case.frame(panel(base, spots(8, step)), wait=False)
+    case.op(WAIT_OPEN_PACKET)
+    case.op(RPT_MODE, RPT_READY, 0)
+    case.op(WAIT_TRACKER, 0, case.trk_packets)
+    case.read(tm.REG_FRAMES_IN, 4)
+    case.sim_us = 900
+    case.end()
+    return case
+
+
+def case_clock_stop_resets():
+    case = Case("clock_stop_resets", seed=26)
+    model = case.model
+    base = background(16)
+    case.power_on()
+    case.write(tm.REG_SCRATCH, [0x600D0001])
+    case.frame(panel(base, []))
+    case.frame(panel(base, spots(3, 0)))
+
+    # rst_afe_n with the clock stopped: the next frame waits at the port through the reset, and a write
+    # of nine words to unmapped addresses runs across the release
+    case.op(WAIT_CYCLES, 0, 200)
+    case.op(RESET_AFE, 0, 0)
+    following = case.begin_frame(panel(base, spots(3, 1)))
+    case.op(WAIT_CYCLES, 0, 24)
+    case.write(0x30, [0x600D0002] * 8, wait=False)
+    case.op(RESET_AFE, 0, 1)
+    case.end_frame(following)
+    case.read(tm.REG_SCRATCH, 1)
+    case.frame(panel(base, spots(3, 2)))
+
+    # rst_core_n with the clock stopped: a load frame and a read wait at the ports through the reset
+    case.op(WAIT_CYCLES, 0, 200)
+    case.op(RESET_CORE, 0, 0)
+    model.reset_core()
+    load = case.begin_frame(panel(base, spots(3, 3)))
+    case.read(tm.REG_SCRATCH, 2, wait=False)
+    case.op(WAIT_CYCLES, 0, 20)
+    case.op(RESET_CORE, 0, 1)
+    case.end_frame(load)
+    assert not load["handed"]
+    case.op(WAIT_READ, 0, case.rd_packets)
+    case.wake()
+    case.frame(panel(base, spots(3, 4)))
+    case.frame(panel(base, spots(3, 5)))
+
+    # both again while asleep after the clock had stopped
+    case.op(WAIT_CYCLES, 0, 200)
+    case.op(PM_REQUEST, 0, 1)
+    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    model.sleep()
+    case.op(RESET_AFE, 0, 0)
+    case.op(WAIT_CYCLES, 0, 24)
+    case.op(RESET_AFE, 0, 1)
+    case.op(RESET_CORE, 0, 0)
+    model.reset_core()
+    case.op(WAIT_CYCLES, 0, 20)
+    case.op(RESET_CORE, 0, 1)
+    case.op(HOLD_QUIET, 0, 50)
+    case.op(PM_REQUEST, 0, 0)
+    case.wake()
+    case.frame(panel(base, spots(3, 6)))
+    case.frame(panel(base, spots(3, 7)))
+    case.read(tm.REG_FRAMES_IN, 5)
+    case.sim_us = 700
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1248,6 +1574,12 @@ CASES = {
     "watershed_spiral": case_watershed_spiral,
     "watershed_peaks": case_watershed_peaks,
     "watershed_nested": case_watershed_nested,
+    "clock_stop_first_cycle": case_clock_stop_first_cycle,
+    "clock_stop_report_held": case_clock_stop_report_held,
+    "clock_stop_drop": case_clock_stop_drop,
+    "clock_stop_afe_reset": case_clock_stop_afe_reset,
+    "clock_stop_sleep": case_clock_stop_sleep,
+    "clock_stop_resets": case_clock_stop_resets,
 }
 
 
