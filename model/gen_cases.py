@@ -1245,25 +1245,6 @@ def spots(count, step, amplitude=2000):
             for k, (row, col) in enumerate(SPOTS[:count])]
 
 
-def held_report(case, picture, lead, delay, sleep=False):
-    """The report of the frame before is held at the port while the given frame's first beats are sent.
-    rpt_ready rises lead cycles after the frame is queued, so the held packet ends and the domain goes
-    idle while the afe_sof beat comes through the FIFO. A read follows the release after delay cycles,
-    with a sleep request in the same cycle if asked."""
-    case.op(WAIT_OPEN_PACKET)
-    case.op(WAIT_CYCLES, 0, 64)
-    frame = case.begin_frame(picture)
-    if lead:
-        case.op(WAIT_CYCLES, 0, lead)
-    case.op(RPT_MODE, RPT_READY, 0)
-    if delay:
-        case.op(WAIT_CYCLES, 0, delay)
-    case.read(tm.REG_SCRATCH, 1, wait=False)
-    if sleep:
-        case.op(PM_REQUEST, 0, 1)
-    return frame
-
-
 def case_clock_stop_first_cycle():
     case = Case("clock_stop_first_cycle", seed=21)
     base = background(11)
@@ -1271,25 +1252,24 @@ def case_clock_stop_first_cycle():
     case.frame(panel(base, []))
     case.frame(panel(base, spots(8, 0)))
 
-    # Each held report ends at a fixed time after the release, and the afe_sof beat reaches ingest at a
-    # time set by the clk_afe phase, so the lead sweeps the beat across the end of the report and the
-    # delay sweeps the read across it.
-    case.op(RPT_MODE, RPT_STALL, 0)
-    held = case.frame(panel(base, spots(8, 1)), wait=False)
-    expect_contacts(held["detail"], 8, "clock_stop_first_cycle")
+    # The next frame is queued a sweep of cycles after the fifth beat of a report, so that its afe_sof
+    # beat reaches ingest around the end of that report, where the clock stops. A read is taken in
+    # the second cycle after the report's last beat, the first in which the clock is stopped.
+    frame = case.frame(panel(base, spots(8, 1)), wait=False)
+    expect_contacts(frame["detail"], 8, "clock_stop_first_cycle")
     for step in range(16):
-        frame = held_report(case, panel(base, spots(8, step + 2)), step, 2 + step % 6)
+        count = 8 - step % 2
+        case.op(WAIT_RPT_BEATS, 0, 5)
+        case.op(WAIT_CYCLES, 0, 6 + step // 2 % 4)
+        following = case.begin_frame(panel(base, spots(count, step + 2)))
         case.op(WAIT_TRACKER, 0, case.trk_packets)
+        case.read(tm.REG_STATUS, 1, wait=False)
         case.op(WAIT_READ, 0, case.rd_packets)
-        case.read(tm.REG_STATUS, 1)
-        case.op(RPT_MODE, RPT_STALL, 0)
-        case.end_frame(frame, wait=False)
-        expect_contacts(frame["detail"], 8, "clock_stop_first_cycle step %d" % step)
-    case.op(WAIT_OPEN_PACKET)
-    case.op(RPT_MODE, RPT_READY, 0)
+        case.end_frame(following, wait=False)
+        expect_contacts(following["detail"], count, "clock_stop_first_cycle step %d" % step)
     case.op(WAIT_TRACKER, 0, case.trk_packets)
     case.read(tm.REG_FRAMES_IN, 4)
-    case.sim_us = 2000
+    case.sim_us = 1500
     case.end()
     return case
 
@@ -1468,20 +1448,17 @@ def case_clock_stop_sleep():
         case.frame(panel(base, spots(2, step)))
         step += 1
 
-    # a read in the first cycle after the clock stops at the end of a held report, alone and with a
-    # sleep request in the same cycle
-    case.op(RPT_MODE, RPT_STALL, 0)
-    held = case.frame(panel(base, spots(8, step)), wait=False)
-    for index in range(8):
+    # a read in the first cycle in which the clock is stopped after a report, and one and two cycles
+    # later, alone and with a sleep request in the same cycle
+    for index in range(6):
         sleep = index % 2 == 1
-        case.op(WAIT_OPEN_PACKET)
-        case.op(WAIT_CYCLES, 0, 64)
-        case.op(RPT_MODE, RPT_READY, 0)
-        case.op(WAIT_CYCLES, 0, 2 + index // 2 * 2)
-        case.read(tm.REG_SCRATCH, 1, wait=False)
+        case.frame(panel(base, spots(8, step)), wait=False)
+        case.op(WAIT_TRACKER, 0, case.trk_packets)
+        if index >= 2:
+            case.op(WAIT_CYCLES, 0, index // 2)
+        case.read(tm.REG_STATUS, 1, wait=False)
         if sleep:
             case.op(PM_REQUEST, 0, 1)
-        case.op(WAIT_TRACKER, 0, case.trk_packets)
         case.op(WAIT_READ, 0, case.rd_packets)
         if sleep:
             case.op(WAIT_PM, PM_ACK, PM_ACK)
@@ -1489,11 +1466,6 @@ def case_clock_stop_sleep():
             case.op(PM_REQUEST, 0, 0)
             case.wake()
         step += 1
-        case.op(RPT_MODE, RPT_STALL, 0)
-        held = case.frame(panel(base, spots(8, step)), wait=False)
-    case.op(WAIT_OPEN_PACKET)
-    case.op(RPT_MODE, RPT_READY, 0)
-    case.op(WAIT_TRACKER, 0, case.trk_packets)
     case.read(tm.REG_FRAMES_IN, 4)
     case.sim_us = 900
     case.end()

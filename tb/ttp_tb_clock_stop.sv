@@ -28,6 +28,7 @@ module ttp_tb_clock_stop (
                            ttp_tb.dut.u_trk.u_frame_writer.in_valid_q};
   wire [74:0] trk_snapshot = {trk_rpt_data, trk_outputs, trk_states};
   wire trk_rst_n = ttp_tb.dut.trk_rst_n;
+  wire delta_sof = ttp_tb.dut.u_trk.dlt_valid === 1'b1 && ttp_tb.dut.u_trk.dlt_sof === 1'b1;
   wire delta_offered = ttp_tb.dut.u_trk.dlt_valid === 1'b1 || ttp_tb.dut.u_trk.dlt_abort === 1'b1;
 
   // clock counts
@@ -56,6 +57,7 @@ module ttp_tb_clock_stop (
   int first_cycle_beats = 0;
   int first_cycle_commands = 0;
   bit first_stopped_edge = 1'b0;
+  int beat_watch = 0;
 
   always @(negedge trk_rst_n)
     reset_fell = 1'b1;
@@ -89,7 +91,15 @@ module ttp_tb_clock_stop (
     if (reset_low_cycles >= 2 && trk_outputs !== '0)
       ttp_tb.fail($sformatf("tracking outputs %b in reset", trk_outputs));
 
-    // length of each stop while awake, and what ended it
+      // Length of each stop while awake, and whether a new frame ended it. Ingest hands a frame over
+    // some cycles before its first delta beat, so that beat is looked for over the next 16 edges.
+    if (beat_watch != 0) begin
+      beat_watch = closed ? 0 : beat_watch - 1;
+      if (delta_sof) begin
+        first_cycle_beats++;
+        beat_watch = 0;
+      end
+    end
     first_stopped_edge = 1'b0;
     if (closed && reset_high) begin
       stop_length++;
@@ -99,8 +109,14 @@ module ttp_tb_clock_stop (
         stops++;
         if (shortest_stop == 0 || stop_length < shortest_stop)
           shortest_stop = stop_length;
-        if (stop_length == 1 && ttp_tb.dut.u_trk.dlt_valid === 1'b1)
-          first_cycle_beats++;
+        if (stop_length == 1) begin
+          if (delta_sof)
+            first_cycle_beats++;
+          else
+            beat_watch = 16;
+        end
+        if ($test$plusargs("clock_stop_trace"))
+          $display("clock stop of %0d cycles ends at %0t, delta sof %b", stop_length, $time, delta_sof);
       end
       stop_length = 0;
     end
@@ -188,25 +204,28 @@ module ttp_tb_clock_stop (
     end
 
   // with +clock_stop_force, one tracking register is forced to change during a stop
+  logic forced_value;
+
   initial
     if (force_register) begin
       wait (ttp_tb.trk_packets_done >= 1);
       wait (stop_length >= 8);
       @(posedge CLK);
       #1;
-      force ttp_tb.dut.u_trk.u_trk_seq.busy = ~ttp_tb.dut.u_trk.u_trk_seq.busy;
+      forced_value = ~ttp_tb.dut.u_trk.u_trk_seq.busy;
+      force ttp_tb.dut.u_trk.u_trk_seq.busy = forced_value;
       @(negedge CLK);
       @(negedge CLK);
       release ttp_tb.dut.u_trk.u_trk_seq.busy;
     end
 
   final begin
-    $display("clock stops while awake: %0d, shortest %0d cycles, %0d ended by a delta beat after one cycle, %0d commands taken in the first stopped cycle",
+    $display("clock stops while awake: %0d, shortest %0d cycles, %0d of one cycle ended by a new frame, %0d commands taken in the first stopped cycle",
              stops, shortest_stop, first_cycle_beats, first_cycle_commands);
     $display("FIGURE trk_clock_share %0.4f", core_cycles == 0 ? 0.0 : real'(tracking_cycles) / real'(core_cycles));
     // the bench has printed its verdict by now, so a miss here is a line of its own
     if (expect_first && (first_cycle_beats == 0 || first_cycle_commands == 0))
-      $display("BENCH FAIL: no delta beat or no command met the first cycle of a stop");
+      $display("BENCH FAIL: no new frame or no command met the first cycle of a stop");
   end
 
 endmodule
