@@ -88,3 +88,43 @@ sleep_clock_fail:
 	  grep '^BENCH FAIL' $$log || { echo "forced $$mode: the check did not fail"; exit 1; }; \
 	  grep -q '^BENCH FAIL: tracking clock ran' $$log || exit 1; \
 	done
+
+# The clock stop check (tb/ttp_tb_clock_stop.sv) on the new cases and the nine sign-off runs. Every run
+# expects the clock to stop within CLOCK_STOP_EXPECT cycles of the report of the newest frame and of a
+# wake, and prints the share of clk_core cycles in which the tracking clock ran.
+CLOCK_STOP_DIR := $(EXTRA_DIR)_clock_stop
+CLOCK_STOP_EXPECT ?= 16
+CLOCK_STOP_CASES ?= clock_stop_first_cycle clock_stop_report_held clock_stop_drop clock_stop_afe_reset \
+  clock_stop_sleep clock_stop_resets workload resets backpressure sleep labels dense large watershed registers
+
+.PHONY: clock_stop clock_stop_build clock_stop_check_fail
+
+clock_stop_build:
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(CLOCK_STOP_DIR) BOUND_CASES= \
+	  EXTRA_FILES=tb/ttp_tb_clock_stop.sv > $(CLOCK_STOP_DIR).log 2>&1 || { tail -20 $(CLOCK_STOP_DIR).log; exit 1; }
+
+clock_stop: clock_stop_build
+	@failed=0; \
+	printf '%-24s %8s  %s\n' run share result; \
+	for name in $(CLOCK_STOP_CASES); do \
+	  log=$(CLOCK_STOP_DIR)/$$name.log; \
+	  more=; test $$name = clock_stop_first_cycle && more=+clock_stop_first; \
+	  $(CLOCK_STOP_DIR)/obj/Vttp_tb +test=$$name +period_ns=6.45 +clock_stop_expect=$(CLOCK_STOP_EXPECT) $$more \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  share=$$(sed -n 's/^FIGURE trk_clock_share \([0-9.]*\)$$/\1/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log && [ -n "$$share" ]; then \
+	    result=pass; \
+	  else \
+	    failed=1; result="FAIL: $$(grep -m1 '^BENCH FAIL' $$log || echo "exit $$status, no verdict or figure")"; \
+	  fi; \
+	  printf '%-24s %8s  %s\n' $$name "$${share:-none}" "$$result"; \
+	done; \
+	test $$failed -eq 0
+
+# a tracking register forced to change while the clock is stopped must fail the check
+clock_stop_check_fail: clock_stop_build
+	@log=$(CLOCK_STOP_DIR)/forced.log; \
+	$(CLOCK_STOP_DIR)/obj/Vttp_tb +test=clock_stop_report_held +period_ns=6.45 +clock_stop_force > $$log 2>&1; \
+	grep -m1 '^BENCH FAIL' $$log || { echo "forced register: the check did not fail"; exit 1; }; \
+	grep -q '^BENCH FAIL: tracking register changed while the clock was stopped' $$log
