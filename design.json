@@ -36,10 +36,10 @@
     "top": "ttp_tb",
     "files": ["tb/ttp_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/workload", "tests/cases/resets", "tests/cases/backpressure", "tests/cases/sleep", "tests/cases/labels", "tests/cases/dense", "tests/cases/large", "tests/cases/watershed", "tests/cases/registers"],
+    "data": ["tests/cases/workload", "tests/cases/resets", "tests/cases/backpressure", "tests/cases/sleep", "tests/cases/labels", "tests/cases/dense", "tests/cases/large", "tests/cases/watershed", "tests/cases/registers", "tests/cases/clock_stop_first_cycle", "tests/cases/clock_stop_drop", "tests/cases/clock_stop_sleep"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=resets", "+test=backpressure", "+test=sleep", "+test=labels", "+test=dense", "+test=large", "+test=watershed", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=backpressure", "+test=sleep", "+test=labels", "+test=dense", "+test=large", "+test=watershed", "+test=registers", "+test=clock_stop_first_cycle", "+test=clock_stop_drop", "+test=clock_stop_sleep"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ttp_model.py",

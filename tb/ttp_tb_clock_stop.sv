@@ -8,13 +8,15 @@ module ttp_tb_clock_stop (
   input logic GCLK
 );
 
-  // cycles after a report or a wake within which the clock must stop, 0 for no such check
+  // cycles after a report and after a wake within which the clock must stop, 0 for no such check
   int expect_cycles = 0;
+  int wake_cycles = 0;
   bit expect_first = 1'b0;
   bit force_register = 1'b0;
 
   initial begin
     void'($value$plusargs("clock_stop_expect=%d", expect_cycles));
+    void'($value$plusargs("clock_stop_wake=%d", wake_cycles));
     expect_first = $test$plusargs("clock_stop_first");
     force_register = $test$plusargs("clock_stop_force");
   end
@@ -151,14 +153,15 @@ module ttp_tb_clock_stop (
   int packet_frame = 0;
   bit armed = 1'b0;
   int armed_left = 0;
+  int armed_limit = 0;
   int armed_afe = 0;
   string armed_at;
   bit previous_ack = 1'b0;
 
   always @(posedge CLK) begin
     bit report_taken;
-    bit arm;
-    arm = 1'b0;
+    int arm;
+    arm = 0;
     report_taken = ttp_tb.rpt_valid === 1'b1 && ttp_tb.rpt_ready === 1'b1 && ttp_tb.rst_core_n === 1'b1;
     if (report_taken && armed)
       armed = 1'b0;
@@ -170,36 +173,41 @@ module ttp_tb_clock_stop (
     if (report_taken && ttp_tb.rpt_last === 1'b1) begin
       in_packet = 1'b0;
       if (!packet_is_read && packet_frame == sof_taken % 4096) begin
-        arm = 1'b1;
+        arm = expect_cycles;
         armed_at = $sformatf("the report of frame %0d", packet_frame);
       end
     end
     if (ttp_tb.cmd_valid === 1'b1 && ttp_tb.cmd_ready === 1'b1)
       armed = 1'b0;
     if (previous_ack && ttp_tb.pm_sleep_ack === 1'b0) begin
-      arm = 1'b1;
+      arm = wake_cycles;
       armed_at = "the wake";
     end
     previous_ack = ttp_tb.pm_sleep_ack === 1'b1;
     if (ttp_tb.rst_core_n !== 1'b1) begin
       in_packet = 1'b0;
       armed = 1'b0;
-      arm = 1'b0;
+      arm = 0;
     end
-    if (arm && expect_cycles > 0) begin
+    if (arm > 0) begin
       armed = 1'b1;
-      armed_left = expect_cycles;
+      armed_limit = arm;
+      armed_left = arm;
       armed_afe = afe_transfers;
     end
   end
 
+  int longest_wait = 0;
+
   always @(negedge CLK)
     if (armed) begin
+      if (closed && armed_limit - armed_left + 1 > longest_wait)
+        longest_wait = armed_limit - armed_left + 1;
       if (closed || afe_transfers != armed_afe) begin
         armed = 1'b0;
       end else if (--armed_left == 0) begin
         armed = 1'b0;
-        ttp_tb.fail($sformatf("tracking clock still running %0d cycles after %s", expect_cycles, armed_at));
+        ttp_tb.fail($sformatf("tracking clock still running %0d cycles after %s", armed_limit, armed_at));
       end
     end
 
@@ -222,6 +230,8 @@ module ttp_tb_clock_stop (
   final begin
     $display("clock stops while awake: %0d, shortest %0d cycles, %0d of one cycle ended by a new frame, %0d commands taken in the first stopped cycle",
              stops, shortest_stop, first_cycle_beats, first_cycle_commands);
+    if (expect_cycles > 0 || wake_cycles > 0)
+      $display("clock stopped at most %0d cycles after a report or a wake", longest_wait);
     $display("FIGURE trk_clock_share %0.4f", core_cycles == 0 ? 0.0 : real'(tracking_cycles) / real'(core_cycles));
     // the bench has printed its verdict by now, so a miss here is a line of its own
     if (expect_first && (first_cycle_beats == 0 || first_cycle_commands == 0))
