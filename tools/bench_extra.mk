@@ -90,10 +90,11 @@ sleep_clock_fail:
 	done
 
 # The clock stop check (tb/ttp_tb_clock_stop.sv) on the new cases and the nine sign-off runs. Every run
-# expects the clock to stop within CLOCK_STOP_EXPECT cycles of the report of the newest frame and of a
-# wake, and prints the share of clk_core cycles in which the tracking clock ran.
+# expects the clock to stop within CLOCK_STOP_EXPECT cycles of the report of the newest frame and within
+# CLOCK_STOP_WAKE cycles of a wake, and prints the share of clk_core cycles in which the tracking clock ran.
 CLOCK_STOP_DIR := $(EXTRA_DIR)_clock_stop
-CLOCK_STOP_EXPECT ?= 16
+CLOCK_STOP_EXPECT ?= 4
+CLOCK_STOP_WAKE ?= 12
 CLOCK_STOP_CASES ?= clock_stop_first_cycle clock_stop_report_held clock_stop_drop clock_stop_afe_reset \
   clock_stop_sleep clock_stop_resets workload resets backpressure sleep labels dense large watershed registers
 
@@ -109,7 +110,8 @@ clock_stop: clock_stop_build
 	for name in $(CLOCK_STOP_CASES); do \
 	  log=$(CLOCK_STOP_DIR)/$$name.log; \
 	  more=; test $$name = clock_stop_first_cycle && more=+clock_stop_first; \
-	  $(CLOCK_STOP_DIR)/obj/Vttp_tb +test=$$name +period_ns=6.45 +clock_stop_expect=$(CLOCK_STOP_EXPECT) $$more \
+	  $(CLOCK_STOP_DIR)/obj/Vttp_tb +test=$$name +period_ns=6.45 +clock_stop_expect=$(CLOCK_STOP_EXPECT) \
+	    +clock_stop_wake=$(CLOCK_STOP_WAKE) $$more \
 	    > $$log 2>&1; \
 	  status=$$?; \
 	  share=$$(sed -n 's/^FIGURE trk_clock_share \([0-9.]*\)$$/\1/p' $$log); \
