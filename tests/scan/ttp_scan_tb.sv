@@ -11,6 +11,7 @@ module ttp_scan_tb;
   logic        shift_clk = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        scan_mode = 1'b1;
+  logic        scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   logic        afe_ready;
   logic        cmd_ready;
@@ -45,13 +46,14 @@ module ttp_scan_tb;
     .pm_sleep_ack (pm_sleep_ack),
     .pm_wake      (pm_wake),
     .pm_idle      (pm_idle),
-    .scan_en      (1'b1),
+    .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
 
   `include "power_probes.svh"
+  `include "enable_probe.svh"
 
   always #(SHIFT_NS / 2.0) shift_clk = ~shift_clk;
 
@@ -96,6 +98,10 @@ module ttp_scan_tb;
     int total;
     logic [15:0] expected;
     bit failed;
+    logic [15:0] captured_from [];
+    logic [15:0] unloaded [];
+    logic enable_loaded;
+    bit capture_failed;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -176,6 +182,47 @@ module ttp_scan_tb;
                                                   first_got[chain], first_expected[chain]) : "",
                chain_failed ? "FAIL" : "PASS");
     end
+    // One capture with the domain gate's enable register loaded with 0: chains 1 and 2 shift zeros and
+    // the others random bits, scan_en falls for one edge, and the tracking chains must have captured.
+    if ($test$plusargs("capture_gate_scan_en"))
+      force dut.\u_trk_clock_gate/u_cell .SCE = scan_en;
+    captured_from = new[longest + 1];
+    for (int cycle = 1; cycle <= longest; cycle++) begin
+      captured_from[cycle] = 16'($urandom());
+      captured_from[cycle][2:1] = 2'b00;
+      scan_in = captured_from[cycle];
+      @(negedge shift_clk);
+    end
+    enable_loaded = domain_enable_q;
+    scan_en = 1'b0;
+    @(negedge shift_clk);
+    scan_en = 1'b1;
+    unloaded = new[longest];
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      unloaded[cycle] = scan_out;
+      scan_in = '0;
+      @(negedge shift_clk);
+    end
+
+    // a flop that kept its loaded bit did not capture, unless its next state happened to equal it
+    capture_failed = enable_loaded !== 1'b0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int length;
+      int kept;
+      length = CHAIN_LENGTH[chain];
+      kept = 0;
+      for (int position = 0; position < length; position++)
+        if (unloaded[length - 1 - position][chain] === (captured_from[longest - position][chain] ^ CHAIN_INVERTED[chain]))
+          kept++;
+      if (chain >= FIRST_TRACKING_CHAIN && kept == length)
+        capture_failed = 1'b1;
+      $display("capture chain %2d: %4d of %4d flops changed%s", chain, length - kept, length,
+               chain >= FIRST_TRACKING_CHAIN && kept == length ? ", none captured: FAIL" : "");
+    end
+    $display("capture with the domain gate's enable register loaded with %b: %s", enable_loaded,
+             capture_failed ? "FAIL" : "PASS");
+    failed |= capture_failed;
+
     if (premise_breaks != 0) begin
       failed = 1'b1;
       $display("power controller zero load: trk_rst_n_q 0 and iso_en_q 1 did not hold, %0d cycles from cycle %0d: FAIL",
