@@ -1339,10 +1339,12 @@ def case_clock_stop_drop():
     case.read(tm.REG_FRAMES_HANDED, 3)
 
     # the counts have met, so the clock stops after the next report and a request is acknowledged
+    # within eight cycles
     case.frame(panel(base, spots(3, 6)))
     case.op(WAIT_CYCLES, 0, 200)
     case.op(PM_REQUEST, 0, 1)
-    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    case.op(WAIT_CYCLES, 0, 7)
+    case.op(CHECK_PM, PM_ACK, PM_ACK)
     case.op(WAIT_CYCLES, 0, 2)
     case.op(CHECK_ACK_RISES, 0, 1)
     model.sleep()
@@ -1403,7 +1405,8 @@ def case_clock_stop_afe_reset():
     case.op(RESET_AFE, 0, 1)
     case.op(WAIT_CYCLES, 0, 64)
     case.op(PM_REQUEST, 0, 1)
-    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    case.op(WAIT_CYCLES, 0, 7)
+    case.op(CHECK_PM, PM_ACK, PM_ACK)
     model.sleep()
     case.read(tm.REG_FRAMES_HANDED, 3)
     case.op(PM_REQUEST, 0, 0)
@@ -1425,7 +1428,8 @@ def case_clock_stop_sleep():
 
     # With the clock stopped, a STATUS read taken two cycles before, one before, in and one after the
     # cycle in which the registered request is first seen. pm_sleep_ack rises at least four cycles after
-    # that, so every read sees the block awake.
+    # that, so every read sees the block awake. No frame is outstanding, so the request is acknowledged
+    # within eight cycles.
     step = 1
     for order in ("read first", "read and wait", "together", "request first"):
         case.op(WAIT_CYCLES, 0, 200)
@@ -1439,9 +1443,11 @@ def case_clock_stop_sleep():
             elif order == "read first":
                 case.op(WAIT_CYCLES, 0, 2)
             case.op(PM_REQUEST, 0, 1)
+        case.op(WAIT_CYCLES, 0, 7)
+        case.op(CHECK_PM, PM_ACK, PM_ACK)
         case.op(WAIT_READ, 0, case.rd_packets)
-        case.op(WAIT_PM, PM_ACK, PM_ACK)
         model.sleep()
+        case.op(HOLD_QUIET, 0, 50)
         case.read(tm.REG_STATUS, 1)
         case.op(PM_REQUEST, 0, 0)
         case.wake()

@@ -93,7 +93,7 @@ module ttp_tb_clock_stop (
     if (reset_low_cycles >= 2 && trk_outputs !== '0)
       ttp_tb.fail($sformatf("tracking outputs %b in reset", trk_outputs));
 
-      // Length of each stop while awake, and whether a new frame ended it. Ingest hands a frame over
+    // Length of each stop while awake, and whether a new frame ended it. Ingest hands a frame over
     // some cycles before its first delta beat, so that beat is looked for over the next 16 edges.
     if (beat_watch != 0) begin
       beat_watch = closed ? 0 : beat_watch - 1;
@@ -117,8 +117,6 @@ module ttp_tb_clock_stop (
           else
             beat_watch = 16;
         end
-        if ($test$plusargs("clock_stop_trace"))
-          $display("clock stop of %0d cycles ends at %0t, delta sof %b", stop_length, $time, delta_sof);
       end
       stop_length = 0;
     end
