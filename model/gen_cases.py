@@ -1294,8 +1294,8 @@ def case_clock_stop_report_held():
     case.op(WAIT_TRACKER, 0, case.trk_packets)
     case.op(WAIT_READ, 0, case.rd_packets)
 
-    # a packet of nine beats held after four, so that the rest waits inside the domain, and after
-    # eight, so that only its last beat waits at the port
+    # packets of nine beats held after 4, 8, 0 and 6 beats: after 8 only the last beat waits, at the
+    # port, and after fewer the rest of the packet also waits inside the domain
     for step, allowed in ((2, 4), (3, 8), (4, 0), (5, 6)):
         case.op(RPT_MODE, RPT_ALLOW, allowed)
         frame = case.frame(panel(base, spots(8, step)), wait=False)
