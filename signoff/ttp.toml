@@ -28,6 +28,13 @@ sdc = ["constraints/sleep.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the clock stop cases beyond the bench's twelve runs
+[[extra_bench]]
+top = "ttp_tb"
+files = ["tb/ttp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=clock_stop_report_held", "+test=clock_stop_afe_reset", "+test=clock_stop_resets"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
