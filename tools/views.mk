@@ -104,6 +104,19 @@ $(VIEWS_DIR)/power_%.log: $(VIEWS_DIR)/inputs_power $(VIEWS_DIR)/$(TOP)_func.sdc
 	  || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
+# Power of the workload run by domain, by level of each clock tree and by the rest of the logic, with the
+# open share of every clock gate, at the typical corner. It reads the same activity as workload_power.
+POWER_BREAKDOWN_CORNER ?= typ_1p20V_25C
+.PHONY: power_breakdown
+power_breakdown: $(VIEWS_DIR)/power_breakdown_$(POWER_BREAKDOWN_CORNER).log
+	@grep -h '^breakdown:' $<
+$(VIEWS_DIR)/inputs_power_breakdown: flow/power_breakdown.tcl flow/views_power.tcl $(wildcard $(VIEWS_ACTIVITY))
+$(VIEWS_DIR)/power_breakdown_%.log: $(VIEWS_DIR)/inputs_power_breakdown $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
+	@test -f $(VIEWS_ACTIVITY) || { echo "views: no activity at $(VIEWS_ACTIVITY), run the sign-off first"; exit 1; }
+	VIEWS_CORNER=$* VIEWS_ACTIVITY=$(VIEWS_ACTIVITY) $(VIEWS_POWER) flow/power_breakdown.tcl > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
 # pin table of doc/integration.rst, between its two marker comments
 VIEWS_PIN_DOC := doc/integration.rst
 VIEWS_PIN_BLOCK = { echo; echo ".. csv-table::"; echo "   :header-rows: 1"; echo; sed 's/^/   /' $(VIEWS_DIR)/pins.csv; echo; }
