@@ -1,0 +1,300 @@
+Power at the peak workload
+==========================
+
+Release 1.1 draws 86.49 mW at the typical corner (``typ_1p20V_25C``) on
+sign-off's workload run, 61.7 mW of it in cells that the timer counts as
+clock cells. ``make power_breakdown`` (``flow/power_breakdown.tcl``) splits
+that figure by domain, by level of each clock tree and by the rest of the
+logic, and gives the share of clock edges that each clock gate passes. It
+reads the layout, the typical corner's parasitics and the ``func``
+constraints of ``make views``, and the activity of a workload run
+(``VIEWS_ACTIVITY``) in the way that ``make workload_power`` does, and sums
+the timer's power of every cell.
+
+Method
+------
+
+Each clock net is followed down from its port through buffers, inverters
+and clock gates. A cell on the way belongs to the always-on tree, to the
+tracking tree below ``u_trk_clock_gate`` or to clk_afe, and its level comes
+from the name that the clock stage gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+   * - domain gate
+     - ``u_trk_clock_gate/u_cell``
+   * - trunk and repeaters
+     - ``clock_pin``, ``trk_clock_root``, ``trk_common_*``, ``trk_label*``,
+       ``trk_frame*``, ``aon_common_*``, ``aon[ab]*`` that drive another
+       trunk buffer or the domain gate
+   * - taps
+     - the other trunk buffers
+   * - group buffers
+     - ``clock_group_N``
+   * - clock gates
+     - every other ``sg13g2_slgcp_1``
+   * - gate stand-ins
+     - ``clock_pair_N_first`` and ``clock_pair_N_second``
+   * - leaf buffers
+     - ``clock_leaf_N`` and ``clock_pair_N``
+   * - delay buffers
+     - ``clock_delay_N``
+   * - memory buffers
+     - ``clock_memory_N``
+   * - other clock buffers
+     - any other buffer or inverter on a clock net (the tree builder's
+       clk_afe tree)
+
+A cell belongs to the domain of the supply net on its power pin. The
+switching power of a net counts with the cell that drives it, so a leaf
+buffer's figure holds the clock pin capacitance of its registers. The
+register clock pins' figure is the internal power of the registers alone
+with every pin but the clock given no transitions, taken from a second
+report on the same session. The rest of the registers' internal power, and
+all their switching and leakage, is counted as their data. Memories are
+split the same way. A register is gated when a clock gate other than the
+domain gate lies above it.
+
+Release 1.1
+-----------
+
+Layout: the routed release 1.1 block (``build/flow/final/ttp.def``, sha256
+``8832762ca6962117``), with the views of ``make views THREADS=4`` on it.
+Activity: the file that the release 1.1 sign-off run (``signoff run
+--release`` on ``3b72c3d``) wrote as ``build/signoff/ttp/activity/activity.tcl``.
+Command::
+
+    make power_breakdown THREADS=4 VIEWS_ACTIVITY=<that activity.tcl>
+
+The breakdown sums to 86.460 mW, 0.034 mW (0.04%) under sign-off's
+86.494 mW. The difference was not traced. Sign-off extracts its own
+parasitics and reads its own copies of the memory views.
+
+.. list-table:: Power at the typical corner, release 1.1, mW
+   :header-rows: 1
+
+   * - part
+     - cells
+     - VDD
+     - VDDT
+     - total
+   * - always-on trunk and repeaters
+     - 41
+     - 1.522
+     - 0
+     - 1.522
+   * - always-on taps
+     - 32
+     - 1.462
+     - 0
+     - 1.462
+   * - always-on group buffers
+     - 219
+     - 3.820
+     - 0
+     - 3.820
+   * - always-on clock gates
+     - 632
+     - 1.631
+     - 0
+     - 1.631
+   * - always-on gate stand-ins
+     - 170
+     - 1.206
+     - 0
+     - 1.206
+   * - always-on leaf buffers
+     - 717
+     - 1.644
+     - 0
+     - 1.644
+   * - always-on memory buffers
+     - 4
+     - 0.050
+     - 0
+     - 0.050
+   * - always-on register clock pins, ungated
+     - 378
+     - 2.495
+     - 0
+     - 2.495
+   * - always-on register clock pins, gated
+     - 2,411
+     - 0.935
+     - 0
+     - 0.935
+   * - always-on memory clock pins
+     - 4
+     - 0.002
+     - 0
+     - 0.002
+   * - **always-on tree**
+     -
+     -
+     -
+     - **14.767**
+   * - tracking domain gate
+     - 1
+     - 0.010
+     - 0
+     - 0.010
+   * - tracking trunk and repeaters
+     - 84
+     - 0.030
+     - 3.454
+     - 3.484
+   * - tracking taps
+     - 80
+     - 0
+     - 4.898
+     - 4.898
+   * - tracking group buffers
+     - 617
+     - 0
+     - 16.586
+     - 16.586
+   * - tracking clock gates
+     - 2,691
+     - 0
+     - 6.315
+     - 6.315
+   * - tracking gate stand-ins
+     - 1,374
+     - 0
+     - 8.904
+     - 8.904
+   * - tracking leaf buffers
+     - 3,378
+     - 0
+     - 9.456
+     - 9.456
+   * - tracking memory buffers
+     - 23
+     - 0
+     - 0.243
+     - 0.243
+   * - tracking register clock pins, ungated
+     - 2,980
+     - 0
+     - 19.100
+     - 19.100
+   * - tracking register clock pins, gated
+     - 16,028
+     - 0
+     - 0.363
+     - 0.363
+   * - tracking memory clock pins
+     - 19
+     - 0
+     - 0.112
+     - 0.112
+   * - **tracking tree**
+     -
+     -
+     -
+     - **69.469**
+   * - clk_afe tree buffers
+     - 119
+     - 0.503
+     - 0
+     - 0.503
+   * - clk_afe register clock pins
+     - 617
+     - 0.988
+     - 0
+     - 0.988
+   * - **clk_afe tree**
+     -
+     -
+     -
+     - **1.491**
+   * - registers, data
+     - 22,414
+     - 0.099
+     - 0.437
+     - 0.536
+   * - memories, other than the clock pins
+     - 23
+     - 0.004
+     - 0.018
+     - 0.021
+   * - other logic
+     - 302,714
+     - 0.044
+     - 0.131
+     - 0.175
+   * - **total**
+     -
+     - **16.445**
+     - **70.015**
+     - **86.460**
+
+Leakage is 0.037 mW in all. The other logic counts fillers, tap cells and
+antenna diodes among its cells.
+
+The domain gate passes 99.99% of the clock edges of the workload run (its
+enable is high in every cycle), so every cell of the tracking tree above
+the register gates switches on every cycle whether or not a frame is being
+processed: trunk and taps 8.4 mW, group buffers 16.6 mW, gate stand-ins
+8.9 mW, the gates' own clock pins 6.3 mW, and the leaf buffers and
+registers of the 687 ungated groups. Behind the gates the registers hardly
+switch. The 16,028 gated tracking registers draw 0.36 mW, and the 2,980
+ungated ones 19.1 mW. The leaf buffers' 9.5 mW is almost all in the ungated
+groups, since a leaf behind a closed gate does not switch. The levels
+below the taps were balanced by driver size. On that layout 426 of the 836
+group buffers and 553 of the 4,095 leaf buffers are buf_16, and 1,872 more
+leaf buffers are buf_8. Data, memories and
+logic together draw 0.73 mW.
+
+.. list-table:: Share of clock edges passed by the register clock gates, release 1.1
+   :header-rows: 1
+
+   * - tree
+     - gates
+     - under 0.1%
+     - 0.1 to 1%
+     - 1 to 5%
+     - 5 to 50%
+     - 50 to 100%
+     - median
+     - mean
+   * - always-on
+     - 632
+     - 137
+     - 470
+     - 0
+     - 0
+     - 25
+     - 0.63%
+     - 4.42%
+   * - tracking
+     - 2,691
+     - 1,706
+     - 805
+     - 180
+     - 0
+     - 0
+     - 0.01%
+     - 0.37%
+
+The open share of a gate is the toggle density of its output over that of
+its clock input, both from the activity file. The 25 always-on gates that
+are always open are those of the report multiplexer. The list of every gate,
+with its register count and its enable duty, is written beside the views as
+``power_gates_typ_1p20V_25C.txt``.
+
+Not covered
+-----------
+
+* Glitches: the activity comes from a simulation without cell delays.
+* Corners: the table is the typical corner's. ``POWER_BREAKDOWN_CORNER``
+  selects another of the views' corners, which was not run here.
+* The activity belongs to the netlist that sign-off simulated. On another
+  layout it fits only where the names still match, and the script stops on
+  a pin without activity.
+* The memories' power is that of the kit's Liberty models.
+* The clock pin split leaves any internal power that a data pin draws
+  while the clock is still in the data part.
