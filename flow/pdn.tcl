@@ -62,6 +62,53 @@ foreach {net y0 y1} [list VDD [$die yMin] $boundary VDDT $boundary [$die yMax] V
   puts "grid: [dict size $columns] TopMetal1 straps of $net"
 }
 
+# no rail stacks at the boundary channel's foot
+# The routes from the boundary channel to the west of the strip, and from ingest to baseline banks 0
+# and 1, turn west at the channel's foot and run in the strip's rows under those banks. A rail stack
+# takes four of the 24 horizontal tracks of its gcell row, and the rows at the first two straps west of
+# the foot overflowed by one track. Those two straps have no rail stacks below the banks, and the rails
+# there are fed at the next straps of their nets on either side.
+set banks [lsort -integer -index 0 [lmap inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $macros || [in_trk $inst]} continue
+  list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]
+}]]
+set widest 0
+foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+  if {[lindex $east 0] - [lindex $west 1] > $widest} {
+    set widest [expr {[lindex $east 0] - [lindex $west 1]}]
+    set foot_west [lindex $west 1]
+    set bank_bottom [lindex $west 2]
+  }
+}
+set reach [expr {round($strap_pitch * $um)}]
+set removed 0
+set foot_straps 0
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal} continue
+      if {[$box xMax] > $foot_west - $reach && [$box xMin] < $foot_west} { lappend straps [list [$box xMin] [$box xMax]] }
+    }
+  }
+  incr foot_straps [llength $straps]
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {!([$box isVia] || [$box getWireShapeType] eq "DRCFILL") || [$box yMax] > $bank_bottom} continue
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach strap $straps {
+        if {$middle > [lindex $strap 0] && $middle < [lindex $strap 1]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts [format "grid: %d straps within %.1f um west of the boundary channel's foot at x %.1f um, %d rail stack shapes below the baseline banks removed" \
+  $foot_straps $strap_pitch [expr {$foot_west / double($um)}] $removed]
+
 # Metal5 straps
 # The grid builder can't take Metal5 straps over the rows together with the rails, so they are drawn
 # here. Each lies centred on a rail of its own net, which keeps it clear of the other net's
