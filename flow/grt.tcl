@@ -8,7 +8,10 @@ set_parasitics
 routing_layers
 
 # global route
+# The router writes a congestion report only when edges are over, so an old report is removed before
+# each route, and a route that leaves none has no edge over.
 file mkdir $build/grt
+file delete -force $build/grt/congestion.rpt $build/grt/congestion_repaired.rpt
 global_route -congestion_report_file $build/grt/congestion.rpt -verbose
 
 # timing on global wires
@@ -46,6 +49,7 @@ global_route -end_incremental -congestion_report_file $build/grt/congestion_repa
 proc overflow_edges {report} {
   set names {}
   set boxes {}
+  if {![file exists $report]} { return [list $boxes $names] }
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
@@ -97,6 +101,7 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   puts "global route: round $round spreads [llength $spread] cells and routes $count signal nets again"
   connect_supplies
+  file delete -force $build/grt/congestion_repaired.rpt
   global_route -end_incremental -congestion_report_file $build/grt/congestion_repaired.rpt
 }
 lassign [overflow_edges $build/grt/congestion_repaired.rpt] boxes names
