@@ -146,6 +146,39 @@ Where a row ends part way under a strap, its stack is narrower than the strap
 and has a single top cut, which breaks the minimum cut rule. The power grid
 stage removes those stacks (16 on the current outline, at the west end of the
 frame north row), and those rails are fed at their other straps.
+
+The strip's rows under baseline banks 0 and 1 carry every route between the
+boundary channel and the west of the strip, and the routes from ingest to
+the pins along those banks' south edges. These routes turn west at the
+channel's foot. The two straps within one strap pitch west of the foot (VSS
+at x = 1,768.9 um and VDD at 1,790.9 um) have no rail stacks below the banks,
+because a stack takes four of the horizontal tracks of its gcell row there.
+Those rails are fed at the next straps of their net, 151.2 um apart, which
+raises their drop from about 0.02 to about 0.08 mV.
+
+.. list-table:: Horizontal tracks across the foot, 27 gcell rows (7.2 um) below bank 1
+   :header-rows: 1
+
+   * - item
+     - tracks
+   * - gcell row without a strap (17 Metal3 and 17 Metal5 tracks, less the
+       router's share)
+     - 24
+   * - gcell row with a Metal5 strap
+     - 16 to 18
+   * - one rail stack
+     - 4 taken
+   * - 15 rows without and 12 rows with a Metal5 strap
+     - 564
+   * - the same with the stacks of one strap (17 rows)
+     - 496
+   * - routes of release 1.1 across the VDD strap
+     - 454
+
+At 454 of 496 tracks the rows above y = 86 um were at their capacity, and six of the nine
+edges over at the end of global route lay on that strap. Without the stacks
+the line offers 564 tracks, of which those routes take 80%.
+
 The Metal5 straps join the TopMetal1 straps at every crossing of their own
 net and the memories' Metal4 supply bars (VDD!, VDDARRAY!, VSS!) wherever they
 cross them. A Metal5 strap lies exactly over a rail of its own net, so it
@@ -390,8 +423,10 @@ repairs setup and hold again on the global wires and routes the changed nets
 anew. That repair leaves one track over on a few gcell edges, so in up to five
 rounds the cells within a gcell of each full edge get a site of padding and
 are legalized again, and the signal nets listed on the full edges so far are
-routed again. The rounds lower the count but do not clear it, and detailed
-routing starts a few tracks over (``runs/congestion_route.rst``).
+routed again. The rounds lower the count but do not clear it. With the
+rail stacks left out at the boundary channel's foot (Power grid), detailed
+routing starts one track over on one gcell edge, at the west end of baseline
+bank 0 (``runs/congestion_route.rst``).
 
 The route stage repairs antennas on the global routes with the kit's diode,
 fills the rows with fill cells (no decap cells, which break rule M1.b once

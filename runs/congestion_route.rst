@@ -385,3 +385,149 @@ release 1.1 starts detailed routing 9 tracks over on 9 edges, one track each,
 against 32 on 31 edges in release 1.0. Detailed routing ends with no
 violation. The strap column at the channel's foot was not moved, which is the
 next change to try, since it sets the capacity where the excess gathers.
+
+Strap column at the channel's foot
+----------------------------------
+
+Of the nine edges that release 1.1 left over, six lie in one column at
+x = 1,785.6 to 1,792.8 um, from y = 115 to 194 um, with capacities of 13 to
+24 tracks. That column is the VDD strap at x = 1,790.9 um, 5 um west of the
+east end of baseline bank 1 and so at the foot of the boundary channel. The
+others lie at the west end of baseline bank 2 (one) and in the frame band
+under the VDDT strap at x = 2,182.9 um (two).
+
+.. code-block:: text
+
+   congestion_repaired.rpt, release 1.1 (4 threads)
+   violation type: Horizontal congestion
+   	comment: capacity:13 usage:14 congestion:1
+   	bbox = (1785.6000, 165.6000) - (1792.8000, 172.8000) on Layer -
+   global route: 9 gcell edges over at the end
+
+The routes were counted from the guides of the global route stage, per
+gcell edge and layer, on vertical lines every 7.2 um across the strip.
+Below the bank (27 gcell rows) the lines near the foot carry 445 to 459
+tracks on Metal3 and Metal5. The load falls off to the west to about 390
+tracks at bank 0, because the routes from ingest end at the banks' pins
+along their south edges. A gcell row without a strap offers 24 tracks (10
+on Metal3 and 14 on Metal5), one with a Metal5 strap 16 to 18, and each
+rail stack takes 4 more (the report gives 20 and 13 for such rows). On the
+VDD strap's line Metal3 carries 9 to 11 tracks in every row from y = 29 um
+up, and the rows above y = 86 um that have no Metal5 strap carry 20 to 24
+tracks, their capacity. The VDD strap's stacks sit on 17 rows that have no
+VDD strap on Metal5, so the line there offers 496 tracks against 564 beside
+it, and the 454 tracks on it fill the upper rows. The VSS strap at
+x = 1,768.9 um stands on the same line of routes, with stacks on 18 rows.
+
+Fix
+~~~
+
+The power grid stage now leaves out the rail stacks of the two straps
+within one strap pitch west of the foot, below the baseline banks, and
+their rails are fed at the next straps of their net (``flow/pdn.tcl``).
+
+.. code-block:: text
+
+   pdn.log
+   grid: 2 straps within 75.6 um west of the boundary channel's foot at x 1801.1 um, 235 rail stack shapes below the baseline banks removed
+
+The foot then holds no edge over. One edge is left, at the west end of
+bank 0, where the routes turn around the bank under the VSS strap at
+x = 937.3 um, and the rounds stop there.
+
+.. code-block:: text
+
+   congestion_repaired.rpt, after the fix
+   	comment: capacity:14 usage:15 congestion:1
+   	bbox = (928.8000, 180.0000) - (936.0000, 187.2000) on Layer -
+   global route: 1 gcell edges over at the end
+
+Four further trials, each from the one before, did not lower the count and
+were not kept. Placement is routability driven, so every change to the grid
+places the block anew, and the edges that are left move between the strip,
+the label band and the frame band from trial to trial.
+
+.. list-table:: Global route at 4 threads, gcell edges one track over
+   :header-rows: 1
+
+   * - run
+     - first route
+     - after repair
+     - after the rounds
+     - setup and hold on global wires (ns)
+   * - release 1.1 grid (``b986812``)
+     - 2
+     - 11
+     - 9
+     - 0.047, 0.033
+   * - no stacks under the two straps west of the foot (kept)
+     - 3
+     - 5
+     - 1
+     - 0.059, 0.042
+   * - also under the two straps at the west end of bank 0
+     - 3
+     - 8
+     - 3
+     - 0.020, 0.038
+   * - also every other rail stack of every rail, the ends kept
+     - 1
+     - 5
+     - 2
+     - 0.028, 0.033
+   * - also the Metal5 straps below the banks open within half a pitch of the foot
+     - 0
+     - 1
+     - 1
+     - -0.370, 0.046
+   * - also every net across the full edge's line within 12 gcells routed again
+     - 0
+     - 1
+     - 1
+     - -0.370, 0.046
+
+The last trial changed the global route stage alone, and its routes ended
+as before. In the fourth trial the first route had no edge over, and its
+congestion report was the one of the trial before, which the router had not
+replaced. The global route stage now removes the reports before each route.
+
+Result
+~~~~~~
+
+The kept build (``make eco THREADS=4`` on ``06e5657``) starts detailed
+routing one track over on one gcell edge, against nine in release 1.1. The
+aim of a global route without overflow is still NOT met. The sign-off
+figures below come from ``signoff run --only grid,ir`` and ``--only slack``
+on that build. The release 1.1 column is the ``make signoff`` run of
+``3b72c3d``.
+
+.. list-table:: Release 1.1 against the kept build
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - kept build
+   * - gcell edges over when detailed routing starts
+     - 9
+     - 1
+   * - router violations after detailed routing and after the ECO stage
+     - 0
+     - 0
+   * - ECO stage, setup and hold in the flow's own timing
+     - +0.333, +0.052 ns
+     - +0.259, +0.056 ns
+   * - sign-off setup and hold, every mode and corner
+     - +0.334, +0.041 ns
+     - +0.284, +0.054 ns (60 of 60 items)
+   * - static drop on VDD, VDDT and VSS at the workload's power
+     - 0.69, 0.73, 0.73% (86.49 mW)
+     - 0.71, 0.72, 0.75% (86.94 mW)
+   * - power grid connectivity (sign-off's grid check)
+     - pass
+     - pass, 9 of 9 items
+
+The drop stays under half of its 1.6% limit, and the taps and their
+sources in ``signoff/ttp.toml`` are unchanged. The workload's power differs
+from release 1.1 by 0.45 mW because the repairs of the new placement differ.
+Not run on this build: DRC, LVS, antennas by sign-off, the clock and
+electrical checks, equivalence and the gate-level runs.
