@@ -419,14 +419,16 @@ Global routing holds back 50% of Metal2, where the cell pins crowd, 40% of
 Metal3 and 15% of Metal4 and Metal5. Placement is routability driven, with the
 density held under 0.7. Nets between bands run around the memory rows and
 come out far longer than placement estimates them, so the global route stage
-repairs setup and hold again on the global wires and routes the changed nets
-anew. That repair leaves one track over on a few gcell edges, so in up to five
-rounds the cells within a gcell of each full edge get a site of padding and
-are legalized again, and the signal nets listed on the full edges so far are
-routed again. The rounds lower the count but do not clear it. With the
-rail stacks left out at the boundary channel's foot (Power grid), detailed
-routing starts one track over on one gcell edge, at the west end of baseline
-bank 0 (``runs/congestion_route.rst``).
+repairs setup and hold again on the global wires and then routes every net
+again. An incremental route of the changed nets alone keeps the others on
+routes that no longer fit, and left 14 gcell edges one track over where a
+full route of the same netlist left 4. Where edges
+are still over, in up to five rounds the cells within a gcell of each full
+edge get a site of padding, are legalized again and the block is routed
+again. The rounds lower the count but do not clear it. On the netlist with
+the tracking clock stop, detailed routing starts one track over on one gcell
+edge, in the frame band below the frame north row's gap at x = 2,258 um
+(``runs/congestion_route.rst``).
 
 The route stage repairs antennas on the global routes with the kit's diode,
 fills the rows with fill cells (no decap cells, which break rule M1.b once

@@ -38,14 +38,16 @@ unset_clock_uncertainty -hold $sram_clocks
 assign_domains
 detailed_placement
 connect_supplies
-global_route -end_incremental -congestion_report_file $build/grt/congestion_repaired.rpt
+global_route -end_incremental
 
 # full edges cleared
-# The repair's buffers leave a track over on a few gcell edges, most at the foot of the boundary channel
-# where the crossing nets turn along the strip, in places that move from run to run. The cells within a
-# gcell of each full edge get a site of padding on each side and are legalized again, which spreads
-# their pins, and the signal nets listed on the edges, in later rounds those of every edge listed
-# before, are routed again against the finished routes.
+# An incremental route moves only the nets that the repair changed, and after the repair it left 14 gcell
+# edges a track over where a full route of the same netlist left 4, so every net is routed again. Where
+# edges are still over, the cells within a gcell of each of them get a site of padding on each side and
+# are legalized again, which spreads their pins, and the block is routed again, up to five times.
+file delete -force $build/grt/congestion_repaired.rpt
+global_route -congestion_report_file $build/grt/congestion_repaired.rpt
+
 proc overflow_edges {report} {
   set names {}
   set boxes {}
@@ -75,34 +77,20 @@ proc cells_near {box reach} {
   }
   return $found
 }
-set listed {}
 for {set round 1} {$round <= 5} {incr round} {
   lassign [overflow_edges $build/grt/congestion_repaired.rpt] boxes names
-  set listed [lsort -unique [concat $listed $names]]
   puts "global route: [llength $boxes] gcell edges over after round [expr {$round - 1}], [llength $names] nets on them"
   if {[llength $boxes] == 0} break
-  global_route -start_incremental
   set spread {}
   foreach box $boxes { lappend spread {*}[cells_near $box 7.2] }
   set spread [lsort -unique $spread]
   set_placement_padding -instances [lmap inst $spread { sta::find_instance [$inst getName] }] -left 1 -right 1
   assign_domains
   detailed_placement
-  set count 0
-  foreach name $listed {
-    set net [[block] findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set free [lmap iterm [$net getITerms] { expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm} }]
-    if {[llength $free] == 0} continue
-    set iterm [lindex $free 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr count
-  }
-  puts "global route: round $round spreads [llength $spread] cells and routes $count signal nets again"
+  puts "global route: round $round spreads [llength $spread] cells"
   connect_supplies
   file delete -force $build/grt/congestion_repaired.rpt
-  global_route -end_incremental -congestion_report_file $build/grt/congestion_repaired.rpt
+  global_route -congestion_report_file $build/grt/congestion_repaired.rpt
 }
 lassign [overflow_edges $build/grt/congestion_repaired.rpt] boxes names
 puts "global route: [llength $boxes] gcell edges over at the end"

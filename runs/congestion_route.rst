@@ -531,3 +531,193 @@ sources in ``signoff/ttp.toml`` are unchanged. The workload's power differs
 from release 1.1 by 0.45 mW because the repairs of the new placement differ.
 Not run on this build: DRC, LVS, antennas by sign-off, the clock and
 electrical checks, equivalence and the gate-level runs.
+
+Netlist with the tracking clock stop
+------------------------------------
+
+Main with the tracking clock stop (``909c1ee``) adds a few registers to the
+power controller and changes the domain gate's enable. It was rebuilt at 4
+threads from the synthesis stage on, with the grid of the section above, and
+global route ended 4 tracks over on 4 gcell edges. The build gave the same
+reports when run again at the same thread count.
+
+.. code-block:: text
+
+   grt.log, 909c1ee
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (792.0, 763.2) (820.8, 792.0) um: 108% of what detailed routing can fill; 0.1% of the die is above 100%.
+   [INFO GRT-9010] 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
+   global route: 4 gcell edges over at the end
+
+.. list-table:: Edges over at the end of global route on ``909c1ee``
+   :header-rows: 1
+
+   * - gcell (um)
+     - direction
+     - capacity, usage
+     - place
+   * - (1,792.8, 187.2)
+     - horizontal
+     - 24, 25
+     - strip, top gcell row below baseline bank 1 at the channel's foot
+   * - (2,325.6, 1,886.4)
+     - horizontal
+     - 17, 18
+     - frame band, below delta buffer 1's bank 0
+   * - (2,253.6, 1,922.4)
+     - horizontal
+     - 14, 15
+     - frame band, VDDT strap column at x = 2,258.5 um below the frame
+       north row's gap
+   * - (1,612.8, 1,533.6)
+     - vertical
+     - 14, 15
+     - the label north row's gap between label bank 1 and statistics bank 0
+
+The bank west ends in the strip hold no edge on this netlist. The repair on
+the global wires adds 1,278 buffers for slew, capacitance and fan-out, 2,497
+for setup (295 removed) and 595 for hold, and resizes 6,210 cells, and the
+incremental route after it moves only the changed nets.
+
+Counts
+~~~~~~
+
+The routes were counted from the guides, per gcell edge and layer, as in the
+section above.
+
+* Strip. Below bank 1 the line at x = 1,800 um carries 446 routes on Metal3
+  and Metal5 against 564 tracks (79%). The rows from y = 94 um up to the bank
+  are full (10 of 10 on Metal3, 13 to 14 of 14 on Metal5 where no strap runs),
+  while the twelve rows below y = 94 um leave about 100 tracks free. Over the
+  bank Metal5 carries 43 to 46 routes.
+* Frame band. Every vertical line from x = 2,174 to 2,333 um carries 463 to
+  517 routes over the band's 31 gcell rows. The seven rows below the frame
+  north row carry 20 to 23 where no Metal5 strap runs and 13 to 17 where one
+  does, which is at or within two tracks of their capacity. On the line at
+  x = 2,260.8 um, 41 of the 132 routes in those rows are outputs of the
+  frame writer's read registers (``read_q``) in front of delta buffer 1's
+  banks, which run west to x = 1,909 to 1,942 um.
+* Label north row. At its middle (y = 1,476 um) the gap between label bank 1
+  and statistics bank 0 carries 179 vertical routes, 18 of the about 19.5
+  tracks of each gcell column, while the two other gaps of the row carry 89
+  and 40.
+* Labeler. The edges of the tightest area (777 to 842 um, y = 792 um) are
+  crossed by 60 nets of the equivalence tables' logic with 5 to 9 pins and
+  50 to 250 um tall, over cells at 30 to 67% density, so the demand there
+  comes from passing nets rather than from crowded cells.
+
+Fix
+~~~
+
+An incremental route after the repair keeps every net that the repair did
+not touch on its old route. Routing every net again on the same repaired
+netlist and placement left 4 edges instead of 14. The global route stage now
+routes the whole block after the repair, and each round of padding is
+followed by a full route as well. On ``909c1ee`` the rounds went from 4 edges
+to 5, 1, 3, 5 and 1.
+
+.. code-block:: text
+
+   grt.log, full routes after the repair
+   [INFO GRT-9010] 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
+   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+   global route: 1 gcell edges over at the end
+
+   congestion_repaired.rpt
+   	comment: capacity:16 usage:17 congestion:1
+   	bbox = (2253.6000, 1929.6000) - (2260.8000, 1936.8000) on Layer -
+
+The edge left is the VDDT strap column below the frame north row's gap,
+where the read data of delta buffer 1 runs west along the band's top rows.
+
+Trials not kept
+~~~~~~~~~~~~~~~
+
+Each trial ran to the end of global route at 4 threads. The grid trials
+place the block anew, and the edges left moved between the strip, the frame
+band, the label north row's gap and the labeler's logic.
+
+.. list-table:: Global route on ``909c1ee``, gcell edges over
+   :header-rows: 1
+
+   * - run
+     - first route
+     - after repair
+     - at the end
+     - setup and hold on global wires (ns)
+   * - as merged
+     - 1
+     - 14
+     - 4
+     - +0.252, +0.068
+   * - full route after the repair, incremental rounds
+     - 1
+     - 4
+     - 4
+     - +0.093, +0.058
+   * - a further track taken from each full edge's gcell, full routes
+     - 1
+     - 4
+     - 18
+     - -0.049, +0.061
+   * - full routes after the repair and in the rounds (kept)
+     - 1
+     - 4
+     - 1
+     - +0.057, +0.050
+   * - Metal5 straps 2.0 um wide, the tap straps 3.0 um, incremental rounds
+     - 4
+     - 12
+     - 3
+     - +0.262, +0.060
+   * - the same with full routes
+     - 4
+     - 5
+     - 2
+     - -0.042, +0.056
+   * - full routes, no rail stacks within 50.4 um below the frame north
+       row's gaps
+     - 2
+     - 8
+     - 3
+     - -0.061, +0.049
+   * - also rail stacks of the tracking grid two cuts wide
+     - 1
+     - 3
+     - 3
+     - +0.131, +0.031
+   * - also no stacks below the banks at bank 0's west end, and at the
+       straps within a strap pitch west of each gap's east bank
+     - 1
+     - 8
+     - 1
+     - -0.181, +0.045
+   * - also Metal5 straps 2.0 um wide
+     - 1
+     - 5
+     - 3
+     - -0.219, +0.063
+
+Taking a track from the gcell of each full edge only raised the count,
+because the demand there comes from pins inside those gcells. Leaving out
+the stacks below the frame north row's gaps cleared the frame band, and the
+narrower stacks of the tracking grid cleared its vertical edges, but in both
+runs the edges left moved elsewhere and the count did not fall below that of
+the kept run. The last two trials also lost setup on the global wires.
+
+Result
+~~~~~~
+
+Global route on ``909c1ee`` with the kept stage ends 1 track over on 1 gcell
+edge, against 4 as merged. The aim of a global route without overflow is NOT
+met. Detailed routing, the ECO stage and sign-off were not run on this
+state, since the aim comes first, so no router violation count, sign-off
+slack or drop is given here. The grid, the outline, the pins and the taps
+are as merged. Setup on the global wires falls from +0.252 to +0.057 ns,
+because the repair was timed on the routes before the full route, and the
+ECO stage's repair on the routed database was not run to show what it
+recovers. The edges left sit where a region runs at or near its capacity
+(the frame band's top rows, the label north row's busiest gap, the
+labeler's logic and the strip below bank 1), and which of them overflows
+changes from run to run, so a single fix at one place moved the edge to
+another in every trial.
