@@ -250,18 +250,20 @@ clock_tree_synthesis -clk_nets clk_afe -sink_clustering_size 8 -sink_clustering_
 assign_domains
 detailed_placement
 
-# levels below the taps, balanced by measurement
+# levels below the taps
 # Every register lies exactly three cells below its tap (group buffer, then clock gate or two buffers
-# in its stead, then leaf buffer), but their loads differ from 1 to 8 pins over up to 120 um and the
-# taps themselves differ. Each group, stand-in and leaf buffer in turn, from the taps down, takes the
-# size whose mean arrival at its registers lies closest to the median arrival of its tree, unless that
-# size drives a clock pin slower than the slew bound. Arrivals are the latest of both corners with the
-# constraints' derates, on placement estimates. The bound of 0.15 ns at the slow corner keeps the
-# typical corner well under sign-off's clock slew limit of 150 ps.
+# in its stead, then leaf buffer). Each of these buffers takes the smallest size that drives its clock
+# pins within the slew bound, first from the leaves up, so that a driver sees the inputs below it as
+# they will stay, then from the taps down, since a smaller cell above gives a slower edge below. The
+# bound of 0.15 ns at the slow corner keeps the typical corner well under sign-off's clock slew limit
+# of 150 ps. Group buffers are held to 0.08 ns, because a weak group buffer's leaves, up to 300 um
+# apart, arrived up to 0.2 ns apart once routed, against 0.1 ns on placement estimates. Arrivals are the latest of both corners with the constraints' derates, on placement
+# estimates.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set balance_slew 0.15
+set driver_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_bound 0.15
+set group_slew_bound 0.08
 
 proc pin_of {iterm} {
   sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -291,38 +293,17 @@ proc worst_slew {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
 }
 
-proc balance {inst target registers} {
-  set clock_pins [lmap iterm [clock_loads [[$inst findITerm X] getNet]] { pin_of $iterm }]
-  set best ""
-  foreach master $::balance_sizes {
+proc smallest_size {inst bound} {
+  set pins [lmap iterm [clock_loads [[$inst findITerm X] getNet]] { pin_of $iterm }]
+  if {[llength $pins] == 0} return
+  foreach master $::driver_sizes {
     replace_cell [$inst getName] $master
-    if {[worst_slew $clock_pins] > $::balance_slew && $master ne [lindex $::balance_sizes end]} continue
-    set error [expr {abs([mean_arrival $registers] - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $master
-      set best_error $error
-    }
+    if {[worst_slew $pins] <= $bound} break
   }
-  replace_cell [$inst getName] $best
 }
 
 proc tree_of {inst} {
   expr {[in_trk $inst] ? "tracking" : "always-on"}
-}
-
-proc median_arrivals {} {
-  set arrivals {}
-  foreach inst [[block] getInsts] {
-    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match clock_* [[[tree_driver $clock] getInst] getName]]} continue
-    dict lappend arrivals [tree_of $inst] [get_property [pin_of [$inst findITerm CLK]] arrival_max_rise]
-  }
-  set medians {}
-  dict for {tree values} $arrivals {
-    dict set medians $tree [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
-  }
-  return $medians
 }
 
 set levels [dict create group {} first {} second {} leaf {}]
@@ -336,25 +317,186 @@ foreach inst [[block] getInsts] {
     dict lappend levels leaf $inst
   }
 }
-set targets [median_arrivals]
-puts "clock: median register arrival before balancing: $targets"
-foreach pass {1 2} {
-  foreach level {group first second leaf} {
-    foreach inst [dict get $levels $level] {
-      set registers [registers_below [[$inst findITerm X] getNet]]
-      if {[llength $registers] == 0} continue
-      balance $inst [dict get $targets [tree_of [[lindex $registers 0] getInst]]] [lmap iterm $registers { pin_of $iterm }]
-    }
+foreach order {{leaf second first group} {group first second leaf}} {
+  foreach level $order {
+    set bound [expr {$level eq "group" ? $group_slew_bound : $slew_bound}]
+    foreach inst [dict get $levels $level] { smallest_size $inst $bound }
   }
 }
 foreach level {group first second leaf} {
   set counts {}
   foreach inst [dict get $levels $level] { dict incr counts [string map {sg13g2_ ""} [[$inst getMaster] getName]] }
-  puts "clock: $level cells after balancing: $counts"
+  puts "clock: $level cells at their smallest size: $counts"
 }
-puts "clock: median register arrival after balancing: [median_arrivals]"
-detailed_placement
 
+# mean arrival of each leaf's registers, by tree
+proc leaf_arrivals {} {
+  set arrivals {}
+  foreach inst [dict get $::levels leaf] {
+    set registers [registers_below [[$inst findITerm X] getNet]]
+    if {[llength $registers] == 0} continue
+    dict lappend arrivals [tree_of [[lindex $registers 0] getInst]] [list $inst [mean_arrival [lmap iterm $registers { pin_of $iterm }]]]
+  }
+  return $arrivals
+}
+proc arrival_spread {arrivals} {
+  set text {}
+  dict for {tree leaves} $arrivals {
+    set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
+    set count [llength $values]
+    lappend text [format "%s %d leaves, %.3f / %.3f / %.3f / %.3f / %.3f ns" $tree $count [lindex $values 0] \
+      [lindex $values [expr {$count / 10}]] [lindex $values [expr {$count / 2}]] \
+      [lindex $values [expr {$count * 9 / 10}]] [lindex $values end]]
+  }
+  join $text "; "
+}
+estimate_parasitics -placement
+set arrivals [leaf_arrivals]
+puts "clock: leaf means (least / 10% / median / 90% / greatest) [arrival_spread $arrivals]"
+
+# delay on early branches
+# Each tree is balanced to the mean register arrival that three quarters of its leaves reach with the
+# smallest drivers. The latest quarter would otherwise set the insertion delay, so each leaf later
+# than 10 ps past the target takes larger sizes, its stand-ins first, until it comes within 10 ps, or
+# else the size that brings it earliest. Every earlier branch is held back by buf_1 cells in series:
+# first ahead of a group buffer, by a cell for each step that the latest register below it has in
+# hand, then ahead of each leaf. A step is the delay that one cell measured ahead of the group buffers.
+# Group buffers are not upsized here, because the placement estimates make a weak driver's long net
+# slow: groups upsized here left their routed leaves up to 0.09 ns early. The ECO stage sizes them on
+# the extracted wires.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
+set balance_quantile 0.75
+set targets {}
+dict for {tree leaves} $arrivals {
+  set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
+  dict set targets $tree [lindex $values [expr {int([llength $values] * $balance_quantile)}]]
+}
+puts "clock: balance targets $targets"
+
+# cells in turn take larger sizes until the measure comes within the limit, or else the least
+proc speed_up {cells measure limit} {
+  if {[{*}$measure] <= $limit} { return 0 }
+  foreach cell $cells {
+    set best [[$cell getMaster] getName]
+    set best_value [{*}$measure]
+    foreach master [lrange $::driver_sizes [expr {[lsearch $::driver_sizes $best] + 1}] end] {
+      replace_cell [$cell getName] $master
+      set value [{*}$measure]
+      if {$value < $best_value} {
+        set best $master
+        set best_value $value
+      }
+      if {$value <= $limit} break
+    }
+    replace_cell [$cell getName] $best
+    if {$best_value <= $limit} break
+  }
+  return 1
+}
+proc leaf_registers {inst} {
+  lmap iterm [registers_below [[$inst findITerm X] getNet]] { pin_of $iterm }
+}
+set upsized 0
+dict for {tree leaves} $arrivals {
+  foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    set cells [list $inst]
+    set stand_in [[block] findInst [$inst getName]_second]
+    if {$stand_in ne "NULL"} { set cells [list $stand_in [[block] findInst [$inst getName]_first] $inst] }
+    incr upsized [speed_up $cells [list mean_arrival [leaf_registers $inst]] [expr {[dict get $targets $tree] + 0.01}]]
+  }
+}
+puts "clock: $upsized late leaves upsized"
+puts "clock: leaf means after upsizing [arrival_spread [leaf_arrivals]]"
+
+set delays 0
+proc delay_ahead {iterm} {
+  set inst [$iterm getInst]
+  leaf_buffer $::delay_master clock_delay_[incr ::delays] [$iterm getNet] [list $iterm] [$inst getGroup]
+}
+proc latest_register {inst} {
+  tcl::mathfunc::max {*}[lmap iterm [registers_below [[$inst findITerm X] getNet]] { get_property [pin_of $iterm] arrival_max_rise }]
+}
+
+set step ""
+for {set round 1} {$round <= 8} {incr round} {
+  set held {}
+  foreach inst [dict get $levels group] {
+    set registers [registers_below [[$inst findITerm X] getNet]]
+    if {[llength $registers] == 0} continue
+    set latest [latest_register $inst]
+    set in_hand [expr {[dict get $targets [tree_of [[lindex $registers 0] getInst]]] - $latest}]
+    if {$in_hand > ($step eq "" ? 0.2 : $step)} { lappend held [list $inst $latest] }
+  }
+  if {[llength $held] == 0} break
+  foreach entry $held { delay_ahead [[lindex $entry 0] findITerm A] }
+  estimate_parasitics -placement
+  if {$step eq ""} {
+    set steps [lsort -real [lmap entry $held { expr {[latest_register [lindex $entry 0]] - [lindex $entry 1]} }]]
+    set step [lindex $steps [expr {[llength $steps] / 2}]]
+    puts [format "clock: one buf_1 ahead of a group buffer holds it back %.3f ns" $step]
+  }
+  puts "clock: round $round, [llength $held] group buffers held back by one more cell"
+}
+
+# A leaf's own step differs from a group's, since the cell ahead of it changes the edge that it gets,
+# so each round puts a cell ahead of every leaf that leads its target by more than 20 ps. The cell
+# takes the size of buf_1, buf_2 or buf_4 that brings the leaf closest to the target, and is taken out
+# again where none brings it closer than it was.
+proc undo_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [clock_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr ::taken_out
+}
+set taken_out 0
+set settled {}
+for {set round 1} {$round <= 6} {incr round} {
+  set tried {}
+  dict for {tree leaves} [leaf_arrivals] {
+    foreach leaf $leaves {
+      lassign $leaf inst mean
+      set target [dict get $targets $tree]
+      if {$target - $mean <= 0.02 || [dict exists $settled $inst]} continue
+      delay_ahead [$inst findITerm A]
+      lappend tried [list $inst [expr {$target - $mean}] [[tree_driver [[$inst findITerm A] getNet]] getInst] $target]
+    }
+  }
+  if {[llength $tried] == 0} break
+  estimate_parasitics -placement
+  set undone 0
+  foreach entry $tried {
+    lassign $entry inst lead buffer target
+    set registers [leaf_registers $inst]
+    set best ""
+    set best_error $lead
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+      replace_cell [$buffer getName] $master
+      set error [expr {abs([mean_arrival $registers] - $target)}]
+      if {$error < $best_error - 0.002} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      undo_delay $buffer
+      dict set settled $inst 1
+      incr undone
+    } else {
+      replace_cell [$buffer getName] $best
+    }
+  }
+  if {$undone > 0} { estimate_parasitics -placement }
+  puts "clock: round $round, [expr {[llength $tried] - $undone}] leaves held back by one more cell, $undone tried and taken out"
+}
+puts "clock: [expr {$delays - $taken_out}] delay cells ahead of early branches"
+puts "clock: leaf means after balancing [arrival_spread [leaf_arrivals]]"
+detailed_placement
 # memory clocks ahead of their read registers
 # A memory read leaves about 0.4 ns after its clock to output. Each memory clock pin therefore goes to
 # the net on its way up to the tap whose edge leads the mean of its port's read registers by closest
@@ -384,6 +526,20 @@ proc late_arrival {iterm} {
 }
 
 # Each memory clock pin with a buffer of its own takes the size that brings it closest to 0.4 ns ahead.
+proc size_for_arrival {inst target pins} {
+  set clock_pins [lmap iterm [clock_loads [[$inst findITerm X] getNet]] { pin_of $iterm }]
+  set best ""
+  foreach master $::driver_sizes {
+    replace_cell [$inst getName] $master
+    if {[worst_slew $clock_pins] > $::slew_bound && $master ne [lindex $::driver_sizes end]} continue
+    set error [expr {abs([mean_arrival $pins] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell [$inst getName] $best
+}
 estimate_parasitics -placement
 foreach inst [[block] getInsts] {
   if {![string match clock_memory_* [$inst getName]]} continue
@@ -397,7 +553,7 @@ foreach inst [[block] getInsts] {
   }
   if {[llength $readers] == 0} continue
   set readers [lmap iterm [lsort -unique $readers] { pin_of $iterm }]
-  balance $inst [expr {[mean_arrival $readers] - 0.4}] [list [pin_of $pin]]
+  size_for_arrival $inst [expr {[mean_arrival $readers] - 0.4}] [list [pin_of $pin]]
 
   # A pin that still leads by less than 0.37 ns with its best size is taken onto the tap net, one
   # buffer earlier, where that leads by at most 0.45 ns, because the lead moved by up to 60 ps from

@@ -50,7 +50,8 @@ global_route -start_incremental
 # slow corner lies more than 20 ps from its tree's median takes the smallest size that brings it within
 # 5 ps of the closest, under the clock stage's slew bound of 0.15 ns, and its nets are routed again
 # below. The memory clock buffers are then sized again for their lead, since the leaves move the read
-# registers.
+# registers. One that still leads by more than 0.47 ns gets a buffer ahead of it: with the smallest
+# drivers above the leaves, several memories led their read registers by up to 0.53 ns at every size.
 proc pin_of {iterm} {
   sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -108,6 +109,41 @@ foreach pass {1 2} {
 }
 puts "eco: $resized clock leaf buffers resized"
 
+# The stand-ins of a group of registers without a gate are buf_1 from the clock stage, and such groups
+# were the latest of both routed trees, so a late one takes the smallest size of its second stand-in
+# that brings it within 5 ps of the closest, its leaf buffer sized again with it.
+set stand_ins 0
+foreach leaf $leaves {
+  lassign $leaf inst tree pins
+  set target [dict get $medians $tree]
+  set second [[block] findInst [$inst getName]_second]
+  if {$second eq "NULL" || [mean_arrival $pins] - $target <= 0.02} continue
+  set original [list [[$second getMaster] getName] [[$inst getMaster] getName]]
+  set choices {}
+  foreach second_master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    replace_cell [$second getName] $second_master
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell [$inst getName] $master
+      if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
+      lappend choices [list $second_master $master [expr {abs([mean_arrival $pins] - $target)}]]
+    }
+  }
+  set best $original
+  if {[llength $choices]} {
+    set least [tcl::mathfunc::min {*}[lmap choice $choices { lindex $choice 2 }]]
+    foreach choice $choices {
+      if {[lindex $choice 2] <= $least + 0.005} {
+        set best [lrange $choice 0 1]
+        break
+      }
+    }
+  }
+  replace_cell [$second getName] [lindex $best 0]
+  replace_cell [$inst getName] [lindex $best 1]
+  if {$best ne $original} { incr stand_ins }
+}
+puts "eco: $stand_ins late groups without a gate resized with their stand-ins"
+
 # memory clock leads
 proc read_registers {net depth} {
   set found {}
@@ -122,6 +158,48 @@ proc read_registers {net depth} {
     }
   }
   return $found
+}
+
+# a buffer ahead of a clock input, of the size that brings the measure closest to the goal, or none
+proc delay_ahead {input measure goal} {
+  set net [$input getNet]
+  set index 0
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> number]} { set index [expr {max($index, $number)}] }
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_1] clock_delay_[incr index]]
+  set output [odb::dbNet_create [block] clock_delay_${index}_net]
+  $output setSigType CLOCK
+  set error [expr {abs([{*}$measure] - $goal)}]
+  $input disconnect
+  $input connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set inst [$input getInst]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $buffer }
+  set best ""
+  foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+    replace_cell [$buffer getName] $master
+    set value [expr {abs([{*}$measure] - $goal)}]
+    if {$value < $error - 0.002} {
+      set best $master
+      set error $value
+    }
+  }
+  if {$best eq ""} {
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return 0
+  }
+  replace_cell [$buffer getName] $best
+  return 1
+}
+proc lead_of {readers pin} {
+  expr {[mean_arrival $readers] - [get_property $pin arrival_max_rise]}
 }
 set memory_resized 0
 foreach inst [[block] getInsts] {
@@ -152,6 +230,10 @@ foreach inst [[block] getInsts] {
   replace_cell [$inst getName] $best
   puts [format "eco: %s lead %.3f ns, %s to %s" [$inst getName] $lead $original $best]
   if {$best ne $original} { incr memory_resized }
+  set lead [expr {[mean_arrival $readers] - [get_property [pin_of $pin] arrival_max_rise]}]
+  if {$lead > 0.47 && [delay_ahead [$inst findITerm A] [list lead_of $readers [pin_of $pin]] 0.4]} {
+    puts [format "eco: %s lead %.3f ns, %.3f ns with a buffer ahead" [$inst getName] $lead [lead_of $readers [pin_of $pin]]]
+  }
 }
 puts "eco: $memory_resized memory clock buffers resized"
 assign_domains
