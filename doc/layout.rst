@@ -255,7 +255,8 @@ to the tracking taps, because the port registers of both trees must lie
 within 0.5 ns of their mean and the paths between the domains would
 otherwise need hold buffers.
 
-Below each tap every register has exactly three cells in front of it:
+Below each tap every register has three cells in front of it, and an early
+branch has delay cells as well:
 
 * A tap drives at most 8 group buffers of at most 8 sinks each, so a tap
   takes at most 64 sinks, a memory clock pin counting as 8 because it takes
@@ -266,26 +267,62 @@ Below each tap every register has exactly three cells in front of it:
 * Synthesis puts at most 8 registers behind an inferred clock gate, but the
   placer spreads them by their data, up to a millimetre apart. Each gate's
   registers are split by place into parts of at most 120 um, every part past
-  the first gets a copy of the gate, and every gate drives a buf_4 at the
-  middle of its part. The gate is a single-drive cell and meets the clock
+  the first gets a copy of the gate, and every gate drives a leaf buffer at
+  the middle of its part. The gate is a single-drive cell and meets the clock
   slew limit only over a very short wire.
 * Registers without a gate are taken in groups of at most 8 within 120 um,
-  each behind two buffers and a leaf buffer in series, which take about the
-  time of a gate and its buffer.
+  each behind two buffers and a leaf buffer in series, which stand in for a
+  gate and its leaf buffer.
 
-The arrivals spread because the loads of these cells differ from branch to
-branch and because the taps themselves differ by up to 0.1 ns. Each group,
-stand-in and leaf buffer, from the taps down and twice over, therefore takes
-the size from buf_1 to buf_16 whose mean arrival at its own registers lies
-closest to its tree's median, under a clock slew bound of 0.15 ns at the slow
-corner. The arrival that the timer gives at a driver's own registers already
-holds its load, its wire, its input slew and the lateness of its tap, so no
-delay model has to be fitted, and the method reads nothing of the floorplan
-but the list of taps. The tree builder was not used below the taps, because
-it adds nothing in front of clock gates and on some tap nets added a level.
-Routing moves single leaves by up to 0.1 ns, so the ECO stage sizes each leaf
-buffer again on the extracted wires, where its registers lie more than 20 ps
-from the median, taking the smallest size within 5 ps of the best.
+Every stand-in and leaf buffer takes the smallest size that drives its clock
+pins within a slew of 0.15 ns at the slow corner, which keeps the typical
+corner well under sign-off's clock slew limit of 150 ps, and every group
+buffer the smallest within 0.08 ns. The sizes are chosen from the leaves up,
+so that a driver sees the inputs below it as they stay, and again from the
+taps down, since a smaller cell above gives a slower edge below. Group
+buffers are held to the tighter bound because the leaves of a weak group
+buffer, up to 300 um apart, arrived up to 0.2 ns apart once routed, against
+0.1 ns on the placement estimates that the clock stage balances on.
+
+The trees are then balanced by delay on their early branches. The target of
+each tree is the mean register arrival that three quarters of its leaves
+reach with the smallest drivers, the latest of both corners with the
+constraints' derates. A leaf more than 10 ps past the target takes larger
+sizes, its stand-ins first, until it comes within 10 ps. A group buffer
+whose latest register leads the target by more than a step gets a buf_1
+ahead of it for each step (about 0.1 ns), and then every leaf that leads by
+more than 20 ps gets a buffer ahead of it (``clock_delay_N``), of the size
+among buf_1, buf_2 and buf_4 that brings it closest to the target, or none
+where none brings it closer. On the current netlist no group buffer leads by
+a whole step, and 1,088 leaves take a delay buffer. A target at the median,
+with group buffers upsized for late leaves, left those leaves early once
+routed, and one at 90% of the leaves spent the insertion budget
+(``runs/clock_tree.rst``). The tree builder is not used below the taps,
+because it adds nothing in front of clock gates and on some tap nets added a
+level.
+
+Release 1.1 balanced these levels by driver size alone, each cell taking the
+size from buf_1 to buf_16 that brought its registers closest to the median.
+The routed release 1.1 block had 426 of its 836 group buffers at buf_16 and
+201 at buf_8, and 553 of its 4,095 leaf buffers at buf_16 and 1,872 at buf_8.
+Every cell above the register clock gates switches on every cycle, so the
+group, stand-in and leaf buffers drew 41.6 mW of the 86.5 mW at the peak
+workload (``runs/power.rst``). With the smallest drivers the clock stage
+leaves 11 group buffers at buf_16 and 434 at buf_8, no leaf buffer above
+buf_8, and 1,494 of the 1,544 stand-ins at buf_1.
+
+Routing moves single leaves by up to 0.1 ns, so the ECO stage sizes each
+leaf buffer again on the extracted wires, where its registers lie more than
+20 ps from the median, taking the smallest size within 5 ps of the best. A
+group of registers without a gate that is still more than 20 ps late then
+takes the sizes of its second stand-in and its leaf buffer together that
+bring it closest, the smallest within 5 ps, since such groups were the
+latest of both routed trees. On the current netlist the ECO stage takes 624
+leaf buffers to buf_16 and 868 to buf_8, 622 of the former behind register
+clock gates, where they switch only while the gate is open. Balancing the
+routed leaves by delay as well did not hold: a delay buffer added on
+extracted wires has no wires of its own when it is sized, and the leaves
+that took one were the latest of the routed tree (``runs/clock_tree.rst``).
 
 The tree builder (``clock_tree_synthesis -clk_nets`` with the tap nets and
 clk_afe) adds nothing below the taps, since every sink there drives a tree of
@@ -307,7 +344,8 @@ read registers. A pin that still leads by less than 0.37 ns is taken onto the
 tap itself, one buffer earlier, where that leads by at most 0.45 ns, because
 the lead moves by up to 60 ps from the clock tree stage to the routed block.
 The ECO stage sizes a memory buffer again where its routed lead lies outside
-0.33 to 0.47 ns. The read registers of a port are those whose D pin its DOUT
+0.33 to 0.47 ns, and puts a delay buffer ahead of one that still leads by
+more than 0.47 ns. The read registers of a port are those whose D pin its DOUT
 pins reach, directly or through buffers.
 
 After the tree is built, the constraints are read again with
@@ -315,6 +353,57 @@ After the tree is built, the constraints are read again with
 arrival at the port registers. Hold is repaired with a margin of 0.03 ns, and
 0.1 ns more at the memories' inputs, set as hold uncertainty on their clock
 pins for that repair only.
+
+Power of the trees
+~~~~~~~~~~~~~~~~~~
+
+The table gives the power of each level of the clk_core trees at the
+typical corner on the workload run, from ``make power_breakdown``, for the
+routed release 1.1 block with the release sign-off's activity, and for the
+block with the smallest drivers with the activity of ``signoff run --only
+power`` on it (``runs/power.rst``). Sign-off's figures for the two blocks
+are 86.494 and 72.208 mW.
+
+.. list-table:: Power of the clk_core tree levels (both trees), typical corner, mW
+   :header-rows: 1
+
+   * - level
+     - release 1.1
+     - smallest drivers
+   * - domain gate, trunk and repeaters
+     - 5.016
+     - 5.006
+   * - taps
+     - 6.360
+     - 5.305
+   * - group buffers
+     - 20.406
+     - 14.219
+   * - clock gates
+     - 7.946
+     - 7.890
+   * - gate stand-ins
+     - 10.110
+     - 4.924
+   * - leaf buffers
+     - 11.100
+     - 9.178
+   * - delay buffers
+     - 0
+     - 0.237
+   * - memory buffers
+     - 0.293
+     - 0.237
+   * - register and memory clock pins
+     - 23.007
+     - 22.942
+   * - total
+     - 84.236
+     - 69.941
+
+The taps draw less because the group buffers that they drive are smaller.
+The register clock pins, and the cells between the taps and the register
+clock gates, switch on every cycle while the tracking domain is awake.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -357,6 +446,13 @@ the release 1.1 build spreads 47 ps below its mean and 98 ps above it. The
 sum is 2.815 ns, kept at 2.82 ns. On the outline of release 1.0 the same
 parts were 0.47 ns to the root, 1.77 ns of trunk and 0.50 ns below the taps
 (block of ``d6da851``).
+
+With the smallest drivers below the taps, the levels below the tracking taps
+take 0.499 ns on average to registers three cells below (group buffer, gate
+and leaf buffer) and 0.525 ns to those four cells below (behind two
+stand-ins or a delay buffer), and the tracking taps switch between 2.138 and
+2.200 ns. The routed trees reach 2.765 ns (always-on) and 2.766 ns
+(tracking), inside the budget (``runs/clock_tree.rst``).
 
 The always-on tree is held to the tracking tree's latency, so the same
 budget applies to it. clk_afe, whose tree covers only the FIFO in the strip,

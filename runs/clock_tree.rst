@@ -833,3 +833,135 @@ case of ``tests/clock_report.sh`` now expects a skew over 0.03 ns.
    always-on  slow       2789    2.622    2.669    2.767    0.145     2.767 0.342..0.369
    tracking   slow      19008    2.616    2.665    2.739    0.123     2.739 0.326..0.388
    CLOCKS PASS
+
+Smallest drivers below the taps
+-------------------------------
+
+At the peak workload the levels below the taps of release 1.1 drew 41.6 mW
+of its 86.5 mW (``runs/power.rst``), because they were balanced by driver
+size and every cell above the register clock gates switches on every
+cycle. The clock stage now gives each group, stand-in and leaf buffer the
+smallest size that meets its slew bound and balances the trees by delay on
+the early branches (``doc/layout.rst``). The trunk and the memory clocks
+keep their structure. Each run below was judged at the clock tree stage and
+at global route, then routed with its ECO stage and measured by ``make
+clocks``. The targets are a skew of at most 130 ps in each clk_core tree,
+the insertion budget of 2.82 ns and memory leads of 0.3 to 0.5 ns.
+
+On placement estimates the smallest drivers spread the leaves' mean arrivals
+over 0.30 ns in the always-on tree and 0.28 ns in the tracking tree, and the
+tracking tree's median came 64 ps later than with the sizes that the clock
+stage started from before (buf_8 group buffers, buf_4 leaves). Held to the
+90th percentile of its leaves, the tracking tree reached 2.977 ns at global
+route, which the routed block would have taken past its budget, so the
+target went to three quarters of the leaves. A buf_1 ahead of a group buffer
+holds it back 0.095 ns on these estimates, but ahead of a leaf behind a
+clock gate it changes the edge that the leaf receives and holds it back
+more, so a leaf's delay buffer is now kept only where it brings the leaf
+closer to the target, at the size among buf_1, buf_2 and buf_4 that does so
+best.
+
+The leaves of a weak group buffer spread far more once routed than on the
+estimates. With group buffers at the bound of 0.15 ns, the routed tracking
+tree spread 0.200 ns before the ECO stage, where its leaves' mean arrivals
+had spread 0.10 ns at the clock tree stage. Group buffers that the clock
+stage upsized for late leaves left those leaves up to 0.09 ns early once
+routed. Sizing the leaves and their delay buffers on the extracted wires
+could not pull the late ones in: a larger delay buffer loads the
+single-drive clock gate ahead of it, so buf_8 there made a leaf 48 ps later,
+not earlier. The leaves that took delay buffers added on extracted wires
+were the latest of the routed tree, up to 0.09 ns after its mean, since the
+new buffers' nets have no extracted wires when they are sized. The group
+buffers now take the smallest size within 0.08 ns, and the ECO stage keeps
+the release 1.1 leaf sizing (sizes up to buf_16 toward the median). The
+latest leaves of both routed trees were then groups of registers without a
+gate, behind two buf_1 stand-ins, so the ECO stage now sizes the second
+stand-in of a late group together with its leaf buffer. That sizing costs
+2.4 mW at the peak workload (``runs/power.rst``).
+
+.. list-table:: Routed clk_core trees, slow corner (``make clocks``)
+   :header-rows: 1
+
+   * - clock stage, ECO stage
+     - always-on skew, insertion (ns)
+     - tracking skew, insertion (ns)
+     - memory leads (ns)
+   * - release 1.1
+     - 0.145, 2.767
+     - 0.123, 2.739
+     - 0.326 to 0.388
+   * - target at 3/4, ECO as release 1.1
+     - 0.109, 2.796
+     - 0.147, 2.825
+     - 0.403 to 0.496
+   * - same, ECO to 3/4 with delay buffers added
+     - 0.096, 2.803
+     - 0.128, 2.828
+     - 0.347 to 0.461
+   * - target at median, groups upsized, ECO leaves up to buf_4 with
+       delay buffers added
+     - 0.125, 2.764
+     - 0.161, 2.824
+     - 0.360 to 0.447
+   * - same, ECO sizing leaves and their delay buffers only
+     - 0.128, 2.764
+     - 0.197, 2.824
+     - 0.359 to 0.446
+   * - target at 3/4, groups within 0.08 ns, ECO sizing groups, leaves and
+       delay buffers
+     - 0.176, 2.777
+     - 0.180, 2.770
+     - 0.321 to 0.399
+   * - same clock stage, ECO as release 1.1
+     - 0.137, 2.774
+     - 0.139, 2.772
+     - 0.361 to 0.417
+   * - same, ECO also sizing the stand-ins of late groups (this build)
+     - 0.128, 2.765
+     - 0.133, 2.766
+     - 0.361 to 0.417
+   * - same, late leaves also taken off their delay buffers
+     - 0.155, 2.765
+     - 0.159, 2.765
+     - 0.341 to 0.415
+
+The third row met the skew target but missed the insertion budget by 8 ps,
+and its ECO stage left 1,408 buf_16 cells in the tracking tree, 164 of them
+trunk buffers. Taking a late leaf off its delay buffer was judged on
+figures that have no extracted wire for the joined net, and those leaves
+came out early. The next to last row is the build, on the placement of the
+release 1.1 build:
+
+.. code-block:: text
+
+   tree       corner registers      min     mean      max     skew insertion memory lead
+   always-on  slow       2789    2.637    2.679    2.765    0.128     2.765 0.371..0.377
+   tracking   slow      19008    2.633    2.678    2.766    0.133     2.766 0.361..0.417
+   CLOCKS PASS
+
+The always-on tree meets the 130 ps that this change aimed at, and the
+tracking tree misses it by 3 ps, within the specification's 150 ps. Below
+the taps the tracking tree now takes 0.444 to 0.599 ns, against 0.475 ns
+on average in release 1.1. The clock stage leaves 11 group buffers at buf_16
+and 434 at buf_8 (release 1.1: 426 and 201), puts 1,088 delay buffers ahead
+of early leaves, and leaves no leaf above buf_8. The ECO stage then takes 624
+leaf buffers to buf_16 and 868 to buf_8, 622 of the former behind a register
+clock gate, and 300 stand-ins to buf_2 and 15 to buf_8. Setup after the ECO
+stage is +0.434 ns and hold +0.045 ns (flow timing), with no router
+violation or antenna, and global route ends 3 tracks over. ``make check``
+gives 60.3% in the strip and 60.6% in the tracking region, counting
+memories (release 1.1: 61.2% and 61.0%). ``runs/clock_drivers.png`` shows
+the routed trees in the colours of the earlier pictures.
+
+``signoff run signoff/ttp.toml --only slack,electrical,clocks --out
+build/signoff_partial -j 4`` on this build:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 400 s
+   PASS  slack        60 of 60 items passed, 402 s
+   PASS  clocks       24 of 24 items passed, 833 s
+   figures: period_ns=6.45 setup_slack_ns=0.46029 hold_slack_ns=0.044482
+
+Release 1.1 had +0.334 ns and +0.041 ns. The other checks of sign-off were
+not run on this build, and its power is in ``runs/power.rst``.

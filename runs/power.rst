@@ -286,6 +286,102 @@ are always open are those of the report multiplexer. The list of every gate,
 with its register count and its enable duty, is written beside the views as
 ``power_gates_typ_1p20V_25C.txt``.
 
+Smallest clock drivers
+----------------------
+
+The build with the smallest drivers below the taps and delay on the early
+branches (``runs/clock_tree.rst``) was measured the same way. Its activity
+comes from ``signoff run signoff/ttp.toml --only power --out
+build/signoff_power -j 2`` on that build, whose workload run on the new
+netlist gives 72.208 mW (86.494 mW for release 1.1), 47.50 mW of it in
+clock cells (61.73 mW). Command::
+
+    make power_breakdown THREADS=2 VIEWS_ACTIVITY=build/signoff_power/activity/activity.tcl
+
+The breakdown sums to 72.173 mW, 0.035 mW under sign-off's figure. The
+clock gates' open shares are those of release 1.1, since the register
+enables did not change.
+
+.. list-table:: Power of the clock tree levels at the typical corner, mW
+   :header-rows: 1
+
+   * - level
+     - always-on, release 1.1
+     - always-on, smallest drivers
+     - tracking, release 1.1
+     - tracking, smallest drivers
+   * - trunk and repeaters
+     - 1.522
+     - 1.521
+     - 3.484
+     - 3.475
+   * - taps
+     - 1.462
+     - 1.217
+     - 4.898
+     - 4.088
+   * - group buffers
+     - 3.820
+     - 2.383
+     - 16.586
+     - 11.836
+   * - clock gates
+     - 1.631
+     - 1.594
+     - 6.315
+     - 6.296
+   * - gate stand-ins
+     - 1.206
+     - 0.571
+     - 8.904
+     - 4.353
+   * - leaf buffers
+     - 1.644
+     - 1.312
+     - 9.456
+     - 7.866
+   * - delay buffers
+     - 0
+     - 0.043
+     - 0
+     - 0.194
+   * - memory buffers
+     - 0.050
+     - 0.041
+     - 0.243
+     - 0.196
+   * - register and memory clock pins
+     - 3.432
+     - 3.420
+     - 19.575
+     - 19.522
+   * - domain gate
+     -
+     -
+     - 0.010
+     - 0.010
+   * - **tree**
+     - **14.767**
+     - **12.104**
+     - **69.469**
+     - **57.837**
+
+The register and memory clock pins' rows add the ungated, gated and memory
+rows of the tables above. The clk_afe tree (1.49 mW) is unchanged, and the
+registers' data, the memories and the logic draw 0.74 mW (0.73 mW). By
+domain the build draws 13.784 mW on VDD and 58.389 mW on VDDT. The group
+buffers keep most of their power because they are held to a slew of
+0.08 ns, and the tracking tree's ungated registers, 19.0 mW, are untouched
+by the drivers.
+
+The build before the ECO stage sized the stand-ins of late groups
+(``runs/clock_tree.rst``) gave 69.839 mW at sign-off (breakdown 69.804 mW).
+Its stand-ins drew 0.477 and 3.741 mW and its leaf buffers 1.156 and
+6.443 mW (always-on and tracking), so that sizing costs 2.4 mW for 9 and
+6 ps of skew. The saving of this build is 14.3 mW, which leaves it 22.2 mW
+over the release's goal of 50 mW: that part must come from stopping the
+tracking clock between frames.
+
 Not covered
 -----------
 
