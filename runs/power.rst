@@ -58,6 +58,13 @@ all their switching and leakage, is counted as their data. Memories are
 split the same way. A register is gated when a clock gate other than the
 domain gate lies above it.
 
+The script stops on a pin without activity, a cell on no known supply, a
+clock net that reaches anything but a buffer, an inverter, a clock gate, a
+register or a memory clock pin, and a report with fewer rows than cells
+asked for. Given the activity file of the build below cut to its first
+100,000 lines, it stopped with ``power: pins without activity, such as
+remap52290.B1 remap52290.Y ...`` and wrote no table.
+
 Release 1.1
 -----------
 
