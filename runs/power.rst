@@ -293,11 +293,64 @@ are always open are those of the report multiplexer. The list of every gate,
 with its register count and its enable duty, is written beside the views as
 ``power_gates_typ_1p20V_25C.txt``.
 
+Tracking clock stop
+-------------------
+
+The RTL of commit ``6b65f50`` closes the domain gate while the tracking
+domain has no work (``doc/specification.rst``, Tracking clock). Its layout
+was built with the release 1.1 flow (``make gds THREADS=4``, DEF sha256
+``14aa1d801a99b47e``), and ``signoff run --only
+slack,electrical,clocks,power,ir`` on it gave 26.418 mW at the typical
+corner, setup +0.472 ns and hold +0.062 ns. ``make power_breakdown
+THREADS=2`` with that run's activity gives 26.405 mW:
+
+.. list-table:: Power at the typical corner with the tracking clock stopped between frames, mW
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - clock stop
+   * - always-on tree
+     - 14.767
+     - 15.335
+   * - tracking tree
+     - 69.469
+     - 8.752
+   * - of it trunk, taps and group buffers
+     - 24.968
+     - 2.918
+   * - of it clock gates, stand-ins and leaf buffers
+     - 24.675
+     - 3.120
+   * - of it register clock pins, ungated
+     - 19.100
+     - 2.306
+   * - clk_afe tree
+     - 1.491
+     - 1.573
+   * - registers' data, memories, other logic
+     - 0.732
+     - 0.744
+   * - total
+     - 86.460
+     - 26.405
+
+The domain gate now passes 12.07% of the clock edges of the workload run
+(its enable is high in 12.10% of the cycles), which matches the share that
+the bench's clock stop check prints for the workload (0.1207). The tracking
+tree falls to an eighth. The always-on tree is now the largest part, 15.3
+mW, of which the ungated registers' clock pins take 2.9 mW and the group and
+leaf buffers 5.5 mW. The goal of 50 mW is met by the clock stop alone. The
+release 1.1 clock stage did not hold this netlist's tracking tree within its
+limit, though: ``make clocks`` on the same build measured 0.166 ns of skew
+against 0.150 ns, with 2,980 tracking registers four cells below their tap.
+
 Smallest clock drivers
 ----------------------
 
 The build with the smallest drivers below the taps and delay on the early
-branches (``runs/clock_tree.rst``) was measured the same way. Its activity
+branches (``runs/clock_tree.rst``), on the release 1.1 RTL, was measured the
+same way. Its activity
 comes from ``signoff run signoff/ttp.toml --only power --out
 build/signoff_power -j 2`` on that build, whose workload run on the new
 netlist gives 72.208 mW (86.494 mW for release 1.1), 47.50 mW of it in
