@@ -144,6 +144,124 @@ foreach leaf $leaves {
 }
 puts "eco: $stand_ins late groups without a gate resized with their stand-ins"
 
+# late tails
+# A group whose latest register is more than 80 ps after its tree's median sets the skew on its own, and
+# on the netlist with the tracking clock stop two such groups made the tracking tree 10 ps too wide. A
+# delay buffer that the clock stage put ahead of such a group is taken out, and its stand-ins and leaf
+# buffer take the sizes that make its latest register earliest, within the slew bound and with no
+# register brought more than 60 ps ahead of the median. An ungated group's three-cell chain of
+# stand-ins and leaf was still 0.12 ns late at every size, so it may lose its first stand-in.
+proc arrival_range {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+set tails 0
+set delays_removed 0
+set stand_ins_removed 0
+foreach leaf $leaves {
+  lassign $leaf inst tree pins
+  set target [dict get $medians $tree]
+  if {[lindex [arrival_range $pins] 1] - $target <= 0.08} continue
+  incr tails
+  set delay [driver_of [$inst findITerm A]]
+  if {$delay ne "" && [regexp {^clock_delay_\d+$} [$delay getName]]} {
+    set upstream [[$delay findITerm A] getNet]
+    set output [[$delay findITerm X] getNet]
+    [$delay findITerm A] disconnect
+    [$delay findITerm X] disconnect
+    foreach load [$output getITerms] {
+      $load disconnect
+      $load connect $upstream
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr delays_removed
+  }
+  set first [[block] findInst [$inst getName]_first]
+  set second [[block] findInst [$inst getName]_second]
+  set stand_in_masters {{} {}}
+  if {$first ne "NULL" && $second ne "NULL"} {
+    set stand_in_masters {}
+    foreach first_master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+      foreach second_master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        lappend stand_in_masters [list $first_master $second_master]
+      }
+    }
+  }
+  set original [list {} {} [[$inst getMaster] getName]]
+  if {$first ne "NULL" && $second ne "NULL"} {
+    set original [list [[$first getMaster] getName] [[$second getMaster] getName] [[$inst getMaster] getName]]
+  }
+  set best $original
+  set best_latest [lindex [arrival_range $pins] 1]
+  foreach stand_ins $stand_in_masters {
+    lassign $stand_ins first_master second_master
+    if {$first_master ne ""} {
+      replace_cell [$first getName] $first_master
+      replace_cell [$second getName] $second_master
+    }
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell [$inst getName] $master
+      if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
+      lassign [arrival_range $pins] earliest latest
+      if {$earliest < $target - 0.06} continue
+      if {$latest < $best_latest - 0.002} {
+        set best [list $first_master $second_master $master]
+        set best_latest $latest
+      }
+    }
+  }
+  if {[lindex $best 0] ne ""} {
+    replace_cell [$first getName] [lindex $best 0]
+    replace_cell [$second getName] [lindex $best 1]
+  }
+  replace_cell [$inst getName] [lindex $best 2]
+
+  # A group still late after sizing hangs its second stand-in on the group buffer and loses the first.
+  if {$best_latest - $target > 0.08 && [lindex $best 0] ne ""} {
+    set group_net [[$first findITerm A] getNet]
+    set first_net [[$first findITerm X] getNet]
+    [$second findITerm A] disconnect
+    [$second findITerm A] connect $group_net
+    set shorter {}
+    foreach second_master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+      replace_cell [$second getName] $second_master
+      foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        replace_cell [$inst getName] $master
+        if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
+        lassign [arrival_range $pins] earliest latest
+        if {$earliest < $target - 0.06} continue
+        if {$latest < $best_latest - 0.002} {
+          set shorter [list $second_master $master]
+          set best_latest $latest
+        }
+      }
+    }
+    if {[llength $shorter]} {
+      [$first findITerm A] disconnect
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $first_net
+      replace_cell [$second getName] [lindex $shorter 0]
+      replace_cell [$inst getName] [lindex $shorter 1]
+      set best [list removed {*}$shorter]
+      incr stand_ins_removed
+    } else {
+      [$second findITerm A] disconnect
+      [$second findITerm A] connect $first_net
+      replace_cell [$second getName] [lindex $best 1]
+      replace_cell [$inst getName] [lindex $best 2]
+    }
+  }
+  puts [format "eco: late group %s, latest register %.3f ns after the median, sizes %s" [$inst getName] [expr {$best_latest - $target}] $best]
+}
+puts "eco: $tails late tails, $delays_removed delay buffers and $stand_ins_removed first stand-ins taken out"
+
 # memory clock leads
 proc read_registers {net depth} {
   set found {}
