@@ -357,6 +357,19 @@ routed leaves by delay as well did not hold: a delay buffer added on
 extracted wires has no wires of its own when it is sized, and the leaves
 that took one were the latest of the routed tree (``runs/clock_tree.rst``).
 
+Single groups can still set a tree's skew alone. On the netlist with the
+tracking clock stop, two registers of the filter behind a group of two
+stand-ins and a leaf arrived 0.12 ns after the tracking tree's median, and
+the routed trees measured 0.134 and 0.160 ns. The ECO stage therefore takes
+each group whose latest register lies more than 80 ps after its tree's
+median with the constraints' derates, removes a delay buffer ahead of it,
+and sizes its stand-ins and leaf buffer for the earliest latest register,
+within the slew bound and with no register brought more than 60 ps ahead of
+the median. A group still more than 80 ps late hangs its second stand-in on
+the group buffer and loses the first. On that netlist 11 groups were taken,
+7 delay buffers and 4 first stand-ins were removed, and the routed trees
+measured 0.125 and 0.113 ns, which leaves 25 and 37 ps of the 150 ps.
+
 The tree builder (``clock_tree_synthesis -clk_nets`` with the tap nets and
 clk_afe) adds nothing below the taps, since every sink there drives a tree of
 its own. The trunk nets are marked don't-touch so that repair leaves them.
