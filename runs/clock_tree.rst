@@ -965,3 +965,63 @@ build/signoff_partial -j 4`` on this build:
 
 Release 1.1 had +0.334 ns and +0.041 ns. The other checks of sign-off were
 not run on this build, and its power is in ``runs/power.rst``.
+
+Late groups on the netlist with the clock stop
+----------------------------------------------
+
+The smallest drivers and the tracking clock stop met for the first time in
+the merged build (``make gds THREADS=8`` on ``d436287``, the merge of both
+branches). ``make clocks`` failed there on the tracking tree:
+
+.. code-block:: text
+
+   tree       corner registers      min     mean      max     skew insertion memory lead
+   always-on  slow       2794    2.623    2.667    2.756    0.134     2.756 0.368..0.390
+   tracking   slow      19008    2.647    2.692    2.807    0.160     2.807 0.365..0.420
+   CLOCKS FAIL: skew tracking slow 0.160 ns over 0.150
+
+Only five tracking registers arrived after 2.78 ns, and 99% of them by
+2.746 ns. The latest, ``u_trk/u_filter/sum_shift_q[2]``, is one of two
+ungated filter registers 82 um apart, behind a group buffer 330 um away and
+a chain of two stand-ins and a buf_8 leaf, which took 0.39 ns below the
+group buffer against about 0.25 ns for a gated branch. The other three late
+registers sat behind a delay buffer that the clock stage had added for
+placement estimates. The ECO stage's leaf sizing works on the mean of a
+leaf's registers, and its stand-in sizing on the second stand-in alone, so
+neither reached these groups.
+
+The ECO stage now takes every group whose latest register lies more than
+80 ps after its tree's median, removes a delay buffer ahead of it, sizes
+its two stand-ins and leaf together for the earliest latest register, and
+if that still leaves it late, hangs the second stand-in on the group buffer
+and removes the first. A first try that sized only the second stand-in and
+the leaf left the filter group 0.12 ns late and the trees at 0.141 and
+0.147 ns.
+
+.. list-table:: Routed trees at the slow corner, ``make clocks``, ns
+   :header-rows: 1
+
+   * - ECO stage
+     - always-on skew, insertion
+     - tracking skew, insertion
+     - memory leads
+   * - as merged
+     - 0.134, 2.756
+     - 0.160, 2.807
+     - 0.365 to 0.420
+   * - late groups: delay buffers out, second stand-in and leaf sized
+     - 0.141, 2.764
+     - 0.147, 2.794
+     - 0.365 to 0.420
+   * - and stand-ins and leaf sized together, first stand-in removed
+       where still late (kept)
+     - 0.125, 2.748
+     - 0.113, 2.759
+     - 0.365 to 0.420
+
+The kept stage took 11 groups, removed 7 delay buffers and 4 first
+stand-ins, and left flow setup at +0.555 ns and hold at +0.064 ns with no
+router violation or antenna. Both trees now keep at least 20 ps of the
+150 ps. ``make check`` gives 60.4% in the strip and 60.6% in the tracking
+region counting memories, more than a point under the 62% of the outline,
+because the smaller clock cells take less area than the release 1.1 trees.
