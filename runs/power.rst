@@ -442,6 +442,111 @@ Its stand-ins drew 0.477 and 3.741 mW and its leaf buffers 1.156 and
 over the release's goal of 50 mW: that part must come from stopping the
 tracking clock between frames.
 
+Release 1.2
+-----------
+
+Release 1.2 holds both changes and the ECO stage's pass over late clock
+groups (``runs/clock_tree.rst``). Its layout (commit ``b1fc35c``, DEF sha256
+``87d0f9e78d34cb05``) was built by ``make signoff THREADS=8`` in a clean clone
+and, with the same DEF, in a working build, on which ``signoff run --only
+slack,electrical,clocks,power,ir,routing,antenna`` gave 22.486 mW and
+``make power_breakdown THREADS=4`` with that run's activity 22.472 mW:
+
+.. list-table:: Power at the typical corner, mW
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - clock stop, release 1.1 flow
+     - smallest drivers, release 1.1 RTL
+     - release 1.2
+   * - always-on tree
+     - 14.767
+     - 15.335
+     - 12.104
+     - 12.850
+   * - tracking tree
+     - 69.469
+     - 8.752
+     - 57.837
+     - 7.431
+   * - clk_afe tree
+     - 1.491
+     - 1.573
+     - 1.49
+     - 1.442
+   * - registers' data, memories, other logic
+     - 0.732
+     - 0.744
+     - 0.74
+     - 0.749
+   * - domain VDD
+     - 16.445
+     - 17.074
+     - 13.784
+     - 14.461
+   * - domain VDDT
+     - 70.015
+     - 9.330
+     - 58.389
+     - 8.010
+   * - total
+     - 86.460
+     - 26.405
+     - 72.173
+     - 22.472
+
+.. list-table:: Levels of the clk_core trees in release 1.2, mW
+   :header-rows: 1
+
+   * - level
+     - always-on
+     - tracking
+   * - domain gate, trunk and repeaters
+     - 1.513
+     - 0.423
+   * - taps
+     - 1.196
+     - 0.491
+   * - group buffers
+     - 2.273
+     - 1.399
+   * - clock gates
+     - 1.576
+     - 0.786
+   * - gate stand-ins
+     - 0.684
+     - 0.517
+   * - leaf buffers
+     - 1.631
+     - 1.082
+   * - delay buffers
+     - 0.091
+     - 0.032
+   * - memory buffers
+     - 0.029
+     - 0.024
+   * - register clock pins, ungated
+     - 2.925
+     - 2.300
+   * - register clock pins, gated
+     - 0.930
+     - 0.363
+   * - memory clock pins
+     - 0.002
+     - 0.013
+
+The domain gate passes 12.07% of the workload's clock edges. The always-on
+tree is now 57% of the total, and its largest parts are the clock pins of
+the 443 ungated always-on registers (2.9 mW), the group buffers and the leaf
+buffers. The gated registers draw little in either tree. The open shares of
+the register clock gates are those of the clock stop build: in the
+always-on tree 131 of 612 gates pass under 0.1% of the edges they receive
+and 31 pass more than half, and in the tracking tree every gate passes under
+half of the edges that the domain gate lets through (median 0.08%, mean
+3.1%). Release 1.2 meets the goal of 50 mW with 27.5 mW to spare, at 26% of
+release 1.1's power.
+
 Not covered
 -----------
 
