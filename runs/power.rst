@@ -539,9 +539,8 @@ slack,electrical,clocks,power,ir,routing,antenna`` gave 22.486 mW and
 The domain gate passes 12.07% of the workload's clock edges. The always-on
 tree is now 57% of the total, and its largest parts are the clock pins of
 the 443 ungated always-on registers (2.9 mW), the group buffers and the leaf
-buffers. The gated registers draw little in either tree. The open shares of
-the register clock gates are those of the clock stop build: in the
-always-on tree 131 of 612 gates pass under 0.1% of the edges they receive
+buffers. The gated registers draw little in either tree. Of the register
+clock gates, in the always-on tree 131 of 612 gates pass under 0.1% of the edges they receive
 and 31 pass more than half, and in the tracking tree every gate passes under
 half of the edges that the domain gate lets through (median 0.08%, mean
 3.1%). Release 1.2 meets the goal of 50 mW with 27.5 mW to spare, at 26% of
