@@ -332,3 +332,65 @@ marks a figure not measured.
      - 9
      - 0
      - 2,604,800 (cells at sign-off)
+   * - ``power.rst``, the tracking clock stop on the release 1.1 flow
+     - 88,601 cells (``6b65f50``)
+     - ECO on the routed database, extracted wires; sign-off's slack,
+       clocks, power and drop checks pass (26.42 mW)
+     - 0.472 (sign-off)
+     - 0
+     - 0.062 (sign-off)
+     - -
+     - -
+     - -
+   * - ``congestion_route.rst``, no rail stacks under baseline banks 0 and 1
+       at the two straps west of the channel's foot
+     - 89,087 cells (``5fb437c``)
+     - ECO on the routed database, extracted wires
+     - 0.259
+     - 0
+     - 0.056
+     - 1
+     - 0
+     - -
+   * - ``congestion_route.rst``, every net routed again after the repair and
+       after each round of padding
+     - 88,601 cells (``5602b7d``)
+     - global route
+     - 0.057
+     - -
+     - 0.050
+     - 1
+     - -
+     - -
+   * - ``clock_tree.rst``, ``power.rst``, smallest drivers below the taps,
+       early leaves delayed (72.21 mW)
+     - 89,087 cells (``bd28f05``)
+     - ECO on the routed database, extracted wires
+     - 0.434
+     - 0
+     - 0.045
+     - 3
+     - 0
+     - -
+   * - ``clock_tree.rst``, clock stop and smallest drivers merged; tracking
+       skew 0.160 ns
+     - 88,601 cells (``d436287``)
+     - ECO on the routed database, extracted wires; sign-off's slack, clocks,
+       power, drop, routing and antenna checks pass (22.44 mW)
+     - 0.556
+     - 0
+     - 0.064
+     - 5
+     - 0
+     - -
+   * - ``clock_tree.rst``, ``power.rst``, the ECO stage's pass over late
+       clock groups; skew 0.125 and 0.113 ns
+     - 88,601 cells (``7d461c9``)
+     - ECO on the routed database, extracted wires; sign-off's slack, clocks,
+       power, drop, routing and antenna checks pass (22.49 mW)
+     - 0.555
+     - 0
+     - 0.064
+     - 5
+     - 0
+     - -
