@@ -46,8 +46,10 @@ puts "sleep check: $netlist with $constraints"
 set clamps [get_cells -quiet -filter "ref_name == sg13g2_and2_1" {u_clamp_* scan_clamp_*}]
 
 # clamps by connection
-# Every AND gate in the combinational fan-out of the isolation register is a clamp, however the layout
-# has buffered or cloned the enable, so this count does not depend on the clamps' names.
+# Every AND gate that the isolation register reaches through the enable's own logic is a clamp, however
+# the layout has buffered or cloned the enable, so this count does not depend on the clamps' names. The
+# walk stops at each AND gate, because the gates behind a clamp that qualify its output with the domain
+# gate's enable are data logic, not clamps.
 set register [get_cells -quiet {u_power_ctrl/iso_en_q*}]
 set front [get_nets -quiet -of_objects [get_pins -quiet -of_objects $register -filter "direction == output"]]
 set seen {}
@@ -60,7 +62,10 @@ while {[llength $front]} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       if {[get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ CLK*"] ne ""} continue
-      if {[get_property $cell ref_name] eq "sg13g2_and2_1"} { dict set controlled [get_full_name $cell] 1 }
+      if {[get_property $cell ref_name] eq "sg13g2_and2_1"} {
+        dict set controlled [get_full_name $cell] 1
+        continue
+      }
       lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }
   }
