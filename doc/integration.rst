@@ -8,34 +8,46 @@ port is on the always-on side of the isolation clamps. The chip provides the
 clocks, the resets, the power manager that switches VDDT, and the power
 switch itself.
 
-The routed block holds 89,087 synthesized cells and 23 SRAMs. Synthesis puts
+The routed block holds 88,601 synthesized cells and 23 SRAMs. Synthesis puts
 4 to 8 registers behind each inferred clock gate, the clock trees are built
-on the scripted trunks of ``doc/layout.rst`` with the levels below the taps
-sized by measurement, and the watershed splits merged contacts by walks.
+on the scripted trunks of ``doc/layout.rst`` with the smallest drivers below
+the taps and delay on the early branches, and the watershed splits merged
+contacts by walks. The tracking domain's clock runs only while the domain
+has work.
 
-Release 1.1 differs from release 1.0 in what the chip sees as follows:
+Release 1.2 differs from release 1.1 in what the chip sees as follows:
 
-- The outline grew from 2,978.40 x 1,995.84 um to 3,135.36 x 2,090.34 um,
-  because each region is now held to 62% counting its memories. The
-  always-on strip is 309.96 um tall (82 rows, 279.72 um before).
-- Every pin moved with the outline. The south-edge order is unchanged, at a
-  pitch of 15.36 um (14.4 um before), and the supply taps stand at the same
-  fractions of their edges (see Pins and Power).
-- The sleep mode's constraints hold the clamps' enable nets at 0, found from
-  the clamp cells, where release 1.0 held the isolation register's ``Q`` at
-  1, which synthesis stores inverted, so that the sleep mode was timed with
-  the clamps open. The power intent names the clamps' enable ``iso_n``,
-  active low, and the flat view the net that reaches every clamp enable.
-- Both clk_core trees are balanced within 150 ps, and the insertion delays
-  changed (see Clocks and resets).
+- The tracking clock stops between frames. The domain gate's enable is one
+  register of the power controller, high while a handed frame is not yet
+  reported, while ingest sends delta beats or an abort, in the 16 cycles
+  after the tracking reset and while ``scan_mode`` is high
+  (``doc/specification.rst``, Tracking clock). Nothing changes at the
+  ports: every bench run gives the same beats in the same cycles.
+- The power at the peak workload fell from 86.49 to 22.49 mW at the
+  typical corner, so the supply current, the drop from the taps and the
+  current step change (see Power).
+- The clock trees below the taps use smaller drivers, so the insertion
+  delays and the timing models changed by a few tens of picoseconds (see
+  Clocks and resets and Timing views).
+- In scan capture the domain gate takes ``scan_en`` or ``scan_mode`` as its
+  test enable, so the tracking chains capture whatever the enable register
+  was loaded with (see Test).
+
+The outline, the pins and their order, the supply taps, the port budgets,
+the reset behaviour and the sleep handshake are those of release 1.1.
+
+When the tracking clock starts again after a stop, about 19,000 tracking
+registers and their clock tree start switching in one cycle. The current
+step that this puts on VDDT and the chip's grid was not analysed. The drop
+figures below are static.
 
 Every figure below names the run that produced it. The layout is the release
-1.1 build, made by ``make signoff THREADS=8`` on commit ``3b72c3d`` in a clean
-clone, which gave SIGNOFF PASS with every own script passing
-(``runs/signoff_release_1_1.rst``). Its DEF has sha256 ``8832762c``. The
-working build of commit ``1e3b2c6``, whose flow inputs are the same, wrote the
-same DEF, and the views and the figures of the project's scripts below were
-taken from it. Sign-off figures come from the release run's reports.
+1.2 build, made by ``make signoff THREADS=8`` on commit ``b1fc35c`` in a clean
+clone (``runs/signoff_release_1_2.rst``). Its DEF has sha256 ``87d0f9e7``.
+The working build of commit ``7d461c9``, whose flow inputs are the same,
+wrote the same DEF, and the figures of the project's scripts below that name
+it were taken from that build. Sign-off figures come from the release build's
+reports.
 
 Views
 -----
@@ -102,8 +114,7 @@ the layout's checksum and the checksum of every view.
      - written by hand
      - applies to the RTL and to a hierarchical netlist
 
-Every view was written by ``make views THREADS=4`` on the working build of
-commit ``1e3b2c6``, from the layout whose DEF is the release build's, and
+Every view was written by ``make views THREADS=4`` on the release build, and
 ``make test_views THREADS=4`` passed all its damage cases there. The figures
 below that come from the views are from that run.
 
@@ -170,28 +181,30 @@ faster at the fast corner than at the typical one.
      - typical (ns)
      - fast (ns)
    * - ``clk_core`` to ``rpt_valid``
-     - 3.565
-     - 2.257
-     - 1.534
+     - 3.690
+     - 2.332
+     - 1.584
    * - ``clk_core`` to ``pm_sleep_ack``
-     - 3.841
-     - 2.411
-     - 1.629
+     - 3.547
+     - 2.242
+     - 1.529
    * - ``cmd_data[0]`` setup to ``clk_core``
-     - -0.921
-     - -0.672
-     - -0.549
+     - -0.830
+     - -0.616
+     - -0.508
    * - ``cmd_data[0]`` hold to ``clk_core``
-     - 1.360
-     - 0.942
-     - 0.727
+     - 1.276
+     - 0.890
+     - 0.688
    * - mean rising clock to output over 87 outputs
-     - 4.004
-     - 2.508
-     - 1.679
+     - 3.972
+     - 2.498
+     - 1.678
 
-The smallest step between corners over the 348 arcs was 0.525 ns from slow to
-typical and 0.290 ns from typical to fast.
+The smallest step between corners over the 348 arcs was 0.475 ns from slow to
+typical and 0.261 ns from typical to fast. Release 1.1's models gave 3.565,
+3.841, -0.921 and 1.360 ns at the slow corner for the first four arcs, and a
+mean of 4.004 ns.
 
 Flat power intent
 ~~~~~~~~~~~~~~~~~
@@ -203,16 +216,16 @@ does not apply to it. ``ttp_flat.upf`` has the same supplies, power states,
 isolation strategy and level shifter rule, and differs in two lists:
 
 - PD_TRK holds every instance within the fences TRK and TRK_FRAME, whose rows
-  carry VDDT, fillers included (283,766 instances). PD_AON holds the rest
-  (51,567) through its scope.
+  carry VDDT, fillers included (287,694 instances). PD_AON holds the rest
+  (52,560) through its scope.
 - The isolation strategy names each of the 81 clamps of the netlist (the
   cells of ``u_clamp_report``, ``u_clamp_drop_event`` and ``u_clamp_busy``,
   and the ``scan_clamp_<n>`` cells on the tracking scan chains) with the
   tracking pin that drives its data input. The isolation signal is the
   first net from which every clamp's enable is reached through buffers and
   inverters alone, with the level that puts 0 on the enables as its sense.
-  On the layout of this build that is ``_01250_``, active high, the NOR
-  gate's output ahead of the two inverters that drive the enable trees.
+  On the layout of this build that is ``_00874_``, active low, the output
+  of an inverter that reaches every enable through buffers alone.
   ``upf/ttp.upf`` names the same signal by its RTL name, ``iso_n``, active
   low.
 
@@ -555,15 +568,14 @@ together with the block's port registers. The port constraints take as
 reference (``-reference_pin``) the register whose arrival lies nearest the
 mean arrival over every register of the clock, at each corner, and the
 figures below are the arrival at that register. They are the mean arrival
-over the clock's registers from ``make clocks`` on the release 1.1 layout,
-which reads the flow's extraction with sign-off's capacitance scale at the
-slow and fast corners, without derates. For ``clk_afe`` the release
-sign-off's reports name the reference register on the AFE input paths, at
-0.857 ns slow, 0.547 ns typical and 0.370 ns fast with the constraints'
-derate of 5% taken off, which agrees with the mean within 3 ps. The
-typical corner of ``clk_core`` was not taken. The spread is the earliest and
-latest register of each tree. The clock to output arcs of the Liberty models
-include this latency.
+over the clock's registers from ``make clocks`` on the working build of
+``7d461c9`` (the release DEF), which reads the flow's extraction with
+sign-off's capacitance scale at the slow and fast corners, without derates.
+For ``clk_afe`` the release sign-off's clock check gives the reference
+arrival as 0.817 ns slow, 0.527 ns typical and 0.361 ns fast, which agrees
+with the mean within 3 ps. The typical corner of ``clk_core`` was not taken.
+The spread is the earliest and latest register of each tree. The clock to
+output arcs of the Liberty models include this latency.
 
 .. list-table:: Insertion delay at the port registers
    :header-rows: 1
@@ -574,22 +586,28 @@ include this latency.
      - tree spread, slow (ns)
      - tree spread, fast (ns)
    * - ``clk_core``
-     - 2.666
-     - 1.148
-     - always-on 2.622 to 2.767, tracking 2.616 to 2.739
-     - always-on 1.147 to 1.223, tracking 1.124 to 1.181
+     - 2.689
+     - 1.155
+     - always-on 2.623 to 2.748, tracking 2.647 to 2.759
+     - always-on 1.139 to 1.189, tracking 1.128 to 1.194
    * - ``clk_afe``
-     - 0.860
-     - 0.370
-     - 0.848 to 0.870
-     - 0.360 to 0.379
+     - 0.820
+     - 0.362
+     - 0.808 to 0.831
+     - 0.353 to 0.369
 
-19,008 of the 21,797 flops on the ``clk_core`` trees are tracking flops, so
-the mean lies on the tracking tree's side, 3 ps before the always-on tree's
-mean at the slow corner and 20 ps at the fast one. ``make clocks`` passes on
-the trees' own limits (skew 0.145 ns always-on and 0.123 ns tracking against
-0.150 ns, insertion 2.767 and 2.739 ns against 2.820 ns, all at the slow
+Release 1.1 gave 2.666 and 1.148 ns for ``clk_core`` and 0.860 and 0.370 ns
+for ``clk_afe``. 19,008 of the 21,802 flops on the ``clk_core`` trees are
+tracking flops, so the mean lies on the tracking tree's side, 23 ps after
+the always-on tree's mean at the slow corner and 4 ps before it at the fast
+one. ``make clocks`` passes on the trees' own limits (skew 0.125 ns
+always-on and 0.113 ns tracking against 0.150 ns, insertion 2.748 and
+2.759 ns against 2.820 ns, memory leads 0.365 to 0.420 ns, all at the slow
 corner). The sign-off's clock check passed in all 24 items.
+
+The tracking tree's clock stops between frames at the domain gate, which is
+below the ``clk_core`` pin, so the chip's tree sees the same load on the
+pin whether the tracking clock runs or not.
 
 The port budgets count from the arrival at the reference register. An
 input budget is the time from the chip's launching edge, taken at that
@@ -691,8 +709,10 @@ one frame that loads the baselines, it sends three frames 1 ms apart, each of
 ten contacts, four of them in two merged pairs that the watershed splits. Its
 window of 2.1 ms holds the load frame and three tracked frames, where 1,000
 frames/s would give 2.1 tracked frames, so its power is not below the peak
-workload's. Clock power is about two thirds of the total and does not depend
-on the frames.
+workload's. The tracking clock runs in 12.07% of its cycles, while frames
+are handed over and processed, and is stopped in between. The clock trees
+still take about two thirds of the total, most of it in the always-on tree,
+which runs on every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -702,30 +722,30 @@ on the frames.
      - clock
      - source
    * - typical (1.2 V, 25 C)
-     - 86.49 mW
-     -
-     - release 1.1 sign-off, workload run, sum of its instance power
-       (``power/instances.tsv``)
+     - 22.49 mW
+     - 14.20 mW
+     - release 1.2 sign-off, workload run
    * - typical (1.2 V, 25 C)
-     - 86.4 mW
-     - 61.7 mW
+     - 22.5 mW
+     - 14.2 mW
      - ``make workload_power THREADS=4`` (``flow/views_power.tcl``) on the
-       release 1.1 layout, with the release sign-off's activity
+       release layout, with the activity of sign-off's workload run on it
    * - slow (1.08 V, 125 C)
-     - 68.5 mW
-     - 48.7 mW
+     - 18.0 mW
+     - 11.3 mW
      - the same run
 
-Release 1.0 drew 70.0 mW at the typical corner, 45.4 mW of it in the clock.
-The balanced trees of release 1.1 use larger leaf and group buffers (1,052
-buf_16 in the tracking tree against 163 before) over a die 10% larger, and
-the clock takes 16.3 mW more. The project's script reads the routed netlist with the corner's
+Release 1.1 drew 86.49 mW at the typical corner, 61.7 mW of it in the clock.
+``runs/power.rst`` breaks both releases down by domain and by clock tree
+level. The project's script reads the routed netlist with the corner's
 Liberty and the views' parasitics, and sets every pin's activity from the
-release sign-off's workload activity (``VIEWS_ACTIVITY`` pointing at that
-run's ``activity/activity.tcl``). The slow corner draws less current than the
-typical one (63.4 mA against 72.0 mA), because its supply is 10% lower, so
+workload activity (``VIEWS_ACTIVITY`` pointing at that run's
+``activity/activity.tcl``). The slow corner draws less current than the
+typical one (16.7 mA against 18.7 mA), because its supply is 10% lower, so
 the typical corner sets the supply current. The fast corner's power was not
-computed.
+computed. Between frames the block draws less than this average, and while
+a frame is processed more: the workload's power is the mean over a window
+in which the tracking clock runs about an eighth of the time.
 
 Leakage with VDDT off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -742,14 +762,15 @@ switch's own leakage is the chip's.
      - PD_AON (VDD)
      - PD_TRK (VDDT, when on)
    * - typical
-     - 5.8 uW
-     - 31.6 uW
+     - 5.5 uW
+     - 30.9 uW
    * - slow
-     - 27.2 uW
-     - 146.8 uW
+     - 25.8 uW
+     - 143.6 uW
 
-These are from ``make leakage THREADS=4`` on the release 1.1 layout, over
-335,333 instances of which 283,766 are on VDDT.
+These are from ``make leakage THREADS=4`` on the working build of
+``7d461c9`` (the release DEF), over 340,254 instances of which 287,694 are
+on VDDT. Release 1.1 leaked 5.8 and 31.6 uW at the typical corner.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -757,42 +778,47 @@ Static IR drop
 The requirement is a drop within 2% of the supply (24 mV) at 1.25 times the
 power of the peak workload, from the supply to the cells. The block's share
 is measured from its taps: sign-off feeds each net at its taps alone, at the
-power of the workload run at the typical corner (86.49 mW), with the
+power of the workload run at the typical corner (22.49 mW), with the
 workload's activity, and holds it to 2% / 1.25 = 1.6%. The chip's grid,
 from the supply to the taps, gets what is left. Because drop is in
 proportion to current, both levels are scaled to 1.25 times the power.
 
-.. list-table:: Drop from the taps, release 1.1 sign-off (``ir/``)
+.. list-table:: Drop from the taps, release 1.2 sign-off (``ir/``)
    :header-rows: 1
 
    * - net
-     - at 86.49 mW
+     - at 22.49 mW
      - at 1.25 times
      - left to the chip ahead of the taps
    * - VDD
-     - 0.69% (8.28 mV)
-     - 0.86% (10.4 mV)
-     - 1.14% (13.6 mV)
+     - 0.66% (7.91 mV)
+     - 0.82% (9.9 mV)
+     - 1.18% (14.1 mV)
    * - VDDT
-     - 0.73% (8.80 mV)
-     - 0.92% (11.0 mV)
-     - 1.08% (13.0 mV)
+     - 0.078% (0.94 mV)
+     - 0.10% (1.2 mV)
+     - 1.90% (22.8 mV)
    * - VSS
-     - 0.73% (8.71 mV)
-     - 0.91% (10.9 mV)
-     - 1.09% (13.1 mV)
+     - 0.30% (3.58 mV)
+     - 0.37% (4.5 mV)
+     - 1.63% (19.5 mV)
 
 The chip's figure is the drop at the worst tap of the net, with the block
 drawing 1.25 times its workload current. The block's analysis takes every tap
 of a net at one voltage, so taps of one net should be fed alike. The drop
-rests on the typical corner's power, as sign-off computes it. At the slow
-corner the block draws 63.4 mA against 72.0 mA. The worst places are a filler
-at the west end of the strip (VDD, ``FILLER_20_0`` at 12.0, 90.7 um), a
-filler at the west edge of the tracking region, far from the north taps
-(VDDT, ``FILLER_148_0`` at 11.0, 574.6 um), and a register of ingest in the
-strip (VSS, ``u_ingest/idle_next_q[3]`` at 395.8, 101.7 um). Release 1.0
-dropped 0.515%, 0.515% and 0.620% at 70.08 mW on its smaller die. The
-sign-off's ``ir`` group passed in 3 of 3 items.
+rests on the typical corner's power, as sign-off computes it, which is the
+mean over the workload's window. The tracking domain draws its current in
+the eighth of the cycles in which its clock runs, so while a frame is
+processed the drop on VDDT and VSS is several times the figure above. From
+the share of cycles alone it would be about eight times on VDDT, near
+release 1.1's 0.73%, but that is an estimate, and no analysis of the drop
+while a frame is processed was run. The worst places are a register of the configuration in the
+west of the strip (VDD, ``u_config/cmd_errors_q[28]`` at 19.6, 165.8 um), a
+stand-in of a clock group at the west edge of the tracking region (VDDT,
+``clock_pair_133_first`` at 27.8, 445.9 um), and a clock leaf in the strip
+(VSS, ``clock_pair_14`` at 129.6, 162.8 um). Release 1.1 dropped 0.69%,
+0.73% and 0.73% at 86.49 mW. The sign-off's ``ir`` group passed in 3 of 3
+items.
 
 Sleep and wake
 --------------
@@ -817,6 +843,13 @@ isolation and allows frames to be handed over. ``pm_sleep_ack`` and
 the power-up simulation). After ``rst_core_n`` the block is asleep and waits
 for the power manager's request to be 0, so VDDT must be on before
 ``pm_sleep_req`` is 0 after a reset too.
+
+While the block is awake, the tracking clock is also stopped between frames,
+inside the block and without a handshake: isolation stays off, ``trk_rst_n``
+stays high and the tracking state is kept. A sleep request that arrives
+while the clock is stopped finds nothing to drain, and ``pm_sleep_ack``
+rises within eight cycles in the bench's clock stop cases. The power manager
+sees no difference at the ports.
 
 .. list-table:: State across a sleep
    :header-rows: 1
@@ -862,7 +895,7 @@ each to be held in reset one cycle after ``pm_sleep_ack`` rises and again as
 VDDT returns, so that each is 0 when the supply comes back. A register whose
 reset is tied off would be made unknown through its cell model
 (``tests/sleep/tracking_state.py``), and the routed netlist has none. The
-latches of the 2,565 clock gates on the tracking tree (``make clocks``) are
+latches of the 2,631 clock gates on the tracking tree (``make clocks``) are
 not made unknown, because the stopped tracking clock holds their clock input low, so they follow their enable as soon as
 VDDT returns.
 
@@ -947,7 +980,7 @@ Scan is full scan with muxed scan flops in 16 chains, from ``scan_in[n]`` to
      - ``clk_afe``
      - always-on
    * - 1, 2
-     - 1,394 and 1,395
+     - 1,397 each
      - ``clk_core``
      - always-on
    * - 3 to 8, 10 to 14
@@ -959,9 +992,9 @@ Scan is full scan with muxed scan flops in 16 chains, from ``scan_in[n]`` to
      - ``clk_core``
      - tracking, through ``scan_clamp_<n>``
 
-The lengths are those of ``make check THREADS=3 -o build/flow/place/ttp.odb``
-on the placed block and of the shift simulation on the routed netlist (below),
-which agree. All 22,414 scan flops are on a chain.
+The lengths are those of ``make check THREADS=8`` on the release layout and
+of the shift simulation on the routed netlist (below), which agree. All
+22,419 scan flops are on a chain.
 
 During scan test the tester holds ``scan_mode`` at 1 and ``rst_afe_n`` at 1,
 drives ``scan_en`` at 1 to shift and 0 to capture, and runs both clock ports
@@ -969,16 +1002,23 @@ at up to 25 MHz (40 ns). VDDT must be on. ``scan_mode`` drives every reset
 made inside the block from ``rst_core_n``, so that no shifted value clears a
 chain, and holds isolation off, so that the clamps on chains 3 to 15 pass the
 chain outputs whatever state is shifted into the power controller.
-``scan_en`` opens every clock gate, the tracking domain's included.
+``scan_en`` opens every clock gate. The domain gate of the tracking clock
+takes ``scan_en`` or ``scan_mode`` as its test enable, so it also passes the
+capture edge, whatever value its enable register and the sleep sequence were
+shifted to. In release 1.1 it took ``scan_en`` alone, and a pattern with a 0
+in either left the 19,008 tracking flops without a capture edge.
 
 The shift simulation of the routed netlist (``make netlist_sims``) shifts
 every chain through its full length in both directions of every bit. While
 it shifts zeros into the power controller's flops, which in functional terms
 isolate the tracking domain and hold it in reset, the tracking chains still
 shift through their clamps on ``scan_mode`` alone. With ``scan_mode`` at 0
-the chains fail (``make netlist_sims_fail``). Both runs are those of the
-sleep simulation above, and every chain shifted with no mismatch. No capture
-cycle is simulated.
+the chains fail (``make netlist_sims_fail``). The simulation then captures
+once, with the domain gate's enable register loaded with 0, the always-on
+chains loaded with zeros and the tracking chains with random bits, and
+requires every tracking chain to show captured flops. With the gate's test
+enable forced back to ``scan_en`` alone the capture fails
+(``make netlist_sims_fail``, case ``capture_gate_scan_en``).
 
 Left to the chip
 ----------------
