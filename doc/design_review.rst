@@ -294,7 +294,9 @@ listed in ``signoff/pending`` and in the README.
      - low
      - The memory rows were placed again with channels sized from the nets
        that cross them, and the blockage was removed. Global route still
-       ends a few tracks over, one track on each edge (open).
+       ends a few tracks over, one track on each edge (open): 9 edges in
+       release 1.1, and 5 in release 1.2, whose grid leaves the channel's
+       foot free of rail stacks.
      - global route stage (``runs/congestion_route.rst``)
    * - R6-1
      - The host holds ``rpt_ready`` low for a few frames, both delta buffers
