@@ -407,8 +407,10 @@ The table gives the power of each level of the clk_core trees at the
 typical corner on the workload run, from ``make power_breakdown``, for the
 routed release 1.1 block with the release sign-off's activity, and for the
 block with the smallest drivers with the activity of ``signoff run --only
-power`` on it (``runs/power.rst``). Sign-off's figures for the two blocks
-are 86.494 and 72.208 mW.
+power`` on it, both on release 1.1's RTL, and for release 1.2, which adds
+the tracking clock stop and the ECO stage's pass over late groups
+(``runs/power.rst``). Sign-off's figures for the three blocks are 86.494,
+72.208 and 22.486 mW.
 
 .. list-table:: Power of the clk_core tree levels (both trees), typical corner, mW
    :header-rows: 1
@@ -416,40 +418,55 @@ are 86.494 and 72.208 mW.
    * - level
      - release 1.1
      - smallest drivers
+     - release 1.2
    * - domain gate, trunk and repeaters
      - 5.016
      - 5.006
+     - 1.936
    * - taps
      - 6.360
      - 5.305
+     - 1.687
    * - group buffers
      - 20.406
      - 14.219
+     - 3.672
    * - clock gates
      - 7.946
      - 7.890
+     - 2.362
    * - gate stand-ins
      - 10.110
      - 4.924
+     - 1.201
    * - leaf buffers
      - 11.100
      - 9.178
+     - 2.713
    * - delay buffers
      - 0
      - 0.237
+     - 0.123
    * - memory buffers
      - 0.293
      - 0.237
+     - 0.053
    * - register and memory clock pins
      - 23.007
      - 22.942
+     - 6.533
    * - total
      - 84.236
      - 69.941
+     - 20.281
 
 The taps draw less because the group buffers that they drive are smaller.
-The register clock pins, and the cells between the taps and the register
-clock gates, switch on every cycle while the tracking domain is awake.
+On release 1.1's RTL the register clock pins, and the cells between the
+taps and the register clock gates, switch on every cycle while the tracking
+domain is awake. In release 1.2 the tracking tree's part of them switches
+only in the 12% of the cycles in which the domain gate is open, so the
+smaller drivers save little more there, and most of what is left is the
+always-on tree (12.9 mW of 20.3 mW).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
