@@ -568,8 +568,8 @@ together with the block's port registers. The port constraints take as
 reference (``-reference_pin``) the register whose arrival lies nearest the
 mean arrival over every register of the clock, at each corner, and the
 figures below are the arrival at that register. They are the mean arrival
-over the clock's registers from ``make clocks`` on the working build of
-``7d461c9`` (the release DEF), which reads the flow's extraction with
+over the clock's registers from ``make clocks`` in the release run of
+``make signoff``, which reads the flow's extraction with
 sign-off's capacitance scale at the slow and fast corners, without derates.
 For ``clk_afe`` the release sign-off's clock check gives the reference
 arrival as 0.817 ns slow, 0.527 ns typical and 0.361 ns fast, which agrees
@@ -905,7 +905,7 @@ each wake the bench compares every beat of the first tracker packet with the
 case's expected packets, which ``model/ttp_model.py`` wrote, and names the
 packet and its beats.
 
-.. list-table:: ``make netlist_sims`` in the release 1.1 run of ``make signoff``
+.. list-table:: ``make netlist_sims`` in the release 1.2 run of ``make signoff``
    :header-rows: 1
 
    * - sleep
@@ -935,9 +935,9 @@ cycle after ``pm_sleep_ack`` rose and as VDDT returned, and all 81 nets that
 leave VDDT are read by the 81 clamps. All 15 tracker packets
 and 6 read responses of the case matched the model. The power-up simulation
 of the same run saw ``pm_sleep_ack`` fall 24 cycles after the request. ``make
-netlist_sims_fail THREADS=3 -o build/flow/eco/ttp.odb`` on the release 1.0
-layout (commit ``4238e31``) showed the run failing on each of these bad
-inputs. It was not run again on the release 1.1 layout.
+netlist_sims_fail THREADS=8`` on the working build of ``7d461c9`` (the
+release DEF) showed the runs failing on each of these bad inputs, and on two
+of the scan simulation (``scan_mode_low``, ``capture_gate_scan_en``).
 
 .. list-table::
    :header-rows: 1
@@ -947,7 +947,9 @@ inputs. It was not run again on the release 1.1 layout.
      - failure
    * - ``bypassed_clamp``
      - the isolation input of the ``drop_event`` clamp tied high
-     - unknown always-on registers (``drop_pulse_q``) while VDDT is off
+     - an unknown clamp output while VDDT is off (in release 1.1 the
+       unknown reached ``drop_pulse_q``, which the enable register now
+       keeps from it)
    * - ``port_reset``
      - ``u_trk/u_tracker/track_valid[0]`` reset from the ``rst_core_n``
        port instead of the tracking reset
@@ -1055,22 +1057,22 @@ Sources of the figures
    * - figures
      - run and commit
    * - power at the typical corner from sign-off, IR drop, ``clk_afe``
-       reference register, scan chains, sleep simulation
-     - release 1.1 sign-off, ``make signoff THREADS=8`` on ``3b72c3d``
+       reference arrival, sleep and scan simulations, scan chains
+     - release 1.2 sign-off, ``make signoff THREADS=8`` on ``b1fc35c``
+   * - timing model arcs, PD_TRK and clamp counts, damaged views caught
+     - ``make views THREADS=4`` and ``make test_views THREADS=4`` on the
+       release build
    * - insertion delays and tree spreads
-     - ``make clocks`` on the working build of ``1e3b2c6`` (same DEF)
-   * - timing model arcs, PD_TRK and clamp counts, pin table, supply taps
-     - ``make views``, ``make pin_table`` and ``make power_sources``, each
-       with ``THREADS=4``, on the working build of ``1e3b2c6``
-   * - damaged views caught
-     - ``make test_views THREADS=4`` on the working build of ``1e3b2c6``
-   * - power at the typical and slow corners, project's script
-     - ``make workload_power THREADS=4`` on the working build of ``1e3b2c6``,
-       with the activity of the release 1.1 sign-off
-   * - leakage by domain
-     - ``make leakage THREADS=4`` on the working build of ``1e3b2c6``
-   * - bad inputs of the sleep simulation
-     - ``make netlist_sims_fail`` on the release 1.0 layout (``4238e31``)
+     - ``make clocks`` in the release run of ``make signoff``
+   * - power at the typical and slow corners, project's script; leakage by
+       domain
+     - ``make workload_power THREADS=4`` and ``make leakage THREADS=4`` on
+       the working build of ``7d461c9`` (the release DEF), with the activity
+       of sign-off's workload run on that build
+   * - bad inputs of the sleep and scan simulations
+     - ``make netlist_sims_fail THREADS=8`` on the working build of
+       ``7d461c9``
 
 Not taken for this build: the typical corner's insertion delay of
-``clk_core``, the fast corner's power, and the sign-off's own clock power.
+``clk_core``, the fast corner's power, the drop while a frame is processed
+and the current step when the tracking clock starts again.
