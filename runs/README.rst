@@ -394,3 +394,14 @@ marks a figure not measured.
      - 5
      - 0
      - -
+   * - ``signoff_release_1_2.rst``, release 1.2, ``make signoff`` with the
+       kit's extra DRC rules (6,490 x 547)
+     - 88,578 cells (``b1fc35c``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS, own
+       scripts 13 of 14 (``check_sleep`` passed after its fix)
+     - 0.506
+     - 0
+     - 0.058
+     - 5
+     - 0
+     - 2,578,200 (cells at sign-off)
