@@ -45,7 +45,13 @@ check, documents and records only, and ``signoff run signoff/ttp.toml
 
 .. code-block:: text
 
-   @RELEASE@
+   PASS  drc          3 of 3 items passed, 2063 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 3091 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ttp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Results
 -------
