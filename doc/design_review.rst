@@ -12,6 +12,8 @@ them (R3). The watershed's walks, which replaced its sweeps, were reviewed
 the same way (R4). A reading of release 1.0 against the requirements gave
 four more (R5). The tracking clock stop of release 1.2 was worked through the
 whole plan from the requirements before its RTL, and gave four more (R6).
+The base layers of release 1.3 (decap, spare cells and the drop at a busy
+window) were worked through the plan the same way and gave five more (R7).
 Each finding below is given with its failing case, its severity, the fix
 that was taken into the specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
@@ -353,3 +355,62 @@ listed in ``signoff/pending`` and in the README.
      - the bound check ``tb/ttp_tb_clock_stop.sv``, seen to fail once on a
        register forced to change while the clock is stopped, and bench case
        ``clock_stop_resets`` (each reset while the clock is stopped)
+   * - R7-1
+     - The kit's LEF gives ``sg13g2_decap_4`` and ``sg13g2_decap_8`` the class
+       of fill (CORE SPACER). The ECO stage removed every filler before its
+       repair, so every decap cell went, and the routed block would have had
+       no decap while the current profile still counted it.
+     - high
+     - Decap is placed LOCKED, and the route and ECO stages remove only the
+       plain fill cells, by master. Both stages log the decap count and
+       capacitance of each supply, and the ECO stage stops with an error if
+       the count changed.
+     - the decap lines of the route and ECO stage logs, in the release
+       record (``runs/decap_spares.rst``)
+   * - R7-2
+     - A net rerouted in the ECO stage breaks the antenna rule again, and its
+       repair puts a diode beside the sink. In a row filled with locked decap
+       the diode or a hold buffer finds no site, so legalization fails or the
+       diode is left out.
+     - high
+     - Antennas are repaired on the global routes before decap goes in, and
+       every row keeps a gap of plain fill of at least three sites at most
+       46 um after the last one. The share of plain fill is sized from the
+       ECO stage's cell and diode counts.
+     - the ECO stage's buffer and diode counts with no legalization error,
+       and sign-off's antenna check on the release layout
+   * - R7-3
+     - About 130 spare scan flops with their clock pin tied would be
+       registers that no clock reaches, and their data, scan data and scan
+       enable pins unconstrained endpoints in every mode.
+     - medium
+     - Each spare flop is clocked from the nearest leaf of its own region's
+       tree, takes its data, scan data and scan enable from its own output,
+       has its reset tied inactive, is held by placement status rather than
+       dont_touch (which stops the tree builder), and stays out of the scan
+       chains.
+     - sign-off's constraint and timing checks on the routed block (no
+       unclocked register, no unconstrained endpoint), and ``make check``,
+       which names the spare flops as out of the chains
+   * - R7-4
+     - A busy window configuration that includes the main one cannot set
+       ``[power]`` again, since included files cannot override each other,
+       and any configuration that carries the 50 mW goal fails it at the
+       window's power, where VDDT alone draws about 66 mW.
+     - medium
+     - The settings that both share are in ``signoff/ttp_common.toml``. The
+       main configuration adds the workload's power and the goal, and the
+       busy one adds the window and no goal. The window is the frame with
+       the most cycles in which the tracking clock runs, which the bench
+       prints.
+     - the busy configuration's power and ir items on the release 1.2 and
+       1.3 layouts (``runs/power.rst``), and the window check
+   * - R7-5
+     - A group of two inverters, two NAND2, two NOR2, an AOI21, a mux, a
+       buffer, a scan flop and its tie cells takes about 150 um2, so 130
+       groups take about 0.02 mm2, not 0.013 mm2.
+     - low
+     - The plan gives 0.02 mm2 and about 0.3 points of utilization in each
+       region.
+     - the utilization of each region with the spares counted, in the
+       release record

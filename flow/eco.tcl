@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/route_decap.tcl
 load_stage route
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -32,16 +33,17 @@ proc net_pins {} {
 set before [net_pins]
 
 # repair
-# Fillers make way for the new and resized cells and are laid again afterwards. Setup is repaired with
-# 0.15 ns in hand, because this extraction reads the long nets of the labeler's lookup paths 3 to 4%
-# lighter than sign-off's, which timed the worst of them up to 0.11 ns better. Hold is repaired with
-# 0.03 ns in hand, as in the earlier stages, since the fast corner's wires are now scaled as sign-off
-# scales them, and the memory inputs keep their extra 0.1 ns. The repair is let spend more area per
-# step than by default, because it stopped at the margin with room to spare. Slew and capacitance are
-# repaired with 20% in hand before and after, because the hold repair downsizes drivers: delay cells
-# on long configuration nets were left at 322 fF against 300 fF. New cells are legalized before each
-# timing repair, so that it sees them where they will stay.
-remove_fillers
+# Plain fill makes way for the new and resized cells and is laid again afterwards, while the decap
+# stays locked. Setup is repaired with 0.15 ns in hand, because this extraction reads the long nets of
+# the labeler's lookup paths 3 to 4% lighter than sign-off's, which timed the worst of them up to 0.11
+# ns better. Hold is repaired with 0.03 ns in hand, as in the earlier stages, since the fast corner's
+# wires are now scaled as sign-off scales them, and the memory inputs keep their extra 0.1 ns. The
+# repair is let spend more area per step than by default, because it stopped at the margin with room
+# to spare. Slew and capacitance are repaired with 20% in hand before and after, because the hold
+# repair downsizes drivers: delay cells on long configuration nets were left at 322 fF against 300 fF.
+# New cells are legalized before each timing repair, so that it sees them where they will stay.
+set decap_before [decap_summary "eco stage, before the repair"]
+remove_plain_fill
 global_route -start_incremental
 
 # clock leaves on extracted wires
@@ -393,6 +395,7 @@ check_antennas -report_file $build/eco/antenna.rpt
 # fill again
 place_fillers
 check_placement
+if {[decap_summary "eco stage, after the repair"] != $decap_before} { error "decap: the repair removed decap cells" }
 
 save_stage eco
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/route_decap.tcl
 load_stage grt
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -26,9 +27,13 @@ join_diodes
 assign_domains
 detailed_placement
 
-# fill
+# decap, then plain fill
+# Decap goes in before detailed routing, so that the router sees its pins. Placed after routing, the
+# kit's decap can break the Metal1 spacing rule (M1.b) to the wires.
+place_decap
 place_fillers
 check_placement
+decap_summary "route stage, before detailed routing"
 
 # detailed route
 file mkdir $build/route
@@ -40,7 +45,7 @@ detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer Metal2 -to
 # them over the ratio. Diodes are added on the routed nets, with room made by taking the fillers out,
 # and the router completes the changed nets.
 if {[check_antennas] > 0} {
-  remove_fillers
+  remove_plain_fill
   repair_antennas sg13g2_antennanp -ratio_margin 20
   join_diodes
   assign_domains
@@ -50,6 +55,7 @@ if {[check_antennas] > 0} {
   detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 }
 check_antennas -report_file $build/route/antenna.rpt
+decap_summary "route stage"
 
 save_stage route
 
