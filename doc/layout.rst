@@ -557,8 +557,7 @@ edge, in the frame band below the frame north row's gap at x = 2,258 um
 (``runs/congestion_route.rst``).
 
 The route stage repairs antennas on the global routes with the kit's diode,
-fills the rows with fill cells (no decap cells, which break rule M1.b once
-routed), and routes in detail. The ECO stage works on the routed database: it
+fills the free sites with decap and plain fill (below), and routes in detail. The ECO stage works on the routed database: it
 times the extracted wires, repairs setup and hold with the same margins as
 before, removes the wires of every net whose pins changed or moved, routes
 them again and fills the rows anew. It writes the DEF that sign-off reads
@@ -566,6 +565,49 @@ them again and fills the rows anew. It writes the DEF that sign-off reads
 cell and memory layouts to ``build/flow/final/ttp.gds``
 (``scripts/write_gds.py``, with the flow platform's layer map, pins on
 datatype 2 with their labels on datatype 25).
+
+Decap and plain fill
+--------------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites of
+both regions after the antenna repair on the global routes and before
+detailed routing, each on its own region's supply: a decap whose middle lies
+north of the strip joins the group of its region and is joined to VDDT. Each
+cell's capacitance is its devices' gate area in the kit's cell netlist times
+the oxide capacitance of the kit's device models (15.4 fF/um2 for the NMOS and
+17.5 fF/um2 for the PMOS), which gives 48 fF and 24 fF.
+
+The kit's LEF gives decap the class of fill (CORE SPACER), so a stock filler
+removal takes it out with the plain fill. Decap is placed LOCKED, and the
+route stage's antenna round and the ECO stage remove only the plain fill
+cells, by master (``flow/route_decap.tcl``). Both stages log the decap count
+and capacitance of each supply, and the ECO stage stops with an error if its
+repair changed the count.
+
+A net rerouted in the ECO stage can break the antenna rule again, and its
+diode must stand beside the sink. Every row therefore keeps a gap of plain
+fill of at least three sites at most 46 um after the last one: decap first
+fills every free run of four sites or more, and a decap is taken out wherever
+a row would run further without such a gap. The ECO stage of release 1.2
+added 143 buffers and resized about 2,000 cells, and on the 1.3 netlist it
+took 19,393 sites of plain fill (185 buffers, 1,933 resized clock and logic
+cells, no diode). The gaps leave 208,020 sites of plain fill at the route
+stage, 18% of the free sites, so the repair used under a tenth of them and
+never had to move a cell more than one gap pitch. The gap pitch, not the
+area, sets the share.
+
+.. list-table:: Decap and plain fill (``make gds`` at 8 threads, route and ECO stage logs)
+   :header-rows: 1
+
+   * - supply
+     - decap cells
+     - capacitance
+   * - VDD (strip)
+     - 24,263
+     - 1.075 nF
+   * - VDDT (tracking region)
+     - 122,644
+     - 5.371 nF
 
 ``make check_route`` holds the repaired block to the router's report and the
 extracted timing: no router violation, no signal net without wire, no antenna
