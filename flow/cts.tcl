@@ -648,6 +648,8 @@ detailed_placement
 connect_supplies
 check_placement
 
+source flow/cts_spares.tcl
+
 # reports
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -19,4 +19,6 @@ assign_domains
 # Two sites of padding on each side spread the pins.
 global_placement -timing_driven -routability_driven -routability_max_density 0.7 -density 0.65 -pad_left 2 -pad_right 2
 
+source flow/global_place_spares.tcl
+
 save_stage global_place

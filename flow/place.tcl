@@ -44,6 +44,17 @@ foreach memory [[block] getInsts] {
 puts "place: $captured memory read registers and the cells before them moved to their pins"
 detailed_placement
 
+# Spare cells keep the places that the legalizer gave them, and their locked status keeps them from
+# every later move and repair.
+set spares 0
+foreach inst [[block] getInsts] {
+  if {[regexp {^(u_trk/)?spare_} [plain_name $inst]]} {
+    $inst setPlacementStatus LOCKED
+    incr spares
+  }
+}
+puts "place: $spares spare cells locked"
+
 # reset trees
 # Timing-driven global placement buffers the reset nets while the cells are still far from their
 # places, and the repair below then buffered each link of those chains again, which left reset paths

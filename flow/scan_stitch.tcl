@@ -27,8 +27,11 @@ proc clock_port {inst} {
 
 # flops by chain group
 set groups {afe {} core {} trk {}}
+# Spare flops stay off the chains, since their clock is connected only once the tree is built and a
+# spare on a chain would change the chain lengths when it is used.
 foreach inst [[block] getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[regexp {^(u_trk/)?spare_} [plain_name $inst]]} continue
   set clock [clock_port $inst]
   if {[in_trk $inst]} {
     if {$clock ne "clk_core"} { error "scan: tracking flop [plain_name $inst] is clocked from '$clock'" }
@@ -117,6 +120,7 @@ proc remove_unloaded {} {
     set removed 0
     foreach inst [[block] getInsts] {
       if {![regexp {^sg13g2_(buf|tiehi|tielo)} [[$inst getMaster] getName]]} continue
+      if {[regexp {^(u_trk/)?spare_} [plain_name $inst]]} continue
       set output ""
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
