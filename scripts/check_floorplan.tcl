@@ -217,6 +217,103 @@ foreach inst [$block getInsts] {
 }
 result [expr {$clamps > 0 && $clamps_off == 0}] "$clamps isolation clamps in the strip ($clamps_off in the tracking region)"
 
+# spare cells
+# Every spare group lies in one region, on that region's supply, locked, and complete. Each logic row
+# point, every 20 um along the rows that no blockage covers, must lie within 150 um of a spare cell of
+# its own region.
+set spare_reach [expr {150.0 * $um}]
+set spare_roles {inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 nand_a sg13g2_nand2_1 nand_b sg13g2_nand2_1
+  nor_a sg13g2_nor2_1 nor_b sg13g2_nor2_1 aoi sg13g2_a21oi_1 mux sg13g2_mux2_1 buf sg13g2_buf_1
+  flop sg13g2_sdfrbp_1 low_a sg13g2_tielo low_b sg13g2_tielo high sg13g2_tiehi}
+proc region_at {box} {
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$middle < $::strip_top} { return strip }
+  expr {$middle < [$::frame_fence yMin] ? "TRK" : "TRK_FRAME"}
+}
+set spare_groups {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^((?:u_trk/)?spare_\d+_\d+[a-z]?)_([a-z_]+)$} [plain $inst] -> prefix role]} continue
+  dict lappend spare_groups $prefix $role $inst
+  set box [$inst getBBox]
+  set spare_area [expr {$spare_area + double([$box dx]) * [$box dy]}]
+}
+set incomplete 0
+set wrong_region 0
+set wrong_supply 0
+set loose 0
+set boxes {}
+dict for {prefix members} $spare_groups {
+  if {[lsort [dict keys $members]] ne [lsort [dict keys $spare_roles]]} { incr incomplete }
+  foreach {role inst} $members {
+    if {[dict exists $spare_roles $role] && [[$inst getMaster] getName] ne [dict get $spare_roles $role]} { incr incomplete }
+    set region [region_at [$inst getBBox]]
+    set group [$inst getGroup]
+    set group [expr {$group eq "NULL" ? "strip" : [$group getName]}]
+    if {$group ne $region || ![$inst isPlaced]} {
+      incr wrong_region
+      puts "check: info  spare [plain $inst] in $group lies in $region"
+    }
+    set supply [expr {$region eq "strip" ? "VDD" : "VDDT"}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "POWER"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $supply} {
+        incr wrong_supply
+        puts "check: info  spare [plain $inst] in $region not on $supply"
+      }
+    }
+    if {![$inst isFixed]} { incr loose }
+    dict lappend boxes $region [$inst getBBox]
+  }
+}
+set spare_count [dict size $spare_groups]
+set counts [lmap region {strip TRK TRK_FRAME} { expr {[dict exists $boxes $region] ? [llength [dict get $boxes $region]] / [dict size $spare_roles] : 0} }]
+result [expr {$spare_count > 0 && $incomplete == 0}] "$spare_count spare groups of [dict size $spare_roles] cells each, [join $counts " / "] in the strip / TRK / TRK_FRAME ($incomplete cells missing or of another cell)"
+result [expr {$spare_count > 0 && $wrong_region == 0}] "every spare cell in the group of the region that holds it ($wrong_region not)"
+result [expr {$spare_count > 0 && $wrong_supply == 0}] "every spare cell on its region's supply, VDD in the strip and VDDT above ($wrong_supply pins not)"
+result [expr {$spare_count > 0 && $loose == 0}] "every spare cell fixed in place ($loose not)"
+puts [format "check: info  spare cells %.4f mm2" [expr {$spare_area / $um / $um / 1e6}]]
+
+# distance from a point to a box, zero inside it
+proc box_distance {box x y} {
+  set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+  set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+  expr {hypot($dx, $dy)}
+}
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set step [expr {round(20.0 * $um)}]
+set points 0
+set far 0
+set worst 0.0
+set worst_at ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set region [region_at $box]
+  set cells [expr {[dict exists $boxes $region] ? [dict get $boxes $region] : {}}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set covered 0
+    foreach blockage $blockages {
+      if {$x >= [$blockage xMin] && $x < [$blockage xMax] && $y >= [$blockage yMin] && $y < [$blockage yMax]} { set covered 1 }
+    }
+    if {$covered} continue
+    incr points
+    set nearest Inf
+    foreach cell $cells {
+      set nearest [expr {min($nearest, [box_distance $cell $x $y])}]
+      if {$nearest <= $spare_reach} break
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_at "$region ([um $x], [um $y])"
+    }
+    if {$nearest > $spare_reach} { incr far }
+  }
+}
+result [expr {$points > 0 && $far == 0}] [format "every logic row within 150 um of a spare cell of its region (%d of %d row points not, farthest %s um at %s)" \
+  $far $points [expr {$worst eq "Inf" ? "Inf" : [um $worst]}] $worst_at]
+
 # layers
 set high 0
 foreach bterm [$block getBTerms] {
@@ -287,6 +384,7 @@ proc end_port {net {depth 0}} {
 }
 proc domain {inst} { expr {[string match u_trk/* [plain $inst]] ? "tracking" : "always-on"} }
 set chained 0
+set spares_chained 0
 set crossing 0
 set misrouted 0
 set lengths {}
@@ -297,6 +395,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set length 0
   set tail ""
   while {$flop ne "" && $length < 100000} {
+    if {[regexp {^(u_trk/)?spare_} [plain $flop]]} { incr spares_chained }
     dict incr domains [domain $flop]
     incr length
     set tail $flop
@@ -311,14 +410,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set wanted [expr {$chain < 3 ? "always-on" : "tracking"}]
   if {$length > 0 && [dict keys $domains] ne $wanted} { incr crossing }
 }
+# Spare flops hold their own state, clocked but outside the chains, so that a later metal change can
+# use one without changing any chain.
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flops }
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[regexp {^(u_trk/)?spare_} [plain $inst]]} {
+    incr spare_flops
+  } else {
+    incr flops
+  }
 }
 set chains [llength [lsearch -all -not -exact $lengths 0]]
 result [expr {$chains == 16}] "16 scan chains from scan_in ($chains)"
 result [expr {$misrouted == 0}] "chain k ends on scan_out\[k\] ($misrouted not)"
-result [expr {$chained == $flops && $flops > 0}] "every scan flop is on a chain ($chained of $flops)"
+result [expr {$chained == $flops && $flops > 0}] "every scan flop but the spares is on a chain ($chained of $flops)"
+result [expr {$spares_chained == 0}] "$spare_flops spare flops off the chains, since each holds its own state for a later metal change ($spares_chained on a chain)"
 result [expr {$crossing == 0}] "no chain crosses a domain, chains 0 to 2 always-on and 3 to 15 tracking ($crossing not)"
 set core_lengths [lrange $lengths 1 2]
 set trk_lengths [lrange $lengths 3 end]
