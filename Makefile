@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -69,6 +69,12 @@ check: $(FLOW_DIR)/final/$(TOP).def
 	$(MAKE) --no-print-directory check_def CHECK_DEF=$(FLOW_DIR)/eco/$(TOP).def
 check_def:
 	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl
+
+# table of the spare cells, by default of the ECO stage's database
+SPARE_DB ?= $(FLOW_DIR)/eco/$(TOP).odb
+SPARE_TABLE ?= $(FLOW_DIR)/spares.csv
+spare_table:
+	SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_TABLE) $(LAYOUT) scripts/spare_table.tcl
 
 # router violations, unrouted nets, antennas and slack of the routed block, against signoff/pending
 check_route:
