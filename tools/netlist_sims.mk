@@ -30,10 +30,17 @@ SLEEP_BENCH = $(SLEEP_RUN) +test=sleep
 $(FLOW_DIR)/%/$(TOP).v: $(FLOW_DIR)/%/$(TOP).odb ;
 $(FLOW_DIR)/%/$(TOP).def: $(FLOW_DIR)/%/$(TOP).odb ;
 
-$(SIM_INCLUDE)/inputs: $(SIM_NETLIST) $(SIM_DEF) tests/netlist/netlist.py FORCE
+# The spare flops of the strip are never reset and only hold their own output, so they stay unknown in
+# four states. The headers, with the always-on registers that the sleep bench holds known, are read
+# from a copy of the netlist without them. The benches still run the netlist itself.
+$(SIM_INCLUDE)/inputs: $(SIM_NETLIST) $(SIM_DEF) tests/netlist/netlist.py tools/netlist_sims.mk FORCE
 	$(stamp)
 $(SIM_INCLUDE)/sleep_nets.svh: $(SIM_INCLUDE)/inputs
-	python3 tests/netlist/netlist.py headers $(SIM_NETLIST) --def $(SIM_DEF) --out $(@D) > $(@D)/netlist.log
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  kept, count = re.subn(r"\n sg13g2_sdfrbp_1 spare_\w+_flop \(.*?\);", "", text, flags=re.S); \
+	  open(sys.argv[2], "w").write(kept); print("headers: %d spare flops of the strip left out" % count)' \
+	  $(SIM_NETLIST) $(@D)/without_spares.v
+	python3 tests/netlist/netlist.py headers $(@D)/without_spares.v --def $(SIM_DEF) --out $(@D) > $(@D)/netlist.log
 	cat $(@D)/netlist.log
 
 # registers and latches that lose their state with VDDT
