@@ -573,3 +573,91 @@ violation and no negative setup or hold slack, unless signoff/pending lists
 the item under ``route_drc``, ``route_unrouted``, ``route_antennas``,
 ``route_setup`` or ``route_hold``. ``make test_check_route`` shows it failing on
 the block with one wire removed.
+
+Spare cells
+-----------
+
+Spare groups are placed across both domains, so that a logic change after
+tape-out can be made in the metal layers alone. Each group contains the
+kit's smallest cells:
+
+=================  =====  ==================================================
+Cell               Count  Connection
+=================  =====  ==================================================
+``sg13g2_inv_1``   2      input tied low, output open
+``sg13g2_nand2_1`` 2      inputs tied high, output open
+``sg13g2_nor2_1``  2      inputs tied low, output open
+``sg13g2_a21oi_1`` 1      inputs tied low, output open
+``sg13g2_mux2_1``  1      inputs tied low, output open
+``sg13g2_buf_1``   1      input tied low, output open
+``sg13g2_sdfrbp_1`` 1     D, SCD and SCE on its own Q, RESET_B tied high,
+                          clock from the nearest leaf of its region's tree
+``sg13g2_tielo``   2      7 and 6 loads
+``sg13g2_tiehi``   1      5 loads
+=================  =====  ==================================================
+
+No tie cell drives more than the Liberty fanout limit of 8. A group covers
+about 165 um2.
+
+Groups stand on a grid of about 200 um in each of the strip, ``TRK`` and
+``TRK_FRAME`` (two rows of 16 in the strip, six in ``TRK`` and three in
+``TRK_FRAME``). A grid point that falls on a memory, its keep-out or a
+placement blockage moves to the nearest free place in its region's rows.
+Every logic row must lie within 150 um of a spare cell of its own region, and
+where the grid leaves a row further away, a group is added next to it.
+Cells are named after their grid row and column, such as
+``spare_1_9_flop``, with a letter after the column for an added group
+(``spare_7_5b_flop``). Spares in the tracking regions are named under
+``u_trk/`` and belong to the group of their region, so they are powered from
+VDDT and count as tracking cells wherever the domain is found by name.
+Strip spares are always-on and are powered from VDD.
+
+The groups are created at the end of global placement
+(``flow/global_place_spares.tcl``), legalized with the design at the
+placement stage and locked there, so that no later repair, resizing or
+legalization moves or changes them. Their tie and state nets are marked
+untouchable, so no buffer is put on them. Note that the router's database
+refuses to disconnect a pin from an untouchable net, so a metal change that
+uses a spare must clear the mark on its nets first. The spare flops stay off
+the scan chains and are clocked at the end of the clock stage
+(``flow/cts_spares.tcl``), each from the nearest clk_core leaf buffer of its
+region that drives fewer than 8 pins. The ECO stage then balances them with
+the leaf's registers. A spare flop is never reset, so it is unknown in
+four-state simulation. The netlist simulations therefore leave the strip's
+spare flops out of the always-on registers that the sleep bench requires to
+be known, while the tracking spares are made unknown with the other
+registers whose reset is tied off.
+
+``make check`` checks that every group is complete, lies in one region and
+in that region's group, is on that region's supply and is fixed, that every
+logic row point (every 20 um along the rows outside placement blockages) is
+within 150 um of a spare cell of its region, and that no spare flop is on a
+chain. ``make test_check`` shows the check failing on a spare flop of
+``TRK`` moved into the strip and on a spare group moved onto its east
+neighbour, which leaves 79 row points out of reach. ``make spare_table`` writes every spare cell
+with its cell, location in um, region and supply as CSV, from the ECO
+stage's database by default (``SPARE_DB`` and ``SPARE_TABLE`` choose
+others), with its generator named in the first line.
+
+The figures below are from the build of the spare cells
+(``make gds THREADS=4``), beside the release 1.2 build.
+
+==========================================  =============  =============
+Figure                                      Release 1.2    Spare cells
+==========================================  =============  =============
+spare groups (strip / TRK / TRK_FRAME)      none           32 / 100 / 36
+spare cell area                             none           0.0277 mm2
+strip utilization counting memories         60.4%          60.9%
+tracking utilization counting memories      60.6%          60.9%
+gcell edges over after global route         1              4
+router violations after the ECO stage       0              0
+setup / hold slack after the ECO stage      0.555 / 0.064  0.602 / 0.063
+always-on skew / insertion, slow (ns)       0.125 / 2.748  0.121 / 2.750
+tracking skew / insertion, slow (ns)        0.113 / 2.759  0.140 / 2.781
+==========================================  =============  =============
+
+The tracking skew of 0.140 ns passes the limit of 150 ps but not the 20 ps
+margin that the trees are held to. The latest register,
+``u_trk/u_watershed/free_q[236]``, is on a gated leaf with no spare flop, so
+the spread comes from the placement moved by the spare cells rather than from
+the spares' own clock load, and it is open.
