@@ -102,7 +102,7 @@ CLOCK_STOP_CASES ?= clock_stop_first_cycle clock_stop_report_held clock_stop_dro
 
 clock_stop_build:
 	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(CLOCK_STOP_DIR) BOUND_CASES= \
-	  EXTRA_FILES=tb/ttp_tb_clock_stop.sv > $(CLOCK_STOP_DIR).log 2>&1 || { tail -20 $(CLOCK_STOP_DIR).log; exit 1; }
+	  EXTRA_FILES="tb/ttp_tb_clock_stop.sv tb/ttp_tb_gate_terms.sv" > $(CLOCK_STOP_DIR).log 2>&1 || { tail -20 $(CLOCK_STOP_DIR).log; exit 1; }
 
 clock_stop: clock_stop_build
 	@failed=0; \
@@ -130,3 +130,22 @@ clock_stop_check_fail: clock_stop_build
 	$(CLOCK_STOP_DIR)/obj/Vttp_tb +test=clock_stop_report_held +period_ns=6.45 +clock_stop_force > $$log 2>&1; \
 	grep -m1 '^BENCH FAIL' $$log || { echo "forced register: the check did not fail"; exit 1; }; \
 	grep -q '^BENCH FAIL: tracking register changed while the clock was stopped' $$log
+
+# Every covered term of the domain gate's enable forced to 1 in a stop must fail its check.
+GATE_TERMS := owner delta report_valid drop_event busy
+
+.PHONY: gate_terms_fail
+
+gate_terms_fail: clock_stop_build
+	@failed=0; \
+	for term in $(GATE_TERMS); do \
+	  log=$(CLOCK_STOP_DIR)/forced_$$term.log; \
+	  $(CLOCK_STOP_DIR)/obj/Vttp_tb +test=clock_stop_report_held +period_ns=6.45 +gate_terms_force=$$term > $$log 2>&1; \
+	  line=$$(grep -m1 '^BENCH FAIL' $$log); \
+	  case "$$line" in \
+	    "BENCH FAIL: gate term: "*) echo "forced $$term: $$line" ;; \
+	    *) echo "forced $$term: the check did not fail (first failure: $${line:-none})"; failed=1 ;; \
+	  esac; \
+	done; \
+	test $$failed -eq 0
+
