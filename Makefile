@@ -190,6 +190,9 @@ include tools/clock_report.mk
 # bench runs outside the sign-off bench
 include tools/bench_extra.mk
 
+# hand mutants of the domain gate's enable
+include tools/gate_mutants.mk
+
 # unit benches
 include tools/unit_sims.mk
 
