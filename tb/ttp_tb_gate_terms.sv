@@ -1,6 +1,6 @@
-// Terms of the domain gate's enable that the specification's Tracking clock section lists as covered
-// by another term, and the clock it promises after a handover and after a wake. The module is bound
-// into ttp and reads the power controller's registers, so it runs only outside the sign-off bench.
+// Terms of the domain gate's enable that other terms cover, and the clock times after a handover and
+// after a wake (specification, Tracking clock). The module is bound into ttp and reads the power
+// controller's registers, which the sign-off bench may not, so it is built only into the clock stop runs.
 module ttp_tb_gate_terms (
   input logic        clk,
   input logic        rst_n,
