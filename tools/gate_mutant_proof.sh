@@ -36,9 +36,24 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 
 gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${sources[@]}" \
   > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; echo "gate mutant proof: FAIL, no reference"; exit 1; }
-gatesyn --top "$top" "${lib_args[@]}" --lef "$kit/sg13g2_stdcell/lef/sg13g2_tech.lef" --threads "$threads" \
-  --same-polarity -o "$work/in/$top.v" "${sources[@]/#/$work/mutant/}" \
-  > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; echo "gate mutant proof: FAIL, no netlist of $mutant"; exit 1; }
+# The top is built by the flow's synthesis script, which keeps the registers and writes hints, so that
+# the checker can pair the registers of the two designs. The power controller alone is small enough
+# to build from the command line.
+hints=
+if [ "$top" = ttp ]; then
+  mkdir -p "$work/synth"
+  printf '%s\n' "${sources[@]/#/$work/mutant/}" > "$work/synth/files.txt"
+  TOP=$top SYNTH_DIR=$work/synth SYNTH_FILES=$work/synth/files.txt SYNTH_SDC=constraints/func.sdc THREADS=$threads \
+    gatesyn --run-record "$work/synth/run.json" tools/synth.tcl > "$work/synth.log" 2>&1 \
+    || { tail -5 "$work/synth.log"; echo "gate mutant proof: FAIL, no netlist of $mutant"; exit 1; }
+  cp "$work/synth/$top.v" "$work/in/$top.v"
+  cp -r "$work/synth/hints" "$work/in/hints"
+  hints=in/hints
+else
+  gatesyn --top "$top" "${lib_args[@]}" --lef "$kit/sg13g2_stdcell/lef/sg13g2_tech.lef" --threads "$threads" \
+    --same-polarity -o "$work/in/$top.v" "${sources[@]/#/$work/mutant/}" \
+    > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; echo "gate mutant proof: FAIL, no netlist of $mutant"; exit 1; }
+fi
 
 # Both designs start from the reset, held for two cycles, with scan held off. A pass needs exit 0 and
 # the verdict line.
@@ -58,6 +73,7 @@ gatesyn --top "$top" "${lib_args[@]}" --lef "$kit/sg13g2_stdcell/lef/sg13g2_tech
   echo "clock: $clocks"
   echo "control_rule: off"
   echo "clock_gates: as_enables"
+  [ -z "$hints" ] || echo "hints: ['$hints']"
   echo "budget_wall_s: $budget"
   echo "threads: $threads"
   echo "report_json: report.json"
