@@ -174,8 +174,9 @@ proc connect_supplies {} {
   puts "supplies: $count power pins of tracking cells on VDDT"
 }
 
-# Fill cells only, since the kit's decap cells break rule M1.b once routed. A filler north of the
-# strip joins the group of the region that holds its middle, so that it is powered from VDDT.
+# plain fill in the sites that decap leaves
+# A filler north of the strip joins the group of the region that holds its middle, so that it is
+# powered from VDDT.
 proc place_fillers {} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   set boundary [[lindex [[[block] findRegion $::trk_region] getBoundaries] 0] yMin]
