@@ -558,3 +558,139 @@ Not covered
 * The memories' power is that of the kit's Liberty models.
 * The clock pin split leaves any internal power that a data pin draws
   while the clock is still in the data part.
+
+Busy window
+===========
+
+Sign-off's power of 22.49 mW is the mean over the workload run, in which
+the tracking clock runs on 12.07% of the cycles. The drop while a frame is
+processed is analysed over the busy window of one frame, which
+``signoff/ttp_busy.toml`` gives to ``[power]`` as ``from_ns`` and ``to_ns``.
+It holds the workload run, mode, corner and taps of ``signoff/ttp.toml``
+and no power goal.
+
+Window
+------
+
+The workload run prints the window of the frame that keeps the tracking
+clock running longest, as ``FIGURE busy_from_ns``, ``busy_to_ns`` and
+``busy_cycles``. The bench finds it from the ports: the clock starts 11
+``clk_core`` edges after the AFE port transfers the frame's ``afe_sof``
+beat, and its last edge is the first edge after the port transfer of the
+last beat of the frame's report. ``busy_to_ns`` is one period after that
+edge, so the window holds whole cycles.
+
+.. list-table:: Busy windows of the workload run at the domain gate (RTL run)
+   :header-rows: 1
+
+   * - frame
+     - first edge (ns)
+     - cycles
+   * - 2
+     - 13,606.275
+     - 13,807
+   * - 3
+     - 1,013,601.375
+     - 12,679
+   * - 4
+     - 2,013,609.375
+     - 12,706
+
+Frame 2 gives the window, 13,606.275 to 102,661.425 ns. The
+configuration holds these times as numbers, so that the figures below stay
+tied to them, and ``make busy_window_check`` fails when the bench's figures
+and the configuration differ. ``make busy_window_check_fail`` shifts the
+window of a copy by one cycle and sees the check fail:
+
+.. code-block:: text
+
+   bench:         13606.275 to 102661.425 ns, 13807 cycles
+   configuration: 13612.725 to 102667.875 ns, 13807.000 cycles of 6.45 ns
+   BUSY WINDOW FAIL: from_ns 13612.725 is not the bench's 13606.275
+   BUSY WINDOW FAIL: to_ns 102667.875 is not the bench's 102661.425
+
+The specification's Tracking clock section starts the clock two cycles
+after ingest takes the ``afe_sof`` beat, but gives no latency from the AFE
+port to that take. The 11 edges were therefore taken from the domain gate's
+output in an RTL run of the workload outside sign-off. In that run the
+port-derived window matched the gate's edges on frames 2 and 4, and on
+frame 3 the gate opened one edge before the model's, so the bench counts
+12,678 cycles there. On the other runs the gate opened on the model's edge
+or one edge earlier (depending on the cycle in which ingest's read falls),
+and under
+``rpt_ready`` back-pressure the last edge came up to four edges before the
+model's, because the report's output stage holds beats that the tracking
+domain has already handed over. ``make current_profile`` checks the window
+again on the routed netlist, where the domain gate's clock net has its
+13,807 rising edges from 13,606.275 to 102,654.975 ns, as configured.
+
+Power and drop
+--------------
+
+``signoff run signoff/ttp_busy.toml --only power,ir -j 2 --out
+build/signoff_busy`` ran on a copy of the release 1.2 layout (built from
+``eb364e3``'s flow), with the bench of this change:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 697 s
+           note: activity is counted from 13606.3 to 102661 ns of the run's 2.09577e+06
+   PASS  ir           3 of 3 items passed, 1015 s
+   drop/VDD  pass 0.68283 % (at most 1.6), 8.19 mV at u_config/cmd_errors_q[28]$_DFFE_PP0P_ (19.597, 165.8)
+   drop/VDDT pass 0.67542 % (at most 1.6), 8.11 mV at clock_pair_133_first (27.81, 445.872)
+   drop/VSS  pass 0.72092 % (at most 1.6), 8.65 mV at clock_pair_14 (129.557, 162.842)
+
+.. list-table:: Power at the typical corner, mW (totals of each net's drop report)
+   :header-rows: 1
+
+   * - supply
+     - workload mean (release 1.2)
+     - busy window
+   * - VDD (always-on)
+     - 14.5
+     - 15.8
+   * - VDDT (tracking)
+     - 8.02
+     - 70.8
+   * - total
+     - 22.49
+     - 86.58
+
+Of the busy window's 86.58 mW, 49.03 mW is clock power, 30.72 mW
+sequential, 5.57 mW in the memories and 1.26 mW combinational. The tracking
+domain draws 70.8 mW while its clock runs, a little above the 66 mW that
+the workload mean and the clock share suggest, because the busy window holds
+the memory and data activity of a frame and none of the idle cycles.
+
+.. list-table:: Static drop from the taps, limit 1.6% on each net
+   :header-rows: 1
+
+   * - net
+     - workload mean (release 1.2)
+     - busy window
+   * - VDD
+     - 0.659% (7.91 mV)
+     - 0.683% (8.19 mV)
+   * - VDDT
+     - 0.078% (0.94 mV)
+     - 0.675% (8.11 mV)
+   * - VSS
+     - 0.298% (3.58 mV)
+     - 0.721% (8.65 mV)
+
+Every net stays within 1.6%, the largest being VSS at 0.72%, which now
+carries both domains' busy current. The worst places are those of the
+workload mean. VDDT's drop rises 8.6 times, with its current, and lands
+near release 1.1's 0.73% at 86.49 mW, in which the tracking clock ran on
+every cycle.
+
+Not covered
+-----------
+
+* The window's start rests on a latency measured at the domain gate, not on
+  the specification (see Window).
+* The drop is static, over the window's mean current. The step when the
+  clock starts is estimated in the integration notes (Current profile and
+  on-die capacitance), and no dynamic analysis was run.
+* Glitches: the activity comes from a run without cell delays.
+* Only the typical corner was run.
