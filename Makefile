@@ -195,3 +195,6 @@ include tools/unit_sims.mk
 
 # hand-off views
 include tools/views.mk
+
+# busy window, its power and drop, and the current profile
+include tools/power_window.mk
