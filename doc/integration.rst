@@ -820,6 +820,127 @@ stand-in of a clock group at the west edge of the tracking region (VDDT,
 0.73% and 0.73% at 86.49 mW. The sign-off's ``ir`` group passed in 3 of 3
 items.
 
+Current profile and on-die capacitance
+--------------------------------------
+
+Between frames the tracking clock is stopped and VDDT carries leakage alone.
+When a frame is handed over, the domain gate opens and the VDDT current
+rises to about 48 mA in the first cycle, and stays there for the next few
+cycles, before the frame's beats reach the tracking units. While the frame
+is processed VDDT averages 59 mA, and its busiest cycles draw about twice
+that.
+
+.. list-table:: Supply current at the typical corner (1.2 V, 25 C), workload run, frame 2
+   :header-rows: 1
+
+   * - window
+     - VDD (mA)
+     - VDDT (mA)
+   * - clock stopped, 64 cycles before the gate opens
+     - 12.06
+     - 0.03
+   * - first cycle after the gate opens
+     - 17.91
+     - 47.70
+   * - first 2 cycles
+     - 19.95
+     - 47.69
+   * - first 4 cycles
+     - 21.47
+     - 47.68
+   * - first 16 cycles
+     - 21.20
+     - 49.02
+   * - busy window, 13,807 cycles (sign-off)
+     - 13.17
+     - 59.00
+   * - largest single cycle
+     - 33.89 (cycle 1,708)
+     - 123.02 (cycle 2,581)
+
+The windows are counted from the domain gate's first edge at 13,606.275 ns,
+the start of the busy window under Static IR drop. The stopped window is the
+64 cycles before it. ``make current_profile`` simulates the workload on the
+routed netlist after the ECO stage (``tests/power/ttp_profile_tb.sv``), with
+the block's nets dumped over each window, sets each net's transitions and
+duty on every pin of the net, and sums the timer's power of each cell by
+the supply that its power pin is on (``scripts/current_profile.py`` and
+``scripts/current_profile.tcl``, typical Liberty and parasitics of ``make
+views``). The busy mean is sign-off's, from the drop reports of ``make
+busy_power``. The largest single cycle is the largest of the first cycle
+and of the three cycles of each supply that switch the most net
+capacitance, so a cycle that draws more through the memories or internal
+power could be missed.
+
+.. list-table:: Capacitance between each supply and VSS
+   :header-rows: 1
+
+   * - part
+     - VDD (nF)
+     - VDDT (nF)
+   * - decap cells
+     - 0
+     - 0
+   * - signal nets held in the first cycle
+     - 0.396
+     - 2.281
+   * - total
+     - 0.396
+     - 2.281
+
+A decap cell's capacitance is the gate capacitance of its two devices,
+Cox W L, with the sizes of the kit's device netlist
+(``sg13g2_decap_4``: nMOS 0.42 x 1.0 um, pMOS 1.0 x 1.0 um, and twice that
+in ``sg13g2_decap_8``) and the oxide of the typical thin-oxide models
+(2.24 nm nMOS, 1.97 nm pMOS), which gives 24.0 fF and 48.0 fF. The script
+counts decap cells in the layout by master and by the net on their VDD pin,
+and ``make current_profile_decaps`` sees three cells added to a copy of the
+layout counted. Release 1.2 has none. The cells' own part is the wire
+capacitance (views' parasitics) and pin capacitance (Liberty) of every
+signal net that does not switch in the first cycle after the gate opens,
+counted to the supply of its driver. It is taken at full value, so it is an
+upper estimate. Junction capacitance, the memories' internal capacitance and
+the grid's own capacitance are not counted.
+
+The first cycle's droop on VDDT is an estimate, since sign-off analyses
+static drop only. The grid's effective resistance is taken as sign-off's
+worst drop over the net's current in the busy window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - current
+     - resistance
+   * - VDD
+     - 8.19 mV
+     - 13.2 mA
+     - 622 mOhm
+   * - VDDT
+     - 8.11 mV
+     - 59.0 mA
+     - 138 mOhm
+   * - VSS
+     - 8.65 mV
+     - 72.2 mA
+     - 120 mOhm
+
+The first cycle takes 0.308 nC from VDDT, close to the 0.35 nC of a mean
+busy cycle (66 mW at 1.2 V and 155 MHz). Its step of 47.7 mA flows through
+the loop of VDDT and VSS (257 mOhm), which with 2.28 nF has a time constant
+of 0.59 ns, well inside the 6.45 ns cycle. The grid therefore takes over
+the step within the cycle, and the step times R (1 - exp(-T / RC)) gives
+12.3 mV (1.02%) at the end of the first cycle. The clock edge draws most of
+the charge in a fraction of a nanosecond, faster than the time constant. If
+the capacitance alone supplied it, the droop would be 135 mV, which bounds
+the estimate from above and is the figure that decap cells reduce. The
+chip's grid ahead of the taps and the package are in neither figure.
+
+The figures are from ``make busy_power`` and ``make current_profile`` on a
+copy of the release 1.2 layout (flow of ``eb364e3``), with the bench and
+scripts of this section.
+
 Sleep and wake
 --------------
 
