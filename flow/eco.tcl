@@ -163,6 +163,23 @@ proc driver_of {iterm} {
   }
   return ""
 }
+# clock registers below a net, through buffers and gates
+proc registers_below {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [pin_of $iterm]
+    } elseif {[regexp {^sg13g2_buf_} $master] && $depth < 6} {
+      lappend pins {*}[registers_below [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master] && [[$iterm getMTerm] getName] eq "CLK" && $depth < 6} {
+      lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $pins
+}
 set tails 0
 set delays_removed 0
 set stand_ins_removed 0
@@ -226,22 +243,41 @@ foreach leaf $leaves {
   replace_cell [$inst getName] [lindex $best 2]
 
   # A group still late after sizing hangs its second stand-in on the group buffer and loses the first.
+  # The group buffer then drives one more stand-in, which on the netlist with the spare cells made a
+  # gated group beside five such groups end 0.18 ns after the median. The group buffer is sized with
+  # them, and the change is kept only if the latest register below the group buffer comes earlier,
+  # with none there more than 50 ps ahead of the median.
   if {$best_latest - $target > 0.08 && [lindex $best 0] ne ""} {
     set group_net [[$first findITerm A] getNet]
     set first_net [[$first findITerm X] getNet]
+    set group_buffer [driver_of [$first findITerm A]]
+    set subtree [registers_below $group_net 0]
+    set best_worst [lindex [arrival_range $subtree] 1]
+    set group_masters {}
+    if {$group_buffer ne "" && [regexp {^clock_group_\d+$} [$group_buffer getName]]} {
+      set group_original [[$group_buffer getMaster] getName]
+      set group_masters [lsort -unique [list $group_original sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16]]
+    }
     [$second findITerm A] disconnect
     [$second findITerm A] connect $group_net
     set shorter {}
-    foreach second_master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-      replace_cell [$second getName] $second_master
-      foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-        replace_cell [$inst getName] $master
-        if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
-        lassign [arrival_range $pins] earliest latest
-        if {$earliest < $target - 0.06} continue
-        if {$latest < $best_latest - 0.002} {
-          set shorter [list $second_master $master]
-          set best_latest $latest
+    foreach group_master [expr {[llength $group_masters] ? $group_masters : {{}}}] {
+      if {$group_master ne ""} { replace_cell [$group_buffer getName] $group_master }
+      foreach second_master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        replace_cell [$second getName] $second_master
+        foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+          replace_cell [$inst getName] $master
+          if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
+          lassign [arrival_range $pins] earliest latest
+          if {$earliest < $target - 0.06} continue
+          lassign [arrival_range $subtree] subtree_earliest subtree_latest
+          if {$subtree_earliest < $target - 0.05} continue
+          set worst [expr {max($latest, $subtree_latest)}]
+          if {$worst < $best_worst - 0.002} {
+            set shorter [list $group_master $second_master $master]
+            set best_worst $worst
+            set shorter_latest $latest
+          }
         }
       }
     }
@@ -249,13 +285,17 @@ foreach leaf $leaves {
       [$first findITerm A] disconnect
       odb::dbInst_destroy $first
       odb::dbNet_destroy $first_net
-      replace_cell [$second getName] [lindex $shorter 0]
-      replace_cell [$inst getName] [lindex $shorter 1]
-      set best [list removed {*}$shorter]
+      lassign $shorter group_master second_master master
+      if {$group_master ne ""} { replace_cell [$group_buffer getName] $group_master }
+      replace_cell [$second getName] $second_master
+      replace_cell [$inst getName] $master
+      set best [list removed $second_master $master $group_master]
+      set best_latest $shorter_latest
       incr stand_ins_removed
     } else {
       [$second findITerm A] disconnect
       [$second findITerm A] connect $first_net
+      if {[llength $group_masters]} { replace_cell [$group_buffer getName] $group_original }
       replace_cell [$second getName] [lindex $best 1]
       replace_cell [$inst getName] [lindex $best 2]
     }
@@ -263,6 +303,17 @@ foreach leaf $leaves {
   puts [format "eco: late group %s, latest register %.3f ns after the median, sizes %s" [$inst getName] [expr {$best_latest - $target}] $best]
 }
 puts "eco: $tails late tails, $delays_removed delay buffers and $stand_ins_removed first stand-ins taken out"
+
+# latest groups of each tree after the passes
+set latest {}
+foreach leaf $leaves {
+  lassign $leaf inst tree pins
+  if {[catch {arrival_range $pins} range]} continue
+  lappend latest [list [$inst getName] $tree [expr {[lindex $range 1] - [dict get $medians $tree]}]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 2 $latest] 0 4] {
+  puts [format "eco: after the passes, group %s (%s) ends %.3f ns after the median" {*}$entry]
+}
 
 # memory clock leads
 proc read_registers {net depth} {
