@@ -169,7 +169,8 @@ ci_unit: unit_sims
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-SIGNOFF_SCRIPTS := check check_route check_sleep seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final
+SIGNOFF_SCRIPTS := check check_route check_sleep seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
+  busy_window_check busy_power
 signoff:
 	rm -rf $(FLOW_DIR)
 	@passed=0; failed=0; \
