@@ -97,8 +97,10 @@ proc add_spare {name group row column x y orient} {
     }
     dict set cells $role $inst
   }
+  # A net may not share its name with the tie cell that drives it, since the netlist readers of
+  # sign-off refuse a cell and a wire of one name.
   foreach {tie pin loads} $::spare_ties {
-    set net [odb::dbNet_create [block] ${prefix}_$tie]
+    set net [odb::dbNet_create [block] ${prefix}_${tie}_net]
     [[dict get $cells $tie] findITerm $pin] connect $net
     foreach {role input} $loads { [[dict get $cells $role] findITerm $input] connect $net }
     $net setDoNotTouch 1
