@@ -169,6 +169,8 @@ ci_unit: unit_sims
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
+# The sign-off run keeps 8 cores, so that the checks of the own scripts and one other run fit beside it.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPTS := check check_route check_sleep seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
   busy_window_check busy_power
 signoff:
@@ -176,7 +178,7 @@ signoff:
 	@passed=0; failed=0; \
 	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
 	step $(MAKE) --no-print-directory gds; \
-	step signoff run signoff/$(TOP).toml --record; \
+	step signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS); \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) $$script; \
 	done; \
