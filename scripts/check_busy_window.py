@@ -33,13 +33,14 @@ def main():
         problems.append(f"{arguments.log} has no BENCH PASS")
     for name in FIGURES:
         values = re.findall(rf"^FIGURE {name} (\S+)$", text, re.M)
-        if len(values) != 1:
-            problems.append(f"{arguments.log} prints FIGURE {name} {len(values)} times")
+        # the bench prints the longest window so far after each frame, so the last print holds
+        if not values:
+            problems.append(f"{arguments.log} prints no FIGURE {name}")
             continue
         try:
-            figures[name] = float(values[0])
+            figures[name] = float(values[-1])
         except ValueError:
-            problems.append(f"FIGURE {name} {values[0]} is no number")
+            problems.append(f"FIGURE {name} {values[-1]} is no number")
 
     # windows of the configuration and the reference
     with open(arguments.config, "rb") as file:

@@ -98,6 +98,14 @@ from = ["rst_core_n", "rst_afe_n"]
 modes = ["func", "sleep"]
 reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in every clock domain that it resets"
 
+# In the shift mode scan_mode bypasses every reset synchronizer, so both reset ports reach the
+# registers' asynchronous resets directly. The chip holds both resets inactive while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_afe_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in the shift mode, and the chip holds both reset ports inactive while it shifts (specification, Test)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_afe_fifo.wr_gray_q", "u_afe_fifo.rd_gray_q", "u_afe_fifo.read_up_q", "u_afe_reset_sync.stage2"]
