@@ -3,16 +3,21 @@
 BUSY_CONFIG := signoff/$(TOP)_busy.toml
 BUSY_DIR ?= build/busy_window
 BUSY_RUN ?= build/signoff_busy
-BUSY_BENCH_LOG := $(BUSY_DIR)/bench/bench/run.test=workload.log
+BUSY_BENCH_LOG := $(BUSY_DIR)/workload.log
 PROFILE_DIR ?= build/profile
 PROFILE_CORNER := typ_1p20V_25C
 
 .PHONY: busy_window_bench busy_window_check busy_window_check_fail busy_power current_profile current_profile_decaps profile_session
 
+# The window monitor is bound into the bench, which the sign-off bench does not allow, so the
+# workload runs again in the extra bench build with the monitor added.
 busy_window_bench:
 	@mkdir -p $(BUSY_DIR)
-	@signoff run signoff/$(TOP).toml --only design,bench -j 2 --out $(BUSY_DIR)/bench > $(BUSY_DIR)/bench.log 2>&1 \
-	  || { tail -5 $(BUSY_DIR)/bench.log; exit 1; }
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(BUSY_DIR)/bench BOUND_CASES= \
+	  EXTRA_FILES=tb/ttp_tb_busy_window.sv > $(BUSY_DIR)/bench.log 2>&1 || { tail -5 $(BUSY_DIR)/bench.log; exit 1; }
+	@$(BUSY_DIR)/bench/obj/Vttp_tb +test=workload +period_ns=6.45 > $(BUSY_BENCH_LOG) 2>&1; status=$$?; \
+	  grep -E "^BENCH (PASS|FAIL)" $(BUSY_BENCH_LOG); \
+	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(BUSY_BENCH_LOG) && ! grep -q '^BENCH FAIL' $(BUSY_BENCH_LOG)
 
 busy_window_check: busy_window_bench
 	python3 scripts/check_busy_window.py --config $(BUSY_CONFIG) --log $(BUSY_BENCH_LOG)
