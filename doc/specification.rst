@@ -835,7 +835,9 @@ floorplan and stitched by location after global placement. Sixteen chains,
 none crossing a clock or power domain: chain 0 for the clk_afe flops, chains 1
 and 2 for the clk_core always-on flops, chains 3 to 15 for the tracking flops.
 Tracking scan outputs pass the clamps, and ``scan_mode`` holds isolation off
-and the reset synchronizers bypassed. Registers with an enable are clock gated
+and the reset synchronizers bypassed, so the reset ports reach every register's
+asynchronous reset directly and the chip must hold ``rst_core_n`` and
+``rst_afe_n`` inactive while it shifts. Registers with an enable are clock gated
 (``sg13g2_slgcp_1``, test enable on ``scan_en``). The domain clock gate is the
 instantiated ``ttp_clock_gate``, the others are inferred by synthesis. The
 domain gate's test enable is ``scan_en`` or ``scan_mode``, so the capture
