@@ -588,26 +588,33 @@ A net rerouted in the ECO stage can break the antenna rule again, and its
 diode must stand beside the sink. Every row therefore keeps a gap of plain
 fill of at least three sites at most 46 um after the last one: decap first
 fills every free run of four sites or more, and a decap is taken out wherever
-a row would run further without such a gap. The ECO stage of release 1.2
-added 143 buffers and resized about 2,000 cells, and on the 1.3 netlist it
-took 19,393 sites of plain fill (185 buffers, 1,933 resized clock and logic
-cells, no diode). The gaps leave 208,020 sites of plain fill at the route
-stage, 18% of the free sites, so the repair used under a tenth of them and
-never had to move a cell more than one gap pitch. The gap pitch, not the
-area, sets the share.
+a row would run further without such a gap. The ECO stage also sizes the
+clock leaves, stand-ins and memory clock buffers again, up to buf_16 (12 um),
+and a grown buffer that finds no free site beside it is moved, together with
+the cells it pushes aside, which changes its arrival. So on each side of
+each such buffer decap is left out until the free sites there add up to its
+growth to buf_16. With decap placed only by the gap rule, grown leaves and
+clock gates moved by up to 72 um and the tracking tree spread 161 ps
+(``runs/decap_spares.rst``).
 
-.. list-table:: Decap and plain fill (``make gds`` at 8 threads, route and ECO stage logs)
+On the release 1.3 netlist these rules leave 29% of the free sites to plain
+fill at the route stage. The ECO stage added 129 buffers, resized 143 logic
+cells and about 1,950 clock buffers, and took 6% of that plain fill, with
+moves of at most 34 um, so the gap pitch and the room beside the clock
+buffers, not the ECO stage's area, set the share.
+
+.. list-table:: Decap (``make gds THREADS=8``, route and ECO stage logs, release 1.3 netlist)
    :header-rows: 1
 
    * - supply
      - decap cells
      - capacitance
    * - VDD (strip)
-     - 24,263
-     - 1.075 nF
+     - 20,443
+     - 0.911 nF
    * - VDDT (tracking region)
-     - 122,644
-     - 5.371 nF
+     - 104,739
+     - 4.611 nF
 
 ``make check_route`` holds the repaired block to the router's report and the
 extracted timing: no router violation, no signal net without wire, no antenna

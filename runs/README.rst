@@ -405,3 +405,43 @@ marks a figure not measured.
      - 5
      - 0
      - 2,578,200 (cells at sign-off)
+   * - ``decap_spares.rst``, decap locked with plain fill gaps only; tracking
+       skew 0.161 ns
+     - 88,601 cells (a first version of ``flow/route_decap.tcl``, not committed)
+     - ECO on the routed database, extracted wires
+     - 0.508
+     - 0
+     - 0.062
+     - -
+     - 0
+     - -
+   * - ``decap_spares.rst``, decap left out beside the resizable clock
+       buffers by free sites; skew 0.127 and 0.123 ns
+     - 88,601 cells (``416e332``)
+     - ECO on the routed database, extracted wires
+     - 0.548
+     - 0
+     - 0.064
+     - -
+     - 0
+     - -
+   * - ``decap_spares.rst``, with 168 spare groups; tracking skew 0.135 ns
+     - 88,601 cells and 2,184 spare cells (``b7666fb``)
+     - ECO on the routed database, extracted wires
+     - 0.605
+     - 0
+     - 0.063
+     - 5
+     - 0
+     - -
+   * - ``decap_spares.rst``, group buffer sized with the stand-ins it takes
+       over; skew 0.122 and 0.122 ns
+     - 88,601 cells and 2,184 spare cells (``f861eb8``)
+     - ECO on the routed database, extracted wires; sign-off's slack,
+       electrical, parasitics, power and macros checks pass
+     - 0.605
+     - 0
+     - 0.063
+     - 5
+     - 0
+     - -
