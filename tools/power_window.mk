@@ -61,17 +61,23 @@ current_profile:
 	python3 scripts/current_profile.py --config $(BUSY_CONFIG) --run $(BUSY_RUN) --out $(PROFILE_DIR) \
 	  --simulate "$(PROFILE_SIM)" --timer "$(PROFILE_TIMER)"
 
-# three decap cells added to a copy of the layout must be counted by master and supply
+# Three decap cells added to a copy of the layout must be counted by master and supply, over the
+# counts of the layout itself.
 PROFILE_DECAPS := $(PROFILE_DIR)_decaps
 current_profile_decaps:
-	@mkdir -p $(PROFILE_DECAPS)
+	@mkdir -p $(PROFILE_DECAPS)/base
+	@PROFILE_STEP=capacitance PROFILE_DIR=$(PROFILE_DECAPS)/base $(MAKE) --no-print-directory profile_session \
+	  > $(PROFILE_DECAPS)/base/count.log 2>&1 || { tail -5 $(PROFILE_DECAPS)/base/count.log; exit 1; }
 	@DECAP_DEF=$(PROFILE_DECAPS)/$(TOP).def $(PROFILE_TIMER) tests/power/add_decaps.tcl > $(PROFILE_DECAPS)/add.log 2>&1 \
 	  || { tail -5 $(PROFILE_DECAPS)/add.log; exit 1; }
 	@PROFILE_STEP=capacitance PROFILE_DIR=$(PROFILE_DECAPS) $(MAKE) --no-print-directory profile_session \
 	  PROFILE_LAYOUT=$(PROFILE_DECAPS)/$(TOP).def > $(PROFILE_DECAPS)/count.log 2>&1 \
 	  || { tail -5 $(PROFILE_DECAPS)/count.log; exit 1; }
-	@cat $(PROFILE_DECAPS)/decaps.tsv
-	@printf 'master\tsupply\tcount\nsg13g2_decap_4\tVDD\t2\nsg13g2_decap_8\tVDDT\t1\n' | cmp -s - $(PROFILE_DECAPS)/decaps.tsv \
+	@awk -F'\t' 'FNR == 1 { next } FILENAME == ARGV[1] { base[$$1 FS $$2] = $$3; next } \
+	  { added = $$3 - base[$$1 FS $$2]; if (added) printf "%s\t%s\t%d\n", $$1, $$2, added }' \
+	  $(PROFILE_DECAPS)/base/decaps.tsv $(PROFILE_DECAPS)/decaps.tsv | sort > $(PROFILE_DECAPS)/added.tsv
+	@cat $(PROFILE_DECAPS)/added.tsv
+	@printf 'sg13g2_decap_4\tVDD\t2\nsg13g2_decap_8\tVDDT\t1\n' | cmp -s - $(PROFILE_DECAPS)/added.tsv \
 	  && echo "profile: the added decap cells were counted" || { echo "profile: the added decap cells were miscounted"; exit 1; }
 profile_session:
 	$(PROFILE_TIMER) scripts/current_profile.tcl
