@@ -694,3 +694,71 @@ Not covered
   on-die capacitance), and no dynamic analysis was run.
 * Glitches: the activity comes from a run without cell delays.
 * Only the typical corner was run.
+
+Release 1.3
+-----------
+
+Release 1.3 adds decap and spare cells and keeps the RTL, so the window is
+unchanged. The bench's window monitor moved out of the locked bench into
+``tb/ttp_tb_busy_window.sv``, bound into the bench in an extra build, and it
+prints the same window. ``make busy_power`` ran on the working build of
+``719e03d``, whose DEF is the release layout's (sha256 ``27ed3acf``), and
+``make signoff`` on ``5bb7b33`` ran it again on the release build:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 661 s
+           note: activity is counted from 13606.3 to 102661 ns of the run's 2.09577e+06
+   PASS  ir           3 of 3 items passed, 1427 s
+   drop/VDD  0.70975 % (at most 1.6), 8.52 mV at _10628_ (98.915, 166.762)
+   drop/VDDT 0.70025 % (at most 1.6), 8.4 mV at clock_pair_132_second (24.551, 445.762)
+   drop/VSS  0.71792 % (at most 1.6), 8.62 mV at _10632_ (73.185, 162.803)
+
+.. list-table:: Power at the typical corner, mW (totals of each net's drop report)
+   :header-rows: 1
+
+   * - supply
+     - workload mean, 1.2
+     - workload mean, 1.3
+     - busy window, 1.2
+     - busy window, 1.3
+   * - VDD (always-on)
+     - 14.5
+     - 14.6
+     - 15.8
+     - 16.0
+   * - VDDT (tracking)
+     - 8.02
+     - 8.11
+     - 70.8
+     - 71.5
+   * - total
+     - 22.49
+     - 22.83
+     - 86.58
+     - 87.56
+
+.. list-table:: Static drop from the taps, limit 1.6% on each net
+   :header-rows: 1
+
+   * - net
+     - workload mean, 1.3
+     - busy window, 1.3
+   * - VDD
+     - 0.686% (8.23 mV)
+     - 0.710% (8.52 mV)
+   * - VDDT
+     - 0.081% (0.97 mV)
+     - 0.700% (8.40 mV)
+   * - VSS
+     - 0.295% (3.54 mV)
+     - 0.718% (8.62 mV)
+
+The workload mean is from the ``make signoff`` run on ``5bb7b33``. The
+total rose by 0.34 mW: 0.09 mW of it is leakage, mostly the decap's at the
+typical corner (0.127 mW against 0.036 mW), 0.15 mW the clock (14.36 mW
+against 14.20 mW), with the spare flops' clock pins and the clock leaves
+that the ECO stage sized again, and the rest data. The busy window drop rises by 0.02 to 0.03 points on each net. Its
+static analysis does not count the decap, which only smooths the current
+within a cycle (``doc/integration.rst``, Current profile and on-die
+capacitance).
