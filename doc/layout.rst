@@ -577,6 +577,13 @@ cell's capacitance is its devices' gate area in the kit's cell netlist times
 the oxide capacitance of the kit's device models (15.4 fF/um2 for the NMOS and
 17.5 fF/um2 for the PMOS), which gives 48 fF and 24 fF.
 
+Placed so, decap breaks no rule: the release 1.3 layout passed sign-off's
+DRC with the kit's extra rules (862 rules, no marker, ``make signoff`` on
+``5bb7b33``), rule M1.b included. Earlier releases left decap out on the
+assumption that it breaks M1.b once routed, which no run had shown. Decap
+added after detailed routing was not tried, since the sign-off notes warn
+that it can break spacing to the wires.
+
 The kit's LEF gives decap the class of fill (CORE SPACER), so a stock filler
 removal takes it out with the plain fill. Decap is placed LOCKED, and the
 route stage's antenna round and the ECO stage remove only the plain fill
