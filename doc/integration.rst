@@ -8,46 +8,44 @@ port is on the always-on side of the isolation clamps. The chip provides the
 clocks, the resets, the power manager that switches VDDT, and the power
 switch itself.
 
-The routed block holds 88,601 synthesized cells and 23 SRAMs. Synthesis puts
-4 to 8 registers behind each inferred clock gate, the clock trees are built
-on the scripted trunks of ``doc/layout.rst`` with the smallest drivers below
-the taps and delay on the early branches, and the watershed splits merged
-contacts by walks. The tracking domain's clock runs only while the domain
-has work.
+The routed block holds 88,578 synthesized cells, 23 SRAMs, 168 spare groups
+and decap on both supplies. Synthesis puts 4 to 8 registers behind each
+inferred clock gate, the clock trees are built on the scripted trunks of
+``doc/layout.rst`` with the smallest drivers below the taps and delay on the
+early branches, and the watershed splits merged contacts by walks. The
+tracking domain's clock runs only while the domain has work (release 1.2).
 
-Release 1.2 differs from release 1.1 in what the chip sees as follows:
+Release 1.3 differs from release 1.2 in its base layers only. The RTL, the
+outline, the pins and their order, the supply taps, the port budgets, the
+reset behaviour and the sleep handshake are those of release 1.2.
 
-- The tracking clock stops between frames. The domain gate's enable is one
-  register of the power controller, high while a handed frame is not yet
-  reported, while ingest sends delta beats or an abort, in the 16 cycles
-  after the tracking reset and while ``scan_mode`` is high
-  (``doc/specification.rst``, Tracking clock). Nothing changes at the
-  ports: every bench run gives the same beats in the same cycles.
-- The power at the peak workload fell from 86.49 to 22.49 mW at the
-  typical corner, so the supply current, the drop from the taps and the
-  current step change (see Power).
-- The clock trees below the taps use smaller drivers, so the insertion
-  delays and the timing models changed by a few tens of picoseconds (see
-  Clocks and resets and Timing views).
-- In scan capture the domain gate takes ``scan_en`` or ``scan_mode`` as its
-  test enable, so the tracking chains capture whatever the enable register
-  was loaded with (see Test).
+- Decap cells fill the free sites: 20,443 decap cells (0.911 nF) on VDD and 104,739 (4.611 nF) on VDDT, locked, with gaps of plain fill in every row. They add on-die capacitance
+  between each supply and VSS (see Current profile and on-die capacitance)
+  and leakage (see Leakage with VDDT off).
+- 168 spare groups, each of two inverters, two NAND2, two NOR2, an AOI21, a
+  2:1 mux, a buffer and a scan flop with reset, with tie cells holding the
+  gates' inputs and the outputs open, stand on a grid of about 200 um: 32 in
+  the strip on VDD and 136 in the tracking region on VDDT. Each spare flop is
+  clocked from the nearest leaf of its region's tree, takes its data, scan
+  data and scan enable from its own output and has its reset tied inactive,
+  so it stays out of the scan chains. A later metal change uses a spare of
+  its own domain only. The table of every spare is
+  ``runs/spares_release_1_3.csv`` (``make spare_table``). Each tie net is
+  marked dont_touch, which must be cleared before a pin is taken off it.
+- The drop is also analysed over the busy window of the workload's longest
+  frame, and the supply current is given in windows after the tracking clock
+  starts (see Static IR drop and Current profile and on-die capacitance).
+- The clock trees' insertion delays and skew moved by a few picoseconds
+  (see Clocks and resets).
 
-The outline, the pins and their order, the supply taps, the port budgets,
-the reset behaviour and the sleep handshake are those of release 1.1.
-
-When the tracking clock starts again after a stop, about 19,000 tracking
-registers and their clock tree start switching in one cycle. The current
-step that this puts on VDDT and the chip's grid was not analysed. The drop
-figures below are static.
-
-Every figure below names the run that produced it. The layout is the release
-1.2 build, made by ``make signoff THREADS=8`` on commit ``b1fc35c`` in a clean
-clone (``runs/signoff_release_1_2.rst``). Its DEF has sha256 ``87d0f9e7``.
-The working build of commit ``7d461c9``, whose flow inputs are the same,
-wrote the same DEF, and the figures of the project's scripts below that name
-it were taken from that build. Sign-off figures come from the release build's
-reports.
+Every figure below names the run that produced it. The release 1.3 layout
+was made by ``make signoff THREADS=8`` on commit ``5bb7b33`` in a clean clone
+(``runs/signoff_release_1_3.rst``). Its DEF has sha256 ``27ed3acf``. The
+working build of commit ``719e03d`` wrote the same DEF, and the project's
+scripts that name it (views, current profile, leakage) ran on that build.
+Sections that still give release 1.2 figures say so: the timing views and
+pin figures were not read again for this release beyond ``make views``'
+own read-back check.
 
 Views
 -----
@@ -571,13 +569,11 @@ figures below are the arrival at that register. They are the mean arrival
 over the clock's registers from ``make clocks`` in the release run of
 ``make signoff``, which reads the flow's extraction with
 sign-off's capacitance scale at the slow and fast corners, without derates.
-For ``clk_afe`` the release sign-off's clock check gives the reference
-arrival as 0.817 ns slow, 0.527 ns typical and 0.361 ns fast, which agrees
-with the mean within 3 ps. The typical corner of ``clk_core`` was not taken.
-The spread is the earliest and latest register of each tree. The clock to
-output arcs of the Liberty models include this latency.
+The typical corner was not taken. The spread is the earliest and latest
+register of each tree. The clock to output arcs of the Liberty models
+include this latency.
 
-.. list-table:: Insertion delay at the port registers
+.. list-table:: Insertion delay at the port registers, release 1.3
    :header-rows: 1
 
    * - clock
@@ -586,24 +582,26 @@ output arcs of the Liberty models include this latency.
      - tree spread, slow (ns)
      - tree spread, fast (ns)
    * - ``clk_core``
-     - 2.689
-     - 1.155
-     - always-on 2.623 to 2.748, tracking 2.647 to 2.759
-     - always-on 1.139 to 1.189, tracking 1.128 to 1.194
+     - 2.696
+     - 1.159
+     - always-on 2.626 to 2.748, tracking 2.653 to 2.776
+     - always-on 1.142 to 1.195, tracking 1.134 to 1.200
    * - ``clk_afe``
-     - 0.820
-     - 0.362
-     - 0.808 to 0.831
-     - 0.353 to 0.369
+     - 0.853
+     - 0.369
+     - 0.842 to 0.867
+     - 0.363 to 0.380
 
-Release 1.1 gave 2.666 and 1.148 ns for ``clk_core`` and 0.860 and 0.370 ns
-for ``clk_afe``. 19,008 of the 21,802 flops on the ``clk_core`` trees are
-tracking flops, so the mean lies on the tracking tree's side, 23 ps after
-the always-on tree's mean at the slow corner and 4 ps before it at the fast
-one. ``make clocks`` passes on the trees' own limits (skew 0.125 ns
-always-on and 0.113 ns tracking against 0.150 ns, insertion 2.748 and
-2.759 ns against 2.820 ns, memory leads 0.365 to 0.420 ns, all at the slow
-corner). The sign-off's clock check passed in all 24 items.
+Release 1.2 gave 2.689 and 1.155 ns for ``clk_core`` and 0.820 and 0.362 ns
+for ``clk_afe``. The ``clk_afe`` tree is 33 ps later, within its own
+spread of 25 ps plus the rebuilt tree's placement, and the cause was not
+analysed further. 19,144 of the 21,970
+flops on the ``clk_core`` trees are tracking flops (the 136 tracking spare
+flops included), so the mean lies on the tracking tree's side. ``make
+clocks`` passes on the trees' own limits (skew 0.122 ns in both trees
+against 0.150 ns, insertion 2.748 and 2.776 ns against 2.820 ns, memory
+leads 0.360 to 0.423 ns, all at the slow corner). The sign-off's clock
+check passed in all 24 items.
 
 The tracking tree's clock stops between frames at the domain gate, which is
 below the ``clk_core`` pin, so the chip's tree sees the same load on the
@@ -722,6 +720,10 @@ which runs on every cycle.
      - clock
      - source
    * - typical (1.2 V, 25 C)
+     - 22.83 mW
+     - 14.36 mW
+     - release 1.3 sign-off, workload run
+   * - typical (1.2 V, 25 C)
      - 22.49 mW
      - 14.20 mW
      - release 1.2 sign-off, workload run
@@ -729,7 +731,7 @@ which runs on every cycle.
      - 22.5 mW
      - 14.2 mW
      - ``make workload_power THREADS=4`` (``flow/views_power.tcl``) on the
-       release layout, with the activity of sign-off's workload run on it
+       release 1.2 layout, with the activity of sign-off's workload run on it
    * - slow (1.08 V, 125 C)
      - 18.0 mW
      - 11.3 mW
@@ -762,15 +764,18 @@ switch's own leakage is the chip's.
      - PD_AON (VDD)
      - PD_TRK (VDDT, when on)
    * - typical
-     - 5.5 uW
-     - 30.9 uW
+     - 20.6 uW
+     - 107.1 uW
    * - slow
-     - 25.8 uW
-     - 143.6 uW
+     - 29.9 uW
+     - 163.2 uW
 
-These are from ``make leakage THREADS=4`` on the working build of
-``7d461c9`` (the release DEF), over 340,254 instances of which 287,694 are
-on VDDT. Release 1.1 leaked 5.8 and 31.6 uW at the typical corner.
+These are from ``make leakage THREADS=8`` on the working build of the
+release 1.3 layout, over 365,647 instances of which 308,532 are on VDDT.
+Release 1.2 leaked 5.5 and 30.9 uW at the typical corner and 25.8 and
+143.6 uW at the slow one. The difference is the decap: the kit's Liberty
+gives a decap_8 791 pW of leakage at the typical corner, where the gate
+current is larger, and 197 pW at the slow one (``runs/decap_spares.rst``).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -778,47 +783,58 @@ Static IR drop
 The requirement is a drop within 2% of the supply (24 mV) at 1.25 times the
 power of the peak workload, from the supply to the cells. The block's share
 is measured from its taps: sign-off feeds each net at its taps alone, at the
-power of the workload run at the typical corner (22.49 mW), with the
+power of the workload run at the typical corner (22.83 mW), with the
 workload's activity, and holds it to 2% / 1.25 = 1.6%. The chip's grid,
 from the supply to the taps, gets what is left. Because drop is in
 proportion to current, both levels are scaled to 1.25 times the power.
 
-.. list-table:: Drop from the taps, release 1.2 sign-off (``ir/``)
+.. list-table:: Drop from the taps, release 1.3 sign-off (``ir/``) and ``make busy_power``
    :header-rows: 1
 
    * - net
-     - at 22.49 mW
+     - at 22.83 mW (workload mean)
      - at 1.25 times
      - left to the chip ahead of the taps
+     - busy window, 87.56 mW
+     - busy window at 1.25 times
    * - VDD
-     - 0.66% (7.91 mV)
-     - 0.82% (9.9 mV)
-     - 1.18% (14.1 mV)
+     - 0.69% (8.23 mV)
+     - 0.86% (10.3 mV)
+     - 1.14% (13.7 mV)
+     - 0.71% (8.52 mV)
+     - 0.89% (10.7 mV)
    * - VDDT
-     - 0.078% (0.94 mV)
+     - 0.081% (0.97 mV)
      - 0.10% (1.2 mV)
      - 1.90% (22.8 mV)
+     - 0.70% (8.40 mV)
+     - 0.88% (10.5 mV)
    * - VSS
-     - 0.30% (3.58 mV)
-     - 0.37% (4.5 mV)
-     - 1.63% (19.5 mV)
+     - 0.29% (3.54 mV)
+     - 0.37% (4.4 mV)
+     - 1.63% (19.6 mV)
+     - 0.72% (8.62 mV)
+     - 0.90% (10.8 mV)
 
 The chip's figure is the drop at the worst tap of the net, with the block
 drawing 1.25 times its workload current. The block's analysis takes every tap
 of a net at one voltage, so taps of one net should be fed alike. The drop
-rests on the typical corner's power, as sign-off computes it, which is the
-mean over the workload's window. The tracking domain draws its current in
-the eighth of the cycles in which its clock runs, so while a frame is
-processed the drop on VDDT and VSS is several times the figure above. From
-the share of cycles alone it would be about eight times on VDDT, near
-release 1.1's 0.73%, but that is an estimate, and no analysis of the drop
-while a frame is processed was run. The worst places are a register of the configuration in the
-west of the strip (VDD, ``u_config/cmd_errors_q[28]`` at 19.6, 165.8 um), a
-stand-in of a clock group at the west edge of the tracking region (VDDT,
-``clock_pair_133_first`` at 27.8, 445.9 um), and a clock leaf in the strip
-(VSS, ``clock_pair_14`` at 129.6, 162.8 um). Release 1.1 dropped 0.69%,
-0.73% and 0.73% at 86.49 mW. The sign-off's ``ir`` group passed in 3 of 3
-items.
+rests on the typical corner's power, as sign-off computes it. The workload
+mean is the mean over the workload's window, in which the tracking clock
+runs on 12.07% of the cycles. The busy window is one frame's processing in
+that run, from the domain gate's first edge to its last, for the frame with
+the most such edges (13,807 cycles from 13,606.275 ns,
+``signoff/ttp_busy.toml``), and the VDDT drop there is 8.6 times the mean's.
+While a frame is processed, the chip's grid should therefore be budgeted
+with the busy window's figures, which leave 1.10% to 1.12% of the supply
+ahead of the taps on each net. The worst places in the busy window are a
+configuration register in the west of the strip (VDD, ``_10628_`` at 98.9,
+166.8 um), a stand-in of a clock group at the west edge of the tracking
+region (VDDT, ``clock_pair_132_second`` at 24.6, 445.8 um) and a cell beside
+it in the strip (VSS, ``_10632_`` at 73.2, 162.8 um). The sign-off's ``ir``
+group passed in 3 of 3 items in both configurations. Release 1.2 dropped
+0.66%, 0.078% and 0.30% at its mean of 22.49 mW, and 0.68%, 0.68% and 0.72%
+over the same busy window (``runs/power.rst``).
 
 Current profile and on-die capacitance
 --------------------------------------
@@ -827,36 +843,36 @@ Between frames the tracking clock is stopped and VDDT carries leakage alone.
 When a frame is handed over, the domain gate opens and the VDDT current
 rises to about 48 mA in the first cycle, and stays there for the next few
 cycles, before the frame's beats reach the tracking units. While the frame
-is processed VDDT averages 59 mA, and its busiest cycles draw about twice
+is processed VDDT averages 60 mA, and its busiest cycles draw about twice
 that.
 
-.. list-table:: Supply current at the typical corner (1.2 V, 25 C), workload run, frame 2
+.. list-table:: Supply current at the typical corner (1.2 V, 25 C), workload run, frame 2, release 1.3
    :header-rows: 1
 
    * - window
      - VDD (mA)
      - VDDT (mA)
    * - clock stopped, 64 cycles before the gate opens
-     - 12.06
-     - 0.03
+     - 12.21
+     - 0.09
    * - first cycle after the gate opens
-     - 17.91
-     - 47.70
+     - 18.10
+     - 48.31
    * - first 2 cycles
-     - 19.95
-     - 47.69
+     - 20.10
+     - 48.30
    * - first 4 cycles
-     - 21.47
-     - 47.68
+     - 21.67
+     - 48.29
    * - first 16 cycles
-     - 21.20
-     - 49.02
+     - 21.39
+     - 49.64
    * - busy window, 13,807 cycles (sign-off)
-     - 13.17
-     - 59.00
+     - 13.33
+     - 59.58
    * - largest single cycle
-     - 33.89 (cycle 1,708)
-     - 123.02 (cycle 2,581)
+     - 34.10 (cycle 1,708)
+     - 123.62 (cycle 2,581)
 
 The windows are counted from the domain gate's first edge at 13,606.275 ns,
 the start of the busy window under Static IR drop. The stopped window is the
@@ -870,23 +886,24 @@ views``). The busy mean is sign-off's, from the drop reports of ``make
 busy_power``. The largest single cycle is the largest of the first cycle
 and of the three cycles of each supply that switch the most net
 capacitance, so a cycle that draws more through the memories or internal
-power could be missed.
+power could be missed. The stopped current on VDDT is now mostly the
+decap's leakage.
 
-.. list-table:: Capacitance between each supply and VSS
+.. list-table:: Capacitance between each supply and VSS, release 1.3
    :header-rows: 1
 
    * - part
      - VDD (nF)
      - VDDT (nF)
-   * - decap cells
-     - 0
-     - 0
+   * - decap cells (20,443 and 104,739)
+     - 0.911
+     - 4.610
    * - signal nets held in the first cycle
-     - 0.396
-     - 2.281
+     - 0.399
+     - 2.301
    * - total
-     - 0.396
-     - 2.281
+     - 1.310
+     - 6.911
 
 A decap cell's capacitance is the gate capacitance of its two devices,
 Cox W L, with the sizes of the kit's device netlist
@@ -895,7 +912,7 @@ in ``sg13g2_decap_8``) and the oxide of the typical thin-oxide models
 (2.24 nm nMOS, 1.97 nm pMOS), which gives 24.0 fF and 48.0 fF. The script
 counts decap cells in the layout by master and by the net on their VDD pin,
 and ``make current_profile_decaps`` sees three cells added to a copy of the
-layout counted. Release 1.2 has none. The cells' own part is the wire
+layout counted over the layout's own. The cells' own part is the wire
 capacitance (views' parasitics) and pin capacitance (Liberty) of every
 signal net that does not switch in the first cycle after the gate opens,
 counted to the supply of its driver. It is taken at full value, so it is an
@@ -914,32 +931,33 @@ worst drop over the net's current in the busy window:
      - current
      - resistance
    * - VDD
-     - 8.19 mV
-     - 13.2 mA
-     - 622 mOhm
+     - 8.52 mV
+     - 13.3 mA
+     - 639 mOhm
    * - VDDT
-     - 8.11 mV
-     - 59.0 mA
-     - 138 mOhm
+     - 8.40 mV
+     - 59.6 mA
+     - 141 mOhm
    * - VSS
-     - 8.65 mV
-     - 72.2 mA
-     - 120 mOhm
+     - 8.61 mV
+     - 72.8 mA
+     - 118 mOhm
 
-The first cycle takes 0.308 nC from VDDT, close to the 0.35 nC of a mean
-busy cycle (66 mW at 1.2 V and 155 MHz). Its step of 47.7 mA flows through
-the loop of VDDT and VSS (257 mOhm), which with 2.28 nF has a time constant
-of 0.59 ns, well inside the 6.45 ns cycle. The grid therefore takes over
-the step within the cycle, and the step times R (1 - exp(-T / RC)) gives
-12.3 mV (1.02%) at the end of the first cycle. The clock edge draws most of
-the charge in a fraction of a nanosecond, faster than the time constant. If
-the capacitance alone supplied it, the droop would be 135 mV, which bounds
-the estimate from above and is the figure that decap cells reduce. The
-chip's grid ahead of the taps and the package are in neither figure.
+The first cycle takes 0.312 nC from VDDT, close to the 0.35 nC of a mean
+busy cycle (66 mW at 1.2 V and 155 MHz). Its step of 48.2 mA flows through
+the loop of VDDT and VSS (259 mOhm), which with 6.91 nF has a time constant
+of 1.79 ns, inside the 6.45 ns cycle. The grid takes over the step within
+the cycle, and the step times R (1 - exp(-T / RC)) gives 12.2 mV (1.01%) at
+the end of the first cycle. The clock edge draws most of the charge in a
+fraction of a nanosecond, faster than the time constant. If the capacitance
+alone supplied it, the droop would be 45.1 mV, which bounds the estimate
+from above. Release 1.2, without decap, had 2.28 nF on VDDT, and that bound
+was 135 mV. The chip's grid ahead of the taps and the package are in
+neither figure.
 
-The figures are from ``make busy_power`` and ``make current_profile`` on a
-copy of the release 1.2 layout (flow of ``eb364e3``), with the bench and
-scripts of this section.
+The figures are from ``make busy_power``, ``make views`` and ``make
+current_profile`` on the working build of ``719e03d``, whose DEF is the
+release 1.3 layout's.
 
 Sleep and wake
 --------------
