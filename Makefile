@@ -156,8 +156,11 @@ ci_function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 ci_layout: $(FLOW_DIR)/final/$(TOP).gds
 	$(MAKE) --no-print-directory check_route
-ci_early: $(FLOW_DIR)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def --out build/ci/early
+# The early check reads the clock stage's layout, the first one on which every register is clocked:
+# the spare flops are hung on their nearest clock leaf once the trees are built, and on the placed
+# layout their 168 clock pins and 504 inputs were unclocked and unconstrained.
+ci_early: $(FLOW_DIR)/cts/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/cts/$(TOP).def --out build/ci/early
 ci_equivalence: equivalence
 ci_equivalence_final: equivalence_final
 ci_check: check check_sleep

@@ -593,9 +593,8 @@ include this latency.
      - 0.363 to 0.380
 
 Release 1.2 gave 2.689 and 1.155 ns for ``clk_core`` and 0.820 and 0.362 ns
-for ``clk_afe``. The ``clk_afe`` tree is 33 ps later, within its own
-spread of 25 ps plus the rebuilt tree's placement, and the cause was not
-analysed further. 19,144 of the 21,970
+for ``clk_afe``. The ``clk_afe`` tree is 33 ps later, and the cause
+was not analysed. 19,144 of the 21,970
 flops on the ``clk_core`` trees are tracking flops (the 136 tracking spare
 flops included), so the mean lies on the tracking tree's side. ``make
 clocks`` passes on the trees' own limits (skew 0.122 ns in both trees
