@@ -121,6 +121,16 @@ group moved onto its neighbour), ``test_check_route``, ``check_sleep_fail``,
 ``unit_sims_fail``, ``busy_window_check_fail``, ``netlist_sims_fail``,
 ``current_profile_decaps`` and ``test_views``.
 
+Hand-off views
+--------------
+
+``make views THREADS=8`` on the working build of ``719e03d`` (the release
+DEF, sha256 ``27ed3acf``) wrote every view and read each back
+(``views as built: check exit 0, power intent check exit 0``), and
+``make test_views`` failed on each damaged copy as expected. The LEF's
+outline (3,135.36 x 2,090.34 um) and all 215 pins, with their layers and
+rectangles, are those of release 1.2's LEF, compared pin by pin.
+
 Release run
 -----------
 
