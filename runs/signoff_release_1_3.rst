@@ -134,8 +134,20 @@ rectangles, are those of release 1.2's LEF, compared pin by pin.
 Release run
 -----------
 
-``signoff run signoff/ttp.toml --release -j 6`` was started on the same
-build at commit ``dd642c7``. Its result follows when it ends.
+``signoff run signoff/ttp.toml --release -j 6 --out build/signoff_release``
+on the same build at commit ``dd642c7`` took 78 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2907 s
+   PASS  rtl          7 of 7 items passed, 4678 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=22.83 period_ns=6.45 setup_slack_ns=0.59167 hold_slack_ns=0.064694
+   SIGNOFF PASS ttp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars hold, the power goal of 50 mW among the goals, and the
+record item finds this run's figures equal to ``runs/signoff.csv``.
 
 CI's early check
 ----------------
