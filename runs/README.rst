@@ -445,3 +445,14 @@ marks a figure not measured.
      - 5
      - 0
      - -
+   * - ``signoff_release_1_3.rst``, release 1.3, ``make signoff`` with the
+       kit's extra DRC rules, then ``signoff run --release``
+     - 88,578 cells and 2,184 spare cells (``5bb7b33``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS (29
+       passed), own scripts 16 of 16; release run SIGNOFF PASS (30 passed)
+     - 0.592
+     - 0
+     - 0.065
+     - 5
+     - 0
+     - 2,598,000 (cells at sign-off)
