@@ -16,13 +16,13 @@ foreach inst [[block] getInsts] {
 
 # outline
 # Fixed figures, so that a netlist change shows as utilization and never moves the outline. Each region
-# holds its cells and memories at 62% of its area, from the areas placed after the ECO stage on the
-# previous outline (runs/outline.rst). The strip has an even number of rows, which keeps the rail on the
-# domain boundary on VSS.
+# holds its cells and memories within its band under 62% of its area, from the areas placed after the
+# ECO stage on the previous outline (runs/outline.rst). The strip has an even number of rows, which
+# keeps the rail on the domain boundary on VSS.
 set site_width 0.48
 set row_height 3.78
-set core_sites 6490
-set core_rows 547
+set core_sites 6443
+set core_rows 543
 set strip_rows 82
 set margin_x 10.08
 set margin_y 11.34
@@ -34,7 +34,7 @@ set strip_height [expr {$strip_rows * $row_height}]
 # Synthesized cells grow by the scan flops and by the clock trees and repair. The factors are the cell
 # area placed after the ECO stage over this estimate without them, on the previous outline.
 set scan_growth 16.3
-set growth {aon 1.182 trk 1.140}
+set growth {aon 1.200 trk 1.160}
 set cells {aon 0.0 trk 0.0}
 set memories {aon 0.0 trk 0.0}
 foreach inst [[block] getInsts] {
@@ -235,9 +235,11 @@ puts [format "floorplan: %d read nets of the filtered banks and %d nets from the
   $read_nets $frame_strip_nets $crossing_gap [expr {int($crossing_gap * $tracks_per_um)}]]
 
 # frame group
-# The band between the facing rows holds the frame writer and the filter, 0.426 mm2 as placed on the
-# release-1.0 layout, in 60 rows at 62%.
-set frame_band [expr {60 * $row_height}]
+# The band between the facing rows holds the frame writer and the filter. Its height is sized from the
+# cells and memories of TRK_FRAME as placed on the previous outline (1.032 mm2), so that the frame
+# region ends no denser than the label region: 143 rows of the fence at 61.7%, of which 81 are the
+# memory rows and the channel between the groups.
+set frame_band [expr {62 * $row_height}]
 set frame_north_pins [expr {$y1 - $sram_1p_height}]
 set frame_south_pins [expr {$frame_north_pins - $frame_band}]
 place_row [lrange $deltas 0 5] $frame_north_pins R0

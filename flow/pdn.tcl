@@ -29,7 +29,11 @@ voltage_domains
 # are kept to four cuts across, because stacks as wide as the strap would block a quarter of the
 # Metal2 and Metal4 tracks.
 set strap_pitch 75.6
-set strap_offset 20.0
+# The memory rows stand flush east, so the straps are counted from the east edge of the core. The
+# eastmost VSS strap is centred 71.2 um inside it, and every strap keeps its place over the memory
+# rows and the boundary channel's foot when the core width changes.
+set core_width [expr {([$core xMax] - [$core xMin]) / double($um)}]
+set strap_offset [expr {round(fmod($core_width - 71.2, $strap_pitch) * 1000) / 1000.0}]
 set strap_width 10.0
 foreach {grid domain power power_spacing} {core_grid CORE VDD 12.0 trk_grid TRK VDDT 26.0} {
   define_pdn_grid -name $grid -voltage_domains $domain
