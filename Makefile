@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -129,6 +129,21 @@ layout_script:
 # the check seen to fail on a layout with one pin moved
 test_check: $(FLOW_DIR)/place/$(TOP).odb
 	tests/check_floorplan.sh $(FLOW_DIR)/place/$(TOP).def $(FLOW_DIR)/test_check
+
+# pin table and supply shapes of a layout, by default the final stage's
+PINS_LAYOUT ?= $(FLOW_DIR)/final/$(TOP).def
+PINS_DIR ?= build/taps/layout
+layout_pins:
+	@rm -f $(PINS_DIR)/pins.csv $(PINS_DIR)/straps.csv
+	@mkdir -p $(PINS_DIR)
+	@PINS_LAYOUT=$(PINS_LAYOUT) PINS_TABLE=$(PINS_DIR)/pins.csv PINS_STRAPS=$(PINS_DIR)/straps.csv \
+	  $(LAYOUT) scripts/layout_pins.tcl > $(PINS_DIR)/pins.log 2>&1 || { grep '^pins:' $(PINS_DIR)/pins.log || tail -5 $(PINS_DIR)/pins.log; exit 1; }
+	@grep '^pins:' $(PINS_DIR)/pins.log
+
+# Sign-off's sources are the layout's tap pins, written to one file that both configurations include.
+TAPS_FILE := signoff/$(TOP)_taps.toml
+tap_sources: layout_pins
+	python3 scripts/tap_sources.py $(PINS_DIR)/pins.csv $(TAPS_FILE) --layout $(PINS_LAYOUT)
 
 # equivalence with the RTL, of the synthesized netlist and of the routed netlist after the ECO stage
 EQUIVALENCE_DIR ?= $(FLOW_DIR)/equivalence
