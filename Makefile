@@ -7,7 +7,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -141,9 +141,18 @@ layout_pins:
 	@grep '^pins:' $(PINS_DIR)/pins.log
 
 # Sign-off's sources are the layout's tap pins, written to one file that both configurations include.
+# The check holds the sources, as each configuration reads them with its includes, to the taps and
+# straps of the layout.
 TAPS_FILE := signoff/$(TOP)_taps.toml
+TAPS_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_busy.toml
 tap_sources: layout_pins
 	python3 scripts/tap_sources.py $(PINS_DIR)/pins.csv $(TAPS_FILE) --layout $(PINS_LAYOUT)
+check_taps: layout_pins
+	python3 scripts/check_taps.py --pins $(PINS_DIR)/pins.csv --straps $(PINS_DIR)/straps.csv $(TAPS_CONFIGS)
+
+# the tap check seen to fail on a layout with one tap moved and on configurations with one stale source
+check_taps_fail:
+	@tests/check_taps.sh $(PINS_LAYOUT) build/taps/fail
 
 # equivalence with the RTL, of the synthesized netlist and of the routed netlist after the ECO stage
 EQUIVALENCE_DIR ?= $(FLOW_DIR)/equivalence
@@ -178,7 +187,7 @@ ci_early: $(FLOW_DIR)/cts/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/cts/$(TOP).def --out build/ci/early
 ci_equivalence: equivalence
 ci_equivalence_final: equivalence_final
-ci_check: check check_sleep
+ci_check: check check_sleep check_taps
 ci_unit: unit_sims
 
 # The whole sign-off: a clean build to GDS, the sign-off command with its record, then the project's
@@ -189,7 +198,7 @@ SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(T
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
 # The sign-off run keeps 8 cores, so that the checks of the own scripts and one other run fit beside it.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_SCRIPTS := check check_route check_sleep seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
+SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
   busy_window_check busy_power
 signoff:
 	rm -rf $(FLOW_DIR)
