@@ -126,9 +126,9 @@ test_check_route: $(FLOW_DIR)/final/$(TOP).def
 layout_script:
 	$(LAYOUT) $(LAYOUT_SCRIPT)
 
-# the check seen to fail on a layout with one pin moved
-test_check: $(FLOW_DIR)/place/$(TOP).odb
-	tests/check_floorplan.sh $(FLOW_DIR)/place/$(TOP).def $(FLOW_DIR)/test_check
+# the check seen to fail on a layout with one pin moved, and on regions out of their utilization bands
+test_check: $(FLOW_DIR)/place/$(TOP).odb $(FLOW_DIR)/eco/$(TOP).odb
+	tests/check_floorplan.sh $(FLOW_DIR)/place/$(TOP).def $(FLOW_DIR)/test_check $(FLOW_DIR)/eco/$(TOP).def
 
 # pin table and supply shapes of a layout, by default the final stage's
 PINS_LAYOUT ?= $(FLOW_DIR)/final/$(TOP).def

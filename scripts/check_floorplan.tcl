@@ -42,10 +42,12 @@ set strip_top [$fence yMin]
 result [expr {[$fence xMin] == [$core xMin] && [$fence xMax] == [$core xMax] && [$fence yMax] == [$frame_fence yMin]
   && [$frame_fence xMin] == [$core xMin] && [$frame_fence xMax] == [$core xMax] && [$frame_fence yMax] == [$core yMax]}] \
   "TRK and TRK_FRAME above it span the core north of the strip"
-set strip_height [expr {($strip_top - [$core yMin]) / $um}]
-# The strip needs 304.5 um of the core width at 62% and takes 82 rows, the next even count. One step of
-# two rows either way is allowed.
-result [expr {$strip_height >= 302.4 - 0.01 && $strip_height <= 317.52 + 0.01}] "the always-on strip is [format %.2f $strip_height] um tall (302.40 to 317.52)"
+# The strip keeps 82 rows on every outline, the even count that it took at 62% (runs/outline.rst).
+set strip_rows 82
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_height [expr {$strip_top - [$core yMin]}]
+result [expr {$strip_height == $strip_rows * $row_height}] [format "the always-on strip is %.2f um tall, exactly %d rows (%.2f um)" \
+  [expr {$strip_height / $um}] $strip_rows [expr {$strip_rows * $row_height / $um}]]
 set misplaced 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -63,7 +65,10 @@ proc overlap {box x0 y0 x1 y1} {
   set h [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
   expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}
 }
-foreach {name y0 y1} [list strip [$core yMin] $strip_top tracking $strip_top [$core yMax]] {
+# Each region must end within its band, both ends held, below the 62% that the outline is sized for.
+# The strip's band reaches lower, since its row count is fixed.
+set bands {strip {61.0 62.0} {tracking region} {61.5 62.0}}
+foreach {name y0 y1} [list strip [$core yMin] $strip_top {tracking region} $strip_top [$core yMax]] {
   set x0 [$core xMin]
   set x1 [$core xMax]
   set cells 0.0
@@ -76,8 +81,10 @@ foreach {name y0 y1} [list strip [$core yMin] $strip_top tracking $strip_top [$c
   }
   set region [expr {double($x1 - $x0) * ($y1 - $y0)}]
   set share [expr {100.0 * ($cells + $memories) / $region}]
-  result [expr {$share <= 62.0}] [format "utilization of the %s %.1f%% counting memories, %.3f mm2 cells and %.3f mm2 memories over %.3f mm2 (at most 62%%)" \
-    $name $share [expr {$cells / $::um / $::um / 1e6}] [expr {$memories / $::um / $::um / 1e6}] [expr {$region / $::um / $::um / 1e6}]]
+  lassign [dict get $bands $name] low high
+  set place [expr {$share < $low ? "under" : $share > $high ? "over" : "within"}]
+  result [expr {$place eq "within"}] [format "utilization of the %s %.2f%%, %s its band of %.1f%% to %.1f%%, counting memories (%.3f mm2 cells and %.3f mm2 memories over %.3f mm2)" \
+    $name $share $place $low $high [expr {$cells / $::um / $::um / 1e6}] [expr {$memories / $::um / $::um / 1e6}] [expr {$region / $::um / $::um / 1e6}]]
   puts [format "check: info  cell density of the %s outside memories %.1f%%" $name [expr {100.0 * $cells / ($region - $memories)}]]
 }
 
