@@ -414,7 +414,9 @@ repair_design -slew_margin 20 -cap_margin 20
 assign_domains
 detailed_placement
 set_opt_config -area_per_period 20
-repair_timing -setup -setup_margin 0.15
+# Paths within 0.5 ns of the period are repaired too. Release 1.3 met setup with 0.59 ns to spare, and
+# on the 6,443-site outline two labeler lookups placed apart from their flops were left at 0.32 ns.
+repair_timing -setup -setup_margin 0.5
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clocks
 repair_timing -hold -hold_margin 0.03
@@ -440,6 +442,90 @@ dict for {name pins} $after {
 }
 puts "eco: wires of $rerouted changed nets removed"
 
+detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $build/eco/antenna.rpt
+
+# late groups on the routed wires
+# Legalizing and routing the resized clock cells can move a group by tens of ps from what the passes
+# above saw on the wires of the route stage: on the 6,443-site outline an ungated group, planned 34 ps
+# after its tree's median, ended 100 ps after it, and the tracking tree 0.2 ps over 130 ps. Its leaf
+# and second stand-in were already at their best sizes, and the delay lay in the group buffer and the
+# first stand-in. Each group still more than 75 ps late on the extracted wires of this route therefore
+# takes the sizes of its group buffer, stand-ins and leaf buffer that make the latest register below
+# the group buffer earliest, with no register there brought more than 50 ps ahead of the median, and
+# the changed nets are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/late.spef
+read_parasitics $build/eco/late.spef
+set arrivals {}
+foreach leaf $leaves {
+  lassign $leaf inst tree pins
+  dict lappend arrivals $tree {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+set medians {}
+dict for {tree values} $arrivals {
+  dict set medians $tree [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+}
+global_route -start_incremental
+set late_resized 0
+foreach leaf $leaves {
+  lassign $leaf inst tree pins
+  set target [dict get $medians $tree]
+  set latest [lindex [arrival_range $pins] 1]
+  if {$latest - $target <= 0.075} continue
+  set cells {}
+  set choices {}
+  foreach {suffix masters} {_second {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} _first {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    set cell [[block] findInst [$inst getName]$suffix]
+    if {$cell ne "NULL"} {
+      lappend cells $cell
+      lappend choices $masters
+    }
+  }
+  set top [expr {[llength $cells] ? [lindex $cells end] : $inst}]
+  set group_buffer [driver_of [$top findITerm A]]
+  set subtree $pins
+  if {$group_buffer ne "" && [regexp {^clock_group_\d+$} [$group_buffer getName]]} {
+    lappend cells $group_buffer
+    lappend choices [lsort -unique [list [[$group_buffer getMaster] getName] sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16]]
+    set subtree [registers_below [[$group_buffer findITerm X] getNet] 0]
+  }
+  lappend cells $inst
+  lappend choices {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set original [lmap cell $cells { [$cell getMaster] getName }]
+  set best $original
+  set best_worst [lindex [arrival_range $subtree] 1]
+  set start_worst $best_worst
+  # every combination of sizes, counted like the digits of a number
+  set counts [lmap list $choices { llength $list }]
+  set total [tcl::mathop::* {*}$counts]
+  for {set index 0} {$index < $total} {incr index} {
+    set rest $index
+    set sizes {}
+    foreach cell $cells list $choices count $counts {
+      set master [lindex $list [expr {$rest % $count}]]
+      set rest [expr {$rest / $count}]
+      replace_cell [$cell getName] $master
+      lappend sizes $master
+    }
+    if {[tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > 0.15} continue
+    lassign [arrival_range $subtree] earliest worst
+    if {$earliest < $target - 0.05} continue
+    if {$worst < $best_worst - 0.002} {
+      set best $sizes
+      set best_worst $worst
+    }
+  }
+  foreach cell $cells master $best { replace_cell [$cell getName] $master }
+  if {$best ne $original} { incr late_resized }
+  puts [format "eco: routed group %s %.3f ns after the median, latest below its group buffer %.3f ns, then %.3f ns with sizes %s" \
+    [$inst getName] [expr {$latest - $target}] [expr {$start_worst - $target}] [expr {$best_worst - $target}] $best]
+}
+puts "eco: $late_resized late groups on the routed wires resized"
+assign_domains
+detailed_placement
+connect_supplies
+global_route -end_incremental
 detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 check_antennas -report_file $build/eco/antenna.rpt
 
