@@ -14,6 +14,7 @@ four more (R5). The tracking clock stop of release 1.2 was worked through the
 whole plan from the requirements before its RTL, and gave four more (R6).
 The base layers of release 1.3 (decap, spare cells and the drop at a busy
 window) were worked through the plan the same way and gave five more (R7).
+The smaller outline of release 1.4 gave three more (R8).
 Each finding below is given with its failing case, its severity, the fix
 that was taken into the specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
@@ -414,3 +415,39 @@ listed in ``signoff/pending`` and in the README.
        region.
      - the utilization of each region with the spares counted, in the
        release record
+   * - R8-1
+     - The floorplan check fails a region over 62.0%, but the bands of the
+       outline accepted the tracking region up to 62.5% and the strip up to
+       62.8%. At 461 tracking rows the region plans 61.88%, and 0.007 mm2 of
+       cell growth, as seen on an earlier outline, takes it to 62.01%: in
+       the band but failing the check.
+     - high
+     - 62% is the upper end of both bands, as the check holds it: 61.5% to
+       62.0% in the tracking region and 61.0% to 62.0% in the strip, which
+       keeps 82 rows. The check holds both ends of each band.
+     - ``make check`` on the release 1.4 layout (61.10% and 61.93%), and
+       ``make test_check``, which sets copies of that layout under and over
+       each band and sees the item fail
+   * - R8-2
+     - Each tracking row added under the 3:2 rule widens the core by 5.67 um
+       and lowers the strip by 0.11 point. With 0.025 mm2 of growth the
+       region needs 463 rows at 6,467 sites, where an 82-row strip is at
+       61.11% and an 80-row strip at 62.87%, both outside a strip band of
+       61.2% to 62.8%.
+     - medium
+     - With the ceiling of R8-1 the strip keeps 82 rows and its band starts
+       at 61.0%, and only the tracking row count moves.
+     - the derivation table of ``runs/outline.rst`` and ``make check`` on the
+       release 1.4 layout
+   * - R8-3
+     - Release 1.1's outline, planned at 61.56% in the tracking region, ended
+       at 61.0%, and the 6,419 x 541 outline, planned at 61.9%, ended at
+       62.04%. The same shifts on an outline planned near 61.9% give 61.3% or
+       62.04%, both outside the band, found only on the release build of an
+       outline already frozen with the die goal narrowed to it.
+     - medium
+     - Every derived outline is built through the ECO stage at the thread
+       count of ``make signoff`` before the next derivation, and an outline
+       is frozen only when its own run puts both regions in their bands.
+     - the built outlines table of ``runs/outline.rst`` (6,443 x 543 built at
+       8 threads, 61.10% and 61.93%) and ``make check`` on the release build

@@ -28,13 +28,24 @@ and the die is 3:2 with its long side south.
    * - item
      - size
    * - die
-     - 3,135.36 x 2,090.34 um (6.554 mm2)
+     - 3,112.80 x 2,075.22 um (6.460 mm2)
    * - core
-     - 3,115.20 x 2,067.66 um (6,490 sites by 547 rows)
+     - 3,092.64 x 2,052.54 um (6,443 sites by 543 rows)
    * - always-on strip
-     - 309.96 um tall (82 rows), 0.966 mm2
+     - 309.96 um tall (82 rows), 0.959 mm2
    * - tracking region
-     - 1,757.70 um tall (465 rows), 5.476 mm2
+     - 1,742.58 um tall (461 rows), 5.389 mm2
+
+The release 1.4 outline was derived from the cells and memories placed after
+the ECO stage of release 1.3 (``runs/outline.rst``). At 62% the tracking
+region needs 3.335 / 0.62 = 5.379 mm2. The strip keeps 82 rows, and with a
+3:2 die within one site the tracking region takes the fewest rows that hold
+its need: 461 rows at 6,443 sites give 5.389 mm2 (61.9%), where 460 rows at
+6,431 sites give 5.368 mm2 (62.1%). 62% is a ceiling in each region, and the
+floorplan check holds each region within a band below it: 61.5% to 62.0% in
+the tracking region, and 61.0% to 62.0% in the strip, whose height moves
+only in steps of two rows (about 1.5 points). The ECO stage of the frozen
+outline places 61.10% in the strip and 61.93% in the tracking region.
 
 The strip has an even number of rows, so the rail on the boundary between
 the regions is VSS, which both domains share. Memory rows are placed flush
@@ -97,9 +108,13 @@ alone, fenced in ``TRK_FRAME``, and the rest of ``u_trk`` is fenced in ``TRK``
 below it. Synthesis names registers, clock gates and memories by unit but not
 the logic between them, so an unnamed cell joins the band of the cells it
 drives, and one that drives no named cell that of its drivers. The frame
-band holds the frame group's cells as placed on the release-1.0 layout
-(0.426 mm2) in 60 rows (226.8 um), at 61%, and everything else of the
-tracking region goes to the label band (921.1 um). The 18 um strips behind the
+band is sized from the cells and memories of ``TRK_FRAME`` as placed on the
+previous outline (1.032 mm2), so that the frame fence ends no denser than
+the label fence by more than whole rows allow: 143 rows of the fence, of
+which 62 rows (234.4 um) are the band, and everything else of the tracking
+region goes to the label band (917.3 um). On the release 1.4 layout the band's
+cells (0.438 mm2) fill 60.4% of its rows, and the frame fence ends at 61.70%
+and the label fence at 62.04%, counting memories. The 18 um strips behind the
 single-port memories of the mixed label rows, up to the back of the
 two-port memories, are under placement blockages too, since cells there
 reach their logic only around the rows. The filtered banks, which the
@@ -139,19 +154,27 @@ and the vertical straps on TopMetal1, and signals stay on Metal1 to Metal5.
    * - TopMetal1 straps
      - 10.0 um
      - 75.6 um
-     - VSS at 20 um, VDD 22 um and VDDT 36 um east of it
+     - counted from the east edge, VDD 22 um and VDDT 36 um east of VSS
 
 The rails are joined to the TopMetal1 straps by via stacks four cuts wide.
 Where a row ends part way under a strap, its stack is narrower than the strap
 and has a single top cut, which breaks the minimum cut rule. The power grid
-stage removes those stacks (16 on the current outline, at the west end of the
-frame north row), and those rails are fed at their other straps.
+stage removes those stacks (none on the release 1.3 and 1.4 outlines), and
+those rails are fed at their other straps.
+
+The memory rows stand flush east, so the straps are counted from the east
+edge of the core, the eastmost VSS strap centred 71.2 um inside it (an
+offset of 73.04 um from the west edge on the release 1.4 outline). Every
+strap then keeps its place over the memory rows and the boundary channel's
+foot when the core width changes. Counted from the west edge, the 22.56 um
+that release 1.4 took off the core would have put the VDD strap just west
+of the foot inside the channel, with its rail stacks kept.
 
 The strip's rows under baseline banks 0 and 1 carry every route between the
 boundary channel and the west of the strip, and the routes from ingest to
 the pins along those banks' south edges. These routes turn west at the
 channel's foot. The two straps within one strap pitch west of the foot (VSS
-at x = 1,768.9 um and VDD at 1,790.9 um) have no rail stacks below the banks,
+at x = 1,746.3 um and VDD at 1,768.3 um) have no rail stacks below the banks,
 because a stack takes four of the horizontal tracks of its gcell row there.
 Those rails are fed at the next straps of their net, 151.2 um apart, which
 raises their drop from about 0.02 to about 0.08 mV.
@@ -610,18 +633,21 @@ cells and about 1,950 clock buffers, and took 6% of that plain fill, with
 moves of at most 34 um, so the gap pitch and the room beside the clock
 buffers, not the ECO stage's area, set the share.
 
-.. list-table:: Decap (``make gds THREADS=8``, route and ECO stage logs, release 1.3 netlist)
+.. list-table:: Decap (``make gds THREADS=8``, ECO stage logs)
    :header-rows: 1
 
    * - supply
-     - decap cells
-     - capacitance
+     - release 1.3 (6,490 x 547)
+     - release 1.4 (6,443 x 543)
    * - VDD (strip)
-     - 20,443
-     - 0.911 nF
+     - 20,443 cells, 0.911 nF
+     - 20,064 cells, 0.895 nF
    * - VDDT (tracking region)
-     - 104,739
-     - 4.611 nF
+     - 104,739 cells, 4.611 nF
+     - 98,456 cells, 4.337 nF
+
+The smaller outline of release 1.4 has fewer free sites, so the decap falls
+by 1.8% on VDD and 5.9% on VDDT.
 
 ``make check_route`` holds the repaired block to the router's report and the
 extracted timing: no router violation, no signal net without wire, no antenna
@@ -656,8 +682,10 @@ No tie cell drives more than the Liberty fanout limit of 8. A group covers
 about 165 um2.
 
 Groups stand on a grid of about 200 um in each of the strip, ``TRK`` and
-``TRK_FRAME`` (two rows of 16 in the strip, six in ``TRK`` and three in
-``TRK_FRAME``). A grid point that falls on a memory, its keep-out or a
+``TRK_FRAME``. On the release 1.4 outline this gives 157 groups (2,041
+cells, about 0.026 mm2): 30 in the strip, 94 in ``TRK`` and 33 in
+``TRK_FRAME``, against 168 on the release 1.3 outline
+(``runs/spares_release_1_4.csv``). A grid point that falls on a memory, its keep-out or a
 placement blockage moves to the nearest free place in its region's rows.
 Every logic row must lie within 150 um of a spare cell of its own region, and
 where the grid leaves a row further away, a group is added next to it.

@@ -276,3 +276,158 @@ The release 1.1 block holds 0.393 mm2 of cells and 0.198 mm2 of memories in
 the strip and 2.212 mm2 and 1.127 mm2 in the tracking region. Outside the
 memories the cells fill 51.2% and 50.9%. This outline is frozen, and the die
 goal narrows to it at the next review of the limits.
+
+Outline at 62% in each region (release 1.4)
+-------------------------------------------
+
+Release 1.2 took the clock drivers below the taps down to the smallest that
+meet the slew limit, and release 1.3 added 0.028 mm2 of spare cells, so the
+release 1.1 outline was left at 60.9% in each region. The outline was
+derived again from the ECO stage of release 1.3 (``make check`` on
+``build/flow/eco/ttp.def`` of commit ``dd642c7``, DEF sha256 ``27ed3acf``),
+counting the cells and memories placed in each region, with plain fill and
+decap left out and spare, tie, clock, repair and diode cells in.
+
+.. list-table:: Release 1.3 after the ECO stage
+   :header-rows: 1
+
+   * - region
+     - cells (mm2)
+     - memories (mm2)
+     - area (mm2)
+     - utilization
+   * - strip
+     - 0.390
+     - 0.198
+     - 0.966
+     - 60.94%
+   * - tracking region
+     - 2.208
+     - 1.127
+     - 5.476
+     - 60.91%
+
+At 62% the tracking region needs 3.335 / 0.62 = 5.379 mm2. The strip keeps
+82 rows and only the tracking row count moves (DR-30). With the core margins
+of 10.08 um and 11.34 um and a 3:2 die within one site:
+
+.. list-table:: Candidate outlines from the release 1.3 contents
+   :header-rows: 1
+
+   * - tracking rows
+     - core sites
+     - die (um)
+     - tracking region
+     - strip
+   * - 460
+     - 6,431
+     - 3,107.04 x 2,071.44
+     - 5.368 mm2, 62.13%
+     - 0.957 mm2, 61.45%
+   * - 461
+     - 6,443
+     - 3,112.80 x 2,075.22
+     - 5.389 mm2, 61.88%
+     - 0.959 mm2, 61.34%
+   * - 462
+     - 6,455
+     - 3,118.56 x 2,079.00
+     - 5.411 mm2, 61.63%
+     - 0.960 mm2, 61.23%
+
+460 rows are over the 62% ceiling before any growth, so the derivation gives
+461 rows at 6,443 sites. At 462 rows the strip would plan 61.2%, 0.2 point
+above the lower end of its band. The die of 461 rows is 6,459,744 um2 and
+0.03 um from 3:2.
+
+Frame band
+~~~~~~~~~~
+
+On release 1.3 the frame fence (TRK_FRAME: the frame band, both frame
+memory rows and the channel between the groups) held 0.438 mm2 of cells and
+0.594 mm2 of memories at 62.16%, and the label fence (TRK) 60.36%, with the
+frame band at 60 rows. The frame band is sized so that the two fences end as
+close to the region's utilization as whole rows allow: at 6,443 sites the
+frame fence needs 142.7 rows at 61.88%, so it takes 143, of which 81 are the
+memory rows and the channel, and the band takes 62 rows. The band's cells
+then fill 60.4% of its rows. One row less would put the frame fence at
+62.13%.
+
+Straps
+~~~~~~
+
+The memory rows stand flush east, so the boundary channel's foot moves with
+the east edge, while the TopMetal1 straps were counted from the west edge.
+At 6,443 sites with the old offset, the VDD strap just west of the foot,
+whose rail stacks the grid script removes, would have moved into the
+channel, its centre 12.3 um east of the foot, with its stacks kept. The straps are now counted from the east edge
+(the eastmost VSS strap centred 71.2 um inside it), which gives an offset of
+73.04 um and keeps every strap where it stood over the memory rows and the
+foot in release 1.3. The grid script removed the stacks of the same two
+straps as in release 1.3 (235 shapes), and the global route of the new
+outline has no edge over capacity in the strip.
+
+Built outlines
+~~~~~~~~~~~~~~
+
+Each outline was built through the ECO stage at 8 threads, the thread count
+of ``make signoff`` (DR-31). Utilization counts memories, by ``make check``
+(``make check_def`` on the placed DEF); slacks are the flow's own at the ECO
+stage, and the overflow is that of the last global route before detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - planned (strip, tracking)
+     - placement
+     - ECO stage
+     - ECO setup, hold (ns)
+     - skew, always-on / tracking (ps)
+     - overflow
+   * - 6,490 x 547 (release 1.3)
+     - 60.2%, 60.2%
+     - 57.2%, 58.5%
+     - 60.94%, 60.91%
+     - +0.605, +0.063
+     - 122, 122
+     - 5 tracks on 5 edges
+   * - 6,443 x 543 (``7c2334f``)
+     - 61.3%, 61.9%
+     - 57.6%, 59.4%
+     - 61.13%, 61.92%
+     - +0.322, +0.070
+     - 116, 130.2
+     - 4 tracks on 4 edges
+   * - 6,443 x 543, setup repaired within 0.5 ns, late groups from 70 ps
+     - 61.3%, 61.9%
+     - not taken
+     - 61.1%, 61.9%
+     - +0.569, +0.070
+     - 112, 139
+     - 4 tracks on 4 edges
+   * - 6,443 x 543, setup repaired within 0.5 ns
+     - 61.3%, 61.9%
+     - not taken
+     - 61.1%, 61.9%
+     - +0.569, +0.070
+     - 116, 130.2
+     - 4 tracks on 4 edges
+   * - 6,443 x 543, and late groups sized on the routed wires (``0526674``)
+     - 61.3%, 61.9%
+     - 57.6%, 59.4%
+     - 61.10%, 61.93%
+     - +0.569, +0.070
+     - 116, 124
+     - 4 tracks on 4 edges
+
+The first build put both regions in their bands, so the outline was not
+derived again and is frozen at 6,443 sites by 543 rows. Its losses were in
+the ECO stage and were fixed there (``runs/eco_outline_1_4.rst``): setup had
+fallen by 0.28 ns on two labeler lookups, and one ungated clock group ended
+84 ps after the tracking tree's median, which took the tree 0.2 ps past
+130 ps. On the frozen outline the label fence ends at 62.04% and the frame
+fence at 61.70%. The planned figures are the floorplan script's estimate,
+whose growth factors were taken again from release 1.3 (1.200 for the strip
+and 1.160 for the tracking region).
