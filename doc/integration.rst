@@ -1,51 +1,45 @@
 Integration notes
 =================
 
-``ttp`` is delivered as a hard macro of 3,135.36 x 2,090.34 um on IHP SG13G2.
+``ttp`` is delivered as a hard macro of 3,112.80 x 2,075.22 um on IHP SG13G2.
 It has two supplies: VDD for the always-on strip along the south edge and
 VDDT for the tracking region above it, with VSS common to both. Every signal
 port is on the always-on side of the isolation clamps. The chip provides the
 clocks, the resets, the power manager that switches VDDT, and the power
 switch itself.
 
-The routed block holds 88,578 synthesized cells, 23 SRAMs, 168 spare groups
+The routed block holds 88,578 synthesized cells, 23 SRAMs, 157 spare groups
 and decap on both supplies. Synthesis puts 4 to 8 registers behind each
 inferred clock gate, the clock trees are built on the scripted trunks of
 ``doc/layout.rst`` with the smallest drivers below the taps and delay on the
 early branches, and the watershed splits merged contacts by walks. The
 tracking domain's clock runs only while the domain has work (release 1.2).
+Decap fills the free sites and spare groups stand within 150 um of every
+logic row (release 1.3).
 
-Release 1.3 differs from release 1.2 in its base layers only. The RTL, the
-outline, the pins and their order, the supply taps, the port budgets, the
-reset behaviour and the sleep handshake are those of release 1.2.
+Release 1.4 is a smaller block with the same function. The RTL, the port
+names, edges and order, the port budgets, the UPF, the reset behaviour and
+the sleep handshake are those of release 1.3. What changes for the chip:
 
-- Decap cells fill the free sites: 20,443 decap cells (0.911 nF) on VDD and 104,739 (4.611 nF) on VDDT, locked, with gaps of plain fill in every row. They add on-die capacitance
-  between each supply and VSS (see Current profile and on-die capacitance)
-  and leakage (see Leakage with VDDT off).
-- 168 spare groups, each of two inverters, two NAND2, two NOR2, an AOI21, a
-  2:1 mux, a buffer and a scan flop with reset, with tie cells holding the
-  gates' inputs and the outputs open, stand on a grid of about 200 um: 32 in
-  the strip on VDD and 136 in the tracking region on VDDT. Each spare flop is
-  clocked from the nearest leaf of its region's tree, takes its data, scan
-  data and scan enable from its own output and has its reset tied inactive,
-  so it stays out of the scan chains. A later metal change uses a spare of
-  its own domain only. The table of every spare is
-  ``runs/spares_release_1_3.csv`` (``make spare_table``). Each tie net is
-  marked dont_touch, which must be cleared before a pin is taken off it.
-- The drop is also analysed over the busy window of the workload's longest
-  frame, and the supply current is given in windows after the tracking clock
-  starts (see Static IR drop and Current profile and on-die capacitance).
-- The clock trees' insertion delays and skew moved by a few picoseconds
-  (see Clocks and resets).
-
-Every figure below names the run that produced it. The release 1.3 layout
-was made by ``make signoff THREADS=8`` on commit ``5bb7b33`` in a clean clone
-(``runs/signoff_release_1_3.rst``). Its DEF has sha256 ``27ed3acf``. The
-working build of commit ``719e03d`` wrote the same DEF, and the project's
-scripts that name it (views, current profile, leakage) ran on that build.
-Sections that still give release 1.2 figures say so: the timing views and
-pin figures were not read again for this release beyond ``make views``'
-own read-back check.
+- The outline is 3,112.80 x 2,075.22 um (6.460 mm2), against 3,135.36 x
+  2,090.34 um (6.554 mm2) in release 1.3: 22.56 um narrower and 15.12 um
+  lower, with the same 3:2 shape and core margins. Each region now places
+  close to 62% of its area (61.10% in the strip, 61.93% in the tracking
+  region, counting memories).
+- Every pin and tap is placed again by the same rules on the new edges.
+  The south pins keep their pitch of 15.36 um and start 1.44 um further
+  west. The west pins keep their places and the east pins their heights,
+  since both are counted from the south edge, and the east edge moves
+  22.56 um west. The taps keep their counts, edges and layers. The table
+  under Pins gives every old and new position.
+- The clock trees were built again on the new outline, so the insertion
+  delays and the timing models changed (see Clocks and resets).
+- The smaller rows hold less decap (0.895 nF on VDD and 4.337 nF on VDDT,
+  against 0.911 and 4.611 nF) and 157 spare groups instead of 168 (see
+  Current profile and on-die capacitance). The table of every spare is
+  ``runs/spares_release_1_4.csv`` (``make spare_table``). Each spare tie
+  net is marked dont_touch, which must be cleared before a pin is taken
+  off it, and a later metal change uses a spare of its own domain only.
 
 Views
 -----
@@ -554,6 +548,17 @@ differs from the file.
 
 .. pin table end
 
+Pin moves since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below give every signal pin and supply tap at release 1.3 and on
+the release 1.4 layout, by centre. They are written by ``make pin_moves``
+from ``runs/pins_release_1_3.csv`` (written once by ``make release_pins``
+from the release 1.3 layout) and the pins of the current layout. A tap that
+changed edge would show as removed and added; none did.
+
+.. include:: pin_moves.rst
+
 Clocks and resets
 -----------------
 
@@ -678,20 +683,22 @@ Power
      - taps (layer, centre in um)
    * - VDD
      - always-on (PD_AON)
-     - TopMetal1 (959.280, 5.670) and (2168.880, 5.670) on the south edge,
-       Metal5 (3130.320, 90.720) and (3130.320, 241.920) on the east edge
+     - TopMetal1 (936.720, 5.670) and (2146.320, 5.670) on the south edge,
+       Metal5 (3107.760, 90.720) and (3107.760, 241.920) on the east edge
    * - VDDT
      - tracking (PD_TRK)
-     - TopMetal1 (368.480, 2084.670), (1200.080, 2084.670),
-       (1956.080, 2084.670) and (2712.080, 2084.670) on the north edge
+     - TopMetal1 (421.520, 2069.550), (1177.520, 2069.550),
+       (1933.520, 2069.550) and (2689.520, 2069.550) on the north edge
    * - VSS
      - both, joined in metal
-     - TopMetal1 (1239.680, 5.670) and (2524.880, 5.670) south,
-       (786.080, 2084.670) and (2373.680, 2084.670) north, Metal5
-       (3130.320, 170.100) east and (5.040, 1047.060) west
+     - TopMetal1 (1217.120, 5.670) and (2502.320, 5.670) south,
+       (763.520, 2069.550) and (2351.120, 2069.550) north, Metal5
+       (3107.760, 170.100) east and (5.040, 1047.060) west
 
-These are the sources under ``[power]`` in ``signoff/ttp.toml``, written by
-``make power_sources`` from the layout. The block's grids end on TopMetal1
+These are the sources of both sign-off configurations, in
+``signoff/ttp_taps.toml``, which ``make tap_sources`` writes from the
+layout's tap pins, and ``make check_taps`` holds both configurations to the
+layout's taps and straps. The block's grids end on TopMetal1
 (vertical) and Metal5 (horizontal). The chip reaches the TopMetal1 taps from
 TopMetal2 above them, and the Metal5 taps with Metal5 that abuts them at the
 die's edge. Both supplies are 1.2 V, so no level shifter is needed.
