@@ -578,7 +578,7 @@ The typical corner was not taken. The spread is the earliest and latest
 register of each tree. The clock to output arcs of the Liberty models
 include this latency.
 
-.. list-table:: Insertion delay at the port registers, release 1.3
+.. list-table:: Insertion delay at the port registers, release 1.4
    :header-rows: 1
 
    * - clock
@@ -587,25 +587,26 @@ include this latency.
      - tree spread, slow (ns)
      - tree spread, fast (ns)
    * - ``clk_core``
-     - 2.696
-     - 1.159
-     - always-on 2.626 to 2.748, tracking 2.653 to 2.776
-     - always-on 1.142 to 1.195, tracking 1.134 to 1.200
+     - 2.702
+     - 1.160
+     - always-on 2.616 to 2.732, tracking 2.661 to 2.785
+     - always-on 1.136 to 1.188, tracking 1.139 to 1.190
    * - ``clk_afe``
-     - 0.853
-     - 0.369
-     - 0.842 to 0.867
-     - 0.363 to 0.380
+     - 0.792
+     - 0.349
+     - 0.783 to 0.808
+     - 0.341 to 0.361
 
-Release 1.2 gave 2.689 and 1.155 ns for ``clk_core`` and 0.820 and 0.362 ns
-for ``clk_afe``. The ``clk_afe`` tree is 33 ps later, and the cause
-was not analysed. 19,144 of the 21,970
-flops on the ``clk_core`` trees are tracking flops (the 136 tracking spare
-flops included), so the mean lies on the tracking tree's side. ``make
-clocks`` passes on the trees' own limits (skew 0.122 ns in both trees
-against 0.150 ns, insertion 2.748 and 2.776 ns against 2.820 ns, memory
-leads 0.360 to 0.423 ns, all at the slow corner). The sign-off's clock
-check passed in all 24 items.
+Release 1.3 gave 2.696 and 1.159 ns for ``clk_core`` and 0.853 and 0.369 ns
+for ``clk_afe``. The trees were built again on the release 1.4 outline, and
+the ``clk_afe`` tree came out 61 ps earlier; the cause was not analysed
+further. 19,135 of the 21,959 flops on the ``clk_core`` trees are tracking
+flops (the 127 tracking spare flops included), so the mean lies on the
+tracking tree's side. ``make clocks`` passes on the trees' own limits (skew
+0.116 ns in the always-on tree and 0.124 ns in the tracking tree against
+0.150 ns, insertion 2.732 and 2.785 ns against 2.820 ns, memory leads 0.348
+to 0.409 ns, all at the slow corner). The sign-off's clock check passed in
+all 24 items.
 
 The tracking tree's clock stops between frames at the domain gate, which is
 below the ``clk_core`` pin, so the chip's tree sees the same load on the

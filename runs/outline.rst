@@ -337,7 +337,7 @@ of 10.08 um and 11.34 um and a 3:2 die within one site:
 
 460 rows are over the 62% ceiling before any growth, so the derivation gives
 461 rows at 6,443 sites. At 462 rows the strip would plan 61.2%, 0.2 point
-above the lower end of its band. The die of 461 rows is 6,459,744 um2 and
+above the lower end of its band. The die of 461 rows is 6,459,745 um2 and
 0.03 um from 3:2.
 
 Frame band
