@@ -106,9 +106,12 @@ the layout's checksum and the checksum of every view.
      - written by hand
      - applies to the RTL and to a hierarchical netlist
 
-Every view was written by ``make views THREADS=4`` on the release build, and
-``make test_views THREADS=4`` passed all its damage cases there. The figures
-below that come from the views are from that run.
+Every view was written by ``make views THREADS=8`` on the release 1.4 build
+(commit ``23de0e1``, DEF sha256 ``1acc8b9e``), each was read back
+(``views as built: check exit 0, power intent check exit 0``), and ``make
+test_views THREADS=8`` passed all its damage cases there. The LEF gives the
+outline as 3,112.8 x 2,075.22 um with 215 pins. The figures below that come
+from the views are from that run.
 
 Timing views
 ~~~~~~~~~~~~
@@ -165,7 +168,7 @@ value of the table (the smallest clock slew and load). Each of the 348 arcs
 (87 outputs) must be faster at the typical corner than at the slow one, and
 faster at the fast corner than at the typical one.
 
-.. list-table:: Late arcs of the models
+.. list-table:: Late arcs of the models, release 1.4
    :header-rows: 1
 
    * - arc
@@ -173,30 +176,33 @@ faster at the fast corner than at the typical one.
      - typical (ns)
      - fast (ns)
    * - ``clk_core`` to ``rpt_valid``
-     - 3.690
-     - 2.332
-     - 1.584
+     - 3.575
+     - 2.264
+     - 1.538
    * - ``clk_core`` to ``pm_sleep_ack``
-     - 3.547
-     - 2.242
-     - 1.529
+     - 3.541
+     - 2.239
+     - 1.527
    * - ``cmd_data[0]`` setup to ``clk_core``
-     - -0.830
-     - -0.616
-     - -0.508
+     - -1.063
+     - -0.742
+     - -0.587
    * - ``cmd_data[0]`` hold to ``clk_core``
-     - 1.276
-     - 0.890
-     - 0.688
+     - 1.489
+     - 1.004
+     - 0.760
    * - mean rising clock to output over 87 outputs
-     - 3.972
-     - 2.498
-     - 1.678
+     - 3.941
+     - 2.475
+     - 1.660
 
-The smallest step between corners over the 348 arcs was 0.475 ns from slow to
-typical and 0.261 ns from typical to fast. Release 1.1's models gave 3.565,
-3.841, -0.921 and 1.360 ns at the slow corner for the first four arcs, and a
-mean of 4.004 ns.
+The smallest step between corners over the 348 arcs was 0.461 ns from slow to
+typical and 0.253 ns from typical to fast. The models of release 1.2 gave
+3.690, 3.547, -0.830 and 1.276 ns at the slow corner for the first four
+arcs, and a mean of 3.972 ns. The release 1.4 figures are from the views of
+``make views THREADS=8`` on the release build of commit ``23de0e1``
+(``build/views/check.log``, and the first value of each table of the
+models).
 
 Flat power intent
 ~~~~~~~~~~~~~~~~~
@@ -319,232 +325,232 @@ differs from the file.
    :header-rows: 1
 
    pin,direction,side,layer,order,x_um,y_um
-   rpt_valid,output,south,Metal2,1,228.000,0.360
-   rpt_ready,input,south,Metal2,2,243.360,0.360
-   rpt_data[0],output,south,Metal2,3,258.720,0.360
-   rpt_data[1],output,south,Metal2,4,274.080,0.360
-   rpt_data[2],output,south,Metal2,5,289.440,0.360
-   rpt_data[3],output,south,Metal2,6,304.800,0.360
-   rpt_data[4],output,south,Metal2,7,320.160,0.360
-   rpt_data[5],output,south,Metal2,8,335.520,0.360
-   rpt_data[6],output,south,Metal2,9,350.880,0.360
-   rpt_data[7],output,south,Metal2,10,366.240,0.360
-   rpt_data[8],output,south,Metal2,11,381.600,0.360
-   rpt_data[9],output,south,Metal2,12,396.960,0.360
-   rpt_data[10],output,south,Metal2,13,412.320,0.360
-   rpt_data[11],output,south,Metal2,14,427.680,0.360
-   rpt_data[12],output,south,Metal2,15,443.040,0.360
-   rpt_data[13],output,south,Metal2,16,458.400,0.360
-   rpt_data[14],output,south,Metal2,17,473.760,0.360
-   rpt_data[15],output,south,Metal2,18,489.120,0.360
-   rpt_data[16],output,south,Metal2,19,504.480,0.360
-   rpt_data[17],output,south,Metal2,20,519.840,0.360
-   rpt_data[18],output,south,Metal2,21,535.200,0.360
-   rpt_data[19],output,south,Metal2,22,550.560,0.360
-   rpt_data[20],output,south,Metal2,23,565.920,0.360
-   rpt_data[21],output,south,Metal2,24,581.280,0.360
-   rpt_data[22],output,south,Metal2,25,596.640,0.360
-   rpt_data[23],output,south,Metal2,26,612.000,0.360
-   rpt_data[24],output,south,Metal2,27,627.360,0.360
-   rpt_data[25],output,south,Metal2,28,642.720,0.360
-   rpt_data[26],output,south,Metal2,29,658.080,0.360
-   rpt_data[27],output,south,Metal2,30,673.440,0.360
-   rpt_data[28],output,south,Metal2,31,688.800,0.360
-   rpt_data[29],output,south,Metal2,32,704.160,0.360
-   rpt_data[30],output,south,Metal2,33,719.520,0.360
-   rpt_data[31],output,south,Metal2,34,734.880,0.360
-   rpt_data[32],output,south,Metal2,35,750.240,0.360
-   rpt_data[33],output,south,Metal2,36,765.600,0.360
-   rpt_data[34],output,south,Metal2,37,780.960,0.360
-   rpt_data[35],output,south,Metal2,38,796.320,0.360
-   rpt_data[36],output,south,Metal2,39,811.680,0.360
-   rpt_data[37],output,south,Metal2,40,827.040,0.360
-   rpt_data[38],output,south,Metal2,41,842.400,0.360
-   rpt_data[39],output,south,Metal2,42,857.760,0.360
-   rpt_data[40],output,south,Metal2,43,873.120,0.360
-   rpt_data[41],output,south,Metal2,44,888.480,0.360
-   rpt_data[42],output,south,Metal2,45,903.840,0.360
-   rpt_data[43],output,south,Metal2,46,919.200,0.360
-   rpt_data[44],output,south,Metal2,47,934.560,0.360
-   rpt_data[45],output,south,Metal2,48,949.920,0.360
-   VDD,power,south,TopMetal1,49,959.280,5.670
-   rpt_data[46],output,south,Metal2,50,965.280,0.360
-   rpt_data[47],output,south,Metal2,51,980.640,0.360
-   rpt_data[48],output,south,Metal2,52,996.000,0.360
-   rpt_data[49],output,south,Metal2,53,1011.360,0.360
-   rpt_data[50],output,south,Metal2,54,1026.720,0.360
-   rpt_data[51],output,south,Metal2,55,1042.080,0.360
-   rpt_data[52],output,south,Metal2,56,1057.440,0.360
-   rpt_data[53],output,south,Metal2,57,1072.800,0.360
-   rpt_data[54],output,south,Metal2,58,1088.160,0.360
-   rpt_data[55],output,south,Metal2,59,1103.520,0.360
-   rpt_data[56],output,south,Metal2,60,1118.880,0.360
-   rpt_data[57],output,south,Metal2,61,1134.240,0.360
-   rpt_data[58],output,south,Metal2,62,1149.600,0.360
-   rpt_data[59],output,south,Metal2,63,1164.960,0.360
-   rpt_data[60],output,south,Metal2,64,1180.320,0.360
-   rpt_data[61],output,south,Metal2,65,1195.680,0.360
-   rpt_data[62],output,south,Metal2,66,1211.040,0.360
-   rpt_data[63],output,south,Metal2,67,1226.400,0.360
-   VSS,ground,south,TopMetal1,68,1239.680,5.670
-   rpt_last,output,south,Metal2,69,1241.760,0.360
-   cmd_valid,input,south,Metal2,70,1257.120,0.360
-   cmd_ready,output,south,Metal2,71,1272.480,0.360
-   cmd_data[0],input,south,Metal2,72,1287.840,0.360
-   cmd_data[1],input,south,Metal2,73,1303.200,0.360
-   cmd_data[2],input,south,Metal2,74,1318.560,0.360
-   cmd_data[3],input,south,Metal2,75,1333.920,0.360
-   cmd_data[4],input,south,Metal2,76,1349.280,0.360
-   cmd_data[5],input,south,Metal2,77,1364.640,0.360
-   cmd_data[6],input,south,Metal2,78,1380.000,0.360
-   cmd_data[7],input,south,Metal2,79,1395.360,0.360
-   cmd_data[8],input,south,Metal2,80,1410.720,0.360
-   cmd_data[9],input,south,Metal2,81,1426.080,0.360
-   cmd_data[10],input,south,Metal2,82,1441.440,0.360
-   cmd_data[11],input,south,Metal2,83,1456.800,0.360
-   cmd_data[12],input,south,Metal2,84,1472.160,0.360
-   cmd_data[13],input,south,Metal2,85,1487.520,0.360
-   cmd_data[14],input,south,Metal2,86,1502.880,0.360
-   cmd_data[15],input,south,Metal2,87,1518.240,0.360
-   cmd_data[16],input,south,Metal2,88,1533.600,0.360
-   cmd_data[17],input,south,Metal2,89,1548.960,0.360
-   cmd_data[18],input,south,Metal2,90,1564.320,0.360
-   cmd_data[19],input,south,Metal2,91,1579.680,0.360
-   cmd_data[20],input,south,Metal2,92,1595.040,0.360
-   cmd_data[21],input,south,Metal2,93,1610.400,0.360
-   cmd_data[22],input,south,Metal2,94,1625.760,0.360
-   cmd_data[23],input,south,Metal2,95,1641.120,0.360
-   cmd_data[24],input,south,Metal2,96,1656.480,0.360
-   cmd_data[25],input,south,Metal2,97,1671.840,0.360
-   cmd_data[26],input,south,Metal2,98,1687.200,0.360
-   cmd_data[27],input,south,Metal2,99,1702.560,0.360
-   cmd_data[28],input,south,Metal2,100,1717.920,0.360
-   cmd_data[29],input,south,Metal2,101,1733.280,0.360
-   cmd_data[30],input,south,Metal2,102,1748.640,0.360
-   cmd_data[31],input,south,Metal2,103,1764.000,0.360
-   cmd_last,input,south,Metal2,104,1779.360,0.360
-   clk_core,input,south,Metal2,105,1794.720,0.360
-   rst_core_n,input,south,Metal2,106,1810.080,0.360
-   rst_afe_n,input,south,Metal2,107,1825.440,0.360
-   clk_afe,input,south,Metal2,108,1840.800,0.360
-   afe_valid,input,south,Metal2,109,1856.160,0.360
-   afe_ready,output,south,Metal2,110,1871.520,0.360
-   afe_data[0],input,south,Metal2,111,1886.880,0.360
-   afe_data[1],input,south,Metal2,112,1902.240,0.360
-   afe_data[2],input,south,Metal2,113,1917.600,0.360
-   afe_data[3],input,south,Metal2,114,1932.960,0.360
-   afe_data[4],input,south,Metal2,115,1948.320,0.360
-   afe_data[5],input,south,Metal2,116,1963.680,0.360
-   afe_data[6],input,south,Metal2,117,1979.040,0.360
-   afe_data[7],input,south,Metal2,118,1994.400,0.360
-   afe_data[8],input,south,Metal2,119,2009.760,0.360
-   afe_data[9],input,south,Metal2,120,2025.120,0.360
-   afe_data[10],input,south,Metal2,121,2040.480,0.360
-   afe_data[11],input,south,Metal2,122,2055.840,0.360
-   afe_data[12],input,south,Metal2,123,2071.200,0.360
-   afe_data[13],input,south,Metal2,124,2086.560,0.360
-   afe_data[14],input,south,Metal2,125,2101.920,0.360
-   afe_data[15],input,south,Metal2,126,2117.280,0.360
-   afe_data[16],input,south,Metal2,127,2132.640,0.360
-   afe_data[17],input,south,Metal2,128,2148.000,0.360
-   afe_data[18],input,south,Metal2,129,2163.360,0.360
-   VDD,power,south,TopMetal1,130,2168.880,5.670
-   afe_data[19],input,south,Metal2,131,2178.720,0.360
-   afe_data[20],input,south,Metal2,132,2194.080,0.360
-   afe_data[21],input,south,Metal2,133,2209.440,0.360
-   afe_data[22],input,south,Metal2,134,2224.800,0.360
-   afe_data[23],input,south,Metal2,135,2240.160,0.360
-   afe_data[24],input,south,Metal2,136,2255.520,0.360
-   afe_data[25],input,south,Metal2,137,2270.880,0.360
-   afe_data[26],input,south,Metal2,138,2286.240,0.360
-   afe_data[27],input,south,Metal2,139,2301.600,0.360
-   afe_data[28],input,south,Metal2,140,2316.960,0.360
-   afe_data[29],input,south,Metal2,141,2332.320,0.360
-   afe_data[30],input,south,Metal2,142,2347.680,0.360
-   afe_data[31],input,south,Metal2,143,2363.040,0.360
-   afe_data[32],input,south,Metal2,144,2378.400,0.360
-   afe_data[33],input,south,Metal2,145,2393.760,0.360
-   afe_data[34],input,south,Metal2,146,2409.120,0.360
-   afe_data[35],input,south,Metal2,147,2424.480,0.360
-   afe_data[36],input,south,Metal2,148,2439.840,0.360
-   afe_data[37],input,south,Metal2,149,2455.200,0.360
-   afe_data[38],input,south,Metal2,150,2470.560,0.360
-   afe_data[39],input,south,Metal2,151,2485.920,0.360
-   afe_data[40],input,south,Metal2,152,2501.280,0.360
-   afe_data[41],input,south,Metal2,153,2516.640,0.360
-   VSS,ground,south,TopMetal1,154,2524.880,5.670
-   afe_data[42],input,south,Metal2,155,2532.000,0.360
-   afe_data[43],input,south,Metal2,156,2547.360,0.360
-   afe_data[44],input,south,Metal2,157,2562.720,0.360
-   afe_data[45],input,south,Metal2,158,2578.080,0.360
-   afe_data[46],input,south,Metal2,159,2593.440,0.360
-   afe_data[47],input,south,Metal2,160,2608.800,0.360
-   afe_data[48],input,south,Metal2,161,2624.160,0.360
-   afe_data[49],input,south,Metal2,162,2639.520,0.360
-   afe_data[50],input,south,Metal2,163,2654.880,0.360
-   afe_data[51],input,south,Metal2,164,2670.240,0.360
-   afe_data[52],input,south,Metal2,165,2685.600,0.360
-   afe_data[53],input,south,Metal2,166,2700.960,0.360
-   afe_data[54],input,south,Metal2,167,2716.320,0.360
-   afe_data[55],input,south,Metal2,168,2731.680,0.360
-   afe_data[56],input,south,Metal2,169,2747.040,0.360
-   afe_data[57],input,south,Metal2,170,2762.400,0.360
-   afe_data[58],input,south,Metal2,171,2777.760,0.360
-   afe_data[59],input,south,Metal2,172,2793.120,0.360
-   afe_data[60],input,south,Metal2,173,2808.480,0.360
-   afe_data[61],input,south,Metal2,174,2823.840,0.360
-   afe_data[62],input,south,Metal2,175,2839.200,0.360
-   afe_data[63],input,south,Metal2,176,2854.560,0.360
-   afe_sof,input,south,Metal2,177,2869.920,0.360
-   afe_eof,input,south,Metal2,178,2885.280,0.360
+   rpt_valid,output,south,Metal2,1,226.560,0.360
+   rpt_ready,input,south,Metal2,2,241.920,0.360
+   rpt_data[0],output,south,Metal2,3,257.280,0.360
+   rpt_data[1],output,south,Metal2,4,272.640,0.360
+   rpt_data[2],output,south,Metal2,5,288.000,0.360
+   rpt_data[3],output,south,Metal2,6,303.360,0.360
+   rpt_data[4],output,south,Metal2,7,318.720,0.360
+   rpt_data[5],output,south,Metal2,8,334.080,0.360
+   rpt_data[6],output,south,Metal2,9,349.440,0.360
+   rpt_data[7],output,south,Metal2,10,364.800,0.360
+   rpt_data[8],output,south,Metal2,11,380.160,0.360
+   rpt_data[9],output,south,Metal2,12,395.520,0.360
+   rpt_data[10],output,south,Metal2,13,410.880,0.360
+   rpt_data[11],output,south,Metal2,14,426.240,0.360
+   rpt_data[12],output,south,Metal2,15,441.600,0.360
+   rpt_data[13],output,south,Metal2,16,456.960,0.360
+   rpt_data[14],output,south,Metal2,17,472.320,0.360
+   rpt_data[15],output,south,Metal2,18,487.680,0.360
+   rpt_data[16],output,south,Metal2,19,503.040,0.360
+   rpt_data[17],output,south,Metal2,20,518.400,0.360
+   rpt_data[18],output,south,Metal2,21,533.760,0.360
+   rpt_data[19],output,south,Metal2,22,549.120,0.360
+   rpt_data[20],output,south,Metal2,23,564.480,0.360
+   rpt_data[21],output,south,Metal2,24,579.840,0.360
+   rpt_data[22],output,south,Metal2,25,595.200,0.360
+   rpt_data[23],output,south,Metal2,26,610.560,0.360
+   rpt_data[24],output,south,Metal2,27,625.920,0.360
+   rpt_data[25],output,south,Metal2,28,641.280,0.360
+   rpt_data[26],output,south,Metal2,29,656.640,0.360
+   rpt_data[27],output,south,Metal2,30,672.000,0.360
+   rpt_data[28],output,south,Metal2,31,687.360,0.360
+   rpt_data[29],output,south,Metal2,32,702.720,0.360
+   rpt_data[30],output,south,Metal2,33,718.080,0.360
+   rpt_data[31],output,south,Metal2,34,733.440,0.360
+   rpt_data[32],output,south,Metal2,35,748.800,0.360
+   rpt_data[33],output,south,Metal2,36,764.160,0.360
+   rpt_data[34],output,south,Metal2,37,779.520,0.360
+   rpt_data[35],output,south,Metal2,38,794.880,0.360
+   rpt_data[36],output,south,Metal2,39,810.240,0.360
+   rpt_data[37],output,south,Metal2,40,825.600,0.360
+   rpt_data[38],output,south,Metal2,41,840.960,0.360
+   rpt_data[39],output,south,Metal2,42,856.320,0.360
+   rpt_data[40],output,south,Metal2,43,871.680,0.360
+   rpt_data[41],output,south,Metal2,44,887.040,0.360
+   rpt_data[42],output,south,Metal2,45,902.400,0.360
+   rpt_data[43],output,south,Metal2,46,917.760,0.360
+   rpt_data[44],output,south,Metal2,47,933.120,0.360
+   VDD,power,south,TopMetal1,48,936.720,5.670
+   rpt_data[45],output,south,Metal2,49,948.480,0.360
+   rpt_data[46],output,south,Metal2,50,963.840,0.360
+   rpt_data[47],output,south,Metal2,51,979.200,0.360
+   rpt_data[48],output,south,Metal2,52,994.560,0.360
+   rpt_data[49],output,south,Metal2,53,1009.920,0.360
+   rpt_data[50],output,south,Metal2,54,1025.280,0.360
+   rpt_data[51],output,south,Metal2,55,1040.640,0.360
+   rpt_data[52],output,south,Metal2,56,1056.000,0.360
+   rpt_data[53],output,south,Metal2,57,1071.360,0.360
+   rpt_data[54],output,south,Metal2,58,1086.720,0.360
+   rpt_data[55],output,south,Metal2,59,1102.080,0.360
+   rpt_data[56],output,south,Metal2,60,1117.440,0.360
+   rpt_data[57],output,south,Metal2,61,1132.800,0.360
+   rpt_data[58],output,south,Metal2,62,1148.160,0.360
+   rpt_data[59],output,south,Metal2,63,1163.520,0.360
+   rpt_data[60],output,south,Metal2,64,1178.880,0.360
+   rpt_data[61],output,south,Metal2,65,1194.240,0.360
+   rpt_data[62],output,south,Metal2,66,1209.600,0.360
+   VSS,ground,south,TopMetal1,67,1217.120,5.670
+   rpt_data[63],output,south,Metal2,68,1224.960,0.360
+   rpt_last,output,south,Metal2,69,1240.320,0.360
+   cmd_valid,input,south,Metal2,70,1255.680,0.360
+   cmd_ready,output,south,Metal2,71,1271.040,0.360
+   cmd_data[0],input,south,Metal2,72,1286.400,0.360
+   cmd_data[1],input,south,Metal2,73,1301.760,0.360
+   cmd_data[2],input,south,Metal2,74,1317.120,0.360
+   cmd_data[3],input,south,Metal2,75,1332.480,0.360
+   cmd_data[4],input,south,Metal2,76,1347.840,0.360
+   cmd_data[5],input,south,Metal2,77,1363.200,0.360
+   cmd_data[6],input,south,Metal2,78,1378.560,0.360
+   cmd_data[7],input,south,Metal2,79,1393.920,0.360
+   cmd_data[8],input,south,Metal2,80,1409.280,0.360
+   cmd_data[9],input,south,Metal2,81,1424.640,0.360
+   cmd_data[10],input,south,Metal2,82,1440.000,0.360
+   cmd_data[11],input,south,Metal2,83,1455.360,0.360
+   cmd_data[12],input,south,Metal2,84,1470.720,0.360
+   cmd_data[13],input,south,Metal2,85,1486.080,0.360
+   cmd_data[14],input,south,Metal2,86,1501.440,0.360
+   cmd_data[15],input,south,Metal2,87,1516.800,0.360
+   cmd_data[16],input,south,Metal2,88,1532.160,0.360
+   cmd_data[17],input,south,Metal2,89,1547.520,0.360
+   cmd_data[18],input,south,Metal2,90,1562.880,0.360
+   cmd_data[19],input,south,Metal2,91,1578.240,0.360
+   cmd_data[20],input,south,Metal2,92,1593.600,0.360
+   cmd_data[21],input,south,Metal2,93,1608.960,0.360
+   cmd_data[22],input,south,Metal2,94,1624.320,0.360
+   cmd_data[23],input,south,Metal2,95,1639.680,0.360
+   cmd_data[24],input,south,Metal2,96,1655.040,0.360
+   cmd_data[25],input,south,Metal2,97,1670.400,0.360
+   cmd_data[26],input,south,Metal2,98,1685.760,0.360
+   cmd_data[27],input,south,Metal2,99,1701.120,0.360
+   cmd_data[28],input,south,Metal2,100,1716.480,0.360
+   cmd_data[29],input,south,Metal2,101,1731.840,0.360
+   cmd_data[30],input,south,Metal2,102,1747.200,0.360
+   cmd_data[31],input,south,Metal2,103,1762.560,0.360
+   cmd_last,input,south,Metal2,104,1777.920,0.360
+   clk_core,input,south,Metal2,105,1793.280,0.360
+   rst_core_n,input,south,Metal2,106,1808.640,0.360
+   rst_afe_n,input,south,Metal2,107,1824.000,0.360
+   clk_afe,input,south,Metal2,108,1839.360,0.360
+   afe_valid,input,south,Metal2,109,1854.720,0.360
+   afe_ready,output,south,Metal2,110,1870.080,0.360
+   afe_data[0],input,south,Metal2,111,1885.440,0.360
+   afe_data[1],input,south,Metal2,112,1900.800,0.360
+   afe_data[2],input,south,Metal2,113,1916.160,0.360
+   afe_data[3],input,south,Metal2,114,1931.520,0.360
+   afe_data[4],input,south,Metal2,115,1946.880,0.360
+   afe_data[5],input,south,Metal2,116,1962.240,0.360
+   afe_data[6],input,south,Metal2,117,1977.600,0.360
+   afe_data[7],input,south,Metal2,118,1992.960,0.360
+   afe_data[8],input,south,Metal2,119,2008.320,0.360
+   afe_data[9],input,south,Metal2,120,2023.680,0.360
+   afe_data[10],input,south,Metal2,121,2039.040,0.360
+   afe_data[11],input,south,Metal2,122,2054.400,0.360
+   afe_data[12],input,south,Metal2,123,2069.760,0.360
+   afe_data[13],input,south,Metal2,124,2085.120,0.360
+   afe_data[14],input,south,Metal2,125,2100.480,0.360
+   afe_data[15],input,south,Metal2,126,2115.840,0.360
+   afe_data[16],input,south,Metal2,127,2131.200,0.360
+   VDD,power,south,TopMetal1,128,2146.320,5.670
+   afe_data[17],input,south,Metal2,129,2146.560,0.360
+   afe_data[18],input,south,Metal2,130,2161.920,0.360
+   afe_data[19],input,south,Metal2,131,2177.280,0.360
+   afe_data[20],input,south,Metal2,132,2192.640,0.360
+   afe_data[21],input,south,Metal2,133,2208.000,0.360
+   afe_data[22],input,south,Metal2,134,2223.360,0.360
+   afe_data[23],input,south,Metal2,135,2238.720,0.360
+   afe_data[24],input,south,Metal2,136,2254.080,0.360
+   afe_data[25],input,south,Metal2,137,2269.440,0.360
+   afe_data[26],input,south,Metal2,138,2284.800,0.360
+   afe_data[27],input,south,Metal2,139,2300.160,0.360
+   afe_data[28],input,south,Metal2,140,2315.520,0.360
+   afe_data[29],input,south,Metal2,141,2330.880,0.360
+   afe_data[30],input,south,Metal2,142,2346.240,0.360
+   afe_data[31],input,south,Metal2,143,2361.600,0.360
+   afe_data[32],input,south,Metal2,144,2376.960,0.360
+   afe_data[33],input,south,Metal2,145,2392.320,0.360
+   afe_data[34],input,south,Metal2,146,2407.680,0.360
+   afe_data[35],input,south,Metal2,147,2423.040,0.360
+   afe_data[36],input,south,Metal2,148,2438.400,0.360
+   afe_data[37],input,south,Metal2,149,2453.760,0.360
+   afe_data[38],input,south,Metal2,150,2469.120,0.360
+   afe_data[39],input,south,Metal2,151,2484.480,0.360
+   afe_data[40],input,south,Metal2,152,2499.840,0.360
+   VSS,ground,south,TopMetal1,153,2502.320,5.670
+   afe_data[41],input,south,Metal2,154,2515.200,0.360
+   afe_data[42],input,south,Metal2,155,2530.560,0.360
+   afe_data[43],input,south,Metal2,156,2545.920,0.360
+   afe_data[44],input,south,Metal2,157,2561.280,0.360
+   afe_data[45],input,south,Metal2,158,2576.640,0.360
+   afe_data[46],input,south,Metal2,159,2592.000,0.360
+   afe_data[47],input,south,Metal2,160,2607.360,0.360
+   afe_data[48],input,south,Metal2,161,2622.720,0.360
+   afe_data[49],input,south,Metal2,162,2638.080,0.360
+   afe_data[50],input,south,Metal2,163,2653.440,0.360
+   afe_data[51],input,south,Metal2,164,2668.800,0.360
+   afe_data[52],input,south,Metal2,165,2684.160,0.360
+   afe_data[53],input,south,Metal2,166,2699.520,0.360
+   afe_data[54],input,south,Metal2,167,2714.880,0.360
+   afe_data[55],input,south,Metal2,168,2730.240,0.360
+   afe_data[56],input,south,Metal2,169,2745.600,0.360
+   afe_data[57],input,south,Metal2,170,2760.960,0.360
+   afe_data[58],input,south,Metal2,171,2776.320,0.360
+   afe_data[59],input,south,Metal2,172,2791.680,0.360
+   afe_data[60],input,south,Metal2,173,2807.040,0.360
+   afe_data[61],input,south,Metal2,174,2822.400,0.360
+   afe_data[62],input,south,Metal2,175,2837.760,0.360
+   afe_data[63],input,south,Metal2,176,2853.120,0.360
+   afe_sof,input,south,Metal2,177,2868.480,0.360
+   afe_eof,input,south,Metal2,178,2883.840,0.360
    pm_sleep_req,input,west,Metal3,1,0.360,71.400
    pm_sleep_ack,output,west,Metal3,2,0.360,101.220
    pm_wake,output,west,Metal3,3,0.360,131.460
    pm_idle,output,west,Metal3,4,0.360,161.280
    VSS,ground,west,Metal5,5,5.040,1047.060
-   VDDT,power,north,TopMetal1,1,368.480,2084.670
-   VSS,ground,north,TopMetal1,2,786.080,2084.670
-   VDDT,power,north,TopMetal1,3,1200.080,2084.670
-   VDDT,power,north,TopMetal1,4,1956.080,2084.670
-   VSS,ground,north,TopMetal1,5,2373.680,2084.670
-   VDDT,power,north,TopMetal1,6,2712.080,2084.670
-   scan_en,input,east,Metal3,1,3135.000,19.320
-   scan_mode,input,east,Metal3,2,3135.000,22.680
-   scan_in[0],input,east,Metal3,3,3135.000,26.040
-   scan_in[1],input,east,Metal3,4,3135.000,29.400
-   scan_in[2],input,east,Metal3,5,3135.000,32.760
-   scan_in[3],input,east,Metal3,6,3135.000,36.120
-   scan_in[4],input,east,Metal3,7,3135.000,39.480
-   scan_in[5],input,east,Metal3,8,3135.000,42.840
-   scan_in[6],input,east,Metal3,9,3135.000,46.200
-   scan_in[7],input,east,Metal3,10,3135.000,49.560
-   scan_in[8],input,east,Metal3,11,3135.000,52.920
-   scan_in[9],input,east,Metal3,12,3135.000,56.280
-   scan_in[10],input,east,Metal3,13,3135.000,59.640
-   scan_in[11],input,east,Metal3,14,3135.000,63.000
-   scan_in[12],input,east,Metal3,15,3135.000,66.360
-   scan_in[13],input,east,Metal3,16,3135.000,69.720
-   scan_in[14],input,east,Metal3,17,3135.000,73.080
-   scan_in[15],input,east,Metal3,18,3135.000,76.440
-   scan_out[0],output,east,Metal3,19,3135.000,79.800
-   scan_out[1],output,east,Metal3,20,3135.000,83.160
-   scan_out[2],output,east,Metal3,21,3135.000,86.520
-   scan_out[3],output,east,Metal3,22,3135.000,89.880
-   VDD,power,east,Metal5,23,3130.320,90.720
-   scan_out[4],output,east,Metal3,24,3135.000,93.240
-   scan_out[5],output,east,Metal3,25,3135.000,96.600
-   scan_out[6],output,east,Metal3,26,3135.000,99.960
-   scan_out[7],output,east,Metal3,27,3135.000,103.320
-   scan_out[8],output,east,Metal3,28,3135.000,106.680
-   scan_out[9],output,east,Metal3,29,3135.000,110.040
-   scan_out[10],output,east,Metal3,30,3135.000,113.400
-   scan_out[11],output,east,Metal3,31,3135.000,116.760
-   scan_out[12],output,east,Metal3,32,3135.000,120.120
-   scan_out[13],output,east,Metal3,33,3135.000,123.480
-   scan_out[14],output,east,Metal3,34,3135.000,126.840
-   scan_out[15],output,east,Metal3,35,3135.000,130.200
-   VSS,ground,east,Metal5,36,3130.320,170.100
-   VDD,power,east,Metal5,37,3130.320,241.920
+   VDDT,power,north,TopMetal1,1,421.520,2069.550
+   VSS,ground,north,TopMetal1,2,763.520,2069.550
+   VDDT,power,north,TopMetal1,3,1177.520,2069.550
+   VDDT,power,north,TopMetal1,4,1933.520,2069.550
+   VSS,ground,north,TopMetal1,5,2351.120,2069.550
+   VDDT,power,north,TopMetal1,6,2689.520,2069.550
+   scan_en,input,east,Metal3,1,3112.440,19.320
+   scan_mode,input,east,Metal3,2,3112.440,22.680
+   scan_in[0],input,east,Metal3,3,3112.440,26.040
+   scan_in[1],input,east,Metal3,4,3112.440,29.400
+   scan_in[2],input,east,Metal3,5,3112.440,32.760
+   scan_in[3],input,east,Metal3,6,3112.440,36.120
+   scan_in[4],input,east,Metal3,7,3112.440,39.480
+   scan_in[5],input,east,Metal3,8,3112.440,42.840
+   scan_in[6],input,east,Metal3,9,3112.440,46.200
+   scan_in[7],input,east,Metal3,10,3112.440,49.560
+   scan_in[8],input,east,Metal3,11,3112.440,52.920
+   scan_in[9],input,east,Metal3,12,3112.440,56.280
+   scan_in[10],input,east,Metal3,13,3112.440,59.640
+   scan_in[11],input,east,Metal3,14,3112.440,63.000
+   scan_in[12],input,east,Metal3,15,3112.440,66.360
+   scan_in[13],input,east,Metal3,16,3112.440,69.720
+   scan_in[14],input,east,Metal3,17,3112.440,73.080
+   scan_in[15],input,east,Metal3,18,3112.440,76.440
+   scan_out[0],output,east,Metal3,19,3112.440,79.800
+   scan_out[1],output,east,Metal3,20,3112.440,83.160
+   scan_out[2],output,east,Metal3,21,3112.440,86.520
+   scan_out[3],output,east,Metal3,22,3112.440,89.880
+   VDD,power,east,Metal5,23,3107.760,90.720
+   scan_out[4],output,east,Metal3,24,3112.440,93.240
+   scan_out[5],output,east,Metal3,25,3112.440,96.600
+   scan_out[6],output,east,Metal3,26,3112.440,99.960
+   scan_out[7],output,east,Metal3,27,3112.440,103.320
+   scan_out[8],output,east,Metal3,28,3112.440,106.680
+   scan_out[9],output,east,Metal3,29,3112.440,110.040
+   scan_out[10],output,east,Metal3,30,3112.440,113.400
+   scan_out[11],output,east,Metal3,31,3112.440,116.760
+   scan_out[12],output,east,Metal3,32,3112.440,120.120
+   scan_out[13],output,east,Metal3,33,3112.440,123.480
+   scan_out[14],output,east,Metal3,34,3112.440,126.840
+   scan_out[15],output,east,Metal3,35,3112.440,130.200
+   VSS,ground,east,Metal5,36,3107.760,170.100
+   VDD,power,east,Metal5,37,3107.760,241.920
 
 .. pin table end
 
@@ -727,6 +733,10 @@ which runs on every cycle.
      - clock
      - source
    * - typical (1.2 V, 25 C)
+     - 22.57 mW
+     - 14.11 mW
+     - release 1.4 sign-off, workload run
+   * - typical (1.2 V, 25 C)
      - 22.83 mW
      - 14.36 mW
      - release 1.3 sign-off, workload run
@@ -771,16 +781,17 @@ switch's own leakage is the chip's.
      - PD_AON (VDD)
      - PD_TRK (VDDT, when on)
    * - typical
-     - 20.6 uW
-     - 107.1 uW
+     - 20.3 uW
+     - 102.6 uW
    * - slow
-     - 29.9 uW
-     - 163.2 uW
+     - 29.5 uW
+     - 162.4 uW
 
-These are from ``make leakage THREADS=8`` on the working build of the
-release 1.3 layout, over 365,647 instances of which 308,532 are on VDDT.
-Release 1.2 leaked 5.5 and 30.9 uW at the typical corner and 25.8 and
-143.6 uW at the slow one. The difference is the decap: the kit's Liberty
+These are from ``make leakage THREADS=8`` on the release 1.4 build, over
+355,492 instances of which 298,724 are on VDDT. Release 1.3 leaked 20.6 and
+107.1 uW at the typical corner and 29.9 and 163.2 uW at the slow one, with
+more decap on the larger outline. Release 1.2 leaked 5.5 and 30.9 uW at the
+typical corner and 25.8 and 143.6 uW at the slow one. The difference is the decap: the kit's Liberty
 gives a decap_8 791 pW of leakage at the typical corner, where the gate
 current is larger, and 197 pW at the slow one (``runs/decap_spares.rst``).
 
@@ -790,38 +801,38 @@ Static IR drop
 The requirement is a drop within 2% of the supply (24 mV) at 1.25 times the
 power of the peak workload, from the supply to the cells. The block's share
 is measured from its taps: sign-off feeds each net at its taps alone, at the
-power of the workload run at the typical corner (22.83 mW), with the
+power of the workload run at the typical corner (22.57 mW), with the
 workload's activity, and holds it to 2% / 1.25 = 1.6%. The chip's grid,
 from the supply to the taps, gets what is left. Because drop is in
 proportion to current, both levels are scaled to 1.25 times the power.
 
-.. list-table:: Drop from the taps, release 1.3 sign-off (``ir/``) and ``make busy_power``
+.. list-table:: Drop from the taps, release 1.4 sign-off (``ir/``) and ``make busy_power``
    :header-rows: 1
 
    * - net
-     - at 22.83 mW (workload mean)
+     - at 22.57 mW (workload mean)
      - at 1.25 times
      - left to the chip ahead of the taps
-     - busy window, 87.56 mW
+     - busy window, 87.57 mW
      - busy window at 1.25 times
    * - VDD
-     - 0.69% (8.23 mV)
-     - 0.86% (10.3 mV)
-     - 1.14% (13.7 mV)
-     - 0.71% (8.52 mV)
-     - 0.89% (10.7 mV)
-   * - VDDT
-     - 0.081% (0.97 mV)
-     - 0.10% (1.2 mV)
-     - 1.90% (22.8 mV)
-     - 0.70% (8.40 mV)
+     - 0.68% (8.18 mV)
+     - 0.85% (10.2 mV)
+     - 1.15% (13.8 mV)
+     - 0.70% (8.44 mV)
      - 0.88% (10.5 mV)
+   * - VDDT
+     - 0.094% (1.12 mV)
+     - 0.12% (1.4 mV)
+     - 1.88% (22.6 mV)
+     - 0.80% (9.60 mV)
+     - 1.00% (12.0 mV)
    * - VSS
-     - 0.29% (3.54 mV)
-     - 0.37% (4.4 mV)
-     - 1.63% (19.6 mV)
-     - 0.72% (8.62 mV)
-     - 0.90% (10.8 mV)
+     - 0.34% (4.05 mV)
+     - 0.42% (5.1 mV)
+     - 1.58% (18.9 mV)
+     - 0.79% (9.52 mV)
+     - 0.99% (11.9 mV)
 
 The chip's figure is the drop at the worst tap of the net, with the block
 drawing 1.25 times its workload current. The block's analysis takes every tap
@@ -833,53 +844,56 @@ that run, from the domain gate's first edge to its last, for the frame with
 the most such edges (13,807 cycles from 13,606.275 ns,
 ``signoff/ttp_busy.toml``), and the VDDT drop there is 8.6 times the mean's.
 While a frame is processed, the chip's grid should therefore be budgeted
-with the busy window's figures, which leave 1.10% to 1.12% of the supply
-ahead of the taps on each net. The worst places in the busy window are a
-configuration register in the west of the strip (VDD, ``_10628_`` at 98.9,
-166.8 um), a stand-in of a clock group at the west edge of the tracking
-region (VDDT, ``clock_pair_132_second`` at 24.6, 445.8 um) and a cell beside
-it in the strip (VSS, ``_10632_`` at 73.2, 162.8 um). The sign-off's ``ir``
-group passed in 3 of 3 items in both configurations. Release 1.2 dropped
-0.66%, 0.078% and 0.30% at its mean of 22.49 mW, and 0.68%, 0.68% and 0.72%
-over the same busy window (``runs/power.rst``).
+with the busy window's figures, which leave 1.00% to 1.12% of the supply
+ahead of the taps on each net. The worst places in the busy window, as at
+the workload mean, are a register of the power controller in the west of
+the strip (VDD, ``u_power_ctrl/handed_high_next_q[15]`` at 23.9, 150.7 um),
+a clock group buffer at the west edge of the tracking region (VDDT,
+``clock_group_6`` at 36.0, 514.6 um) and a cell in the west of the strip
+(VSS, ``aonaaaa`` at 106.8, 102.4 um). The sign-off's ``ir`` group passed in
+3 of 3 items in both configurations. Release 1.3 dropped 0.69%, 0.081% and
+0.29% at its mean of 22.83 mW, and 0.71%, 0.70% and 0.72% over the same busy
+window, on the larger grid with the same taps. The VDDT and VSS drops over
+the window rose by about 0.1 point on the narrower release 1.4 grid
+(``runs/signoff_release_1_4.rst``).
 
 Current profile and on-die capacitance
 --------------------------------------
 
 Between frames the tracking clock is stopped and VDDT carries leakage alone.
 When a frame is handed over, the domain gate opens and the VDDT current
-rises to about 48 mA in the first cycle, and stays there for the next few
+rises to about 49 mA in the first cycle, and stays there for the next few
 cycles, before the frame's beats reach the tracking units. While the frame
 is processed VDDT averages 60 mA, and its busiest cycles draw about twice
 that.
 
-.. list-table:: Supply current at the typical corner (1.2 V, 25 C), workload run, frame 2, release 1.3
+.. list-table:: Supply current at the typical corner (1.2 V, 25 C), workload run, frame 2, release 1.4
    :header-rows: 1
 
    * - window
      - VDD (mA)
      - VDDT (mA)
    * - clock stopped, 64 cycles before the gate opens
-     - 12.21
+     - 11.97
      - 0.09
    * - first cycle after the gate opens
-     - 18.10
-     - 48.31
+     - 17.81
+     - 48.57
    * - first 2 cycles
-     - 20.10
-     - 48.30
+     - 19.84
+     - 48.56
    * - first 4 cycles
-     - 21.67
-     - 48.29
+     - 21.35
+     - 48.55
    * - first 16 cycles
-     - 21.39
-     - 49.64
+     - 21.09
+     - 49.87
    * - busy window, 13,807 cycles (sign-off)
-     - 13.33
-     - 59.58
+     - 13.08
+     - 59.83
    * - largest single cycle
-     - 34.10 (cycle 1,708)
-     - 123.62 (cycle 2,581)
+     - 33.68 (cycle 1,708)
+     - 124.21 (cycle 2,581)
 
 The windows are counted from the domain gate's first edge at 13,606.275 ns,
 the start of the busy window under Static IR drop. The stopped window is the
@@ -896,21 +910,21 @@ capacitance, so a cycle that draws more through the memories or internal
 power could be missed. The stopped current on VDDT is now mostly the
 decap's leakage.
 
-.. list-table:: Capacitance between each supply and VSS, release 1.3
+.. list-table:: Capacitance between each supply and VSS, release 1.4
    :header-rows: 1
 
    * - part
      - VDD (nF)
      - VDDT (nF)
-   * - decap cells (20,443 and 104,739)
-     - 0.911
-     - 4.610
+   * - decap cells (20,064 and 98,456)
+     - 0.895
+     - 4.337
    * - signal nets held in the first cycle
-     - 0.399
-     - 2.301
+     - 0.400
+     - 2.312
    * - total
-     - 1.310
-     - 6.911
+     - 1.295
+     - 6.649
 
 A decap cell's capacitance is the gate capacitance of its two devices,
 Cox W L, with the sizes of the kit's device netlist
@@ -938,33 +952,35 @@ worst drop over the net's current in the busy window:
      - current
      - resistance
    * - VDD
-     - 8.52 mV
-     - 13.3 mA
-     - 639 mOhm
+     - 8.44 mV
+     - 13.1 mA
+     - 645 mOhm
    * - VDDT
-     - 8.40 mV
-     - 59.6 mA
-     - 141 mOhm
+     - 9.60 mV
+     - 59.8 mA
+     - 160 mOhm
    * - VSS
-     - 8.61 mV
-     - 72.8 mA
-     - 118 mOhm
+     - 9.52 mV
+     - 72.9 mA
+     - 131 mOhm
 
-The first cycle takes 0.312 nC from VDDT, close to the 0.35 nC of a mean
-busy cycle (66 mW at 1.2 V and 155 MHz). Its step of 48.2 mA flows through
-the loop of VDDT and VSS (259 mOhm), which with 6.91 nF has a time constant
-of 1.79 ns, inside the 6.45 ns cycle. The grid takes over the step within
-the cycle, and the step times R (1 - exp(-T / RC)) gives 12.2 mV (1.01%) at
+The first cycle takes 0.313 nC from VDDT, close to the 0.35 nC of a mean
+busy cycle (66 mW at 1.2 V and 155 MHz). Its step of 48.5 mA flows through
+the loop of VDDT and VSS (291 mOhm), which with 6.65 nF has a time constant
+of 1.93 ns, inside the 6.45 ns cycle. The grid takes over the step within
+the cycle, and the step times R (1 - exp(-T / RC)) gives 13.6 mV (1.13%) at
 the end of the first cycle. The clock edge draws most of the charge in a
 fraction of a nanosecond, faster than the time constant. If the capacitance
-alone supplied it, the droop would be 45.1 mV, which bounds the estimate
-from above. Release 1.2, without decap, had 2.28 nF on VDDT, and that bound
-was 135 mV. The chip's grid ahead of the taps and the package are in
-neither figure.
+alone supplied it, the droop would be 47.1 mV, which bounds the estimate
+from above. Release 1.3 had 6.91 nF on VDDT and gave 12.2 mV with a bound of
+45.1 mV; the smaller outline holds 5.9% less decap on VDDT, and its
+narrower grid has more resistance. Release 1.2, without decap, had 2.28 nF
+on VDDT, and that bound was 135 mV. The chip's grid ahead of the taps and
+the package are in neither figure.
 
-The figures are from ``make busy_power``, ``make views`` and ``make
-current_profile`` on the working build of ``719e03d``, whose DEF is the
-release 1.3 layout's.
+The figures are from ``make busy_power`` (in ``make signoff``), ``make
+views``, ``make current_profile`` and ``make current_profile_decaps`` on
+the release 1.4 build of commit ``23de0e1``.
 
 Sleep and wake
 --------------
@@ -1040,8 +1056,10 @@ reset synchronizer behind the scan-mode multiplexer), and the bench requires
 each to be held in reset one cycle after ``pm_sleep_ack`` rises and again as
 VDDT returns, so that each is 0 when the supply comes back. A register whose
 reset is tied off would be made unknown through its cell model
-(``tests/sleep/tracking_state.py``), and the routed netlist has none. The
-latches of the 2,631 clock gates on the tracking tree (``make clocks``) are
+(``tests/sleep/tracking_state.py``). In the routed netlist of release 1.4
+these are the 127 tracking spare flops, which are made unknown in every
+sleep. The latches of the 2,692 clock gates on the tracking tree (``make
+clocks``) are
 not made unknown, because the stopped tracking clock holds their clock input low, so they follow their enable as soon as
 VDDT returns.
 
@@ -1051,7 +1069,7 @@ each wake the bench compares every beat of the first tracker packet with the
 case's expected packets, which ``model/ttp_model.py`` wrote, and names the
 packet and its beats.
 
-.. list-table:: ``make netlist_sims`` in the release 1.2 run of ``make signoff``
+.. list-table:: ``make netlist_sims`` in the release 1.4 run of ``make signoff``
    :header-rows: 1
 
    * - sleep
@@ -1080,9 +1098,10 @@ output was unknown. All 19,008 tracking registers were held in reset one
 cycle after ``pm_sleep_ack`` rose and as VDDT returned, and all 81 nets that
 leave VDDT are read by the 81 clamps. All 15 tracker packets
 and 6 read responses of the case matched the model. The power-up simulation
-of the same run saw ``pm_sleep_ack`` fall 24 cycles after the request. ``make
-netlist_sims_fail THREADS=8`` on the working build of ``7d461c9`` (the
-release DEF) showed the runs failing on each of these bad inputs, and on two
+of the same run saw ``pm_sleep_ack`` fall 24 cycles after the request, as in
+release 1.2 and 1.3. ``make netlist_sims_fail THREADS=8`` on the working
+build of ``23de0e1`` (the release DEF) showed the runs failing on each of
+these bad inputs, and on two
 of the scan simulation (``scan_mode_low``, ``capture_gate_scan_en``).
 
 .. list-table::
@@ -1202,23 +1221,23 @@ Sources of the figures
 
    * - figures
      - run and commit
-   * - power at the typical corner from sign-off, IR drop, ``clk_afe``
-       reference arrival, sleep and scan simulations, scan chains
-     - release 1.2 sign-off, ``make signoff THREADS=8`` on ``b1fc35c``
-   * - timing model arcs, PD_TRK and clamp counts, damaged views caught
-     - ``make views THREADS=4`` and ``make test_views THREADS=4`` on the
-       release build
-   * - insertion delays and tree spreads
-     - ``make clocks`` in the release run of ``make signoff``
-   * - power at the typical and slow corners, project's script; leakage by
-       domain
-     - ``make workload_power THREADS=4`` and ``make leakage THREADS=4`` on
-       the working build of ``7d461c9`` (the release DEF), with the activity
-       of sign-off's workload run on that build
-   * - bad inputs of the sleep and scan simulations
-     - ``make netlist_sims_fail THREADS=8`` on the working build of
-       ``7d461c9``
+   * - outline, pins and taps, power at the typical corner from sign-off,
+       IR drop at the workload mean and over the busy window, insertion
+       delays and tree spreads, netlist simulations, scan chains
+     - release 1.4, ``make signoff THREADS=8`` on ``23de0e1``
+       (``runs/signoff_release_1_4.rst``)
+   * - timing model arcs, PD_TRK and clamp counts, damaged views caught,
+       pin table, leakage by domain, current profile and on-die capacitance
+     - ``make views``, ``make test_views``, ``make pin_table``, ``make
+       leakage``, ``make current_profile`` and ``make
+       current_profile_decaps``, ``THREADS=8``, on the same release build
+   * - pin moves
+     - ``make pin_moves`` on the working build of ``23de0e1`` (the same DEF,
+       sha256 ``1acc8b9e``), against ``runs/pins_release_1_3.csv``
+   * - power at the slow corner from the project's script
+     - ``make workload_power THREADS=4`` on the release 1.2 layout (not run
+       again)
 
 Not taken for this build: the typical corner's insertion delay of
-``clk_core``, the fast corner's power, the drop while a frame is processed
-and the current step when the tracking clock starts again.
+``clk_core``, the fast corner's power, and the project's own power script
+at the slow corner on the release 1.4 layout.
