@@ -7,8 +7,9 @@ The RTL was frozen from commit ``e3eea88`` and the outline from commit
 report, a review finding or a failing test. The RTL changed once since, for
 the watershed's frame time (finding R3-1, failing ``make bound_sim``), with
 the walks of commit ``d9d55e2``. The outline was derived again for release
-1.1 at 62% counting memories (finding R5-1) and is frozen at 6,490 sites by
-547 rows (``outline.rst``). The outline is placed as fixed figures.
+1.1 at 62% counting memories (finding R5-1) and for release 1.4 at 62% in
+each region from the release 1.3 layout (findings R8-1 to R8-3), and is
+frozen at 6,443 sites by 543 rows (``outline.rst``). The outline is placed as fixed figures.
 ``signoff.csv`` is written by ``signoff run signoff/ttp.toml --record`` and
 holds the figures of the last recorded run.
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and the
@@ -454,5 +455,46 @@ marks a figure not measured.
      - 0
      - 0.065
      - 5
+     - 0
+     - 2,598,000 (cells at sign-off)
+   * - ``outline.rst``, release 1.4 outline 6,443 x 543, first build;
+       regions 61.13% and 61.92%, tracking skew 130.2 ps
+     - 88,578 cells and 2,041 spare cells (``7c2334f``)
+     - ECO on the routed database, extracted wires
+     - 0.322
+     - 0
+     - 0.070
+     - 4
+     - 0
+     - -
+   * - ``eco_outline_1_4.rst``, setup repaired within 0.5 ns and late groups
+       from 70 ps; tracking skew 139 ps, not kept
+     - 88,578 cells and 2,041 spare cells
+     - ECO on the routed database, extracted wires
+     - 0.569
+     - 0
+     - 0.070
+     - 4
+     - 0
+     - -
+   * - ``eco_outline_1_4.rst``, late groups sized on the routed wires;
+       skew 0.116 and 0.124 ns, regions 61.10% and 61.93%
+     - 88,578 cells and 2,041 spare cells (``0526674``)
+     - ECO on the routed database, extracted wires
+     - 0.569
+     - 0
+     - 0.070
+     - 4
+     - 0
+     - -
+   * - ``signoff_release_1_4.rst``, release 1.4, ``make signoff`` with the
+       kit's extra DRC rules
+     - 88,578 cells and 2,041 spare cells (``23de0e1``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS (29
+       passed) with the die goal, own scripts 17 of 17
+     - 0.561
+     - 0
+     - 0.062
+     - 4
      - 0
      - 2,598,000 (cells at sign-off)
