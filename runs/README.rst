@@ -488,10 +488,11 @@ marks a figure not measured.
      - 0
      - -
    * - ``signoff_release_1_4.rst``, release 1.4, ``make signoff`` with the
-       kit's extra DRC rules
+       kit's extra DRC rules, then ``signoff run --release``
      - 88,578 cells and 2,041 spare cells (``23de0e1``)
      - sign-off, extracted wires, every mode and corner, SIGNOFF PASS (29
-       passed) with the die goal, own scripts 17 of 17
+       passed) with the die goal, own scripts 17 of 17; release run SIGNOFF
+       PASS (30 passed) at ``0f3bc69``
      - 0.561
      - 0
      - 0.062

@@ -5,8 +5,9 @@ Release 1.4 makes the outline smaller, so that each region places close to
 62% of its area, with the RTL, port names, edges, order and timing, and the
 UPF of release 1.3. ``make signoff THREADS=8`` ran on commit ``23de0e1`` in
 a clean clone with an empty ``build/``, and ``signoff run signoff/ttp.toml
---release -j 6`` then ran on the same build at the release commit, which
-adds only documents, run records and this run's ``runs/signoff.csv``. The
+--release -j 6`` then ran on the same build at the release commit
+``0f3bc69``, which adds only documents, run records and this run's
+``runs/signoff.csv``. The
 final DEF has sha256 ``1acc8b9e``, the same as the working build on which
 the outline was judged.
 
@@ -107,4 +108,57 @@ layout set under and over each utilization band), ``test_check_route``,
 VSS strap, and a stale VDDT source), ``check_sleep_fail``,
 ``test_equivalence``, ``netlist_sims_fail``, ``bound_sim_fail``,
 ``sleep_clock_fail``, ``busy_window_check_fail``,
-``clock_stop_check_fail``, ``gate_terms_fail`` and ``unit_sims_fail``.
+``clock_stop_check_fail``, ``gate_terms_fail`` and ``unit_sims_fail``. On
+the release build, ``test_views`` and ``current_profile_decaps`` did the
+same.
+
+Hand-off views
+--------------
+
+``make views THREADS=8`` on the release build (DEF sha256 ``1acc8b9e``)
+wrote every view and read each back (``views as built: check exit 0, power
+intent check exit 0``), and ``make test_views`` failed on each damaged copy
+as expected. The LEF gives the outline as 3,112.8 x 2,075.22 um with 215
+pins. ``make pin_table`` wrote the pin table of ``doc/integration.rst`` from
+the views' ``pins.csv``, and ``make check_pin_table`` found the two equal.
+``make leakage``, ``make current_profile`` (``PROFILE PASS``) and ``make
+current_profile_decaps`` ran on the same build:
+
+.. code-block:: text
+
+   first 1 cycle after the gate opens                  17.81    48.57
+   largest single cycle                                33.68   124.21
+   decap cells                                         0.895    4.337
+   total                                               1.295    6.649
+   first-cycle droop estimate on VDDT: 13.61 mV (1.134 %), charge over capacitance alone 47.1 mV
+
+The droop estimate rose from 12.2 to 13.6 mV with 5.9% less decap on VDDT
+and the narrower grid. It stays an estimate; sign-off analyses static drop
+only.
+
+Release run
+-----------
+
+``signoff run signoff/ttp.toml --release -j 6 --out build/signoff_release``
+on the same build at commit ``0f3bc69`` took 68 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1844 s
+   PASS  ir           3 of 3 items passed, 2875 s
+   PASS  rtl          7 of 7 items passed, 4061 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=88578 die_area_um2=6.4597e+06 ... power_mw=22.569 period_ns=6.45
+   SIGNOFF PASS ttp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars hold, with the die goal and the power goal of 50 mW among
+the goals, and the record item finds this run's figures equal to
+``runs/signoff.csv``.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit ``8a4d635`` with an empty ``HOME``
+passed all seven steps (``ci: 7 passed, 0 failed``) in about 14 minutes.
+The later commits change documents and run records only.
