@@ -43,7 +43,8 @@ listed in ``signoff/pending`` and in the README.
        sender skip or repeat a beat.
      - high
      - ``rpt_ready`` drives the load enables of the output register and a
-       two-entry skid buffer. The command and AFE inputs keep two entries of
+       one-entry skid buffer, which hold two beats together. The command and
+       AFE inputs keep two entries of
        skid room behind their registers.
      - bench run ``backpressure`` (random ready and valid patterns with
        single-cycle drops, beat-by-beat comparison)

@@ -7,8 +7,9 @@ resets and the scan ports. A transfer takes place on a rising clock edge at
 which valid and ready are both 1. Every stream and handshake input feeds a
 register with no logic in front of it, and every output is driven by a
 register in the always-on region. The one exception is ``rpt_ready``, which
-drives the load enable of the report output register and its two-entry skid
-buffer directly, so the host's ready of the current cycle is honoured.
+drives the load enable of the report output register and its one-entry skid
+buffer directly, so the host's ready of the current cycle is honoured. The
+output register and the skid entry hold two beats in all.
 
 Ports
 -----
@@ -486,8 +487,8 @@ Requests that meet
      - the packet ends before the commit, and no new tracker packet starts
    * - ``pm_sleep_ack`` with report beats still in the output stage
      - the last beat of every tracker packet has been taken by the report
-       multiplexer before ``pm_sleep_ack`` rises. Up to three beats can still
-       wait in the always-on output register and skid buffer, and they leave
+       multiplexer before ``pm_sleep_ack`` rises. Up to two beats can still
+       wait in the always-on output register and skid entry, and they leave
        the port normally
    * - a dropped frame before a sleep request
      - counted as completed, so sleep is not blocked

@@ -167,7 +167,7 @@ Always-on units
        multiplexer
    * - ``ttp_report_mux``
      - packet arbitration between the clamped tracker stream and read
-       responses, output register and two-entry skid buffer on
+       responses, output register and one-entry skid buffer on
        ``rpt_ready``, ``tracker_packet_open``, ``tracker_owner`` (a
        tracker packet holds the grant) and ``report_done`` pulse
    * - ``ttp_iso_clamp``
