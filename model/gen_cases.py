@@ -1537,6 +1537,430 @@ def case_clock_stop_resets():
     return case
 
 
+# touch rule at the threshold's limits
+
+def raised(model, nodes, amounts):
+    """A frame of the present baselines with the given nodes raised by the given amounts."""
+    raw = model.baselines.reshape(tm.ROWS, tm.COLS).copy()
+    for (row, col), amount in zip(nodes, amounts):
+        raw[row, col] += amount
+    assert raw.min() >= 0 and raw.max() <= 0xFFFF
+    return raw
+
+
+def scaled(model, raw):
+    """Each node's product before saturation, as the specification's delta rule forms it."""
+    diff = np.asarray(raw, dtype=np.int64).reshape(tm.NODES) - model.baselines
+    return (diff * model.regs[tm.REG_DELTA_GAIN]) >> 4
+
+
+def check_pm(case):
+    """The three power-manager outputs as the model holds them."""
+    model = case.model
+    value = ((PM_ACK if model.asleep else 0) | (PM_WAKE if model.pm_wake else 0)
+             | (PM_IDLE if model.pm_idle else 0))
+    case.op(CHECK_PM, PM_ACK | PM_WAKE | PM_IDLE, value)
+
+
+def sleep_now(case):
+    case.op(PM_REQUEST, 0, 1)
+    case.op(WAIT_PM, PM_ACK, PM_ACK)
+    case.model.sleep()
+    check_pm(case)
+
+
+def wake_now(case):
+    """The block has raised pm_wake: the request falls and the wake sequence runs."""
+    assert case.model.pm_wake
+    check_pm(case)
+    case.op(PM_REQUEST, 0, 0)
+    case.wake()
+    check_pm(case)
+
+
+def case_touch_threshold():
+    case = Case("touch_threshold", seed=31)
+    model = case.model
+    base = background(17)
+    case.power_on()
+    case.write(tm.REG_IDLE_FRAMES, [3])
+    case.frame(base)
+
+    # At 0x7FFF no saturated delta is above the threshold. The 40 nodes are raised by 2,056 to 2,446,
+    # so that at a gain of 0xFF their products before saturation run from 32,767 to 38,981, and the
+    # baselines that move bring them below saturation one by one. Asleep, no frame wakes the block.
+    nodes = block(range(10, 15), range(20, 28))
+    amounts = [2056 + 10 * k for k in range(len(nodes))]
+    sleep_now(case)
+    case.write(tm.REG_TOUCH_THRESHOLD, [0x7FFF])
+    case.write(tm.REG_DELTA_GAIN, [0xFF])
+    raw = raised(model, nodes, amounts)
+    over = []
+    for index in range(4):
+        over.append(int((scaled(model, raw) > 32767).sum()))
+        frame = case.frame(raw)
+        assert not frame["touch"] and not model.pm_wake
+        check_pm(case)
+        case.op(HOLD_QUIET, 0, 50)
+    assert over[0] == 39 and over[1] > 0 and over[3] == 0, over
+    assert model.pm_idle and model.idle_count == 4
+    case.read(tm.REG_STATUS, 1)
+
+    # asleep at 0x7FFE: a delta of exactly 32,766 does not wake the block, and one of 32,767 does
+    case.write(tm.REG_DELTA_GAIN, [0x10])
+    case.write(tm.REG_TOUCH_THRESHOLD, [0x7FFE])
+    case.frame(raised(model, [(6, 6)], [32766]))
+    assert not model.pm_wake
+    check_pm(case)
+    case.op(HOLD_QUIET, 0, 50)
+    frame = case.frame(raised(model, [(6, 6), (26, 58)], [32766, 32767]))
+    assert frame["delta"][26, 58] == 32767 and frame["delta"][6, 6] == 32766 and model.pm_wake
+    wake_now(case)
+
+    # awake at 0x7FFF: the idle count rises to IDLE_FRAMES, and the reports follow the moving baselines
+    case.write(tm.REG_TOUCH_THRESHOLD, [0x7FFF])
+    case.write(tm.REG_DELTA_GAIN, [0xFF])
+    others = block(range(20, 25), range(40, 48))
+    raw = raised(model, others, amounts[::-1])
+    over = []
+    for index in range(4):
+        over.append(int((scaled(model, raw) > 32767).sum()))
+        frame = case.frame(raw)
+        assert not frame["touch"]
+        expect_contacts(frame["detail"], 1, "touch_threshold awake %d" % index)
+        check_pm(case)
+    assert over[0] == 39 and over[1] > 0 and over[3] == 0, over
+    assert model.pm_idle
+
+    # awake at 0x7FFE, one frame a step with IDLE_FRAMES at 1; the touched node keeps its baseline,
+    # so the same raw frame gives the same delta again
+    case.write(tm.REG_DELTA_GAIN, [0x10])
+    case.write(tm.REG_TOUCH_THRESHOLD, [0x7FFE])
+    case.write(tm.REG_IDLE_FRAMES, [1])
+    touch = raised(model, [(16, 33)], [32767])
+    for raw, touched in ((touch, True), (touch, True), (raised(model, [(16, 33)], [0]), False)):
+        frame = case.frame(raw)
+        assert frame["touch"] == touched
+        check_pm(case)
+    frame = case.frame(raised(model, [(3, 50)], [32766]))
+    assert not frame["touch"] and frame["delta"][3, 50] == 32766
+    expect_contacts(frame["detail"], 1, "touch_threshold 32766")
+    check_pm(case)
+
+    # at 0 a delta of 1 is a touch and a delta of 0 is not
+    case.write(tm.REG_TOUCH_THRESHOLD, [0])
+    steady_frame = steady(model)
+    for raw, touched in ((steady_frame, False), (raised(model, [(9, 9)], [1]), True),
+                         (raised(model, [(9, 9)], [1]), True), (raised(model, [(9, 9), (9, 10)], [0, -3]), False)):
+        frame = case.frame(raw)
+        assert frame["touch"] == touched
+        check_pm(case)
+
+    # asleep at 0: the steady frame leaves the block asleep, and a delta of 1 wakes it
+    sleep_now(case)
+    case.frame(steady(model))
+    assert not model.pm_wake
+    check_pm(case)
+    case.op(HOLD_QUIET, 0, 50)
+    case.frame(raised(model, [(30, 1)], [1]))
+    wake_now(case)
+
+    # back at the defaults, contacts over the moved baselines
+    case.write(tm.REG_TOUCH_THRESHOLD, [200])
+    case.frame(panel(base, [(12.0, 24.0, 2200, 1.2), (22.0, 44.0, 2000, 1.1)]))
+    check_pm(case)
+    case.read(tm.REG_STATUS, 1)
+    case.read(tm.REG_FRAMES_IN, 4)
+    case.sim_us = 900
+    case.end()
+    return case
+
+
+# every writable field at its smallest and largest value
+
+def write_all(case, values):
+    """Writes the registers 0x02 to 0x13 in one packet and reads them back."""
+    case.write(tm.REG_SCRATCH, [values[address] for address in range(tm.REG_SCRATCH, tm.REG_GAIN1 + 8)])
+    case.read(tm.REG_SCRATCH, tm.REG_GAIN1 + 8 - tm.REG_SCRATCH)
+
+
+def case_register_limits():
+    case = Case("register_limits", seed=32)
+    model = case.model
+    base = background(18)
+    case.power_on()
+    smallest = {address: 0 for address in tm.RW_MASKS}
+    largest = dict(tm.RW_MASKS)
+    write_all(case, smallest)
+    write_all(case, largest)
+    write_all(case, tm.RW_DEFAULTS)
+    case.frame(base)
+    walk = [(6.0, 10.0, 2200, 1.2), (20.0, 30.0, 2000, 1.1), (12.0, 52.0, 1800, 1.0)]
+
+    def moved(step, contacts=walk):
+        return panel(base, [(r + 0.4 * step, c + 0.5 * step, a, s) for r, c, a, s in contacts])
+
+    frame = case.frame(moved(0))
+    expect_contacts(frame["detail"], 3, "register_limits defaults")
+
+    # gain 0: no delta, no touch, and every track lifts off; IDLE_FRAMES 0 raises pm_idle at once
+    case.write(tm.REG_IDLE_FRAMES, [0])
+    case.write(tm.REG_DELTA_GAIN, [0])
+    frame = case.frame(moved(1))
+    assert not frame["touch"] and not frame["delta"].any()
+    expect_contacts(frame["detail"], 0, "register_limits gain 0")
+    check_pm(case)
+
+    # gain 0xFF saturates the contacts' tops
+    case.write(tm.REG_DELTA_GAIN, [0xFF])
+    frame = case.frame(moved(2))
+    assert frame["touch"] and (frame["delta"] == 32767).any()
+    check_pm(case)
+    case.write(tm.REG_DELTA_GAIN, [0x10])
+
+    # shift 0: the untouched nodes follow the raw frame, so the second frame's fringe is zero
+    case.write(tm.REG_BASELINE_SHIFT, [0])
+    for step in (3, 3):
+        case.frame(moved(step))
+    # shift 15: the baselines stay where they are
+    case.write(tm.REG_BASELINE_SHIFT, [15])
+    for step in (4, 4):
+        case.frame(moved(step))
+    case.write(tm.REG_BASELINE_SHIFT, [4])
+
+    # filter weights and shift, each at both ends
+    strong = [(r, c, a + 400, s) for r, c, a, s in walk]
+    for value, count in ((0x0000, 0), (0x000F, None), (0x00F0, None), (0x0F00, None), (0xFFFF, None)):
+        case.write(tm.REG_FILTER, [value])
+        if value == 0xFFFF:
+            case.write(tm.REG_DELTA_GAIN, [0xFF])
+            case.write(tm.REG_FG_THRESHOLD, [40, 80, 1])
+        frame = case.frame(moved(5, strong))
+        if count is not None:
+            expect_contacts(frame["detail"], count, "register_limits filter 0x%04x" % value)
+        if value == 0x000F:
+            assert int(frame["detail"].filtered.max()) == 32767
+    expect_contacts(case.details[-1], 3, "register_limits filter 0xffff")
+    case.write(tm.REG_DELTA_GAIN, [0x10])
+    case.write(tm.REG_FG_THRESHOLD, [tm.RW_DEFAULTS[address] for address in range(0x08, 0x0B)])
+
+    # FG_THRESHOLD 0 makes the whole frame one component; 0x7FFF keeps only clamped nodes
+    case.write(tm.REG_FILTER, [tm.RW_DEFAULTS[tm.REG_FILTER]])
+    case.write(tm.REG_FG_THRESHOLD, [0])
+    frame = case.frame(moved(6, walk[:1]))
+    assert frame["detail"].foreground.all()
+    expect_contacts(frame["detail"], 1, "register_limits foreground 0")
+    case.write(tm.REG_FILTER, [0x000F])
+    case.write(tm.REG_FG_THRESHOLD, [0x7FFF])
+    case.write(tm.REG_PEAK_THRESHOLD, [0x7FFF])
+    frame = case.frame(moved(7, strong))
+    assert 0 < int(frame["detail"].foreground.sum()) < tm.NODES and frame["detail"].peaks.any()
+
+    # a ridge with a second top of 180: PEAK_THRESHOLD 0 lists that top, and the watershed splits it off
+    case.write(tm.REG_FILTER, [FILTER_IDENTITY])
+    case.write(tm.REG_FG_THRESHOLD, [tm.RW_DEFAULTS[tm.REG_FG_THRESHOLD], tm.RW_DEFAULTS[tm.REG_PEAK_THRESHOLD], 1])
+    ridge = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    for col, value in zip(range(5, 14), (1500, 1300, 1100, 900, 700, 500, 120, 180, 110)):
+        ridge[24, col] = value
+    for threshold, count in ((tm.RW_DEFAULTS[tm.REG_PEAK_THRESHOLD], 1), (0, 2)):
+        case.write(tm.REG_PEAK_THRESHOLD, [threshold])
+        frame = case.frame(from_delta(model, ridge))
+        expect_contacts(frame["detail"], count, "register_limits peak threshold %d" % threshold)
+    assert frame["detail"].split
+    case.write(tm.REG_FILTER, [tm.RW_DEFAULTS[address] for address in range(0x07, 0x0B)])
+
+    # CONTACT_MIN_WEIGHT 0x7FFFF keeps only a record whose weight sum saturated, and 0 keeps a single node
+    case.write(tm.REG_FILTER, [FILTER_IDENTITY])
+    big = summit(block(range(2, 20), range(1, 17)), 32000, 100, (10, 8))
+    small = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    small[28, 50] = 200
+    case.write(tm.REG_CONTACT_MIN_WEIGHT, [0x7FFFF])
+    frame = case.frame(from_delta(model, big + small))
+    expect_contacts(frame["detail"], 1, "register_limits weight 0x7FFFF")
+    case.write(tm.REG_CONTACT_MIN_WEIGHT, [0])
+    frame = case.frame(from_delta(model, big + small))
+    expect_contacts(frame["detail"], 2, "register_limits weight 0")
+    case.write(tm.REG_CONTACT_MIN_WEIGHT, [tm.RW_DEFAULTS[tm.REG_CONTACT_MIN_WEIGHT]])
+    case.write(tm.REG_FILTER, [tm.RW_DEFAULTS[tm.REG_FILTER]])
+    empty = np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+    case.frame(from_delta(model, empty))
+
+    # GATE 0 matches only a track whose prediction hits the centroid; 0xFFFF matches every track
+    for gate in (0, 0xFFFF):
+        case.write(tm.REG_GATE, [gate])
+        for step in (9, 9, 12):
+            frame = case.frame(moved(step))
+        beats = [beat >> 60 for last, beat in frame["detail"].beats]
+        assert (tm.BEAT_LIFTOFF in beats) == (gate == 0), (gate, beats)
+    case.write(tm.REG_GATE, [tm.RW_DEFAULTS[tm.REG_GATE]])
+
+    # GAIN1 to GAIN8 at both ends, over nine frames so that a track reaches age 8
+    for value in (0, 0xFFFFFFFF):
+        case.write(tm.REG_GAIN1, [value] * 8)
+        case.frame(from_delta(model, empty))
+        for step in range(9):
+            frame = case.frame(moved(step))
+            expect_contacts(frame["detail"], 3, "register_limits gains %d" % step)
+    write_all(case, tm.RW_DEFAULTS)
+    case.read(tm.REG_FRAMES_IN, 4)
+    case.sim_us = 3000
+    case.end()
+    return case
+
+
+# ingest unit testbench: segments of equal frames, each with its expected deltas and outputs
+
+class IngestCase:
+    def __init__(self, name):
+        self.name = name
+        self.model = tm.Ttp()
+        self.model.asleep = False
+        self.lines = []
+        self.raw = []
+        self.delta = []
+        self.raw_index = {}
+        self.frames = 0
+        self.baselines = None
+
+    def segment(self, raw, repeat=1, asleep=False, wake_clear=False, **config):
+        """Sends the raw frame repeat times; every frame of a segment must give the same deltas and outputs."""
+        model = self.model
+        names = {"threshold": tm.REG_TOUCH_THRESHOLD, "gain": tm.REG_DELTA_GAIN,
+                 "shift": tm.REG_BASELINE_SHIFT, "idle": tm.REG_IDLE_FRAMES}
+        for key, value in config.items():
+            model.write_register(names[key], value)
+        raw = np.asarray(raw, dtype=np.int64).reshape(tm.NODES)
+        assert raw.min() >= 0 and raw.max() <= 0xFFFF
+        key = raw.tobytes()
+        if key not in self.raw_index:
+            self.raw_index[key] = len(self.raw_index)
+            self.raw.extend(beat_words(raw))
+        if wake_clear:
+            model.pm_wake = False
+        model.asleep = asleep
+        outcome = None
+        for _ in range(repeat):
+            frame = model.finish_frame(model.start_frame(), raw)
+            handed = not frame["load"]
+            delta = frame["delta"] if handed else np.zeros((tm.ROWS, tm.COLS), dtype=np.int64)
+            result = (handed, delta.tobytes(), model.baselines_valid, model.pm_wake, model.pm_idle)
+            assert outcome is None or result == outcome, "%s: a segment of unequal frames" % self.name
+            outcome = result
+        regs = model.regs
+        word = (regs[tm.REG_IDLE_FRAMES] | (regs[tm.REG_DELTA_GAIN] << 16) | (regs[tm.REG_BASELINE_SHIFT] << 24)
+                | (regs[tm.REG_TOUCH_THRESHOLD] << 28) | (int(asleep) << 44) | (int(wake_clear) << 45)
+                | (int(handed) << 46) | (self.raw_index[key] << 48) | (repeat << 56)
+                | (int(model.pm_idle) << 72) | (int(model.pm_wake) << 73) | (int(model.baselines_valid) << 74))
+        self.lines.append(word)
+        self.delta.extend(beat_words(tm.to_unsigned(delta.reshape(tm.NODES), 16)))
+        self.frames += repeat
+        return frame
+
+    def levels(self):
+        return self.model.baselines.reshape(tm.ROWS, tm.COLS).copy()
+
+    def save(self, directory):
+        os.makedirs(directory, exist_ok=True)
+
+        def dump(filename, words, digits):
+            with open(os.path.join(directory, filename), "w") as handle:
+                handle.write(BANNER + "\n")
+                for word in words:
+                    handle.write("%0*x\n" % (digits, word))
+
+        dump("lines.hex", self.lines, 19)
+        dump("raw.hex", self.raw, 16)
+        dump("delta.hex", self.delta, 16)
+        dump("info.hex", [len(self.lines), len(self.raw), len(self.delta), self.frames], 8)
+
+    def summary(self):
+        return "%d segments, %d frames, %d raw frames" % (len(self.lines), self.frames, len(self.raw_index))
+
+
+def beat_words(values):
+    values = np.asarray(values, dtype=np.int64).reshape(tm.NODES)
+    return [sum(int(values[4 * beat + i]) << (16 * i) for i in range(4)) for beat in range(tm.BEATS)]
+
+
+def unit_ingest_touch():
+    case = IngestCase("unit_ingest_touch")
+    rows, cols = np.mgrid[0:tm.ROWS, 0:tm.COLS]
+    level = 1000 + 7 * ((rows * 5 + cols * 3) % 11)
+    case.segment(level, threshold=200, gain=0x10, shift=4, idle=3)
+
+    def raised(nodes, amounts):
+        raw = case.levels()
+        for (row, col), amount in zip(nodes, amounts):
+            raw[row, col] += amount
+        return raw
+
+    # asleep at 0x7FFF, 40 nodes raised by 2,056 to 2,446 (products of 32,767 to 38,981 at gain 0xFF)
+    nodes = block(range(10, 15), range(20, 28))
+    amounts = [2056 + 10 * k for k in range(len(nodes))]
+    raw = raised(nodes, amounts)
+    for _ in range(4):
+        frame = case.segment(raw, asleep=True, threshold=0x7FFF, gain=0xFF)
+        assert not frame["touch"]
+    assert case.model.pm_idle and not case.model.pm_wake
+
+    # products of exactly 32,768 and 32,760 at gain 0x80
+    frame = case.segment(raised([(2, 2), (2, 3)], [4096, 4095]), asleep=True, gain=0x80)
+    assert not frame["touch"] and frame["delta"][2, 2] == 32767 and frame["delta"][2, 3] == 32760
+
+    # asleep at 0x7FFE: 32,766 leaves the block asleep, 32,767 wakes it
+    frame = case.segment(raised([(6, 6)], [32766]), asleep=True, threshold=0x7FFE, gain=0x10)
+    assert not frame["touch"]
+    frame = case.segment(raised([(6, 6), (26, 58)], [32766, 32767]), asleep=True)
+    assert frame["touch"] and case.model.pm_wake
+
+    # awake at 0x7FFF: the idle count rises and the baselines move
+    raw = raised(block(range(20, 25), range(40, 48)), amounts[::-1])
+    for index in range(4):
+        frame = case.segment(raw, wake_clear=index == 0, threshold=0x7FFF, gain=0xFF)
+        assert not frame["touch"]
+    assert case.model.pm_idle
+
+    # awake at 0x7FFE with IDLE_FRAMES 1: the touched node keeps its baseline
+    touch = raised([(16, 33)], [32767])
+    for raw, touched in ((touch, True), (touch, True), (raised([(16, 33)], [0]), False),
+                         (raised([(3, 50)], [32766]), False)):
+        frame = case.segment(raw, threshold=0x7FFE, gain=0x10, idle=1)
+        assert frame["touch"] == touched
+
+    # at 0: a delta of 1 is a touch, 0 and negative deltas are not
+    for raw, touched in ((case.levels(), False), (raised([(9, 9)], [1]), True), (raised([(9, 9)], [1]), True),
+                         (raised([(9, 9), (9, 10)], [0, -3]), False)):
+        frame = case.segment(raw, threshold=0)
+        assert frame["touch"] == touched
+    frame = case.segment(case.levels(), asleep=True)
+    assert not case.model.pm_wake
+    frame = case.segment(raised([(30, 1)], [1]), asleep=True)
+    assert case.model.pm_wake
+    case.segment(case.levels(), wake_clear=True, threshold=200)
+    return case
+
+
+def unit_ingest_idle():
+    """IDLE_FRAMES at 65,535: pm_idle rises at the end of the 65,535th quiet frame and not before."""
+    case = IngestCase("unit_ingest_idle")
+    rows, cols = np.mgrid[0:tm.ROWS, 0:tm.COLS]
+    level = 1500 + 5 * ((rows * 3 + cols * 7) % 13)
+    case.segment(level, threshold=200, gain=0x10, shift=4, idle=0xFFFF)
+    case.segment(level, repeat=0xFFFE)
+    assert not case.model.pm_idle and case.model.idle_count == 0xFFFE
+    case.segment(level)
+    assert case.model.pm_idle and case.model.idle_count == 0xFFFF
+    case.segment(level, repeat=2)
+    assert case.model.idle_count == 0xFFFF
+    touch = case.levels()
+    touch[12, 12] += 800
+    case.segment(touch)
+    assert not case.model.pm_idle and case.model.idle_count == 0
+    case.segment(case.levels(), repeat=2)
+    assert not case.model.pm_idle
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1558,6 +1982,10 @@ CASES = {
     "clock_stop_afe_reset": case_clock_stop_afe_reset,
     "clock_stop_sleep": case_clock_stop_sleep,
     "clock_stop_resets": case_clock_stop_resets,
+    "touch_threshold": case_touch_threshold,
+    "register_limits": case_register_limits,
+    "unit_ingest_touch": unit_ingest_touch,
+    "unit_ingest_idle": unit_ingest_idle,
 }
 
 
@@ -1570,6 +1998,9 @@ def main():
     for name in args.cases:
         case = CASES[name]()
         case.save(os.path.join(args.out, name))
+        if isinstance(case, IngestCase):
+            print("%-13s %s" % (name, case.summary()))
+            continue
         print("%-13s %4d ops %6d afe beats %4d cmd words %4d tracker packets %4d read packets"
               % (name, len(case.ops), len(case.afe), len(case.cmd), case.trk_packets, case.rd_packets))
         if args.verbose:
