@@ -252,3 +252,4 @@ include tools/views.mk
 
 # busy window, its power and drop, and the current profile
 include tools/power_window.mk
+include eco/bench.mk
