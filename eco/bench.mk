@@ -78,20 +78,21 @@ eco_bench_fail:
 
 # IDLE_FRAMES at 65,535 on the unit bench, over 67 million cycles. A copy of the case whose lines
 # set IDLE_FRAMES to 65,534 must then fail, at the 65,534th quiet frame.
-ECO_IDLE_BAD := $(ECO_DIR)/idle_early
+ECO_IDLE := $(ECO_DIR)/idle
+ECO_IDLE_BAD := $(ECO_IDLE)/idle_early
 eco_unit_idle:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_sources ECO_VARIANT=patched
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_sources ECO_VARIANT=patched ECO_DIR=$(ECO_IDLE)
 	@rm -rf $(ECO_IDLE_BAD) && cp -r tests/cases/unit_ingest_idle $(ECO_IDLE_BAD)
 	@sed -i '/^\/\//!s/ffff$$/fffe/' $(ECO_IDLE_BAD)/lines.hex
 	@test $$(grep -c 'fffe$$' $(ECO_IDLE_BAD)/lines.hex) -eq $$(grep -c -v '^//' $(ECO_IDLE_BAD)/lines.hex)
-	@log=$(ECO_DIR)/patched/idle.log; start=$$(date +%s.%N); \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_unit_run ECO_LIST=$(ECO_DIR)/patched/ttp_ingest_tb.f \
+	@log=$(ECO_IDLE)/idle.log; start=$$(date +%s.%N); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_unit_run ECO_LIST=$(ECO_IDLE)/patched/ttp_ingest_tb.f \
 	  ECO_PLUSARGS=+ingest_case=unit_ingest_idle > $$log 2>&1; status=$$?; seconds=$$($(ECO_TIME)); \
 	grep -E '^(unit_ingest_idle|BENCH|ERROR)' $$log | head -5; echo "unit_ingest_idle: $$seconds s"; \
 	test $$status -eq 0 && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log \
 	  && grep -q '^unit_ingest_idle: 65541 frames against the model$$' $$log || exit 1
-	@log=$(ECO_DIR)/patched/idle_early.log; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_unit_run ECO_LIST=$(ECO_DIR)/patched/ttp_ingest_tb.f \
+	@log=$(ECO_IDLE)/idle_early.log; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_unit_run ECO_LIST=$(ECO_IDLE)/patched/ttp_ingest_tb.f \
 	  ECO_PLUSARGS=+ingest_case=../../$(ECO_IDLE_BAD) > $$log 2>&1; \
 	grep -E '^(ERROR|BENCH)' $$log | head -3; \
 	grep -q '^ERROR: ../../$(ECO_IDLE_BAD) line 1 frame 65534: valid 1 pm_wake 0 pm_idle 1, the model gives 1 0 0$$' $$log \

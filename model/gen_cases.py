@@ -1792,9 +1792,9 @@ def case_register_limits():
             frame = case.frame(moved(step))
         beats = [beat >> 60 for last, beat in frame["detail"].beats]
         assert (tm.BEAT_LIFTOFF in beats) == (gate == 0), (gate, beats)
-    case.write(tm.REG_GATE, [tm.RW_DEFAULTS[tm.REG_GATE]])
 
-    # GAIN1 to GAIN8 at both ends, over nine frames so that a track reaches age 8
+    # GAIN1 to GAIN8 at both ends, over nine frames so that a track reaches age 8; the gate stays at
+    # 0xFFFF, because the largest gains overshoot and would otherwise lose the tracks after age 5
     for value in (0, 0xFFFFFFFF):
         case.write(tm.REG_GAIN1, [value] * 8)
         case.frame(from_delta(model, empty))
