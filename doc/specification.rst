@@ -73,6 +73,12 @@ raw value ``x``, gain ``g`` (``DELTA_GAIN``, unsigned Q4.4) and shift ``s``
 saturates to -32,768 and 32,767. The baseline therefore never moves while its
 node is touched, and with ``s = 0`` it follows the raw value exactly.
 
+The compare takes the saturated delta. No delta is above 0x7FFF, so a
+``TOUCH_THRESHOLD`` of 0x7FFF flags no node, even where the scaled value
+before saturation (``(diff * g) >>> 4``) is 32,768 or more. Its baseline
+moves, and a frame with no other touched node adds to the idle count and
+raises no ``pm_wake``. At 0x7FFE only the deltas of 32,767 are touches.
+
 Baseline load after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -843,6 +849,60 @@ instantiated ``ttp_clock_gate``, the others are inferred by synthesis. The
 domain gate's test enable is ``scan_en`` or ``scan_mode``, so the capture
 edge reaches the tracking chains whatever value the enable register and the
 sleep sequence were loaded with.
+
+Register limits
+---------------
+
+Every writable field is run at its smallest and its largest value, and every
+report of these runs is compared with the reference model. Fields whose effect
+shows within a frame or two are set in short top-level testbench runs. The
+largest frame count is run on the ingest unit testbench outside sign-off,
+because 65,535 quiet frames take over 67 million clk_core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - smallest
+     - largest
+     - run
+   * - ``SCRATCH``
+     - 0
+     - 0xFFFF_FFFF
+     - ``register_limits`` (read back)
+   * - ``TOUCH_THRESHOLD``
+     - 0
+     - 0x7FFF
+     - ``touch_threshold``
+   * - ``DELTA_GAIN``, ``BASELINE_SHIFT``
+     - 0
+     - 0xFF, 15
+     - ``register_limits``
+   * - ``IDLE_FRAMES``
+     - 0
+     - 65,535
+     - ``register_limits`` (0), ingest unit testbench (65,535)
+   * - ``FILTER``, each weight and the shift
+     - 0
+     - 15
+     - ``register_limits``
+   * - ``FG_THRESHOLD``, ``PEAK_THRESHOLD``
+     - 0
+     - 0x7FFF
+     - ``register_limits``
+   * - ``CONTACT_MIN_WEIGHT``
+     - 0
+     - 0x7FFFF
+     - ``register_limits``
+   * - ``GATE``
+     - 0
+     - 0xFFFF
+     - ``register_limits``
+   * - ``GAIN1`` to ``GAIN8``, both gains
+     - 0
+     - 0xFFFF
+     - ``register_limits``, nine frames each, so that a track is updated at
+       every age
 
 Timing budgets
 --------------
