@@ -98,6 +98,9 @@ Loaded, the 17 runs took 33.7 to 44.0 s of wall time a pass, so under such a
 load the limit can be missed.
 
 The sign-off bench takes twelve runs at most, and ``design.json`` has twelve.
+A scratch copy of ``design.json`` with the two new plusargs added to its bench
+fails sign-off's design check (``signoff run --only design`` on a scratch
+configuration): ``fail bench/runs: 14 runs (at most 12)``.
 The new runs can therefore go only into an ``[[extra_bench]]`` entry (top
 ``ttp_tb``, ``tb/ttp_tb.sv``, ``+test=touch_threshold`` and
 ``+test=register_limits``). Sign-off runs those in its coverage and mutant
