@@ -76,8 +76,8 @@ Run time
 Sign-off runs the twelve runs of ``design.json`` and, in its coverage and
 mutant checks, the three ``[[extra_bench]]`` runs, and all must stay within
 40 s together. The release 1.4
-sign-off report gives 12.1 s for the twelve. With the machine loaded, five
-passes over all 17 runs gave the two new runs 0.31 to 0.50 times the time of
+sign-off report gives 12.1 s for the twelve. With the machine loaded, six
+passes over all 17 runs gave the two new runs 0.31 to 0.54 times the time of
 the twelve and the three extra runs 0.14 to 0.21 times. Scaled to 12.1 s:
 
 .. list-table::
@@ -90,12 +90,14 @@ the twelve and the three extra runs 0.14 to 0.21 times. Scaled to 12.1 s:
    * - three ``[[extra_bench]]`` runs
      - 1.6 to 2.6 s
    * - ``touch_threshold`` and ``register_limits``
-     - 3.8 to 6.0 s, of which ``register_limits`` takes about three quarters
+     - 3.8 to 6.5 s, of which ``register_limits`` takes about three quarters
    * - all
-     - 17.5 to 20.7 s
+     - 17.5 to 21.2 s
 
-Loaded, the 17 runs took 33.7 to 44.0 s of wall time a pass, so under such a
-load the limit can be missed.
+The last pass, at a load average of about 4, took 25.3 s for all 17 runs
+(twelve 14.8 s, the three extra runs 2.5 s, ``touch_threshold`` 2.1 s and
+``register_limits`` 5.9 s). At a load average of 9 to 10 a pass took 33.7 to
+44.0 s, so under such a load the limit can be missed.
 
 The sign-off bench takes twelve runs at most, and ``design.json`` has twelve.
 A scratch copy of ``design.json`` with the two new plusargs added to its bench
