@@ -1,4 +1,17 @@
 include = ["signoff/ttp_common.toml", "signoff/ttp_taps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/ttp.v"
+def = "build/flow/final/ttp.def"
+gds = "build/flow/final/ttp.gds"
+
+# the clock stop cases beyond the bench's twelve runs
+[[extra_bench]]
+top = "ttp_tb"
+files = ["tb/ttp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=clock_stop_report_held", "+test=clock_stop_afe_reset", "+test=clock_stop_resets"]
 
 # drop analysis: the workload run at the typical corner, each supply fed at its taps
 # The taps are in signoff/ttp_taps.toml, which make tap_sources writes from the layout.

@@ -1,13 +1,7 @@
 include = "signoff/ttp.limits.toml"
-design = "design.json"
 # The mutant check proves some mutants equivalent within a time-out, and on a slower machine two such
 # proofs were left undecided at a patience of 3, so the time-outs get more room.
 patience = 8
-
-[files]
-synth = "build/flow/synth/ttp.v"
-def = "build/flow/final/ttp.def"
-gds = "build/flow/final/ttp.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -27,13 +21,6 @@ sdc = ["constraints/sleep.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# the clock stop cases beyond the bench's twelve runs
-[[extra_bench]]
-top = "ttp_tb"
-files = ["tb/ttp_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=clock_stop_report_held", "+test=clock_stop_afe_reset", "+test=clock_stop_resets"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
