@@ -5,6 +5,7 @@ FLOW_DIR := build/flow
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_DIR ?= tb
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail release_pins pin_moves picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
@@ -58,11 +59,12 @@ $(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/eco/$(TOP).odb
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_SOURCES = --tech $(PLATFORM)/sg13g2.lyt \
+  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach memory,$(MEMORIES),--lef $(KIT)/sg13g2_sram/lef/$(memory).lef --cells $(KIT)/sg13g2_sram/gds/$(memory).gds) \
+  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).def scripts/write_gds.py
-	$(PYTHON_EXE) scripts/write_gds.py $< $@ --tech $(PLATFORM)/sg13g2.lyt \
-	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-	  $(foreach memory,$(MEMORIES),--lef $(KIT)/sg13g2_sram/lef/$(memory).lef --cells $(KIT)/sg13g2_sram/gds/$(memory).gds) \
-	  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+	$(PYTHON_EXE) scripts/write_gds.py $< $@ $(GDS_SOURCES)
 
 # floorplan and scan targets, on the placed design
 check: $(FLOW_DIR)/final/$(TOP).def
