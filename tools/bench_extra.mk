@@ -19,7 +19,7 @@ EXTRA_BUILD = poppy verilate --binary --timing -j $(THREADS) --top-module ttp_tb
   $(RTL_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(RTL_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(RTL_FILES) tb/ttp_tb.sv tb/ttp_tb_sleep_clock.sv $(EXTRA_FILES)
+  $(RTL_FILES) $(BENCH_DIR)/ttp_tb.sv $(BENCH_DIR)/ttp_tb_sleep_clock.sv $(EXTRA_FILES)
 
 .PHONY: bound_sim bound_sim_fail sleep_clock sleep_clock_fail
 
@@ -102,7 +102,7 @@ CLOCK_STOP_CASES ?= clock_stop_first_cycle clock_stop_report_held clock_stop_dro
 
 clock_stop_build:
 	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(CLOCK_STOP_DIR) BOUND_CASES= \
-	  EXTRA_FILES="tb/ttp_tb_clock_stop.sv tb/ttp_tb_gate_terms.sv" > $(CLOCK_STOP_DIR).log 2>&1 || { tail -20 $(CLOCK_STOP_DIR).log; exit 1; }
+	  EXTRA_FILES="$(BENCH_DIR)/ttp_tb_clock_stop.sv $(BENCH_DIR)/ttp_tb_gate_terms.sv" > $(CLOCK_STOP_DIR).log 2>&1 || { tail -20 $(CLOCK_STOP_DIR).log; exit 1; }
 
 clock_stop: clock_stop_build
 	@failed=0; \

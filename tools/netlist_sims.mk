@@ -21,7 +21,7 @@ NETLIST_SIM = poppy sim --threads 1 +define+FUNCTIONAL -nospecify \
 
 SCAN_BENCH = tests/scan/ttp_scan_tb.sv --top ttp_scan_tb +seed=1
 POWER_UP_BENCH = tests/power_up/ttp_power_up_tb.sv --top ttp_power_up_tb +period_ns=6.45
-SLEEP_RUN = tb/ttp_tb.sv tests/sleep/ttp_sleep_tb.sv --top ttp_sleep_tb +period_ns=6.45
+SLEEP_RUN = $(BENCH_DIR)/ttp_tb.sv tests/sleep/ttp_sleep_tb.sv --top ttp_sleep_tb +period_ns=6.45
 SLEEP_BENCH = $(SLEEP_RUN) +test=sleep
 
 .PHONY: netlist_sims scan_sim power_up_sim sleep_sim netlist_sims_fail

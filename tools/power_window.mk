@@ -14,7 +14,7 @@ PROFILE_CORNER := typ_1p20V_25C
 busy_window_bench:
 	@mkdir -p $(BUSY_DIR)
 	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(BUSY_DIR)/bench BOUND_CASES= \
-	  EXTRA_FILES=tb/ttp_tb_busy_window.sv > $(BUSY_DIR)/bench.log 2>&1 || { tail -5 $(BUSY_DIR)/bench.log; exit 1; }
+	  EXTRA_FILES=$(BENCH_DIR)/ttp_tb_busy_window.sv > $(BUSY_DIR)/bench.log 2>&1 || { tail -5 $(BUSY_DIR)/bench.log; exit 1; }
 	@$(BUSY_DIR)/bench/obj/Vttp_tb +test=workload +period_ns=6.45 > $(BUSY_BENCH_LOG) 2>&1; status=$$?; \
 	  grep -E "^BENCH (PASS|FAIL)" $(BUSY_BENCH_LOG); \
 	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(BUSY_BENCH_LOG) && ! grep -q '^BENCH FAIL' $(BUSY_BENCH_LOG)
@@ -49,7 +49,7 @@ PROFILE_SIM = poppy sim --threads 1 +define+FUNCTIONAL -nospecify \
   -v $(PROFILE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   -v $(PROFILE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -v $(PROFILE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(FLOW_DIR)/eco/$(TOP).v tb/ttp_tb.sv tests/power/ttp_profile_tb.sv --top ttp_profile_tb \
+  $(FLOW_DIR)/eco/$(TOP).v $(BENCH_DIR)/ttp_tb.sv tests/power/ttp_profile_tb.sv --top ttp_profile_tb \
   +period_ns=6.45 +test=workload
 PROFILE_LAYOUT ?= $(VIEWS_LAYOUT)
 PROFILE_TIMER = env VIEWS_LAYOUT=$(PROFILE_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) openroad -threads 1 -exit -no_init

@@ -1,21 +1,22 @@
 # unit benches in four states with Poppy, one thread each so that runs repeat exactly
 UNIT_DIR ?= build/unit_sims
-UNIT_BENCHES ?= $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_BENCH_DIR ?= $(BENCH_DIR)/unit
+UNIT_BENCHES ?= $(basename $(notdir $(wildcard $(UNIT_BENCH_DIR)/*_tb.sv)))
 UNIT_PLUSARGS ?=
 
 .PHONY: unit_sims unit_sims_fail
 
 # A bench passes on exit 0 with its BENCH PASS line and no BENCH FAIL line. A bench without its
-# file list (tb/unit/NAME.f), or one that stops or times out, fails.
+# file list (NAME.f beside it), or one that stops or times out, fails.
 unit_sims:
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; \
 	for name in $(UNIT_BENCHES); do \
 	  log=$(UNIT_DIR)/$$name.log; \
-	  if [ ! -f tb/unit/$$name.f ]; then \
-	    printf '%-22s FAIL: no file list tb/unit/%s.f\n' $$name $$name; failed=1; continue; \
+	  if [ ! -f $(UNIT_BENCH_DIR)/$$name.f ]; then \
+	    printf '%-22s FAIL: no file list $(UNIT_BENCH_DIR)/%s.f\n' $$name $$name; failed=1; continue; \
 	  fi; \
-	  timeout 1800 poppy sim --threads 1 --build-threads 1 -f tb/unit/$$name.f --top $$name \
+	  timeout 1800 poppy sim --threads 1 --build-threads 1 -f $(UNIT_BENCH_DIR)/$$name.f --top $$name \
 	    $(UNIT_PLUSARGS) > $$log 2>&1; \
 	  status=$$?; \
 	  result=""; \
