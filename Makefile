@@ -254,3 +254,6 @@ include tools/views.mk
 
 # busy window, its power and drop, and the current profile
 include tools/power_window.mk
+
+# release 1.5 ECO
+include eco/eco.mk
