@@ -13,7 +13,8 @@ ECO_SCRIPTS := $(addprefix $(ECO_SCRIPT_DIR)/,touch_rule.tcl touch_route.tcl spl
 ECO_SPARES := runs/spares_release_1_4.csv
 ECO_LAYOUT_OUTPUTS := $(TOP).odb $(TOP).def $(TOP).v changed_nets.txt spares_used.csv
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts check_record check_record_fail
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts check_record check_record_fail \
+  gds_layer_diff test_gds_layer_diff
 
 eco_sources: $(ECO_DIR)/design.json
 eco_synth: $(ECO_DIR)/synth/$(TOP).v
@@ -107,3 +108,25 @@ check_record_fail:
 	  status=$$?; cat build/check_record/fail.log; \
 	  test $$status -ne 0 && grep -q '^record: FAIL $(TOP)-eco, ' build/check_record/fail.log \
 	  && echo "record: failed as expected without the ECO's rows" || { echo "record: did not fail without the ECO's rows"; exit 1; }
+
+# Layer by layer difference of the release 1.4 GDS and the ECO's, for the mask order. It is a table,
+# not a check.
+GDS_LAYER_TABLE ?= $(ECO_DIR)/gds_layers.rst
+GDS_DIFF_THREADS := 4
+gds_layer_diff: $(ECO_RELEASE)/final/$(TOP).gds $(ECO_LAYOUT_DIR)/$(TOP).gds
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $^ $(GDS_LAYER_TABLE) --threads $(GDS_DIFF_THREADS) \
+	  --first-label "release 1.4" --second-label "release 1.5"
+
+# the table on two small layouts, one with a wire moved, a via added and a label moved, and a cut file
+GDS_DIFF_TEST := build/test_gds_layer_diff
+test_gds_layer_diff:
+	@rm -rf $(GDS_DIFF_TEST) && mkdir -p $(GDS_DIFF_TEST)
+	@$(PYTHON_EXE) tests/gds_layer_diff/cases.py $(GDS_DIFF_TEST)/before.gds $(GDS_DIFF_TEST)/after.gds
+	@$(PYTHON_EXE) scripts/gds_layer_diff.py $(GDS_DIFF_TEST)/before.gds $(GDS_DIFF_TEST)/after.gds $(GDS_DIFF_TEST)/moved.rst
+	@grep -E '^(Metal|Via)' $(GDS_DIFF_TEST)/moved.rst | diff - tests/gds_layer_diff/expected.txt \
+	  && echo "gds diff: the moved wire, added via and moved label are in the table"
+	@$(PYTHON_EXE) scripts/gds_layer_diff.py $(GDS_DIFF_TEST)/before.gds $(GDS_DIFF_TEST)/before.gds $(GDS_DIFF_TEST)/same.rst
+	@! grep -E '^(Metal|Via).* changed$$' $(GDS_DIFF_TEST)/same.rst
+	@head -c 500 $(GDS_DIFF_TEST)/before.gds > $(GDS_DIFF_TEST)/cut.gds
+	@! $(PYTHON_EXE) scripts/gds_layer_diff.py $(GDS_DIFF_TEST)/before.gds $(GDS_DIFF_TEST)/cut.gds $(GDS_DIFF_TEST)/cut.rst
+	@echo "gds diff: failed on the cut file, as expected"
