@@ -184,7 +184,7 @@ test_equivalence: $(FINAL_NETLIST)
 	tests/check_equivalence.sh $(FINAL_NETLIST) $(EQUIVALENCE_DIR)/test
 
 # Continuous integration runs every step, each in order, and fails if any failed.
-CI_STEPS := function unit layout early equivalence equivalence_final check
+CI_STEPS := function unit layout eco early equivalence equivalence_final eco_equivalence_final check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -207,25 +207,43 @@ ci_equivalence_final: equivalence_final
 ci_check: check check_sleep check_taps
 ci_unit: unit_sims
 
-# The whole sign-off: a clean build to GDS, the sign-off command with its record, then the project's
-# own scripts. Every step after the build runs on the layout that the build left, without building it
-# again, and the target fails when any step failed.
+# The whole sign-off of release 1.4 and its ECO: a clean build to GDS, release 1.4's sign-off run in
+# the background while the ECO stage runs, then the ECO's sign-off run beside it. The own scripts run
+# meanwhile, on release 1.4's layout and then on the ECO's. Every step after the build runs on the
+# layouts that the build left, without building them again, and the target fails when any step failed.
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-# The sign-off run keeps 8 cores, so that the checks of the own scripts and one other run fit beside it.
-SIGNOFF_JOBS ?= 8
+# The two sign-off runs keep 6 cores each. The ECO stage runs at the flow's thread count beside the
+# first, and the own scripts take the 3 cores that are left once both run.
+SIGNOFF_JOBS ?= 6
+ECO_SIGNOFF_JOBS ?= 6
+SIGNOFF_SCRIPT_THREADS ?= 3
 SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
   busy_window_check busy_power
+SIGNOFF_LOG := build/signoff_$(TOP).log
+ECO_SIGNOFF_LOG := build/signoff_$(TOP)_eco.log
 signoff:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(ECO_DIR)
 	@passed=0; failed=0; \
 	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
+	finish() { echo "signoff: $$2, log $$3"; tail -3 $$3; \
+	  if wait $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$2 FAILED"; fi; }; \
 	step $(MAKE) --no-print-directory gds; \
-	step signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS); \
+	echo "signoff: signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) in the background"; \
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & release_run=$$!; \
+	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) eco_gds eco_synth; \
+	echo "signoff: signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) in the background"; \
+	signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) $$script; \
+	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  step $(ECO_SCRIPT_MAKE) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
+	done; \
+	finish $$release_run "signoff run signoff/$(TOP).toml --record" $(SIGNOFF_LOG); \
+	finish $$eco_run "signoff run signoff/$(TOP)_eco.toml --record" $(ECO_SIGNOFF_LOG); \
+	step $(MAKE) --no-print-directory check_record; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

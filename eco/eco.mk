@@ -14,7 +14,7 @@ ECO_SPARES := runs/spares_release_1_4.csv
 ECO_LAYOUT_OUTPUTS := $(TOP).odb $(TOP).def $(TOP).v changed_nets.txt spares_used.csv
 
 .PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts check_record check_record_fail \
-  gds_layer_diff test_gds_layer_diff
+  gds_layer_diff test_gds_layer_diff ci_eco ci_eco_equivalence_final
 
 eco_sources: $(ECO_DIR)/design.json
 eco_synth: $(ECO_DIR)/synth/$(TOP).v
@@ -130,3 +130,8 @@ test_gds_layer_diff:
 	@head -c 500 $(GDS_DIFF_TEST)/before.gds > $(GDS_DIFF_TEST)/cut.gds
 	@! $(PYTHON_EXE) scripts/gds_layer_diff.py $(GDS_DIFF_TEST)/before.gds $(GDS_DIFF_TEST)/cut.gds $(GDS_DIFF_TEST)/cut.rst
 	@echo "gds diff: failed on the cut file, as expected"
+
+# continuous integration: the ECO stage with the route check, and its equivalence
+ci_eco: $(ECO_LAYOUT_DIR)/$(TOP).gds $(ECO_FLOW)/linked
+	$(ECO_SCRIPT_MAKE) check_route
+ci_eco_equivalence_final: eco_equivalence_final
