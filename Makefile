@@ -227,8 +227,8 @@ signoff:
 	rm -rf $(FLOW_DIR) $(ECO_DIR)
 	@passed=0; failed=0; \
 	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
-	finish() { echo "signoff: $$2, log $$3"; tail -3 $$3; \
-	  if wait $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$2 FAILED"; fi; }; \
+	finish() { wait $$1; status=$$?; echo "signoff: $$2, log $$3"; tail -3 $$3; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$2 FAILED"; fi; }; \
 	step $(MAKE) --no-print-directory gds; \
 	echo "signoff: signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) in the background"; \
 	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & release_run=$$!; \
