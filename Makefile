@@ -5,6 +5,7 @@ FLOW_DIR := build/flow
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_DIR ?= tb
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail release_pins pin_moves picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
@@ -58,11 +59,12 @@ $(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/eco/$(TOP).odb
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_SOURCES = --tech $(PLATFORM)/sg13g2.lyt \
+  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach memory,$(MEMORIES),--lef $(KIT)/sg13g2_sram/lef/$(memory).lef --cells $(KIT)/sg13g2_sram/gds/$(memory).gds) \
+  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).def scripts/write_gds.py
-	$(PYTHON_EXE) scripts/write_gds.py $< $@ --tech $(PLATFORM)/sg13g2.lyt \
-	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-	  $(foreach memory,$(MEMORIES),--lef $(KIT)/sg13g2_sram/lef/$(memory).lef --cells $(KIT)/sg13g2_sram/gds/$(memory).gds) \
-	  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+	$(PYTHON_EXE) scripts/write_gds.py $< $@ $(GDS_SOURCES)
 
 # floorplan and scan targets, on the placed design
 check: $(FLOW_DIR)/final/$(TOP).def
@@ -182,7 +184,7 @@ test_equivalence: $(FINAL_NETLIST)
 	tests/check_equivalence.sh $(FINAL_NETLIST) $(EQUIVALENCE_DIR)/test
 
 # Continuous integration runs every step, each in order, and fails if any failed.
-CI_STEPS := function unit layout early equivalence equivalence_final check
+CI_STEPS := function unit layout eco early equivalence equivalence_final eco_equivalence_final check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -205,25 +207,43 @@ ci_equivalence_final: equivalence_final
 ci_check: check check_sleep check_taps
 ci_unit: unit_sims
 
-# The whole sign-off: a clean build to GDS, the sign-off command with its record, then the project's
-# own scripts. Every step after the build runs on the layout that the build left, without building it
-# again, and the target fails when any step failed.
+# The whole sign-off of release 1.4 and its ECO: a clean build to GDS, release 1.4's sign-off run in
+# the background while the ECO stage runs, then the ECO's sign-off run beside it. The own scripts run
+# meanwhile, on release 1.4's layout and then on the ECO's. Every step after the build runs on the
+# layouts that the build left, without building them again, and the target fails when any step failed.
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-# The sign-off run keeps 8 cores, so that the checks of the own scripts and one other run fit beside it.
-SIGNOFF_JOBS ?= 8
+# The two sign-off runs keep 6 cores each. The ECO stage runs at the flow's thread count beside the
+# first, and the own scripts take the 3 cores that are left once both run.
+SIGNOFF_JOBS ?= 6
+ECO_SIGNOFF_JOBS ?= 6
+SIGNOFF_SCRIPT_THREADS ?= 3
 SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
   busy_window_check busy_power
+SIGNOFF_LOG := build/signoff_$(TOP).log
+ECO_SIGNOFF_LOG := build/signoff_$(TOP)_eco.log
 signoff:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(ECO_DIR)
 	@passed=0; failed=0; \
 	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
+	finish() { wait $$1; status=$$?; echo "signoff: $$2, log $$3"; tail -3 $$3; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$2 FAILED"; fi; }; \
 	step $(MAKE) --no-print-directory gds; \
-	step signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS); \
+	echo "signoff: signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) in the background"; \
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & release_run=$$!; \
+	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) eco_gds eco_synth; \
+	echo "signoff: signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) in the background"; \
+	signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) $$script; \
+	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  step $(ECO_SCRIPT_MAKE) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
+	done; \
+	finish $$release_run "signoff run signoff/$(TOP).toml --record" $(SIGNOFF_LOG); \
+	finish $$eco_run "signoff run signoff/$(TOP)_eco.toml --record" $(ECO_SIGNOFF_LOG); \
+	step $(MAKE) --no-print-directory check_record; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -252,4 +272,7 @@ include tools/views.mk
 
 # busy window, its power and drop, and the current profile
 include tools/power_window.mk
+
+# release 1.5 ECO: its stage, sign-off inputs and bench cases
+include eco/eco.mk
 include eco/bench.mk
