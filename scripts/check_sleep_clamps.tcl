@@ -50,8 +50,18 @@ set clamps [get_cells -quiet -filter "ref_name == sg13g2_and2_1" {u_clamp_* scan
 # the layout has buffered or cloned the enable, so this count does not depend on the clamps' names. The
 # walk stops at each AND gate, because the gates behind a clamp that qualify its output with the domain
 # gate's enable are data logic, not clamps.
+# An output left open (the register's Q where synthesis uses only Q_N) has no net and is skipped.
+proc output_nets {cells} {
+  set nets {}
+  foreach pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && ![catch {get_full_name $net}]} { lappend nets $net }
+  }
+  return $nets
+}
+
 set register [get_cells -quiet {u_power_ctrl/iso_en_q*}]
-set front [get_nets -quiet -of_objects [get_pins -quiet -of_objects $register -filter "direction == output"]]
+set front [output_nets $register]
 set seen {}
 set controlled {}
 while {[llength $front]} {
@@ -66,7 +76,7 @@ while {[llength $front]} {
         dict set controlled [get_full_name $cell] 1
         continue
       }
-      lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend next {*}[output_nets $cell]
     }
   }
   set front $next
