@@ -3,18 +3,18 @@
 # on the unit bench (eco_unit_idle)
 include tools/eco_bench.mk
 
-ECO_DIR := build/eco_bench
-ECO_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("eco/bench_runs.json"))["plusargs"]))')
+ECO_BENCH_DIR := build/eco_bench
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("eco/bench_runs.json"))["plusargs"]))')
 ECO_FAILING_RUNS := touch_threshold
 ECO_UNIT_CASE := unit_ingest_touch
 ECO_VARIANT ?= patched
-ECO_HERE = $(ECO_DIR)/$(ECO_VARIANT)
+ECO_HERE = $(ECO_BENCH_DIR)/$(ECO_VARIANT)
 
-.PHONY: eco_sources eco_variant eco_bench eco_bench_fail eco_unit_idle
+.PHONY: eco_bench_sources eco_variant eco_bench eco_bench_fail eco_unit_idle
 
 # sources of one variant: the RTL, patched for the ECO or as released, and the ingest unit bench
 # with its added cases
-eco_sources:
+eco_bench_sources:
 	@rm -rf $(ECO_HERE) && mkdir -p $(ECO_HERE)/tb/unit
 	@cp -r rtl $(ECO_HERE)/
 	@if [ $(ECO_VARIANT) = patched ]; then patch -s -p1 -d $(ECO_HERE) < eco/touch_rule.patch; fi
@@ -27,11 +27,11 @@ eco_sources:
 # passes on exit 0 with BENCH PASS and no BENCH FAIL, the unit bench also needs its count of model
 # frames. The target fails only when a build fails.
 ECO_TIME = awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'
-eco_variant: eco_sources
+eco_variant: eco_bench_sources
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_top_build ECO_RTL=$(ECO_HERE) ECO_OBJ=$(ECO_HERE)/obj \
 	  > $(ECO_HERE)/build.log 2>&1 || { tail -20 $(ECO_HERE)/build.log; exit 1; }
 	@: > $(ECO_HERE)/results.txt; \
-	for name in $(ECO_RUNS); do \
+	for name in $(ECO_BENCH_RUNS); do \
 	  log=$(ECO_HERE)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(ECO_HERE)/obj/Vttp_tb +verilator+seed+1 +test=$$name +period_ns=6.45 > $$log 2>&1; status=$$?; \
@@ -58,7 +58,7 @@ eco_unit_run:
 
 eco_bench:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_variant ECO_VARIANT=patched
-	@test $$(grep -c ' pass$$' $(ECO_DIR)/patched/results.txt) -eq $$(echo $(ECO_RUNS) ttp_ingest_tb | wc -w) \
+	@test $$(grep -c ' pass$$' $(ECO_BENCH_DIR)/patched/results.txt) -eq $$(echo $(ECO_BENCH_RUNS) ttp_ingest_tb | wc -w) \
 	  && echo "eco_bench: every run passes on the patched RTL" \
 	  || { echo "eco_bench: a run failed on the patched RTL"; exit 1; }
 
@@ -68,20 +68,20 @@ eco_bench_fail:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_variant ECO_VARIANT=release
 	@failed=0; \
 	for name in $(ECO_FAILING_RUNS); do \
-	  grep -q "^$$name .* FAIL: BENCH FAIL" $(ECO_DIR)/release/results.txt || { echo "$$name did not fail on the release 1.4 RTL"; failed=1; }; \
+	  grep -q "^$$name .* FAIL: BENCH FAIL" $(ECO_BENCH_DIR)/release/results.txt || { echo "$$name did not fail on the release 1.4 RTL"; failed=1; }; \
 	done; \
-	grep -q '^ttp_ingest_tb .* FAIL: ' $(ECO_DIR)/release/results.txt \
-	  && grep -q '^ERROR: $(ECO_UNIT_CASE) line ' $(ECO_DIR)/release/ttp_ingest_tb.log \
+	grep -q '^ttp_ingest_tb .* FAIL: ' $(ECO_BENCH_DIR)/release/results.txt \
+	  && grep -q '^ERROR: $(ECO_UNIT_CASE) line ' $(ECO_BENCH_DIR)/release/ttp_ingest_tb.log \
 	  || { echo "the unit bench's touch cases did not fail on the release 1.4 RTL"; failed=1; }; \
-	grep '^ERROR: $(ECO_UNIT_CASE) line ' $(ECO_DIR)/release/ttp_ingest_tb.log | head -8; \
+	grep '^ERROR: $(ECO_UNIT_CASE) line ' $(ECO_BENCH_DIR)/release/ttp_ingest_tb.log | head -8; \
 	test $$failed -eq 0 && echo "eco_bench_fail: the new cases fail on the release 1.4 RTL"
 
 # IDLE_FRAMES at 65,535 on the unit bench, over 67 million cycles. A copy of the case whose lines
 # set IDLE_FRAMES to 65,534 must then fail, at the 65,534th quiet frame.
-ECO_IDLE := $(ECO_DIR)/idle
+ECO_IDLE := $(ECO_BENCH_DIR)/idle
 ECO_IDLE_BAD := $(ECO_IDLE)/idle_early
 eco_unit_idle:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_sources ECO_VARIANT=patched ECO_DIR=$(ECO_IDLE)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_bench_sources ECO_VARIANT=patched ECO_BENCH_DIR=$(ECO_IDLE)
 	@rm -rf $(ECO_IDLE_BAD) && cp -r tests/cases/unit_ingest_idle $(ECO_IDLE_BAD)
 	@sed -i '/^\/\//!s/ffff$$/fffe/' $(ECO_IDLE_BAD)/lines.hex
 	@test $$(grep -c 'fffe$$' $(ECO_IDLE_BAD)/lines.hex) -eq $$(grep -c -v '^//' $(ECO_IDLE_BAD)/lines.hex)

@@ -7,13 +7,13 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_RELEASE ?= $(FLOW_DIR)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_SCRIPT_DIR ?= eco
-ECO_PATCHES ?= $(addprefix $(ECO_SCRIPT_DIR)/,touch_rule.patch bench_cases.patch ingest_bench_cases.patch)
+ECO_PATCHES ?= $(addprefix $(ECO_SCRIPT_DIR)/,touch_rule.patch ingest_bench_cases.patch)
 ECO_RUNS ?= $(ECO_SCRIPT_DIR)/bench_runs.json
 ECO_SCRIPTS := $(addprefix $(ECO_SCRIPT_DIR)/,touch_rule.tcl touch_route.tcl splice_def.py touch_final.tcl)
 ECO_SPARES := runs/spares_release_1_4.csv
-ECO_LAYOUT_OUTPUTS := $(TOP).odb $(TOP).def $(TOP).v changed_nets.txt spares_used.csv
+ECO_LAYOUT_OUTPUTS := $(TOP).odb $(TOP).def $(TOP).v changed_nets.txt kept_nets.txt spares_used.csv
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts check_record check_record_fail \
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts eco_script check_record check_record_fail \
   gds_layer_diff test_gds_layer_diff ci_eco ci_eco_equivalence_final
 
 eco_sources: $(ECO_DIR)/design.json
@@ -57,9 +57,11 @@ $(ECO_LAYOUT_DIR)/inputs: $(ECO_RELEASE)/eco/$(TOP).odb $(ECO_SPARES) $(ECO_SCRI
 $(ECO_LAYOUT_DIR)/$(TOP).odb: $(ECO_LAYOUT_DIR)/inputs
 	rm -f $(addprefix $(@D)/,$(ECO_LAYOUT_OUTPUTS))
 	ECO_DIR=$(@D) $(LAYOUT) $(ECO_SCRIPT_DIR)/touch_rule.tcl > $(@D)/touch_rule.log 2>&1 || { tail -20 $(@D)/touch_rule.log; exit 1; }
-	ECO_DIR=$(@D) $(LAYOUT) $(ECO_SCRIPT_DIR)/touch_route.tcl > $(@D)/touch_route.log 2>&1 || { tail -20 $(@D)/touch_route.log; exit 1; }
-	python3 $(ECO_SCRIPT_DIR)/splice_def.py $(@D)/patched.def $(@D)/scratch.def $(@D)/changed_nets.txt $(@D)/$(TOP).def \
+	python3 $(ECO_SCRIPT_DIR)/splice_def.py hold $(@D)/patched.def $(@D)/kept_nets.txt $(@D)/scratch.in.def \
 	  > $(@D)/splice.log 2>&1 || { tail -20 $(@D)/splice.log; exit 1; }
+	ECO_DIR=$(@D) $(LAYOUT) $(ECO_SCRIPT_DIR)/touch_route.tcl > $(@D)/touch_route.log 2>&1 || { tail -20 $(@D)/touch_route.log; exit 1; }
+	python3 $(ECO_SCRIPT_DIR)/splice_def.py splice $(@D)/patched.def $(@D)/scratch.def $(@D)/changed_nets.txt \
+	  $(@D)/kept_nets.txt $(@D)/$(TOP).def >> $(@D)/splice.log 2>&1 || { tail -20 $(@D)/splice.log; exit 1; }
 	ECO_DIR=$(@D) $(LAYOUT) $(ECO_SCRIPT_DIR)/touch_final.tcl > $(@D)/touch_final.log 2>&1 || { tail -20 $(@D)/touch_final.log; exit 1; }
 	@for file in $(ECO_LAYOUT_OUTPUTS); do \
 	  test -s $(@D)/$$file || { echo "eco layout: $(@D)/$$file is missing or empty"; exit 1; }; done
@@ -135,3 +137,7 @@ test_gds_layer_diff:
 ci_eco: $(ECO_LAYOUT_DIR)/$(TOP).gds $(ECO_FLOW)/linked
 	$(ECO_SCRIPT_MAKE) check_route
 ci_eco_equivalence_final: eco_equivalence_final
+
+# one own script on the ECO, for example make eco_script SCRIPT=check_sleep
+eco_script: $(ECO_FLOW)/linked
+	$(ECO_SCRIPT_MAKE) $(SCRIPT)

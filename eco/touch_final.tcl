@@ -8,10 +8,28 @@ set_parasitics
 
 # the router's own view of the spliced layout
 # No diode can be added in a metal-only change, so an antenna fault stops the stage. The routing
-# session's report holds the router's violations between the new wires and every held one.
+# session's report holds the router's violations between the new wires and every held one. Those on
+# Via4 and Metal5 come from the blockage of that session, which lies on every wire there, and are left
+# out, since the fix adds nothing on those layers and their wires are release 1.4's.
 set antenna_faults [check_antennas -report_file $eco_dir/antenna.rpt]
 puts "eco: $antenna_faults antenna violations"
-file copy -force $eco_dir/scratch_drc.rpt $eco_dir/drc.rpt
+set report [open $eco_dir/scratch_drc.rpt]
+set entries [regexp -all -inline -line {^violation type:.*\n(?:\t.*\n)*} [read $report]]
+close $report
+set kept {}
+set left_out 0
+foreach entry $entries {
+  if {![regexp {on Layer (\S+)} $entry -> layer]} { error "eco: router violation without a layer: $entry" }
+  if {$layer in {Via4 Metal5}} {
+    incr left_out
+  } else {
+    lappend kept $entry
+  }
+}
+set report [open $eco_dir/drc.rpt w]
+puts -nonewline $report [join $kept ""]
+close $report
+puts "eco: [llength $kept] router violations on Metal4 and below, $left_out on Via4 and Metal5 left out"
 
 write_db $eco_dir/ttp.odb
 write_verilog $eco_dir/ttp.v

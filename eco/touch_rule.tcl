@@ -77,7 +77,10 @@ proc take_spare {masters points purpose} {
 }
 
 # Marks are cleared on the spare and on the tie nets of its inputs only. Every other spare keeps them.
+# A net that loses a pin is routed again whole, and one that only gains pins keeps its wires.
 set changed {}
+set losing {}
+set gained {}
 proc free_inputs {inst {pins ""}} {
   $inst setDoNotTouch 0
   puts "eco: dont_touch cleared on [$inst getName]"
@@ -91,6 +94,7 @@ proc free_inputs {inst {pins ""}} {
       puts "eco: dont_touch cleared on [$net getName]"
     }
     lappend ::changed $net
+    lappend ::losing $net
     $iterm disconnect
   }
 }
@@ -107,6 +111,7 @@ proc join_net {name inst pin} {
 
 proc join_existing {net inst pin} {
   lappend ::changed $net
+  lappend ::gained [list $net $inst $pin]
   [$inst findITerm $pin] connect $net
 }
 
@@ -120,34 +125,67 @@ proc take_nand {points purpose} {
   return [concat $cell $pins]
 }
 
+# Release 1.4's wiring on Metal5 and the layers above stays as it is, so a net that loses a pin must
+# have none there.
+proc upper_wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [[$via getTopLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {Metal1 Metal2 Metal3 Metal4}} { return 1 }
+  }
+  return 0
+}
+
 # gate of each node
 # touched = ~nand(flag, below_max): a NAND2 and an inverter, in the group that adds the least wire
-# between the flag's driver and the register, so that the inverter drives the wire back.
+# between the flag's driver and its load, so that the inverter drives the wire on. Where the flag's
+# net to the register runs on Metal5, the gate goes ahead of the buffer that drives that net.
 set gates {}
 foreach node {0 1 2 3} flop $touch_flops {
-  set data [$flop findITerm D]
-  set flag [$data getNet]
-  set driver [lindex [lmap iterm [$flag getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
-  lassign [take_nand [list [middle $driver] [middle $flop]] "flag of node $node gated"] gate in_a in_b out
-  set inverter [take_spare sg13g2_inv_1 [list [middle $gate] [middle $flop]] "flag of node $node restored"]
+  set sink [$flop findITerm D]
+  set flag [$sink getNet]
+  while 1 {
+    set drivers [lmap iterm [$flag getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+    set driver [[lindex $drivers 0] getInst]
+    if {![upper_wiring $flag]} break
+    if {[llength $drivers] != 1 || [$flag getITermCount] != 2 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "eco: the flag of node $node runs on Metal5 in [$flag getName], with no buffer ahead of it"
+    }
+    puts "eco: [$flag getName] runs on Metal5, node $node is gated ahead of [$driver getName]"
+    set sink [$driver findITerm A]
+    set flag [$sink getNet]
+  }
+  set load [$sink getInst]
+  lassign [take_nand [list [middle $driver] [middle $load]] "flag of node $node gated"] gate in_a in_b out
+  set inverter [take_spare sg13g2_inv_1 [list [middle $gate] [middle $load]] "flag of node $node restored"]
   free_inputs $inverter
   join_existing $flag $gate $in_a
   join_net eco_touch_gated_n_$node $gate $out
   join_net eco_touch_gated_n_$node $inverter A
   lappend changed $flag
-  $data disconnect
+  lappend losing $flag
+  $sink disconnect
   join_net eco_touch_gated_$node $inverter Y
-  join_net eco_touch_gated_$node $flop D
+  join_net eco_touch_gated_$node $load [[$sink getMTerm] getName]
   lappend gates [list $gate $in_b]
 }
 
-# The detect converges on the middle of the node gates, so each level after the first is also drawn
-# toward that point, and the flag's way out to the gates is shortest.
-set target [list 0 0]
-foreach entry $gates {
-  lassign [middle [lindex $entry 0]] x y
-  set target [list [expr {[lindex $target 0] + $x / 4}] [expr {[lindex $target 1] + $y / 4}]]
-}
+# The detect converges on the middle of the node gates' span, so each level after the first is also
+# drawn toward that point, and the flag's longest way out to a gate is shortest.
+set xs [lmap entry $gates { lindex [middle [lindex $entry 0]] 0 }]
+set ys [lmap entry $gates { lindex [middle [lindex $entry 0]] 1 }]
+set target [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 
 # all-ones detect of the threshold
 # The AND of the 15 bits does not care how they are paired, so the bit farthest from the others goes
@@ -264,16 +302,28 @@ foreach entry $gates {
   }
 }
 
-# changed nets lose their wires
-# The router lays them again in a session of their own, and every other wire stays as release 1.4
-# signed it off.
+# changed nets
+# A net that loses a pin loses its wires, and the router lays them again in a session of its own.
+# A net that only gains pins keeps its wires and gets a branch. Every other wire stays as release
+# 1.4 signed it off.
 set changed [lsort -unique $changed]
+set losing [lsort -unique $losing]
 set names [open $eco_dir/changed_nets.txt w]
+set kept [open $eco_dir/kept_nets.txt w]
 foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   puts $names [$net getName]
+  if {[$net getWire] eq "NULL"} continue
+  if {$net in $losing} {
+    if {[upper_wiring $net]} { error "eco: [$net getName] loses a pin and has wiring on Metal5" }
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    foreach entry $gained {
+      lassign $entry gained_net inst pin
+      if {$gained_net eq $net} { puts $kept "[$net getName] [$inst getName] $pin" }
+    }
+  }
 }
-close $names
+close $kept
 puts "eco: [llength $changed] changed nets, [llength $used] spare cells used"
 
 set record [open $eco_dir/spares_used.csv w]

@@ -29,7 +29,7 @@ workload = "test=workload"
 start = "build/flow/final/ttp.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.5 changes the touch rule by a metal-only ECO on the release 1.4 routed database, with spare cells of the strip rewired on Metal1 to Metal4, so the base layers, placement, clock trees, pins and outline stay as released and the upper metal masks are reused"
+reason = "release 1.5 changes the touch rule by a metal-only ECO on the release 1.4 routed database, with spare cells of the strip rewired on Metal4 and below, so the base layers, placement, clock trees, pins and outline stay as released and the upper metal masks are reused"
 
 [[goal]]
 figure = "cells_added"
@@ -51,12 +51,13 @@ figure = "cells_moved"
 min = 0
 max = 0
 
-# The bounds stand at 0 until the ECO is routed. They are then set to the count of nets in
-# build/eco/layout/changed_nets.txt.
+# the 68 nets of build/eco/layout/changed_nets.txt: 29 new, 20 tie nets that lose the used spares'
+# inputs, 4 touch flags routed again, and the 15 threshold register outputs, which keep their wires
+# and gain a branch each
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 68
+max = 68
 
 # project goal of release 1.2, as in ttp.toml
 [[goal]]
