@@ -208,19 +208,22 @@ ci_check: check check_sleep check_taps
 ci_unit: unit_sims
 
 # The whole sign-off of release 1.4 and its ECO: a clean build to GDS, release 1.4's sign-off run in
-# the background while the ECO stage runs, then the ECO's sign-off run beside it. The own scripts run
-# meanwhile, on release 1.4's layout and then on the ECO's. Every step after the build runs on the
-# layouts that the build left, without building them again, and the target fails when any step failed.
+# the background, the ECO stage and the own scripts on release 1.4 beside it, then the ECO's sign-off
+# run and the own scripts on the ECO. Every step after the build runs on the layouts that the build
+# left, without building them again, and the target fails when any step failed.
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-# The two sign-off runs keep 6 cores each. The ECO stage runs at the flow's thread count beside the
-# first, and the own scripts take the 3 cores that are left once both run.
+# The kit's DRC runs in nine parts of up to 8.7 GB each, most of them in the first 45 minutes of a
+# run, so the ECO's run starts that long after release 1.4's, and with fewer jobs, to keep the two
+# runs' DRC apart in memory (47 GB). The own scripts take the cores that are left.
 SIGNOFF_JOBS ?= 6
-ECO_SIGNOFF_JOBS ?= 6
+ECO_SIGNOFF_JOBS ?= 5
+ECO_SIGNOFF_DELAY ?= 2700
 SIGNOFF_SCRIPT_THREADS ?= 3
 SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
   busy_window_check busy_power
+ECO_ONLY_SCRIPTS := eco_netlist_cases
 SIGNOFF_LOG := build/signoff_$(TOP).log
 ECO_SIGNOFF_LOG := build/signoff_$(TOP)_eco.log
 signoff:
@@ -231,16 +234,20 @@ signoff:
 	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$2 FAILED"; fi; }; \
 	step $(MAKE) --no-print-directory gds; \
 	echo "signoff: signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) in the background"; \
+	started=$$(date +%s); \
 	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & release_run=$$!; \
 	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) eco_gds eco_synth; \
-	echo "signoff: signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) in the background"; \
-	signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
-	for script in $(SIGNOFF_SCRIPTS); do \
+	wait_s=$$(( $(ECO_SIGNOFF_DELAY) - $$(date +%s) + started )); \
+	if [ $$wait_s -gt 0 ]; then echo "signoff: the ECO's run waits $$wait_s s"; sleep $$wait_s; fi; \
+	echo "signoff: signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) in the background"; \
+	signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
+	for script in $(SIGNOFF_SCRIPTS) $(ECO_ONLY_SCRIPTS); do \
 	  step $(ECO_SCRIPT_MAKE) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
+	step $(MAKE) --no-print-directory eco_bench; \
 	finish $$release_run "signoff run signoff/$(TOP).toml --record" $(SIGNOFF_LOG); \
 	finish $$eco_run "signoff run signoff/$(TOP)_eco.toml --record" $(ECO_SIGNOFF_LOG); \
 	step $(MAKE) --no-print-directory check_record; \

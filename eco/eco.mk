@@ -88,7 +88,7 @@ ECO_SCRIPT_MAKE = $(MAKE) --no-print-directory $(ECO_BUILT:%=-o %) $(ECO_SCRIPT_
 
 eco_scripts: $(ECO_FLOW)/linked
 	@passed=0; failed=0; \
-	for script in $(SIGNOFF_SCRIPTS); do \
+	for script in $(SIGNOFF_SCRIPTS) $(ECO_ONLY_SCRIPTS); do \
 	  echo "eco: $$script"; \
 	  if $(ECO_SCRIPT_MAKE) $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "eco: $$script FAILED"; fi; \
 	done; \
