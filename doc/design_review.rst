@@ -14,7 +14,10 @@ four more (R5). The tracking clock stop of release 1.2 was worked through the
 whole plan from the requirements before its RTL, and gave four more (R6).
 The base layers of release 1.3 (decap, spare cells and the drop at a busy
 window) were worked through the plan the same way and gave five more (R7).
-The smaller outline of release 1.4 gave three more (R8).
+The smaller outline of release 1.4 gave three more (R8). A reading of the
+release 1.4 RTL against the interface and the specification found the touch
+rule defect (R9-1), and the metal-only ECO that fixes it gave four more
+(R9-2 to R9-5).
 Each finding below is given with its failing case, its severity, the fix
 that was taken into the specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
@@ -452,3 +455,68 @@ listed in ``signoff/pending`` and in the README.
        is frozen only when its own run puts both regions in their bands.
      - the built outlines table of ``runs/outline.rst`` (6,443 x 543 built at
        8 threads, 61.10% and 61.93%) and ``make check`` on the release build
+   * - R9-1
+     - ``TOUCH_THRESHOLD`` = 0x7FFF, ``DELTA_GAIN`` = 0xFF, block asleep with
+       valid baselines, 40 nodes raised by about 2,100 counts. The specified
+       rule compares the saturated delta, which is never above 0x7FFF, so no
+       node is touched. Ingest of release 1.4 compares the scaled value
+       before saturation (32,768 or more), raises ``pm_wake`` on the first
+       frame, keeps the baselines, and its later delta beats leave the
+       model's.
+     - high
+     - A node is touched only while the threshold is below 0x7FFF, which
+       equals the compare of the saturated delta. Release 1.5 makes the
+       change by a metal-only ECO with strip spares, ahead of the
+       ``touched7_q`` registers (``eco/touch_rule.patch``).
+     - bench run ``touch_threshold`` and the ingest unit bench's
+       ``unit_ingest_touch`` cases, which fail on the release 1.4 RTL and
+       netlists and pass on the patched RTL, the ECO's synthesized and
+       routed netlists (``make eco_bench_fail``, ``eco_bench``,
+       ``eco_netlist_cases``), and equivalence of the ECO's routed netlist
+       with the patched RTL
+   * - R9-2
+     - The fix's nets routed on the whole release 1.4 database: the router
+       also moves neighbouring nets and clock trunks, whatever their wire
+       type or marks, so more masks change and the tracking clock's skew
+       can move.
+     - high
+     - The changed nets are routed in a session of their own, in which
+       every other net is special wiring, and their wiring is spliced back
+       into the patched DEF. A net that only gains pins keeps its wires,
+       those on Metal5 included, as fixed wiring and gets a branch on Metal4
+       and below. Via4 and Metal5 are blocked in that session.
+     - ``ttp-eco``'s frozen items (base layers, placement, clock tree, and the
+       layers from Via4 up) and its ``nets_rerouted`` goal, and the table of
+       changed mask layers in the integration notes
+   * - R9-3
+     - A gate ahead of ``touched7_q`` passes a test of one gate and one
+       150 um wire, about 0.34 ns, while the flag goes out to a spare group
+       and back through two cells, about 0.65 ns. An endpoint with 0.5 ns of
+       slack ends 0.15 ns negative.
+     - medium
+     - The detour is budgeted at 0.8 ns before the derate, ahead of the
+       register and after it alike. The ``touched7_q`` endpoints of release
+       1.4 have 1.157 to 1.637 ns at the slow corner, so the gate goes ahead
+       of the register, and the choice is timed on sign-off's parasitics
+       before the release run.
+     - endpoint slacks before and after the trial ECO in
+       ``runs/eco_touch_1_5.rst``, and setup in every mode in ``ttp-eco``'s
+       sign-off
+   * - R9-4
+     - ``IDLE_FRAMES`` = 65,535 needs over 67 million cycles before
+       ``pm_idle`` rises, against the 40 s that sign-off gives all bench runs.
+     - medium
+     - The short run ``register_limits`` sets every field whose effect shows
+       within a frame or two. The largest frame counts run on the ingest
+       unit bench outside sign-off, and the specification (Register limits)
+       says which run sets each field.
+     - bench run ``register_limits`` and ``make eco_unit_idle``
+       (``runs/eco_bench_1_5.rst``)
+   * - R9-5
+     - The spare gates carry ``dont_touch`` on the instances as well as on
+       their tie nets, and the database refuses to connect or disconnect a
+       pin of such an instance.
+     - low
+     - The ECO script clears the mark on the spares it uses and on their
+       tie nets only, and logs each one.
+     - the ECO stage's log (``touch_rule.log``) and ``ttp-eco``'s frozen items

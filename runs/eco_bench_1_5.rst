@@ -41,7 +41,7 @@ Results
        fails at frame 65,534
 
 ``make eco_bench`` took 13.3 s, ``make eco_bench_fail`` 11.3 s and
-``make eco_unit_idle`` 42.5 s, all with the build. Another session loaded the
+``make eco_unit_idle`` 42.5 s, all with the build. Other runs loaded the
 machine meanwhile (load average 9 to 10 on 15 cores), so these times are long.
 
 On the release 1.4 RTL the top-level run stops at its first check:
