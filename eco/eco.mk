@@ -13,7 +13,7 @@ ECO_SCRIPTS := $(addprefix $(ECO_SCRIPT_DIR)/,touch_rule.tcl touch_route.tcl spl
 ECO_SPARES := runs/spares_release_1_4.csv
 ECO_LAYOUT_OUTPUTS := $(TOP).odb $(TOP).def $(TOP).v changed_nets.txt kept_nets.txt spares_used.csv
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts eco_script check_record check_record_fail \
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts eco_script eco_slack eco_views check_record check_record_fail \
   gds_layer_diff test_gds_layer_diff ci_eco ci_eco_equivalence_final
 
 eco_sources: $(ECO_DIR)/design.json
@@ -141,3 +141,17 @@ ci_eco_equivalence_final: eco_equivalence_final
 # one own script on the ECO, for example make eco_script SCRIPT=check_sleep
 eco_script: $(ECO_FLOW)/linked
 	$(ECO_SCRIPT_MAKE) $(SCRIPT)
+
+# setup slack of the touch registers, ahead of them and after them, on sign-off's nominal extraction
+# of a layout, by default the ECO's
+SLACK_DB ?= $(ECO_LAYOUT_DIR)/$(TOP).odb
+SLACK_SPEF ?= build/signoff/$(TOP)-eco/parasitics/typ_1p20V_25C.spef
+eco_slack:
+	@test -f $(SLACK_SPEF) || { echo "eco slack: no $(SLACK_SPEF), run sign-off first"; exit 1; }
+	@SLACK_DB=$(SLACK_DB) SLACK_SPEF=$(SLACK_SPEF) $(LAYOUT) eco/touch_slack.tcl > $(ECO_DIR)/slack.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/slack.log; exit 1; }
+	@grep -E '^(touch slack|worst)' $(ECO_DIR)/slack.log
+
+# hand-off views of the ECO's layout, in a folder of their own
+eco_views: $(ECO_FLOW)/linked
+	$(ECO_SCRIPT_MAKE) views VIEWS_DIR=$(ECO_DIR)/views
