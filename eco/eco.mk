@@ -13,7 +13,7 @@ ECO_SCRIPTS := $(addprefix $(ECO_SCRIPT_DIR)/,touch_rule.tcl touch_route.tcl spl
 ECO_SPARES := runs/spares_release_1_4.csv
 ECO_LAYOUT_OUTPUTS := $(TOP).odb $(TOP).def $(TOP).v changed_nets.txt kept_nets.txt spares_used.csv
 
-.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts eco_script eco_slack eco_views check_record check_record_fail \
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_equivalence_final eco_scripts eco_script eco_slack eco_views compare_views test_compare_views check_record check_record_fail \
   gds_layer_diff test_gds_layer_diff ci_eco ci_eco_equivalence_final
 
 eco_sources: $(ECO_DIR)/design.json
@@ -155,3 +155,29 @@ eco_slack:
 # hand-off views of the ECO's layout, in a folder of their own
 eco_views: $(ECO_FLOW)/linked
 	$(ECO_SCRIPT_MAKE) views VIEWS_DIR=$(ECO_DIR)/views
+
+# The views that chip integration must see unchanged: abstract, pins, UPF and port budgets by mode
+# equal, and every port's timing arcs within 5 ps at each corner. The new wires of the ECO lie beside
+# some port paths in the strip and move their arcs by a few picoseconds, against budgets of tenths of
+# a nanosecond.
+VIEWS_RELEASE_DIR ?= build/views
+compare_views:
+	python3 scripts/compare_views.py $(VIEWS_RELEASE_DIR) $(ECO_DIR)/views --same $(TOP).lef pins.csv $(TOP)_flat.upf \
+	  --sdc $(VIEWS_MODES:%=$(TOP)_%.sdc) --arcs $(VIEWS_CORNERS:%=$(TOP)_%.lib) --tolerance 0.005
+
+# the comparison seen to fail on a copy of the ECO's views with one pin moved and one arc 6 ps late
+VIEWS_TEST := build/test_compare_views
+test_compare_views:
+	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)/views
+	@cp $(ECO_DIR)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP)_flat.upf $(ECO_DIR)/views/*.sdc $(ECO_DIR)/views/*.lib $(VIEWS_TEST)/views/
+	@awk -F, 'NR == 3 { $$6 = sprintf("%.3f", $$6 + 0.48) } 1' OFS=, $(ECO_DIR)/views/pins.csv > $(VIEWS_TEST)/views/pins.csv
+	@python3 -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); \
+	  m = re.search(r"values\(\"([0-9.]+)", t); t = t[:m.start(1)] + "%.5f" % (float(m.group(1)) + 0.006) + t[m.end(1):]; \
+	  open(p, "w").write(t)' $(VIEWS_TEST)/views/$(TOP)_slow_1p08V_125C.lib
+	@python3 scripts/compare_views.py $(VIEWS_RELEASE_DIR) $(VIEWS_TEST)/views --same pins.csv \
+	  --arcs $(TOP)_slow_1p08V_125C.lib --tolerance 0.005 > $(VIEWS_TEST)/compare.log 2>&1; status=$$?; \
+	  cat $(VIEWS_TEST)/compare.log; \
+	  test $$status -ne 0 && grep -q '^views: FAIL differs pins.csv' $(VIEWS_TEST)/compare.log \
+	  && grep -q '^views: FAIL arcs $(TOP)_slow_1p08V_125C.lib' $(VIEWS_TEST)/compare.log \
+	  && echo "views: the comparison failed on the moved pin and the late arc, as expected" \
+	  || { echo "views: the comparison did not fail as expected"; exit 1; }
