@@ -41,6 +41,30 @@ the sleep handshake are those of release 1.3. What changes for the chip:
   net is marked dont_touch, which must be cleared before a pin is taken
   off it, and a later metal change uses a spare of its own domain only.
 
+Release 1.5 changes the touch rule and nothing else that the chip sees at
+its ports. Release 1.4 flags a node as touched when its scaled value before
+saturation is above ``TOUCH_THRESHOLD``, so a threshold of 0x7FFF, which the
+specification gives as "no node touched", still raises ``pm_wake`` while
+asleep and freezes baselines on large rises. Release 1.5 flags no node at
+0x7FFF (specification, Ingest, Baseline and delta). The change is a
+metal-only ECO on the release 1.4 routed database with 29 spare cells of the
+strip (``runs/eco_touch_1_5.rst``):
+
+- The base layers are those of release 1.4. The GDS files differ on Via1,
+  Metal2, Via2, Metal3, Via3 and Metal4 only, as the table below gives, so
+  those six masks are new and every other mask is reused.
+- The LEF, pin table, UPF and port budgets of the views are those of release
+  1.4 (``make compare_views``). The port timing arcs of the models move by at
+  most 2.96 ps (``scan_in[2]``, slow corner), 1.72 ps typical and 0.97 ps
+  fast, because the new wires lie beside some port paths in the strip. The
+  constraints by mode name another reference register for the port budgets,
+  the one nearest the mean clock arrival, with the same budgets.
+- The taps, the outline, the clock trees and the placement are unchanged,
+  and the insertion delays, power and drop figures below stand.
+- The GDS, the netlists, the SPEF and the timing models are new.
+
+.. include:: gds_layers_1_5.rst
+
 Views
 -----
 
