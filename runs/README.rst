@@ -499,3 +499,26 @@ marks a figure not measured.
      - 4
      - 0
      - 2,598,000 (cells at sign-off)
+   * - ``eco_touch_1_5.rst``, touch rule ECO, the 64 changed nets routed
+       again whole on Metal2 to Metal4
+     - patched RTL, 29 spare cells rewired (``18f426e``)
+     - ECO on the routed release 1.4 database, extracted wires; ``ttp-eco``
+       frozen check failed on Via4 and Metal5 (13 nets lost their Metal5
+       wires)
+     - 0.569
+     - 0
+     - 0.070
+     - -
+     - 0
+     - -
+   * - ``eco_touch_1_5.rst``, register outputs kept as fixed wiring with a
+       branch each, Via4 and Metal5 blocked; 68 changed nets
+     - patched RTL, 29 spare cells rewired (``fa0780d``)
+     - ECO on the routed release 1.4 database; ``ttp-eco`` frozen 13 of 13
+       and timing trial 60 of 60 slack items on sign-off's extraction
+     - 0.560
+     - 0
+     - 0.069
+     - -
+     - 0
+     - -
