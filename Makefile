@@ -207,22 +207,23 @@ ci_equivalence_final: equivalence_final
 ci_check: check check_sleep check_taps
 ci_unit: unit_sims
 
-# The whole sign-off of release 1.4 and its ECO: a clean build to GDS, release 1.4's sign-off run in
-# the background, the ECO stage and the own scripts on release 1.4 beside it, then the ECO's sign-off
-# run and the own scripts on the ECO. Every step after the build runs on the layouts that the build
-# left, without building them again, and the target fails when any step failed.
+# The whole sign-off of release 1.4 and its ECO: a clean build to GDS and the ECO stage, release 1.4's
+# sign-off run with the own scripts of both layouts beside it, then the ECO's sign-off run. Every
+# step after the build runs on the layouts that the build left, without building them again, and the
+# target fails when any step failed.
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
-# The kit's DRC runs in nine parts of up to 8.7 GB each, most of them in the first 45 minutes of a
-# run, so the ECO's run starts that long after release 1.4's, and with fewer jobs, to keep the two
-# runs' DRC apart in memory (47 GB). The own scripts take the cores that are left.
-SIGNOFF_JOBS ?= 6
-ECO_SIGNOFF_JOBS ?= 5
-ECO_SIGNOFF_DELAY ?= 2700
+# A sign-off run holds about 16 GB in its main process for the whole run and adds the kit's DRC in
+# parts of up to 8.7 GB, 34 GB in all 28 minutes into release 1.4's run. A second process of that
+# size beside it exhausted the machine's 47 GB, and the kernel ended the run, so the two runs go one
+# after the other, and the busy window's power and drop, which is a sign-off run of its own, goes
+# between them. The other own scripts take the cores that the first run leaves.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPT_THREADS ?= 3
 SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
   busy_window_check busy_power
+SIGNOFF_BESIDE := $(filter-out busy_power,$(SIGNOFF_SCRIPTS))
 ECO_ONLY_SCRIPTS := eco_netlist_cases
 SIGNOFF_LOG := build/signoff_$(TOP).log
 ECO_SIGNOFF_LOG := build/signoff_$(TOP)_eco.log
@@ -230,26 +231,23 @@ signoff:
 	rm -rf $(FLOW_DIR) $(ECO_DIR)
 	@passed=0; failed=0; \
 	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
-	finish() { wait $$1; status=$$?; echo "signoff: $$2, log $$3"; tail -3 $$3; \
-	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$2 FAILED"; fi; }; \
+	run() { echo "signoff: signoff run $$1 --record -j $(SIGNOFF_JOBS), log $$2"; \
+	  signoff run $$1 --record -j $(SIGNOFF_JOBS) > $$2 2>&1; status=$$?; tail -3 $$2; \
+	  [ $$status -eq 0 ] || echo "signoff: signoff run $$1 FAILED"; return $$status; }; \
 	step $(MAKE) --no-print-directory gds; \
-	echo "signoff: signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) in the background"; \
-	started=$$(date +%s); \
-	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & release_run=$$!; \
 	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) eco_gds eco_synth; \
-	for script in $(SIGNOFF_SCRIPTS); do \
+	run signoff/$(TOP).toml $(SIGNOFF_LOG) & release_run=$$!; \
+	for script in $(SIGNOFF_BESIDE); do \
 	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
-	wait_s=$$(( $(ECO_SIGNOFF_DELAY) - $$(date +%s) + started )); \
-	if [ $$wait_s -gt 0 ]; then echo "signoff: the ECO's run waits $$wait_s s"; sleep $$wait_s; fi; \
-	echo "signoff: signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) in the background"; \
-	signoff run signoff/$(TOP)_eco.toml --record -j $(ECO_SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
-	for script in $(SIGNOFF_SCRIPTS) $(ECO_ONLY_SCRIPTS); do \
+	for script in $(SIGNOFF_BESIDE) $(ECO_ONLY_SCRIPTS); do \
 	  step $(ECO_SCRIPT_MAKE) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
 	step $(MAKE) --no-print-directory eco_bench; \
-	finish $$release_run "signoff run signoff/$(TOP).toml --record" $(SIGNOFF_LOG); \
-	finish $$eco_run "signoff run signoff/$(TOP)_eco.toml --record" $(ECO_SIGNOFF_LOG); \
+	if wait $$release_run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) busy_power; \
+	step $(ECO_SCRIPT_MAKE) busy_power; \
+	if run signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_LOG); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	step $(MAKE) --no-print-directory check_record; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
