@@ -137,6 +137,13 @@ test_views THREADS=8`` passed all its damage cases there. The LEF gives the
 outline as 3,112.8 x 2,075.22 um with 215 pins. The figures below that come
 from the views are from that run.
 
+Release 1.5's views are built by ``make eco_views`` into ``build/eco/views``
+from the ECO's layout (DEF sha256 ``1b54d511``) and read back the same way
+(``VIEWS PASS``). On the release 1.5 build both sets were made with
+``THREADS=4`` beside the ECO's sign-off run, and ``make compare_views`` gave
+the same LEF, pin table and UPF as release 1.4's, the same port budgets in
+each mode's constraints, and port arcs within 2.96 ps.
+
 Timing views
 ~~~~~~~~~~~~
 
