@@ -522,3 +522,17 @@ marks a figure not measured.
      - -
      - 0
      - -
+   * - ``signoff_release_1_5.rst``, release 1.5, ``make signoff`` on
+       ``fa0780d`` (release 1.4's run ended by the kernel's memory limit),
+       then the ECO's sign-off and ``signoff run --release``
+     - 88,603 cells synthesized from the patched RTL, 29 spares rewired
+       (``fa0780d``)
+     - sign-off of ``ttp-eco``, extracted wires, every mode and corner,
+       SIGNOFF PASS (30 passed), own scripts 17 of 17 on the ECO and 15 of
+       15 on release 1.4
+     - 0.561
+     - 0
+     - 0.062
+     - 4
+     - 0
+     - 2,598,000 (cells at sign-off)

@@ -149,4 +149,4 @@ Checks
        fails on release 1.4's routed and synthesized netlists
        (``pm_wake`` high)
    * - every own script on the ECO's layout (``make eco_scripts``)
-     - see the release record
+     - 17 of 17 on the release build (``runs/signoff_release_1_5.rst``)
