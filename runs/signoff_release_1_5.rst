@@ -103,4 +103,20 @@ passed its 9 steps (``ci: 9 passed, 0 failed``) in 14 minutes.
 Release run
 -----------
 
-XXRELEASE
+``signoff run signoff/ttp_eco.toml --release -j 8`` ran on the same build at
+commit ``dd5e73d``, which adds documents, run records and this build's
+``runs/signoff.csv`` rows of ``ttp-eco`` to the sign-off commit. It took 75
+minutes alone on the machine:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 642 s
+   PASS  drc          3 of 3 items passed, 2015 s
+   PASS  gatesim      24 of 24 items passed, 2238 s
+   PASS  rtl          7 of 7 items passed, 3472 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ttp-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The die goal and the power goal were among its goals, and its record item
+found the run's figures within 2% of ``runs/signoff.csv``.
