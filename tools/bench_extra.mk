@@ -149,3 +149,30 @@ gate_terms_fail: clock_stop_build
 	done; \
 	test $$failed -eq 0
 
+
+# The top-level runs beyond the sign-off bench's twelve that are not clock stop cases, on the RTL
+# (Verilator build) and on the synthesized and routed netlists (Poppy, four states). Each passes on
+# exit 0 with BENCH PASS and no BENCH FAIL.
+EXTRA_CASES ?= touch_threshold register_limits afe_reset_phases
+EXTRA_CASES_DIR := $(EXTRA_DIR)_cases
+EXTRA_CASES_NETLISTS ?= $(FLOW_DIR)/synth/$(TOP).v $(FLOW_DIR)/eco/$(TOP).v
+
+.PHONY: extra_cases
+
+extra_cases:
+	@$(MAKE) --no-print-directory bound_sim EXTRA_DIR=$(EXTRA_CASES_DIR) BOUND_CASES= \
+	  > $(EXTRA_CASES_DIR).log 2>&1 || { tail -20 $(EXTRA_CASES_DIR).log; exit 1; }
+	@verdict() { if [ $$1 -eq 0 ] && grep -q '^BENCH PASS$$' $$2 && ! grep -q '^BENCH FAIL' $$2; then echo pass; \
+	  else echo "FAIL: $$(grep -m1 '^BENCH FAIL' $$2 || echo "exit $$1, no verdict") ($$2)"; fi; }; \
+	for name in $(EXTRA_CASES); do \
+	  log=$(EXTRA_CASES_DIR)/$$name.log; \
+	  $(EXTRA_CASES_DIR)/obj/Vttp_tb +test=$$name +period_ns=6.45 > $$log 2>&1; \
+	  echo "$$name on the RTL: $$(verdict $$? $$log)"; \
+	  for netlist in $(EXTRA_CASES_NETLISTS); do \
+	    log=$(EXTRA_CASES_DIR)/$${name}_$$(basename $$(dirname $$netlist)).log; \
+	    $(NETLIST_SIM) $$netlist $(BENCH_DIR)/ttp_tb.sv --top ttp_tb +test=$$name +period_ns=6.45 > $$log 2>&1; \
+	    echo "$$name on $$netlist: $$(verdict $$? $$log)"; \
+	  done; \
+	done > $(EXTRA_CASES_DIR)/results.txt; \
+	cat $(EXTRA_CASES_DIR)/results.txt; \
+	! grep -q ': FAIL' $(EXTRA_CASES_DIR)/results.txt
