@@ -77,7 +77,8 @@ if {[info exists resets_timed_as_inputs]} {
 
 # clock domain crossings
 # clk_afe and clk_core are asynchronous. Every path between them is a Gray pointer into ttp_sync, or a
-# FIFO entry that is read only after its pointer has passed that synchronizer. Each is bounded by one
+# FIFO entry that is read only after its pointer has passed that synchronizer and that no reset
+# changes. Each is bounded by one
 # clk_core period without clock latency, which keeps the pointer bits within one capture edge, and has
 # no hold check.
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_afe] -to [get_clocks clk_core]

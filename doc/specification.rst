@@ -657,7 +657,9 @@ Clocks
 The AFE FIFO holds 8 entries of 66 bits (data, ``sof``, ``eof``). Its Gray
 pointers cross through ``ttp_sync``. The write pointer passes three stages
 into clk_core, one more than the flush (below), so that reads stop before a
-reset write pointer can be seen.
+reset write pointer can be seen. The entries have no reset and change only
+when a beat is written, so a read in the cycles between a ``rst_afe_n`` and
+its flush returns a beat that the AFE sent.
 
 Tracking clock
 ~~~~~~~~~~~~~~
@@ -766,8 +768,8 @@ Both reset ports are asynchronous and active low, and each is released through
        ``cmd_ready``, ``afe_ready`` and ``rpt_valid`` are low during the
        reset.
    * - ``rst_afe_n``
-     - Resets the AFE input registers and the FIFO write side, and
-       ``afe_ready`` is low. It reaches clk_core through a two-flop
+     - Resets the AFE input registers and the FIFO write pointer, and
+       ``afe_ready`` is low. The FIFO entries keep their beats. It reaches clk_core through a two-flop
        synchronizer as a synchronous flush, never as an asynchronous clear:
        the read pointer is cleared, reads stop, and the frame in progress in
        ingest is aborted. Everything else keeps running, and baselines and

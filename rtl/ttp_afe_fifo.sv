@@ -77,12 +77,16 @@ module ttp_afe_fifo (
     if (!afe_rst_n) begin
       wr_ptr_q  <= '0;
       wr_gray_q <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_q[i] <= '0;
-      end
     end else if (write) begin
       wr_ptr_q  <= wr_ptr_next;
       wr_gray_q <= to_gray(wr_ptr_next);
+    end
+  end
+
+  // no reset on the words: clk_core keeps reading them for up to two edges after the write side
+  // enters reset, until the flush stops the reads, so they must hold the beats that were sent.
+  always_ff @(posedge clk_afe) begin
+    if (write) begin
       entry_q[wr_ptr_q[2:0]] <= {in_eof_q, in_sof_q, in_data_q};
     end
   end

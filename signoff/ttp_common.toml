@@ -101,7 +101,7 @@ reason = "Gray-coded FIFO pointers, the read side's out-of-reset state and the A
 [[crossing]]
 scheme = "qualified"
 from = ["u_afe_fifo.entry_q"]
-reason = "FIFO words, read only once the write pointer that covers them has passed its synchronizer"
+reason = "FIFO words, which have no reset, change only when a beat is written, and are read only once the write pointer that covers them has passed its synchronizer"
 
 # The kit's extra rules run on one core for over an hour on this die. They are run for the release.
 [decks]
