@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_DIR ?= tb
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail release_pins pin_moves picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff FORCE
+.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail release_pins pin_moves picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff check_record check_record_fail FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -184,7 +184,7 @@ test_equivalence: $(FINAL_NETLIST)
 	tests/check_equivalence.sh $(FINAL_NETLIST) $(EQUIVALENCE_DIR)/test
 
 # Continuous integration runs every step, each in order, and fails if any failed.
-CI_STEPS := function unit layout eco early equivalence equivalence_final eco_equivalence_final check
+CI_STEPS := function unit layout early equivalence equivalence_final check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -207,50 +207,52 @@ ci_equivalence_final: equivalence_final
 ci_check: check check_sleep check_taps
 ci_unit: unit_sims
 
-# The whole sign-off of release 1.4 and its ECO: a clean build to GDS and the ECO stage, release 1.4's
-# sign-off run with the own scripts of both layouts beside it, then the ECO's sign-off run. Every
-# step after the build runs on the layouts that the build left, without building them again, and the
-# target fails when any step failed.
+# The whole sign-off: a clean build to GDS, the sign-off run with the own scripts beside it, then the
+# busy window's power and drop, which is a sign-off run of its own, and the record. Every step after
+# the build runs on the layout that the build left, without building it again, and the target fails
+# when any step failed.
 SIGNOFF_STAGES := floorplan pdn scan_swap global_place scan_stitch place cts grt route eco
 SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(TOP).odb) \
   $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).gds
 # A sign-off run holds about 16 GB in its main process for the whole run and adds the kit's DRC in
-# parts of up to 8.7 GB, 34 GB in all 28 minutes into release 1.4's run. A second process of that
-# size beside it exhausted the machine's 47 GB, and the kernel ended the run, so the two runs go one
-# after the other, and the busy window's power and drop, which is a sign-off run of its own, goes
-# between them. The other own scripts take the cores that the first run leaves.
+# parts of up to 8.7 GB, 34 GB in all at its peak, so no second sign-off run goes beside it. The other
+# own scripts take the cores that it leaves.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPT_THREADS ?= 3
-SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop unit_sims equivalence equivalence_final \
-  busy_window_check busy_power
+SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop extra_cases \
+  unit_sims equivalence equivalence_final busy_window_check busy_power
 SIGNOFF_BESIDE := $(filter-out busy_power,$(SIGNOFF_SCRIPTS))
-ECO_ONLY_SCRIPTS := eco_netlist_cases
 SIGNOFF_LOG := build/signoff_$(TOP).log
-ECO_SIGNOFF_LOG := build/signoff_$(TOP)_eco.log
 signoff:
-	rm -rf $(FLOW_DIR) $(ECO_DIR)
+	rm -rf $(FLOW_DIR)
 	@passed=0; failed=0; \
 	step() { echo "signoff: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$* FAILED"; fi; }; \
-	run() { echo "signoff: signoff run $$1 --record -j $(SIGNOFF_JOBS), log $$2"; \
-	  signoff run $$1 --record -j $(SIGNOFF_JOBS) > $$2 2>&1; status=$$?; tail -3 $$2; \
-	  [ $$status -eq 0 ] || echo "signoff: signoff run $$1 FAILED"; return $$status; }; \
 	step $(MAKE) --no-print-directory gds; \
-	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) eco_gds eco_synth; \
-	run signoff/$(TOP).toml $(SIGNOFF_LOG) & release_run=$$!; \
+	echo "signoff: signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS), log $(SIGNOFF_LOG)"; \
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	for script in $(SIGNOFF_BESIDE); do \
 	  step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
 	done; \
-	for script in $(SIGNOFF_BESIDE) $(ECO_ONLY_SCRIPTS); do \
-	  step $(ECO_SCRIPT_MAKE) THREADS=$(SIGNOFF_SCRIPT_THREADS) $$script; \
-	done; \
-	step $(MAKE) --no-print-directory eco_bench; \
-	if wait $$release_run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if wait $$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run FAILED"; fi; \
+	tail -3 $(SIGNOFF_LOG); \
 	step $(MAKE) --no-print-directory $(SIGNOFF_BUILT:%=-o %) busy_power; \
-	step $(ECO_SCRIPT_MAKE) busy_power; \
-	if run signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_LOG); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	step $(MAKE) --no-print-directory check_record; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# runs/signoff.csv held to the figures of the last sign-off run's report
+RECORD_REPORTS ?= build/signoff/$(TOP)/report.json
+check_record:
+	python3 scripts/check_record.py runs/signoff.csv $(RECORD_REPORTS)
+
+# the record check seen to fail on a copy of the file with the setup slack moved by 0.1 ns
+check_record_fail:
+	@mkdir -p build/check_record
+	@awk -F, -v OFS=, '$$1 == "$(TOP)" && $$2 == "setup_slack_ns" { $$3 = $$3 + 0.1 } 1' runs/signoff.csv > build/check_record/signoff.csv
+	@python3 scripts/check_record.py build/check_record/signoff.csv $(RECORD_REPORTS) > build/check_record/fail.log 2>&1; \
+	  status=$$?; cat build/check_record/fail.log; \
+	  test $$status -ne 0 && grep -q '^record: FAIL $(TOP), setup_slack_ns' build/check_record/fail.log \
+	  && echo "record: failed as expected on the moved slack" || { echo "record: did not fail on the moved slack"; exit 1; }
 
 # layout pictures of the placed and the routed block, each cell coloured by its unit
 picture: $(FLOW_DIR)/place/$(TOP).odb $(FLOW_DIR)/final/$(TOP).def
@@ -277,7 +279,3 @@ include tools/views.mk
 
 # busy window, its power and drop, and the current profile
 include tools/power_window.mk
-
-# release 1.5 ECO: its stage, sign-off inputs and bench cases
-include eco/eco.mk
-include eco/bench.mk
