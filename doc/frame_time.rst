@@ -1,5 +1,5 @@
-Frame time at P = 2
-===================
+Frame time
+==========
 
 The tracking domain handles one frame at a time under ``ttp_trk_seq``. The
 sequencer raises a start pulse one cycle after it sees the done pulse of the
@@ -362,6 +362,80 @@ at once. ``watershed_exhausted`` with the done pulse sets the header flag (186
 to 188). The watershed reads records through the statistics port A, the label
 frame (which it rewrites) through the labeler's port, the filtered frame, the
 peak list and ``code_free`` (``ttp_tracking.sv`` 266 to 290).
+
+Other lane counts
+-----------------
+
+The RTL supports P = 2, 4 and 8, and the steps above scale with the lane
+width ``C = 64 / P`` and the pass length ``2,048 / P`` as the table gives.
+The relabel, the peak count, the statistics clear, the tracker, the report and
+the watershed work on whole memory words or records and do not depend on P.
+The seam merge reads one word pair a row for every seam, so it compares P - 1
+seams a row, and K is at most 94 for each seam. At P = 2 the first statistics
+pass cannot stall (First statistics pass), but with four or eight lanes each
+pushing a run every second step the lanes can push more than the one run a
+cycle that the engine pops, so that pass is taken at the hard bound of the
+second pass. These figures are derived and not simulated, since the design is
+built and simulated at P = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - formula
+     - P = 2
+     - P = 4
+     - P = 8
+   * - wait before the filter
+     - 27
+     - 27
+     - 27
+     - 27
+   * - filter pass
+     - 33C + 2 + 7
+     - 1,065
+     - 537
+     - 273
+   * - label pass with statistics clear
+     - 3 + 2,048 / P + 2C + 1
+     - 1,092
+     - 548
+     - 276
+   * - seam merge
+     - 32 x 6 + 4 + 94 (P - 1)
+     - 290
+     - 478
+     - 854
+   * - relabel and peak count
+     - 516 + 34
+     - 550
+     - 550
+     - 550
+   * - first statistics pass
+     - 1,037 at P = 2, else 5 + 2,048 / P + 1 + 2,048 + 6
+     - 1,037
+     - 2,572
+     - 2,316
+   * - clear and second pass after a split
+     - 257 + 5 + 2,048 / P + 1 + 2,048 + 6
+     - 3,341
+     - 2,829
+     - 2,573
+   * - tracker, report, hand-overs
+     - 2,559 + 100 + 7
+     - 2,666
+     - 2,666
+     - 2,666
+   * - watershed
+     - W
+     - 75,592
+     - 75,592
+     - 75,592
+   * - total
+     -
+     - 85,660
+     - 85,799
+     - 85,127
 
 Steps without a bound
 ---------------------

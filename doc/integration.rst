@@ -1024,7 +1024,9 @@ manager may then raise ``pm_sleep_req``.
 The block finishes the frames it has taken, lets the last report packet out,
 then enables isolation, stops the tracking clock, asserts ``trk_rst_n`` and
 raises ``pm_sleep_ack``, one step a cycle. VDDT may be switched off once
-``pm_sleep_ack`` is 1 while ``pm_sleep_req`` is 1. While asleep, ingest keeps
+``pm_sleep_ack`` is 1 while ``pm_sleep_req`` is 1. ``pm_sleep_req`` must stay
+low from its fall until ``pm_sleep_ack`` has fallen, so that this never holds
+during a wake. While asleep, ingest keeps
 tracking the baselines, commands and register reads work, and a touch frame
 raises ``pm_wake``.
 
@@ -1032,8 +1034,8 @@ To wake the block, the power manager restores VDDT to its full value and only
 then lowers ``pm_sleep_req``. The block starts the tracking clock with
 ``trk_rst_n`` held for 16 cycles, releases it, and five cycles later lifts
 isolation and allows frames to be handed over. ``pm_sleep_ack`` and
-``pm_wake`` fall one cycle after that (24 cycles after the request fell in
-the power-up simulation). After ``rst_core_n`` the block is asleep and waits
+``pm_wake`` fall one cycle after that, at the 24th clk_core edge counted from
+the first that samples the request at 0 (specification, Wake). After ``rst_core_n`` the block is asleep and waits
 for the power manager's request to be 0, so VDDT must be on before
 ``pm_sleep_req`` is 0 after a reset too.
 

@@ -162,8 +162,9 @@ AFE stream
 
 A frame is 512 beats with ``afe_sof`` on the first and ``afe_eof`` on the
 last. The AFE FIFO holds 8 beats. ``afe_ready`` is registered and falls when
-fewer than three entries are free, which leaves two entries of room for beats
-already committed by the sender's view of the previous ready. It is low while
+fewer than three entries are free. The two spare entries cover the block's
+own input register and registered ready. The AFE has no ready latency: no
+beat is transferred at an edge at which ``afe_ready`` is low. It is low while
 either reset is asserted and until both FIFO sides are out of reset. Framing
 errors and their outcome are given in the specification under Ingest.
 
@@ -198,8 +199,10 @@ Errors: a packet with an unknown opcode is discarded up to its ``cmd_last``.
 A write whose ``cmd_last`` comes before ``n`` data words writes the words it
 has, and one that carries more than ``n`` discards the rest. A read header
 without ``cmd_last`` is performed, and the words up to ``cmd_last`` are
-discarded. Each of these increments ``CMD_ERRORS`` once. A write to a read-only or unmapped address is ignored, and a
-read of an unmapped address returns 0. These are not errors.
+discarded. Each of these increments ``CMD_ERRORS`` once. A read of
+``CMD_ERRORS`` in a packet that is itself an error may return the count with
+or without that packet's error. A write to a read-only or unmapped address is
+ignored, and a read of an unmapped address returns 0. These are not errors.
 
 Report packets
 --------------
@@ -332,7 +335,9 @@ cancels the sleep. Once the block has committed to sleep, four cycles before
 the block then wakes at once. The tracks are lost in that case, with no
 lift-off beats, as after every sleep. After
 ``rst_core_n`` the block is asleep with ``pm_sleep_ack`` high, and wakes only
-once it has sampled ``pm_sleep_req`` low.
+once it has sampled ``pm_sleep_req`` low. ``pm_sleep_req`` must stay low
+until ``pm_sleep_ack`` has fallen. The specification gives the handshake's
+timing in cycles (Sleep, Wake).
 
 While awake, the block also stops the tracking domain's clock whenever no
 frame is being processed or reported. This shows at the ports only as lower
@@ -455,7 +460,10 @@ Counters are 32 bits and wrap. All registers take their reset values with
 
 Every register is in the always-on domain, so no access waits for the
 tracking domain or its clock, and a sleep commit never waits for an access.
-A read returns the values of the cycle in which the decoder performs it.
+A read returns the values of the cycle in which the decoder performs it. For
+each beat of a read response, that cycle lies between the transfer of the
+read header and the first cycle in which the beat is valid, and no earlier
+than the cycle of the packet's previous beat.
 Near a sleep commit, ``STATUS`` bit 1 reads 0, because the commit waits until
 every handed frame is complete, and bit 0 reads ``pm_sleep_ack`` of the cycle
 in which the read is performed.
@@ -463,7 +471,13 @@ in which the read is performed.
 A write takes effect in the cycle after the decoder performs it. Ingest
 latches its registers (0x03 to 0x06) when it takes an ``afe_sof`` beat, and the
 tracking domain latches the others (0x07 to 0x13) when it starts a frame, so a
-write during a frame changes the next frame, never part of one.
+write during a frame changes the next frame, never part of one. The sequencer
+starts a frame 25 to 27 cycles after the frame's ``afe_eof`` beat is
+transferred when it is idle, and otherwise once the previous frame's report
+has ended. A write whose last word is transferred before a frame's
+``afe_eof`` beat, with no read response waiting in the decoder, applies to
+that frame. A write whose first word is transferred after the frame's header
+beat does not. Between the two, either can happen.
 
 Requests that meet
 ------------------

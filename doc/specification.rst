@@ -100,15 +100,16 @@ touched. At the end of a touch frame the idle count is cleared and
 ``pm_idle`` falls. At the end of any other completed frame the idle count
 increments (saturating at 65,535), and ``pm_idle`` rises at the end of such a
 frame when the count is at least ``IDLE_FRAMES``. ``pm_idle`` falls only at
-the end of a touch frame. A touch frame that completes while the power
+the end of a touch frame and on ``rst_core_n``, which clears the idle count,
+``pm_idle`` and ``pm_wake``. A touch frame that completes while the power
 controller is asleep (``pm_sleep_ack`` high, the wake sequence included)
 raises ``pm_wake``. Aborted frames change none of these.
 
 Handover
 ~~~~~~~~
 
-When ingest takes the ``afe_sof`` beat of a frame with baselines valid and the
-power controller allows handover, the frame is *handed over*: the power
+When ingest takes an ``afe_sof`` beat without ``afe_eof`` with baselines
+valid and the power controller allows handover, the frame is *handed over*: the power
 controller counts it, and its deltas are streamed to the frame writer as
 64-bit beats (four 16-bit deltas in the same positions as the raw values) with
 ``sof``, ``eof`` and the low 12 bits of the frame number. The frame number
@@ -183,6 +184,27 @@ delays the frame header by the length of that packet. The frame after a late
 frame waits for it, and ``afe_sof`` beats that find both delta buffers owned
 are dropped (see Frame writer). The bench runs the constructed worst cases of
 the watershed with ``make bound_sim``.
+
+The bound at the other supported lane counts is derived from the same RTL in
+``doc/frame_time.rst`` (Other lane counts). The passes over the frame shrink
+with ``P``, while the seam merge grows and the first statistics pass can stall
+once more than two lanes push runs, so it is taken at its hard bound.
+
+.. list-table:: Frame time bound by lane count (clk_core cycles)
+   :header-rows: 1
+
+   * - P
+     - bound
+     - margin to 155,000
+   * - 2
+     - 85,660
+     - 69,340
+   * - 4
+     - 85,799
+     - 69,201
+   * - 8
+     - 85,127
+     - 69,873
 
 The plan allowed under 7,000 cycles for a frame at the peak workload with
 eight lanes. With the two lanes chosen (see ``runs/p_choice.rst``), the
@@ -648,7 +670,8 @@ Clocks
        branch of it, stopped while the domain sleeps and while it has no
        work (see Tracking clock).
    * - clk_afe
-     - 25 ns (40 MHz), asynchronous to clk_core
+     - 25 ns (40 MHz), asynchronous to clk_core. It may stop between or within
+       frames.
      - AFE input registers and the write side of the AFE FIFO
    * - scan shift
      - 40 ns (25 MHz) on both clock ports
@@ -759,7 +782,8 @@ Both reset ports are asynchronous and active low, and each is released through
    * - reset
      - effect
    * - ``rst_core_n``
-     - Resets ingest (baselines valid cleared, frame dropped), the command
+     - Resets ingest (baselines valid cleared, frame dropped, idle count,
+       ``pm_idle`` and ``pm_wake`` cleared), the command
        decoder (a partial packet is dropped), the configuration registers (to
        their defaults), the report multiplexer and output registers (an open
        packet is cut), and puts the power controller in its asleep state, so
@@ -769,8 +793,8 @@ Both reset ports are asynchronous and active low, and each is released through
        reset.
    * - ``rst_afe_n``
      - Resets the AFE input registers and the FIFO write pointer, and
-       ``afe_ready`` is low. The FIFO entries keep their beats. It reaches clk_core through a two-flop
-       synchronizer as a synchronous flush, never as an asynchronous clear:
+       ``afe_ready`` is low. The FIFO entries keep their beats. It reaches
+       clk_core through a two-flop synchronizer as a synchronous flush, never as an asynchronous clear:
        the read pointer is cleared, reads stop, and the frame in progress in
        ingest is aborted. Everything else keeps running, and baselines and
        tracks are kept.
@@ -806,6 +830,8 @@ waits for the counts, a fall of ``pm_sleep_req`` returns it to the awake
 state. After the commit the sequence runs to the end, and a request that has
 fallen meanwhile starts the wake sequence at once. Asleep,
 ingest keeps tracking baselines, and commands and read responses still work.
+Counting the first clk_core edge that samples ``pm_sleep_req`` at 1 as edge 1,
+``pm_sleep_ack`` rises at edge 7 when no frame or report is outstanding.
 
 A sleep request may arrive while the tracking clock is stopped. The counts
 are then equal, so the controller commits without waiting and the clock
@@ -829,7 +855,12 @@ of the tracking domain takes ``trk_rst_n`` through its own ``ttp_reset_sync``,
 so it leaves reset two tracking clock cycles after ``trk_rst_n`` rises. The
 controller therefore disables isolation and allows handover five cycles after
 ``trk_rst_n`` rises, and lowers ``pm_sleep_ack`` and ``pm_wake`` one cycle
-later. The first frame after wake is the first frame
+later. Counting the first clk_core edge that samples ``pm_sleep_req`` at 0 as
+edge 1, ``pm_sleep_ack`` and ``pm_wake`` fall at edge 24. After a release of
+``rst_core_n`` with the request low they fall at edge 26, counting the first
+clk_core edge at which ``rst_core_n`` is high as edge 1, because the reset
+synchronizer takes two edges. ``pm_sleep_req`` must stay low until
+``pm_sleep_ack`` has fallen. The first frame after wake is the first frame
 whose ``afe_sof`` is taken after isolation is off. Every tracking SRAM is
 written or cleared before it is read within a frame, and track validity is
 held in flops, so unknown memory contents after power-up cannot reach a
