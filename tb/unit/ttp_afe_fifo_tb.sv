@@ -58,6 +58,8 @@ module ttp_afe_fifo_tb;
     .flush      (flush)
   );
 
+  localparam int PHASE_STEPS = 48;
+
   int errors = 0;
   int received = 0;
   int sent = 0;
@@ -71,7 +73,6 @@ module ttp_afe_fifo_tb;
   logic [63:0] sequence_number = 64'd1;
   logic [65:0] expected [$];
   int          valid_percent = 100;
-  logic        expect_reads = 1'b0;
 
   always @(posedge clk_afe) begin
     if (afe_valid && afe_ready) begin
@@ -91,25 +92,62 @@ module ttp_afe_fifo_tb;
 
   // receiver
   int take_percent = 50;
-  logic [65:0] want;
+  bit take_alternate = 1'b0;
+  bit skips_allowed = 1'b0;
+  bit flush_passed = 1'b0;
+  logic [63:0] last_number = '0;
+  int bad_reads = 0;
+  int zero_reads = 0;
+  int window_reads = 0;
+
+  // A read must be the oldest word sent and not yet read. From a reset until the first read after its
+  // flush, words still queued may be lost, so a read may skip them but never go back.
+  task automatic check_read(input logic [65:0] word);
+    int position;
+    string problem;
+    position = -1;
+    for (int i = 0; i < expected.size() && (skips_allowed || i == 0); i++) begin
+      if (expected[i] === word) begin
+        position = i;
+        break;
+      end
+    end
+    if (position >= 0) begin
+      repeat (position + 1) expected.pop_front();
+      last_number = word[63:0];
+      if (flush_passed)
+        skips_allowed = 1'b0;
+      return;
+    end
+    if (word !== beat(word[63:0]) || word[63:0] == 0 || word[63:0] >= sequence_number)
+      problem = "never sent";
+    else if (word[63:0] <= last_number)
+      problem = "repeated or out of order";
+    else if (expected.size() == 0)
+      problem = "nothing left to read";
+    else
+      problem = $sformatf("expected %h", expected[0]);
+    $display("BENCH FAIL: read %h sof %b eof %b at %0t ps with rd_valid %b flush %b: %s", word[63:0], word[64],
+             word[65], $time, rd_valid, flush, problem);
+    bad_reads++;
+    if (word == '0)
+      zero_reads++;
+    errors++;
+  endtask
 
   always @(posedge clk_core) begin
+    if (skips_allowed && flush)
+      flush_passed = 1'b1;
     if (rd_valid && rd_take) begin
-      if (expect_reads) begin
-        if (expected.size() == 0) begin
-          $display("ERROR: read %h with nothing sent", rd_data);
-          errors++;
-        end else begin
-          want = expected.pop_front();
-          if ({rd_eof, rd_sof, rd_data} !== want) begin
-            $display("ERROR: read %h sof %b eof %b, expected %h", rd_data, rd_sof, rd_eof, want);
-            errors++;
-          end
-        end
-      end
+      if (skips_allowed && !flush_passed)
+        window_reads++;
+      check_read({rd_eof, rd_sof, rd_data});
       received++;
     end
-    rd_take <= ($urandom_range(99) < take_percent);
+    if (take_alternate)
+      rd_take <= ~rd_take;
+    else
+      rd_take <= ($urandom_range(99) < take_percent);
   end
 
   // no port accepts a transfer in reset
@@ -127,16 +165,16 @@ module ttp_afe_fifo_tb;
     end
   end
 
-  // a reset drops every pending beat, and reads resume once the flush has passed
-  task automatic reset_pulse(input bit afe_side, input real width);
-    #1.3;
-    expect_reads = 1'b0;
+  // one reset pulse, then its flush
+  task automatic reset_pulse(input bit afe_side, input real width, input real delay = 1.3);
+    #(delay);
+    skips_allowed = 1'b1;
+    flush_passed = 1'b0;
     if (afe_side) begin
       rst_afe_n = 1'b0;
     end else begin
       rst_core_n = 1'b0;
     end
-    expected.delete();
     #(width);
     if (afe_side) begin
       rst_afe_n = 1'b1;
@@ -145,7 +183,6 @@ module ttp_afe_fifo_tb;
     end
     wait (flush == 1'b1);
     wait (flush == 1'b0);
-    expect_reads = 1'b1;
   endtask
 
   // first transfer after a release
@@ -172,13 +209,14 @@ module ttp_afe_fifo_tb;
 
   initial begin
     int count_before;
+    int zeros_before;
+    int window_before;
 
     // both resets, then valid from the first cycle
     #40.3;
     rst_core_n = 1'b1;
     rst_afe_n = 1'b1;
     wait (flush == 1'b0);
-    expect_reads = 1'b1;
     check_first_beat("power-on reset");
 
     // full rate both ways, then a slow reader that fills the fifo
@@ -208,6 +246,21 @@ module ttp_afe_fifo_tb;
     run_for(11);
     reset_pulse(1'b1, 2.0);
     run_for(1500);
+
+    // afe reset of 50 ns at 48 phases of clk_afe, the reader taking on every second cycle as ingest does
+    take_alternate = 1'b1;
+    count_before = bad_reads;
+    zeros_before = zero_reads;
+    window_before = window_reads;
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      run_for(60);
+      @(posedge clk_afe);
+      reset_pulse(1'b1, 50.0, 0.3 + step * 25.0 / PHASE_STEPS);
+    end
+    run_for(60);
+    take_alternate = 1'b0;
+    $display("afe reset at %0d phases: %0d reads between a reset and its flush, %0d bad reads, %0d of them all zero",
+             PHASE_STEPS, window_reads - window_before, bad_reads - count_before, zero_reads - zeros_before);
 
     // random valid and take
     valid_percent = 60;
