@@ -1676,6 +1676,55 @@ def case_touch_threshold():
     return case
 
 
+# rst_afe_n at stepped phases of a frame at the full AFE rate
+
+AFE_RESET_STEPS = 12
+
+
+def case_afe_reset_phases():
+    case = Case("afe_reset_phases", seed=33)
+    model = case.model
+    base = background(19)
+    case.power_on()
+    case.frame(base)
+
+    # Every node with a delta of 1 or more is a foreground node, no node is a listed peak, and a
+    # baseline follows its raw value within one frame. A baseline moved by a beat that was never sent
+    # then shows as a contact in the next frame equal to the baselines.
+    case.write(tm.REG_FILTER, [FILTER_IDENTITY, 1, 0x7FFF, 0])
+    case.write(tm.REG_BASELINE_SHIFT, [0])
+    frame = case.frame(steady(model))
+    expect_contacts(frame["detail"], 0, "afe_reset_phases before the resets")
+
+    # a pulse of eight clk_core cycles after 200 beats, one cycle later in each frame
+    for step in range(AFE_RESET_STEPS):
+        frame = case.cut_frame(steady(model), 200)
+        assert frame["handed"]
+        case.op(WAIT_CYCLES, 0, step)
+        case.op(RESET_AFE, 0, 0)
+        case.op(WAIT_CYCLES, 0, 6)
+        case.op(RESET_AFE, 0, 1)
+        model.abort_frame(frame, frame["raw"], 200)
+        case.op(AFE_WAIT_IDLE)
+        case.op(WAIT_CYCLES, 0, 64)
+    case.read(tm.REG_FRAMES_IN, 4)
+
+    # probe awake, then asleep with no wake
+    frame = case.frame(steady(model))
+    expect_contacts(frame["detail"], 0, "afe_reset_phases probe")
+    check_pm(case)
+    sleep_now(case)
+    for index in range(3):
+        frame = case.frame(steady(model))
+        assert not frame["touch"] and not model.pm_wake
+        check_pm(case)
+        case.op(HOLD_QUIET, 0, 50)
+    case.read(tm.REG_STATUS, 1)
+    case.sim_us = 400
+    case.end()
+    return case
+
+
 # every writable field at its smallest and largest value
 
 def write_all(case, values):
@@ -1984,6 +2033,7 @@ CASES = {
     "clock_stop_resets": case_clock_stop_resets,
     "touch_threshold": case_touch_threshold,
     "register_limits": case_register_limits,
+    "afe_reset_phases": case_afe_reset_phases,
     "unit_ingest_touch": unit_ingest_touch,
     "unit_ingest_idle": unit_ingest_idle,
 }
