@@ -116,6 +116,7 @@ netlist_sims_fail: $(SIM_DEFECTS)/port_reset.v $(SIM_DEFECTS)/broken_chain.v $(S
 	$(call netlist_miss,capture_gate_scan_en,SCAN,^capture chain  3: .*none captured: FAIL$$,$(SIM_NETLIST) $(SCAN_BENCH) +capture_gate_scan_en)
 	$(call netlist_miss,broken_chain,SCAN,^chain  7: .*FAIL$$,$(SIM_DEFECTS)/broken_chain.v $(SCAN_BENCH))
 	$(call netlist_miss,cut_reset,POWER-UP,^asleep after reset: .*pm_idle.*FAIL$$,$(SIM_DEFECTS)/cut_reset.v $(POWER_UP_BENCH))
+	$(call netlist_miss,compare_unset,SCAN,^chain  0: .*first at cycle [0-9]+ .got x.*expected 0.: FAIL$$,$(SIM_NETLIST) $(SCAN_BENCH) +compare_unset)
 	$(call netlist_miss,bypassed_clamp,SLEEP,^SLEEP FAULT: clamp outputs not low while VDDT is off,$(SIM_DEFECTS)/bypassed_clamp.v $(SLEEP_BENCH))
 	$(call netlist_miss,port_reset,SLEEP,^SLEEP FAULT: 1 tracking registers out of reset while VDDT is off: u_trk/u_tracker/track_valid\[0\],$(SIM_DEFECTS)/port_reset.v $(SLEEP_BENCH))
 	$(call netlist_miss,wrong_frame,SLEEP,^BENCH FAIL: tracker beat [0-9]+ of packet $(WRONG_FRAME_PACKET):,$(SIM_NETLIST) $(SLEEP_RUN) +test=$(WRONG_FRAME_CASE))

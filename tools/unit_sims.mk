@@ -50,3 +50,28 @@ unit_sims_fail:
 	  && grep -q 'FAIL triple: labels' $(UNIT_FAIL_DIR)/ttp_watershed_tb.log \
 	  && echo "unit_sims failed as expected on the changed label" \
 	  || { echo "unit_sims did not fail on the changed label"; exit 1; }
+
+# IDLE_FRAMES at 65,535 on the ingest unit bench, over 67 million cycles. A copy of the case whose lines
+# set IDLE_FRAMES to 65,534 must then fail, at the 65,534th quiet frame.
+UNIT_IDLE_DIR := $(UNIT_DIR)_idle
+UNIT_IDLE_BAD := $(UNIT_IDLE_DIR)/idle_early
+
+.PHONY: unit_idle
+
+unit_idle:
+	@rm -rf $(UNIT_IDLE_DIR) && mkdir -p $(UNIT_IDLE_DIR)
+	@cp -r tests/cases/unit_ingest_idle $(UNIT_IDLE_BAD)
+	@sed -i '/^\/\//!s/ffff$$/fffe/' $(UNIT_IDLE_BAD)/lines.hex
+	@test $$(grep -c 'fffe$$' $(UNIT_IDLE_BAD)/lines.hex) -eq $$(grep -c -v '^//' $(UNIT_IDLE_BAD)/lines.hex)
+	@log=$(UNIT_IDLE_DIR)/idle.log; start=$$(date +%s); \
+	poppy sim --threads 1 --build-threads 1 -f $(UNIT_BENCH_DIR)/ttp_ingest_tb.f --top ttp_ingest_tb \
+	  +ingest_case=unit_ingest_idle > $$log 2>&1; status=$$?; \
+	grep -E '^(unit_ingest_idle|BENCH|ERROR)' $$log | head -5; echo "unit_ingest_idle: $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log \
+	  && grep -q '^unit_ingest_idle: 65541 frames against the model$$' $$log || exit 1
+	@log=$(UNIT_IDLE_DIR)/idle_early.log; \
+	poppy sim --threads 1 --build-threads 1 -f $(UNIT_BENCH_DIR)/ttp_ingest_tb.f --top ttp_ingest_tb \
+	  +ingest_case=../../$(UNIT_IDLE_BAD) > $$log 2>&1; \
+	grep -E '^(ERROR|BENCH)' $$log | head -3; \
+	grep -q '^ERROR: ../../$(UNIT_IDLE_BAD) line 1 frame 65534: valid 1 pm_wake 0 pm_idle 1, the model gives 1 0 0$$' $$log \
+	  && grep -q '^BENCH FAIL$$' $$log && echo "unit_idle: the case fails with IDLE_FRAMES at 65,534, as it must"
