@@ -358,6 +358,19 @@ def write_headers(netlist, tracking, out):
         CHAINS, ", ".join(str(int(chain["inverted"])) for chain in chains)))
     lines.append("localparam bit CHAIN_CLAMPED [%d] = '{%s};" % (
         CHAINS, ", ".join(str(int(chain["clamp"])) for chain in chains)))
+    # flops whose reset pin a tie cell holds inactive shift out unknown contents after reset
+    longest = max(lengths)
+    masks = []
+    for chain in chains:
+        mask = 0
+        for position, flop in enumerate(chain["flops"]):
+            keys = netlist.instances[flop][1].get("RESET_B", [])
+            driver = netlist.driver.get(keys[0]) if len(keys) == 1 else None
+            if driver is not None and driver[0] not in ("port", "assign") and netlist.cell(driver[0]).startswith("sg13g2_tie"):
+                mask |= 1 << position
+        masks.append(mask)
+    lines.append("localparam bit [%d:0] CHAIN_NO_RESET [%d] = '{%s};" % (
+        longest - 1, CHAINS, ", ".join("%d'h%x" % (longest, mask) for mask in masks)))
     domains = []
     for chain in chains:
         inside = sum(1 for flop in chain["flops"] if flop in tracking)
@@ -450,6 +463,7 @@ def write_headers(netlist, tracking, out):
             index, len(chain["flops"]), domains[index], TRACKING_SUPPLY,
             ", through scan_clamp_%d" % index if chain["clamp"] else "",
             ", inverted" if chain["inverted"] else ""))
+    print("flops without reset in the chains: %s" % ", ".join(str(bin(mask).count("1")) for mask in masks))
     print("power controller flops in the chains: %d" % len(power))
     print("always-on registers: %d, tracking memories: %d" % (len(always_on), len(memories)))
     print("nets leaving %s: %d, read by %d clamps and %d other loads" % (

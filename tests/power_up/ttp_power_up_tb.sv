@@ -6,6 +6,14 @@ module ttp_power_up_tb;
   localparam int CHECK_CYCLES = 100;
   localparam int WAKE_LIMIT = 200;
 
+  `include "scan_chains.svh"
+
+  initial begin
+    for (int chain = 0; chain < 16; chain++)
+      if (CHAIN_NO_RESET[chain][CHAIN_LENGTH[chain] - 1])
+        $display("scan_out[%0d] not checked: chain %0d ends on a flop without reset", chain, chain);
+  end
+
   logic        clk_core = 1'b0;
   logic        clk_afe = 1'b0;
   logic        rst_core_n = 1'b1;
@@ -75,8 +83,10 @@ module ttp_power_up_tb;
     if ($isunknown(cmd_ready)) text = {text, " cmd_ready"};
     if ($isunknown(rpt_valid)) text = {text, " rpt_valid"};
     if ($isunknown(rpt_last)) text = {text, " rpt_last"};
+    // a chain that ends on a flop without reset shows that flop's unset contents
     for (int bit_index = 0; bit_index < 16; bit_index++)
-      if ($isunknown(scan_out[bit_index])) text = {text, $sformatf(" scan_out[%0d]", bit_index)};
+      if ($isunknown(scan_out[bit_index]) && !CHAIN_NO_RESET[bit_index][CHAIN_LENGTH[bit_index] - 1])
+        text = {text, $sformatf(" scan_out[%0d]", bit_index)};
     if ($isunknown(rpt_data)) text = {text, " rpt_data"};
     return text;
   endfunction

@@ -57,6 +57,35 @@ module ttp_scan_tb;
 
   always #(SHIFT_NS / 2.0) shift_clk = ~shift_clk;
 
+  // shift edges ahead of the first pattern bit, in reset and after its release
+  int  edges_in_reset = 0;
+  int  edges_after_reset = 0;
+  bit  counting_edges = 1'b1;
+
+  always @(posedge shift_clk) begin
+    if (counting_edges) begin
+      if (!rst_core_n)
+        edges_in_reset++;
+      else
+        edges_after_reset++;
+    end
+  end
+
+  // Flops without reset keep shifting while the others are held at 0, so their unknown contents
+  // move down the chain until the pattern starts. Position 0 is next to scan_in.
+  typedef bit [$bits(CHAIN_NO_RESET[0])-1:0] chain_mask_t;
+  chain_mask_t unknown_start [CHAINS];
+
+  function automatic chain_mask_t unknown_at_start(input int chain);
+    chain_mask_t unknown;
+    unknown = CHAIN_NO_RESET[chain];
+    repeat (edges_in_reset)
+      unknown = (unknown << 1) & CHAIN_NO_RESET[chain];
+    repeat (edges_after_reset)
+      unknown = unknown << 1;
+    return unknown;
+  endfunction
+
   // patterns
   typedef enum int {MARKER, POWER_ZERO, ALTERNATING, RANDOM, FLUSH} phase_t;
 
@@ -68,6 +97,7 @@ module ttp_scan_tb;
   logic first_got [CHAINS];
   logic first_expected [CHAINS];
   int marker_seen [CHAINS];
+  int unreset_bits [CHAINS];
   int premise_breaks = 0;
   int premise_first = 0;
 
@@ -123,6 +153,7 @@ module ttp_scan_tb;
     foreach (mismatches[chain]) begin
       mismatches[chain] = 0;
       marker_seen[chain] = 0;
+      unreset_bits[chain] = 0;
     end
     $display("scan shift: scan_mode %b, %0d cycles of %0.0f ns, longest chain %0d", scan_mode, total, SHIFT_NS,
              longest);
@@ -132,6 +163,10 @@ module ttp_scan_tb;
     rst_core_n = 1'b1;
     repeat (2) @(negedge shift_clk);
 
+    counting_edges = 1'b0;
+    foreach (unknown_start[chain])
+      unknown_start[chain] = $test$plusargs("compare_unset") ? '0 : unknown_at_start(chain);
+
     // scan_in changes at the falling edge, scan_out is sampled there too
     for (int cycle = 1; cycle <= total + 1; cycle++) begin
       if (cycle > 1) begin
@@ -140,7 +175,10 @@ module ttp_scan_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
           expected[chain] = shifted - CHAIN_LENGTH[chain] + 1 >= 1 ? history[shifted - CHAIN_LENGTH[chain] + 1][chain]
                                                                    : 1'b0;
-          if (scan_out[chain] !== expected[chain]) begin
+          // contents that no reset set come out ahead of the pattern
+          if (shifted < CHAIN_LENGTH[chain] && unknown_start[chain][CHAIN_LENGTH[chain] - 1 - shifted]) begin
+            unreset_bits[chain]++;
+          end else if (scan_out[chain] !== expected[chain]) begin
             if (mismatches[chain] == 0) begin
               first_mismatch[chain] = shifted;
               first_got[chain] = scan_out[chain];
@@ -175,9 +213,10 @@ module ttp_scan_tb;
         one_domain = CHAIN_TRACKING_FLOPS[chain] == CHAIN_LENGTH[chain] && CHAIN_CLAMPED[chain];
       chain_failed = mismatches[chain] != 0 || marker_seen[chain] != CHAIN_LENGTH[chain] || !one_domain;
       failed |= chain_failed;
-      $display("chain %2d: length %4d in the netlist, %0d flops on VDDT%s, marker out after %4d cycles, %5d mismatches%s: %s",
+      $display("chain %2d: length %4d in the netlist, %0d flops on VDDT%s, marker out after %4d cycles, %5d mismatches%s%s: %s",
                chain, CHAIN_LENGTH[chain], CHAIN_TRACKING_FLOPS[chain], CHAIN_CLAMPED[chain] ? " and a clamp" : "",
                marker_seen[chain], mismatches[chain],
+               unreset_bits[chain] != 0 ? $sformatf(", %0d bits of unset contents not compared", unreset_bits[chain]) : "",
                mismatches[chain] != 0 ? $sformatf(", first at cycle %0d (got %b, expected %b)", first_mismatch[chain],
                                                   first_got[chain], first_expected[chain]) : "",
                chain_failed ? "FAIL" : "PASS");
