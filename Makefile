@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_DIR ?= tb
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail release_pins pin_moves picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff check_record check_record_fail FORCE
+.PHONY: seam_bypass synth floorplan pdn place cts grt route eco gds check spare_table check_route check_sleep check_sleep_fail check_sleep_inverted test_check_route layout_script check_def test_check layout_pins tap_sources check_taps check_taps_fail release_pins pin_moves picture equivalence equivalence_final test_equivalence ci ci_function ci_unit ci_layout ci_early ci_equivalence ci_equivalence_final ci_check signoff check_record check_record_fail open_nets FORCE
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
@@ -51,9 +51,14 @@ $(eval $(call layout_stage,cts,$(FLOW_DIR)/place/$(TOP).odb))
 $(eval $(call layout_stage,grt,$(FLOW_DIR)/cts/$(TOP).odb))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/grt/$(TOP).odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(TOP).odb))
-$(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/eco/$(TOP).odb
+# The sign-off extraction reads the layout from the DEF and joins a net's paths by their start points.
+# On this spare tie net it left out the Metal2 wire that ends on the middle of the stacked via at the
+# tie cell, so the net read as open while its shapes touch (make open_nets). Its routing is written
+# again as one tree of paths with the same wires and vias.
+WIRE_TREE_NETS := 'u_trk\/spare_9_5_low_b_net'
+$(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/eco/$(TOP).odb scripts/def_wire_tree.py
 	mkdir -p $(@D)
-	cp $(FLOW_DIR)/eco/$(TOP).def $@
+	python3 scripts/def_wire_tree.py $(FLOW_DIR)/eco/$(TOP).def $@ $(WIRE_TREE_NETS)
 
 # GDS of the routed block with the kit's cell and memory layouts
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -220,7 +225,7 @@ SIGNOFF_BUILT := $(FLOW_DIR)/synth/$(TOP).v $(SIGNOFF_STAGES:%=$(FLOW_DIR)/%/$(T
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPT_THREADS ?= 3
 SIGNOFF_SCRIPTS := check check_route check_sleep check_taps seam_bypass clocks netlist_sims bound_sim sleep_clock clock_stop extra_cases \
-  unit_sims equivalence equivalence_final busy_window_check busy_power
+  unit_sims unit_idle equivalence equivalence_final busy_window_check busy_power
 SIGNOFF_BESIDE := $(filter-out busy_power,$(SIGNOFF_SCRIPTS))
 SIGNOFF_LOG := build/signoff_$(TOP).log
 signoff:
@@ -253,6 +258,17 @@ check_record_fail:
 	  status=$$?; cat build/check_record/fail.log; \
 	  test $$status -ne 0 && grep -q '^record: FAIL $(TOP), setup_slack_ns' build/check_record/fail.log \
 	  && echo "record: failed as expected on the moved slack" || { echo "record: did not fail on the moved slack"; exit 1; }
+
+# Nets whose extracted network misses a pin, with the routed DEF read on its own and extracted with
+# the kit's rules, as the sign-off reads the layout. It is a diagnosis of the layout, not a sign-off check.
+OPEN_NETS_DIR := build/open_nets
+open_nets: $(FLOW_DIR)/final/$(TOP).def
+	@mkdir -p $(OPEN_NETS_DIR)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$(OPEN_NETS_DIR)/$(TOP).spef EXTRACT_PINS=$(OPEN_NETS_DIR)/pins.txt \
+	  openroad -no_init -exit scripts/extract_def.tcl > $(OPEN_NETS_DIR)/extract.log 2>&1 || { tail -5 $(OPEN_NETS_DIR)/extract.log; exit 1; }
+	python3 scripts/spef_open_nets.py $(OPEN_NETS_DIR)/$(TOP).spef $(OPEN_NETS_DIR)/pins.txt > $(OPEN_NETS_DIR)/open.txt
+	@cat $(OPEN_NETS_DIR)/open.txt
+	@test ! -s $(OPEN_NETS_DIR)/open.txt
 
 # layout pictures of the placed and the routed block, each cell coloured by its unit
 picture: $(FLOW_DIR)/place/$(TOP).odb $(FLOW_DIR)/final/$(TOP).def
