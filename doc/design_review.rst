@@ -17,7 +17,9 @@ window) were worked through the plan the same way and gave five more (R7).
 The smaller outline of release 1.4 gave three more (R8). A reading of the
 release 1.4 RTL against the interface and the specification found the touch
 rule defect (R9-1), and the metal-only ECO that fixes it gave four more
-(R9-2 to R9-5).
+(R9-2 to R9-5). A reading of release 1.5 against the specification's resets
+found that ``rst_afe_n`` cleared the AFE FIFO words that clk_core still read
+(R10-1).
 Each finding below is given with its failing case, its severity, the fix
 that was taken into the specification, and the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/ttp_tb.sv``. A run named here that does not pass yet is
@@ -465,15 +467,13 @@ listed in ``signoff/pending`` and in the README.
        model's.
      - high
      - A node is touched only while the threshold is below 0x7FFF, which
-       equals the compare of the saturated delta. Release 1.5 makes the
-       change by a metal-only ECO with strip spares, ahead of the
-       ``touched7_q`` registers (``eco/touch_rule.patch``).
-     - bench run ``touch_threshold`` and the ingest unit bench's
+       equals the compare of the saturated delta. Release 1.5 made the
+       change by a metal-only ECO with strip spares (``eco/``), and the RTL
+       carries it from release 1.6.
+     - bench run ``touch_threshold`` (extra bench; ``make extra_cases`` on
+       the RTL and both netlists) and the ingest unit bench's
        ``unit_ingest_touch`` cases, which fail on the release 1.4 RTL and
-       netlists and pass on the patched RTL, the ECO's synthesized and
-       routed netlists (``make eco_bench_fail``, ``eco_bench``,
-       ``eco_netlist_cases``), and equivalence of the ECO's routed netlist
-       with the patched RTL
+       netlists (``runs/eco_bench_1_5.rst``)
    * - R9-2
      - The fix's nets routed on the whole release 1.4 database: the router
        also moves neighbouring nets and clock trunks, whatever their wire
@@ -510,8 +510,7 @@ listed in ``signoff/pending`` and in the README.
        within a frame or two. The largest frame counts run on the ingest
        unit bench outside sign-off, and the specification (Register limits)
        says which run sets each field.
-     - bench run ``register_limits`` and ``make eco_unit_idle``
-       (``runs/eco_bench_1_5.rst``)
+     - bench run ``register_limits`` and ``make unit_idle``
    * - R9-5
      - The spare gates carry ``dont_touch`` on the instances as well as on
        their tie nets, and the database refuses to connect or disconnect a
@@ -520,3 +519,21 @@ listed in ``signoff/pending`` and in the README.
      - The ECO script clears the mark on the spares it uses and on their
        tie nets only, and logs each one.
      - the ECO stage's log (``touch_rule.log``) and ``ttp-eco``'s frozen items
+   * - R10-1
+     - ``rst_afe_n`` pulsed for two clk_afe cycles 200 beats into a frame at
+       the full AFE rate, with raw values equal to the baselines and
+       ``BASELINE_SHIFT`` 0. The write side cleared the eight FIFO words at
+       once, while ``rd_valid`` stayed high for two more clk_core edges
+       until the flush, so ingest took a word of zeros and set four
+       baselines to 0. The next frame reported a contact, ``pm_idle`` never
+       rose again, and asleep ``pm_wake`` rose with no touch, until
+       ``rst_core_n``.
+     - high
+     - The FIFO words have no reset and change only when a beat is
+       written, so a read before the flush returns a beat that the AFE sent,
+       which an aborted frame may keep. Only the write pointer, the input
+       registers and ``afe_ready`` are reset on the clk_afe side.
+     - the AFE FIFO unit bench (every word read around 48 reset phases is
+       one that was sent, in order) and bench run ``afe_reset_phases``
+       (extra bench; ``make extra_cases`` on the RTL and both netlists),
+       which fail on the release 1.5 RTL (``runs/afe_reset_1_6.rst``)
