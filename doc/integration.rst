@@ -8,8 +8,9 @@ port is on the always-on side of the isolation clamps. The chip provides the
 clocks, the resets, the power manager that switches VDDT, and the power
 switch itself.
 
-The routed block holds 88,578 synthesized cells, 23 SRAMs, 157 spare groups
-and decap on both supplies. Synthesis puts 4 to 8 registers behind each
+The routed block of release 1.6 holds 88,599 synthesized cells, 23 SRAMs,
+157 spare groups and decap on both supplies (0.877 nF on VDD and 4.319 nF on
+VDDT). Synthesis puts 4 to 8 registers behind each
 inferred clock gate, the clock trees are built on the scripted trunks of
 ``doc/layout.rst`` with the smallest drivers below the taps and delay on the
 early branches, and the watershed splits merged contacts by walks. The
@@ -64,6 +65,24 @@ strip (``runs/eco_touch_1_5.rst``):
 - The GDS, the netlists, the SPEF and the timing models are new.
 
 .. include:: gds_layers_1_5.rst
+
+Release 1.6 changes the AFE FIFO, which releases 1.5 and earlier clear on
+``rst_afe_n`` while the core side can still read it, so a ``rst_afe_n`` in
+mid-frame could leave four baselines at 0, false contacts in every later
+report, no ``pm_idle`` and ``pm_wake`` while asleep until ``rst_core_n``
+(``runs/afe_reset_1_6.rst``). It keeps the touch rule of release 1.5. The
+change is in flops of the base layers, so release 1.6 is a new layout:
+
+- The outline, the port names, edges and order, the port budgets, the UPF,
+  the reset behaviour seen at the ports and the sleep handshake are those of
+  release 1.5. Pins and taps are placed by the same rules on the same
+  outline, and sign-off's tap sources match the layout's taps
+  (``make check_taps``).
+- Every mask, the netlists, the SPEF and the timing models are new. The
+  clock trees, placement and routing were built again, so the insertion
+  delays, power, drop, leakage and current profile figures in the sections
+  below are those of the release 1.4 layout, not of release 1.6. The
+  README's table gives release 1.6's sign-off figures.
 
 Views
 -----
