@@ -4,9 +4,13 @@ Runs
 Each row is one run of the flow that decided something, with its record.
 The RTL was frozen from commit ``e3eea88`` and the outline from commit
 ``7a66767`` (``outline.rst``): a later change to either needs a reason from a
-report, a review finding or a failing test. The RTL changed once since, for
-the watershed's frame time (finding R3-1, failing ``make bound_sim``), with
-the walks of commit ``d9d55e2``. The outline was derived again for release
+report, a review finding or a failing test. The RTL changed three times
+since: for the watershed's frame time (finding R3-1, failing ``make
+bound_sim``), with the walks of commit ``d9d55e2``; for the touch rule
+(finding R9-1, failing ``touch_threshold``), made by a metal ECO in release
+1.5 and in the RTL from commit ``19027ea``; and for the FIFO words' reset
+(finding R10-1, failing ``afe_reset_phases`` and the FIFO unit bench), commit
+``1faf38b``. The outline was derived again for release
 1.1 at 62% counting memories (finding R5-1) and for release 1.4 at 62% in
 each region from the release 1.3 layout (findings R8-1 to R8-3), and is
 frozen at 6,443 sites by 543 rows (``outline.rst``). The outline is placed as fixed figures.
@@ -536,3 +540,27 @@ marks a figure not measured.
      - 4
      - 0
      - 2,598,000 (cells at sign-off)
+   * - ``signoff_release_1_6.rst``, first run of release 1.6, ``make
+       signoff`` on ``1737340``, stopped at 34 minutes
+     - 88,599 cells and 2,041 spare cells, FIFO words without reset, touch
+       rule in the RTL (``1737340``)
+     - sign-off, extracted wires: every item reached passed but
+       parasitics, one spare tie net read as open from the DEF
+     - 0.493
+     - 0
+     - 0.054
+     - 1
+     - 0
+     - -
+   * - ``signoff_release_1_6.rst``, release 1.6, ``make signoff`` on
+       ``bc7f46f``, the tie net's routing written as one tree of paths
+     - 88,599 cells and 2,041 spare cells (``bc7f46f``)
+     - sign-off, extracted wires, every mode and corner: every item reached
+       passed, the kit's extra DRC rules unfinished (no verdict); own
+       scripts 16 of 16
+     - 0.602
+     - 0
+     - 0.052
+     - 1
+     - 0
+     - -

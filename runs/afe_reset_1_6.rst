@@ -13,9 +13,10 @@ baselines and tracks kept.
 
 The fix takes the FIFO words off the reset: they are written in an
 ``always_ff`` of their own on clk_afe, and the loop that cleared them is
-removed. It is not part of this record. Every fix run below was made on an
-uncommitted patch of ``rtl/ttp_afe_fifo.sv`` that takes the reset off the
-FIFO words, on top of ``1a55069``.
+removed (commit ``1faf38b``). The tests were written against the release 1.5
+RTL with the touch rule's patch applied, and every "with the fix" run below
+was made on an uncommitted patch of ``rtl/ttp_afe_fifo.sv`` equal to that
+commit's, on top of ``1a55069``.
 
 Tests
 -----
@@ -27,8 +28,9 @@ clk_core cycle, as ingest does. The top-level run ``afe_reset_phases``
 (``1a55069``, ``+test=afe_reset_phases``) cuts twelve frames at the full AFE
 rate with rst_afe_n held low for eight clk_core cycles, the pulse one cycle
 later in each frame, at ``BASELINE_SHIFT`` 0 so that a zero beat sets its
-baselines to 0. It is not a sign-off run, because the sign-off bench already
-holds its twelve runs (``tb/README.rst``).
+baselines to 0. The sign-off bench already holds its twelve runs
+(``tb/README.rst``), so it is an extra bench run of the sign-off
+configuration and runs in ``make extra_cases``.
 
 The commands were:
 
@@ -111,8 +113,25 @@ The new skip rule of the unit bench was seen to fail on a scratch copy of the
 fixed FIFO whose flush leaves the read pointer alone (472 reads ``repeated or
 out of order``). That copy is not kept.
 
-No make target runs ``afe_reset_phases``, and no sign-off run was made.
-``python3 model/gen_cases.py`` with no argument also rewrites
+These runs were made before ``make extra_cases`` existed and before the
+sign-off configuration listed the run. ``python3 model/gen_cases.py`` with no argument also rewrites
 ``tests/cases/broken``, whose committed files predate the present labels
 case, so the new case was generated alone (``python3 model/gen_cases.py
 afe_reset_phases``), which leaves every other case unchanged.
+
+On the release 1.6 build
+------------------------
+
+``make signoff THREADS=8`` on commit ``bc7f46f`` ran the new run and the unit
+benches beside the sign-off run, on the RTL with the fix and on the
+synthesized and routed netlists of the release 1.6 layout:
+
+.. code-block:: text
+
+   afe_reset_phases on the RTL: pass
+   afe_reset_phases on build/flow/synth/ttp.v: pass
+   afe_reset_phases on build/flow/eco/ttp.v: pass
+   ttp_afe_fifo_tb        pass
+
+The sign-off run's coverage and mutant items count the extra bench runs, the
+new one among them (``runs/signoff_release_1_6.rst``).
