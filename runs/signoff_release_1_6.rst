@@ -125,3 +125,33 @@ an empty HOME passed 7 of 7 at commit ``72b58e0``. ``make netlist_sims_fail``
 failed every damaged input as expected, the new ``compare_unset`` among
 them, and ``make open_nets`` failed on the ECO stage's DEF, as above.
 
+
+Tracking skew
+-------------
+
+``make clocks`` names the earliest and the latest register of the tracking
+tree, and ``make clock_paths`` with those two names gives their clock paths
+on the ECO stage's database (slow corner, no derates, the build of commit
+``bc7f46f``). The latest register hangs under the latest group input of the
+tree:
+
+.. code-block:: text
+
+        8    0.296    0.134    0.165    8.621 ^ trk_frameaabb/X (sg13g2_buf_16)
+                      0.171    0.055    8.676 ^ clock_group_525/A (sg13g2_buf_16)
+        8    0.148    0.081    0.198    8.874 ^ clock_group_525/X (sg13g2_buf_16)
+                      0.087    0.017    8.891 ^ u_trk/u_filter/clockgate$_147/CLK (sg13g2_slgcp_1)
+        1    0.010    0.084    0.190    9.081 ^ u_trk/u_filter/clockgate$_147/GCLK (sg13g2_slgcp_1)
+        8    0.031    0.046    0.138    9.220 ^ clock_leaf_653/X (sg13g2_buf_8)
+                      0.046    0.002    9.222 ^ u_trk/u_filter/g_lane[0].line_far_q[42]$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+
+The tap ``trk_frameaabb`` drives 0.296 pF, twice the load of its sibling
+``trk_frameaaaa`` (0.148 pF), and its wire to ``clock_group_525`` adds
+55 ps, so that group's input arrives at 2.226 ns, the latest of the
+tracking tree's group inputs (2.131 to 2.226 ns in the
+report's tap table). The group driver, clock gate and leaf buffer below it
+add 0.546 ns. The earliest register, ``u_trk/u_labeler/code_free_q[160]``,
+has no clock gate, and its pair of balance buffers leaves it at 2.625 ns,
+56 ps before the mean. The ECO stage's pass on late groups sizes a group's
+own cells and its group driver but not the tap above it, so a group under a
+late tap stays late. No change was made for it in release 1.6.
