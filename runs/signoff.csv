@@ -2,19 +2,19 @@ name,figure,value
 ttp,bench_frame_cycles,11835
 ttp,bench_stats_pass_cycles,1029
 ttp,bench_stats_stall_cycles,0
-ttp,cell_area_um2,2.59805e+06
+ttp,cell_area_um2,2.59911e+06
 ttp,core_area_um2,6.34777e+06
 ttp,die_area_um2,6.45974e+06
-ttp,excepted_endpoints,45868
+ttp,excepted_endpoints,44812
 ttp,exceptions,13
-ttp,hold_slack_ns,0.061971
+ttp,hold_slack_ns,0.052115
 ttp,max_delays_ns,45.55
 ttp,period_ns,6.45
-ttp,power_mw,22.5693
-ttp,setup_slack_ns,0.56068
-ttp,synth_cells,88578
-ttp,timed_endpoints,216713
-ttp,wire_length_um,1.03e+07
+ttp,power_mw,22.5791
+ttp,setup_slack_ns,0.504278
+ttp,synth_cells,88576
+ttp,timed_endpoints,214763
+ttp,wire_length_um,1.0223e+07
 ttp-eco,bench_frame_cycles,11835
 ttp-eco,bench_stats_pass_cycles,1029
 ttp-eco,bench_stats_stall_cycles,0
