@@ -8,7 +8,7 @@ port is on the always-on side of the isolation clamps. The chip provides the
 clocks, the resets, the power manager that switches VDDT, and the power
 switch itself.
 
-The routed block of release 1.6 holds 88,599 synthesized cells, 23 SRAMs,
+The routed block of release 1.6 holds 88,576 synthesized cells, 23 SRAMs,
 157 spare groups and decap on both supplies (0.877 nF on VDD and 4.319 nF on
 VDDT). Synthesis puts 4 to 8 registers behind each
 inferred clock gate, the clock trees are built on the scripted trunks of

@@ -558,9 +558,20 @@ marks a figure not measured.
      - sign-off, extracted wires, every mode and corner: every item reached
        passed, the kit's extra DRC rules unfinished (no verdict); own
        scripts 16 of 16
-     - 0.602
+     - 0.504
      - 0
      - 0.052
      - 1
      - 0
      - -
+   * - ``signoff_release_1_6.rst``, third run, release 1.6, ``make signoff``
+       on ``ab8a61d`` (design files of ``bc7f46f``), nothing beside it
+     - 88,576 cells and 2,041 spare cells (``bc7f46f``)
+     - sign-off, extracted wires, every mode and corner, SIGNOFF PASS (29
+       passed), own scripts 18 of 18
+     - 0.504
+     - 0
+     - 0.052
+     - 1
+     - 0
+     - 2,599,000 (cells at sign-off)

@@ -94,16 +94,17 @@ first quarter hour. Every item it reached passed:
    PASS  mutants      2 of 2 items passed, 7665 s
    PASS  rtl          7 of 7 items passed, 9123 s
 
-The timing reports give a worst setup slack of +0.602 ns in func and sleep
-and +1.606 ns in shift at the slow corner, and a worst hold slack of
-+0.052 ns (shift, fast corner). The drop logs give VDD 0.65%, VDDT 0.10% and
+The timing reports give a worst recovery slack of +0.602 ns in func and
+sleep, which this record first gave as the setup slack; the setup slack is
++0.504 ns, as the third run's report gives it. Shift has +1.606 ns at the
+slow corner, and the worst hold slack is +0.052 ns (fast corner). The drop logs give VDD 0.65%, VDDT 0.10% and
 VSS 0.33% at the peak workload's power. The kit's main DRC rules and five of
 the six parts of its extra rules ended with no marker. The sixth part
 (``extra0``), which took about 99 minutes in release 1.5's run, was still
 running after 181 minutes when the session had to commit its work, so the
 run had given no verdict, ``runs/signoff.csv`` was not renewed and still
 holds release 1.5's figures, and ``busy_power`` and ``check_record``, which
-``make signoff`` runs after it, did not run. Release 1.6 has no SIGNOFF PASS.
+``make signoff`` runs after it, did not run, so that run gave no SIGNOFF PASS.
 
 The 16 own scripts that ``make signoff`` runs beside the sign-off run all
 passed: ``check``, ``check_route``, ``check_sleep``, ``check_taps``,
@@ -125,6 +126,76 @@ an empty HOME passed 7 of 7 at commit ``72b58e0``. ``make netlist_sims_fail``
 failed every damaged input as expected, the new ``compare_unset`` among
 them, and ``make open_nets`` failed on the ECO stage's DEF, as above.
 
+
+Third run
+---------
+
+``make signoff THREADS=8`` on commit ``ab8a61d`` in a clean clone, with the
+kit's extra DRC rules and nothing else running beside it. The design files
+are those of ``bc7f46f``, and the flow's stages gave the same final DEF
+(sha256 ``b3c95340``). The sign-off run took 3 hours 31 minutes. Its DRC
+parts ran from 20 minutes in, and the longest part of the extra rules
+(``extra0``) ran on one core for 3 hours 2 minutes, against about
+99 minutes in release 1.5's run. It ended:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 756 s
+   PASS  clocks       24 of 24 items passed, 1580 s
+   PASS  power        4 of 4 items passed, 3607 s
+   PASS  lvs          11 of 11 items passed, 5176 s
+   PASS  gatesim      24 of 24 items passed, 5515 s
+   PASS  ir           3 of 3 items passed, 5883 s
+   PASS  mutants      2 of 2 items passed, 6951 s
+   PASS  rtl          7 of 7 items passed, 7906 s
+   PASS  drc          3 of 3 items passed, 12680 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ttp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (ECO)
+     - release 1.6
+   * - setup slack, func and sleep, slow corner
+     - +0.561 ns
+     - +0.504 ns (``u_trk/u_labeler/look_low_q`` to ``look_root_q``)
+   * - hold slack, fast corner
+     - +0.062 ns
+     - +0.052 ns (``afe_eof`` to ``u_afe_fifo/in_eof_q``)
+   * - power at the workload, typical corner
+     - 22.57 mW
+     - 22.58 mW
+   * - static drop VDD / VDDT / VSS
+     - 0.68% / 0.09% / 0.34%
+     - 0.65% / 0.10% / 0.33%
+   * - synthesized cells (sign-off count)
+     - 88,603 (patched RTL)
+     - 88,576
+   * - DRC markers, 862 rules with the extra rules
+     - 0
+     - 0
+
+The kit's density rules were not run. The rtl check proves 22,579 of 22,674
+registers' next states and leaves 95 to 64 random runs of 20,000 cycles.
+Mutants are caught at 27 of 30, control logic at 15 of 20.
+
+``make signoff`` then ran ``busy_power`` and ``check_record`` and ended
+``signoff: 20 passed, 0 failed``: the flow, the sign-off run and all 18 own
+scripts. Over the busy window (13,807 cycles from 13,606 ns) the power is
+87.26 mW and the static drop is VDD 0.68%, VDDT 0.87% and VSS 0.79%, against
+1.6% (release 1.5: 0.70%, 0.80%, 0.79%). ``check_record`` holds the renewed
+``runs/signoff.csv`` to the report:
+
+.. code-block:: text
+
+   record: pass ttp, 16 figures in runs/signoff.csv
+   signoff: 20 passed, 0 failed
+
+The 16 own scripts beside the run passed as in the second run, with the same
+``make clocks`` table.
 
 Tracking skew
 -------------
