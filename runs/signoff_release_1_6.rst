@@ -226,3 +226,25 @@ has no clock gate, and its pair of balance buffers leaves it at 2.625 ns,
 56 ps before the mean. The ECO stage's pass on late groups sizes a group's
 own cells and its group driver but not the tap above it, so a group under a
 late tap stays late. No change was made for it in release 1.6.
+
+Release bars
+------------
+
+``signoff run signoff/ttp.toml --release -j 8`` started on commit
+``1549af0`` (the renewed ``runs/signoff.csv``) on the third run's build, into
+a folder of its own. It leaves out the kit's extra rules, as a release of
+over 10,000 cells does. It was stopped after 70 minutes, before its
+routing, mutants, rtl, record and faults items, because the session had to
+commit its work. Every item that it had reached passed:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 771 s
+   PASS  clocks       24 of 24 items passed, 1448 s
+   PASS  power        4 of 4 items passed, 2583 s
+   PASS  lvs          11 of 11 items passed, 2923 s
+   PASS  drc          3 of 3 items passed, 3842 s
+   PASS  ir           3 of 3 items passed, 4068 s
+   PASS  gatesim      24 of 24 items passed, 4182 s
+
+The release bars therefore have no verdict for release 1.6.
